@@ -1,0 +1,157 @@
+========================
+Deodar-ULS Design Review
+========================
+
+Deodar-ULS was planned as a cut-through path with a deadline-driven insert
+path beside it, sharing one north port. The plan was reviewed from the
+requirements and the plan alone before design work started, and a second set
+of cases (S1 to S6) was worked through the plan later. Every row below shows
+a fault with its failing case, and every fix has been taken into the design
+as the Deodar-ULS Specification describes it. You find the bench runs named
+in the Deodar-ULS Specification, section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The tree offered only urgent heads. With no south traffic and heads
+       20 us from their margin, the north port idled while the reorder buffer
+       filled. With per-stream margins, an urgent head could also hide behind
+       an earlier window close that was not urgent.
+     - Urgent heads rank first. The pick sends the winner if urgent, else a
+       ready cut-through frame, else the winner.
+     - bench run deadlines, bench run workload
+   * - R2
+     - high
+     - With one 192-byte block per section, 256 blocks capped the buffer at
+       256 sections against 512 descriptors, and one symbol of six streams in
+       12-PRB sections needed 276 blocks.
+     - Sections are packed at byte level in one block chain per queue, which
+       wastes at most one part-filled block per queue.
+     - bench run symbol, with one symbol of six streams and then a one-PRB
+       section in every descriptor
+   * - R3
+     - high
+     - The north side dropped ``tvalid`` on an offered beat under reset, and
+       ``rst_qtr_n`` alone left a frame open at the MAC, to be joined to the
+       next frame with a good FCS.
+     - An offered beat stays until taken. ``rst_in_n`` alone closes an open
+       frame with a ``tlast`` and ``tuser`` beat. ``rst_qtr_n`` is asserted
+       only with the MAC client resets.
+     - bench run resets_alone, stream stability assertions
+   * - R4
+     - high
+     - A matching delay ahead of the core tree brought the ``clk_in``
+       insertion to about 412 ps against its 350 ps cap.
+     - One arrival target of 300 ps at the flops, with the divided trees
+       shorter by their divider stage.
+     - clock tree stage, crossing-skew report at both corners
+   * - R5
+     - high
+     - The root divider flops also fed the gearbox selects and sampled
+       ``div_sync``, giving about 320 ps of skew on those paths, heavy hold
+       repair and a port register far from the mean arrival.
+     - Only the two clock-forming flops sit at the root. ``div_sync`` is
+       sampled at the leaves, and a leaf phase counter drives the gearboxes.
+     - bench run dividers, placed timing at both corners
+   * - R6
+     - medium
+     - Two ring requests on consecutive ``ring_clk`` cycles lost the second,
+       because the ring has no backpressure.
+     - One access at a time. A request that arrives while one is pending is
+       answered at once with an error response.
+     - bench run ring
+   * - R7
+     - medium
+     - A popped queue was unmasked one cycle after the pop while the tree
+       still showed its old head, so at 24 queues a section could be sent
+       twice and its blocks freed twice.
+     - The mask holds until the next head has reached the tree output, and
+       the tree has at most three stages.
+     - bench run one_beat, whose frame check fails on a section sent twice
+   * - R8
+     - medium
+     - After ``rst_in_n`` alone, the cleared stream table met the first
+       section about 2 ns later, so the section was dropped or sent at once as
+       urgent, and the ring master was not told.
+     - The local port stays closed until the ring sets ``LOCAL_ENABLE``, and
+       ``STATUS.CORE_RESET`` records the reset.
+     - bench run resets_alone
+   * - R9
+     - medium
+     - Under a north stall longer than 2^23 ns, a waiting head's modulo
+       difference wrapped and read as not urgent, holding its queue for
+       another 8.4 ms.
+     - Every head is compared with its window close in every cycle and
+       dropped once past it.
+     - bench run stalls
+   * - R10
+     - medium
+     - The latency table counted from the input register's capture to the
+       output register's launch, 3 ``clk_qtr`` cycles where the port
+       handshakes give 4.
+     - The latency is counted between port handshakes, planned at 4 against
+       the bound of 7.
+     - bench run cut_through
+   * - R11
+     - medium
+     - The reorder write has no slack, and a meet with the read recurs each
+       time the read starts a section on the write's bank, so a single wait
+       was not enough.
+     - The write waits one cycle in a skid register with ``local_tready``
+       low, at most once for each pause or change of chain on either side.
+     - bench run symbol, bench run one_beat
+   * - S1
+     - high
+     - A reset asserted asynchronously into synchronous-reset logic while
+       the neighbour domains run could be captured by some flops and not
+       others.
+     - The synchronizer ends in a flop without asynchronous clear, which
+       drives every synchronous reset and the neighbour gating, so both
+       edges arrive on one clock edge. The added cycle is inside the minimum
+       reset length.
+     - bench run reset_phases, bench run resets_together
+   * - S2
+     - high
+     - The blocks of a section dropped at its window close were never freed,
+       which hung the port, or were freed while still being read.
+     - A drop is a discard command that walks the queue's chain in order,
+       after every earlier section of that queue has been read. A block that
+       holds bytes of two sections stays until both are finished.
+     - bench run deadlines, bench run stalls
+   * - S3
+     - high
+     - ``div_sync`` was lost while ``rst_in_n`` held its sample register in
+       reset, and ``rst_in_n`` alone could move the leaf phase counter out of
+       step.
+     - The sample register and the leaf phase counter have no reset.
+     - bench run dividers, bench run resets_alone
+   * - S4
+     - medium
+     - Ranking by urgency time let sections with later window closes make an
+       earlier one miss its window.
+     - Urgent heads rank first, each group by window close. The urgent flag
+       goes through the tree, and the pick checks it again.
+     - bench run deadlines
+   * - S5
+     - medium
+     - After ``rst_half_n`` alone, the rest of an open section was parsed as
+       a new section.
+     - ``rst_half_n`` is asserted only with the compression engine's stream
+       reset, after which the engine starts with a whole section. The bench
+       driver follows the same rule.
+     - bench run resets_alone
+   * - S6
+     - medium
+     - The planned descriptor fields did not fit in 64 bits.
+     - The descriptor holds the deadline, the length and a bad flag. The
+       queue, urgency time, start position and header fields are derived or
+       travel with the payload.
+     - bench run one_beat, bench run deadlines

@@ -1,0 +1,839 @@
+=========================
+Deodar-ULS Specification
+=========================
+
+Deodar-ULS is the uplink scheduler at the northbound 100GbE fronthaul port of
+a radio unit in a daisy chain. It forwards the uplink frames that arrive from
+the unit below it (cut-through traffic) and inserts the unit's own local
+sections, such as SRS, into the gaps, so that each section leaves before its
+reception window at the DU closes. The block is flat, in ASAP7 at 1.0 GHz at
+the slow corner (SS, 0.63 V, 100 C), with about 50,000 placed instances and 18
+SRAM macros. Its top module is ``deodar_uls``.
+
+This document describes how the block works inside and how its sizes were
+chosen. What you see at the ports and registers is given in the Deodar-ULS
+Interface, and what the chip must provide is given in the Deodar-ULS
+Integration Notes.
+
+Design and data flow
+====================
+
+Three paths meet at the north port. The cut-through path takes 512-bit frames
+from the south MAC at 250 MHz, checks their Ethernet and eCPRI headers on the
+first beat, and streams them through a bypass FIFO to the north MAC. The local
+path takes compressed sections from the compression engine over a 256-bit
+stream at 500 MHz, writes their payload into a banked reorder buffer and
+their descriptors into per-queue lists, and hands them to the framer when the
+scheduler picks them. The control path carries register accesses from the
+register ring into the register file, which holds the addresses, the stream
+table and the counters.
+
+The core datapath carries one 128-bit word per ``clk_core`` cycle, which is
+exactly the rate of one 512-bit beat per ``clk_qtr`` cycle and of one 256-bit
+beat per ``clk_half`` cycle. The MAC and local front ends therefore gear down
+to 128 bits on the way in, and the egress framer gears up to 512 bits on the
+way out.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 12 20 48
+
+   * - Unit
+     - Cluster
+     - Clocks
+     - Function
+   * - ``south_ingress``
+     - PATH
+     - ``clk_qtr``, ``clk_core``
+     - Input register, header check on the first beat
+   * - ``bypass_buffer``
+     - PATH
+     - ``clk_core``
+     - Cut-through FIFO in four banks written one word per phase, frame
+       accept or drop, frame records
+   * - ``egress_framer``
+     - PATH
+     - ``clk_core``, ``clk_qtr``
+     - Pick, merge, gear-up 128 to 512, with ``section_aligner`` (Ethernet
+       and eCPRI headers, payload rotation) and ``north_output_register``
+   * - ``local_ingress``
+     - LOCAL
+     - ``clk_half``, ``clk_core``
+     - Beat buffer and gear-down 256 to 128 (``local_beat_buffer``), header
+       parse, eAxC lookup, deadline add, byte rotation
+   * - ``reorder_buffer``
+     - LOCAL
+     - ``clk_core``
+     - Twelve payload banks, admission, write skid, read path, with
+       ``block_free_list`` (links and free list)
+   * - ``deadline_scheduler``
+     - LOCAL
+     - ``clk_core``, ``clk_qtr``
+     - Time bus register, expiry drops, with ``descriptor_store``,
+       ``queue_head``, ``urgency_ranking_tree`` and ``command_fifo``
+   * - ``register_file``
+     - CONTROL
+     - ``clk_core``
+     - Configuration registers, status, counters
+   * - ``ring_node``
+     - CONTROL
+     - ``clk_ring``
+     - Ring flits, forwarding, one access at a time
+   * - ``clock_generator``
+     - CONTROL
+     - ``clk_in``
+     - Dividers, ``div_sync`` restart, leaf phase counter, scan bypass muxes
+
+SRAMs, clock gates, clock muxes and synchronizers are reached only through
+the wrappers ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``clock_mux``,
+``bit_synchronizer`` and ``reset_synchronizer``. The queue count is the
+parameter ``NUM_QUEUES`` (8 to 24, planned at 16), and ``QUEUE_BITS`` is its
+base-2 logarithm rounded up. Throughput does not depend on it.
+
+Cut-through path
+----------------
+
+``south_ingress`` registers each beat, checks the header on the first beat,
+and splits the beat into four words, one for each bypass bank. The frame is
+accepted or dropped before its word 0 is written, and the accept rule
+reserves room for a whole maximum frame, so an accepted frame is never cut by
+overflow. ``egress_framer`` reads the frame
+word by word, gears the words up to a beat and offers it on ``north_tx``. An
+error that the south MAC reports at ``tlast`` is passed on as the north
+``tuser``, because the frame is already on its way.
+
+Local path
+----------
+
+``local_ingress`` parses the local header on the first beat, finds the queue
+whose stream entry matches the eAxC, and computes the window close and the
+length. The payload is rotated to the byte at which the queue's write pointer
+stands and written into the reorder buffer one word per ``clk_core`` cycle. At
+the end of the section, a descriptor is pushed onto the queue's list in
+``deadline_scheduler``.
+
+When the egress takes a head, the scheduler passes a send command to the
+reorder buffer, whose read engine streams the section's words in order. The
+framer builds the 22-byte header, rotates the payload behind it and gears it
+up to the north beat. An expired head becomes a discard command instead,
+which moves the queue's read pointer past the section without output.
+
+Scheduling
+----------
+
+Each queue is a FIFO, because the sections of one stream arrive in
+window-close order. The scheduler keeps the head of every queue and the
+descriptor behind it in two registered slots (``queue_head``). The ranking
+tree (``urgency_ranking_tree``) has three register stages: the key of each
+head, the best head of each group of ceil(sqrt(``NUM_QUEUES``)) queues, and
+the winner. The key, smallest first, is the invalid bit, the not-urgent bit
+and the time left to the window close (deadline less ``time_now``). Equal keys
+go to the lower queue number. The urgent flag is computed with the key and
+carried through the tree, and the pick in the egress checks it again against
+``time_now``, because a head can become urgent while it passes through the
+tree. The order that results at the north port is given in the Deodar-ULS
+Interface, section Order of north frames.
+
+A queue that is popped is marked invalid at every stage that holds it, so it
+shows again only with its next head. A take at cycle t lets the next head of
+the same queue reach the tree output at cycle t + 4, inside the four
+``clk_core`` cycles of the shortest north frame.
+
+Every head is also compared with its window close in every cycle. One expired
+head is dropped per cycle, the lowest queue first, and becomes a discard
+command. Commands leave through a four-entry FIFO, and a head is shown at the tree
+output only while the FIFO has room for a take and a drop in the same cycle.
+
+The descriptor macros (``descriptor_store``) write a push in the cycle after
+``desc_push_valid`` and serve one prefetch read per cycle, to the lowest queue
+that has a stored entry and a free head slot. A push and a read on one macro
+resolve to the push, and the read follows in the next cycle.
+
+Unit interfaces
+---------------
+
+The pick interface runs from ``deadline_scheduler`` to ``egress_framer`` in
+the ``clk_core`` domain.
+
+.. list-table:: Pick interface
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``head_valid``
+     - out
+     - A ranked head is shown
+   * - ``head_urgent``
+     - out
+     - The head had reached its urgency time in the tree
+   * - ``head_urgency[23:0]``
+     - out
+     - Urgency time of the head
+   * - ``head_queue[QUEUE_BITS-1:0]``
+     - out
+     - Queue of the head
+   * - ``head_length[12:0]``
+     - out
+     - Length L of the U-plane bytes
+   * - ``head_error``
+     - out
+     - The section is bad
+   * - ``time_now[23:0]``
+     - out
+     - Low 24 bits of the last valid time word
+   * - ``head_take``
+     - in
+     - One-cycle pulse with ``head_valid`` high, takes the head shown in that
+       cycle
+
+The ``head_*`` signals may change in any cycle. The egress treats the head as
+urgent when ``head_urgent`` is set or ``time_now`` has reached
+``head_urgency``, which is one 24-bit compare and a two-way choice.
+
+The reorder read stream runs from ``reorder_buffer`` to ``egress_framer``,
+with valid and ready per 128-bit word.
+
+.. list-table:: Reorder read stream
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``rob_word_valid``
+     - out
+     - A word is offered, and it is held until taken
+   * - ``rob_word_data[127:0]``
+     - out
+     - Byte j of the word is ``data[8j+7:8j]``
+   * - ``rob_word_first``
+     - out
+     - First word of a section
+   * - ``rob_word_offset[3:0]``
+     - out
+     - With ``rob_word_first``, the byte of the section's first U-plane byte
+   * - ``rob_word_last``
+     - out
+     - Last word of a section
+   * - ``rob_word_ready``
+     - in
+     - The egress takes the word, and may be lowered at any time
+
+Sections come out in ``head_take`` order, each as ceil((offset + L) / 16)
+words. Bytes outside the section in its first and last word are don't-care.
+When the read engine is idle, the first word of a section is offered 6
+``clk_core`` cycles after its ``head_take``. It takes 7 cycles when that word
+lies in bank 11 and the section goes on into the next block, and 8 when the
+previous section of the queue ended on the last byte of a block, because the
+link to the next block must be read first. The following words come one per
+cycle while ``rob_word_ready`` is high, and the read engine spends three
+cycles between two sections.
+
+The scheduler gives one command per section leaving a queue, in the order in
+which the sections leave, on ``cmd_valid``, ``cmd_queue``, ``cmd_length``,
+``cmd_discard`` and ``cmd_ready``. A take gives a send and an expiry gives a
+discard. ``local_ingress`` pushes each descriptor at the end of its section on
+``desc_push_valid``, ``desc_push_queue``, ``desc_push_deadline``,
+``desc_push_length`` and ``desc_push_bad``, and a push is always taken in its
+cycle. ``queue_space`` tells ``local_ingress`` which queues can take one more
+descriptor. Events reach the counters as one-cycle ``clk_core`` pulses on
+``event_pulse``, indexed by the ``COUNT_*`` constants of ``deodar_pkg``.
+
+Pipeline
+========
+
+Steps on the cut-through path are counted in ``clk_core`` edges after the
+``clk_qtr`` edge at which ``south_rx`` transfers the first beat of a frame
+(edge 0). The latency is measured between the two port handshakes.
+
+.. list-table:: Cut-through pipeline
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Edge
+   * - Input register takes beat 0 and its header check result
+     - 0
+   * - Frame accepted, word 0 written to bypass bank 0
+     - 1
+   * - Words 1 to 3 written to banks 1 to 3
+     - 2 to 4
+   * - Frame picked into the egress queue
+     - 3
+   * - Beat 0 becomes readable, then issued
+     - 5, 6
+   * - Words 0 to 3 read from banks 0 to 3
+     - 7 to 10
+   * - Gear-up slots hold all four words
+     - 11
+   * - Output register presents beat 0
+     - 12
+   * - North MAC takes beat 0
+     - 16
+
+Bank k is written in ``qtr_phase`` k and read in phase k + 2 or later, so a
+write and a read never meet on one bank. A beat becomes readable at the
+phase-0 edge after its write, which makes the bypass FIFO a beat-level
+cut-through. A ``clk_core`` register that feeds a ``clk_qtr`` register must
+be stable in the cycle with ``qtr_phase`` 3, and a ``clk_qtr`` register is
+read by ``clk_core`` in a phase chosen for each crossing. Because the output
+moves only on ``clk_qtr`` edges, the first ``clk_core`` stage added to this
+path costs a whole ``clk_qtr`` cycle. The budget is derived in Sizes and
+margins.
+
+The local path is store-and-forward. ``local_ingress`` holds up to three
+256-bit beats on ``clk_half`` and reads them out as words on ``clk_core``. A
+fourth entry is kept for the marker that a half reset writes to cut an open
+section. The
+header parse, the stream lookup and the reorder admission take a few cycles
+each, while the first beat waits. The descriptor is pushed once the reorder buffer has committed the
+last word, and the new head reaches the ranking tree a few cycles later.
+
+The egress keeps a queue of up to three picked frames and makes the next pick
+while at most two beats of earlier frames remain to be issued. This hides the
+reorder read latency behind the frame in progress.
+
+Memories
+========
+
+.. list-table:: Memory groups
+   :header-rows: 1
+   :widths: 20 22 10 48
+
+   * - Group
+     - Macro
+     - Count
+     - Organisation
+   * - Bypass FIFO
+     - ``fakeram_256x128``
+     - 4
+     - Word k of each beat in bank k, one beat per row
+   * - Reorder buffer
+     - ``fakeram_256x128``
+     - 12
+     - Block r is row r of every bank, word k of a block in bank k
+   * - Descriptors
+     - ``fakeram_256x64``
+     - 2
+     - One descriptor per row
+
+Every macro is single-ported. Read data appears after the clock edge that
+samples ``chip_enable`` high with ``write_enable`` low and is undefined in
+every other cycle. The macros have no byte enables, so a partial word is
+merged in registers before it is written. They have one Liberty view at
+typical, so their timing carries a 10% derate, and every figure that rests on
+it is an estimate.
+
+Bypass FIFO
+-----------
+
+A frame always starts at word 0 of a beat, and beats are stored at
+consecutive rows. When a frame ends, a frame record takes its last row, the
+index of its last byte and its ``tuser``, and the framer uses the record to
+finish the frame. The record count is given in the Deodar-ULS Interface,
+section Bypass traffic.
+
+Reorder buffer
+--------------
+
+The buffer holds 256 blocks of 192 bytes. Each queue owns one chain of
+blocks, and its sections are packed back to back at byte level, so a section
+can start at any byte of a block. Blocks come from a free list, and the links
+stand in a 256-entry register table. A block goes back to the free list once
+the queue's read has passed its last byte and the queue's write has left it,
+so a block that holds bytes of two sections stays until both are
+finished. A queue whose read has caught up with its write, and that neither
+engine is using, gives its last block back, so an idle buffer holds no
+blocks.
+
+The writer rotates each word to the byte at which it lands, and writes and
+reads move from bank to bank at one word per cycle. When a write would meet
+the read on one bank, the read wins and the write waits one cycle in a
+one-word skid register, with ``local_tready`` low for that cycle. A meet can
+recur only after either side pauses or moves to another chain, so the local
+port loses at most one cycle for each such event.
+
+A section dropped at its window close is a discard command. It walks the
+queue's chain in order and only after every earlier section of that queue
+has been fully read, so it never frees a block that is still being read and
+never leaves one behind.
+
+Descriptors
+-----------
+
+The two descriptor macros give 512 entries, 0 to 255 in the first and 256 to
+511 in the second. Queue q owns entries q*D to (q+1)*D - 1, with D = 512 /
+``NUM_QUEUES`` rounded down, and uses them as a ring. A queue holds at most D
+sections, counting the two in its head slots, and ``queue_space`` falls when
+it holds D.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [23:0]
+     - deadline
+     - Window close, symbol time plus the stream's window offset, modulo 2^24
+   * - [36:24]
+     - length
+     - L, the number of U-plane bytes
+   * - [37]
+     - bad
+     - The section was short, long or marked bad by ``local_tuser``
+   * - [63:38]
+     - zero
+     - Unused
+
+The other values that a head needs are not stored. The queue is given by the
+entry's region, the urgency time is computed from the stream's ``MARGIN``
+when the head is loaded, and the start block and byte are the queue's read
+pointer in the reorder buffer. The eCPRI header fields are built by the
+framer, and the O-RAN headers travel with the payload.
+
+Clocking
+========
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 34 12 38
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk_core``
+     - ``clk_in`` after its scan bypass mux
+     - 1.0 ns
+     - Scheduler, every SRAM, core datapath, register file
+   * - ``clk_half``
+     - Divide-by-2 of ``clk_in``
+     - 2.0 ns
+     - Local front end
+   * - ``clk_qtr``
+     - Divide-by-4 of ``clk_in``
+     - 4.0 ns
+     - South front end, north back end, time bus
+   * - ``clk_ring``
+     - ``ring_clk`` after its scan bypass mux
+     - 10.0 ns
+     - Ring node, asynchronous to the others
+   * - ``scan_clk``
+     - Port ``scan_clk``
+     - 10.0 ns
+     - Every flop in shift mode
+
+Dividers
+--------
+
+Two root flops in ``clock_generator`` form a counter
+{``quarter_clock_bit``, ``half_clock_bit``} on ``clk_core``. The half bit
+toggles in every cycle, and the quarter bit takes its own value XOR the
+inverse of the half bit, which gives the sequence 00, 11, 10, 01, 00. Both divided clocks
+rise together on the step from 00 to 11. Each bit drives its clock through a
+``clock_mux`` that selects ``scan_clk`` in scan mode. The root flops have no
+reset, because every state of the counter is a legal phase, and they are the
+only registers at the root.
+
+A leaf phase counter gives the gearboxes ``qtr_phase``, so no data path
+starts at the root. ``qtr_phase`` is 0 in the ``clk_core`` cycle that starts
+at a ``clk_qtr`` rising edge, then 1, 2 and 3. ``clk_half`` rises at the start
+of the cycles with ``qtr_phase`` 0 and 2, so ``qtr_phase[0]`` is the
+``clk_half`` phase.
+
+div_sync
+--------
+
+``div_sync`` is sampled by a leaf register at a ``clk_core`` edge E0, and the
+sample restarts both counters.
+
+.. list-table:: Restart after div_sync is sampled at E0
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Edge
+     - Root counter
+     - ``qtr_phase``
+     - Divided clocks
+   * - E1
+     - 01
+     - 2
+     -
+   * - E2
+     - 00
+     - 3
+     -
+   * - E3
+     - 11
+     - 0
+     - ``clk_half`` and ``clk_qtr`` rise
+
+The first divided rising edge therefore falls exactly three ``clk_in`` cycles
+after the sampling edge. A strobe that finds the dividers already in this
+phase changes nothing. The restart path runs from the leaf register back to
+the root flops and has the whole period less the core insertion delay.
+
+The sample register and the leaf phase counter have no reset either, so
+``div_sync`` works while every reset is asserted, and ``rst_in_n`` alone never
+moves ``qtr_phase``. A strobe out of phase can shorten one divided cycle, but
+never to less than one ``clk_in`` period. It is safe only while both divided
+domains are in reset. One that comes while either is out of reset pulses
+``div_sync_unsafe``, which sets the sticky ``STATUS.DIV_SYNC_UNSAFE`` bit.
+
+Crossings
+---------
+
+Every path among ``clk_core``, ``clk_half`` and ``clk_qtr`` is an ordinary
+timed path, with no synchronizer, false path or clock group. A crossing is
+therefore a direct register-to-register or register-mux-register path that
+fits in one ``clk_in`` period. A multicycle path is used only where the RTL
+holds the data, and each one has its reason in the SDC and an assertion in
+the testbench. ``clk_ring`` crosses to ``clk_core`` only through the four-phase
+handshake of the register access, with ``bit_synchronizer`` on the request and
+on the acknowledge, and the request data held while the request is high.
+
+Resets
+======
+
+Each reset input is active low and is asserted asynchronously. A
+``reset_synchronizer`` in its own domain turns it into ``core_reset``,
+``half_reset``, ``qtr_reset`` or ``ring_reset``, which is active high and
+drives every synchronous reset of the domain. The synchronizer ends in a flop
+without asynchronous clear, so the assertion and the release both reach every
+flop of the domain, and the gating in the neighbour domains, on one clock
+edge. The output rises at the first edge of its clock after the input falls
+and falls at the third edge after the input rises. No other register has an
+asynchronous reset, because the ASAP7 scan flops have none. Registers in one
+of the three related domains read another's reset directly as a timed signal.
+
+While any domain behind an input port is in reset, that port accepts nothing.
+An output beat, once offered, stays unchanged until it is taken. The
+Deodar-ULS Interface, section Stream rules, gives the ``tready`` terms.
+
+Minimum lengths
+---------------
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Input
+     - Minimum low time
+     - Edges of its own clock in reset
+   * - ``rst_in_n``
+     - 64 ns
+     - at least 64
+   * - ``rst_half_n``
+     - 64 ns
+     - at least 32
+   * - ``rst_qtr_n``
+     - 64 ns
+     - at least 16
+   * - ``rst_ring_n``
+     - 8 ``ring_clk`` cycles (80 ns)
+     - at least 8
+
+A reset must clear the deepest pipeline that crosses its domain boundary. The
+longest is the cut-through path, at up to 7 ``clk_qtr`` cycles. 64 ns holds
+the ``clk_qtr`` domain in reset for at least 16 edges, more than twice that,
+after the one edge that the output flop of the synchronizer takes to assert.
+It also covers the four cycles in which the register access stages, which
+have no reset, clear themselves. For ``rst_ring_n``, 8 cycles let
+``reg_request`` fall and the core's ``reg_acknowledge`` fall in return
+through its two-flop synchronizer while the node is still in reset. The node
+also waits for the acknowledge to be low before it starts another access. Resets may overlap in any way and be released in any order.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table:: Effect of one reset alone
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``rst_in_n``
+     - The core drops everything it holds (bypass frames, queued sections,
+       descriptors, block chains) and clears the configuration registers.
+       ``STATUS.CORE_RESET`` reads 1 and ``CONTROL.LOCAL_ENABLE`` reads 0
+       afterwards, so the local port stays closed until the ring sets
+       ``LOCAL_ENABLE`` again. The south front end drops the frame in
+       progress and discards the rest of it up to its ``tlast``. If a north
+       frame is open (a beat without ``tlast`` has been transferred), the
+       north back end finishes the beat that it offers, if any, and then
+       offers one closing beat with ``tlast`` 1, ``tuser`` 1, ``tkeep``
+       64'h1 and byte 0 zero. After that it offers nothing until the core is
+       out of reset. Cut-through forwarding resumes at once after the
+       release, with new frames only. The rest of a local section in progress
+       is discarded up to its ``tlast`` once the port has been opened again.
+       ``time_now`` and the sequence counters start from 0.
+   * - ``rst_qtr_n``
+     - The south and north MAC sides reset. The core flushes the bypass
+       buffer and counts one ``COUNT_SOUTH_RESET_DROP`` if it held or was
+       receiving any frame, and it aborts a north frame in progress. Every
+       local section that the egress has picked and not finished sending (at
+       most three, the one in progress and those picked behind it) is
+       consumed from the reorder buffer and counted once as
+       ``COUNT_LOCAL_RESET_DROP``. Sections still queued stay queued and are
+       sent once the north side is out of reset. The time register keeps its
+       value.
+   * - ``rst_half_n``
+     - The local front end resets. The core drops the section being received
+       (also one still waiting for admission at its first beat), without a
+       descriptor, moves the queue's write pointer back to the section start,
+       and counts ``COUNT_LOCAL_RESET_DROP``. Sections already queued stay
+       queued and are sent.
+   * - ``rst_ring_n``
+     - The ring node resets. A register access already handed to the core
+       completes there, and its response is lost. The register values are
+       kept.
+
+``rst_qtr_n`` is asserted only together with the MAC client resets, and
+``rst_half_n`` only together with the compression engine's stream reset, as
+the Deodar-ULS Integration Notes require. Otherwise a frame would be left open
+at a MAC, or the rest of an open section would be parsed as a new section.
+
+Modes
+=====
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_in``, ``clk_half``, ``clk_qtr``, ``ring_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on every flop, dividers bypassed
+
+Only shift is a timed test mode. The scan chains are given in the
+Deodar-ULS Integration Notes, section Scan.
+
+Sizes and margins
+=================
+
+Bypass FIFO depth
+-----------------
+
+A 9,000-byte frame is ceil(9000 / 64) = 141 beats of 64 bytes
+(``MAX_FRAME_BEATS``). The FIFO has 256 beats, the row count of the macro,
+which is one maximum frame and 115 beats more. A frame is accepted only while
+141 beats are free, so an accepted frame always fits, and a new frame is still
+accepted while up to 115 beats of earlier frames wait behind local traffic.
+The four banks hold 16 KiB.
+
+Reorder buffer
+--------------
+
+One symbol of six eAxC streams at 273 PRBs, at 28 bytes a PRB, is 6 x 273 x
+28 = 45,864 bytes. Packing at byte level leaves at most one part-filled block
+per queue, which for six streams wastes at most 6 x 191 = 1,146 bytes. The
+sum, 47,010 bytes, fits in 256 blocks of 192 bytes (49,152 bytes) with 2,142
+bytes to spare. A block of 192 bytes is one 16-byte word in each of the 12
+banks, so every block spreads its words over all banks and a read streams at
+one word per cycle without waiting.
+
+A section is admitted when its L bytes fit in the rest of the queue's
+part-filled block plus the free blocks. The longest section, 8,191 bytes,
+takes at most 43 blocks.
+
+Descriptors
+-----------
+
+The two 256 x 64 macros give 512 descriptors, so each queue holds D = 32 at 16
+queues and 64 at 8 queues. If you build the block with 24 queues, each holds
+21 and 8 entries stay unused. One
+symbol of six streams fits when the sections of each stream average at least
+nine PRBs, since 273 / 32 is 8.5. The first layout carried the queue, both
+times, the start block and byte and the header fields, which did not fit in
+64 bits. The stored fields need 38 bits, and the rest is derived when the
+head is loaded, as given under Descriptors in Memories.
+
+Cut-through latency
+-------------------
+
+The bound is 7 ``clk_qtr`` cycles, which is 28 ``clk_core`` cycles between
+the two port handshakes. The pipeline of the section Pipeline takes 16, that
+is 4 ``clk_qtr`` cycles, which leaves 3 ``clk_qtr`` cycles for the stages that
+timing closure adds. Each hop of a four-unit chain spends its latency from
+the DU's window budget, which is why the margin is kept rather than spent on
+deeper registers.
+
+The pick
+--------
+
+The pick closes in one ``clk_core`` cycle. A period of 1,000 ps less 30 ps of
+setup uncertainty leaves 970 ps. The pick needs a 24-bit modulo subtraction of
+``head_urgency`` from ``time_now``, its sign bit ORed with ``head_urgent``,
+and a two-way choice against the ready cut-through frame, about 550 ps at SS.
+The SRAM read path (clock to output 218 ps in the typical view, 240 ps with
+derate, then the bank mux and a register) needs about 450 ps. Both are
+estimates until placed timing replaces them.
+
+Clock arrival plan
+------------------
+
+The divided roots start one mux, one flop and one more mux after the
+``clk_in`` port, about 120 ps at SS. All three trees are built to one arrival
+target at the flops, 300 ps from the ``clk_in`` port at SS with derates.
+
+.. list-table:: Clock arrival budget at SS
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Tree
+     - Ahead of the tree
+     - Tree
+     - Insertion against its cap
+   * - ``clk_core``
+     - bypass mux
+     - about 300 ps
+     - 300 of 350 ps
+   * - ``clk_half``
+     - about 120 ps
+     - about 180 ps
+     - 300 of 420 ps
+   * - ``clk_qtr``
+     - about 120 ps
+     - about 180 ps
+     - 300 of 420 ps
+
+A shorter tree suits the compact ``clk_qtr`` region in the west zone and the
+``clk_half`` region at the east end of the band. If every tree lands its flops
+within 40 ps of the target, the launch and capture flops of every crossing
+differ by at most 80 ps. When you read the crossing-skew report, compare each
+pair against that 80 ps. No matching delay is put ahead of the core tree,
+because that would raise the ``clk_in`` insertion to about 412 ps. The skew
+within a domain is measured over its registers, not over the two root flops,
+and the SRAM clock pins are balanced with the register tree.
+
+Area and floorplan
+------------------
+
+A ``fakeram_256x128`` is 16.72 um by 84 um (1,404.48 um2) and a
+``fakeram_256x64`` is 16.72 um by 42 um (702.24 um2). The 16 large and 2
+small macros take 23,876 um2. With about 7,000 um2 of cells, 56% utilization
+needs 55,136 um2, a core about 235 um square. The first synthesis replaces the
+cell estimate, and the outline, with its aspect between 1.0 and 1.3, is fixed
+at RTL freeze.
+
+Two macro rows, each 84 um tall, leave a band of 67 um between them. The
+south row is the widest. Its west zone, nine macro columns, five pin channels
+and a 10 um east zone need 25 + 9 x 16.72 + 5 x 10 + 10 = 235.5 um, which
+matches the width that the utilization gives. The north row needs 25 + 8 x
+16.72 + 4 x 10 = 198.8 um.
+
+Pins per edge
+-------------
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 14 56 10 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch
+   * - West
+     - ``south_rx_*`` (580), ``north_tx_*`` (580)
+     - 1,160
+     - 0.20 um
+   * - East
+     - ``local_*``
+     - 292
+     - 0.80 um
+   * - North
+     - ``time_*`` (65), ``ring_*`` (131)
+     - 196
+     - 1.20 um
+   * - South
+     - ``clk_in``, ``scan_clk``, ``div_sync``, ``rst_*``, ``scan_*``
+     - 41
+     -
+
+The west edge pins are placed on M4, whose 48 nm pitch gives about four
+tracks per pin, and the north edge pins on M5.
+
+Floorplan
+=========
+
+Both macro rows lie flush with the north and south core edges. Every macro
+has its pins on one long side, and each is oriented so that its pins face the
+logic that uses them, with facing pairs across a 10 um pin channel. The south
+row holds, from the west, the four bypass banks, the two descriptor macros
+stacked in one column, and reorder banks 0 to 3. The north row holds reorder
+banks 4 to 11.
+
+A 25 um zone along the west edge holds the MAC port registers and gearboxes,
+with the south RX pins on its lower half and the north TX pins on its upper
+half. The band between the rows carries the data flow from the local ingress
+at its east end, through the scheduler in the middle, to the merge and framer
+at its west end beside the bypass banks. The reorder read mux lies in the band
+below the middle of the north row, with a register stage beside each bank
+pair. The clock generator sits at the centre of the band, and ``clk_in``
+enters at the middle of the south edge.
+
+Signals route on M1 to M7, and they also run over the macros, whose
+obstructions stop at M4. The power grid has followpins on M1 and M2, straps
+on M5 and M6, and a mesh on M8 and M9, which brings the supply in through
+block pins on M9. Cells are LVT, with SLVT only where timing repair needs it.
+
+Verification
+============
+
+The self-checking top-level testbench is written from this specification and
+the Deodar-ULS Interface. You select one of the runs below with ``+test=NAME``,
+and the Deodar-ULS Design Review refers to them by name.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it shows
+   * - workload
+     - Sustained mixed traffic, prints ``FIGURE north_throughput_pct`` and
+       gives the activity for power
+   * - cut_through
+     - Latency with no local section in flight, prints ``FIGURE
+       cut_through_cycles``
+   * - deadlines
+     - Window close order, margin override, streams of different margins,
+       local traffic only, window drops
+   * - stalls
+     - ``north_tx_tready`` stalls, one while the time bus moves on by more
+       than 2^23 ns
+   * - errors
+     - Header errors, overflow, cut frames, short and long sections
+   * - symbol
+     - One symbol of six streams at 273 PRBs split into many sections
+   * - one_beat
+     - Back-to-back one-beat sections from one queue, and 512 one-PRB
+       sections
+   * - ring
+     - Register accesses, forwarding, a second request while one is pending
+   * - dividers
+     - ``div_sync`` from every divider state, with every reset asserted
+   * - resets_alone
+     - Each reset alone in mid-traffic, and an access in the first cycle
+       after it ends
+   * - resets_together
+     - Resets together at their minimum length from a random start state
+   * - reset_phases
+     - Each reset in each cycle of a transfer between clocks
+
+``north_throughput_pct`` is the number of north beats as a percentage of the
+``clk_qtr`` cycles in the measured window, with ``north_tx_tready`` high and
+traffic waiting, and it must be at least 100. ``cut_through_cycles`` is the
+worst first-beat latency in ``clk_qtr`` cycles, and it must be at most 7.
