@@ -1,0 +1,732 @@
+#!/usr/bin/env python3
+# Deodar-ULS reference model and vector generator
+
+import argparse
+import filecmp
+import os
+import random
+import sys
+import tempfile
+
+# Formats
+MAC_BEAT_BYTES = 64
+LOCAL_BEAT_BYTES = 32
+MAX_FRAME_BEATS = 141
+LOCAL_HEADER_BYTES = 8
+NORTH_HEADER_BYTES = 22
+MAX_SECTION_BYTES = 8191
+TIME_MASK = (1 << 24) - 1
+
+# Registers
+REG_ID = 0x000
+REG_CONTROL = 0x004
+REG_STATUS = 0x008
+REG_DST_MAC_LO = 0x010
+REG_DST_MAC_HI = 0x014
+REG_SRC_MAC_LO = 0x018
+REG_SRC_MAC_HI = 0x01C
+REG_COUNTER = 0x040
+REG_STREAM = 0x100
+
+# Counter indexes
+COUNT_SOUTH_ACCEPTED = 0
+COUNT_SOUTH_HEADER_DROP = 1
+COUNT_SOUTH_OVERFLOW_DROP = 2
+COUNT_SOUTH_RESET_DROP = 3
+COUNT_NORTH_BYPASS_SENT = 4
+COUNT_LOCAL_ACCEPTED = 5
+COUNT_LOCAL_REJECTED = 6
+COUNT_LOCAL_RESET_DROP = 7
+COUNT_LOCAL_SENT = 8
+COUNT_WINDOW_DROP = 9
+COUNT_LOCAL_ERROR = 10
+COUNT_REORDER_WAIT = 11
+EVENT_COUNTERS = 12
+
+# Vector line kinds
+OP_WRITE = 1
+OP_READ = 2
+OP_END = 3
+OP_TIME_LOW = 4
+OP_TIME_HIGH = 5
+
+# South frame flags
+SOUTH_ACCEPTED = 1
+SOUTH_CUT = 2
+SOUTH_GAP = 4
+SOUTH_MAY_OVERFLOW = 8
+
+# Section flags
+SECTION_ACCEPTED = 1
+SECTION_BAD = 2
+SECTION_MUST_SEND = 4
+SECTION_AT_ONCE = 8
+
+# Expected frame kinds
+FRAME_BYPASS = 1
+FRAME_LOCAL = 2
+
+# Counter check modes
+CHECK_TALLY = 0
+CHECK_EXACT = 1
+
+DST_MAC = 0x02A0C9101101
+SRC_MAC = 0x02A0C9202202
+
+
+def beats_of(data, width):
+    """Split a byte string into (tdata, tkeep, tlast) beats, byte i of a beat in bits 8i+7:8i."""
+    beats = []
+    for start in range(0, max(len(data), 1), width):
+        chunk = data[start:start + width]
+        keep = (1 << len(chunk)) - 1
+        last = start + width >= len(data)
+        beats.append((int.from_bytes(chunk, "little"), keep, last))
+    return beats
+
+
+class Config:
+    """Register state that the bench writes over the ring."""
+
+    def __init__(self, queues):
+        self.queues = queues
+        self.local_enable = 0
+        self.dst_mac = 0
+        self.src_mac = 0
+        self.valid = [0] * queues
+        self.eaxc = [0] * queues
+        self.offset = [0] * queues
+        self.margin = [0] * queues
+
+    def write(self, address, data):
+        if address == REG_CONTROL:
+            self.local_enable = data & 1
+        elif address == REG_DST_MAC_LO:
+            self.dst_mac = (self.dst_mac & ~0xFFFFFFFF) | data
+        elif address == REG_DST_MAC_HI:
+            self.dst_mac = (self.dst_mac & 0xFFFFFFFF) | ((data & 0xFFFF) << 32)
+        elif address == REG_SRC_MAC_LO:
+            self.src_mac = (self.src_mac & ~0xFFFFFFFF) | data
+        elif address == REG_SRC_MAC_HI:
+            self.src_mac = (self.src_mac & 0xFFFFFFFF) | ((data & 0xFFFF) << 32)
+        elif REG_STREAM <= address < REG_STREAM + 16 * self.queues:
+            queue, field = divmod(address - REG_STREAM, 16)
+            if field == 0:
+                self.valid[queue] = data >> 31
+                self.eaxc[queue] = data & 0xFFFF
+            elif field == 4:
+                self.offset[queue] = data & TIME_MASK
+            elif field == 8:
+                self.margin[queue] = data & TIME_MASK
+
+    def lookup(self, eaxc):
+        for queue in range(self.queues):
+            if self.valid[queue] and self.eaxc[queue] == eaxc:
+                return queue
+        return None
+
+    def reset(self):
+        self.__init__(self.queues)
+
+
+def south_header_ok(data):
+    """Header check on the first south beat."""
+    first = data[:MAC_BEAT_BYTES]
+    if len(first) < 60:
+        return False
+    if first[12:14] == b"\xae\xfe" and first[14] >> 4 == 1:
+        return True
+    return first[12:14] == b"\x81\x00" and first[16:18] == b"\xae\xfe" and first[18] >> 4 == 1
+
+
+def north_local_frame(config, queue, sequence, payload):
+    """North frame of one local section: Ethernet and eCPRI headers, then the U-plane bytes."""
+    header = config.dst_mac.to_bytes(6, "big") + config.src_mac.to_bytes(6, "big")
+    header += b"\xae\xfe\x10\x00" + (len(payload) + 4).to_bytes(2, "big")
+    header += config.eaxc[queue].to_bytes(2, "big") + bytes([sequence & 0xFF, 0x80])
+    return header + payload
+
+
+def south_frame_bytes(rng, length, vlan=False, revision=1, ethertype=0xAEFE, source=None):
+    """A cut-through frame with a recognisable body, never using the local source address."""
+    source = source if source is not None else 0x0C0000000000 | rng.getrandbits(24)
+    header = rng.getrandbits(48).to_bytes(6, "big") + source.to_bytes(6, "big")
+    if vlan:
+        header += b"\x81\x00" + rng.getrandbits(12).to_bytes(2, "big")
+    header += ethertype.to_bytes(2, "big") + bytes([(revision << 4) | rng.getrandbits(4), 0x00])
+    body = bytes(rng.getrandbits(8) for _ in range(max(length - len(header), 0)))
+    return (header + body)[:length]
+
+
+class Scenario:
+    """Stimulus and expected results of one bench run."""
+
+    def __init__(self, name, queues, seed):
+        self.name = name
+        self.queues = queues
+        self.rng = random.Random(seed)
+        self.config = Config(queues)
+        self.ring = []
+        self.south = []
+        self.sections = []
+        self.frames = []
+        self.north_beats = []
+        self.sequence = [0] * queues
+        self.counts = [0] * EVENT_COUNTERS
+        self.exact = set()
+
+    # Ring programme
+    def write(self, address, data):
+        self.ring.append((OP_WRITE, address, data))
+        self.config.write(address, data)
+
+    def read(self, address, data):
+        self.ring.append((OP_READ, address, data))
+
+    def end_block(self):
+        self.ring.append((OP_END, 0, 0))
+
+    def time_start(self, value):
+        self.ring.append((OP_TIME_LOW, 0, value & 0xFFFFFFFF))
+        self.ring.append((OP_TIME_HIGH, 0, value >> 32))
+
+    def base_config(self, streams, after_reset=True):
+        """Identity, addresses, stream table, then open the local port."""
+        self.read(REG_ID, 0xD0DA0100 | self.queues)
+        if after_reset:
+            self.read(REG_STATUS, 1)
+            self.write(REG_STATUS, 1)
+        self.read(REG_STATUS, 0)
+        self.write(REG_DST_MAC_LO, DST_MAC & 0xFFFFFFFF)
+        self.write(REG_DST_MAC_HI, DST_MAC >> 32)
+        self.write(REG_SRC_MAC_LO, SRC_MAC & 0xFFFFFFFF)
+        self.write(REG_SRC_MAC_HI, SRC_MAC >> 32)
+        for queue, (eaxc, offset, margin) in streams.items():
+            self.stream(queue, eaxc, offset, margin)
+        self.write(REG_CONTROL, 1)
+        self.read(REG_CONTROL, 1)
+
+    def stream(self, queue, eaxc, offset, margin, valid=1):
+        self.write(REG_STREAM + 16 * queue, (valid << 31) | eaxc)
+        self.write(REG_STREAM + 16 * queue + 4, offset)
+        self.write(REG_STREAM + 16 * queue + 8, margin)
+
+    # South frames
+    def south_frame(self, data, group, idle=0, tuser=0, gap=False, may_overflow=False):
+        beats = beats_of(data, MAC_BEAT_BYTES)
+        flags = SOUTH_GAP if gap else 0
+        flags |= SOUTH_MAY_OVERFLOW if may_overflow else 0
+        frame = None
+        if south_header_ok(data):
+            flags |= SOUTH_ACCEPTED
+            cut = len(beats) > MAX_FRAME_BEATS
+            flags |= SOUTH_CUT if cut else 0
+            frame = len(self.frames)
+            self.frames.append((FRAME_BYPASS, 1 if (tuser or cut) else 0, 0, 0, len(self.south), 0,
+                                min(len(beats), MAX_FRAME_BEATS)))
+            if not may_overflow:
+                self.counts[COUNT_SOUTH_ACCEPTED] += 1
+                self.counts[COUNT_NORTH_BYPASS_SENT] += 1
+        else:
+            self.counts[COUNT_SOUTH_HEADER_DROP] += 1
+        self.south.append(dict(group=group, flags=flags, idle=idle, tuser=tuser, beats=beats,
+                               frame=frame if frame is not None else 0xFFFF))
+        return frame
+
+    def good_south(self, group, length, idle=0, vlan=False, tuser=0, may_overflow=False):
+        return self.south_frame(south_frame_bytes(self.rng, length, vlan), group, idle, tuser,
+                                may_overflow=may_overflow)
+
+    # Local sections
+    def section(self, eaxc, symbol, length, group, idle=0, sent=None, tuser=0, flags=0, field=None,
+                uplane=None):
+        """One section: sent bytes of U-plane (default length) under a header whose length field is field."""
+        sent = length if sent is None else sent
+        field = length if field is None else field
+        uplane = uplane if uplane is not None else bytes(self.rng.getrandbits(8) for _ in range(sent))
+        header = eaxc.to_bytes(2, "big") + (symbol & TIME_MASK).to_bytes(3, "big")
+        header += field.to_bytes(2, "big") + b"\x00"
+        beats = beats_of(header + uplane, LOCAL_BEAT_BYTES)
+        queue = self.config.lookup(eaxc)
+        accepted = self.config.local_enable and queue is not None and 1 <= field <= MAX_SECTION_BYTES
+        deadline = urgency = 0
+        frame = 0xFFFF
+        if accepted:
+            flags |= SECTION_ACCEPTED
+            self.counts[COUNT_LOCAL_ACCEPTED] += 1
+            payload = (uplane + bytes(field))[:field]
+            bad = tuser or len(uplane) != field
+            if bad:
+                flags |= SECTION_BAD
+                self.counts[COUNT_LOCAL_ERROR] += 1
+            deadline = (symbol + self.config.offset[queue]) & TIME_MASK
+            urgency = (deadline - self.config.margin[queue]) & TIME_MASK
+            frame = len(self.frames)
+            north = beats_of(north_local_frame(self.config, queue, self.sequence[queue], payload),
+                             MAC_BEAT_BYTES)
+            self.frames.append((FRAME_LOCAL, 1 if bad else 0, queue, self.sequence[queue],
+                                len(self.sections), len(self.north_beats), len(north)))
+            self.north_beats.extend((data, keep, last, bad and last) for data, keep, last in north)
+            self.sequence[queue] += 1
+            self.counts[COUNT_LOCAL_SENT] += 1
+        else:
+            queue = queue if queue is not None else 0
+            self.counts[COUNT_LOCAL_REJECTED] += 1
+        self.sections.append(dict(group=group, flags=flags, queue=queue, idle=idle, tuser=tuser,
+                                  beats=beats, deadline=deadline, urgency=urgency, frame=frame))
+        return len(self.sections) - 1
+
+    # Output files
+    def dump(self, folder):
+        script = "model/deodar_model.py"
+        title = f"// Generated by {script} for the {self.name} run, do not edit"
+        files = {}
+
+        files["ring"] = [f"{kind:02x}{address:04x}{data:08x}" for kind, address, data in self.ring]
+
+        lines, beats = [], []
+        for frame in self.south:
+            first = len(beats)
+            for index, (data, keep, last) in enumerate(frame["beats"]):
+                control = (1 if last else 0) | ((frame["tuser"] << 1) if last else 0)
+                beats.append(f"{control:02x}{keep:016x}{data:0128x}")
+            lines.append(f"{frame['group']:02x}{frame['flags']:02x}{first:04x}{len(frame['beats']):04x}"
+                         f"{frame['idle']:04x}{frame['frame']:04x}")
+        files["south_frames"] = lines
+        files["south_beats"] = beats
+
+        lines, beats = [], []
+        for section in self.sections:
+            first = len(beats)
+            for data, keep, last in section["beats"]:
+                control = (1 if last else 0) | ((section["tuser"] << 1) if last else 0)
+                beats.append(f"{control:02x}{keep:08x}{data:064x}")
+            lines.append(f"{section['group']:02x}{section['flags']:02x}{section['queue']:02x}00"
+                         f"{first:04x}{len(section['beats']):04x}{section['idle']:04x}"
+                         f"{section['deadline']:06x}{section['urgency']:06x}{section['frame']:04x}")
+        files["sections"] = lines
+        files["local_beats"] = beats
+
+        files["frames"] = [f"{kind:02x}{flags:02x}{queue:02x}{sequence & 0xFF:02x}{source:04x}{first:04x}{count:04x}"
+                           for kind, flags, queue, sequence, source, first, count in self.frames]
+        files["north_beats"] = [f"{(1 if last else 0) | (2 if bad else 0):02x}{keep:016x}{data:0128x}"
+                                for data, keep, last, bad in self.north_beats]
+        files["counters"] = [f"{CHECK_EXACT if index in self.exact else CHECK_TALLY:02x}{value & 0xFFFFFFFF:08x}"
+                             for index, value in enumerate(self.counts)]
+
+        for kind, lines in files.items():
+            path = os.path.join(folder, f"{self.name}_{kind}.hex")
+            with open(path, "w") as handle:
+                handle.write(title + "\n")
+                handle.write("\n".join(lines + ["0" * (len(lines[0]) if lines else 2)]) + "\n")
+
+
+def exact_all(scenario):
+    scenario.exact = set(range(EVENT_COUNTERS)) - {COUNT_REORDER_WAIT}
+
+
+def symbol_streams(count, offset, margin):
+    return {queue: (0x0100 + 0x11 * queue, offset, margin) for queue in range(count)}
+
+
+# Runs
+def workload(queues):
+    scenario = Scenario("workload", queues, 101)
+    start = 1_000_000
+    scenario.time_start(start)
+    streams = symbol_streams(6, 300_000, 50_000)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+
+    # Group 1: cut-through traffic at about half the port rate
+    for _ in range(70):
+        scenario.good_south(1, rng.randint(60, 1500), idle=rng.randint(0, 12), vlan=rng.random() < 0.3)
+
+    # Group 2: local sections of six streams, round robin, without idle cycles
+    for index in range(60):
+        queue = index % 6
+        scenario.section(streams[queue][0], start + 4_000 + 50 * index, rng.randint(200, 2500), 2)
+
+    exact_all(scenario)
+    return scenario
+
+
+def cut_through(queues):
+    scenario = Scenario("cut_through", queues, 102)
+    scenario.time_start(2_000_000)
+    scenario.base_config({})
+    scenario.end_block()
+    rng = scenario.rng
+
+    # Group 1: isolated frames of every size class
+    for length in (60, 64, 65, 127, 128, 129, 200, 1000, 1500, 9000, 9024, 61, 300):
+        scenario.good_south(1, length, idle=30, vlan=rng.random() < 0.4)
+
+    # Group 2: back-to-back frames
+    for _ in range(20):
+        scenario.good_south(2, rng.choice((60, 64, 100, 190, 256, 700)), idle=0)
+
+    exact_all(scenario)
+    return scenario
+
+
+def deadlines(queues):
+    scenario = Scenario("deadlines", queues, 103)
+    scenario.time_start(40_000)
+    streams = {
+        0: (0x0A00, 40_000, 41_500),
+        1: (0x0A01, 1_000, 1_000),
+        2: (0x0A02, 2_000, 1_000),
+        3: (0x0A03, 15_000, 10_000),
+        4: (0x0A04, 30_000, 500),
+        5: (0x0A05, 30_000, 500),
+        6: (0x0A06, 500_000, 1_000),
+    }
+    scenario.base_config(streams)
+    scenario.end_block()
+
+    # Groups 1 to 3: five long sections against one with a close window
+    scenario.good_south(1, 20 * 64)
+    for _ in range(5):
+        scenario.section(0x0A00, 60_000, 8191, 2)
+    scenario.section(0x0A01, 59_000, 1000, 2, flags=SECTION_MUST_SEND)
+    for _ in range(3):
+        scenario.good_south(3, 20 * 64)
+
+    # Groups 4 to 6: two margins against waiting cut-through frames
+    scenario.good_south(4, 30 * 64)
+    scenario.section(0x0A02, 68_000, 2000, 5, flags=SECTION_MUST_SEND)
+    scenario.section(0x0A03, 60_000, 2000, 5, flags=SECTION_MUST_SEND)
+    for _ in range(4):
+        scenario.good_south(6, 12 * 64)
+
+    # Groups 7 and 8: window-close order without urgency
+    scenario.good_south(7, 30 * 64)
+    scenario.section(0x0A04, 60_000, 1500, 8)
+    scenario.section(0x0A05, 55_000, 1500, 8)
+
+    # Group 9: one section while nothing else waits
+    scenario.section(0x0A06, 80_000, 700, 9, flags=SECTION_AT_ONCE)
+
+    exact_all(scenario)
+    return scenario
+
+
+def stalls(queues):
+    scenario = Scenario("stalls", queues, 104)
+    start = 3_000_000
+    scenario.time_start(start)
+    streams = symbol_streams(4, 100_000, 20_000)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+
+    # Groups 1 and 2: mixed traffic under random stalls
+    for _ in range(40):
+        scenario.good_south(1, rng.randint(60, 900), idle=rng.randint(0, 20), vlan=rng.random() < 0.2)
+    for index in range(40):
+        scenario.section(streams[index % 4][0], start + 10_000 + 40 * index, rng.randint(30, 1200), 2)
+
+    # Groups 3 to 5: a long stall while the time bus moves on by more than 2^23 ns
+    scenario.good_south(3, 100 * 64)
+    for index in range(8):
+        scenario.section(streams[index % 4][0], start + 30_000, rng.randint(500, 1500), 4)
+    for _ in range(2):
+        scenario.good_south(5, 10 * 64)
+
+    # Groups 6 to 8: dropped sections give their blocks back to a waiting long section
+    jumped = start + 28_000 + 200 * 65_536
+    scenario.good_south(6, 100 * 64)
+    for _ in range(4):
+        scenario.section(streams[0][0], jumped + 100_000, 8191, 7, flags=SECTION_MUST_SEND)
+    for _ in range(4):
+        scenario.section(streams[1][0], jumped - 94_000, 3000, 7)
+    scenario.section(streams[2][0], jumped + 100_000, 8191, 8, flags=SECTION_MUST_SEND)
+
+    scenario.exact = {COUNT_SOUTH_HEADER_DROP, COUNT_LOCAL_ACCEPTED, COUNT_LOCAL_REJECTED, COUNT_LOCAL_ERROR,
+                      COUNT_SOUTH_OVERFLOW_DROP, COUNT_SOUTH_RESET_DROP, COUNT_LOCAL_RESET_DROP,
+                      COUNT_SOUTH_ACCEPTED, COUNT_NORTH_BYPASS_SENT}
+    return scenario
+
+
+def errors(queues):
+    scenario = Scenario("errors", queues, 105)
+    scenario.time_start(4_000_000)
+    streams = {0: (0x0100, 200_000, 10_000), 1: (0x0200, 200_000, 10_000), 2: (0x0100, 200_000, 10_000)}
+    scenario.base_config(streams)
+    scenario.stream(3, 0x0300, 200_000, 10_000, valid=0)
+    scenario.end_block()
+    rng = scenario.rng
+
+    # Group 1: header checks, error marks, a cut frame and a gap
+    good = lambda length, **more: south_frame_bytes(rng, length, **more)
+    scenario.south_frame(good(300), 1, idle=4)
+    scenario.south_frame(good(300, ethertype=0x0800), 1, idle=4)
+    scenario.south_frame(good(300, revision=2), 1, idle=4)
+    scenario.south_frame(good(300, revision=0), 1, idle=4)
+    scenario.south_frame(good(300, vlan=True), 1, idle=4)
+    scenario.south_frame(good(300, vlan=True, ethertype=0x88F7), 1, idle=4)
+    scenario.south_frame(good(300, vlan=True, revision=3), 1, idle=4)
+    scenario.south_frame(good(59), 1, idle=4)
+    scenario.south_frame(good(60), 1, idle=4)
+    scenario.south_frame(good(64, vlan=True), 1, idle=4)
+    scenario.south_frame(good(400), 1, idle=4, tuser=1)
+    scenario.south_frame(good(59, vlan=True), 1, idle=4)
+    scenario.south_frame(good(145 * 64 - 10), 1, idle=4)
+    scenario.south_frame(good(142 * 64), 1, idle=4, tuser=1)
+    scenario.south_frame(good(700), 1, idle=4, gap=True)
+    scenario.south_frame(good(200, ethertype=0x8100), 1, idle=4)
+    scenario.south_frame(good(100), 1, idle=0)
+
+    # Group 2: overflow while the north port stalls
+    for _ in range(10):
+        scenario.good_south(2, 40 * 64, may_overflow=True)
+
+    # Group 3: rejected, short, long and marked sections
+    symbol = 4_010_000
+    scenario.section(0x0100, symbol, 500, 3)
+    scenario.section(0x0999, symbol, 500, 3)
+    scenario.section(0x0300, symbol, 500, 3)
+    scenario.section(0x0100, symbol, 0, 3, sent=40)
+    scenario.section(0x0100, symbol, 8192, 3, sent=100)
+    scenario.section(0x0200, symbol, 9000, 3, sent=60)
+    scenario.section(0x0200, symbol, 300, 3, sent=250)
+    scenario.section(0x0200, symbol, 300, 3, sent=333)
+    scenario.section(0x0100, symbol, 120, 3, tuser=1)
+    scenario.section(0x0100, symbol, 1, 3)
+    scenario.section(0x0200, symbol, 24, 3)
+    scenario.section(0x0200, symbol, 25, 3)
+    scenario.section(0x0100, symbol, 8191, 3)
+    scenario.section(0x0200, symbol, 70, 3, sent=3)
+    scenario.section(0x0100, symbol, 640, 3)
+
+    scenario.exact = {COUNT_SOUTH_HEADER_DROP, COUNT_LOCAL_ACCEPTED, COUNT_LOCAL_REJECTED, COUNT_LOCAL_ERROR,
+                      COUNT_LOCAL_SENT, COUNT_WINDOW_DROP, COUNT_SOUTH_RESET_DROP, COUNT_LOCAL_RESET_DROP}
+    return scenario
+
+
+def symbol(queues):
+    scenario = Scenario("symbol", queues, 106)
+    start = 5_000_000
+    scenario.time_start(start)
+    streams = symbol_streams(queues, 400_000, 20_000)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+
+    # Groups 1 and 2: six streams of 273 PRBs in sections of varied size
+    scenario.good_south(1, 100 * 64)
+    plans = []
+    while len(plans) < 6:
+        left, plan = 273, []
+        while left:
+            size = min(left, rng.choice((1, 2, 4, 6, 12, 12, 16, 24, 50)))
+            plan.append(size)
+            left -= size
+        if len(plan) <= 28:
+            plans.append(plan)
+    for index in range(max(len(plan) for plan in plans)):
+        for queue, plan in enumerate(plans):
+            if index < len(plan):
+                scenario.section(streams[queue][0], start + 10_000, 28 * plan[index], 2)
+
+    # Groups 3 and 4: one-PRB sections in every descriptor entry
+    scenario.good_south(3, 100 * 64)
+    per_queue = 512 // queues
+    for index in range(per_queue * queues):
+        queue = index % queues
+        scenario.section(streams[queue][0], start + 20_000, 28, 4)
+
+    exact_all(scenario)
+    return scenario
+
+
+def one_beat(queues):
+    scenario = Scenario("one_beat", queues, 107)
+    start = 6_000_000
+    scenario.time_start(start)
+    streams = symbol_streams(2, 200_000, 10_000)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+
+    # Groups 1 and 2: sections queued behind a stall, then sent back to back
+    scenario.good_south(1, 40 * 64)
+    for index in range(100):
+        scenario.section(streams[0][0], start + 10_000, rng.randint(1, 24), 2)
+
+    # Group 3: sections from one queue while the port runs
+    for index in range(100):
+        scenario.section(streams[0][0], start + 12_000, rng.randint(1, 24), 3)
+
+    # Group 4: two queues and one-beat cut-through frames mixed
+    for index in range(60):
+        scenario.section(streams[index % 2][0], start + 14_000, rng.randint(1, 24), 4,
+                         idle=rng.randint(0, 3))
+    for _ in range(60):
+        scenario.good_south(5, 60 + rng.randint(0, 4), idle=rng.randint(0, 2))
+
+    exact_all(scenario)
+    return scenario
+
+
+def ring(queues):
+    scenario = Scenario("ring", queues, 108)
+    scenario.time_start(7_000_000)
+
+    # Block 0: reset values, then every field written and read back
+    scenario.read(REG_ID, 0xD0DA0100 | queues)
+    scenario.read(REG_CONTROL, 0)
+    scenario.read(REG_STATUS, 1)
+    scenario.write(REG_STATUS, 2)
+    scenario.read(REG_STATUS, 1)
+    scenario.write(REG_STATUS, 1)
+    scenario.read(REG_STATUS, 0)
+    scenario.write(REG_ID, 0x12345678)
+    scenario.read(REG_ID, 0xD0DA0100 | queues)
+    scenario.write(REG_CONTROL, 0xFFFFFFFF)
+    scenario.read(REG_CONTROL, 1)
+    scenario.write(REG_CONTROL, 0)
+    scenario.read(REG_CONTROL, 0)
+    for address, value, mask in ((REG_DST_MAC_LO, 0xDEADBEEF, 0xFFFFFFFF), (REG_DST_MAC_HI, 0xFFFFFFFF, 0xFFFF),
+                                 (REG_SRC_MAC_LO, 0x01234567, 0xFFFFFFFF), (REG_SRC_MAC_HI, 0xABCDEF89, 0xFFFF)):
+        scenario.write(address, value)
+        scenario.read(address, value & mask)
+    for queue in range(queues):
+        base = REG_STREAM + 16 * queue
+        scenario.write(base, 0xFFFF0000 | (0x1357 + queue))
+        scenario.write(base + 4, 0xFF000000 | (0x10203 * (queue + 1)))
+        scenario.write(base + 8, 0xFFFFFFFF - queue)
+        scenario.write(base + 12, 0xFFFFFFFF)
+    for queue in range(queues):
+        base = REG_STREAM + 16 * queue
+        scenario.read(base, 0x80000000 | (0x1357 + queue))
+        scenario.read(base + 4, (0x10203 * (queue + 1)) & TIME_MASK)
+        scenario.read(base + 8, (0xFFFFFFFF - queue) & TIME_MASK)
+        scenario.read(base + 12, 0)
+    for index in range(EVENT_COUNTERS):
+        scenario.write(REG_COUNTER + 4 * index, 0x01010101 * (index + 1))
+    for index in range(EVENT_COUNTERS):
+        scenario.read(REG_COUNTER + 4 * index, 0x01010101 * (index + 1))
+    for address in (0x00C, 0x020, 0x03C, 0x070, 0x0FC, REG_STREAM + 16 * queues, 0xFFC):
+        scenario.write(address, 0xFFFFFFFF)
+        scenario.read(address, 0)
+    for index in range(EVENT_COUNTERS):
+        scenario.write(REG_COUNTER + 4 * index, 0)
+    scenario.end_block()
+
+    # Block 1: working configuration
+    scenario.config.reset()
+    scenario.base_config(symbol_streams(2, 200_000, 10_000), after_reset=False)
+    scenario.end_block()
+
+    # Block 2: counter wrap
+    scenario.write(REG_COUNTER + 4 * COUNT_SOUTH_ACCEPTED, 0xFFFFFFFF)
+    scenario.end_block()
+    scenario.good_south(1, 200)
+
+    # Group 2: one-beat frames while a counter is written
+    for _ in range(120):
+        scenario.good_south(2, 60)
+
+    # Group 3: local traffic after the ring checks
+    for index in range(6):
+        scenario.section(0x0100 + 0x11 * (index % 2), 7_010_000, 100 + 10 * index, 3)
+
+    scenario.exact = {COUNT_SOUTH_HEADER_DROP, COUNT_LOCAL_ACCEPTED, COUNT_LOCAL_REJECTED, COUNT_LOCAL_ERROR,
+                      COUNT_LOCAL_SENT, COUNT_WINDOW_DROP}
+    return scenario
+
+
+def dividers(queues):
+    scenario = Scenario("dividers", queues, 109)
+    scenario.time_start(8_000_000)
+    streams = symbol_streams(2, 200_000, 10_000)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+
+    # Groups 1 to 5: a frame and a section after each strobe
+    for group in range(1, 6):
+        scenario.good_south(group, rng.randint(100, 600))
+        scenario.section(streams[0][0], 8_010_000, rng.randint(40, 300), group)
+    return scenario
+
+
+def resets(name, queues, seed, rounds):
+    """Traffic for the reset runs: one group of frames and sections for each round."""
+    scenario = Scenario(name, queues, seed)
+    start = 9_000_000
+    scenario.time_start(start)
+    streams = symbol_streams(4, 300_000, 20_000)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+    for round_index in range(rounds):
+        group = 2 * round_index + 1
+        scenario.good_south(group, 40 * 64)
+        for _ in range(6):
+            scenario.good_south(group, rng.randint(60, 1000), idle=rng.randint(0, 4))
+        for index in range(8):
+            scenario.section(streams[index % 4][0], start + 200_000, rng.randint(100, 1500), group + 1)
+    return scenario
+
+
+BUILDERS = {
+    "workload": workload,
+    "cut_through": cut_through,
+    "deadlines": deadlines,
+    "stalls": stalls,
+    "errors": errors,
+    "symbol": symbol,
+    "one_beat": one_beat,
+    "ring": ring,
+    "dividers": dividers,
+    "resets_alone": lambda queues: resets("resets_alone", queues, 110, 6),
+    "resets_together": lambda queues: resets("resets_together", queues, 111, 6),
+    "reset_phases": lambda queues: resets("reset_phases", queues, 112, 12),
+}
+
+
+def generate(folder, queues):
+    os.makedirs(folder, exist_ok=True)
+    for name, builder in BUILDERS.items():
+        scenario = builder(queues)
+        scenario.dump(folder)
+        print(f"model: {name}: {len(scenario.south)} south frames, {len(scenario.sections)} sections, "
+              f"{len(scenario.frames)} north frames")
+
+
+def check(folder, queues):
+    with tempfile.TemporaryDirectory() as fresh:
+        generate(fresh, queues)
+        names = sorted(name for name in os.listdir(fresh))
+        stale = sorted(name for name in os.listdir(folder) if name.endswith(".hex") and name not in names)
+        differ = [name for name in names if not os.path.exists(os.path.join(folder, name))
+                  or not filecmp.cmp(os.path.join(folder, name), os.path.join(fresh, name), shallow=False)]
+    for name in differ:
+        print(f"model: {name} differs from a fresh generation")
+    for name in stale:
+        print(f"model: {name} is not generated any more")
+    if differ or stale:
+        print("model: VECTORS STALE")
+        return 1
+    print(f"model: {len(names)} vector files match a fresh generation")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the Deodar-ULS bench vectors.")
+    parser.add_argument("--out", default="tests/cases", help="folder for the vector files")
+    parser.add_argument("--check", action="store_true", help="compare the folder with a fresh generation")
+    parser.add_argument("--queues", type=int, default=8, help="NUM_QUEUES of the design")
+    arguments = parser.parse_args()
+    if arguments.check:
+        return check(arguments.out, arguments.queues)
+    generate(arguments.out, arguments.queues)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

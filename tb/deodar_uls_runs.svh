@@ -1,0 +1,741 @@
+// Deodar-ULS bench runs
+
+  // Wait for the falling clk_in edge ahead of a rising edge of the given phase
+  task automatic at_phase(input int phase);
+    do begin
+      @(negedge clk_in);
+    end while (((cycle + 1 - qtr_origin) & 3) != phase);
+  endtask
+
+  task automatic pulse_reset(input int which, input int cycles);
+    @(negedge clk_in);
+    case (which)
+      0: rst_in_n = 1'b0;
+      1: rst_half_n = 1'b0;
+      2: rst_qtr_n = 1'b0;
+      default: rst_ring_n = 1'b0;
+    endcase
+    repeat (cycles) @(negedge clk_in);
+    case (which)
+      0: rst_in_n = 1'b1;
+      1: rst_half_n = 1'b1;
+      2: rst_qtr_n = 1'b1;
+      default: rst_ring_n = 1'b1;
+    endcase
+  endtask
+
+  task automatic wait_north_open(input int beats, input int kind);
+    int waited;
+    waited = 0;
+    while (!(north_active && north_beat >= beats && (kind == 0 || north_kind == kind)) && waited < 20000) begin
+      @(posedge clk_in);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail("no north frame opened for the reset");
+    end
+  endtask
+
+  task automatic wait_local_mid_section(input int beats);
+    int waited;
+    waited = 0;
+    while (!(local_section >= 0 && local_beat >= beats && local_beat + 2 < section_length(local_section))
+           && waited < 20000) begin
+      @(posedge clk_in);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail("no local section in progress for the reset");
+    end
+  endtask
+
+  // Reconfigure after a core reset, with a waiting section taken as the port opens
+  task automatic reconfigure(input int local_group);
+    wait_cycles(20);
+    if (local_group > 0) begin
+      send_local(local_group);
+    end
+    ring_block(0);
+  endtask
+
+  task automatic expect_ports_open(input string what);
+    wait_cycles(60);
+    if (south_rx_tready !== 1'b1) begin
+      fail($sformatf("%s: south_rx_tready did not rise after the resets", what));
+    end
+  endtask
+
+  // Sustained mixed traffic
+  task automatic run_workload();
+    $display("workload: bring-up and configuration");
+    bring_up();
+    order_checks_on = 1'b1;
+    expect_local_stall = 1'b1;
+
+    $display("workload: cut-through frames and six local streams");
+    throughput_on = 1'b1;
+    send_south(1);
+    send_local(2);
+    wait_drivers(200000, "workload");
+    throughput_on = 1'b0;
+    drain("workload");
+
+    if (throughput_cycles < 500) begin
+      fail($sformatf("workload: only %0d clk_qtr cycles with traffic waiting", throughput_cycles));
+    end
+    $display("workload: %0d beats in %0d clk_qtr cycles with traffic waiting", throughput_beats, throughput_cycles);
+    $display("FIGURE north_throughput_pct %0.2f", 100.0 * real'(throughput_beats) / real'(throughput_cycles));
+    check_counters(1'b1);
+  endtask
+
+  // Cut-through latency with no local section in flight
+  task automatic run_cut_through();
+    $display("cut_through: bring-up and configuration");
+    bring_up();
+    order_checks_on = 1'b1;
+
+    $display("cut_through: isolated frames");
+    send_south(1);
+    drain("cut_through: isolated frames");
+
+    $display("cut_through: back-to-back frames");
+    send_south(2);
+    drain("cut_through: back-to-back frames");
+
+    if (cut_through_frames != tally_bypass_sent) begin
+      fail($sformatf("cut_through: latency measured on %0d of %0d frames", cut_through_frames, tally_bypass_sent));
+    end
+    $display("FIGURE cut_through_cycles %0d", max_cut_through);
+    check_counters(1'b1);
+  endtask
+
+  // Deadlines, margins and the pick order
+  task automatic run_deadlines();
+    $display("deadlines: bring-up and configuration");
+    bring_up();
+    order_checks_on = 1'b1;
+    expect_north_stall = 1'b1;
+
+    $display("deadlines: five long sections against one with a close window");
+    wait_time(50_000);
+    set_ready(1'b0);
+    send_south(1);
+    wait_cycles(100);
+    send_local(2);
+    send_south(3);
+    wait_drivers(20000, "deadlines: long sections");
+    wait_time(58_600);
+    set_ready(1'b1);
+    drain("deadlines: long sections");
+
+    $display("deadlines: two margins against waiting cut-through frames");
+    wait_time(62_500);
+    set_ready(1'b0);
+    send_south(4);
+    wait_cycles(100);
+    send_local(5);
+    send_south(6);
+    wait_drivers(20000, "deadlines: two margins");
+    wait_time(66_000);
+    set_ready(1'b1);
+    drain("deadlines: two margins");
+
+    $display("deadlines: window-close order without urgency");
+    wait_time(67_500);
+    set_ready(1'b0);
+    send_south(7);
+    wait_cycles(100);
+    send_local(8);
+    wait_drivers(20000, "deadlines: window-close order");
+    wait_time(68_500);
+    set_ready(1'b1);
+    drain("deadlines: window-close order");
+
+    $display("deadlines: one section while nothing else waits");
+    send_local(9);
+    drain("deadlines: one section");
+    check_counters(1'b1);
+  endtask
+
+  // North stalls, a time jump and blocks given back by dropped sections
+  task automatic run_stalls();
+    longint start;
+    start = ring_time_start();
+    $display("stalls: bring-up and configuration");
+    bring_up();
+    order_checks_on = 1'b1;
+    expect_north_stall = 1'b1;
+    expect_local_stall = 1'b1;
+
+    $display("stalls: mixed traffic under random stalls");
+    ready_mode = 1;
+    ready_percent = 55;
+    local_gap_percent = 20;
+    send_south(1);
+    send_local(2);
+    drain("stalls: random stalls");
+    local_gap_percent = 0;
+
+    $display("stalls: the time bus moves on by more than 2^23 ns during a stall");
+    wait_time(start + 20_000);
+    set_ready(1'b0);
+    send_south(3);
+    wait_cycles(100);
+    send_local(4);
+    send_south(5);
+    wait_drivers(20000, "stalls: time jump");
+    wait_time(start + 24_000);
+    late_allowance = 0;
+    time_step = 65_536;
+    wait_cycles(800);
+    time_step = 4;
+    set_ready(1'b1);
+    drain("stalls: time jump");
+    late_allowance = 6;
+    if (tally_window_drop != 8) begin
+      fail($sformatf("stalls: %0d of 8 sections dropped after the time jump", tally_window_drop));
+    end
+
+    $display("stalls: dropped sections give their blocks to a waiting long section");
+    wait_time(start + 28_000 + 200 * 65_536);
+    set_ready(1'b0);
+    send_south(6);
+    wait_cycles(100);
+    send_local(7);
+    send_local(8);
+    wait_drivers(40000, "stalls: reorder buffer nearly full");
+    set_ready(1'b1);
+    drain("stalls: reorder buffer nearly full");
+    check_counters(1'b1);
+  endtask
+
+  // Header errors, overflow and bad sections
+  task automatic run_errors();
+    $display("errors: bring-up and configuration");
+    bring_up();
+    order_checks_on = 1'b1;
+    expect_north_stall = 1'b1;
+
+    $display("errors: south header checks, error marks and a cut frame");
+    send_south(1);
+    drain("errors: south headers");
+
+    $display("errors: bypass overflow while the north port stalls");
+    set_ready(1'b0);
+    send_south(2);
+    wait_drivers(20000, "errors: overflow");
+    wait_cycles(200);
+    set_ready(1'b1);
+    drain("errors: overflow");
+    if (tally_overflow_drop == 0) begin
+      fail("errors: no cut-through frame was dropped for overflow");
+    end
+
+    $display("errors: rejected, short, long and marked sections");
+    send_local(3);
+    drain("errors: local sections");
+    check_counters(1'b1);
+  endtask
+
+  // One symbol of six streams, then one-PRB sections in every descriptor
+  task automatic run_symbol();
+    $display("symbol: bring-up and configuration");
+    bring_up();
+    order_checks_on = 1'b1;
+    expect_north_stall = 1'b1;
+
+    $display("symbol: six streams at 273 PRBs held while the north port stalls");
+    set_ready(1'b0);
+    send_south(1);
+    wait_cycles(100);
+    send_local(2);
+    wait_drivers(20000, "symbol: the reorder buffer did not hold one symbol");
+    set_ready(1'b1);
+    drain("symbol: six streams");
+
+    $display("symbol: one-PRB sections in every descriptor entry");
+    set_ready(1'b0);
+    send_south(3);
+    wait_cycles(100);
+    send_local(4);
+    wait_drivers(20000, "symbol: the descriptors did not hold every one-PRB section");
+    set_ready(1'b1);
+    drain("symbol: one-PRB sections");
+    check_counters(1'b1);
+  endtask
+
+  // Back-to-back one-beat sections
+  task automatic run_one_beat();
+    $display("one_beat: bring-up and configuration");
+    bring_up();
+    order_checks_on = 1'b1;
+    expect_north_stall = 1'b1;
+    expect_local_stall = 1'b1;
+
+    $display("one_beat: one queue sent back to back after a stall");
+    set_ready(1'b0);
+    send_south(1);
+    wait_cycles(100);
+    send_local(2);
+    wait_cycles(1500);
+    set_ready(1'b1);
+    drain("one_beat: after a stall");
+
+    $display("one_beat: one queue while the port runs");
+    send_local(3);
+    drain("one_beat: running");
+
+    $display("one_beat: two queues and one-beat cut-through frames");
+    send_local(4);
+    send_south(5);
+    drain("one_beat: mixed");
+    check_counters(1'b1);
+  endtask
+
+  // Register ring
+  task automatic run_ring();
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [31:0] value;
+    bit timed_out;
+    int injected;
+    int before_request;
+    int before_response;
+    int total;
+
+    $display("ring: reset values and every register field");
+    bring_up();
+    clear_tallies();
+    order_checks_on = 1'b1;
+
+    $display("ring: working configuration");
+    ring_block(1);
+
+    $display("ring: a second request while one is pending");
+    ring_send_queue.push_back({NODE_ID, MASTER_ID, RING_OP_READ, 12'h010, 32'h0});
+    ring_send_queue.push_back({NODE_ID, MASTER_ID, RING_OP_WRITE, 12'h018, 32'h5555AAAA});
+    ring_wait_response(first, timed_out);
+    ring_wait_response(second, timed_out);
+    if (first[47:44] == RING_OP_ERROR) begin
+      value = first[31:0];
+      first = second;
+      second = {second[63:32], value};
+      second[47:44] = RING_OP_ERROR;
+      second[43:32] = 12'h018;
+    end
+    if (timed_out || first[47:44] != RING_OP_READ_RESPONSE || first[43:32] != 12'h010
+        || first[31:0] != dst_mac_shadow[31:0] || first[63:56] != MASTER_ID) begin
+      fail($sformatf("ring: response %h to the pending read", first));
+    end
+    if (second[47:44] != RING_OP_ERROR || second[43:32] != 12'h018 || second[31:0] != 0
+        || second[63:56] != MASTER_ID || second[55:48] != NODE_ID) begin
+      fail($sformatf("ring: response %h to the request sent while one was pending", second));
+    end
+    ring_expect(12'h018, src_mac_shadow[31:0]);
+
+    $display("ring: a request from another source");
+    ring_send({NODE_ID, 8'h33, RING_OP_READ, 12'h000, 32'h0});
+    ring_wait_response(first, timed_out);
+    if (timed_out || first[63:56] != 8'h33 || first[55:48] != NODE_ID || first[47:44] != RING_OP_READ_RESPONSE
+        || first[31:16] != 16'hD0DA) begin
+      fail($sformatf("ring: response %h to a request from node 33", first));
+    end
+
+    $display("ring: foreign flits in every cycle around a pending access");
+    injected = ring_forwarded;
+    ring_send_queue.push_back({NODE_ID, MASTER_ID, RING_OP_READ, 12'h004, 32'h0});
+    for (int index = 0; index < 40; index++) begin
+      case (index % 5)
+        0: ring_send_queue.push_back({8'h22, 8'h05, RING_OP_READ, 12'(index), 32'(index * 7)});
+        1: ring_send_queue.push_back({NODE_ID, 8'h05, RING_OP_READ_RESPONSE, 12'h004, 32'(index)});
+        2: ring_send_queue.push_back({NODE_ID, 8'h06, RING_OP_ERROR, 12'h008, 32'hFFFF0000});
+        3: ring_send_queue.push_back({8'hFF, NODE_ID, RING_OP_WRITE, 12'h100, 32'(index)});
+        default: ring_send_queue.push_back({NODE_ID, 8'h07, 4'h0, 12'h000, 32'(index)});
+      endcase
+    end
+    ring_wait_response(first, timed_out);
+    if (timed_out || first[47:44] != RING_OP_READ_RESPONSE || first[43:32] != 12'h004 || first[31:0] != 1) begin
+      fail($sformatf("ring: response %h to the read among foreign flits", first));
+    end
+    repeat (4) @(posedge ring_clk);
+    if (ring_forwarded - injected != 40) begin
+      fail($sformatf("ring: %0d of 40 foreign flits forwarded", ring_forwarded - injected));
+    end
+    if (ring_responses.size() != 0) begin
+      fail("ring: an extra flit came out of the node");
+    end
+
+    $display("ring: counter wrap");
+    ring_block(2);
+    send_south(1);
+    drain("ring: counter wrap");
+    ring_expect(12'h040, 32'h0);
+
+    $display("ring: a counter written while it counts");
+    send_south(2);
+    while (tally_header_drop + bypass_order.size() < 1 + 30) begin
+      @(posedge clk_in);
+    end
+    before_request = bypass_order.size();
+    ring_write(12'h040, 32'd1000);
+    before_response = bypass_order.size();
+    drain("ring: counter written while it counts");
+    total = bypass_order.size();
+    ring_read(12'h040, value);
+    if (int'(value) - 1000 < total - before_response || int'(value) - 1000 > total - before_request + 4) begin
+      fail($sformatf("ring: counter reads %0d after the write, expected 1000 plus %0d to %0d", value,
+                     total - before_response, total - before_request + 4));
+    end
+    $display("ring: counter reads %0d, %0d frames after the write was acknowledged", value, total - before_response);
+    skip_accepted_counter = 1'b1;
+
+    $display("ring: local sections");
+    send_local(3);
+    drain("ring: local sections");
+    check_counters(1'b1);
+  endtask
+
+  // Divider restart from every state with the resets asserted
+  task automatic run_dividers();
+    $display("dividers: bring-up and configuration");
+    bring_up();
+    order_checks_on = 1'b1;
+
+    for (int state = 0; state < 4; state++) begin
+      $display("dividers: div_sync sampled in phase %0d with every reset asserted", state);
+      set_resets(1'b0, 1'b0, 1'b0, 1'b0);
+      wait_cycles(70);
+      at_phase(state);
+      div_sync = 1'b1;
+      @(negedge clk_in);
+      div_sync = 1'b0;
+      wait_cycles(30);
+      set_resets(1'b1, 1'b0, 1'b0, 1'b1);
+      wait_cycles(10);
+      ring_block(0);
+      send_local(state + 1);
+      tready_phase_checks = 1'b1;
+      at_phase((state + 1) & 3);
+      rst_qtr_n = 1'b1;
+      rst_half_n = 1'b1;
+      expect_ports_open("dividers");
+      if (local_section >= 0 && local_beat == 0) begin
+        fail("dividers: the local port took no section after the resets");
+      end
+      tready_phase_checks = 1'b0;
+      ring_expect(12'h008, 32'h0);
+      send_south(state + 1);
+      drain("dividers: traffic after the strobe");
+    end
+
+    $display("dividers: div_sync in phase while the divided domains run");
+    at_phase(1);
+    div_sync = 1'b1;
+    @(negedge clk_in);
+    div_sync = 1'b0;
+    wait_cycles(20);
+    ring_expect(12'h008, 32'h0);
+
+    $display("dividers: div_sync out of phase while the divided domains run");
+    at_phase(3);
+    div_sync = 1'b1;
+    @(negedge clk_in);
+    div_sync = 1'b0;
+    wait_cycles(20);
+    ring_expect(12'h008, 32'h2);
+    ring_write(12'h008, 32'h2);
+    ring_expect(12'h008, 32'h0);
+    send_south(5);
+    send_local(5);
+    drain("dividers: traffic after the unsafe strobe");
+    check_counters(1'b0);
+  endtask
+
+  // A ring reset while an access is pending, then a request in the first cycle
+  task automatic ring_reset_round();
+    logic [63:0] response;
+    bit timed_out;
+    logic [31:0] value;
+    value = 32'hC0FFEE00 ^ 32'(cycle);
+    ring_send({NODE_ID, MASTER_ID, RING_OP_WRITE, 12'h010, value});
+    @(negedge ring_clk);
+    rst_ring_n = 1'b0;
+    repeat (8) @(negedge ring_clk);
+    rst_ring_n = 1'b1;
+    ring_responses.delete();
+    repeat (3) @(posedge ring_clk);
+    ring_send_queue.push_back({NODE_ID, MASTER_ID, RING_OP_READ, 12'h010, 32'h0});
+    ring_wait_response(response, timed_out);
+    if (!timed_out && response[47:44] == RING_OP_ERROR) begin
+      $display("bench: the first request after the ring reset was answered with an error, retrying");
+      repeat (20) @(posedge ring_clk);
+      ring_send({NODE_ID, MASTER_ID, RING_OP_READ, 12'h010, 32'h0});
+      ring_wait_response(response, timed_out);
+    end
+    if (timed_out || response[47:44] != RING_OP_READ_RESPONSE || response[43:32] != 12'h010) begin
+      fail($sformatf("ring reset: response %h to the first request after the reset", response));
+    end else if (response[31:0] != value) begin
+      fail($sformatf("ring reset: DST_MAC_LO reads %h, the write handed to the core was %h", response[31:0], value));
+    end
+    dst_mac_shadow[31:0] = value;
+    wait_cycles(200);
+    if (ring_responses.size() != 0) begin
+      fail("ring reset: the response of the access cut by the reset came out");
+    end
+    ring_write(12'h010, 32'hC9101101);
+  endtask
+
+  // Each reset alone
+  task automatic run_resets_alone();
+    $display("resets_alone: bring-up and configuration");
+    bring_up();
+    expect_north_stall = 1'b1;
+
+    $display("resets_alone: rst_in_n alone with a north frame open and north_tx_tready low");
+    send_south(1);
+    send_local(2);
+    wait_north_open(10, FRAME_BYPASS);
+    set_ready(1'b0);
+    wait_cycles(40);
+    pulse_reset(0, 64);
+    wait_cycles(200);
+    set_ready(1'b1);
+    wait_cycles(100);
+    reconfigure(4);
+    drain("resets_alone: rst_in_n alone");
+
+    $display("resets_alone: rst_qtr_n alone in mid-traffic");
+    set_ready(1'b0);
+    send_local(6);
+    wait_drivers(20000, "resets_alone: sections ahead of rst_qtr_n");
+    set_ready(1'b1);
+    send_south(3);
+    send_south(5);
+    wait_north_open(4, FRAME_LOCAL);
+    pulse_reset(2, 64);
+    drain("resets_alone: rst_qtr_n alone");
+
+    $display("resets_alone: rst_half_n alone in a section");
+    set_ready(1'b0);
+    send_south(7);
+    send_local(8);
+    wait_local_mid_section(3);
+    pulse_reset(1, 64);
+    wait_cycles(100);
+    set_ready(1'b1);
+    drain("resets_alone: rst_half_n alone");
+
+    $display("resets_alone: rst_ring_n alone with an access pending");
+    ring_reset_round();
+
+    $display("resets_alone: rst_in_n alone while the north port runs");
+    send_south(9);
+    send_local(10);
+    wait_cycles(600);
+    pulse_reset(0, 64);
+    reconfigure(12);
+    send_south(11);
+    drain("resets_alone: rst_in_n while running");
+    check_counters(1'b0);
+  endtask
+
+  // Resets together and overlapping
+  task automatic run_resets_together();
+    $display("resets_together: bring-up and configuration");
+    bring_up();
+
+    $display("resets_together: every reset together at its minimum length");
+    send_south(1);
+    send_local(2);
+    wait_cycles(500);
+    @(negedge clk_in);
+    rst_in_n = 1'b0;
+    rst_half_n = 1'b0;
+    rst_qtr_n = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (64) @(negedge clk_in);
+    rst_in_n = 1'b1;
+    rst_half_n = 1'b1;
+    rst_qtr_n = 1'b1;
+    repeat (17) @(negedge clk_in);
+    rst_ring_n = 1'b1;
+    expect_ports_open("resets_together: all");
+    reconfigure(0);
+    drain("resets_together: all");
+
+    $display("resets_together: rst_qtr_n inside rst_in_n, released later");
+    send_south(3);
+    send_local(4);
+    wait_cycles(400);
+    @(negedge clk_in);
+    rst_in_n = 1'b0;
+    repeat (20) @(negedge clk_in);
+    rst_qtr_n = 1'b0;
+    repeat (44) @(negedge clk_in);
+    rst_in_n = 1'b1;
+    repeat (20) @(negedge clk_in);
+    rst_qtr_n = 1'b1;
+    reconfigure(0);
+    drain("resets_together: staggered core and port");
+
+    $display("resets_together: rst_half_n and rst_qtr_n with the engine and the MACs");
+    set_ready(1'b0);
+    send_south(5);
+    send_local(6);
+    wait_local_mid_section(2);
+    @(negedge clk_in);
+    rst_half_n = 1'b0;
+    rst_qtr_n = 1'b0;
+    repeat (64) @(negedge clk_in);
+    rst_half_n = 1'b1;
+    rst_qtr_n = 1'b1;
+    set_ready(1'b1);
+    drain("resets_together: half and qtr");
+
+    $display("resets_together: rst_in_n and rst_half_n overlapping");
+    send_south(7);
+    send_local(8);
+    wait_cycles(300);
+    while (local_section >= 0) begin
+      @(posedge clk_in);
+    end
+    @(negedge clk_in);
+    rst_half_n = 1'b0;
+    repeat (30) @(negedge clk_in);
+    rst_in_n = 1'b0;
+    repeat (64) @(negedge clk_in);
+    rst_half_n = 1'b1;
+    repeat (10) @(negedge clk_in);
+    rst_in_n = 1'b1;
+    reconfigure(0);
+    drain("resets_together: core and half");
+
+    $display("resets_together: every reset with a strobe in phase, released in reverse order");
+    send_south(9);
+    wait_cycles(200);
+    set_resets(1'b0, 1'b0, 1'b0, 1'b0);
+    wait_cycles(20);
+    at_phase(1);
+    div_sync = 1'b1;
+    @(negedge clk_in);
+    div_sync = 1'b0;
+    wait_cycles(70);
+    rst_ring_n = 1'b1;
+    wait_cycles(7);
+    rst_qtr_n = 1'b1;
+    wait_cycles(5);
+    rst_half_n = 1'b1;
+    wait_cycles(3);
+    rst_in_n = 1'b1;
+    expect_ports_open("resets_together: reverse order");
+    reconfigure(10);
+    drain("resets_together: reverse order");
+
+    $display("resets_together: random overlaps");
+    send_south(11);
+    send_local(12);
+    for (int round = 0; round < 3; round++) begin
+      int delay [4];
+      int length [4];
+      wait_cycles(100 + $urandom_range(200));
+      while (local_section >= 0) begin
+        @(posedge clk_in);
+      end
+      for (int index = 0; index < 4; index++) begin
+        delay[index] = $urandom_range(40);
+        length[index] = (index == 3 ? 81 : 64) + $urandom_range(30);
+      end
+      fork
+        begin
+          repeat (delay[0]) @(negedge clk_in);
+          pulse_reset(0, length[0]);
+        end
+        begin
+          repeat (delay[1]) @(negedge clk_in);
+          pulse_reset(1, length[1]);
+        end
+        begin
+          repeat (delay[2]) @(negedge clk_in);
+          pulse_reset(2, length[2]);
+        end
+        begin
+          repeat (delay[3]) @(negedge clk_in);
+          pulse_reset(3, length[3]);
+        end
+      join
+      ring_responses.delete();
+      reconfigure(0);
+    end
+    drain("resets_together: random overlaps");
+    check_counters(1'b0);
+  endtask
+
+  // Resets released in each divider phase
+  task automatic run_reset_phases();
+    $display("reset_phases: bring-up and configuration");
+    bring_up();
+    expect_north_stall = 1'b1;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("reset_phases: rst_in_n asserted in phase %0d, released in phase %0d without div_sync", phase,
+               (phase + 3) & 3);
+      send_south(2 * phase + 1);
+      send_local(2 * phase + 2);
+      wait_cycles(300 + 37 * phase);
+      while (local_section >= 0) begin
+        @(posedge clk_in);
+      end
+      at_phase(phase);
+      rst_in_n = 1'b0;
+      repeat (67) @(negedge clk_in);
+      rst_in_n = 1'b1;
+      reconfigure(0);
+      drain("reset_phases: rst_in_n");
+    end
+
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("reset_phases: rst_qtr_n asserted mid-frame in phase %0d", phase);
+      set_ready(1'b0);
+      send_local(2 * phase + 10);
+      wait_drivers(20000, "reset_phases: sections ahead of rst_qtr_n");
+      set_ready(1'b1);
+      send_south(2 * phase + 9);
+      wait_north_open(2 + phase, 0);
+      at_phase(phase);
+      rst_qtr_n = 1'b0;
+      repeat (64 + phase) @(negedge clk_in);
+      rst_qtr_n = 1'b1;
+      drain("reset_phases: rst_qtr_n");
+    end
+
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("reset_phases: rst_half_n asserted in a section in phase %0d", phase);
+      send_local(2 * phase + 18);
+      wait_local_mid_section(2);
+      at_phase(phase);
+      rst_half_n = 1'b0;
+      repeat (64 + phase) @(negedge clk_in);
+      rst_half_n = 1'b1;
+      send_south(2 * phase + 17);
+      drain("reset_phases: rst_half_n");
+    end
+    check_counters(1'b0);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "cut_through": run_cut_through();
+      "deadlines": run_deadlines();
+      "stalls": run_stalls();
+      "errors": run_errors();
+      "symbol": run_symbol();
+      "one_beat": run_one_beat();
+      "ring": run_ring();
+      "dividers": run_dividers();
+      "resets_alone": run_resets_alone();
+      "resets_together": run_resets_together();
+      "reset_phases": run_reset_phases();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+  endtask
