@@ -13,30 +13,108 @@
     "rtl/ring_node.sv",
     "rtl/south_ingress.sv",
     "rtl/bypass_buffer.sv",
+    "rtl/section_aligner.sv",
+    "rtl/north_output_register.sv",
     "rtl/egress_framer.sv",
+    "rtl/local_beat_buffer.sv",
     "rtl/local_ingress.sv",
+    "rtl/block_free_list.sv",
     "rtl/reorder_buffer.sv",
+    "rtl/command_fifo.sv",
+    "rtl/descriptor_store.sv",
+    "rtl/queue_head.sv",
+    "rtl/smallest_key_select.sv",
+    "rtl/urgency_ranking_tree.sv",
     "rtl/deadline_scheduler.sv",
     "rtl/deodar_uls.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_in", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_in",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_in_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_in_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_half_n", "active": "low", "sync": false},
-    {"port": "rst_qtr_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_half_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_qtr_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "deodar_uls_tb",
+    "files": [
+      "tb/axis_checker.sv",
+      "tb/deodar_uls_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=cut_through",
+      "+test=deadlines",
+      "+test=stalls",
+      "+test=errors",
+      "+test=symbol",
+      "+test=one_beat",
+      "+test=ring",
+      "+test=dividers",
+      "+test=resets_alone",
+      "+test=resets_together",
+      "+test=reset_phases"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/deodar_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_north_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_north_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,248 @@
+// Deadline scheduler
+
+module deadline_scheduler
+  import deodar_pkg::*;
+#(
+  parameter int NUM_QUEUES = 16,
+  parameter int QUEUE_BITS = $clog2(NUM_QUEUES)
+) (
+  input  logic                                   clk_core,
+  input  logic                                   clk_qtr,
+  input  logic                                   core_reset,
+  input  logic                                   qtr_reset,
+
+  // Time bus
+  input  logic [63:0]                            time_ptp,
+  input  logic                                   time_valid,
+  output logic [TIME_BITS-1:0]                   time_now,
+
+  // Configuration
+  input  logic [NUM_QUEUES-1:0][TIME_BITS-1:0]   stream_margin,
+
+  // Descriptor push from local_ingress
+  input  logic                                   desc_push_valid,
+  input  logic [QUEUE_BITS-1:0]                  desc_push_queue,
+  input  logic [TIME_BITS-1:0]                   desc_push_deadline,
+  input  logic [SECTION_LENGTH_BITS-1:0]         desc_push_length,
+  input  logic                                   desc_push_bad,
+  output logic [NUM_QUEUES-1:0]                  queue_space,
+
+  // Pick interface to egress_framer
+  output logic                                   head_valid,
+  output logic                                   head_urgent,
+  output logic [TIME_BITS-1:0]                   head_urgency,
+  output logic [QUEUE_BITS-1:0]                  head_queue,
+  output logic [SECTION_LENGTH_BITS-1:0]         head_length,
+  output logic                                   head_error,
+  input  logic                                   head_take,
+
+  // Section commands to reorder_buffer
+  output logic                                   cmd_valid,
+  output logic [QUEUE_BITS-1:0]                  cmd_queue,
+  output logic [SECTION_LENGTH_BITS-1:0]         cmd_length,
+  output logic                                   cmd_discard,
+  input  logic                                   cmd_ready,
+
+  // Event
+  output logic                                   window_drop
+);
+
+  localparam int COMMAND_BITS = QUEUE_BITS + SECTION_LENGTH_BITS + 1;
+
+  // Capture the time bus. It is cleared only by the core reset, which starts time_now
+  // from 0 again, and it holds its value while the clk_qtr domain is in reset.
+  logic [TIME_BITS-1:0] time_captured;
+
+  always_ff @(posedge clk_qtr) begin
+    if (core_reset) begin
+      time_captured <= '0;
+    end else if (time_valid && !qtr_reset) begin
+      time_captured <= time_ptp[TIME_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      time_now <= '0;
+    end else begin
+      time_now <= time_captured;
+    end
+  end
+
+  // Pops of this cycle: the late take and the registered drop
+  logic [NUM_QUEUES-1:0]                          take_select;
+  logic [NUM_QUEUES-1:0]                          drop_select;
+  logic [NUM_QUEUES-1:0]                          pop;
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_take_select
+    assign take_select[q] = head_queue == QUEUE_BITS'(q);
+  end
+
+  assign pop = ({NUM_QUEUES{head_take}} & take_select) | drop_select;
+
+  // Descriptor store
+  logic [NUM_QUEUES-1:0]                          fill;
+  logic [TIME_BITS-1:0]                           fill_deadline;
+  logic [SECTION_LENGTH_BITS-1:0]                 fill_length;
+  logic                                           fill_bad;
+
+  descriptor_store #(
+    .NUM_QUEUES (NUM_QUEUES)
+  ) u_descriptor_store (
+    .clk           (clk_core),
+    .reset         (core_reset),
+    .push_valid    (desc_push_valid),
+    .push_queue    (desc_push_queue),
+    .push_deadline (desc_push_deadline),
+    .push_length   (desc_push_length),
+    .push_bad      (desc_push_bad),
+    .queue_space   (queue_space),
+    .pop           (pop),
+    .fill          (fill),
+    .fill_deadline (fill_deadline),
+    .fill_length   (fill_length),
+    .fill_bad      (fill_bad)
+  );
+
+  // Queue heads
+  logic [NUM_QUEUES-1:0]                          rank_valid;
+  logic [NUM_QUEUES-1:0]                          expired;
+  logic [NUM_QUEUES-1:0]                          not_urgent;
+  logic [NUM_QUEUES-1:0][TIME_BITS-1:0]           remaining;
+  logic [NUM_QUEUES-1:0][TIME_BITS-1:0]           urgency;
+  logic [NUM_QUEUES-1:0][SECTION_LENGTH_BITS-1:0] length;
+  logic [NUM_QUEUES-1:0]                          error;
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
+    queue_head u_queue_head (
+      .clk           (clk_core),
+      .reset         (core_reset),
+      .time_now      (time_now),
+      .margin        (stream_margin[q]),
+      .fill          (fill[q]),
+      .fill_deadline (fill_deadline),
+      .fill_length   (fill_length),
+      .fill_bad      (fill_bad),
+      .pop           (pop[q]),
+      .rank_valid    (rank_valid[q]),
+      .expired       (expired[q]),
+      .not_urgent    (not_urgent[q]),
+      .remaining     (remaining[q]),
+      .urgency       (urgency[q]),
+      .length        (length[q]),
+      .error         (error[q])
+    );
+  end
+
+  // Ranking
+  logic                                           winner_valid;
+  logic                                           command_room;
+
+  urgency_ranking_tree #(
+    .NUM_QUEUES (NUM_QUEUES)
+  ) u_urgency_ranking_tree (
+    .clk            (clk_core),
+    .reset          (core_reset),
+    .rank_valid     (rank_valid),
+    .not_urgent     (not_urgent),
+    .remaining      (remaining),
+    .urgency        (urgency),
+    .length         (length),
+    .error          (error),
+    .take           (head_take),
+    .take_select    (take_select),
+    .drop_select    (drop_select),
+    .winner_valid   (winner_valid),
+    .winner_urgent  (head_urgent),
+    .winner_urgency (head_urgency),
+    .winner_queue   (head_queue),
+    .winner_length  (head_length),
+    .winner_error   (head_error)
+  );
+
+  // Show a head only while its command and a drop command both fit
+  assign head_valid = winner_valid && command_room;
+
+  // Pick one expired head a cycle
+  logic                                           drop_pending;
+  logic [NUM_QUEUES-1:0]                          drop_candidate;
+  logic [QUEUE_BITS-1:0]                          drop_queue;
+  logic [NUM_QUEUES-1:0]                          drop_search;
+  logic [NUM_QUEUES-1:0]                          drop_first;
+  logic                                           drop_now;
+  logic                                           drop_fire;
+  logic                                           drop_taken;
+  logic                                           first_taken;
+  logic [SECTION_LENGTH_BITS-1:0]                 drop_length;
+
+  assign drop_now = drop_pending && command_room;
+  assign drop_select = drop_now ? drop_candidate : '0;
+  assign drop_taken = |(drop_candidate & take_select);
+  assign drop_fire = drop_now && !(head_take && drop_taken);
+
+  assign drop_search = expired & ~drop_select;
+  assign first_taken = |(drop_first & take_select);
+
+  always_comb begin
+    drop_first = '0;
+    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
+      if (drop_search[q]) begin
+        drop_first = '0;
+        drop_first[q] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      drop_pending <= 1'b0;
+      drop_candidate <= '0;
+      drop_queue <= '0;
+      window_drop <= 1'b0;
+    end else begin
+      drop_pending <= (|drop_search) && !(head_take && first_taken);
+      drop_candidate <= drop_first;
+      drop_queue <= '0;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (drop_first[q]) begin
+          drop_queue <= QUEUE_BITS'(q);
+        end
+      end
+      window_drop <= drop_fire;
+    end
+  end
+
+  always_comb begin
+    drop_length = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      drop_length = drop_length | ({SECTION_LENGTH_BITS{drop_candidate[q]}} & length[q]);
+    end
+  end
+
+  // Commands leave in pop order, a take ahead of a drop in the same cycle
+  logic [COMMAND_BITS-1:0]                        take_command;
+  logic [COMMAND_BITS-1:0]                        drop_command;
+  logic [COMMAND_BITS-1:0]                        command_out;
+
+  assign take_command = {head_queue, head_length, 1'b0};
+  assign drop_command = {drop_queue, drop_length, 1'b1};
+
+  command_fifo #(
+    .WIDTH (COMMAND_BITS),
+    .DEPTH (4)
+  ) u_command_fifo (
+    .clk          (clk_core),
+    .reset        (core_reset),
+    .first_valid  (head_take || drop_fire),
+    .first_data   (head_take ? take_command : drop_command),
+    .second_valid (head_take && drop_fire),
+    .second_data  (drop_command),
+    .room         (command_room),
+    .out_valid    (cmd_valid),
+    .out_data     (command_out),
+    .out_ready    (cmd_ready)
+  );
+
+  assign {cmd_queue, cmd_length, cmd_discard} = command_out;
+
+endmodule

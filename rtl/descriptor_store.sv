@@ -1,0 +1,214 @@
+// Descriptor store and prefetch
+
+module descriptor_store
+  import deodar_pkg::*;
+#(
+  parameter  int NUM_QUEUES = 16,
+  localparam int QUEUE_BITS = $clog2(NUM_QUEUES)
+) (
+  input  logic                           clk,
+  input  logic                           reset,
+
+  // Push from local ingress
+  input  logic                           push_valid,
+  input  logic [QUEUE_BITS-1:0]          push_queue,
+  input  logic [TIME_BITS-1:0]           push_deadline,
+  input  logic [SECTION_LENGTH_BITS-1:0] push_length,
+  input  logic                           push_bad,
+  output logic [NUM_QUEUES-1:0]          queue_space,
+
+  // Heads leaving their queues at the next edge
+  input  logic [NUM_QUEUES-1:0]          pop,
+
+  // Prefetched descriptor for the queue heads
+  output logic [NUM_QUEUES-1:0]          fill,
+  output logic [TIME_BITS-1:0]           fill_deadline,
+  output logic [SECTION_LENGTH_BITS-1:0] fill_length,
+  output logic                           fill_bad
+);
+
+  localparam int ENTRIES_PER_QUEUE = DESCRIPTORS / NUM_QUEUES;
+  localparam int COUNT_BITS = $clog2(ENTRIES_PER_QUEUE + 1);
+  localparam int ENTRY_BITS = $clog2(DESCRIPTORS);
+  localparam int DESCRIPTOR_BITS = 64;
+
+  // Per-queue pointers and counts
+  logic [NUM_QUEUES-1:0][ENTRY_BITS-1:0] write_entry;
+  logic [NUM_QUEUES-1:0][ENTRY_BITS-1:0] read_entry;
+  logic [NUM_QUEUES-1:0][COUNT_BITS-1:0] stored_count;
+  logic [NUM_QUEUES-1:0][COUNT_BITS-1:0] owned_count;
+  logic [NUM_QUEUES-1:0][1:0]            held_count;
+
+  // Registered push, written in the next cycle
+  logic                                  push_pending;
+  logic [QUEUE_BITS-1:0]                 push_pending_queue;
+  logic [ENTRY_BITS-1:0]                 push_entry;
+  logic [DESCRIPTOR_BITS-1:0]                  push_word;
+
+  // Granted read
+  logic                                  read_pending;
+  logic [NUM_QUEUES-1:0]                 read_select;
+  logic [ENTRY_BITS-1:0]                 read_address;
+  logic                                  read_stall;
+  logic                                  read_performed;
+  logic                                  read_done;
+  logic                                  read_done_macro;
+  logic [NUM_QUEUES-1:0]                 read_done_select;
+
+  // Arbitration
+  logic [NUM_QUEUES-1:0]                 request;
+  logic [NUM_QUEUES-1:0]                 grant;
+  logic                                  grant_enable;
+
+  // Macro ports
+  logic [1:0]                            macro_enable;
+  logic [1:0]                            macro_write;
+  logic [1:0][7:0]                       macro_address;
+  logic [1:0][DESCRIPTOR_BITS-1:0]             macro_read_data;
+
+  function automatic logic [ENTRY_BITS-1:0] next_entry(logic [ENTRY_BITS-1:0] entry, int queue);
+    logic [ENTRY_BITS-1:0] first;
+    logic [ENTRY_BITS-1:0] last;
+    first = ENTRY_BITS'(queue * ENTRIES_PER_QUEUE);
+    last = ENTRY_BITS'(queue * ENTRIES_PER_QUEUE + ENTRIES_PER_QUEUE - 1);
+    return (entry == last) ? first : entry + 1'b1;
+  endfunction
+
+  // Capture the push with its entry
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push_pending <= 1'b0;
+    end else begin
+      push_pending <= push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      push_pending_queue <= push_queue;
+      push_entry <= write_entry[push_queue];
+      push_word <= {{(DESCRIPTOR_BITS - TIME_BITS - SECTION_LENGTH_BITS - 1){1'b0}}, push_bad, push_length, push_deadline};
+    end
+  end
+
+  // Request a read for every queue with a stored entry and a free head slot
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_request
+    assign request[q] = (stored_count[q] != '0) && (held_count[q] != 2'd2);
+  end
+
+  // Grant the lowest requesting queue
+  always_comb begin
+    grant = '0;
+    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
+      if (request[q]) begin
+        grant = '0;
+        grant[q] = grant_enable;
+      end
+    end
+  end
+
+  // Select the granted entry
+  always_comb begin
+    read_address = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      read_address = read_address | ({ENTRY_BITS{read_select[q]}} & read_entry[q]);
+    end
+  end
+
+  // The push write wins its macro, the read then waits a cycle
+  assign read_stall = push_pending && (push_entry[ENTRY_BITS-1] == read_address[ENTRY_BITS-1]);
+  assign read_performed = read_pending && !read_stall;
+  assign grant_enable = !read_pending || !read_stall;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+      read_select <= '0;
+      read_done <= 1'b0;
+      read_done_select <= '0;
+      fill <= '0;
+    end else begin
+      if (grant_enable) begin
+        read_pending <= |request;
+        read_select <= grant;
+      end
+      read_done <= read_performed;
+      read_done_select <= read_performed ? read_select : '0;
+      fill <= read_done_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_done_macro <= read_address[ENTRY_BITS-1];
+  end
+
+  // Drive the two macros
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic write_here;
+    logic read_here;
+
+    assign write_here = push_pending && (push_entry[ENTRY_BITS-1] == m);
+    assign read_here = read_performed && (read_address[ENTRY_BITS-1] == m);
+    assign macro_enable[m] = write_here || read_here;
+    assign macro_write[m] = write_here;
+    assign macro_address[m] = write_here ? push_entry[7:0] : read_address[7:0];
+
+    sram_256x64 u_descriptor_macro (
+      .clk          (clk),
+      .chip_enable  (macro_enable[m]),
+      .write_enable (macro_write[m]),
+      .address      (macro_address[m]),
+      .write_data   (push_word),
+      .read_data    (macro_read_data[m])
+    );
+  end
+
+  // Register the macro output in its one valid cycle
+  logic [DESCRIPTOR_BITS-1:0] read_word;
+
+  assign read_word = read_done_macro ? macro_read_data[1] : macro_read_data[0];
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      fill_deadline <= read_word[TIME_BITS-1:0];
+      fill_length <= read_word[TIME_BITS +: SECTION_LENGTH_BITS];
+      fill_bad <= read_word[TIME_BITS + SECTION_LENGTH_BITS];
+    end
+  end
+
+  // Update the per-queue state
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
+    logic                  push_here;
+    logic                  write_here;
+    logic                  read_here;
+    logic [COUNT_BITS-1:0] owned_next;
+
+    assign push_here = push_valid && (push_queue == QUEUE_BITS'(q));
+    assign write_here = push_pending && (push_pending_queue == QUEUE_BITS'(q));
+    assign read_here = read_performed && read_select[q];
+    assign owned_next = owned_count[q] + COUNT_BITS'(push_here) - COUNT_BITS'(pop[q]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_entry[q] <= ENTRY_BITS'(q * ENTRIES_PER_QUEUE);
+        read_entry[q] <= ENTRY_BITS'(q * ENTRIES_PER_QUEUE);
+        stored_count[q] <= '0;
+        owned_count[q] <= '0;
+        held_count[q] <= '0;
+        queue_space[q] <= 1'b1;
+      end else begin
+        if (push_here) begin
+          write_entry[q] <= next_entry(write_entry[q], q);
+        end
+        if (read_here) begin
+          read_entry[q] <= next_entry(read_entry[q], q);
+        end
+        stored_count[q] <= stored_count[q] + COUNT_BITS'(write_here) - COUNT_BITS'(grant[q]);
+        held_count[q] <= held_count[q] + 2'(grant[q]) - 2'(pop[q]);
+        owned_count[q] <= owned_next;
+        queue_space[q] <= owned_next != COUNT_BITS'(ENTRIES_PER_QUEUE);
+      end
+    end
+  end
+
+endmodule
