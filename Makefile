@@ -1,0 +1,53 @@
+# Deodar-ULS build
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/deodar_uls.toml
+NUM_CORES ?= 6
+export NUM_CORES
+
+.PHONY: ci bench mutants coverage vectors docs early vt-share xcheck signoff clean
+
+# Flow stages
+include flow/flow.mk
+
+# Check the bench and the sources
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+# Check the committed vectors against a fresh generation
+vectors:
+	python3 model/deodar_model.py --check --out tests/cases
+
+# Check that every document parses
+docs:
+	python3 scripts/check_docs.py doc
+
+# Constraints and taps on the placed design
+early: build/flow/results/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/results/3_place.odb --out build/signoff/early
+
+# Own checks on the placed design
+vt-share: build/flow/results/3_place.odb
+	DATABASE=$< openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
+
+xcheck: build/flow/results/1_synth.v
+	scripts/reset_xcheck.sh $<
+
+# Layout picture of the placed design for the README
+runs/placed.png: build/flow/results/3_place.odb scripts/layout_picture.tcl
+	DATABASE=$< PICTURE=build/flow/reports/placed_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	convert build/flow/reports/placed_full.png -resize 600x600 $@
+
+# Continuous integration: the flow runs without timing-driven placement to stay short
+ci: docs vectors bench mutants
+	$(MAKE) place check-floorplan early vt-share xcheck FLOW_TIMING_DRIVEN=0
+	@echo "ci: 9 passed, 0 failed"
+
+clean:
+	rm -rf build/flow build/signoff

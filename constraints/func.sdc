@@ -1,0 +1,117 @@
+# Deodar-ULS functional mode
+
+# Core clock
+create_clock -name clk_in -period 1000 [get_ports clk_in]
+set_clock_uncertainty -setup 30 [get_clocks clk_in]
+set_clock_uncertainty -hold 8 [get_clocks clk_in]
+
+# Output pin of one clock mux cell, found by master and name in the flat netlist
+proc clock_mux_output {pattern} {
+  set cells [get_cells -hierarchical -filter "ref_name =~ AO22x*_ASAP7_75t_*" $pattern]
+  if {[llength $cells] != 1} {
+    error "expected one clock mux cell for $pattern, found [llength $cells]"
+  }
+  return [get_pins -of_objects $cells -filter "direction == output"]
+}
+
+# clk_half leaves its bypass mux in step with clk_in, so every path between
+# the two is timed.
+create_generated_clock -name clk_half -source [get_ports clk_in] -master_clock clk_in \
+  -divide_by 2 [clock_mux_output *clock_generator*half*]
+set_clock_uncertainty -setup 60 [get_clocks clk_half]
+set_clock_uncertainty -hold 8 [get_clocks clk_half]
+
+# clk_qtr rises with clk_half, so every path among the three clocks is timed.
+create_generated_clock -name clk_qtr -source [get_ports clk_in] -master_clock clk_in \
+  -divide_by 4 [clock_mux_output *clock_generator*qtr*]
+set_clock_uncertainty -setup 120 [get_clocks clk_qtr]
+set_clock_uncertainty -hold 8 [get_clocks clk_qtr]
+
+# Register ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Propagate once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold the scan muxes and the scan enable in functional mode.
+# scan_mode = 0 passes clk_in, the dividers and ring_clk through the clock muxes.
+set_case_analysis 0 [get_ports scan_mode]
+# scan_en = 0 selects the functional data input of every scan flop.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_inputs]
+set_load 3 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# West edge, south MAC receive and north MAC transmit
+set mac_inputs [get_ports -filter "direction == input" {south_rx_* north_tx_*}]
+set mac_outputs [get_ports -filter "direction == output" {south_rx_* north_tx_*}]
+set outside [at_mean_arrival clk_qtr]
+set_input_delay {*}$outside -max 1600 $mac_inputs
+set_input_delay {*}$outside -min 0 $mac_inputs
+set_output_delay {*}$outside -max 1800 $mac_outputs
+set_output_delay {*}$outside -min 0 $mac_outputs
+
+# North edge, time bus
+set outside [at_mean_arrival clk_qtr]
+set_input_delay {*}$outside -max 2000 [get_ports time_*]
+set_input_delay {*}$outside -min 0 [get_ports time_*]
+
+# East edge, local sections
+set local_inputs [get_ports -filter "direction == input" local_*]
+set local_outputs [get_ports -filter "direction == output" local_*]
+set outside [at_mean_arrival clk_half]
+set_input_delay {*}$outside -max 900 $local_inputs
+set_input_delay {*}$outside -min 0 $local_inputs
+set_output_delay {*}$outside -max 900 $local_outputs
+set_output_delay {*}$outside -min 0 $local_outputs
+
+# North edge, register ring
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 5000 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$outside -max 5000 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_data*}]
+
+# South edge, divider strobe and scan ports at half the clk_in period
+set south_inputs [get_ports {div_sync scan_mode scan_en scan_in*}]
+set outside [at_mean_arrival clk_in]
+set_input_delay {*}$outside -max 500 $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Resets are asserted asynchronously and released through a reset_synchronizer
+# in their own domain, so no clock launches them. Bound each reset input to one
+# clk_in period and drop its hold check to time the release like a crossing.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_*_n]
+set_false_path -hold -from [get_ports rst_*_n]
+
+# The ring node and the register file meet only through a request and acknowledge
+# handshake with two-flop synchronizers, and the address and data stay still while
+# the request is pending. Bound each direction to one clk_in period, well inside
+# the two synchronizer cycles, and drop hold, which the handshake makes meaningless.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_in]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_in]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_in] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk_in] -to [get_clocks ring_clk]

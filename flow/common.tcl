@@ -1,0 +1,66 @@
+# Deodar-ULS common stage setup
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set results $build/results
+set reports $build/reports
+set vt_flavors {L R SL}
+
+# Read the slow and fast views of every flavor and of the SRAMs, in the
+# releases that the platform uses
+proc read_corners {} {
+  global platform vt_flavors
+  define_corners slow fast
+  foreach {corner process} {slow SS fast FF} {
+    foreach flavor $vt_flavors {
+      foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${process}_nldm_${release}
+      }
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  }
+}
+
+# Read an SDC and stop on any warning, such as a name that matches nothing
+proc read_constraints {file} {
+  rename ::sta::sta_warn ::sta::sta_warn_saved
+  proc ::sta::sta_warn {id message} {
+    error "$id $message"
+  }
+  set failed [catch {read_sdc $file} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_saved ::sta::sta_warn
+  if {$failed} {
+    error "$file: $message"
+  }
+}
+
+# Open the previous stage with timing views, constraints and wire models
+proc open_stage {name} {
+  global platform results
+  read_corners
+  read_db $results/$name.odb
+  read_constraints constraints/func.sdc
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL}
+}
+
+# Write a stage and say so
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  puts "flow: wrote $results/$name.odb"
+}
+
+# Instances of one SRAM master, sorted by the bank number in their names
+proc sram_bank {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {![string match $pattern [$inst getName]]} continue
+    set numbers [regexp -all -inline {[0-9]+} [$inst getName]]
+    lappend found [list [lindex $numbers end] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}

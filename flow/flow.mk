@@ -1,0 +1,74 @@
+# Deodar-ULS physical flow rules
+
+SHELL := /bin/bash
+
+NUM_CORES ?= 6
+NUM_QUEUES ?= $(shell sed -n "s/.*parameter int NUM_QUEUES = \([0-9]*\).*/\1/p" rtl/deodar_uls.sv)
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= rtl/deodar_pkg.sv $(filter-out rtl/deodar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the ORFS flow folder)
+endif
+
+FLOW_RESULTS = $(FLOW_BUILD)/results
+FLOW_LOGS = $(FLOW_BUILD)/logs
+FLOW_REPORTS = $(FLOW_BUILD)/reports
+FLOW_TIME = /usr/bin/time -f "flow: %e s, %M KB"
+FLOW_TIMING_DRIVEN ?= 1
+FLOW_OPENROAD = env FLOW_BUILD=$(FLOW_BUILD) FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# Synthesis through ORFS. The platform sets its own dont-use list, so the
+# full list goes on the command line: DFFHQx4 has no scan twin, and RVT and
+# SLVT stay out of mapping.
+ORFS_WORK = $(FLOW_BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/deodar_uls/base
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  NUM_CORES=$(NUM_CORES) YOSYS_MAX_THREADS=$(NUM_CORES) NUM_QUEUES=$(NUM_QUEUES) \
+  RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(ORFS_DONT_USE)"
+
+.PHONY: synth floorplan global place flow-report check-floorplan flow-clean
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_5_scan.odb
+global: $(FLOW_RESULTS)/3_1_global.odb
+place: $(FLOW_RESULTS)/3_place.odb
+flow-report: $(FLOW_REPORTS)/timing.rpt
+
+$(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	@echo "flow: synthesis of $(words $(RTL_FILES)) files, NUM_QUEUES=$(NUM_QUEUES)"
+	set -o pipefail; $(FLOW_TIME) $(ORFS_MAKE) synth 2>&1 | tee $(FLOW_LOGS)/1_synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+	cp $(ORFS_WORK)/reports/asap7/deodar_uls/base/synth_stat.txt $(FLOW_LOGS)/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# One OpenROAD session for each stage, from the database of the one before
+define flow_stage
+$(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(2).odb $(3) flow/$(4).tcl flow/common.tcl constraints/func.sdc
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: $(4), $(2) to $(1)"
+	set -o pipefail; $(FLOW_TIME) $(FLOW_OPENROAD) flow/$(4).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
+endef
+
+$(eval $(call flow_stage,2_1_floorplan,1_synth,,floorplan))
+$(eval $(call flow_stage,2_2_macros,2_1_floorplan,,macro_place))
+$(eval $(call flow_stage,2_3_pins,2_2_macros,,pin_place))
+$(eval $(call flow_stage,2_4_pdn,2_3_pins,,pdn))
+$(eval $(call flow_stage,2_5_scan,2_4_pdn,,scan))
+$(eval $(call flow_stage,3_1_global,2_5_scan,flow/stitch.tcl,place))
+$(eval $(call flow_stage,3_place,3_1_global,,legalize))
+
+$(FLOW_REPORTS)/timing.rpt: $(FLOW_RESULTS)/3_place.odb flow/report.tcl flow/common.tcl constraints/func.sdc
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: timing report"
+	set -o pipefail; $(FLOW_TIME) $(FLOW_OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW_LOGS)/4_report.log
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,78 @@
+# Deodar-ULS pin placement
+
+source flow/common.tcl
+read_db $results/2_2_macros.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set middle_x [expr {$die_width / 2}]
+set middle_y [expr {$die_height / 2}]
+
+# Port names of one interface, buses in bit order
+proc interface_pins {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched [lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {![string match $pattern $name]} continue
+      set name
+    }]]
+    if {![llength $matched]} {
+      error "no port matches $pattern"
+    }
+    lappend names {*}$matched
+  }
+  return $names
+}
+
+# West edge, south MAC receive below and north MAC transmit above.
+# Each interface is kept together in bit order for the neighbouring block.
+set south_rx [interface_pins {south_rx_tvalid south_rx_tready south_rx_tlast south_rx_tuser south_rx_tkeep* south_rx_tdata*}]
+set north_tx [interface_pins {north_tx_tvalid north_tx_tready north_tx_tlast north_tx_tuser north_tx_tkeep* north_tx_tdata*}]
+set_io_pin_constraint -pin_names $south_rx -region left:0-[expr {$middle_y - 1}] -group -order
+set_io_pin_constraint -pin_names $north_tx -region left:[expr {$middle_y + 1}]-$die_height -group -order
+
+# East edge, local sections
+set local [interface_pins {local_tvalid local_tready local_tlast local_tuser local_tkeep* local_tdata*}]
+set_io_pin_constraint -pin_names $local -region right:* -group -order
+
+# North edge, register ring and time bus
+set ring [interface_pins {ring_clk ring_in_valid ring_in_data* ring_out_valid ring_out_data*}]
+set time_bus [interface_pins {time_valid time_ptp*}]
+set_io_pin_constraint -pin_names $ring -region top:* -group -order
+set_io_pin_constraint -pin_names $time_bus -region top:* -group -order
+
+# South edge, clock, divider strobe, resets and scan
+set south [interface_pins {scan_clk div_sync rst_* scan_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $south -region bottom:*
+
+# clk_in enters at the middle of the south edge, below the clock generator.
+# The pin is fixed, so place_pins leaves it there.
+place_pin -pin_name clk_in -layer M5 -location [list $middle_x 0] -pin_size {0.048 0.192}
+
+# Place the rest against the macros and the zones
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 3 -min_distance 2 -min_distance_in_tracks
+
+# Report the pin count on each edge
+foreach edge {west east north south} {
+  set count($edge) 0
+}
+foreach bterm [$block getBTerms] {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$x < 1} {
+    incr count(west)
+  } elseif {$x > $die_width - 1} {
+    incr count(east)
+  } elseif {$y < 1} {
+    incr count(south)
+  } else {
+    incr count(north)
+  }
+}
+puts "flow: pins west $count(west), east $count(east), north $count(north), south $count(south)"
+
+save_stage 2_3_pins
