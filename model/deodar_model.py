@@ -12,6 +12,10 @@ import tempfile
 MAC_BEAT_BYTES = 64
 LOCAL_BEAT_BYTES = 32
 MAX_FRAME_BEATS = 141
+FRAME_RECORDS = 16
+DESCRIPTORS = 512
+BLOCK_BYTES = 192
+REORDER_BYTES = 256 * BLOCK_BYTES
 LOCAL_HEADER_BYTES = 8
 NORTH_HEADER_BYTES = 22
 MAX_SECTION_BYTES = 8191
@@ -49,12 +53,15 @@ OP_READ = 2
 OP_END = 3
 OP_TIME_LOW = 4
 OP_TIME_HIGH = 5
+OP_TIME_HOLD = 6
+OP_TIME_RUN = 7
 
 # South frame flags
 SOUTH_ACCEPTED = 1
 SOUTH_CUT = 2
 SOUTH_GAP = 4
 SOUTH_MAY_OVERFLOW = 8
+SOUTH_MUST_DROP = 16
 
 # Section flags
 SECTION_ACCEPTED = 1
@@ -190,6 +197,12 @@ class Scenario:
         self.ring.append((OP_TIME_LOW, 0, value & 0xFFFFFFFF))
         self.ring.append((OP_TIME_HIGH, 0, value >> 32))
 
+    def time_hold(self, value):
+        self.ring.append((OP_TIME_HOLD, 0, value & 0xFFFFFFFF))
+
+    def time_run(self):
+        self.ring.append((OP_TIME_RUN, 0, 0))
+
     def base_config(self, streams, after_reset=True):
         """Identity, addresses, stream table, then open the local port."""
         self.read(REG_ID, 0xD0DA0100 | self.queues)
@@ -212,11 +225,15 @@ class Scenario:
         self.write(REG_STREAM + 16 * queue + 8, margin)
 
     # South frames
-    def south_frame(self, data, group, idle=0, tuser=0, gap=False, may_overflow=False):
+    def south_frame(self, data, group, idle=0, tuser=0, gap=False, may_overflow=False, must_drop=False):
         beats = beats_of(data, MAC_BEAT_BYTES)
         flags = SOUTH_GAP if gap else 0
         flags |= SOUTH_MAY_OVERFLOW if may_overflow else 0
         frame = None
+        if must_drop:
+            flags |= SOUTH_MAY_OVERFLOW | SOUTH_MUST_DROP
+            self.counts[COUNT_SOUTH_OVERFLOW_DROP] += 1
+            may_overflow = True
         if south_header_ok(data):
             flags |= SOUTH_ACCEPTED
             cut = len(beats) > MAX_FRAME_BEATS
@@ -233,14 +250,17 @@ class Scenario:
                                frame=frame if frame is not None else 0xFFFF))
         return frame
 
-    def good_south(self, group, length, idle=0, vlan=False, tuser=0, may_overflow=False):
+    def good_south(self, group, length, idle=0, vlan=False, tuser=0, may_overflow=False, must_drop=False):
         return self.south_frame(south_frame_bytes(self.rng, length, vlan), group, idle, tuser,
-                                may_overflow=may_overflow)
+                                may_overflow=may_overflow, must_drop=must_drop)
 
     # Local sections
     def section(self, eaxc, symbol, length, group, idle=0, sent=None, tuser=0, flags=0, field=None,
-                uplane=None):
-        """One section: sent bytes of U-plane (default length) under a header whose length field is field."""
+                uplane=None, rank=0, expire=False):
+        """One section: sent bytes of U-plane (default length) under a header whose length field is field.
+
+        rank gives the place of the section in the north order of its group (0 when free), and expire
+        marks a section that the run lets pass its window close."""
         sent = length if sent is None else sent
         field = length if field is None else field
         uplane = uplane if uplane is not None else bytes(self.rng.getrandbits(8) for _ in range(sent))
@@ -267,13 +287,16 @@ class Scenario:
             self.frames.append((FRAME_LOCAL, 1 if bad else 0, queue, self.sequence[queue],
                                 len(self.sections), len(self.north_beats), len(north)))
             self.north_beats.extend((data, keep, last, bad and last) for data, keep, last in north)
-            self.sequence[queue] += 1
-            self.counts[COUNT_LOCAL_SENT] += 1
+            if expire:
+                self.counts[COUNT_WINDOW_DROP] += 1
+            else:
+                self.sequence[queue] += 1
+                self.counts[COUNT_LOCAL_SENT] += 1
         else:
             queue = queue if queue is not None else 0
             self.counts[COUNT_LOCAL_REJECTED] += 1
         self.sections.append(dict(group=group, flags=flags, queue=queue, idle=idle, tuser=tuser,
-                                  beats=beats, deadline=deadline, urgency=urgency, frame=frame))
+                                  beats=beats, deadline=deadline, urgency=urgency, frame=frame, rank=rank))
         return len(self.sections) - 1
 
     # Output files
@@ -301,7 +324,7 @@ class Scenario:
             for data, keep, last in section["beats"]:
                 control = (1 if last else 0) | ((section["tuser"] << 1) if last else 0)
                 beats.append(f"{control:02x}{keep:08x}{data:064x}")
-            lines.append(f"{section['group']:02x}{section['flags']:02x}{section['queue']:02x}00"
+            lines.append(f"{section['group']:02x}{section['flags']:02x}{section['queue']:02x}{section['rank']:02x}"
                          f"{first:04x}{len(section['beats']):04x}{section['idle']:04x}"
                          f"{section['deadline']:06x}{section['urgency']:06x}{section['frame']:04x}")
         files["sections"] = lines
@@ -409,8 +432,67 @@ def deadlines(queues):
     # Group 9: one section while nothing else waits
     scenario.section(0x0A06, 80_000, 700, 9, flags=SECTION_AT_ONCE)
 
+    # Groups 10 on: the time bus held, heads whose times left differ in low bits around each key bit
+    held = 200_000
+    ranked = range(min(queues, 8))
+    scenario.time_hold(held)
+    for queue in ranked:
+        scenario.stream(queue, 0x0B00 + queue, 0, 0)
+    scenario.end_block()
+    group = ranking_trials(scenario, held, ranked, 10)
+    assert group <= 100
+
+    # Groups 100 on: the same trials with every head urgent
+    for queue in ranked:
+        scenario.write(REG_STREAM + 16 * queue + 8, RANK_URGENT_MARGIN)
+    scenario.end_block()
+    group = ranking_trials(scenario, held, ranked, 100)
+    assert group <= 200
+
+    # Groups 200 and 201: urgent heads with later window closes than the others
+    for group, urgent_parity in ((200, 0), (201, 1)):
+        for queue in ranked:
+            margin = RANK_URGENT_MARGIN if queue % 2 == urgent_parity else 0
+            scenario.write(REG_STREAM + 16 * queue + 8, margin)
+        scenario.end_block()
+        remaining = {queue: (300 if queue % 2 == urgent_parity else 200) + 7 * queue for queue in ranked}
+        order = sorted(ranked, key=lambda queue: (queue % 2 != urgent_parity, remaining[queue]))
+        ranking_trial(scenario, held, remaining, order, group)
+    scenario.time_run()
+    scenario.end_block()
+
     exact_all(scenario)
     return scenario
+
+
+RANK_URGENT_MARGIN = (1 << 23) - 1
+RANK_LENGTH = 20
+
+
+def ranking_trial(scenario, held, remaining, order, group):
+    """A short cut-through frame that holds the port, then one section per queue sent latest first."""
+    scenario.good_south(group, 10 * 64)
+    for queue in reversed(order):
+        scenario.section(0x0B00 + queue, held + remaining[queue], RANK_LENGTH, group,
+                         rank=order.index(queue) + 1)
+
+
+def ranking_trials(scenario, held, ranked, group):
+    """Four trials for each key bit: all times left with the bit set or all with it clear, in both orders."""
+    for bit in range(1, 23):
+        count = min(len(ranked), 1 << bit)
+        if bit < 22:
+            clear_base = 1 << (bit + 1)
+        else:
+            clear_base = (1 << bit) - count
+        for base in (1 << bit, clear_base):
+            for descending in (False, True):
+                queues = list(ranked)[:count]
+                order = list(reversed(queues)) if descending else queues
+                remaining = {queue: base + order.index(queue) for queue in queues}
+                ranking_trial(scenario, held, remaining, order, group)
+                group += 1
+    return group
 
 
 def stalls(queues):
@@ -501,6 +583,11 @@ def errors(queues):
     scenario.section(0x0200, symbol, 70, 3, sent=3)
     scenario.section(0x0100, symbol, 640, 3)
 
+    # Groups 4 and 5: one-beat frames behind a long section, more than there are frame records
+    scenario.section(0x0100, symbol + 20_000, 8191, 4)
+    for index in range(24):
+        scenario.good_south(5, 60, must_drop=index >= FRAME_RECORDS)
+
     scenario.exact = {COUNT_SOUTH_HEADER_DROP, COUNT_LOCAL_ACCEPTED, COUNT_LOCAL_REJECTED, COUNT_LOCAL_ERROR,
                       COUNT_LOCAL_SENT, COUNT_WINDOW_DROP, COUNT_SOUTH_RESET_DROP, COUNT_LOCAL_RESET_DROP}
     return scenario
@@ -533,10 +620,46 @@ def symbol(queues):
 
     # Groups 3 and 4: one-PRB sections in every descriptor entry
     scenario.good_south(3, 100 * 64)
-    per_queue = 512 // queues
+    per_queue = DESCRIPTORS // queues
     for index in range(per_queue * queues):
         queue = index % queues
         scenario.section(streams[queue][0], start + 20_000, 28, 4)
+
+    # Group 5: more sections for every queue while all are full, queue 6 first, so that every
+    # descriptor ring wraps and each length differs from the entry that it overwrites
+    for queue in [6, 7, 5, 4, 3, 2, 1, 0] + list(range(8, queues)):
+        for _ in range(6):
+            scenario.section(streams[queue][0], start + 20_010, rng.randint(300, 500), 5)
+
+    # Groups 6 and 7: queue 6 full behind four heads that pass their window close during a stall
+    early = start + 34_000 - 400_000
+    later = start + 30_000
+    scenario.good_south(6, 100 * 64)
+    for _ in range(3):
+        scenario.section(streams[2][0], later, rng.randint(30, 300), 7)
+    for index in range(per_queue):
+        expire = index < 4
+        scenario.section(streams[6][0], early if expire else later, 28, 7, expire=expire)
+    for _ in range(4):
+        scenario.section(streams[6][0], later, 400, 7)
+    for _ in range(2):
+        scenario.section(streams[3][0], later, rng.randint(30, 300), 7)
+
+    # Groups 8 to 11: queue 0 leaves six free blocks in the reorder buffer. In groups 8 and 9 a section of
+    # queue 1 that needs seven must wait. In groups 10 and 11 the last section of queue 0 needs exactly
+    # the six once the rest of its part-filled block is counted, and then a section of queue 1 waits.
+    # Every section that must wait is longer than the beat buffer.
+    filled = 5 * MAX_SECTION_BYTES + 7000
+    for group in (8, 10):
+        scenario.good_south(group, 100 * 64)
+        for _ in range(5):
+            scenario.section(streams[0][0], start + 40_000, MAX_SECTION_BYTES, group + 1)
+        scenario.section(streams[0][0], start + 40_000, 7000, group + 1)
+        if group == 8:
+            scenario.section(streams[1][0], start + 40_000, 6 * BLOCK_BYTES + 1, group + 1)
+        else:
+            scenario.section(streams[0][0], start + 40_000, REORDER_BYTES - filled, group + 1)
+            scenario.section(streams[1][0], start + 40_000, 400, group + 1)
 
     exact_all(scenario)
     return scenario
@@ -634,6 +757,13 @@ def ring(queues):
     for index in range(6):
         scenario.section(0x0100 + 0x11 * (index % 2), 7_010_000, 100 + 10 * index, 3)
 
+    # Groups 4 to 11: one-beat frames at line rate while COUNTER 0, 1 or 4 is written
+    for group in range(4, 12):
+        bad_header = group % 3 == 2
+        for _ in range(100):
+            data = south_frame_bytes(scenario.rng, 60, ethertype=0x0800 if bad_header else 0xAEFE)
+            scenario.south_frame(data, group)
+
     scenario.exact = {COUNT_SOUTH_HEADER_DROP, COUNT_LOCAL_ACCEPTED, COUNT_LOCAL_REJECTED, COUNT_LOCAL_ERROR,
                       COUNT_LOCAL_SENT, COUNT_WINDOW_DROP}
     return scenario
@@ -651,6 +781,12 @@ def dividers(queues):
     for group in range(1, 6):
         scenario.good_south(group, rng.randint(100, 600))
         scenario.section(streams[0][0], 8_010_000, rng.randint(40, 300), group)
+
+    # Group 6: traffic after the scan bypass, with the configuration written again
+    scenario.sequence = [0] * queues
+    scenario.good_south(6, rng.randint(100, 600))
+    scenario.section(streams[1][0], 8_020_000, rng.randint(40, 300), 6)
+    scenario.section(streams[0][0], 8_020_000, rng.randint(40, 300), 6)
     return scenario
 
 

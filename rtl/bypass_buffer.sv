@@ -42,6 +42,8 @@ module bypass_buffer
   logic [8:0] write_pointer;
   logic [8:0] release_pointer;
   logic [8:0] used;
+  logic [8:0] used_more;
+  logic [8:0] used_fewer;
   logic space_ok;
   logic not_full;
   logic accepting;
@@ -58,6 +60,8 @@ module bypass_buffer
   logic [7:0] count_now;
   logic count_limit;
   logic frame_end;
+  logic [RECORD_BITS:0] records_more;
+  logic [RECORD_BITS:0] records_fewer;
 
   logic [RECORD_BITS:0] record_count;
   logic [RECORD_BITS-1:0] record_read;
@@ -66,6 +70,11 @@ module bypass_buffer
   logic [5:0] record_byte_table [FRAME_RECORDS];
   logic record_user_table [FRAME_RECORDS];
   logic record_room;
+  logic [RECORD_BITS-1:0] record_next;
+  logic [7:0] record_new_row;
+  logic [5:0] record_new_byte;
+  logic record_new_user;
+  logic record_direct;
 
   assign flush = core_reset | qtr_reset;
 
@@ -73,8 +82,19 @@ module bypass_buffer
     assign phase[p] = qtr_phase == 2'(p);
   end
 
-  // Track occupancy
-  assign used = write_pointer - release_pointer;
+  // Count the rows in use, with both neighbours formed ahead of the commit
+  assign used_more = used + 9'd1;
+  assign used_fewer = used - 9'd1;
+
+  always_ff @(posedge clk_core) begin
+    if (flush) begin
+      used <= '0;
+    end else if (commit && !row_release) begin
+      used <= used_more;
+    end else if (row_release && !commit) begin
+      used <= used_fewer;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     space_ok <= used <= 9'(MAX_USED_AT_ACCEPT);
@@ -89,7 +109,7 @@ module bypass_buffer
   assign overflow = frame_head & beat_header_ok & ~(space_ok & record_room);
   assign commit = accept_first | (beat_here & ~beat_first & accepting);
   assign count_now = accept_first ? 8'd1 : beat_count + 8'd1;
-  assign count_limit = count_now == 8'(MAX_FRAME_BEATS);
+  assign count_limit = ~accept_first & (beat_count == 8'(MAX_FRAME_BEATS - 1));
   assign frame_end = commit & (beat_last | count_limit);
 
   // Advance the write side
@@ -126,11 +146,15 @@ module bypass_buffer
   // Keep frame records
   always_ff @(posedge clk_core) begin
     if (frame_end) begin
-      record_row_table[record_write] <= write_pointer[7:0];
-      record_byte_table[record_write] <= beat_last ? beat_last_byte : 6'd63;
-      record_user_table[record_write] <= beat_last ? beat_user : 1'b1;
+      record_row_table[record_write] <= record_new_row;
+      record_byte_table[record_write] <= record_new_byte;
+      record_user_table[record_write] <= record_new_user;
     end
   end
+
+  // Form both neighbours of the record count ahead of the late pop
+  assign records_more = record_count + (RECORD_BITS + 1)'(1);
+  assign records_fewer = record_count - (RECORD_BITS + 1)'(1);
 
   always_ff @(posedge clk_core) begin
     if (flush) begin
@@ -138,7 +162,11 @@ module bypass_buffer
       record_read <= '0;
       record_write <= '0;
     end else begin
-      record_count <= record_count + (RECORD_BITS + 1)'(frame_end) - (RECORD_BITS + 1)'(record_pop);
+      if (frame_end && !record_pop) begin
+        record_count <= records_more;
+      end else if (record_pop && !frame_end) begin
+        record_count <= records_fewer;
+      end
       if (frame_end) begin
         record_write <= RECORD_BITS'((32'(record_write) + 1) % FRAME_RECORDS);
       end
@@ -149,9 +177,26 @@ module bypass_buffer
   end
 
   assign record_valid = record_count != '0;
-  assign record_end_row = record_row_table[record_read];
-  assign record_last_byte = record_byte_table[record_read];
-  assign record_user = record_user_table[record_read];
+
+  // Present the oldest record from registers. The entry after it is read ahead, and a
+  // record written into the slot that becomes the oldest goes straight to the output.
+  assign record_next = RECORD_BITS'((32'(record_read) + 1) % FRAME_RECORDS);
+  assign record_new_row = write_pointer[7:0];
+  assign record_new_byte = beat_last ? beat_last_byte : 6'd63;
+  assign record_new_user = beat_last ? beat_user : 1'b1;
+  assign record_direct = frame_end & (record_pop ? (record_write == record_next) : (record_write == record_read));
+
+  always_ff @(posedge clk_core) begin
+    if (record_direct) begin
+      record_end_row <= record_new_row;
+      record_last_byte <= record_new_byte;
+      record_user <= record_new_user;
+    end else if (record_pop) begin
+      record_end_row <= record_row_table[record_next];
+      record_last_byte <= record_byte_table[record_next];
+      record_user <= record_user_table[record_next];
+    end
+  end
 
   // Report frame starts and events
   always_ff @(posedge clk_core) begin

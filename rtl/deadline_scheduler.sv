@@ -69,6 +69,14 @@ module deadline_scheduler
     end
   end
 
+  // Keep a second copy for the queue heads, so that time_now drives only the egress pick.
+  // It has no reset on purpose: the reset makes the two differ, and synthesis then keeps both.
+  logic [TIME_BITS-1:0] time_local;
+
+  always_ff @(posedge clk_core) begin
+    time_local <= time_captured;
+  end
+
   // Pops of this cycle: the late take and the registered drop
   logic [NUM_QUEUES-1:0]                          take_select;
   logic [NUM_QUEUES-1:0]                          drop_select;
@@ -79,6 +87,16 @@ module deadline_scheduler
   end
 
   assign pop = ({NUM_QUEUES{head_take}} & take_select) | drop_select;
+
+  // Register the take and the pops. Everything but the queue heads and the command FIFO
+  // sees a pop a cycle late, so the late take reaches only a few flops in its own cycle.
+  logic                                           take_registered;
+  logic [NUM_QUEUES-1:0]                          popped;
+
+  always_ff @(posedge clk_core) begin
+    take_registered <= head_take;
+    popped <= pop;
+  end
 
   // Descriptor store
   logic [NUM_QUEUES-1:0]                          fill;
@@ -97,7 +115,7 @@ module deadline_scheduler
     .push_length   (desc_push_length),
     .push_bad      (desc_push_bad),
     .queue_space   (queue_space),
-    .pop           (pop),
+    .popped        (popped),
     .fill          (fill),
     .fill_deadline (fill_deadline),
     .fill_length   (fill_length),
@@ -117,13 +135,15 @@ module deadline_scheduler
     queue_head u_queue_head (
       .clk           (clk_core),
       .reset         (core_reset),
-      .time_now      (time_now),
+      .time_now      (time_local),
       .margin        (stream_margin[q]),
       .fill          (fill[q]),
       .fill_deadline (fill_deadline),
       .fill_length   (fill_length),
       .fill_bad      (fill_bad),
-      .pop           (pop[q]),
+      .take          (head_take),
+      .shown         (take_select[q]),
+      .drop          (drop_select[q]),
       .rank_valid    (rank_valid[q]),
       .expired       (expired[q]),
       .not_urgent    (not_urgent[q]),
@@ -136,6 +156,7 @@ module deadline_scheduler
 
   // Ranking
   logic                                           winner_valid;
+  logic                                           winner_repeat;
   logic                                           command_room;
 
   urgency_ranking_tree #(
@@ -149,10 +170,9 @@ module deadline_scheduler
     .urgency        (urgency),
     .length         (length),
     .error          (error),
-    .take           (head_take),
-    .take_select    (take_select),
-    .drop_select    (drop_select),
+    .stale          (popped),
     .winner_valid   (winner_valid),
+    .winner_repeat  (winner_repeat),
     .winner_urgent  (head_urgent),
     .winner_urgency (head_urgency),
     .winner_queue   (head_queue),
@@ -160,8 +180,9 @@ module deadline_scheduler
     .winner_error   (head_error)
   );
 
-  // Show a head only while its command and a drop command both fit
-  assign head_valid = winner_valid && command_room;
+  // Show a head only while its command and a drop command both fit.
+  // A winner that repeats the queue taken in the last cycle is its old head, so it is hidden.
+  assign head_valid = winner_valid && command_room && !(take_registered && winner_repeat);
 
   // Pick one expired head a cycle
   logic                                           drop_pending;
@@ -169,19 +190,18 @@ module deadline_scheduler
   logic [QUEUE_BITS-1:0]                          drop_queue;
   logic [NUM_QUEUES-1:0]                          drop_search;
   logic [NUM_QUEUES-1:0]                          drop_first;
+  logic                                           drop_live;
+  logic                                           drop_shown;
   logic                                           drop_now;
-  logic                                           drop_fire;
-  logic                                           drop_taken;
-  logic                                           first_taken;
   logic [SECTION_LENGTH_BITS-1:0]                 drop_length;
 
-  assign drop_now = drop_pending && command_room;
+  // Hold a drop while its queue is on the output, so a take and a drop never meet.
+  // A candidate whose queue popped at the last edge was found on the old head and is void.
+  assign drop_live = drop_pending && !(|(drop_candidate & popped));
+  assign drop_shown = winner_valid && head_queue == drop_queue;
+  assign drop_now = drop_live && command_room && !drop_shown;
   assign drop_select = drop_now ? drop_candidate : '0;
-  assign drop_taken = |(drop_candidate & take_select);
-  assign drop_fire = drop_now && !(head_take && drop_taken);
-
-  assign drop_search = expired & ~drop_select;
-  assign first_taken = |(drop_first & take_select);
+  assign drop_search = expired & ~popped & ~drop_select;
 
   always_comb begin
     drop_first = '0;
@@ -196,19 +216,20 @@ module deadline_scheduler
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       drop_pending <= 1'b0;
-      drop_candidate <= '0;
-      drop_queue <= '0;
       window_drop <= 1'b0;
     end else begin
-      drop_pending <= (|drop_search) && !(head_take && first_taken);
-      drop_candidate <= drop_first;
-      drop_queue <= '0;
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (drop_first[q]) begin
-          drop_queue <= QUEUE_BITS'(q);
-        end
+      drop_pending <= |drop_search;
+      window_drop <= drop_now;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    drop_candidate <= drop_first;
+    drop_queue <= '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (drop_first[q]) begin
+        drop_queue <= QUEUE_BITS'(q);
       end
-      window_drop <= drop_fire;
     end
   end
 
@@ -233,9 +254,9 @@ module deadline_scheduler
   ) u_command_fifo (
     .clk          (clk_core),
     .reset        (core_reset),
-    .first_valid  (head_take || drop_fire),
-    .first_data   (head_take ? take_command : drop_command),
-    .second_valid (head_take && drop_fire),
+    .first_valid  (head_take),
+    .first_data   (take_command),
+    .second_valid (drop_now),
     .second_data  (drop_command),
     .room         (command_room),
     .out_valid    (cmd_valid),

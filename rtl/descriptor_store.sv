@@ -17,8 +17,8 @@ module descriptor_store
   input  logic                           push_bad,
   output logic [NUM_QUEUES-1:0]          queue_space,
 
-  // Heads leaving their queues at the next edge
-  input  logic [NUM_QUEUES-1:0]          pop,
+  // Heads that left their queues at the last edge
+  input  logic [NUM_QUEUES-1:0]          popped,
 
   // Prefetched descriptor for the queue heads
   output logic [NUM_QUEUES-1:0]          fill,
@@ -30,20 +30,23 @@ module descriptor_store
   localparam int ENTRIES_PER_QUEUE = DESCRIPTORS / NUM_QUEUES;
   localparam int COUNT_BITS = $clog2(ENTRIES_PER_QUEUE + 1);
   localparam int ENTRY_BITS = $clog2(DESCRIPTORS);
+  localparam int OFFSET_BITS = $clog2(ENTRIES_PER_QUEUE);
   localparam int DESCRIPTOR_BITS = 64;
 
   // Per-queue pointers and counts
-  logic [NUM_QUEUES-1:0][ENTRY_BITS-1:0] write_entry;
-  logic [NUM_QUEUES-1:0][ENTRY_BITS-1:0] read_entry;
-  logic [NUM_QUEUES-1:0][COUNT_BITS-1:0] stored_count;
-  logic [NUM_QUEUES-1:0][COUNT_BITS-1:0] owned_count;
-  logic [NUM_QUEUES-1:0][1:0]            held_count;
+  logic [NUM_QUEUES-1:0][OFFSET_BITS-1:0] write_offset;
+  logic [NUM_QUEUES-1:0][OFFSET_BITS-1:0] read_offset;
+  logic [NUM_QUEUES-1:0][ENTRY_BITS-1:0]  write_entry;
+  logic [NUM_QUEUES-1:0][ENTRY_BITS-1:0]  read_entry;
+  logic [NUM_QUEUES-1:0][COUNT_BITS-1:0]  stored_count;
+  logic [NUM_QUEUES-1:0][COUNT_BITS-1:0]  owned_count;
+  logic [NUM_QUEUES-1:0][1:0]             held_count;
 
   // Registered push, written in the next cycle
   logic                                  push_pending;
   logic [QUEUE_BITS-1:0]                 push_pending_queue;
   logic [ENTRY_BITS-1:0]                 push_entry;
-  logic [DESCRIPTOR_BITS-1:0]                  push_word;
+  logic [DESCRIPTOR_BITS-1:0]            push_word;
 
   // Granted read
   logic                                  read_pending;
@@ -64,15 +67,17 @@ module descriptor_store
   logic [1:0]                            macro_enable;
   logic [1:0]                            macro_write;
   logic [1:0][7:0]                       macro_address;
-  logic [1:0][DESCRIPTOR_BITS-1:0]             macro_read_data;
+  logic [1:0][DESCRIPTOR_BITS-1:0]       macro_read_data;
 
-  function automatic logic [ENTRY_BITS-1:0] next_entry(logic [ENTRY_BITS-1:0] entry, int queue);
-    logic [ENTRY_BITS-1:0] first;
-    logic [ENTRY_BITS-1:0] last;
-    first = ENTRY_BITS'(queue * ENTRIES_PER_QUEUE);
-    last = ENTRY_BITS'(queue * ENTRIES_PER_QUEUE + ENTRIES_PER_QUEUE - 1);
-    return (entry == last) ? first : entry + 1'b1;
+  // Keep only the offset within the queue's own range, so that the pointers are narrow
+  function automatic logic [OFFSET_BITS-1:0] next_offset(logic [OFFSET_BITS-1:0] offset);
+    return (offset == OFFSET_BITS'(ENTRIES_PER_QUEUE - 1)) ? '0 : offset + 1'b1;
   endfunction
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_entry
+    assign write_entry[q] = ENTRY_BITS'(q * ENTRIES_PER_QUEUE) + ENTRY_BITS'(write_offset[q]);
+    assign read_entry[q] = ENTRY_BITS'(q * ENTRIES_PER_QUEUE) + ENTRY_BITS'(read_offset[q]);
+  end
 
   // Capture the push with its entry
   always_ff @(posedge clk) begin
@@ -91,9 +96,10 @@ module descriptor_store
     end
   end
 
-  // Request a read for every queue with a stored entry and a free head slot
+  // Request a read for every queue with a stored entry and a free head slot.
+  // held_count takes a pop a cycle late, so a full count with a pop pending already has room.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_request
-    assign request[q] = (stored_count[q] != '0) && (held_count[q] != 2'd2);
+    assign request[q] = (stored_count[q] != '0) && !(held_count[q] == 2'd2 && !popped[q]);
   end
 
   // Grant the lowest requesting queue
@@ -123,19 +129,22 @@ module descriptor_store
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
-      read_select <= '0;
       read_done <= 1'b0;
-      read_done_select <= '0;
-      fill <= '0;
     end else begin
       if (grant_enable) begin
         read_pending <= |request;
-        read_select <= grant;
       end
       read_done <= read_performed;
-      read_done_select <= read_performed ? read_select : '0;
-      fill <= read_done_select;
     end
+  end
+
+  // The one-hot selects need no reset, read_pending low clears them within two cycles
+  always_ff @(posedge clk) begin
+    if (grant_enable) begin
+      read_select <= grant;
+    end
+    read_done_select <= read_performed ? read_select : '0;
+    fill <= read_done_select;
   end
 
   always_ff @(posedge clk) begin
@@ -176,37 +185,44 @@ module descriptor_store
     end
   end
 
-  // Update the per-queue state
+  // Update the per-queue state. The keep attributes hold each next value as its own net,
+  // so that the late core reset meets only the last gate in front of each flop.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
-    logic                  push_here;
-    logic                  write_here;
-    logic                  read_here;
-    logic [COUNT_BITS-1:0] owned_next;
+    logic                                push_here;
+    logic                                write_here;
+    logic                                read_here;
+    (* keep *) logic [OFFSET_BITS-1:0]   write_next;
+    (* keep *) logic [OFFSET_BITS-1:0]   read_next;
+    (* keep *) logic [COUNT_BITS-1:0]    stored_next;
+    (* keep *) logic [1:0]               held_next;
+    (* keep *) logic [COUNT_BITS-1:0]    owned_next;
+    (* keep *) logic                     space_next;
 
     assign push_here = push_valid && (push_queue == QUEUE_BITS'(q));
     assign write_here = push_pending && (push_pending_queue == QUEUE_BITS'(q));
     assign read_here = read_performed && read_select[q];
-    assign owned_next = owned_count[q] + COUNT_BITS'(push_here) - COUNT_BITS'(pop[q]);
+    assign write_next = push_here ? next_offset(write_offset[q]) : write_offset[q];
+    assign read_next = read_here ? next_offset(read_offset[q]) : read_offset[q];
+    assign stored_next = stored_count[q] + COUNT_BITS'(write_here) - COUNT_BITS'(grant[q]);
+    assign held_next = held_count[q] + 2'(grant[q]) - 2'(popped[q]);
+    assign owned_next = owned_count[q] + COUNT_BITS'(push_here) - COUNT_BITS'(popped[q]);
+    assign space_next = owned_next != COUNT_BITS'(ENTRIES_PER_QUEUE);
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        write_entry[q] <= ENTRY_BITS'(q * ENTRIES_PER_QUEUE);
-        read_entry[q] <= ENTRY_BITS'(q * ENTRIES_PER_QUEUE);
+        write_offset[q] <= '0;
+        read_offset[q] <= '0;
         stored_count[q] <= '0;
         owned_count[q] <= '0;
         held_count[q] <= '0;
         queue_space[q] <= 1'b1;
       end else begin
-        if (push_here) begin
-          write_entry[q] <= next_entry(write_entry[q], q);
-        end
-        if (read_here) begin
-          read_entry[q] <= next_entry(read_entry[q], q);
-        end
-        stored_count[q] <= stored_count[q] + COUNT_BITS'(write_here) - COUNT_BITS'(grant[q]);
-        held_count[q] <= held_count[q] + 2'(grant[q]) - 2'(pop[q]);
+        write_offset[q] <= write_next;
+        read_offset[q] <= read_next;
+        stored_count[q] <= stored_next;
+        held_count[q] <= held_next;
         owned_count[q] <= owned_next;
-        queue_space[q] <= owned_next != COUNT_BITS'(ENTRIES_PER_QUEUE);
+        queue_space[q] <= space_next;
       end
     end
   end

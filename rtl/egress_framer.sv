@@ -59,6 +59,7 @@ module egress_framer
   logic flush;
   logic [3:0] phase;
   logic reset_seen;
+  logic core_reset_held;
 
   // Picked frames, entry 0 is the one being issued
   logic [ENTRIES-1:0] entry_valid;
@@ -85,24 +86,44 @@ module egress_framer
   logic [ENTRIES-1:0][15:0] next_eaxc;
   logic [ENTRIES-1:0][7:0] next_sequence;
 
-  // Pick
+  // Pick, then the take one cycle later
   logic [3:0] beats_ahead;
   logic pick_enable;
+  logic [1:0] take_history;
+  logic [1:0] head_history;
+  logic head_unsettled;
   logic [TIME_BITS-1:0] elapsed;
   logic urgent;
   logic bypass_ready;
+  logic pick_local;
+  logic pick_bypass;
+  logic local_picked;
+  logic bypass_picked;
+  logic [QUEUE_BITS-1:0] picked_queue;
+  logic [7:0] picked_beats;
+  logic [5:0] picked_last_byte;
+  logic picked_error;
+  logic [SECTION_LENGTH_BITS-1:0] picked_length;
+  logic [15:0] picked_eaxc;
+  logic [7:0] picked_sequence;
   logic take_local;
   logic take_bypass;
   logic [7:0] bypass_pending;
   logic [8:0] bypass_next_start;
   logic [NUM_QUEUES-1:0][7:0] sequence_table;
+  logic taken_local;
+  logic [QUEUE_BITS-1:0] taken_queue;
+  logic [7:0] taken_sequence;
   logic [13:0] take_end_byte;
   logic [7:0] take_beats;
-  logic [7:0] take_record_beats;
+  logic [ENTRIES-1:0] fill_open;
   logic [ENTRIES-1:0] fill_select;
   logic fill_any;
   logic [8:0] fill_row;
-  logic [7:0] fill_beats;
+  logic [8:0] record_start;
+  logic [7:0] record_beats;
+  logic record_wraps;
+  logic [8:0] record_next_start;
   logic [1:0] push_index;
 
   // Issue
@@ -157,6 +178,10 @@ module egress_framer
 
   // Reset accounting
   logic [7:0] sections_open;
+  logic [7:0] sections_more;
+  logic [7:0] sections_fewer;
+  logic [7:0] unsent_more;
+  logic [7:0] unsent_fewer;
   logic [7:0] local_unsent;
   logic [7:0] drop_pending;
   logic flush_start;
@@ -168,6 +193,15 @@ module egress_framer
 
   for (genvar p = 0; p < 4; p++) begin : g_phase
     assign phase[p] = qtr_phase == 2'(p);
+  end
+
+  // Hold the core reset for clk_qtr logic across each clk_qtr edge. In zero-delay
+  // simulation a clk_qtr register sees a clk_core register that changes at its own
+  // edge with the new value, while the silicon takes the old one.
+  always_ff @(posedge clk_core) begin
+    if (!phase[3]) begin
+      core_reset_held <= core_reset;
+    end
   end
 
   // Count the beats still to issue before the next pick starts
@@ -184,41 +218,102 @@ module egress_framer
     end
   end
 
-  // Pick the next frame early enough to hide the reorder buffer latency
-  assign pick_enable = (beats_ahead <= 4'd2) & ~flush & ~draining & ~core_reset;
+  // Wait two cycles after a take or after the shown head disappears. The ranking tree
+  // masks the whole group of a popped winner for a cycle, so the head shown one cycle
+  // later can be the best of the other groups instead of the true winner.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      take_history <= '0;
+      head_history <= '0;
+    end else begin
+      take_history <= {take_history[0], head_take};
+      head_history <= {head_history[0], head_valid};
+    end
+  end
+
+  assign head_unsettled = (|take_history) | (head_history[0] & ~head_valid) | (head_history[1] & ~head_history[0]);
+
+  // Pick the next frame early enough to hide the reorder buffer latency. No pick is made
+  // in qtr phase 0, so that no take lands in phase 1 with the issue.
+  assign pick_enable = (beats_ahead <= 4'd2) & ~phase[0] & ~local_picked & ~bypass_picked & ~head_unsettled
+                     & ~flush & ~draining & ~core_reset;
   assign elapsed = time_now - head_urgency;
   assign urgent = head_urgent | ~elapsed[TIME_BITS-1];
   assign bypass_ready = bypass_pending != 8'd0;
-  assign take_local = pick_enable & head_valid & (urgent | ~bypass_ready);
-  assign take_bypass = pick_enable & bypass_ready & ~(head_valid & urgent);
-  assign head_take = take_local;
+  assign pick_local = pick_enable & head_valid & (urgent | ~bypass_ready);
+  assign pick_bypass = pick_enable & bypass_ready & ~(head_valid & urgent);
 
   assign take_end_byte = 14'(head_length) + 14'd21;
   assign take_beats = 8'(take_end_byte >> 6) + 8'd1;
-  assign take_record_beats = record_end_row - bypass_next_start[7:0] + 8'd1;
+
+  // Register the pick and the fields of the head shown with it
+  always_ff @(posedge clk_core) begin
+    if (core_reset || flush) begin
+      local_picked <= 1'b0;
+      bypass_picked <= 1'b0;
+    end else begin
+      local_picked <= pick_local;
+      bypass_picked <= pick_bypass;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    picked_queue <= head_queue;
+    picked_beats <= take_beats;
+    picked_last_byte <= take_end_byte[5:0];
+    picked_error <= head_error;
+    picked_length <= head_length;
+    picked_eaxc <= stream_eaxc[head_queue];
+    picked_sequence <= sequence_table[head_queue];
+  end
+
+  // Take the picked head only if it is still shown. Its queue then names the same
+  // section, because the scheduler masks a popped queue until its next head is ranked.
+  // Otherwise the pick is made again.
+  assign head_take = local_picked & head_valid & (head_queue == picked_queue) & ~flush & ~core_reset;
+  assign take_local = head_take;
+  assign take_bypass = bypass_picked;
 
   // Issue from entry 0 once its row is readable
   assign issue_now = phase[1] & entry_valid[0] & ~issue_valid & ~lead_full & ~flush
                    & (entry_local[0] | (entry_row[0] != bypass_readable_pointer));
   assign issue_last_now = entry_known[0] & (entry_remaining[0] == 8'd1);
 
-  // Complete a bypass entry whose frame end was not yet stored when it was picked
+  // Complete a bypass entry whose frame end was not yet stored when it was picked.
+  // Only the last entry can be open, since it blocks the pick. Fills and takes wait
+  // out qtr phase 1, which belongs to the issue.
   always_comb begin
     fill_row = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      fill_select[i] = entry_valid[i] & ~entry_local[i] & ~entry_known[i] & record_valid
-                     & ~(issue_now & (i == 0));
-      if (fill_select[i]) begin
+      fill_open[i] = entry_valid[i] & ~entry_local[i] & ~entry_known[i];
+      fill_select[i] = fill_open[i] & record_valid & ~phase[1];
+      if (fill_open[i]) begin
         fill_row = entry_row[i];
       end
     end
   end
 
   assign fill_any = |fill_select;
-  assign fill_beats = record_end_row - fill_row[7:0] + 8'd1;
   assign record_pop = fill_any | (take_bypass & record_valid);
 
-  // Update the pick queue
+  // Size a bypass frame from its start row and the stored end row. The next frame
+  // starts after the end row, in the other half of the row space if the frame wraps.
+  assign record_start = (|fill_open) ? fill_row : bypass_next_start;
+  assign record_beats = record_end_row - record_start[7:0] + 8'd1;
+  assign record_wraps = (record_end_row < record_start[7:0]) | (&record_end_row);
+  assign record_next_start = {record_start[8] ^ record_wraps, record_end_row + 8'd1};
+
+  // Find the entry that a take fills
+  always_comb begin
+    push_index = 2'(ENTRIES - 1);
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        push_index = 2'(i);
+      end
+    end
+  end
+
+  // Update the pick queue, issuing in qtr phase 1 and filling in the other phases
   always_comb begin
     next_valid = entry_valid;
     next_local = entry_local;
@@ -232,7 +327,22 @@ module egress_framer
     next_eaxc = entry_eaxc;
     next_sequence = entry_sequence;
 
-    if (issue_now) begin
+    if (issue_now && issue_last_now) begin
+      for (int i = 0; i < ENTRIES - 1; i++) begin
+        next_valid[i] = entry_valid[i+1];
+        next_local[i] = entry_local[i+1];
+        next_known[i] = entry_known[i+1];
+        next_first[i] = entry_first[i+1];
+        next_remaining[i] = entry_remaining[i+1];
+        next_row[i] = entry_row[i+1];
+        next_last_byte[i] = entry_last_byte[i+1];
+        next_user[i] = entry_user[i+1];
+        next_length[i] = entry_length[i+1];
+        next_eaxc[i] = entry_eaxc[i+1];
+        next_sequence[i] = entry_sequence[i+1];
+      end
+      next_valid[ENTRIES-1] = 1'b0;
+    end else if (issue_now) begin
       next_remaining[0] = entry_remaining[0] - 8'd1;
       next_row[0] = entry_row[0] + 9'd1;
       next_first[0] = 1'b0;
@@ -241,48 +351,28 @@ module egress_framer
     for (int i = 0; i < ENTRIES; i++) begin
       if (fill_select[i]) begin
         next_known[i] = 1'b1;
-        next_remaining[i] = fill_beats;
+        next_remaining[i] = record_beats;
         next_last_byte[i] = record_last_byte;
         next_user[i] = record_user;
       end
     end
 
-    if (issue_now && issue_last_now) begin
-      for (int i = 0; i < ENTRIES - 1; i++) begin
-        next_valid[i] = next_valid[i+1];
-        next_local[i] = next_local[i+1];
-        next_known[i] = next_known[i+1];
-        next_first[i] = next_first[i+1];
-        next_remaining[i] = next_remaining[i+1];
-        next_row[i] = next_row[i+1];
-        next_last_byte[i] = next_last_byte[i+1];
-        next_user[i] = next_user[i+1];
-        next_length[i] = next_length[i+1];
-        next_eaxc[i] = next_eaxc[i+1];
-        next_sequence[i] = next_sequence[i+1];
-      end
-      next_valid[ENTRIES-1] = 1'b0;
-    end
-
-    push_index = 2'd0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!next_valid[i]) begin
-        push_index = 2'(i);
-      end
+    // Write the free entry after every pick, since only its valid bit waits for the take
+    if (local_picked || bypass_picked) begin
+      next_local[push_index] = local_picked;
+      next_known[push_index] = local_picked | record_valid;
+      next_first[push_index] = 1'b1;
+      next_remaining[push_index] = local_picked ? picked_beats : record_beats;
+      next_row[push_index] = bypass_next_start;
+      next_last_byte[push_index] = local_picked ? picked_last_byte : record_last_byte;
+      next_user[push_index] = local_picked ? picked_error : record_user;
+      next_length[push_index] = picked_length;
+      next_eaxc[push_index] = picked_eaxc;
+      next_sequence[push_index] = picked_sequence;
     end
 
     if (take_local || take_bypass) begin
       next_valid[push_index] = 1'b1;
-      next_local[push_index] = take_local;
-      next_known[push_index] = take_local | record_valid;
-      next_first[push_index] = 1'b1;
-      next_remaining[push_index] = take_local ? take_beats : take_record_beats;
-      next_row[push_index] = bypass_next_start;
-      next_last_byte[push_index] = take_local ? take_end_byte[5:0] : record_last_byte;
-      next_user[push_index] = take_local ? head_error : record_user;
-      next_length[push_index] = head_length;
-      next_eaxc[push_index] = stream_eaxc[head_queue];
-      next_sequence[push_index] = sequence_table[head_queue];
     end
   end
 
@@ -311,19 +401,25 @@ module egress_framer
       bypass_next_start <= '0;
     end else begin
       bypass_pending <= bypass_pending + 8'(bypass_frame_start) - 8'(take_bypass);
-      if (take_bypass && record_valid) begin
-        bypass_next_start <= bypass_next_start + 9'(take_record_beats);
-      end else if (fill_any) begin
-        bypass_next_start <= fill_row + 9'(fill_beats);
+      if (record_pop) begin
+        bypass_next_start <= record_next_start;
       end
     end
+  end
+
+  // Count the sequence one cycle after the take. The scheduler shows no head of that
+  // queue again before the count has moved.
+  always_ff @(posedge clk_core) begin
+    taken_local <= take_local;
+    taken_queue <= picked_queue;
+    taken_sequence <= picked_sequence + 8'd1;
   end
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       sequence_table <= '0;
-    end else if (take_local) begin
-      sequence_table[head_queue] <= sequence_table[head_queue] + 8'd1;
+    end else if (taken_local) begin
+      sequence_table[taken_queue] <= taken_sequence;
     end
   end
 
@@ -402,8 +498,9 @@ module egress_framer
   end
 
   // Fill the gearbox slots, words 0 and 1 in phase 0, then 2 and 3
+  // Clear the slots off the clk_qtr edge, since north_output_register reads slots_full
   always_ff @(posedge clk_core) begin
-    if (core_reset || flush) begin
+    if ((core_reset || flush) && !phase[3]) begin
       slot_count <= '0;
     end else if (phase[0]) begin
       if (slot_start) begin
@@ -481,7 +578,7 @@ module egress_framer
     .word_available  (word_available),
     .word_data       (word_data),
     .drain_load      (flush_start),
-    .drain_sections  (sections_open - 8'(section_end)),
+    .drain_sections  (sections_open),
     .draining        (draining),
     .section_end     (section_end)
   );
@@ -489,7 +586,7 @@ module egress_framer
   // North output register on clk_qtr
   north_output_register u_north_output_register (
     .clk_qtr          (clk_qtr),
-    .core_reset       (core_reset),
+    .core_reset       (core_reset_held),
     .qtr_reset        (qtr_reset),
     .slot_data        (slot),
     .slots_full       (slots_full),
@@ -512,6 +609,13 @@ module egress_framer
   assign local_sent_event = phase[0] & frame_sent & frame_sent_local;
   assign bypass_sent_event = phase[0] & frame_sent & ~frame_sent_local;
 
+  // Form both neighbours of the open count ahead of the late section end. No section
+  // ends while the clk_qtr reset holds the requests, so the drain count is the open count.
+  assign sections_more = sections_open + 8'd1;
+  assign sections_fewer = sections_open - 8'd1;
+  assign unsent_more = local_unsent + 8'd1;
+  assign unsent_fewer = local_unsent - 8'd1;
+
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       reset_seen <= 1'b0;
@@ -525,8 +629,16 @@ module egress_framer
         local_unsent <= '0;
         drop_pending <= local_unsent - 8'(local_sent_event);
       end else begin
-        sections_open <= sections_open + 8'(take_local) - 8'(section_end);
-        local_unsent <= local_unsent + 8'(take_local) - 8'(local_sent_event);
+        if (take_local && !section_end) begin
+          sections_open <= sections_more;
+        end else if (section_end && !take_local) begin
+          sections_open <= sections_fewer;
+        end
+        if (take_local && !local_sent_event) begin
+          local_unsent <= unsent_more;
+        end else if (local_sent_event && !take_local) begin
+          local_unsent <= unsent_fewer;
+        end
         if (drop_pending != 8'd0) begin
           drop_pending <= drop_pending - 8'd1;
         end

@@ -1,11 +1,14 @@
 // Local port beat buffer
 
-module local_beat_buffer (
+module local_beat_buffer #(
+  parameter int ENTRIES = 5
+) (
   input  logic         clk_half,
   input  logic         clk_core,
   input  logic         half_reset,
   input  logic         core_reset,
   input  logic         port_open,
+  input  logic         port_hold,
 
   // Local port
   input  logic [255:0] local_tdata,
@@ -15,6 +18,11 @@ module local_beat_buffer (
   input  logic         local_tvalid,
   output logic         local_tready,
 
+  // Next header, ahead of its data
+  output logic         header_valid,
+  output logic [63:0]  header_data,
+  input  logic         header_ready,
+
   // Word stream
   output logic         word_valid,
   output logic [127:0] word_data,
@@ -23,62 +31,115 @@ module local_beat_buffer (
   output logic         word_last,
   output logic         word_user,
   output logic         word_cut,
-  input  logic         word_ready
+  input  logic         word_ready,
+
+  // Second word of the offered beat
+  output logic         pair_valid,
+  output logic [127:0] pair_data,
+  output logic [5:0]   pair_bytes,
+  output logic         pair_last,
+  input  logic         pair_ready
 );
 
-  localparam int ENTRIES = 4;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int POINTER_BITS = INDEX_BITS + 1;
+  localparam logic [INDEX_BITS:0] READY_LIMIT = (INDEX_BITS + 1)'(ENTRIES - 2);
 
-  // Beat store, written on clk_half
-  logic [255:0]       entry_data [ENTRIES];
-  logic [31:0]        entry_keep [ENTRIES];
-  logic [ENTRIES-1:0] entry_last;
-  logic [ENTRIES-1:0] entry_user;
-  logic [ENTRIES-1:0] entry_first;
-  logic [ENTRIES-1:0] entry_cut;
-  logic [2:0]         write_pointer;
-  logic [2:0]         read_pointer;
-  logic               in_frame;
-  logic               ready_register;
-  logic               transfer;
-  logic [3:0]         occupancy_bound;
+  // Step pointers of an index and a lap bit, for any ENTRIES
+  function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] pointer);
+    if (pointer[INDEX_BITS-1:0] == INDEX_BITS'(ENTRIES - 1)) begin
+      return {~pointer[INDEX_BITS], {INDEX_BITS{1'b0}}};
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  function automatic logic [INDEX_BITS:0] distance(input logic [POINTER_BITS-1:0] later,
+                                                   input logic [POINTER_BITS-1:0] earlier);
+    if (later[INDEX_BITS] == earlier[INDEX_BITS]) begin
+      return {1'b0, later[INDEX_BITS-1:0]} - {1'b0, earlier[INDEX_BITS-1:0]};
+    end
+    return {1'b0, later[INDEX_BITS-1:0]} + (INDEX_BITS + 1)'(ENTRIES) - {1'b0, earlier[INDEX_BITS-1:0]};
+  endfunction
+
+  // Beat store on clk_half
+  logic [255:0]            entry_data [ENTRIES];
+  logic [5:0]              entry_count [ENTRIES];
+  logic [ENTRIES-1:0]      entry_last;
+  logic [ENTRIES-1:0]      entry_user;
+  logic [ENTRIES-1:0]      entry_first;
+  logic [ENTRIES-1:0]      entry_cut;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic                    in_frame;
+  logic                    ready_register;
+  logic                    transfer;
+  logic                    half_toggle;
+  logic                    half_settled;
+  logic [INDEX_BITS:0]     occupancy;
+  logic [5:0]              keep_count;
+
+  // Core copies read on clk_half
+  logic [POINTER_BITS-1:0] read_pointer_half;
+  logic [POINTER_BITS-1:0] used_pointer_half;
+  logic                    open_half;
+  logic                    hold_half;
+  logic [INDEX_BITS:0]     held_beats;
 
   assign local_tready = ready_register & ~half_reset;
   assign transfer = local_tvalid & local_tready;
 
-  // Count the transfer that the registered ready still allows as taken.
-  // Beats use at most three entries, so the fourth always has room for a cut marker.
-  assign occupancy_bound = {1'b0, write_pointer - read_pointer} + {3'b000, ready_register};
+  // Count the transfer that the registered ready still allows as taken. Beats use at most
+  // ENTRIES - 1 entries, so one entry is always free for a cut marker.
+  assign occupancy = distance(write_pointer, read_pointer_half) + (INDEX_BITS + 1)'(ready_register);
 
+  // Hold at most two beats in the store and the slots while room is short. A section that waits for
+  // room then has at most two beats taken, and a full queue few sections beyond its descriptors.
+  assign held_beats = distance(write_pointer, used_pointer_half) + (INDEX_BITS + 1)'(ready_register);
+
+  // Count the kept bytes
+  always_comb begin
+    keep_count = 6'd0;
+    for (int i = 0; i < 32; i++) begin
+      if (local_tkeep[i]) begin
+        keep_count = 6'(i + 1);
+      end
+    end
+  end
+
+  // Wait a cycle after a half reset, while the core copies are stale
   always_ff @(posedge clk_half) begin
-    if (half_reset || core_reset) begin
+    if (half_reset) begin
+      half_toggle <= 1'b0;
+      half_settled <= 1'b0;
       ready_register <= 1'b0;
     end else begin
-      ready_register <= port_open && (occupancy_bound <= 4'd2);
+      half_toggle <= ~half_toggle;
+      half_settled <= 1'b1;
+      ready_register <= open_half && half_settled && (occupancy <= READY_LIMIT) &&
+                        !(hold_half && held_beats > (INDEX_BITS + 1)'(1));
     end
   end
 
   // Store beats and cut markers
   always_ff @(posedge clk_half) begin
-    if (core_reset) begin
-      write_pointer <= '0;
-    end else if (half_reset) begin
+    if (half_reset) begin
       if (in_frame) begin
-        entry_cut[write_pointer[1:0]] <= 1'b1;
-        entry_last[write_pointer[1:0]] <= 1'b1;
-        write_pointer <= write_pointer + 3'd1;
+        entry_cut[write_pointer[INDEX_BITS-1:0]] <= 1'b1;
+        entry_first[write_pointer[INDEX_BITS-1:0]] <= 1'b0;
+        entry_last[write_pointer[INDEX_BITS-1:0]] <= 1'b1;
+        write_pointer <= step(write_pointer);
       end
     end else if (transfer) begin
-      entry_data[write_pointer[1:0]] <= local_tdata;
-      entry_keep[write_pointer[1:0]] <= local_tkeep;
-      entry_last[write_pointer[1:0]] <= local_tlast;
-      entry_user[write_pointer[1:0]] <= local_tuser;
-      entry_first[write_pointer[1:0]] <= ~in_frame;
-      entry_cut[write_pointer[1:0]] <= 1'b0;
-      write_pointer <= write_pointer + 3'd1;
+      entry_data[write_pointer[INDEX_BITS-1:0]] <= local_tdata;
+      entry_count[write_pointer[INDEX_BITS-1:0]] <= keep_count;
+      entry_last[write_pointer[INDEX_BITS-1:0]] <= local_tlast;
+      entry_user[write_pointer[INDEX_BITS-1:0]] <= local_tuser;
+      entry_first[write_pointer[INDEX_BITS-1:0]] <= ~in_frame;
+      entry_cut[write_pointer[INDEX_BITS-1:0]] <= 1'b0;
+      write_pointer <= step(write_pointer);
     end
   end
 
-  // Track the open section across core resets
+  // Track the open section
   always_ff @(posedge clk_half) begin
     if (half_reset) begin
       in_frame <= 1'b0;
@@ -87,68 +148,166 @@ module local_beat_buffer (
     end
   end
 
-  // Select one word of the oldest beat on clk_core
-  logic         word_select;
-  logic         entry_ready;
-  logic [1:0]   read_index;
-  logic [127:0] selected_data;
-  logic [15:0]  selected_keep;
-  logic         selected_cut;
-  logic         selected_last;
-  logic [127:0] masked_data;
-  logic [4:0]   selected_bytes;
-  logic         load_word;
+  // Find the cycles that start at a clk_half edge
+  logic toggle_seen;
+  logic half_edge_cycle;
 
-  assign read_index = read_pointer[1:0];
-  assign entry_ready = write_pointer != read_pointer;
-  assign selected_data = word_select ? entry_data[read_index][255:128] : entry_data[read_index][127:0];
-  assign selected_keep = word_select ? entry_keep[read_index][31:16] : entry_keep[read_index][15:0];
-  assign selected_cut = entry_cut[read_index];
-  assign selected_last = entry_last[read_index] && (selected_cut || word_select || !entry_keep[read_index][16]);
-  assign load_word = entry_ready && (!word_valid || word_ready);
+  always_ff @(posedge clk_core) begin
+    toggle_seen <= half_toggle;
+  end
 
-  // Zero the bytes outside tkeep, so that short sections pad with zeros
+  assign half_edge_cycle = half_toggle ^ toggle_seen;
+
+  // Fill two beat slots on clk_core. A slot fills on its own flag and the word side only moves a
+  // pointer, to keep the late take decision off the 260-bit enables.
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [POINTER_BITS-1:0] header_pointer;
+  logic [INDEX_BITS-1:0]   read_index;
+  logic                    entry_ready;
+  logic                    fill;
+  logic                    fill_slot;
+  logic [255:0]            masked_data;
+  logic [1:0]              slot_full;
+  logic [255:0]            slot_data [2];
+  logic [5:0]              slot_count [2];
+  logic [1:0]              slot_first;
+  logic [1:0]              slot_last;
+  logic [1:0]              slot_user;
+  logic [1:0]              slot_cut;
+  logic [1:0]              slot_single;
+  logic [4:0]              slot_low_bytes [2];
+  logic [4:0]              slot_high_bytes [2];
+  logic [1:0]              slot_low_last;
+  logic                    current;
+  logic                    beat_high;
+  logic                    current_data;
+  logic                    high_data;
+  logic                    beat_single;
+  logic                    beat_done;
+  logic [POINTER_BITS-1:0] used_pointer;
+
+  // Let an entry go once the header walk has passed it
+  assign read_index = read_pointer[INDEX_BITS-1:0];
+  assign entry_ready = write_pointer != read_pointer && header_pointer != read_pointer;
+  assign fill = entry_ready && !(slot_full[0] && slot_full[1]);
+  assign fill_slot = slot_full[current] ? !current : current;
+  assign read_pointer_next = fill ? step(read_pointer) : read_pointer;
+
+  // Zero the bytes outside tkeep
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      masked_data[8*i +: 8] = selected_keep[i] ? selected_data[8*i +: 8] : 8'h00;
+    for (int i = 0; i < 32; i++) begin
+      masked_data[8*i +: 8] = (6'(i) < entry_count[read_index]) ? entry_data[read_index][8*i +: 8] : 8'h00;
     end
   end
 
-  always_comb begin
-    selected_bytes = 5'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (selected_keep[i]) begin
-        selected_bytes = 5'(i + 1);
+  // Empty the store at a core reset
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      read_pointer <= write_pointer;
+      used_pointer <= write_pointer;
+      slot_full <= '0;
+      current <= 1'b0;
+      beat_high <= 1'b0;
+      current_data <= 1'b0;
+      high_data <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer_next;
+      if (beat_done) begin
+        used_pointer <= step(used_pointer);
+      end
+      if (beat_done) begin
+        slot_full[current] <= 1'b0;
+        current <= !current;
+        beat_high <= 1'b0;
+        current_data <= !current;
+        high_data <= 1'b0;
+      end else if (word_ready) begin
+        beat_high <= 1'b1;
+        high_data <= 1'b1;
+      end
+      if (fill) begin
+        slot_full[fill_slot] <= 1'b1;
       end
     end
   end
+
+  always_ff @(posedge clk_core) begin
+    if (fill) begin
+      slot_data[fill_slot] <= masked_data;
+      slot_count[fill_slot] <= entry_count[read_index];
+      slot_first[fill_slot] <= entry_first[read_index];
+      slot_last[fill_slot] <= entry_last[read_index];
+      slot_user[fill_slot] <= entry_user[read_index];
+      slot_cut[fill_slot] <= entry_cut[read_index];
+      slot_single[fill_slot] <= entry_cut[read_index] || entry_count[read_index] <= 6'd16;
+      slot_low_last[fill_slot] <= entry_last[read_index] && (entry_cut[read_index] || entry_count[read_index] <= 6'd16);
+      slot_low_bytes[fill_slot] <= entry_cut[read_index] ? 5'd0 :
+                                   (entry_count[read_index] >= 6'd16) ? 5'd16 : entry_count[read_index][4:0];
+      slot_high_bytes[fill_slot] <= 5'(entry_count[read_index] - 6'd16);
+    end
+  end
+
+  // Offer the older slot. The data selects have their own pointer copies, as each drives some
+  // 260 loads.
+  assign beat_single = slot_single[current];
+  assign beat_done = pair_ready || (word_ready && (beat_high || beat_single));
+  assign word_valid = slot_full[current];
+  assign word_data = high_data ? slot_data[current_data][255:128] : slot_data[current_data][127:0];
+  assign word_first = slot_first[current] && !beat_high;
+  assign word_last = beat_high ? slot_last[current] : slot_low_last[current];
+  assign word_user = slot_user[current];
+  assign word_cut = slot_cut[current];
+  assign word_bytes = beat_high ? slot_high_bytes[current] : slot_low_bytes[current];
+
+  assign pair_valid = word_valid && !beat_high && !beat_single;
+  assign pair_data = slot_data[current_data][255:128];
+  assign pair_bytes = slot_count[current];
+  assign pair_last = slot_last[current];
+
+  // Update the clk_half copies only at the end of a cycle that began at a clk_half edge. In zero-delay
+  // simulation clk_half rises a delta after clk_core and would see a new value that silicon does not.
+  always_ff @(posedge clk_core) begin
+    if (half_edge_cycle) begin
+      read_pointer_half <= core_reset ? write_pointer : read_pointer_next;
+      used_pointer_half <= core_reset ? write_pointer : used_pointer;
+      open_half <= port_open && !core_reset;
+      hold_half <= port_hold;
+    end
+  end
+
+  // Walk ahead to the next first beat
+  logic [INDEX_BITS-1:0]   header_index;
+  logic                    header_present;
+  logic                    header_first;
+  logic                    header_cut;
+  logic                    header_advance;
+  logic                    cut_pending;
+
+  assign header_index = header_pointer[INDEX_BITS-1:0];
+  assign header_present = header_pointer != write_pointer;
+  assign header_cut = entry_cut[header_index];
+  assign header_first = entry_first[header_index] && !header_cut;
+  assign header_data = entry_data[header_index][63:0];
+
+  // Hold headers after a cut marker until the data side takes the cut. No section behind a half
+  // reset is then admitted while the cut section may still roll its queue back.
+  assign header_valid = header_present && header_first && !cut_pending;
+  assign header_advance = header_present && (header_first ? header_valid && header_ready : 1'b1);
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      read_pointer <= '0;
-      word_select <= 1'b0;
-      word_valid <= 1'b0;
-    end else if (load_word) begin
-      word_valid <= 1'b1;
-      if (selected_last || word_select) begin
-        read_pointer <= read_pointer + 3'd1;
-        word_select <= 1'b0;
-      end else begin
-        word_select <= 1'b1;
+      header_pointer <= write_pointer;
+      cut_pending <= 1'b0;
+    end else begin
+      if (header_advance) begin
+        header_pointer <= step(header_pointer);
       end
-    end else if (word_ready) begin
-      word_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (load_word) begin
-      word_data <= masked_data;
-      word_bytes <= selected_cut ? 5'd0 : selected_bytes;
-      word_first <= entry_first[read_index] && !word_select && !selected_cut;
-      word_last <= selected_last;
-      word_user <= entry_user[read_index];
-      word_cut <= selected_cut;
+      if (header_advance && header_cut) begin
+        cut_pending <= 1'b1;
+      end else if (word_ready && word_cut) begin
+        cut_pending <= 1'b0;
+      end
     end
   end
 

@@ -56,23 +56,17 @@ module local_ingress
   output logic                                 error_event
 );
 
-  localparam int COUNT_BITS = 14;
-  localparam logic [COUNT_BITS-1:0] COUNT_LIMIT = COUNT_BITS'(16383 - 16);
-  localparam logic [2:0] SETTLE_CYCLES = 3'd3;
-
-  typedef enum logic [2:0] {
-    STATE_HEADER,
-    STATE_LOOKUP,
-    STATE_WAIT,
-    STATE_STREAM,
-    STATE_DRAIN,
-    STATE_DISCARD,
-    STATE_END
-  } ingress_state_t;
-
-  ingress_state_t state;
+  localparam int WORD_COUNT_BITS = 10;
+  localparam int TICKETS = 4;
+  localparam int TICKET_BITS = $clog2(TICKETS);
+  localparam int PUSHES = 4;
+  localparam int BEAT_ENTRIES = 5;
+  localparam int PUSH_BITS = $clog2(PUSHES);
 
   // Beat buffer and gear-down
+  logic                 header_valid;
+  logic [63:0]          header_data;
+  logic                 header_ready;
   logic                 word_valid;
   logic [WORD_BITS-1:0] word_data;
   logic [4:0]           word_bytes;
@@ -81,19 +75,32 @@ module local_ingress
   logic                 word_user;
   logic                 word_cut;
   logic                 word_ready;
+  logic                 pair_valid;
+  logic [WORD_BITS-1:0] pair_data;
+  logic [5:0]           pair_bytes;
+  logic                 pair_last;
+  logic                 pair_ready;
+  logic                 sized;
+  logic                 room_short;
 
-  local_beat_buffer u_beat_buffer (
+  local_beat_buffer #(
+    .ENTRIES (BEAT_ENTRIES)
+  ) u_beat_buffer (
     .clk_half     (clk_half),
     .clk_core     (clk_core),
     .half_reset   (half_reset),
     .core_reset   (core_reset),
     .port_open    (local_enable),
+    .port_hold    (room_short),
     .local_tdata  (local_tdata),
     .local_tkeep  (local_tkeep),
     .local_tlast  (local_tlast),
     .local_tuser  (local_tuser),
     .local_tvalid (local_tvalid),
     .local_tready (local_tready),
+    .header_valid (header_valid),
+    .header_data  (header_data),
+    .header_ready (header_ready),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_bytes   (word_bytes),
@@ -101,313 +108,579 @@ module local_ingress
     .word_last    (word_last),
     .word_user    (word_user),
     .word_cut     (word_cut),
-    .word_ready   (word_ready)
+    .word_ready   (word_ready),
+    .pair_valid   (pair_valid),
+    .pair_data    (pair_data),
+    .pair_bytes   (pair_bytes),
+    .pair_last    (pair_last),
+    .pair_ready   (pair_ready)
   );
 
-  // Header fields, big endian
-  logic [15:0]            header_eaxc;
-  logic [TIME_BITS-1:0]   header_time;
-  logic [SECTION_LENGTH_BITS-1:0] header_length;
-  logic                   header_length_ok;
-  logic [COUNT_BITS-1:0]  expected_bytes;
+  // Section tickets
+  logic [TICKETS-1:0]                                 ticket_accept;
+  logic [TICKETS-1:0][QUEUE_BITS-1:0]                 ticket_queue;
+  logic [TICKETS-1:0][SECTION_LENGTH_BITS-1:0]        ticket_length;
+  logic [TICKETS-1:0][TIME_BITS-1:0]                  ticket_deadline;
+  logic [TICKETS-1:0][WORD_COUNT_BITS-1:0]            ticket_words;
+  logic [TICKETS-1:0][4:0]                            ticket_last_bytes;
+  logic [TICKETS-1:0]                                 ticket_small;
+  logic [TICKETS-1:0][5:0]                            ticket_total;
+  logic [TICKET_BITS:0]                               ticket_write;
+  logic [TICKET_BITS:0]                               ticket_request;
+  logic [TICKET_BITS:0]                               ticket_read;
+  logic [TICKET_BITS:0]                               ticket_used;
+
+  // Parse the header in the beat buffer
+  logic                           parse_valid;
+  logic [NUM_QUEUES-1:0]          parse_match;
+  logic [TIME_BITS-1:0]           parse_time;
+  logic [SECTION_LENGTH_BITS-1:0] parse_length;
+  logic                           parse_length_ok;
+  logic                           parse_open;
+  logic [15:0]                    header_eaxc;
+  logic [15:0]                    header_length;
+  logic [SECTION_LENGTH_BITS:0]   parse_end;
+
+  // Reserve a ticket for the parse stage
+  assign ticket_used = ticket_write - ticket_read;
+  assign header_ready = ticket_used + (TICKET_BITS + 1)'(parse_valid) < (TICKET_BITS + 1)'(TICKETS);
+
+  assign header_eaxc = {header_data[7:0], header_data[15:8]};
+  assign header_length = {header_data[47:40], header_data[55:48]};
 
   always_ff @(posedge clk_core) begin
-    if (state == STATE_HEADER && word_valid && word_first) begin
-      header_eaxc <= {word_data[7:0], word_data[15:8]};
-      header_time <= {word_data[23:16], word_data[31:24], word_data[39:32]};
-      header_length <= {word_data[44:40], word_data[55:48]};
-      header_length_ok <= (word_data[47:45] == 3'b000) && ({word_data[44:40], word_data[55:48]} != 13'd0);
-      expected_bytes <= COUNT_BITS'({word_data[44:40], word_data[55:48]}) + COUNT_BITS'(LOCAL_HEADER_BYTES);
+    if (core_reset) begin
+      parse_valid <= 1'b0;
+    end else begin
+      parse_valid <= header_valid && header_ready;
     end
   end
-
-  // Match the stream table
-  logic [NUM_QUEUES-1:0] stream_match;
 
   always_ff @(posedge clk_core) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      stream_match[q] <= stream_valid[q] && (stream_eaxc[q] == header_eaxc);
+      parse_match[q] <= stream_valid[q] && (stream_eaxc[q] == header_eaxc);
     end
+    parse_time <= {header_data[23:16], header_data[31:24], header_data[39:32]};
+    parse_length <= header_length[SECTION_LENGTH_BITS-1:0];
+    parse_length_ok <= (header_length[15:SECTION_LENGTH_BITS] == '0) && (header_length != 16'd0);
+    parse_open <= local_enable;
   end
 
-  // Pick the lowest matching queue
+  // Pick the lowest matching queue and write the ticket
   logic [QUEUE_BITS-1:0] lowest_queue;
-  logic [QUEUE_BITS-1:0] lookup_queue;
-  logic                  lookup_found;
+  logic                  parse_accept;
 
   always_comb begin
     lowest_queue = '0;
     for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (stream_match[q]) begin
+      if (parse_match[q]) begin
         lowest_queue = QUEUE_BITS'(q);
+      end
+    end
+  end
+
+  assign parse_accept = (|parse_match) && parse_open && parse_length_ok;
+
+  // Locate the end of the L + 8 input bytes
+  assign parse_end = {1'b0, parse_length} + (SECTION_LENGTH_BITS + 1)'(LOCAL_HEADER_BYTES - 1);
+
+  // Add the window offset two cycles after the ticket. That is still before the earliest end of a
+  // section that is granted at once, which reads the deadline.
+  logic                   lookup_valid;
+  logic [QUEUE_BITS-1:0]  lookup_queue;
+  logic [TIME_BITS-1:0]   lookup_time;
+  logic [TICKET_BITS-1:0] lookup_index;
+  logic                   window_valid;
+  logic [TIME_BITS-1:0]   window_time;
+  logic [TIME_BITS-1:0]   window_offset;
+  logic [TICKET_BITS-1:0] window_index;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      lookup_valid <= 1'b0;
+      window_valid <= 1'b0;
+      ticket_write <= '0;
+      rejected_event <= 1'b0;
+    end else begin
+      lookup_valid <= parse_valid;
+      window_valid <= lookup_valid;
+      rejected_event <= parse_valid && !parse_accept;
+      if (parse_valid) begin
+        ticket_write <= ticket_write + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
     lookup_queue <= lowest_queue;
-    lookup_found <= |stream_match;
-  end
-
-  // Read the window offset
-  logic [TIME_BITS-1:0] lookup_window;
-
-  always_ff @(posedge clk_core) begin
-    lookup_window <= stream_window_offset[lookup_queue];
-  end
-
-  // Sample queue space
-  logic [NUM_QUEUES-1:0] space_sample;
-
-  always_ff @(posedge clk_core) begin
-    space_sample <= queue_space;
-  end
-
-  // Section registers
-  logic [1:0]                     lookup_step;
-  logic [QUEUE_BITS-1:0]          section_queue;
-  logic [TIME_BITS-1:0]           section_deadline;
-  logic                           deadline_ready;
-  logic [COUNT_BITS-1:0]          input_bytes;
-  logic                           input_ended;
-  logic                           input_user;
-  logic                           drop_section;
-
-  // Rotation and length
-  logic [3:0]                     start_offset;
-  logic [3:0]                     rotate;
-  logic                           output_first;
-  logic [SECTION_LENGTH_BITS-1:0] remaining;
-  logic [WORD_BITS-1:0]           held_word;
-
-  // Descriptor waiting for its section to be written
-  logic                           section_busy;
-  logic                           section_commit;
-  logic [QUEUE_BITS-1:0]          pending_queue;
-  logic [TIME_BITS-1:0]           pending_deadline;
-  logic [SECTION_LENGTH_BITS-1:0] pending_length;
-  logic                           pending_bad;
-  logic [2:0]                     settle_count;
-  logic                           push_in_flight;
-  logic                           lookup_push_in_flight;
-
-  // Output word toward the reorder buffer
-  logic                           output_load;
-  logic                           need_input;
-  logic                           emit;
-  logic                           take_word;
-  logic [WORD_BITS-1:0]           window_high;
-  logic [WORD_BITS-1:0]           window_low;
-  logic [2*WORD_BITS-1:0]         window_shifted;
-  logic [WORD_BITS-1:0]           rotated_word;
-  logic [4:0]                     word_room;
-  logic                           output_last;
-  logic [4:0]                     output_bytes;
-  logic                           input_ends_now;
-  logic                           section_bad;
-
-  // Queue space of the queue that was pushed last is trusted only once the push has reached it
-  assign push_in_flight = (section_busy || section_done || settle_count != 3'd0) && (section_queue == pending_queue);
-  assign lookup_push_in_flight = (section_busy || section_done || settle_count != 3'd0) && (lookup_queue == pending_queue);
-
-  assign output_load = !write_valid || write_ready;
-  assign need_input = !(output_first && start_offset > 4'd8);
-  assign emit = state == STATE_STREAM && output_load && (!need_input || input_ended || (word_valid && !word_cut));
-  assign take_word = emit && need_input && !input_ended;
-  assign input_ends_now = input_ended || (take_word && word_last);
-
-  assign window_high = !need_input ? held_word : (input_ended ? '0 : word_data);
-  assign window_low = held_word;
-  assign window_shifted = {window_high, window_low} >> {rotate, 3'b000};
-  assign rotated_word = window_shifted[WORD_BITS-1:0];
-
-  assign word_room = output_first ? 5'd16 - {1'b0, start_offset} : 5'd16;
-  assign output_last = remaining <= SECTION_LENGTH_BITS'(word_room);
-  assign output_bytes = output_last ? remaining[4:0] : word_room;
-  assign section_bad = input_user || (input_bytes != expected_bytes);
-
-  // Consume words from the beat buffer
-  always_comb begin
-    word_ready = 1'b0;
-    case (state)
-      STATE_HEADER:  word_ready = 1'b1;
-      STATE_LOOKUP:  word_ready = word_valid && word_cut && !input_ended;
-      STATE_WAIT:    word_ready = word_valid && word_cut && !input_ended && !admit_grant;
-      STATE_STREAM:  word_ready = take_word || (output_load && need_input && !input_ended && word_cut);
-      STATE_DRAIN:   word_ready = 1'b1;
-      STATE_DISCARD: word_ready = 1'b1;
-      default:       word_ready = 1'b0;
-    endcase
-  end
-
-  // Section state machine
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      state <= STATE_HEADER;
-      admit_valid <= 1'b0;
-      write_valid <= 1'b0;
-      section_busy <= 1'b0;
-      desc_push_valid <= 1'b0;
-      settle_count <= '0;
-      accepted_event <= 1'b0;
-      rejected_event <= 1'b0;
-      reset_drop_event <= 1'b0;
-      error_event <= 1'b0;
-    end else begin
-      accepted_event <= 1'b0;
-      rejected_event <= 1'b0;
-      reset_drop_event <= 1'b0;
-      error_event <= 1'b0;
-      desc_push_valid <= 1'b0;
-
-      if (write_valid && write_ready) begin
-        write_valid <= 1'b0;
-      end
-
-      // Push the descriptor once the reorder buffer holds the section
-      if (section_done) begin
-        section_busy <= 1'b0;
-        desc_push_valid <= section_commit;
-        settle_count <= SETTLE_CYCLES;
-      end else if (settle_count != 3'd0) begin
-        settle_count <= settle_count - 3'd1;
-      end
-
-      case (state)
-        STATE_HEADER: begin
-          if (word_valid && word_first) begin
-            held_word <= word_data;
-            input_bytes <= COUNT_BITS'(word_bytes);
-            input_ended <= word_last;
-            input_user <= word_user;
-            lookup_step <= 2'd0;
-            deadline_ready <= 1'b0;
-            state <= STATE_LOOKUP;
-          end
-        end
-
-        STATE_LOOKUP: begin
-          lookup_step <= lookup_step + 2'd1;
-          if (word_valid && word_cut && !input_ended) begin
-            reset_drop_event <= 1'b1;
-            state <= STATE_HEADER;
-          end else if (lookup_step == 2'd2) begin
-            section_queue <= lookup_queue;
-            if (lookup_found && local_enable && header_length_ok) begin
-              admit_valid <= !lookup_push_in_flight && space_sample[lookup_queue];
-              state <= STATE_WAIT;
-            end else begin
-              rejected_event <= 1'b1;
-              state <= input_ended ? STATE_HEADER : STATE_DISCARD;
-            end
-          end
-        end
-
-        STATE_WAIT: begin
-          if (!deadline_ready) begin
-            section_deadline <= header_time + lookup_window;
-            deadline_ready <= 1'b1;
-          end
-          if (admit_grant) begin
-            admit_valid <= 1'b0;
-            accepted_event <= 1'b1;
-            start_offset <= admit_offset;
-            rotate <= 4'd8 - admit_offset;
-            output_first <= 1'b1;
-            remaining <= header_length;
-            state <= STATE_STREAM;
-          end else if (word_valid && word_cut && !input_ended) begin
-            admit_valid <= 1'b0;
-            reset_drop_event <= 1'b1;
-            state <= STATE_HEADER;
-          end else if (!push_in_flight && space_sample[section_queue]) begin
-            admit_valid <= 1'b1;
-          end
-        end
-
-        STATE_STREAM: begin
-          if (output_load && need_input && !input_ended && word_valid && word_cut) begin
-            drop_section <= 1'b1;
-            reset_drop_event <= 1'b1;
-            state <= STATE_END;
-          end else if (emit) begin
-            write_valid <= 1'b1;
-            write_data <= rotated_word;
-            write_bytes <= output_bytes;
-            write_end <= 1'b0;
-            write_drop <= 1'b0;
-            output_first <= 1'b0;
-            remaining <= remaining - SECTION_LENGTH_BITS'(output_bytes);
-            if (need_input) begin
-              held_word <= window_high;
-            end
-            if (take_word) begin
-              input_ended <= word_last;
-              input_user <= word_user;
-              if (input_bytes < COUNT_LIMIT) begin
-                input_bytes <= input_bytes + COUNT_BITS'(word_bytes);
-              end
-            end
-            if (output_last) begin
-              drop_section <= 1'b0;
-              state <= input_ends_now ? STATE_END : STATE_DRAIN;
-            end
-          end
-        end
-
-        STATE_DRAIN: begin
-          if (word_valid) begin
-            if (word_cut) begin
-              drop_section <= 1'b1;
-              reset_drop_event <= 1'b1;
-              state <= STATE_END;
-            end else begin
-              input_user <= word_user;
-              if (input_bytes < COUNT_LIMIT) begin
-                input_bytes <= input_bytes + COUNT_BITS'(word_bytes);
-              end
-              if (word_last) begin
-                state <= STATE_END;
-              end
-            end
-          end
-        end
-
-        STATE_DISCARD: begin
-          if (word_valid && (word_last || word_cut)) begin
-            state <= STATE_HEADER;
-          end
-        end
-
-        STATE_END: begin
-          if (output_load) begin
-            write_valid <= 1'b1;
-            write_bytes <= 5'd0;
-            write_end <= 1'b1;
-            write_drop <= drop_section;
-            section_busy <= 1'b1;
-            section_commit <= !drop_section;
-            pending_queue <= section_queue;
-            pending_deadline <= section_deadline;
-            pending_length <= header_length;
-            pending_bad <= section_bad;
-            error_event <= !drop_section && section_bad;
-            state <= STATE_HEADER;
-          end
-        end
-
-        default: begin
-          state <= STATE_HEADER;
-        end
-      endcase
+    lookup_time <= parse_time;
+    lookup_index <= ticket_write[TICKET_BITS-1:0];
+    if (parse_valid) begin
+      ticket_accept[ticket_write[TICKET_BITS-1:0]] <= parse_accept;
+      ticket_queue[ticket_write[TICKET_BITS-1:0]] <= lowest_queue;
+      ticket_length[ticket_write[TICKET_BITS-1:0]] <= parse_length;
+      ticket_words[ticket_write[TICKET_BITS-1:0]] <= parse_end[SECTION_LENGTH_BITS:4];
+      ticket_last_bytes[ticket_write[TICKET_BITS-1:0]] <= parse_end[3:0] + 5'd1;
+      ticket_small[ticket_write[TICKET_BITS-1:0]] <= parse_end[SECTION_LENGTH_BITS:5] == '0;
+      ticket_total[ticket_write[TICKET_BITS-1:0]] <= parse_end[5:0] + 6'd1;
+    end
+    window_time <= lookup_time;
+    window_offset <= stream_window_offset[lookup_queue];
+    window_index <= lookup_index;
+    if (window_valid) begin
+      ticket_deadline[window_index] <= window_time + window_offset;
     end
   end
 
-  assign admit_queue = section_queue;
-  assign admit_length = header_length;
-  assign desc_push_queue = pending_queue;
-  assign desc_push_deadline = pending_deadline;
-  assign desc_push_length = pending_length;
-  assign desc_push_bad = pending_bad;
+  // Request admission in ticket order, past rejected tickets. The next request is prepared both for a
+  // grant and for none, so that the late grant only picks; a ticket written now comes from the lookup.
+  logic                           request_valid;
+  logic [TICKET_BITS-1:0]         request_index;
+  logic [NUM_QUEUES-1:0]          space_sample;
+  logic [1:0][TICKET_BITS:0]      candidate;
+  logic [1:0]                     candidate_stored;
+  logic [1:0]                     candidate_accept;
+  logic [1:0][QUEUE_BITS-1:0]     candidate_queue;
+  logic [1:0][SECTION_LENGTH_BITS-1:0] candidate_length;
+  logic [1:0][TICKET_BITS:0]      candidate_request;
+  logic [1:0]                     candidate_valid;
+
+  assign request_index = ticket_request[TICKET_BITS-1:0];
+  assign candidate[0] = ticket_request;
+  assign candidate[1] = ticket_request + 1'b1;
+
+  for (genvar choice = 0; choice < 2; choice++) begin : g_candidate
+    logic [TICKET_BITS-1:0] index;
+
+    assign index = candidate[choice][TICKET_BITS-1:0];
+    assign candidate_stored[choice] = candidate[choice] != ticket_write;
+    assign candidate_accept[choice] = candidate_stored[choice] ? ticket_accept[index] : parse_accept;
+    assign candidate_queue[choice] = candidate_stored[choice] ? ticket_queue[index] : lowest_queue;
+    assign candidate_length[choice] = candidate_stored[choice] ? ticket_length[index] : parse_length;
+    assign candidate_request[choice] = (candidate_stored[choice] && !candidate_accept[choice]) ? candidate[choice] + 1'b1
+                                                                                             : candidate[choice];
+    assign candidate_valid[choice] = (candidate_stored[choice] || parse_valid) && candidate_accept[choice];
+  end
+
+  // Check the store's flag; the reorder buffer also counts every admitted section
+  assign admit_valid = request_valid && space_sample[admit_queue];
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      ticket_request <= '0;
+      request_valid <= 1'b0;
+      accepted_event <= 1'b0;
+    end else begin
+      accepted_event <= admit_grant;
+      if (admit_grant || !request_valid) begin
+        ticket_request <= candidate_request[admit_grant];
+        request_valid <= candidate_valid[admit_grant];
+        admit_queue <= candidate_queue[admit_grant];
+        admit_length <= candidate_length[admit_grant];
+      end
+    end
+  end
+
+  // Size the first output word
+  logic [4:0] grant_room;
+  logic       grant_first_last;
+  logic [4:0] grant_first_bytes;
+
+  assign grant_room = 5'd16 - {1'b0, admit_offset};
+  assign grant_first_last = admit_length <= SECTION_LENGTH_BITS'(grant_room);
+  assign grant_first_bytes = grant_first_last ? admit_length[4:0] : grant_room;
+
+  // Sample room_short, which admit_offset carries while the reorder buffer sizes no request. Follow
+  // its sizing state to tell the two apart.
+  always_ff @(posedge clk_core) begin
+    space_sample <= queue_space;
+    if (core_reset) begin
+      sized <= 1'b0;
+      room_short <= 1'b1;
+    end else begin
+      if (admit_grant) begin
+        sized <= 1'b0;
+      end else if (admit_valid) begin
+        sized <= 1'b1;
+      end
+      if (!sized) begin
+        room_short <= admit_offset[0];
+      end
+    end
+  end
+
+  // Keep the first-word fields of the next section in flops, as they steer the wide start shift.
+  // A ticket granted while an earlier one waits keeps them in its slot.
+  logic [TICKETS-1:0]                          granted_wide;
+  logic [TICKETS-1:0][3:0]                     granted_rotate;
+  logic [TICKETS-1:0][4:0]                     granted_first_bytes;
+  logic [TICKETS-1:0]                          granted_first_last;
+  logic [TICKETS-1:0][SECTION_LENGTH_BITS-1:0] granted_rest;
+  logic                                        head_wide;
+  logic [3:0]                                  head_rotate;
+  logic [4:0]                                  head_first_bytes;
+  logic                                        head_first_last;
+  logic [SECTION_LENGTH_BITS-1:0]              head_rest;
+  logic [TICKET_BITS-1:0]                      head_following;
+  logic                                        grant_to_head;
+  logic                                        grant_to_following;
+  logic                                        head_rest_zero;
+  logic                                        head_rest_last;
+  logic                                        grant_wide;
+  logic [3:0]                                  grant_rotate;
+  logic                                        grant_second_last;
+  logic [TICKETS-1:0]                          granted_second_last;
+  logic [SECTION_LENGTH_BITS-1:0]              grant_rest;
+
+  // Next ticket to start
+  logic                           next_present;
+  logic [TICKET_BITS-1:0]         read_index;
+  logic                           next_accept;
+  logic                           next_wide;
+
+  assign read_index = ticket_read[TICKET_BITS-1:0];
+  assign next_present = ticket_read != ticket_request;
+  assign next_accept = ticket_accept[read_index];
+  assign next_wide = head_wide;
+
+  // Section in progress
+  logic                           active;
+  logic                           discarding;
+  logic [QUEUE_BITS-1:0]          section_queue;
+  logic [SECTION_LENGTH_BITS-1:0] section_length;
+  logic [TIME_BITS-1:0]           section_deadline;
+  logic [WORD_COUNT_BITS-1:0]     words_left;
+  logic [4:0]                     last_bytes;
+  logic                           too_long;
+  logic                           length_bad;
+  logic                           input_ended;
+  logic                           input_user;
+  logic [3:0]                     rotate;
+  logic [SECTION_LENGTH_BITS-1:0] remaining;
+  logic                           remaining_zero;
+  logic                           remaining_last;
+  logic [WORD_BITS-1:0]           held_word;
+
+  // Output and skid words
+  logic                           out_valid;
+  logic [WORD_BITS+6:0]           out_register;
+  logic                           skid_valid;
+  logic [WORD_BITS+6:0]           skid_register;
+  logic                           out_room;
+  logic                           out_push;
+  logic [WORD_BITS+6:0]           out_word;
+  logic                           out_pop;
+
+  // Steps of the current section
+  logic                           streaming;
+  logic                           word_here;
+  logic                           cut_here;
+  logic                           stream_take;
+  logic                           stream_emit;
+  logic                           stream_free;
+  logic                           tail_emit;
+  logic                           drain_take;
+  logic                           drain_end;
+  logic                           discard_take;
+  logic                           input_ends_now;
+  logic                           word_taken;
+  logic                           last_word_bad;
+  logic                           user_now;
+  logic                           section_bad;
+  logic                           output_last;
+  logic [4:0]                     output_bytes;
+  logic                           section_finish;
+  logic                           cut_drop;
+  logic [WORD_BITS-1:0]           window_high;
+  logic [WORD_BITS-1:0]           shift_high;
+  logic [WORD_BITS-1:0]           shift_low;
+  logic [3:0]                     shift_rotate;
+  logic [2*WORD_BITS-1:0]         window_shifted;
+  logic [WORD_BITS-1:0]           rotated_word;
+
+  // Start of the next section
+  logic                           input_free;
+  logic                           output_free;
+  logic                           start_here;
+  logic                           start_reject;
+  logic                           start_accept;
+  logic                           start_pair;
+  logic                           start_take;
+  logic                           start_ends;
+  logic                           orphan_take;
+  logic [3:0]                     start_rotate;
+  logic                           start_last;
+  logic [4:0]                     start_bytes;
+  logic                           start_input_last;
+  logic [WORD_BITS-1:0]           start_high;
+  logic [WORD_COUNT_BITS-1:0]     input_words;
+
+  assign out_room = !skid_valid;
+  assign word_here = word_valid && !word_cut;
+  assign cut_here = word_valid && word_cut;
+
+  // Stream a section
+  assign streaming = active && !discarding && !remaining_zero;
+  assign output_last = remaining_last;
+  assign output_bytes = output_last ? remaining[4:0] : 5'd16;
+  assign stream_take = streaming && !input_ended && word_here && out_room;
+  assign tail_emit = streaming && input_ended && out_room;
+  assign stream_emit = stream_take || tail_emit;
+  assign input_ends_now = input_ended || ((stream_take || drain_take) && word_last);
+  // Check the length by words
+  assign word_taken = stream_take || drain_take;
+  assign last_word_bad = too_long || words_left != '0 || word_bytes != last_bytes;
+  assign user_now = word_taken ? word_user : input_user;
+  assign section_bad = user_now || (word_taken ? last_word_bad : length_bad);
+
+  // Drain the bytes past L
+  assign drain_take = active && !discarding && remaining_zero && !input_ended && word_here && (!word_last || out_room);
+  assign drain_end = drain_take && word_last;
+
+  // Drop a section at a cut marker
+  assign cut_drop = active && !discarding && !input_ended && cut_here && out_room;
+
+  assign discard_take = active && discarding && word_valid;
+
+  assign window_high = input_ended ? '0 : word_data;
+
+  // Finish the section
+  assign stream_free = stream_emit && output_last && input_ends_now;
+  assign section_finish = stream_free || drain_end || cut_drop || (discard_take && (word_last || word_cut));
+
+  // Start the next section after the current one's last output word. Its first output word goes
+  // out at once, from the first input word at an offset above 8, else from both words of the first
+  // beat, or from the first word when the section ends there.
+  assign input_free = !active || (tail_emit && output_last);
+  assign output_free = !stream_emit && !drain_end && !cut_drop;
+  assign start_here = input_free && word_valid && word_first && next_present;
+  assign start_reject = start_here && !next_accept;
+  assign start_accept = start_here && next_accept && output_free && out_room;
+  assign start_pair = start_accept && !next_wide && pair_valid;
+  assign start_take = start_reject || start_accept;
+  assign orphan_take = input_free && word_valid && !word_first;
+
+  // Build the first output word
+  logic [SECTION_LENGTH_BITS-1:0] next_length;
+  logic                           start_bad;
+
+  assign next_length = ticket_length[read_index];
+  assign start_rotate = head_rotate;
+  assign start_last = head_first_last;
+  assign start_bytes = head_first_bytes;
+  assign start_high = next_wide ? word_data : (pair_valid ? pair_data : '0);
+
+  // Share one rotator between a start and the active section
+  assign shift_high = active ? window_high : start_high;
+  assign shift_low = active ? held_word : word_data;
+  assign shift_rotate = active ? rotate : start_rotate;
+  assign window_shifted = {shift_high, shift_low} >> {shift_rotate, 3'b000};
+  assign rotated_word = window_shifted[WORD_BITS-1:0];
+  assign start_input_last = start_pair ? pair_last : word_last;
+  assign start_ends = start_accept && start_last && start_input_last;
+
+  // Check a one-beat section, whose L + 8 fits six bits
+  assign input_words = ticket_words[read_index];
+  assign start_bad = word_user || !ticket_small[read_index] ||
+                     (start_pair ? pair_bytes : {1'b0, word_bytes}) != ticket_total[read_index];
+
+  assign word_ready = stream_take || drain_take || cut_drop || discard_take || (start_take && !start_pair) || orphan_take;
+  assign pair_ready = start_pair;
+
+  assign grant_wide = admit_offset > 4'd8;
+  assign grant_rotate = 4'd8 - admit_offset;
+  assign grant_rest = admit_length - SECTION_LENGTH_BITS'(grant_first_bytes);
+  assign grant_second_last = admit_length <= SECTION_LENGTH_BITS'(6'd32 - {2'd0, admit_offset});
+  assign head_following = read_index + 1'b1;
+  assign grant_to_head = admit_grant && request_index == read_index;
+  assign grant_to_following = admit_grant && request_index == head_following;
+
+  always_ff @(posedge clk_core) begin
+    if (admit_grant) begin
+      granted_wide[request_index] <= grant_wide;
+      granted_rotate[request_index] <= grant_rotate;
+      granted_first_bytes[request_index] <= grant_first_bytes;
+      granted_first_last[request_index] <= grant_first_last;
+      granted_rest[request_index] <= grant_rest;
+      granted_second_last[request_index] <= grant_second_last;
+    end
+    if (start_take ? grant_to_following : grant_to_head) begin
+      head_wide <= grant_wide;
+      head_rotate <= grant_rotate;
+      head_first_bytes <= grant_first_bytes;
+      head_first_last <= grant_first_last;
+      head_rest <= grant_rest;
+      head_rest_zero <= grant_first_last;
+      head_rest_last <= grant_second_last;
+    end else if (start_take) begin
+      head_wide <= granted_wide[head_following];
+      head_rotate <= granted_rotate[head_following];
+      head_first_bytes <= granted_first_bytes[head_following];
+      head_first_last <= granted_first_last[head_following];
+      head_rest <= granted_rest[head_following];
+      head_rest_zero <= granted_first_last[head_following];
+      head_rest_last <= granted_second_last[head_following];
+    end
+  end
+
+  // Select the output word from the section state alone, so that the late decisions only push it.
+  // A start emits only with no section active, and a cut or drain end only with one.
+  assign out_push = stream_emit || drain_end || cut_drop || start_accept;
+
+  always_comb begin
+    if (!active) begin
+      out_word = {1'b0, start_ends, start_bytes, rotated_word};
+    end else if (!remaining_zero && !cut_here) begin
+      out_word = {1'b0, output_last && input_ends_now, output_bytes, rotated_word};
+    end else begin
+      out_word = {cut_here, 1'b1, 5'd0, rotated_word};
+    end
+  end
+
+  // Update the section state
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      active <= 1'b0;
+      ticket_read <= '0;
+    end else begin
+      if (start_take) begin
+        ticket_read <= ticket_read + 1'b1;
+      end
+      if (start_reject) begin
+        active <= !word_last;
+      end else if (start_accept) begin
+        active <= !start_ends;
+      end else if (section_finish) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (start_take) begin
+      discarding <= !next_accept;
+      section_queue <= ticket_queue[read_index];
+      section_length <= next_length;
+      section_deadline <= ticket_deadline[read_index];
+      last_bytes <= ticket_last_bytes[read_index];
+      length_bad <= start_bad;
+      if (start_pair) begin
+        words_left <= input_words - WORD_COUNT_BITS'(2);
+        too_long <= input_words < WORD_COUNT_BITS'(2) && !pair_last;
+      end else begin
+        words_left <= input_words - WORD_COUNT_BITS'(1);
+        too_long <= input_words == '0 && !word_last;
+      end
+      input_ended <= start_input_last;
+      input_user <= word_user;
+      rotate <= start_rotate;
+      held_word <= start_high;
+      remaining <= head_rest;
+      remaining_zero <= head_rest_zero;
+      remaining_last <= head_rest_last;
+    end else begin
+      if (stream_emit) begin
+        remaining <= remaining - SECTION_LENGTH_BITS'(output_bytes);
+        remaining_zero <= output_last;
+        remaining_last <= output_last || remaining <= SECTION_LENGTH_BITS'(32);
+      end
+      if (word_taken) begin
+        input_ended <= word_last;
+        input_user <= word_user;
+        if (word_last) begin
+          length_bad <= last_word_bad;
+        end else if (words_left == '0) begin
+          too_long <= 1'b1;
+        end else begin
+          words_left <= words_left - 1'b1;
+        end
+      end
+      if (stream_emit) begin
+        held_word <= window_high;
+      end
+    end
+  end
+
+  // Drive the write port from a flop. The skid word takes a word while the output one waits, and the
+  // word path reads only the skid flag, which keeps write_ready off the wide enables.
+  assign write_valid = out_valid;
+  assign {write_drop, write_end, write_bytes, write_data} = out_register;
+  assign out_pop = out_valid && write_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!out_valid || out_pop) begin
+      out_valid <= skid_valid || out_push;
+      skid_valid <= skid_valid && out_push;
+    end else if (out_push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!out_valid || out_pop) begin
+      out_register <= skid_valid ? skid_register : out_word;
+    end
+    if (out_push && (skid_valid || (out_valid && !out_pop))) begin
+      skid_register <= out_word;
+    end
+  end
+
+  // Queue descriptors until their sections are held
+  logic [PUSHES-1:0]                          push_commit;
+  logic [PUSHES-1:0][QUEUE_BITS-1:0]          push_queue;
+  logic [PUSHES-1:0][TIME_BITS-1:0]           push_deadline;
+  logic [PUSHES-1:0][SECTION_LENGTH_BITS-1:0] push_length;
+  logic [PUSHES-1:0]                          push_bad;
+  logic [PUSH_BITS-1:0]                       push_write;
+  logic [PUSH_BITS-1:0]                       push_read;
+  logic                                       end_sent;
+  logic                                       end_commit;
+  logic                                       end_bad;
+
+  assign end_sent = stream_free || drain_end || cut_drop || start_ends;
+  assign end_commit = !(active && cut_here);
+  assign end_bad = active ? section_bad : start_bad;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      push_write <= '0;
+      push_read <= '0;
+      desc_push_valid <= 1'b0;
+      error_event <= 1'b0;
+      reset_drop_event <= 1'b0;
+    end else begin
+      desc_push_valid <= section_done && push_commit[push_read];
+      error_event <= section_done && push_commit[push_read] && push_bad[push_read];
+      reset_drop_event <= cut_drop;
+      if (end_sent) begin
+        push_write <= push_write + 1'b1;
+      end
+      if (section_done) begin
+        push_read <= push_read + 1'b1;
+      end
+    end
+  end
+
+  // Write the free entry every cycle, so that end_sent only moves the pointer past it
+  always_ff @(posedge clk_core) begin
+    push_commit[push_write] <= end_commit;
+    push_bad[push_write] <= end_bad;
+    if (active) begin
+      push_queue[push_write] <= section_queue;
+      push_deadline[push_write] <= section_deadline;
+      push_length[push_write] <= section_length;
+    end else begin
+      push_queue[push_write] <= ticket_queue[read_index];
+      push_deadline[push_write] <= ticket_deadline[read_index];
+      push_length[push_write] <= next_length;
+    end
+    desc_push_queue <= push_queue[push_read];
+    desc_push_deadline <= push_deadline[push_read];
+    desc_push_length <= push_length[push_read];
+    desc_push_bad <= push_bad[push_read];
+  end
 
 endmodule

@@ -30,10 +30,12 @@ module north_output_register
   logic offered_local;
   logic offered_counted;
   logic frame_open;
+  logic close_pending;
   logic transfer;
   logic free;
   logic open_after;
   logic closing;
+  logic load;
   logic [MAC_BEAT_BYTES-1:0] last_keep;
 
   assign north_tx_tvalid = offered & ~qtr_reset;
@@ -41,8 +43,11 @@ module north_output_register
   assign free = ~offered | north_tx_tready;
   assign open_after = transfer ? ~north_tx_tlast : frame_open;
 
-  // Close an open frame while the core is in reset
-  assign closing = core_reset & open_after;
+  // Close a frame left open by a core reset with the first beat offered after it.
+  // The request is kept while a beat waits, so neither the end of the reset nor
+  // tready changes the order.
+  assign closing = (close_pending | core_reset) & open_after;
+  assign load = slots_full & ~core_reset & ~closing;
 
   assign last_keep[0] = 1'b1;
 
@@ -53,8 +58,7 @@ module north_output_register
   // Load the beat from the gearbox slots
   always_ff @(posedge clk_qtr) begin
     if (free) begin
-      north_tx_tdata[MAC_BEAT_BITS-1:8] <= slot_data[MAC_BEAT_BITS-1:8];
-      north_tx_tdata[7:0] <= closing ? 8'h00 : slot_data[7:0];
+      north_tx_tdata <= closing ? '0 : slot_data;
       north_tx_tkeep <= closing ? MAC_BEAT_BYTES'(1) : (slot_last ? last_keep : '1);
       north_tx_tlast <= closing | slot_last;
       north_tx_tuser <= closing | (slot_last & slot_user);
@@ -67,6 +71,7 @@ module north_output_register
       offered <= 1'b0;
       offered_counted <= 1'b0;
       frame_open <= 1'b0;
+      close_pending <= 1'b0;
       slots_taken <= 1'b0;
       frame_sent <= 1'b0;
       frame_sent_local <= 1'b0;
@@ -74,10 +79,13 @@ module north_output_register
       frame_open <= open_after;
       frame_sent <= transfer & north_tx_tlast & offered_counted;
       frame_sent_local <= offered_local;
-      slots_taken <= free & ~core_reset & slots_full;
+      slots_taken <= free & load;
       if (free) begin
-        offered <= closing | (~core_reset & slots_full);
-        offered_counted <= ~core_reset;
+        offered <= closing | load;
+        offered_counted <= load;
+        close_pending <= 1'b0;
+      end else begin
+        close_pending <= close_pending | core_reset;
       end
     end
   end

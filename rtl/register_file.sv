@@ -95,6 +95,7 @@ module register_file
   logic [31:0] src_mac_low;
   logic [15:0] src_mac_high;
   logic [EVENT_COUNTERS-1:0][31:0] event_count;
+  logic [EVENT_COUNTERS-1:0] event_seen;
 
   logic [31:0] general_word;
   logic [31:0] counter_word;
@@ -235,6 +236,16 @@ module register_file
   assign dst_mac = {dst_mac_high, dst_mac_low};
   assign src_mac = {src_mac_high, src_mac_low};
 
+  // Register the events near the counters
+  // The pulses come from every corner of the block, so they take a cycle to arrive.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      event_seen <= '0;
+    end else begin
+      event_seen <= event_pulse;
+    end
+  end
+
   // Event counters
   // A ring write wins over an increment in the same cycle, and that increment is lost.
   always_ff @(posedge clk_core) begin
@@ -243,7 +254,7 @@ module register_file
         event_count[i] <= '0;
       end else if (counter_write[i]) begin
         event_count[i] <= held_data;
-      end else if (event_pulse[i]) begin
+      end else if (event_seen[i]) begin
         event_count[i] <= event_count[i] + 32'd1;
       end
     end

@@ -46,17 +46,27 @@ module reorder_buffer
   localparam int PARTIAL_BITS = WORD_BITS - 8;
   localparam logic [7:0] BLOCK_END = 8'(BLOCK_BYTES);
   localparam int OUTPUT_DEPTH = 4;
+  localparam int ENTRIES_PER_QUEUE = DESCRIPTORS / NUM_QUEUES;
+  localparam int HELD_BITS = $clog2(ENTRIES_PER_QUEUE + 1);
 
-  // Per-queue chain state
+  // Room the local port side can use before its sections are sized. The beat buffer, its two slots
+  // and the beats taken while room_short travels hold up to 10 sections, one of up to 43 blocks and
+  // the others of up to 3. With less room the port holds back.
+  localparam logic [8:0] ROOM_BLOCKS = 9'd72;
+  localparam int ROOM_SECTIONS = 10;
+
+  // Per-queue chain state. write_position and chain_valid already include every granted section.
   logic [NUM_QUEUES-1:0]   chain_valid;
-  logic [7:0]              tail_block [NUM_QUEUES];
   logic [7:0]              write_position [NUM_QUEUES];
+  logic [7:0]              tail_block [NUM_QUEUES];
+  logic [PARTIAL_BITS-1:0] partial_word [NUM_QUEUES];
   logic [7:0]              head_block [NUM_QUEUES];
   logic [7:0]              read_position [NUM_QUEUES];
-  logic [PARTIAL_BITS-1:0] partial_word [NUM_QUEUES];
+  logic [HELD_BITS-1:0]    held_count [NUM_QUEUES];
 
   // Free list ports
   logic       pop;
+  logic       pop_ready;
   logic [7:0] pop_block;
   logic       push_valid;
   logic [7:0] push_first;
@@ -66,264 +76,378 @@ module reorder_buffer
   logic [7:0] link_write_block;
   logic [7:0] link_write_next;
   logic [7:0] link_read_next;
-  logic [8:0] free_blocks;
+  logic       link_read_granted;
 
-  // Bank ports
-  logic [REORDER_BANKS-1:0] bank_enable;
-  logic [REORDER_BANKS-1:0] bank_write;
-  logic [7:0]               bank_address [REORDER_BANKS];
-  logic [WORD_BITS-1:0]     bank_write_data;
+  // Bank access registers
+  logic                     access_valid;
+  logic [3:0]               access_bank;
+  logic [7:0]               access_row;
+  logic                     store_valid;
+  logic [3:0]               store_bank;
+  logic [7:0]               store_row;
+  logic [WORD_BITS-1:0]     store_data;
+  logic                     store_blocked;
   logic [WORD_BITS-1:0]     bank_read_data [REORDER_BANKS];
 
-  // Read issue, shared with the write side for bank conflicts
-  logic       read_issue;
-  logic [3:0] read_bank;
-  logic [7:0] read_row;
+  // Read engine release
   logic       read_release;
   logic [7:0] read_release_block;
 
+  // Idle chain release
+  logic [QUEUE_BITS-1:0] scan_queue;
+  logic [QUEUE_BITS-1:0] scan_held_queue;
+  logic                  scan_candidate;
+  logic [7:0]            scan_block;
+  logic                  scan_release;
+  logic                  scan_busy_now;
+  logic                  scan_busy_held;
+
   // Admission
 
-  typedef enum logic [2:0] {
-    ADMIT_IDLE,
-    ADMIT_FETCH,
-    ADMIT_SIZE,
-    ADMIT_DIVIDE,
-    ADMIT_SUM,
-    ADMIT_CHECK
-  } admit_state_t;
-
-  admit_state_t admit_state;
-
-  logic [QUEUE_BITS-1:0]          request_queue;
-  logic [SECTION_LENGTH_BITS-1:0] request_length;
-  logic                           section_open;
-  logic [QUEUE_BITS-1:0]          open_queue;
-  logic                           fetch_chain;
-  logic [7:0]                     fetch_position;
-  logic [7:0]                     fetch_tail;
-  logic [PARTIAL_BITS-1:0]        fetch_partial;
-  logic                           size_fresh;
-  logic [3:0]                     size_offset;
-  logic [5:0]                     blocks_needed;
-  logic [7:0]                     size_sixty_fourths;
+  // Size a request from the projected end of its queue, s = start + L, with start = 192 for a queue
+  // without a part-filled block. It needs (s - 1) / 192 new blocks and ends at s - 192 * blocks.
+  // Up to s = 576 two compares do; longer sections divide as ((s - 1) / 64) * 171 / 512, which is
+  // exact below 384, in three more cycles.
+  logic                           size_valid;
+  logic                           size_ready;
+  logic [QUEUE_BITS-1:0]          size_queue;
+  logic [7:0]                     size_start;
+  logic                           size_chain;
   logic [13:0]                    size_sum;
+  logic                           size_room;
+  logic [1:0]                     divide_step;
   logic [15:0]                    third_high;
   logic [15:0]                    third_low;
+  logic [5:0]                     size_blocks;
+  logic [7:0]                     size_end;
+  logic [8:0]                     available;
+  logic [7:0]                     request_start;
+  logic [13:0]                    sum_less_one;
+  logic [7:0]                     sixty_fourths;
   logic [15:0]                    third_sum;
-  logic [5:0]                     third_quotient;
-  logic                           fetch_in_tail;
-  logic                           commit;
-  logic                           abort_finish;
 
-  assign fetch_in_tail = fetch_chain && (fetch_position != BLOCK_END);
+  logic                           size_short;
+  logic [1:0]                     short_blocks;
+  logic [7:0]                     short_end;
+  logic [5:0]                     grant_blocks;
+  logic [7:0]                     grant_end;
+  logic                           block_fit;
+  logic                           aborting;
+  logic                           next_valid;
+  logic                           room_short;
+  logic [5:0]                     granted_blocks;
+  logic [NUM_QUEUES-1:0]          queue_crowded;
 
-  // Divide the last byte's offset by 192 as (offset / 64) * 171 / 512, which is exact below 384.
-  // The product is split over two cycles, and a fresh first block is added in as 512.
-  assign size_sum = (fetch_in_tail ? {6'd0, fetch_position} : 14'd0) + {1'b0, request_length} - 14'd1;
+  assign request_start = chain_valid[admit_queue] ? write_position[admit_queue] : BLOCK_END;
+  assign sum_less_one = size_sum - 14'd1;
+  assign sixty_fourths = sum_less_one[13:6];
   assign third_sum = third_high + third_low;
-  assign third_quotient = third_sum[14:9];
 
-  // Size a request while the previous section is still written, unless both use one queue.
-  // The grant waits for that section to close, so the free count holds no reservation.
-  assign admit_grant = admit_state == ADMIT_CHECK && admit_valid && !section_open &&
-                       ({3'd0, blocks_needed} <= free_blocks);
-  assign admit_offset = size_offset;
+  assign size_short = size_sum <= 14'd576;
+
+  always_comb begin
+    if (size_sum <= 14'd192) begin
+      short_blocks = 2'd0;
+      short_end = size_sum[7:0];
+    end else if (size_sum <= 14'd384) begin
+      short_blocks = 2'd1;
+      short_end = 8'(size_sum - 14'd192);
+    end else begin
+      short_blocks = 2'd2;
+      short_end = 8'(size_sum - 14'd384);
+    end
+  end
+
+  assign grant_blocks = size_short ? {4'd0, short_blocks} : size_blocks;
+  assign grant_end = size_short ? short_end : size_end;
+  assign block_fit = size_short ? (size_sum <= 14'd192 || available[8:1] != '0 || (available[0] && size_sum <= 14'd384))
+                                : ({3'd0, size_blocks} <= available);
+
+  // Grant into a free waiting slot
+  assign admit_grant = size_valid && (size_short || size_ready) && block_fit && size_room && admit_valid &&
+                       !next_valid && !aborting;
+  // Give the start offset while a request is sized, and room_short otherwise. A request sized while
+  // room is not short finds room, as nothing else is granted meanwhile.
+  assign admit_offset = size_valid ? size_start[3:0] : {3'd0, room_short};
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      section_open <= 1'b0;
+      size_valid <= 1'b0;
     end else if (admit_grant) begin
-      section_open <= 1'b1;
-      open_queue <= request_queue;
-    end else if (commit || abort_finish) begin
-      section_open <= 1'b0;
+      size_valid <= 1'b0;
+    end else if (admit_valid) begin
+      size_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      admit_state <= ADMIT_IDLE;
-    end else begin
-      case (admit_state)
-        ADMIT_IDLE: begin
-          if (admit_valid && !(section_open && admit_queue == open_queue)) begin
-            request_queue <= admit_queue;
-            request_length <= admit_length;
-            admit_state <= ADMIT_FETCH;
-          end
+    size_room <= held_count[size_valid ? size_queue : admit_queue] != HELD_BITS'(ENTRIES_PER_QUEUE);
+    if (!size_valid) begin
+      size_queue <= admit_queue;
+      size_start <= request_start;
+      size_chain <= chain_valid[admit_queue];
+      size_sum <= {6'd0, request_start} + {1'b0, admit_length};
+      divide_step <= 2'd0;
+      size_ready <= 1'b0;
+    end else if (!size_short && !size_ready) begin
+      divide_step <= divide_step + 2'd1;
+      case (divide_step)
+        2'd0: begin
+          third_high <= {1'b0, sixty_fourths, 7'd0} + {3'd0, sixty_fourths, 5'd0};
+          third_low <= {5'd0, sixty_fourths, 3'd0} + {7'd0, sixty_fourths, 1'b0} + {8'd0, sixty_fourths};
         end
-
-        ADMIT_FETCH: begin
-          fetch_chain <= chain_valid[request_queue];
-          fetch_position <= write_position[request_queue];
-          fetch_tail <= tail_block[request_queue];
-          fetch_partial <= partial_word[request_queue];
-          admit_state <= admit_valid ? ADMIT_SIZE : ADMIT_IDLE;
+        2'd1: begin
+          size_blocks <= third_sum[14:9];
         end
-
-        ADMIT_SIZE: begin
-          size_fresh <= !fetch_in_tail;
-          size_offset <= fetch_in_tail ? fetch_position[3:0] : 4'd0;
-          size_sixty_fourths <= size_sum[13:6];
-          admit_state <= admit_valid ? ADMIT_DIVIDE : ADMIT_IDLE;
-        end
-
-        ADMIT_DIVIDE: begin
-          third_high <= {1'b0, size_sixty_fourths, 7'd0} + {3'd0, size_sixty_fourths, 5'd0};
-          third_low <= {5'd0, size_sixty_fourths, 3'd0} + {7'd0, size_sixty_fourths, 1'b0} +
-                       {8'd0, size_sixty_fourths} + {6'd0, size_fresh, 9'd0};
-          admit_state <= admit_valid ? ADMIT_SUM : ADMIT_IDLE;
-        end
-
-        ADMIT_SUM: begin
-          blocks_needed <= third_quotient;
-          admit_state <= admit_valid ? ADMIT_CHECK : ADMIT_IDLE;
-        end
-
-        ADMIT_CHECK: begin
-          if (!admit_valid) begin
-            admit_state <= ADMIT_IDLE;
-          end else if (admit_grant) begin
-            admit_state <= ADMIT_IDLE;
-          end
-        end
-
         default: begin
-          admit_state <= ADMIT_IDLE;
+          size_end <= 8'(size_sum - ({2'd0, size_blocks, 6'd0} + {1'b0, size_blocks, 7'd0}));
+          size_ready <= 1'b1;
         end
       endcase
     end
   end
 
+  // Count descriptor entries from the grant until the command. This runs ahead of queue_space,
+  // which sees a push only after the section's end.
+  logic                  cmd_take;
+  logic                  abort_start;
+  logic [QUEUE_BITS-1:0] open_queue;
+
+  assign cmd_take = cmd_valid && cmd_ready;
+
+  // Flag short room to the port side
+  always_ff @(posedge clk_core) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      queue_crowded[q] <= held_count[q] > HELD_BITS'(ENTRIES_PER_QUEUE - ROOM_SECTIONS);
+    end
+    room_short <= core_reset || (available - {3'd0, granted_blocks}) < ROOM_BLOCKS || (|queue_crowded);
+  end
+
+  // Give a dropped section's entry and untaken blocks back a cycle late, which can only delay a grant
+  logic       abort_started;
+  logic [5:0] abort_return;
+
+  always_ff @(posedge clk_core) begin
+    abort_started <= !core_reset && abort_start;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (core_reset) begin
+        held_count[q] <= '0;
+      end else begin
+        held_count[q] <= held_count[q] + HELD_BITS'(admit_grant && size_queue == QUEUE_BITS'(q))
+                                       - HELD_BITS'(cmd_take && cmd_queue == QUEUE_BITS'(q))
+                                       - HELD_BITS'(abort_started && open_queue == QUEUE_BITS'(q));
+      end
+    end
+  end
+
   // Write engine
 
+  logic                    open_valid;
+  logic [7:0]              open_start;
+  logic                    open_start_chain;
+  logic                    write_fresh;
   logic [7:0]              write_block;
   logic [7:0]              write_at;
   logic                    write_chain;
-  logic                    write_fresh;
   logic [15:0]             merge_mask;
-  logic [PARTIAL_BITS-1:0] merge_word;
+  logic [PARTIAL_BITS-1:0] last_word;
   logic [5:0]              alloc_remaining;
   logic [5:0]              alloc_count;
   logic [7:0]              alloc_first;
   logic [7:0]              spare_block;
   logic                    spare_valid;
-  logic [PARTIAL_BITS-1:0] last_word;
-  logic                    aborting;
 
-  logic                    skid_valid;
-  logic [WORD_BITS-1:0]    skid_data;
-  logic [3:0]              skid_bank;
-  logic [7:0]              skid_row;
+  logic [QUEUE_BITS-1:0]   next_queue;
+  logic [7:0]              next_start;
+  logic                    next_chain;
+  logic [5:0]              next_blocks;
 
   logic                    need_block;
-  logic                    accept_word;
+  logic                    write_chain_next;
+  logic [7:0]              write_at_next;
+  logic                    need_block_next;
+  logic                    end_only;
+  logic                    store_free;
+  logic                    accept;
+  logic                    accept_data;
   logic                    accept_end;
-  logic [7:0]              target_block;
-  logic [3:0]              target_bank;
-  logic [7:0]              target_start;
-  logic [WORD_BITS-1:0]    merged_word;
-  logic                    direct_conflict;
-  logic                    skid_conflict;
-  logic                    direct_write;
-  logic                    skid_write;
+  logic                    commit;
+  logic                    abort_finish;
   logic                    abort_push;
+  logic [7:0]              target_block;
+  logic [7:0]              target_start;
+  logic [3:0]              target_bank;
+  logic [WORD_BITS-1:0]    merged_word;
+  logic [7:0]              final_block;
+  logic [7:0]              advanced_at;
+  logic                    same_as_open;
+  logic                    same_as_last;
+  logic                    merge_last;
+  logic [7:0]              fresh_head;
 
-  assign need_block = !write_chain || (write_at == BLOCK_END);
-  assign write_ready = section_open && !aborting && !skid_valid && (write_end || !need_block || spare_valid);
-  assign accept_word = write_valid && write_ready && !write_end;
-  assign accept_end = write_valid && write_ready && write_end;
+  logic                    open_from_next;
+  logic                    open_from_grant;
+  logic                    opening;
+  logic                    follow;
+  logic [QUEUE_BITS-1:0]   opening_queue;
+  logic [7:0]              opening_start;
+  logic                    opening_chain;
+  logic [5:0]              opening_blocks;
+  logic                    pop_for_next;
+  logic                    last_valid;
+  logic [QUEUE_BITS-1:0]   last_queue;
+
+  // Pending commit, read by an opening section
+  logic                    commit_pending;
+  logic [QUEUE_BITS-1:0]   commit_queue;
+  logic [7:0]              commit_block;
+  logic                    commit_fresh;
+  logic [7:0]              commit_head;
+  logic                    opening_pending;
+  logic [7:0]              opening_tail;
+
+  assign end_only = write_end && (write_bytes == 5'd0);
+  assign store_free = !store_valid || !store_blocked;
+  assign write_ready = open_valid && !aborting && store_free && (!need_block || spare_valid || end_only);
+  assign accept = write_valid && write_ready;
+  assign accept_data = accept && !end_only;
+  assign accept_end = accept && write_end;
+  assign commit = accept_end && !write_drop;
+  assign abort_start = accept_end && write_drop;
 
   assign target_block = need_block ? spare_block : write_block;
   assign target_start = need_block ? 8'd0 : write_at;
   assign target_bank = target_start[7:4];
 
-  // Merge the bytes already in the queue's part-filled word
+  // Merge the bytes already in the part-filled word, from the last word written when the section
+  // continues the writer's queue, else from the queue's table. The table holds any earlier commit
+  // of that queue by the first word, which comes a cycle after the section opens.
   always_comb begin
     for (int i = 0; i < WORD_BYTES; i++) begin
       if (i < WORD_BYTES - 1 && merge_mask[i]) begin
-        merged_word[8*i +: 8] = merge_word[8*i +: 8];
+        merged_word[8*i +: 8] = merge_last ? last_word[8*i +: 8] : partial_word[open_queue][8*i +: 8];
       end else begin
         merged_word[8*i +: 8] = write_data[8*i +: 8];
       end
     end
   end
 
-  // Reads win a bank, so a write that meets one waits in the skid register
-  assign direct_conflict = read_issue && (read_bank == target_bank);
-  assign skid_conflict = read_issue && (read_bank == skid_bank);
-  assign direct_write = accept_word && !direct_conflict;
-  assign skid_write = skid_valid && !skid_conflict;
+  // Work out the state after this word
+  assign final_block = accept_data ? target_block : write_block;
+  assign advanced_at = target_start + {3'd0, write_bytes};
+  assign fresh_head = (alloc_count == 6'd0) ? spare_block : alloc_first;
 
-  assign pop = section_open && !aborting && !spare_valid && (alloc_remaining != 6'd0);
-  assign link_write_valid = accept_word && need_block && write_chain;
-  assign link_write_block = write_block;
-  assign link_write_next = spare_block;
+  // Open the waiting section or a new grant when the writer is free or commits now. The source and
+  // its queue compares come from flops, so that the late commit only picks.
+  assign open_from_next = next_valid && (!open_valid || commit);
+  assign open_from_grant = admit_grant && (!open_valid || commit);
+  assign opening = open_from_next || open_from_grant;
+  assign opening_queue = next_valid ? next_queue : size_queue;
+  assign opening_start = next_valid ? next_start : size_start;
+  assign opening_chain = next_valid ? next_chain : size_chain;
+  assign opening_blocks = next_valid ? next_blocks - 6'(pop_for_next) : grant_blocks;
 
-  assign commit = accept_end && !write_drop;
+  // The writer keeps the committed end of last_queue until it opens another section or the idle
+  // release takes that queue's last block.
+  assign same_as_open = opening_queue == open_queue;
+  assign same_as_last = last_valid && opening_queue == last_queue && opening_chain;
+  assign follow = commit ? same_as_open : same_as_last;
+
+  // Keep one reserved block ready, for the waiting section once the open one has its own
+  assign pop = pop_ready && !spare_valid && !aborting &&
+               ((open_valid && alloc_remaining != 6'd0) || (next_valid && next_blocks != 6'd0));
+  assign pop_for_next = pop && !(open_valid && alloc_remaining != 6'd0);
+
   assign abort_finish = aborting && (alloc_count == 6'd0) && !spare_valid;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      skid_valid <= 1'b0;
+      open_valid <= 1'b0;
+      next_valid <= 1'b0;
+      last_valid <= 1'b0;
       spare_valid <= 1'b0;
       aborting <= 1'b0;
       section_done <= 1'b0;
+      store_valid <= 1'b0;
+      link_write_valid <= 1'b0;
       reorder_wait_event <= 1'b0;
     end else begin
       section_done <= commit || abort_finish;
-      reorder_wait_event <= (accept_word && direct_conflict) || (skid_valid && skid_conflict);
+      reorder_wait_event <= store_valid && store_blocked;
+      link_write_valid <= accept_data && need_block && write_chain;
 
-      // Load the section start at the grant
-      if (admit_grant) begin
-        write_block <= fetch_tail;
-        write_at <= fetch_position;
-        write_chain <= fetch_chain;
-        write_fresh <= !fetch_chain;
-        merge_word <= fetch_partial;
-        for (int i = 0; i < WORD_BYTES; i++) begin
-          merge_mask[i] <= 4'(i) < size_offset;
-        end
-        alloc_remaining <= blocks_needed;
-        alloc_count <= 6'd0;
-      end
-
-      // Take the next reserved block from the free list
+      // Take a reserved block from the free list
       if (pop) begin
         spare_block <= pop_block;
         spare_valid <= 1'b1;
-        alloc_remaining <= alloc_remaining - 6'd1;
+        if (pop_for_next) begin
+          next_blocks <= next_blocks - 6'd1;
+        end else begin
+          alloc_remaining <= alloc_remaining - 6'd1;
+        end
       end
 
-      // Advance the write position
-      if (accept_word) begin
+      // Write one word, held while a read has its bank
+      need_block <= need_block_next;
+      write_at <= write_at_next;
+      write_chain <= write_chain_next;
+      if (accept_data) begin
+        store_valid <= 1'b1;
+        store_bank <= target_bank;
+        store_row <= target_block;
+        write_block <= target_block;
+        last_word <= merged_word[PARTIAL_BITS-1:0];
+        merge_mask <= '0;
         if (need_block) begin
-          write_block <= spare_block;
-          write_chain <= 1'b1;
           spare_valid <= 1'b0;
           alloc_count <= alloc_count + 6'd1;
           if (alloc_count == 6'd0) begin
             alloc_first <= spare_block;
           end
         end
-        write_at <= target_start + {3'd0, write_bytes};
-        last_word <= merged_word[PARTIAL_BITS-1:0];
-        merge_mask <= '0;
+      end else if (store_valid && !store_blocked) begin
+        store_valid <= 1'b0;
       end
 
-      // Hold a word that lost its bank to a read
-      if (accept_word && direct_conflict) begin
-        skid_valid <= 1'b1;
-        skid_data <= merged_word;
-        skid_bank <= target_bank;
-        skid_row <= target_block;
-      end else if (skid_write) begin
-        skid_valid <= 1'b0;
+      // Queue a grant behind the open section
+      if (admit_grant && !opening) begin
+        next_valid <= 1'b1;
+        next_queue <= size_queue;
+        next_start <= size_start;
+        next_chain <= size_chain;
+        next_blocks <= grant_blocks;
+      end else if (open_from_next) begin
+        next_valid <= 1'b0;
       end
 
-      // Return the blocks of a dropped section
-      if (accept_end && write_drop) begin
+      // Start a section
+      if (opening) begin
+        open_valid <= 1'b1;
+        open_queue <= opening_queue;
+        open_start <= opening_start;
+        open_start_chain <= opening_chain;
+        write_fresh <= !opening_chain;
+        alloc_remaining <= opening_blocks;
+        alloc_count <= 6'd0;
+        for (int i = 0; i < WORD_BYTES; i++) begin
+          merge_mask[i] <= 4'(i) < opening_start[3:0];
+        end
+        merge_last <= follow;
+        if (!follow) begin
+          write_block <= opening_tail;
+        end
+      end else if (commit) begin
+        open_valid <= 1'b0;
+      end
+      if (opening || abort_start || (scan_release && scan_held_queue == last_queue)) begin
+        last_valid <= 1'b0;
+      end else if (commit) begin
+        last_valid <= 1'b1;
+        last_queue <= open_queue;
+      end
+
+      // Return a dropped section's run, then the spare
+      if (abort_start) begin
         aborting <= 1'b1;
       end
       if (abort_push) begin
@@ -335,202 +459,308 @@ module reorder_buffer
       end
       if (abort_finish) begin
         aborting <= 1'b0;
+        open_valid <= 1'b0;
       end
     end
   end
 
-  // Commit the section to its queue
+  // Work out the next position and need_block for each candidate before the pick
+  always_comb begin
+    write_at_next = accept_data ? advanced_at : write_at;
+    write_chain_next = write_chain || accept_data;
+    need_block_next = accept_data ? (advanced_at == BLOCK_END) : need_block;
+    if (opening && !follow) begin
+      write_at_next = opening_start;
+      write_chain_next = opening_chain;
+      need_block_next = !opening_chain || (opening_start == BLOCK_END);
+    end
+  end
+
+  // Reload the store data unless a read holds it, so that only the flag waits for the accept
   always_ff @(posedge clk_core) begin
-    if (commit) begin
-      tail_block[open_queue] <= write_block;
-      write_position[open_queue] <= write_at;
-      partial_word[open_queue] <= last_word;
+    if (!(store_valid && store_blocked)) begin
+      store_data <= merged_word;
+    end
+  end
+
+  // Chain the spare a cycle later, as no read needs that link sooner
+  always_ff @(posedge clk_core) begin
+    link_write_block <= write_block;
+    link_write_next <= spare_block;
+  end
+
+  // Commit the section to its queue a cycle later, to keep the wide table enables off the accept.
+  // last_word still holds the section's last word then, as a later word lands only at that cycle's end.
+  assign opening_pending = commit_pending && commit_queue == opening_queue;
+  assign opening_tail = opening_pending ? commit_block : tail_block[opening_queue];
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      commit_pending <= 1'b0;
+    end else begin
+      commit_pending <= commit;
+    end
+    commit_queue <= open_queue;
+    commit_block <= final_block;
+    commit_fresh <= write_fresh;
+    commit_head <= fresh_head;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (commit_pending) begin
+      tail_block[commit_queue] <= commit_block;
+      partial_word[commit_queue] <= last_word;
+    end
+  end
+
+  // Count free blocks less those granted and not yet taken. A grant is subtracted a cycle late, which
+  // is safe as no grant follows one in the next cycle. A drop returns what it has not taken, and a
+  // block taken in the drop's own cycle comes back later as the spare.
+  always_ff @(posedge clk_core) begin
+    abort_return <= alloc_remaining - 6'(pop && !pop_for_next);
+    if (core_reset) begin
+      available <= 9'(REORDER_BLOCKS);
+      granted_blocks <= '0;
+    end else begin
+      granted_blocks <= admit_grant ? grant_blocks : 6'd0;
+      available <= available - {3'd0, granted_blocks}
+                             + (push_valid ? {3'd0, push_count} : 9'd0)
+                             + (abort_started ? {3'd0, abort_return} : 9'd0);
     end
   end
 
   // Read engine
 
-  typedef enum logic [1:0] {
-    READ_IDLE,
-    READ_FETCH,
-    READ_RUN,
-    READ_END
-  } read_state_t;
+  // Waiting and running commands
+  logic                           queued_valid;
+  logic [QUEUE_BITS-1:0]          queued_queue;
+  logic [SECTION_LENGTH_BITS-1:0] queued_length;
+  logic                           queued_discard;
+  logic                           queued_fetched;
+  logic [7:0]                     queued_block;
+  logic [7:0]                     queued_position;
 
-  read_state_t read_state;
-
-  logic [QUEUE_BITS-1:0]          read_queue;
-  logic [SECTION_LENGTH_BITS-1:0] read_remaining;
-  logic                           read_discard;
-  logic [7:0]                     read_block;
-  logic [7:0]                     read_at;
-  logic                           read_first;
+  logic                           run_valid;
+  logic [QUEUE_BITS-1:0]          run_queue;
+  logic                           run_discard;
+  logic [7:0]                     run_block;
+  logic                           run_at_end;
+  logic [3:0]                     run_bank;
+  logic [3:0]                     run_offset;
+  logic                           run_first;
+  logic [13:0]                    run_rest;
+  logic                           run_final;
+  logic [7:0]                     run_final_end;
+  logic [13:0]                    run_span;
   logic [7:0]                     link_next;
   logic                           link_valid;
-  logic [7:0]                     end_position;
-  logic                           read_end;
+
   logic [2:0]                     outstanding;
+  logic [2:0]                     outstanding_next;
+  logic                           credit;
   logic                           output_pop;
 
-  logic                           at_block_end;
-  logic                           credit_next;
-  logic [2:0]                     outstanding_next;
-  logic [4:0]                     word_left;
-  logic [7:0]                     block_left;
-  logic                           word_final;
-  logic [SECTION_LENGTH_BITS-1:0] fetch_remaining_limit;
-  logic                           block_final;
-  logic                           word_crossing;
-  logic                           credit;
-  logic                           step_cross;
+  logic                           send_issue;
+  logic [7:0]                     issue_row;
+  logic [3:0]                     issue_bank;
+  logic                           discard_step;
+  logic                           discard_end;
+  logic                           discard_cross;
+  logic                           discard_enter;
+  logic                           run_ending;
+  logic [7:0]                     end_block;
+  logic [7:0]                     end_position;
+  logic                           forward;
+  logic                           start_queued;
 
-  assign cmd_ready = read_state == READ_IDLE;
-  assign read_end = read_state == READ_END;
-  assign outstanding_next = outstanding + {2'd0, read_issue} - {2'd0, output_pop};
-  assign credit_next = outstanding_next < 3'(OUTPUT_DEPTH);
+  logic [7:0]                     start_position;
+  logic                           start_at_end;
+  logic [3:0]                     start_bank;
+  logic [13:0]                    start_rest;
+  logic                           start_final;
+  logic [7:0]                     start_final_end;
+  logic [13:0]                    start_span;
 
-  assign word_left = 5'd16 - {1'b0, read_at[3:0]};
-  assign fetch_remaining_limit = SECTION_LENGTH_BITS'(5'd16 - {1'b0, read_position[read_queue][3:0]});
-  assign block_left = BLOCK_END - read_at;
-  assign word_crossing = !word_final && (read_at[7:4] == 4'(REORDER_BANKS - 1));
+  assign cmd_ready = !queued_valid;
 
-  assign read_issue = read_state == READ_RUN && !read_discard && !at_block_end && credit && (!word_crossing || link_valid);
-  assign read_bank = read_at[7:4];
-  assign read_row = read_block;
+  // Fetch the read position
+  always_ff @(posedge clk_core) begin
+    if (cmd_take) begin
+      queued_queue <= cmd_queue;
+      queued_length <= cmd_length;
+      queued_discard <= cmd_discard;
+    end
+    if (!queued_fetched) begin
+      queued_block <= head_block[queued_queue];
+      queued_position <= read_position[queued_queue];
+    end
+  end
 
-  // Leave a block once the read has passed its last byte and the chain continues
-  assign step_cross = read_state == READ_RUN && link_valid &&
-                      (at_block_end || (read_discard && !block_final) || (read_issue && word_crossing));
-  assign read_release = step_cross;
-  assign read_release_block = read_block;
+  // Issue a word while the output queue has credit. At a block end the word comes from the linked
+  // block, and the read leaves the old one.
+  assign issue_row = run_at_end ? link_next : run_block;
+  assign issue_bank = run_at_end ? 4'd0 : run_bank;
+  assign send_issue = run_valid && !run_discard && credit && (!run_at_end || link_valid);
+
+  // Step a discard through its blocks
+  assign discard_step = run_valid && run_discard;
+  assign discard_end = discard_step && (run_at_end ? link_valid : 1'b1) && run_span <= 14'd192;
+  assign discard_enter = discard_step && run_at_end && link_valid && run_span > 14'd192;
+  assign discard_cross = discard_step && !run_at_end && link_valid && run_span > 14'd192;
+
+  assign run_ending = (send_issue && run_final) || discard_end;
+  assign end_block = (run_discard ? run_at_end : 1'b1) ? issue_row : run_block;
+  assign end_position = run_discard ? run_span[7:0] : run_final_end;
+
+  assign read_release = (send_issue && run_at_end) || (discard_end && run_at_end) || discard_enter || discard_cross;
+  assign read_release_block = run_block;
+
+  // Start where the running section ends for the same queue, else at the fetched position
+  assign start_queued = queued_valid && (run_valid ? run_ending && (forward || queued_fetched) : queued_fetched);
+  assign start_position = forward ? end_position : queued_position;
+  assign start_at_end = start_position == BLOCK_END;
+  assign start_bank = start_at_end ? 4'd0 : start_position[7:4];
+  assign start_rest = {10'd0, start_position[3:0]} + {1'b0, queued_length};
+  assign start_final = queued_length <= SECTION_LENGTH_BITS'(5'd16 - {1'b0, start_position[3:0]});
+  assign start_final_end = (start_at_end ? 8'd0 : {start_position[7:4], 4'd0}) + start_rest[7:0];
+  assign start_span = (start_at_end ? 14'd0 : {6'd0, start_position}) + {1'b0, queued_length};
+
+  // Hold the link while the free list has the port, as it stays good while the block stays
+  always_ff @(posedge clk_core) begin
+    if (link_read_granted) begin
+      link_next <= link_read_next;
+    end
+  end
+
+  // Compare the waiting and running queues a cycle ahead
+  logic                  run_valid_next;
+  logic [QUEUE_BITS-1:0] run_queue_next;
+  logic [QUEUE_BITS-1:0] queued_queue_next;
+
+  assign run_valid_next = start_queued || (run_valid && !run_ending);
+  assign run_queue_next = start_queued ? queued_queue : run_queue;
+  assign queued_queue_next = cmd_take ? cmd_queue : queued_queue;
 
   always_ff @(posedge clk_core) begin
-    link_next <= link_read_next;
+    if (core_reset) begin
+      forward <= 1'b0;
+    end else begin
+      forward <= run_valid_next && (queued_queue_next == run_queue_next);
+    end
   end
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      read_state <= READ_IDLE;
+      queued_valid <= 1'b0;
+      queued_fetched <= 1'b0;
+      run_valid <= 1'b0;
       link_valid <= 1'b0;
     end else begin
-      link_valid <= read_state == READ_RUN && !step_cross;
-      case (read_state)
-        READ_IDLE: begin
-          if (cmd_valid) begin
-            read_queue <= cmd_queue;
-            read_remaining <= cmd_length;
-            read_discard <= cmd_discard;
-            read_state <= READ_FETCH;
-          end
-        end
+      link_valid <= link_valid || link_read_granted;
 
-        READ_FETCH: begin
-          read_block <= head_block[read_queue];
-          read_at <= read_position[read_queue];
-          at_block_end <= read_position[read_queue] == BLOCK_END;
-          word_final <= read_remaining <= fetch_remaining_limit;
-          block_final <= read_remaining <= SECTION_LENGTH_BITS'(BLOCK_END - read_position[read_queue]);
-          read_first <= 1'b1;
-          read_state <= READ_RUN;
-        end
+      // Refetch when the running command stores the waiting one's queue
+      if (cmd_take) begin
+        queued_valid <= 1'b1;
+        queued_fetched <= 1'b0;
+      end else if (start_queued) begin
+        queued_valid <= 1'b0;
+      end else if (queued_valid) begin
+        queued_fetched <= !(run_ending && run_queue == queued_queue);
+      end
 
-        READ_RUN: begin
-          if (step_cross) begin
-            read_block <= link_next;
-          end
-          if (at_block_end) begin
-            if (link_valid) begin
-              read_at <= 8'd0;
-              at_block_end <= 1'b0;
-              word_final <= read_remaining <= SECTION_LENGTH_BITS'(WORD_BYTES);
-              block_final <= read_remaining <= SECTION_LENGTH_BITS'(BLOCK_BYTES);
-            end
-          end else if (read_discard) begin
-            if (block_final) begin
-              end_position <= read_at + read_remaining[7:0];
-              read_state <= READ_END;
-            end else if (link_valid) begin
-              read_remaining <= read_remaining - SECTION_LENGTH_BITS'(block_left);
-              block_final <= read_remaining <= SECTION_LENGTH_BITS'(block_left) + SECTION_LENGTH_BITS'(BLOCK_BYTES);
-              read_at <= 8'd0;
-            end
-          end else if (read_issue) begin
-            read_first <= 1'b0;
-            if (word_final) begin
-              end_position <= read_at + read_remaining[7:0];
-              read_state <= READ_END;
-            end else begin
-              read_remaining <= read_remaining - SECTION_LENGTH_BITS'(word_left);
-              word_final <= read_remaining <= SECTION_LENGTH_BITS'(word_left) + SECTION_LENGTH_BITS'(WORD_BYTES);
-              read_at <= word_crossing ? 8'd0 : {read_at[7:4] + 4'd1, 4'd0};
-            end
-          end
+      // Step the running command
+      if (start_queued) begin
+        run_valid <= 1'b1;
+        run_queue <= queued_queue;
+        run_discard <= queued_discard;
+        run_first <= 1'b1;
+        run_block <= forward ? end_block : queued_block;
+        run_at_end <= start_at_end;
+        run_bank <= start_bank;
+        run_offset <= start_position[3:0];
+        run_rest <= start_rest;
+        run_final <= start_final;
+        run_final_end <= start_final_end;
+        run_span <= start_span;
+        link_valid <= forward && end_block == run_block && (link_valid || link_read_granted);
+      end else if (run_ending) begin
+        run_valid <= 1'b0;
+      end else if (send_issue) begin
+        run_block <= issue_row;
+        run_first <= 1'b0;
+        run_at_end <= issue_bank == 4'(REORDER_BANKS - 1);
+        run_bank <= issue_bank + 4'd1;
+        run_rest <= run_rest - 14'd16;
+        run_final <= run_rest <= 14'd32;
+        run_final_end <= (issue_bank == 4'(REORDER_BANKS - 1)) ? 8'(run_rest - 14'd16)
+                                                                : {issue_bank, 4'd0} + run_rest[7:0];
+        if (run_at_end) begin
+          link_valid <= 1'b0;
         end
-
-        READ_END: begin
-          read_state <= READ_IDLE;
-        end
-
-        default: begin
-          read_state <= READ_IDLE;
-        end
-      endcase
+      end else if (discard_enter) begin
+        run_block <= link_next;
+        run_at_end <= 1'b0;
+        link_valid <= 1'b0;
+      end else if (discard_cross) begin
+        run_block <= link_next;
+        run_span <= run_span - 14'd192;
+        link_valid <= 1'b0;
+      end
     end
   end
 
-  // Set the read start of a new chain, or store where the last command stopped
+  // Store where the command stopped
   always_ff @(posedge clk_core) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (commit && write_fresh && open_queue == QUEUE_BITS'(q)) begin
-        head_block[q] <= alloc_first;
+      if (commit_pending && commit_fresh && commit_queue == QUEUE_BITS'(q)) begin
+        head_block[q] <= commit_head;
         read_position[q] <= 8'd0;
-      end else if (read_end && read_queue == QUEUE_BITS'(q)) begin
-        head_block[q] <= read_block;
+      end else if (run_ending && run_queue == QUEUE_BITS'(q)) begin
+        head_block[q] <= end_block;
         read_position[q] <= end_position;
       end
     end
   end
 
-  // Read pipeline: bank access, pair register, output queue
-  logic       issue_valid;
-  logic [3:0] issue_bank;
-  logic       issue_first;
-  logic       issue_last;
-  logic [3:0] issue_offset;
-  logic       pair_valid;
-  logic [2:0] pair_select;
-  logic       pair_first;
-  logic       pair_last;
-  logic [3:0] pair_offset;
-  logic [WORD_BITS-1:0] pair_data [REORDER_BANKS / 2];
+  // Read pipeline
+  logic                    access_first;
+  logic                    access_last;
+  logic [3:0]              access_offset;
+  logic                    data_valid;
+  logic [REORDER_BANKS-1:0] data_select;
+  logic                    data_first;
+  logic                    data_last;
+  logic [3:0]              data_offset;
+  logic [WORD_BITS-1:0]    data_word;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      issue_valid <= 1'b0;
-      pair_valid <= 1'b0;
+      access_valid <= 1'b0;
+      data_valid <= 1'b0;
     end else begin
-      issue_valid <= read_issue;
-      pair_valid <= issue_valid;
+      access_valid <= send_issue;
+      data_valid <= access_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    issue_bank <= read_bank;
-    issue_first <= read_first;
-    issue_last <= word_final;
-    issue_offset <= read_at[3:0];
-    pair_select <= issue_bank[3:1];
-    pair_first <= issue_first;
-    pair_last <= issue_last;
-    pair_offset <= issue_offset;
+    access_bank <= issue_bank;
+    access_row <= issue_row;
+    access_first <= run_first;
+    access_last <= run_final;
+    access_offset <= run_first ? run_offset : 4'd0;
+    for (int bank = 0; bank < REORDER_BANKS; bank++) begin
+      data_select[bank] <= access_bank == 4'(bank);
+    end
+    data_first <= access_first;
+    data_last <= access_last;
+    data_offset <= access_offset;
   end
 
-  // Register each bank pair beside its macros
-  for (genvar pair = 0; pair < REORDER_BANKS / 2; pair++) begin : g_pair
-    always_ff @(posedge clk_core) begin
-      if (issue_valid && issue_bank[3:1] == 3'(pair)) begin
-        pair_data[pair] <= issue_bank[0] ? bank_read_data[2*pair+1] : bank_read_data[2*pair];
-      end
+  always_comb begin
+    data_word = '0;
+    for (int bank = 0; bank < REORDER_BANKS; bank++) begin
+      data_word = data_word | ({WORD_BITS{data_select[bank]}} & bank_read_data[bank]);
     end
   end
 
@@ -538,13 +768,13 @@ module reorder_buffer
   logic [WORD_BITS+5:0] output_slot [OUTPUT_DEPTH];
   logic [2:0]           output_count;
   logic [WORD_BITS+5:0] output_in;
+  logic [WORD_BITS+5:0] output_above [OUTPUT_DEPTH];
 
-  assign output_in = {pair_first, pair_last, pair_offset, pair_data[pair_select]};
+  assign output_in = {data_first, data_last, data_offset, data_word};
   assign output_pop = rob_word_valid && rob_word_ready;
   assign rob_word_valid = output_count != 3'd0;
   assign {rob_word_first, rob_word_last, rob_word_offset, rob_word_data} = output_slot[0];
-
-  logic [WORD_BITS+5:0] output_above [OUTPUT_DEPTH];
+  assign outstanding_next = outstanding + {2'd0, send_issue} - {2'd0, output_pop};
 
   always_comb begin
     for (int i = 0; i < OUTPUT_DEPTH - 1; i++) begin
@@ -559,10 +789,10 @@ module reorder_buffer
       if (output_pop) begin
         if (3'(i + 1) < output_count) begin
           output_slot[i] <= output_above[i];
-        end else if (pair_valid && 3'(i + 1) == output_count) begin
+        end else if (data_valid && 3'(i + 1) == output_count) begin
           output_slot[i] <= output_in;
         end
-      end else if (pair_valid && 3'(i) == output_count) begin
+      end else if (data_valid && 3'(i) == output_count) begin
         output_slot[i] <= output_in;
       end
     end
@@ -574,30 +804,26 @@ module reorder_buffer
       outstanding <= '0;
       credit <= 1'b1;
     end else begin
-      output_count <= output_count + {2'd0, pair_valid} - {2'd0, output_pop};
+      output_count <= output_count + {2'd0, data_valid} - {2'd0, output_pop};
       outstanding <= outstanding_next;
-      credit <= credit_next;
+      credit <= outstanding_next < 3'(OUTPUT_DEPTH);
     end
   end
 
   // Idle chain release
 
-  // A queue whose read has caught up with its write, and that neither engine is using,
-  // gives back its last block so that an idle buffer holds no blocks.
-  logic [QUEUE_BITS-1:0] scan_queue;
-  logic [QUEUE_BITS-1:0] scan_held_queue;
-  logic                  scan_candidate;
-  logic [7:0]            scan_block;
-  logic                  scan_release;
-  logic                  scan_busy_now;
-  logic                  scan_busy_held;
+  // Give back the last block of a queue that is drained and unused, so that an idle buffer
+  // holds no blocks.
 
-  assign scan_busy_now = (admit_state != ADMIT_IDLE && request_queue == scan_queue) ||
-                         (section_open && open_queue == scan_queue) ||
-                         (read_state != READ_IDLE && read_queue == scan_queue);
-  assign scan_busy_held = (admit_state != ADMIT_IDLE && request_queue == scan_held_queue) ||
-                          (section_open && open_queue == scan_held_queue) ||
-                          (read_state != READ_IDLE && read_queue == scan_held_queue);
+  function automatic logic queue_busy(input logic [QUEUE_BITS-1:0] queue);
+    return (admit_valid && admit_queue == queue) || (size_valid && size_queue == queue) ||
+           (open_valid && open_queue == queue) || (next_valid && next_queue == queue) ||
+           (run_valid && run_queue == queue) || (queued_valid && queued_queue == queue) ||
+           (commit_pending && commit_queue == queue);
+  endfunction
+
+  assign scan_busy_now = queue_busy(scan_queue);
+  assign scan_busy_held = queue_busy(scan_held_queue);
   assign scan_release = scan_candidate && !scan_busy_held && !read_release;
 
   always_ff @(posedge clk_core) begin
@@ -614,6 +840,7 @@ module reorder_buffer
     end
   end
 
+  // Update the projected write state
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       chain_valid <= '0;
@@ -621,19 +848,31 @@ module reorder_buffer
       if (scan_release) begin
         chain_valid[scan_held_queue] <= 1'b0;
       end
-      if (commit) begin
-        chain_valid[open_queue] <= 1'b1;
+      if (admit_grant) begin
+        chain_valid[size_queue] <= 1'b1;
       end
+      if (abort_start) begin
+        chain_valid[open_queue] <= open_start_chain;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (admit_grant) begin
+      write_position[size_queue] <= grant_end;
+    end
+    if (abort_start) begin
+      write_position[open_queue] <= open_start;
     end
   end
 
   // Free list
 
-  // Releases from the read side come first, then idle chains, then dropped sections
+  // Release read blocks first, then idle chains, then drops
   assign abort_push = aborting && !read_release && !scan_release && (alloc_count != 6'd0 || spare_valid);
 
-  // Hold each release for a cycle to keep the read step off the free-list counters.
-  // The free count then lags by a cycle, which only delays an admission.
+  // Hold each release for a cycle to keep the read step off the free-list counters. The free count
+  // then lags by a cycle, which only delays an admission.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       push_valid <= 1'b0;
@@ -663,6 +902,7 @@ module reorder_buffer
     .clk_core         (clk_core),
     .core_reset       (core_reset),
     .pop              (pop),
+    .pop_ready        (pop_ready),
     .pop_block        (pop_block),
     .push_valid       (push_valid),
     .push_first       (push_first),
@@ -671,38 +911,45 @@ module reorder_buffer
     .link_write_valid (link_write_valid),
     .link_write_block (link_write_block),
     .link_write_next  (link_write_next),
-    .link_read_block  (read_block),
+    .link_read_block  (run_block),
     .link_read_next   (link_read_next),
-    .free_blocks      (free_blocks)
+    .link_read_granted (link_read_granted)
   );
 
   // Banks
 
-  logic [3:0] bank_write_select;
-  logic [7:0] bank_write_row;
-  logic       bank_write_active;
+  // Find a read on the store register's bank a cycle ahead, so that write_ready starts at a flop
+  logic       store_valid_next;
+  logic [3:0] store_bank_next;
 
-  assign bank_write_active = direct_write || skid_write;
-  assign bank_write_select = skid_valid ? skid_bank : target_bank;
-  assign bank_write_row = skid_valid ? skid_row : target_block;
-  assign bank_write_data = skid_valid ? skid_data : merged_word;
+  assign store_valid_next = accept_data || (store_valid && store_blocked);
+  assign store_bank_next = accept_data ? target_bank : store_bank;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      store_blocked <= 1'b0;
+    end else begin
+      store_blocked <= send_issue && store_valid_next && (issue_bank == store_bank_next);
+    end
+  end
 
   for (genvar bank = 0; bank < REORDER_BANKS; bank++) begin : g_bank
-    logic write_here;
     logic read_here;
+    logic write_here;
+    logic chip_enable;
+    logic [7:0] address;
 
-    assign write_here = bank_write_active && (bank_write_select == 4'(bank));
-    assign read_here = read_issue && (read_bank == 4'(bank));
-    assign bank_enable[bank] = write_here || read_here;
-    assign bank_write[bank] = write_here;
-    assign bank_address[bank] = write_here ? bank_write_row : read_row;
+    assign read_here = access_valid && (access_bank == 4'(bank));
+    assign write_here = store_valid && (store_bank == 4'(bank)) && !read_here;
+    assign chip_enable = read_here || write_here;
+    assign address = read_here ? access_row : store_row;
 
     sram_256x128 u_bank (
       .clk          (clk_core),
-      .chip_enable  (bank_enable[bank]),
-      .write_enable (bank_write[bank]),
-      .address      (bank_address[bank]),
-      .write_data   (bank_write_data),
+      .chip_enable  (chip_enable),
+      .write_enable (write_here),
+      .address      (address),
+      .write_data   (store_data),
       .read_data    (bank_read_data[bank])
     );
   end

@@ -2,7 +2,9 @@
 
 module section_aligner
   import deodar_pkg::*;
-(
+#(
+  parameter int WORD_ENTRIES = 6
+) (
   input  logic                           clk_core,
   input  logic                           core_reset,
   input  logic                           flush,
@@ -33,10 +35,13 @@ module section_aligner
 
   localparam int ENTRY_BITS = WORD_BITS + 11;
 
-  // Two-entry skid so that rob_word_ready comes from a register
-  logic [1:0][ENTRY_BITS-1:0] entry;
-  logic [1:0] entry_count;
-  logic [1:0] count_next;
+  // Word queue with a registered rob_word_ready. It is deeper than a skid so that the
+  // read engine can finish a section early and hide its idle cycles before the next one.
+  // Entry i holds a word while filled[i] is set, and the set bits are always at the bottom.
+  logic [ENTRY_BITS-1:0] entry [WORD_ENTRIES];
+  logic [WORD_ENTRIES-1:0] filled;
+  logic [WORD_ENTRIES-1:0] filled_kept;
+  logic [WORD_ENTRIES-1:0] filled_popped;
   logic push;
   logic pop;
   logic head_valid;
@@ -68,6 +73,8 @@ module section_aligner
   logic beyond;
   logic need_head;
   logic first_payload;
+  logic at_last;
+  logic at_final;
   logic [4:0] shift_now;
   logic [9:0] begin_last_word;
   logic [2*WORD_BITS-1:0] window;
@@ -75,7 +82,7 @@ module section_aligner
   logic [WORD_BITS-1:0] header_word;
   logic [47:0] header_tail;
 
-  assign head_valid = entry_count != 2'd0;
+  assign head_valid = filled[0];
   assign {head_shift, head_last, head_offset, head_first, head_data} = entry[0];
 
   // Map the first byte offset to the window shift (1 to 16 bytes) before the word is stored
@@ -83,9 +90,9 @@ module section_aligner
   assign input_entry = {input_shift, rob_word_last, rob_word_offset, rob_word_first, rob_word_data};
 
   // Select the words of a request
-  assign beyond = word_index > last_word;
   assign need_head = ~beyond & ~previous_last;
-  assign first_payload = word_index == 10'd1;
+  assign at_last = word_index == last_word;
+  assign at_final = word_index == final_word;
 
   always_comb begin
     word_available = 1'b0;
@@ -106,7 +113,7 @@ module section_aligner
   assign begin_last_word = 10'((14'(frame_length) + 14'd21) >> 4);
 
   // Take the first word of an offset 7..15 section into the window before the first payload word
-  assign prime = ~draining & head_valid & head_first & (head_offset > 4'd6)
+  assign prime = ~draining & ~flush & head_valid & head_first & (head_offset > 4'd6)
                & ((accept & frame_begin) | (active & first_payload & none_popped & ~frame_begin));
   assign word_pop = accept & ~frame_begin & need_head;
   assign pop = draining ? head_valid : (prime | word_pop);
@@ -138,28 +145,39 @@ module section_aligner
     end
   end
 
-  // Run the skid buffer
+  // Run the word queue. Both fills are formed ahead of the late pop.
   assign push = rob_word_valid & rob_word_ready;
-  assign count_next = entry_count + 2'(push) - 2'(pop);
+  assign filled_kept = push ? {filled[WORD_ENTRIES-2:0], 1'b1} : filled;
+  assign filled_popped = filled_kept >> 1;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      entry_count <= '0;
+      filled <= '0;
       rob_word_ready <= 1'b0;
+    end else if (pop) begin
+      filled <= filled_popped;
+      rob_word_ready <= ~filled_popped[WORD_ENTRIES-1];
     end else begin
-      entry_count <= count_next;
-      rob_word_ready <= count_next <= 2'd1;
+      filled <= filled_kept;
+      rob_word_ready <= ~filled_kept[WORD_ENTRIES-1];
+    end
+  end
+
+  // Shift toward entry 0 on a pop, and offer the incoming word to every free entry.
+  // Only the lowest free one is then marked filled.
+  for (genvar i = 0; i < WORD_ENTRIES - 1; i++) begin : g_entry
+    always_ff @(posedge clk_core) begin
+      if (pop && filled[i+1]) begin
+        entry[i] <= entry[i+1];
+      end else if (pop || !filled[i]) begin
+        entry[i] <= input_entry;
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (pop) begin
-      entry[0] <= (entry_count == 2'd2) ? entry[1] : input_entry;
-    end else if (push && entry_count == 2'd0) begin
-      entry[0] <= input_entry;
-    end
-    if (push && (count_next == 2'd2)) begin
-      entry[1] <= input_entry;
+    if (pop || !filled[WORD_ENTRIES-1]) begin
+      entry[WORD_ENTRIES-1] <= input_entry;
     end
   end
 
@@ -168,12 +186,16 @@ module section_aligner
     if (core_reset || flush) begin
       active <= 1'b0;
       word_index <= '0;
+      first_payload <= 1'b0;
+      beyond <= 1'b0;
       none_popped <= 1'b1;
       previous_last <= 1'b0;
     end else begin
       if (accept && frame_begin) begin
         active <= 1'b1;
         word_index <= 10'd1;
+        first_payload <= 1'b1;
+        beyond <= 1'b0;
         last_word <= begin_last_word;
         final_word <= begin_last_word | 10'd3;
         payload_size <= 16'(frame_length) + 16'd4;
@@ -183,7 +205,9 @@ module section_aligner
         previous_last <= prime & head_last;
       end else if (accept) begin
         word_index <= word_index + 10'd1;
-        if (word_index == final_word) begin
+        first_payload <= 1'b0;
+        beyond <= beyond | at_last;
+        if (at_final) begin
           active <= 1'b0;
         end
         if (word_pop) begin
@@ -206,17 +230,19 @@ module section_aligner
     end
   end
 
-  // Discard the words of sections dropped by a clk_qtr reset
+  // Discard the words of sections dropped by a clk_qtr reset. No section is taken while
+  // words are discarded, so a second reset in that time leaves the count as it is.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       drain_count <= '0;
-    end else if (drain_load) begin
+      draining <= 1'b0;
+    end else if (drain_load && !draining) begin
       drain_count <= drain_sections;
-    end else if (draining && pop && head_last) begin
+      draining <= drain_sections != 8'd0;
+    end else if (draining && head_valid && head_last) begin
       drain_count <= drain_count - 8'd1;
+      draining <= drain_count != 8'd1;
     end
   end
-
-  assign draining = drain_count != 8'd0;
 
 endmodule

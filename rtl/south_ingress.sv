@@ -43,6 +43,11 @@ module south_ingress
     return index;
   endfunction
 
+  logic qtr_toggle;
+  logic [2:0] toggle_seen;
+  logic dividers_bypassed;
+  logic core_reset_held;
+  logic core_reset_sampled;
   logic ready_register;
   logic transfer;
   logic expect_first;
@@ -55,10 +60,40 @@ module south_ingress
     assign rx_byte[i] = south_rx_tdata[8*i +: 8];
   end
 
-  // Drive tready from a clk_qtr register. The core reset reaches it at the next clk_qtr edge,
-  // and a beat taken in that window is discarded by the core.
+  // Toggle on every clk_qtr edge and follow the toggle on clk_core
   always_ff @(posedge clk_qtr) begin
-    ready_register <= ~core_reset;
+    if (qtr_reset) begin
+      qtr_toggle <= 1'b0;
+    end else begin
+      qtr_toggle <= ~qtr_toggle;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    toggle_seen <= {toggle_seen[1:0], qtr_toggle};
+  end
+
+  // Find the scan bypass, the only mode in which clk_qtr rises at two clk_in edges in a row
+  always_ff @(posedge clk_core) begin
+    dividers_bypassed <= (toggle_seen[0] ^ toggle_seen[1]) & (toggle_seen[1] ^ toggle_seen[2]);
+  end
+
+  // Sample the core reset only off the clk_qtr edge. A clk_core register that changes at
+  // that edge reaches clk_qtr registers with its new value in zero-delay simulation but
+  // with its old value in the silicon. With the dividers bypassed one clock runs both
+  // sides, so the reset is taken directly and tready falls at the second scan_clk edge.
+  always_ff @(posedge clk_core) begin
+    if (qtr_phase != 2'd3) begin
+      core_reset_held <= core_reset;
+    end
+  end
+
+  assign core_reset_sampled = dividers_bypassed ? core_reset : core_reset_held;
+
+  // Drive tready from a clk_qtr register. The core reset reaches it within two clk_qtr
+  // edges, and a beat taken in that window is discarded by the core.
+  always_ff @(posedge clk_qtr) begin
+    ready_register <= ~core_reset_sampled;
   end
 
   assign south_rx_tready = ready_register & ~qtr_reset;

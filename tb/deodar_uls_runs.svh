@@ -49,6 +49,57 @@
     end
   endtask
 
+  // Count the sections of a group, or of one queue in it, that reached a state
+  function automatic int group_reached(input int group, input int queue, input int state);
+    int count;
+    count = 0;
+    for (int section = 0; section < section_count; section++) begin
+      if (section_group(section) == group && (queue < 0 || section_queue(section) == queue)
+          && section_state[section] >= state) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A section that waits for room may have at most three beats in the beat buffer
+  task automatic check_waiting_beats(input string what);
+    if (local_section >= 0 && local_beat > 3) begin
+      fail($sformatf("%s: the local port took %0d beats of section %0d, which waits for room, at most 3 are allowed",
+                     what, local_beat, local_section));
+    end else begin
+      $display("bench: %s: %0d beats of the waiting section taken", what, local_section >= 0 ? local_beat : 0);
+    end
+  endtask
+
+  task automatic wait_group_sent(input int group, input int limit, input string what);
+    int members [$];
+    int waited;
+    bit done;
+    for (int section = 0; section < section_count; section++) begin
+      if (section_group(section) == group) begin
+        members.push_back(section);
+      end
+    end
+    waited = 0;
+    done = 1'b0;
+    while (!done && waited < limit) begin
+      done = 1'b1;
+      foreach (members[index]) begin
+        if (section_state[members[index]] != SENT) begin
+          done = 1'b0;
+        end
+      end
+      if (!done) begin
+        @(posedge clk_in);
+        waited++;
+      end
+    end
+    if (!done) begin
+      fail($sformatf("%s: the sections of group %0d were not all sent within %0d cycles", what, group, limit));
+    end
+  endtask
+
   // Reconfigure after a core reset, with a waiting section taken as the port opens
   task automatic reconfigure(input int local_group);
     wait_cycles(20);
@@ -154,7 +205,52 @@
     $display("deadlines: one section while nothing else waits");
     send_local(9);
     drain("deadlines: one section");
+
+    $display("deadlines: ranking on each bit of the time left, with the time bus held");
+    ring_block(1);
+    ranking_trials(10, 100);
+
+    $display("deadlines: ranking on each bit of the time left, every head urgent");
+    ring_block(2);
+    ranking_trials(100, 200);
+
+    $display("deadlines: urgent heads with later window closes ahead of the others");
+    ring_block(3);
+    ranking_trial(200);
+    ring_block(4);
+    ranking_trial(201);
+    ring_block(5);
+    drain("deadlines: ranking");
     check_counters(1'b1);
+  endtask
+
+  function automatic bit group_has_frames(input int group);
+    for (int frame = 0; frame < south_frame_count; frame++) begin
+      if (south_group(frame) == group) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic ranking_trials(input int first, input int limit);
+    int group;
+    for (group = first; group < limit && group_has_frames(group); group++) begin
+      ranking_trial(group);
+    end
+    $display("deadlines: %0d ranking trials run", group - first);
+  endtask
+
+  // Hold the port with a short frame until every head of the trial has settled, then check the order
+  task automatic ranking_trial(input int group);
+    set_ready(1'b0);
+    send_south(group);
+    wait_north_open(0, FRAME_BYPASS);
+    send_local(group);
+    wait_drivers(4000, "deadlines: ranking trial");
+    wait_cycles(150);
+    set_ready(1'b1);
+    wait_group_sent(group, 4000, "deadlines: ranking trial");
   endtask
 
   // North stalls, a time jump and blocks given back by dropped sections
@@ -211,6 +307,7 @@
 
   // Header errors, overflow and bad sections
   task automatic run_errors();
+    int overflow_before;
     $display("errors: bring-up and configuration");
     bring_up();
     order_checks_on = 1'b1;
@@ -234,11 +331,25 @@
     $display("errors: rejected, short, long and marked sections");
     send_local(3);
     drain("errors: local sections");
+
+    $display("errors: one-beat frames behind a long section, more than the frame records");
+    overflow_before = tally_overflow_drop;
+    send_local(4);
+    wait_north_open(2, FRAME_LOCAL);
+    send_south(5);
+    drain("errors: frame records");
+    if (tally_overflow_drop - overflow_before != 8) begin
+      fail($sformatf("errors: %0d of the 24 frames behind the long section were dropped, expected the 8 beyond 16 records",
+                     tally_overflow_drop - overflow_before));
+    end
     check_counters(1'b1);
   endtask
 
   // One symbol of six streams, then one-PRB sections in every descriptor
   task automatic run_symbol();
+    longint start;
+    int window_drops;
+    start = ring_time_start();
     $display("symbol: bring-up and configuration");
     bring_up();
     order_checks_on = 1'b1;
@@ -259,9 +370,76 @@
     wait_cycles(100);
     send_local(4);
     wait_drivers(20000, "symbol: the descriptors did not hold every one-PRB section");
+
+    $display("symbol: more sections while every queue is full, queue 6 first");
+    send_local(5);
+    wait_cycles(1500);
+    check_waiting_beats("symbol: every queue full");
+    if (group_reached(5, -1, QUEUED) != 0) begin
+      fail($sformatf("symbol: %0d sections were taken while every queue held its %0d descriptor entries",
+                     group_reached(5, -1, QUEUED), queue_entries));
+    end
     set_ready(1'b1);
-    drain("symbol: one-PRB sections");
+    drain("symbol: one-PRB sections and the descriptor wrap");
+
+    $display("symbol: queue 6 full while four of its heads pass their window close");
+    window_drops = tally_window_drop;
+    wait_time(start + 30_000);
+    set_ready(1'b0);
+    send_south(6);
+    wait_north_open(0, FRAME_BYPASS);
+    send_local(7);
+    wait_time(start + 33_500);
+    if (group_reached(7, 6, QUEUED) != queue_entries || group_reached(7, 2, QUEUED) != 3) begin
+      fail($sformatf("symbol: queue 6 took %0d of the %0d sections that fill it, queue 2 took %0d of 3",
+                     group_reached(7, 6, QUEUED), queue_entries, group_reached(7, 2, QUEUED)));
+    end
+    if (group_reached(7, 3, ENTERING) != 0) begin
+      fail("symbol: the local port went past a section that waits for a full queue");
+    end
+    check_waiting_beats("symbol: queue 6 full");
+    wait_time(start + 36_000);
+    if (group_reached(7, 6, QUEUED) != queue_entries + 4 || group_reached(7, 3, QUEUED) != 2) begin
+      fail($sformatf("symbol: after four window drops queue 6 took %0d of its %0d sections, queue 3 %0d of 2",
+                     group_reached(7, 6, QUEUED), queue_entries + 4, group_reached(7, 3, QUEUED)));
+    end
+    set_ready(1'b1);
+    drain("symbol: window drops in a full queue");
+    if (tally_window_drop - window_drops != 4) begin
+      fail($sformatf("symbol: %0d of the 4 early heads of queue 6 were dropped", tally_window_drop - window_drops));
+    end
+
+    $display("symbol: six free blocks in the reorder buffer and a section that needs seven");
+    reorder_fill(9, 6, "six blocks free");
+
+    $display("symbol: queue 0 fills the reorder buffer to its last byte");
+    reorder_fill(11, 7, "reorder buffer full");
     check_counters(1'b1);
+  endtask
+
+  // Fill the reorder buffer from queue 0 while the north port stalls, then check that queue 1 waits
+  task automatic reorder_fill(input int group, input int fill_sections, input string what);
+    int waited;
+    set_ready(1'b0);
+    send_south(group - 1);
+    wait_north_open(0, FRAME_BYPASS);
+    send_local(group);
+    waited = 0;
+    while (group_reached(group, 0, QUEUED) < fill_sections && waited < 40000) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (waited >= 40000) begin
+      fail($sformatf("symbol: %s: the reorder buffer took %0d of the %0d sections of queue 0 that fit", what,
+                     group_reached(group, 0, QUEUED), fill_sections));
+    end
+    wait_cycles(2000);
+    if (group_reached(group, 1, QUEUED) != 0) begin
+      fail($sformatf("symbol: %s: a section of queue 1 was taken although its blocks were not free", what));
+    end
+    check_waiting_beats({"symbol: ", what});
+    set_ready(1'b1);
+    drain({"symbol: ", what});
   endtask
 
   // Back-to-back one-beat sections
@@ -387,13 +565,69 @@
                      total - before_response, total - before_request + 4));
     end
     $display("ring: counter reads %0d, %0d frames after the write was acknowledged", value, total - before_response);
-    skip_accepted_counter = 1'b1;
+    counter_offset[COUNT_SOUTH_ACCEPTED] = int'(value) - tally_bypass_sent;
+    counter_written[COUNT_SOUTH_ACCEPTED] = 1'b1;
 
     $display("ring: local sections");
     send_local(3);
     drain("ring: local sections");
+
+    $display("ring: counters written in every phase of the events that they count");
+    for (int group = 4; group < 12; group++) begin
+      counter_write_trial(group);
+    end
     check_counters(1'b1);
   endtask
+
+  // Events that the bench has seen for a counter, at the port where they happen
+  function automatic int counter_events(input int index);
+    case (index)
+      COUNT_SOUTH_ACCEPTED: return bypass_order.size();
+      COUNT_SOUTH_HEADER_DROP: return tally_header_drop;
+      default: return tally_bypass_sent;
+    endcase
+  endfunction
+
+  // Write a counter while one-beat frames count it at line rate. The write lands in an unknown cycle
+  // between request and response, so its value is bracketed, and the trials move its phase.
+  task automatic counter_write_trial(input int group);
+    int index;
+    logic [31:0] written;
+    logic [31:0] value;
+    int start_events;
+    int before_request;
+    int before_response;
+    int total;
+    index = group % 3 == 2 ? COUNT_SOUTH_HEADER_DROP : (group % 3 == 0 ? COUNT_SOUTH_ACCEPTED : COUNT_NORTH_BYPASS_SENT);
+    written = 32'(100_000 * group);
+    start_events = counter_events(index);
+    repeat (group % 4) @(posedge ring_clk);
+    send_south(group);
+    while (counter_events(index) < start_events + 20) begin
+      @(posedge clk_in);
+    end
+    before_request = counter_events(index);
+    ring_write(12'h040 + 12'(4 * index), written);
+    before_response = counter_events(index);
+    drain($sformatf("ring: counter %0d written while it counts", index));
+    total = counter_events(index);
+    ring_read(12'h040 + 12'(4 * index), value);
+    if (int'(value - written) < total - before_response || int'(value - written) > total - before_request + 4) begin
+      fail($sformatf("ring: counter %0d reads %0d after a write of %0d, expected %0d to %0d more", index, value,
+                     written, total - before_response, total - before_request + 4));
+    end
+    $display("ring: counter %0d reads %0d more than written, %0d events after the response", index,
+             int'(value - written), total - before_response);
+    counter_offset[index] = int'(value) - counter_tally(index);
+    counter_written[index] = 1'b1;
+  endtask
+
+  function automatic int counter_tally(input int index);
+    case (index)
+      COUNT_SOUTH_HEADER_DROP: return tally_header_drop;
+      default: return tally_bypass_sent;
+    endcase
+  endfunction
 
   // Divider restart from every state with the resets asserted
   task automatic run_dividers();
@@ -449,6 +683,144 @@
     send_local(5);
     drain("dividers: traffic after the unsafe strobe");
     check_counters(1'b0);
+
+    $display("dividers: scan mode with scan_en low, every flop on scan_clk");
+    scan_bypass();
+
+    $display("dividers: functional mode again after resets and a strobe");
+    set_resets(1'b0, 1'b0, 1'b0, 1'b0);
+    wait_cycles(4);
+    pulse_div_sync();
+    forget_core_state();
+    wait_cycles(24);
+    checks_on = 1'b1;
+    ring_checks_on = 1'b1;
+    wait_cycles(80);
+    set_resets(1'b1, 1'b1, 1'b1, 1'b1);
+    wait_cycles(20);
+    ring_block(0);
+    send_south(6);
+    send_local(6);
+    drain("dividers: traffic after scan mode");
+    check_counters(1'b0);
+  endtask
+
+  // Drop what the bench knows of the core after a core reset that the checks did not follow
+  task automatic forget_core_state();
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      sequence_before_reset[queue] = next_sequence[queue];
+      next_sequence[queue] = 0;
+      sequence_relaxed[queue] = 1'b0;
+      queue_disturbed[queue] = 1'b1;
+    end
+    clear_shadow();
+    epoch++;
+    clear_tallies();
+    core_reset_north_state = 3;
+  endtask
+
+  // Pulse a reset on scan_clk and count the scan_clk edges until the port's tready follows. The release
+  // comes after a scan_clk edge whose count is the given phase modulo 4, so that a divided clock would
+  // show a delay that depends on the phase.
+  task automatic scan_reset_pulse(input int which, input int hold_edges, input int phase, output int fall_edges,
+                                  output int rise_edges);
+    @(negedge scan_clk);
+    case (which)
+      0: rst_in_n = 1'b0;
+      1: rst_half_n = 1'b0;
+      default: rst_qtr_n = 1'b0;
+    endcase
+    fall_edges = 0;
+    while ((which == 1 ? local_tready : south_rx_tready) !== 1'b0 && fall_edges < hold_edges) begin
+      @(posedge scan_clk);
+      #0.1;
+      fall_edges++;
+    end
+    repeat (hold_edges - fall_edges) @(posedge scan_clk);
+    while (scan_edge_count % 4 != phase) begin
+      @(posedge scan_clk);
+    end
+    @(negedge scan_clk);
+    case (which)
+      0: rst_in_n = 1'b1;
+      1: rst_half_n = 1'b1;
+      default: rst_qtr_n = 1'b1;
+    endcase
+    rise_edges = 0;
+    while ((which == 1 ? local_tready : south_rx_tready) !== 1'b1 && rise_edges < 40) begin
+      @(posedge scan_clk);
+      #0.1;
+      rise_edges++;
+    end
+  endtask
+
+  // With scan_mode high the divided clocks are bypassed, so the clk_qtr and clk_half ports follow scan_clk
+  // edge for edge, whatever phase the dividers had
+  task automatic scan_bypass();
+    int fall_edges;
+    int rise_edges;
+    int first_rise [2];
+    string port;
+
+    // Stop the clk_in checks and start scan_clk away from the clk_in edges
+    checks_on = 1'b0;
+    ring_checks_on = 1'b0;
+    @(posedge clk_in);
+    #0.25;
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_clock_running = 1'b1;
+    repeat (4) @(posedge scan_clk);
+    #0.1;
+    scan_edge_checks = 1'b1;
+    repeat (20) @(posedge scan_clk);
+
+    // Release each port reset in four scan_clk phases
+    for (int which = 1; which <= 2; which++) begin
+      port = which == 1 ? "local_tready" : "south_rx_tready";
+      for (int trial = 0; trial < 4; trial++) begin
+        scan_reset_pulse(which, 8, trial, fall_edges, rise_edges);
+        $display("bench: scan mode: %s fell %0d and rose %0d scan_clk edges after the reset input", port,
+                 fall_edges, rise_edges);
+        if (fall_edges > 2) begin
+          fail($sformatf("scan mode: %s fell %0d scan_clk edges after its reset input", port, fall_edges));
+        end
+        if (rise_edges > 8) begin
+          fail($sformatf("scan mode: %s rose %0d scan_clk edges after the reset release", port, rise_edges));
+        end
+        if (trial == 0) begin
+          first_rise[which - 1] = rise_edges;
+        end else if (rise_edges != first_rise[which - 1]) begin
+          fail($sformatf("scan mode: %s rose %0d scan_clk edges after one release and %0d after another, so its clock is divided",
+                         port, first_rise[which - 1], rise_edges));
+        end
+        repeat (3) @(posedge scan_clk);
+      end
+    end
+
+    // Release the core reset, which keeps south_rx_tready low too
+    scan_reset_pulse(0, 10, 0, fall_edges, rise_edges);
+    $display("bench: scan mode: south_rx_tready fell %0d and rose %0d scan_clk edges after rst_in_n", fall_edges,
+             rise_edges);
+    if (fall_edges > 2 || rise_edges > 8) begin
+      fail($sformatf("scan mode: south_rx_tready fell %0d and rose %0d scan_clk edges after rst_in_n", fall_edges,
+                     rise_edges));
+    end
+
+    // Hold scan_clk with clk_in running: nothing may move
+    repeat (4) @(posedge scan_clk);
+    scan_clock_running = 1'b0;
+    repeat (200) @(posedge clk_in);
+    #0.25;
+    scan_clock_running = 1'b1;
+    repeat (10) @(posedge scan_clk);
+
+    // Leave scan mode between scan_clk edges
+    scan_edge_checks = 1'b0;
+    @(negedge scan_clk);
+    scan_mode = 1'b0;
+    scan_clock_running = 1'b0;
+    wait_cycles(20);
   endtask
 
   // A ring reset while an access is pending, then a request in the first cycle

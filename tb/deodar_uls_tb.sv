@@ -8,20 +8,22 @@ module deodar_uls_tb;
 
   // Vector memory sizes
   localparam int SOUTH_BEATS = 16384;
-  localparam int SOUTH_FRAMES = 1024;
+  localparam int SOUTH_FRAMES = 2048;
   localparam int LOCAL_BEATS = 16384;
-  localparam int SECTIONS = 1024;
+  localparam int SECTIONS = 2048;
   localparam int NORTH_BEATS = 16384;
   localparam int FRAMES = 2048;
   localparam int RING_LINES = 1024;
   localparam int QUEUES = 24;
   localparam int HISTORY = 1024;
+  localparam int GROUPS = 256;
 
   // Vector line fields
   localparam int SOUTH_ACCEPTED = 1;
   localparam int SOUTH_CUT = 2;
   localparam int SOUTH_GAP = 4;
   localparam int SOUTH_MAY_OVERFLOW = 8;
+  localparam int SOUTH_MUST_DROP = 16;
   localparam int SECTION_ACCEPTED = 1;
   localparam int SECTION_BAD = 2;
   localparam int SECTION_MUST_SEND = 4;
@@ -33,6 +35,8 @@ module deodar_uls_tb;
   localparam int OP_END = 3;
   localparam int OP_TIME_LOW = 4;
   localparam int OP_TIME_HIGH = 5;
+  localparam int OP_TIME_HOLD = 6;
+  localparam int OP_TIME_RUN = 7;
 
   // Item states
   localparam int WAITING = 0;
@@ -54,6 +58,10 @@ module deodar_uls_tb;
   localparam int HEAD_SETTLE = 64;
   localparam int TIME_LAG = 16;
   localparam int LATE_SLACK_NS = 100;
+
+  // Sections of one queue that may be seen held beyond its descriptor entries: three picked frames in
+  // the egress and three beats in the local beat buffer
+  localparam int HELD_SLACK = 6;
 
   // Ring
   localparam logic [7:0] NODE_ID = 8'h10;
@@ -204,6 +212,38 @@ module deodar_uls_tb;
     forever #5.007 ring_clk = ~ring_clk;
   end
 
+  // Scan clock at 10 ns, started a quarter clk_in period away from the clk_in edges
+  bit scan_clock_running;
+  bit scan_edge_checks;
+  realtime scan_edge_time;
+  int scan_edge_count;
+
+  initial begin
+    scan_clock_running = 1'b0;
+    scan_edge_checks = 1'b0;
+    scan_edge_time = 0.0;
+    scan_edge_count = 0;
+    forever begin
+      wait (scan_clock_running);
+      #5.0 scan_clk = 1'b1;
+      #5.0 scan_clk = 1'b0;
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    scan_edge_time = $realtime;
+    scan_edge_count++;
+  end
+
+  // In scan mode every flop runs on scan_clk, so no output may move between its rising edges
+  always @(south_rx_tready or local_tready or north_tx_tvalid or north_tx_tlast or north_tx_tuser or north_tx_tkeep
+           or north_tx_tdata or ring_out_valid or ring_out_data) begin
+    if (scan_edge_checks && $realtime != scan_edge_time) begin
+      fail($sformatf("an output changed at %0t, which is no scan_clk edge (south_rx_tready %b, local_tready %b, north_tx_tvalid %b)",
+                     $realtime, south_rx_tready, local_tready, north_tx_tvalid));
+    end
+  end
+
   // Vectors
   logic [583:0] south_beat_memory [SOUTH_BEATS];
   logic [79:0] south_frame_memory [SOUTH_FRAMES];
@@ -217,6 +257,7 @@ module deodar_uls_tb;
   int section_count;
   int ring_line_count;
   int ring_block_start [16];
+  int queue_entries;
 
   function automatic int south_group(input int frame);
     return int'(south_frame_memory[frame][79:72]);
@@ -245,6 +286,9 @@ module deodar_uls_tb;
   endfunction
   function automatic int section_queue(input int section);
     return int'(section_memory[section][127:120]);
+  endfunction
+  function automatic int section_rank(input int section);
+    return int'(section_memory[section][119:112]);
   endfunction
   function automatic int section_first(input int section);
     return int'(section_memory[section][111:96]);
@@ -303,10 +347,17 @@ module deodar_uls_tb;
     ring_line_count = 0;
     blocks = 1;
     ring_block_start[0] = 0;
+    queue_entries = 0;
     while (ring_line_count < RING_LINES && ring_memory[ring_line_count][55:48] != 0) begin
       if (ring_memory[ring_line_count][55:48] == OP_END && blocks < 16) begin
         ring_block_start[blocks] = ring_line_count + 1;
         blocks++;
+      end
+
+      // Take NUM_QUEUES from the ID read, which the ring checks against the design
+      if (ring_memory[ring_line_count][55:48] == OP_READ && ring_memory[ring_line_count][43:32] == 12'h000
+          && ring_memory[ring_line_count][7:0] != 0) begin
+        queue_entries = 512 / int'(ring_memory[ring_line_count][7:0]);
       end
       ring_line_count++;
     end
@@ -431,6 +482,8 @@ module deodar_uls_tb;
   bit sequence_relaxed [QUEUES];
   bit queue_disturbed [QUEUES];
   int epoch;
+  int rank_next [GROUPS];
+  bit held_reported [QUEUES];
 
   // Tallies since the last core reset
   int tally_bypass_sent;
@@ -446,7 +499,8 @@ module deodar_uls_tb;
   int qtr_resets_in_epoch;
   int half_resets_in_epoch;
   bit exact_counters_valid;
-  bit skip_accepted_counter;
+  int counter_offset [EVENT_COUNTERS];
+  bit counter_written [EVENT_COUNTERS];
 
   // North monitor state
   bit north_active;
@@ -541,6 +595,7 @@ module deodar_uls_tb;
       section_droppable[index] = 1'b0;
     end
     for (int queue = 0; queue < QUEUES; queue++) begin
+      held_reported[queue] = 1'b0;
       queue_count[queue] = 0;
       sequence_before_reset[queue] = 0;
       queue_next[queue] = 0;
@@ -550,6 +605,9 @@ module deodar_uls_tb;
       queue_disturbed[queue] = 1'b0;
     end
     epoch = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      rank_next[group] = 1;
+    end
     clear_tallies();
     north_active = 1'b0;
     north_kind = 0;
@@ -560,7 +618,6 @@ module deodar_uls_tb;
     north_saw_core_reset = 1'b0;
     mark_next_offer = 1'b0;
     north_beats_after_reset = 0;
-    skip_accepted_counter = 1'b0;
     frames_offered = 0;
     previous_end_cycle = 0;
     previous_offer_cycle = 0;
@@ -611,6 +668,10 @@ module deodar_uls_tb;
     qtr_resets_in_epoch = 0;
     half_resets_in_epoch = 0;
     exact_counters_valid = 1'b1;
+    for (int index = 0; index < EVENT_COUNTERS; index++) begin
+      counter_offset[index] = 0;
+      counter_written[index] = 1'b0;
+    end
   endtask
 
   // Resolution of frames and sections
@@ -869,6 +930,15 @@ module deodar_uls_tb;
           fail($sformatf("section %0d waited %0d cycles with nothing else to send", found,
                          cycle - section_push_cycle[found]));
         end
+
+        // Check the place that the model ranked for the section within its group
+        if (section_rank(found) != 0) begin
+          if (section_rank(found) != rank_next[section_group(found)]) begin
+            fail($sformatf("pick order: section %0d of queue %0d went out as number %0d of group %0d, its window close ranks it %0d",
+                           found, queue, rank_next[section_group(found)], section_group(found), section_rank(found)));
+          end
+          rank_next[section_group(found)] = section_rank(found) + 1;
+        end
         section_state[found] = SENDING;
         resolve_section(found, SENDING);
 
@@ -913,6 +983,9 @@ module deodar_uls_tb;
       end else begin
         north_kind = FRAME_BYPASS;
         north_item = found;
+        if ((south_flags(found) & SOUTH_MUST_DROP) != 0) begin
+          fail($sformatf("cut-through frame %0d was sent although it came while every frame record was taken", found));
+        end
         for (int position = bypass_next; position < bypass_order.size(); position++) begin
           frame = bypass_order[position];
           if (frame == found) begin
@@ -1112,6 +1185,24 @@ module deodar_uls_tb;
     end
   endtask
 
+  // Check that a queue never holds more sections than its descriptor entries, once for each queue
+  task automatic check_queue_held(input int queue);
+    int held;
+    int section;
+    held = 0;
+    for (int position = queue_next[queue]; position < queue_count[queue]; position++) begin
+      section = queue_order[queue][position];
+      if ((section_state[section] == ENTERING || section_state[section] == QUEUED) && !section_droppable[section]) begin
+        held++;
+      end
+    end
+    if (queue_entries > 0 && held > queue_entries + HELD_SLACK && !held_reported[queue]) begin
+      held_reported[queue] = 1'b1;
+      fail($sformatf("queue %0d took a section while it held %0d, more than its %0d descriptor entries allow", queue,
+                     held - 1, queue_entries));
+    end
+  endtask
+
   // Sample the local port at a clk_half edge
   task automatic half_monitor();
     int queue;
@@ -1126,6 +1217,7 @@ module deodar_uls_tb;
           queue = section_queue(local_section);
           queue_order[queue][queue_count[queue]] = local_section;
           queue_count[queue]++;
+          check_queue_held(queue);
           tally_local_accepted++;
           if ((section_flags(local_section) & SECTION_BAD) != 0) begin
             tally_local_error++;
@@ -1600,6 +1692,11 @@ module deodar_uls_tb;
         ring_write(line[43:32], line[31:0]);
       end else if (line[55:48] == OP_READ) begin
         ring_expect(line[43:32], line[31:0]);
+      end else if (line[55:48] == OP_TIME_HOLD) begin
+        time_value = longint'(line[31:0]);
+        time_step = 0;
+      end else if (line[55:48] == OP_TIME_RUN) begin
+        time_step = 4;
       end
     end
   endtask
@@ -1629,7 +1726,7 @@ module deodar_uls_tb;
       case (index)
         COUNT_SOUTH_ACCEPTED: begin
           expected = tally_bypass_sent;
-          known = qtr_resets_in_epoch == 0 && !skip_accepted_counter;
+          known = qtr_resets_in_epoch == 0;
         end
         COUNT_SOUTH_HEADER_DROP: expected = tally_header_drop;
         COUNT_SOUTH_OVERFLOW_DROP: begin
@@ -1658,12 +1755,13 @@ module deodar_uls_tb;
         end
         default: known = 1'b0;
       endcase
+      expected += counter_offset[index];
       $display("bench: counter %0d reads %0d", index, value);
       if (known && int'(value) != expected) begin
         fail($sformatf("counter %0d reads %0d, the bench counted %0d", index, value, expected));
       end
       if (use_model && counter_memory[index][39:32] == 1 && value != counter_memory[index][31:0]
-          && !(index == COUNT_SOUTH_ACCEPTED && skip_accepted_counter)) begin
+          && !counter_written[index]) begin
         fail($sformatf("counter %0d reads %0d, the model expects %0d", index, value, counter_memory[index][31:0]));
       end
     end
