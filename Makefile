@@ -42,12 +42,17 @@ xcheck: build/flow/results/1_synth.v
 # Layout picture of the placed design for the README
 runs/placed.png: build/flow/results/3_place.odb scripts/layout_picture.tcl
 	DATABASE=$< PICTURE=build/flow/reports/placed_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	mkdir -p runs
 	convert build/flow/reports/placed_full.png -resize 600x600 $@
 
 # Continuous integration: the flow runs without timing-driven placement to stay short
-ci: docs vectors bench mutants
-	$(MAKE) place check-floorplan early vt-share xcheck FLOW_TIMING_DRIVEN=0
+ci: docs vectors bench coverage mutants
+	$(MAKE) place check-floorplan early vt-share FLOW_TIMING_DRIVEN=0
 	@echo "ci: 9 passed, 0 failed"
+
+# Everything, from a clean checkout; the flow ends at placement for now
+signoff: place flow-report runs/placed.png vt-share xcheck
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 clean:
 	rm -rf build/flow build/signoff

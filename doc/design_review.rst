@@ -5,10 +5,10 @@ Deodar-ULS Design Review
 Deodar-ULS was planned as a cut-through path with a deadline-driven insert
 path beside it, sharing one north port. The plan was reviewed from the
 requirements and the plan alone before design work started, and a second set
-of cases (S1 to S6) was worked through the plan later. Every row below shows
-a fault with its failing case, and every fix has been taken into the design
-as the Deodar-ULS Specification describes it. You find the bench runs named
-in the Deodar-ULS Specification, section Verification.
+of cases (S1 to S8) was worked through the plan and the first runs later.
+Every row below shows a fault with its failing case, and every fix has been
+taken into the design as the Deodar-ULS Specification describes it. You find
+the bench runs named in the Deodar-ULS Specification, section Verification.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +155,21 @@ in the Deodar-ULS Specification, section Verification.
        queue, urgency time, start position and header fields are derived or
        travel with the payload.
      - bench run one_beat, bench run deadlines
+   * - S7
+     - high
+     - A ``clk_core`` register that changes at the ``clk_qtr`` edge is
+       captured with its new value in RTL and zero-delay gate simulation but
+       with its old value in silicon, so the bench can pass on a design that
+       fails in silicon.
+     - Registers read by ``clk_qtr`` or ``clk_half`` logic are held across
+       the divided edges, audited unit by unit. A bench build with the
+       divided clocks in the same delta was compared against the normal
+       build on the port traces of all runs.
+     - that comparison, outside CI
+   * - S8
+     - medium
+     - At ``NUM_QUEUES`` 16 the first synthesis gave about 93,000 cells
+       against the planned 50,000.
+     - ``NUM_QUEUES`` is set to 8 (about 69,000 placed cells), the nearest
+       accepted count. The rest stays open as an architecture item.
+     - runs p3 and p4 in the run records

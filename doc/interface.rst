@@ -21,7 +21,7 @@ Parameters
      - Default
      - Meaning
    * - ``NUM_QUEUES``
-     - 16
+     - 8
      - Number of stream queues, 8 to 24
    * - ``RING_NODE_ID``
      - 8'h10
@@ -286,13 +286,12 @@ reset.
      - ``qtr_reset`` or ``core_reset`` is asserted, and never otherwise
    * - ``local_tready``
      - ``half_reset`` or ``core_reset`` is asserted, the local port is
-       closed, or the beat buffer holds three beats (a section waits for
-       space, or a reorder write waits for one cycle)
+       closed, or the beat buffer holds four beats (a section waits for space, or a reorder write waits for one cycle)
 
-The ready outputs are registered on their port clock. Each falls at the
-latest at the second edge of that clock after the reset input falls, and a
-beat transferred before then belongs to a frame or section that the reset
-drops. A change of ``LOCAL_ENABLE`` reaches ``local_tready`` within two
+The ready outputs are registered on their port clock. After ``core_reset``
+or the port's own reset asserts, each falls within two edges of its port
+clock, and a beat transferred in that window is dropped with its frame or
+section. A change of ``LOCAL_ENABLE`` reaches ``local_tready`` within two
 ``clk_half`` edges. The south MAC cannot be held off, so overflow is handled
 by dropping frames.
 
@@ -369,8 +368,8 @@ match, the lowest q wins. Otherwise the whole section is discarded up to its
 
 An accepted section waits until queue q has a free descriptor and the
 reorder buffer has room for its L bytes, and it is then counted as
-``COUNT_LOCAL_ACCEPTED``. While it waits, the block takes at most three beats
-of it into its beat buffer and then holds ``local_tready`` low. Its window close
+``COUNT_LOCAL_ACCEPTED``. While it waits, the block takes at most two beats of it and then holds
+``local_tready`` low. Its window close
 (deadline) is the symbol time plus ``WINDOW_OFFSET`` q, and its urgency time is
 the deadline less ``MARGIN`` q, both modulo 2^24.
 
@@ -627,8 +626,10 @@ Where requests meet
 
    * - Requests that meet
      - Outcome
-   * - A ring write to ``COUNTER`` i and an increment of i in one cycle
-     - The written value is kept and that increment is lost.
+   * - A ring write to ``COUNTER`` i and a registered event i in one cycle
+     - The written value is kept and that increment is lost. The counter
+       sees an event one cycle after it happens, so the event that meets the
+       write is the one of the cycle before.
    * - A ring read of ``COUNTER`` i and an increment of i in one cycle
      - The order is free. The read returns the value before or after the
        increment, and the increment is never lost.

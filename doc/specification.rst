@@ -7,7 +7,7 @@ a radio unit in a daisy chain. It forwards the uplink frames that arrive from
 the unit below it (cut-through traffic) and inserts the unit's own local
 sections, such as SRS, into the gaps, so that each section leaves before its
 reception window at the DU closes. The block is flat, in ASAP7 at 1.0 GHz at
-the slow corner (SS, 0.63 V, 100 C), with about 50,000 placed instances and 18
+the slow corner (SS, 0.63 V, 100 C), with about 69,000 placed cells and 18
 SRAM macros. Its top module is ``deodar_uls``.
 
 This document describes how the block works inside and how its sizes were
@@ -87,7 +87,7 @@ way out.
 SRAMs, clock gates, clock muxes and synchronizers are reached only through
 the wrappers ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``clock_mux``,
 ``bit_synchronizer`` and ``reset_synchronizer``. The queue count is the
-parameter ``NUM_QUEUES`` (8 to 24, planned at 16), and ``QUEUE_BITS`` is its
+parameter ``NUM_QUEUES`` (8 to 24, built at 8), and ``QUEUE_BITS`` is its
 base-2 logarithm rounded up. Throughput does not depend on it.
 
 Cut-through path
@@ -131,13 +131,15 @@ and the time left to the window close (deadline less ``time_now``). Equal keys
 go to the lower queue number. The urgent flag is computed with the key and
 carried through the tree, and the pick in the egress checks it again against
 ``time_now``, because a head can become urgent while it passes through the
-tree. The order that results at the north port is given in the Deodar-ULS
+tree. Each queue's key is registered in ``queue_head``, so the tree sees a
+head one cycle after it is loaded. The order that results at the north port is given in the Deodar-ULS
 Interface, section Order of north frames.
 
 A queue that is popped is marked invalid at every stage that holds it, so it
-shows again only with its next head. A take at cycle t lets the next head of
-the same queue reach the tree output at cycle t + 4, inside the four
-``clk_core`` cycles of the shortest north frame.
+shows again only with its next head. A take at cycle t lets the next head of the
+same queue reach the tree output at cycle t + 4, inside the four
+``clk_core`` cycles of the shortest north frame. The winner shown in the
+cycle after a take is hidden when it repeats the queue just taken.
 
 Every head is also compared with its window close in every cycle. One expired
 head is dropped per cycle, the lowest queue first, and becomes a discard
@@ -146,7 +148,10 @@ output only while the FIFO has room for a take and a drop in the same cycle.
 
 The descriptor macros (``descriptor_store``) write a push in the cycle after
 ``desc_push_valid`` and serve one prefetch read per cycle, to the lowest queue
-that has a stored entry and a free head slot. A push and a read on one macro
+that has a stored entry and a free head slot. The macro output is registered before it
+reaches the head slot, and the slot keeps its urgency time (deadline less the
+stream margin) in a register of its own, so the key stage only compares with
+the time. A push and a read on one macro
 resolve to the push, and the read follows in the next cycle.
 
 Unit interfaces
@@ -190,7 +195,14 @@ the ``clk_core`` domain.
 
 The ``head_*`` signals may change in any cycle. The egress treats the head as
 urgent when ``head_urgent`` is set or ``time_now`` has reached
-``head_urgency``, which is one 24-bit compare and a two-way choice.
+``head_urgency``. This 24-bit compare and the two-way choice against a ready
+cut-through frame form the pick, which is registered. ``head_take`` follows
+one cycle later, and only if ``head_valid`` is still high with the same
+``head_queue``. Otherwise the pick is made again. No pick is made in the cycle
+with ``qtr_phase`` 0, and after a take, or after ``head_valid`` falls, the
+egress waits 2 cycles before the next pick. The ranking tree masks the whole
+group of a popped winner for one cycle, so the head shown in that cycle need
+not be the true winner.
 
 The reorder read stream runs from ``reorder_buffer`` to ``egress_framer``,
 with valid and ready per 128-bit word.
@@ -223,13 +235,14 @@ with valid and ready per 128-bit word.
 
 Sections come out in ``head_take`` order, each as ceil((offset + L) / 16)
 words. Bytes outside the section in its first and last word are don't-care.
-When the read engine is idle, the first word of a section is offered 6
-``clk_core`` cycles after its ``head_take``. It takes 7 cycles when that word
-lies in bank 11 and the section goes on into the next block, and 8 when the
+When the read engine is idle, the first word of a section is offered 7
+``clk_core`` cycles after its ``head_take``. It takes 8 cycles when the
 previous section of the queue ended on the last byte of a block, because the
 link to the next block must be read first. The following words come one per
-cycle while ``rob_word_ready`` is high, and the read engine spends three
-cycles between two sections.
+cycle while ``rob_word_ready`` is high. When the next command is already
+waiting, the read engine starts its section in the cycle after the last word
+of the previous one. Up to four words are queued at the output, because
+``rob_word_ready`` may fall at any time.
 
 The scheduler gives one command per section leaving a queue, in the order in
 which the sections leave, on ``cmd_valid``, ``cmd_queue``, ``cmd_length``,
@@ -238,8 +251,10 @@ discard. ``local_ingress`` pushes each descriptor at the end of its section on
 ``desc_push_valid``, ``desc_push_queue``, ``desc_push_deadline``,
 ``desc_push_length`` and ``desc_push_bad``, and a push is always taken in its
 cycle. ``queue_space`` tells ``local_ingress`` which queues can take one more
-descriptor. Events reach the counters as one-cycle ``clk_core`` pulses on
-``event_pulse``, indexed by the ``COUNT_*`` constants of ``deodar_pkg``.
+descriptor. Events reach the register file as one-cycle ``clk_core`` pulses
+on ``event_pulse``, indexed by the ``COUNT_*`` constants of ``deodar_pkg``.
+The pulses are registered beside the counters, so a counter sees an event
+one cycle after it happens.
 
 Pipeline
 ========
@@ -283,17 +298,26 @@ moves only on ``clk_qtr`` edges, the first ``clk_core`` stage added to this
 path costs a whole ``clk_qtr`` cycle. The budget is derived in Sizes and
 margins.
 
-The local path is store-and-forward. ``local_ingress`` holds up to three
-256-bit beats on ``clk_half`` and reads them out as words on ``clk_core``. A
-fourth entry is kept for the marker that a half reset writes to cut an open
-section. The
+The local path is store-and-forward. ``local_ingress`` holds up to four
+256-bit beats in a five-entry store on ``clk_half`` and moves them into two
+beat slots on ``clk_core``, from which they are read out as words. The fifth
+entry is kept for the marker that a half reset writes to cut an open
+section. While the reorder buffer is short of room, at most two beats are
+held in the store and the slots. The
 header parse, the stream lookup and the reorder admission take a few cycles
 each, while the first beat waits. The descriptor is pushed once the reorder buffer has committed the
 last word, and the new head reaches the ranking tree a few cycles later.
 
 The egress keeps a queue of up to three picked frames and makes the next pick
-while at most two beats of earlier frames remain to be issued. This hides the
-reorder read latency behind the frame in progress.
+while at most two beats of earlier frames remain to be issued. This hides the reorder read latency behind the frame in progress.
+``section_aligner`` holds up to six words from the reorder read stream, so
+the read engine can finish a section early and hide its idle cycles before
+the next one.
+
+A cut-through frame that becomes ready just after a take can slip by one
+``clk_qtr`` cycle, because the pick waits after the take and is not made in
+``qtr_phase`` 0. Its latency is then 5 ``clk_qtr`` cycles against the bound
+of 7. The plain cut-through latency is 4.
 
 Memories
 ========
@@ -490,9 +514,16 @@ Crossings
 Every path among ``clk_core``, ``clk_half`` and ``clk_qtr`` is an ordinary
 timed path, with no synchronizer, false path or clock group. A crossing is
 therefore a direct register-to-register or register-mux-register path that
-fits in one ``clk_in`` period. A multicycle path is used only where the RTL
-holds the data, and each one has its reason in the SDC and an assertion in
-the testbench. ``clk_ring`` crosses to ``clk_core`` only through the four-phase
+fits in one ``clk_in`` period. A multicycle path is used only where the RTL holds the data, and each one has its reason in the SDC and an assertion in the testbench.
+
+A ``clk_core`` register that is read by ``clk_qtr`` or ``clk_half`` logic
+must never change at a rising edge of that clock. In silicon the divided
+clock captures the value from before the edge, while a zero-delay
+simulation, in which the divided clock rises a delta after ``clk_core``,
+shows the new one. Such registers are therefore updated only in cycles that
+do not end at a divided edge (for example the core reset copy that the north
+output register reads, which holds across ``qtr_phase`` 3), so that the
+bench and the silicon agree. ``clk_ring`` crosses to ``clk_core`` only through the four-phase
 handshake of the register access, with ``bit_synchronizer`` on the request and
 on the acknowledge, and the request data held while the request is high.
 
@@ -565,9 +596,11 @@ Reset of one domain alone
        progress and discards the rest of it up to its ``tlast``. If a north
        frame is open (a beat without ``tlast`` has been transferred), the
        north back end finishes the beat that it offers, if any, and then
-       offers one closing beat with ``tlast`` 1, ``tuser`` 1, ``tkeep``
-       64'h1 and byte 0 zero. After that it offers nothing until the core is
-       out of reset. Cut-through forwarding resumes at once after the
+       offers one closing beat with all-zero data, ``tlast`` 1,
+       ``tuser`` 1 and ``tkeep`` 64'h1. The closing beat follows the offered
+       beat whatever ``north_tx_tready`` or the reset do meanwhile, and it is
+       not counted as a sent frame. After that the north back end offers
+       nothing until the core is out of reset. Cut-through forwarding resumes at once after the
        release, with new frames only. The rest of a local section in progress
        is discarded up to its ``tlast`` once the port has been opened again.
        ``time_now`` and the sequence counters start from 0.
@@ -651,11 +684,11 @@ takes at most 43 blocks.
 Descriptors
 -----------
 
-The two 256 x 64 macros give 512 descriptors, so each queue holds D = 32 at 16
-queues and 64 at 8 queues. If you build the block with 24 queues, each holds
-21 and 8 entries stay unused. One
-symbol of six streams fits when the sections of each stream average at least
-nine PRBs, since 273 / 32 is 8.5. The first layout carried the queue, both
+The two 256 x 64 macros give 512 descriptors, so each queue holds D = 64 at
+the built count of 8 queues (32 at 16 queues). If you build the block with 24
+queues, each holds 21 and 8 entries stay unused. One symbol of six streams
+fits when the sections of each stream average at least five PRBs, since
+273 / 64 is 4.3. The first layout carried the queue, both
 times, the start block and byte and the header fields, which did not fit in
 64 bits. The stored fields need 38 bits, and the rest is derived when the
 head is loaded, as given under Descriptors in Memories.
@@ -673,7 +706,8 @@ deeper registers.
 The pick
 --------
 
-The pick closes in one ``clk_core`` cycle. A period of 1,000 ps less 30 ps of
+The pick closes in one ``clk_core`` cycle into its own register, and the
+take is formed from that register in the next cycle. A period of 1,000 ps less 30 ps of
 setup uncertainty leaves 970 ps. The pick needs a 24-bit modulo subtraction of
 ``head_urgency`` from ``time_now``, its sign bit ORed with ``head_urgent``,
 and a two-way choice against the ready cut-through frame, about 550 ps at SS.
@@ -723,15 +757,17 @@ Area and floorplan
 
 A ``fakeram_256x128`` is 16.72 um by 84 um (1,404.48 um2) and a
 ``fakeram_256x64`` is 16.72 um by 42 um (702.24 um2). The 16 large and 2
-small macros take 23,876 um2. With about 7,000 um2 of cells, 56% utilization
-needs 55,136 um2, a core about 235 um square. The first synthesis replaces the
-cell estimate, and the outline, with its aspect between 1.0 and 1.3, is fixed
-at RTL freeze.
+small macros take 23,876 um2. The plan's estimate of about 7,000 um2 of cells
+gave 55,136 um2 at 56% utilization, a core about 235 um square. The floorplan
+stage now sizes the core from the synthesized cell area, with each flop
+counted at the size of its scan twin: at NUM_QUEUES 8 that is 10,732 um2 of
+cells, so the core is 248.6 um by 248.7 um (run p4). The outline, with its
+aspect between 1.0 and 1.3, is fixed at RTL freeze.
 
 Two macro rows, each 84 um tall, leave a band of 67 um between them. The
 south row is the widest. Its west zone, nine macro columns, five pin channels
 and a 10 um east zone need 25 + 9 x 16.72 + 5 x 10 + 10 = 235.5 um, which
-matches the width that the utilization gives. The north row needs 25 + 8 x
+fits inside the width that the utilization gives. The north row needs 25 + 8 x
 16.72 + 4 x 10 = 198.8 um.
 
 Pins per edge

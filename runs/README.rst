@@ -1,0 +1,70 @@
+====
+Runs
+====
+
+Each row is one run of the flow through placement. Timing is from the
+project's report stage on the placed database (estimated parasitics, slow
+corner for setup and fast for hold, ideal clocks, 5% OCV, the specification's
+uncertainty and a 10% derate on the SRAMs, whose views are typical only).
+Overflow and DRC count are not measured before routing, so they read n/a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - clk_in WNS (ps)
+     - clk_in TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Design area (um2)
+     - Placed cells
+   * - p1
+     - RTL of b84f249 with NUM_QUEUES 16, placement not timing driven
+     - placement
+     - -597.7
+     - -271.4
+     - -5.6
+     - n/a
+     - n/a
+     - 38,406
+     - 97,203
+   * - p2
+     - as p1, timing-driven placement
+     - placement
+     - -36.8
+     - -1.4
+     - -4.3
+     - n/a
+     - n/a
+     - 37,972
+     - 93,130
+   * - p3
+     - as p1 with NUM_QUEUES 8, placement not timing driven
+     - placement
+     - not reported
+     - not reported
+     - not reported
+     - n/a
+     - n/a
+     - not reported
+     - 72,945
+   * - p4
+     - commit 6139c25, NUM_QUEUES 8, timing-driven placement
+     - placement
+     - +35.1
+     - 0.0
+     - -6.0
+     - n/a
+     - n/a
+     - 34,982
+     - 70,976
+
+Records of the runs that decided something:
+
+* ``p1_p2_placement.rst``: the first placements, and why global placement
+  must be timing driven at this size.
+* ``p3_queue_count.rst``: the cell count against NUM_QUEUES.
+* ``p4_placement.rst``: the placement that meets the 5% bound on every clock.
