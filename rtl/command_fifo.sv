@@ -8,7 +8,7 @@ module command_fifo #(
   input  logic             reset,
 
   // Up to two commands a cycle, first_data ahead of second_data.
-  // first_valid may arrive late in the cycle, second_valid must not.
+  // first_valid may arrive late in the cycle, second_valid may not.
   input  logic             first_valid,
   input  logic [WIDTH-1:0] first_data,
   input  logic             second_valid,
@@ -33,7 +33,7 @@ module command_fifo #(
   assign out_data = entry[read_index];
   assign read = out_valid && out_ready;
 
-  // Write both free slots whenever two are free, so that only the data select waits for the late first_valid
+  // Write both free slots whenever two are free, so that only a data select waits for first_valid
   (* keep *) logic [WIDTH-1:0] head_data;
 
   assign head_data = first_valid ? first_data : second_data;
@@ -45,35 +45,33 @@ module command_fifo #(
     end
   end
 
-  // Work out both outcomes of first_valid early, the reset included. The keep attributes
-  // hold the late first_valid out of these cones, so it only picks one of them at the end.
+  // Work out both outcomes of first_valid. The keep attributes hold it out of these cones,
+  // so that it and the late reset meet only the last two gates.
   (* keep *) logic [INDEX_BITS-1:0] write_base;
   (* keep *) logic [INDEX_BITS-1:0] write_first;
   (* keep *) logic [COUNT_BITS-1:0] count_base;
   (* keep *) logic [COUNT_BITS-1:0] count_first;
   (* keep *) logic                  room_base;
   (* keep *) logic                  room_first;
-  logic [COUNT_BITS-1:0]            count_after;
 
-  assign count_after = count + COUNT_BITS'(second_valid) - COUNT_BITS'(read);
-  assign write_base = reset ? '0 : write_index + INDEX_BITS'(second_valid);
-  assign write_first = reset ? '0 : write_index + INDEX_BITS'(second_valid) + 1'b1;
-  assign count_base = reset ? '0 : count_after;
-  assign count_first = reset ? '0 : count_after + 1'b1;
-  assign room_base = reset || count_after <= COUNT_BITS'(DEPTH - 2);
-  assign room_first = reset || count_after + 1'b1 <= COUNT_BITS'(DEPTH - 2);
-
-  always_ff @(posedge clk) begin
-    write_index <= first_valid ? write_first : write_base;
-    count <= first_valid ? count_first : count_base;
-    room <= first_valid ? room_first : room_base;
-  end
+  assign write_base = write_index + INDEX_BITS'(second_valid);
+  assign write_first = write_base + 1'b1;
+  assign count_base = count + COUNT_BITS'(second_valid) - COUNT_BITS'(read);
+  assign count_first = count_base + 1'b1;
+  assign room_base = count_base <= COUNT_BITS'(DEPTH - 2);
+  assign room_first = count_first <= COUNT_BITS'(DEPTH - 2);
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      write_index <= '0;
       read_index <= '0;
+      count <= '0;
+      room <= 1'b1;
     end else begin
+      write_index <= first_valid ? write_first : write_base;
       read_index <= read_index + INDEX_BITS'(read);
+      count <= first_valid ? count_first : count_base;
+      room <= first_valid ? room_first : room_base;
     end
   end
 

@@ -69,18 +69,24 @@ module deadline_scheduler
     end
   end
 
-  // Keep a second copy for the queue heads, so that time_now drives only the egress pick.
-  // It has no reset on purpose: the reset makes the two differ, and synthesis then keeps both.
-  logic [TIME_BITS-1:0] time_local;
+  // Copy the time for each group of four queue heads, so that time_now feeds only the egress.
+  // The keep attribute stops synthesis from merging the copies.
+  localparam int TIME_GROUP = 4;
+  localparam int TIME_COPIES = (NUM_QUEUES + TIME_GROUP - 1) / TIME_GROUP;
 
-  always_ff @(posedge clk_core) begin
-    time_local <= time_captured;
+  logic [TIME_COPIES-1:0][TIME_BITS-1:0] time_local;
+
+  for (genvar c = 0; c < TIME_COPIES; c++) begin : g_time_copy
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      time_local[c] <= time_captured;
+    end
   end
 
-  // Pops of this cycle: the late take and the registered drop
-  logic [NUM_QUEUES-1:0]                          take_select;
+  // Decode the pops of this cycle
+  (* keep *) logic [NUM_QUEUES-1:0]               take_select;
   logic [NUM_QUEUES-1:0]                          drop_select;
-  logic [NUM_QUEUES-1:0]                          pop;
+  (* keep *) logic [NUM_QUEUES-1:0]               pop;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_take_select
     assign take_select[q] = head_queue == QUEUE_BITS'(q);
@@ -88,8 +94,8 @@ module deadline_scheduler
 
   assign pop = ({NUM_QUEUES{head_take}} & take_select) | drop_select;
 
-  // Register the take and the pops. Everything but the queue heads and the command FIFO
-  // sees a pop a cycle late, so the late take reaches only a few flops in its own cycle.
+  // Register the take and the pops. Only the queue heads and the command FIFO see the late
+  // take in its own cycle, through one kept gate per queue, and the rest see it a cycle later.
   logic                                           take_registered;
   logic [NUM_QUEUES-1:0]                          popped;
 
@@ -135,14 +141,13 @@ module deadline_scheduler
     queue_head u_queue_head (
       .clk           (clk_core),
       .reset         (core_reset),
-      .time_now      (time_local),
+      .time_now      (time_local[q / TIME_GROUP]),
       .margin        (stream_margin[q]),
       .fill          (fill[q]),
       .fill_deadline (fill_deadline),
       .fill_length   (fill_length),
       .fill_bad      (fill_bad),
-      .take          (head_take),
-      .shown         (take_select[q]),
+      .pop           (pop[q]),
       .drop          (drop_select[q]),
       .rank_valid    (rank_valid[q]),
       .expired       (expired[q]),
@@ -181,7 +186,7 @@ module deadline_scheduler
   );
 
   // Show a head only while its command and a drop command both fit.
-  // A winner that repeats the queue taken in the last cycle is its old head, so it is hidden.
+  // Hide a winner from the queue taken in the last cycle, because it is that queue's old head.
   assign head_valid = winner_valid && command_room && !(take_registered && winner_repeat);
 
   // Pick one expired head a cycle
@@ -195,13 +200,16 @@ module deadline_scheduler
   logic                                           drop_now;
   logic [SECTION_LENGTH_BITS-1:0]                 drop_length;
 
-  // Hold a drop while its queue is on the output, so a take and a drop never meet.
-  // A candidate whose queue popped at the last edge was found on the old head and is void.
+  // Hold a drop while its queue is shown, so that a take and a drop never meet.
+  // Drop no candidate whose queue popped at the last edge, it was found on the old head.
   assign drop_live = drop_pending && !(|(drop_candidate & popped));
   assign drop_shown = winner_valid && head_queue == drop_queue;
   assign drop_now = drop_live && command_room && !drop_shown;
   assign drop_select = drop_now ? drop_candidate : '0;
-  assign drop_search = expired & ~popped & ~drop_select;
+
+  // Search past the present candidate, so that the drop decision stays out of the search.
+  // A candidate that is held is found again a cycle later.
+  assign drop_search = expired & ~popped & ~drop_candidate;
 
   always_comb begin
     drop_first = '0;

@@ -54,7 +54,6 @@ module descriptor_store
   logic [ENTRY_BITS-1:0]                 read_address;
   logic                                  read_stall;
   logic                                  read_performed;
-  logic                                  read_done;
   logic                                  read_done_macro;
   logic [NUM_QUEUES-1:0]                 read_done_select;
 
@@ -69,7 +68,7 @@ module descriptor_store
   logic [1:0][7:0]                       macro_address;
   logic [1:0][DESCRIPTOR_BITS-1:0]       macro_read_data;
 
-  // Keep only the offset within the queue's own range, so that the pointers are narrow
+  // Count pointers within the queue's own range
   function automatic logic [OFFSET_BITS-1:0] next_offset(logic [OFFSET_BITS-1:0] offset);
     return (offset == OFFSET_BITS'(ENTRIES_PER_QUEUE - 1)) ? '0 : offset + 1'b1;
   endfunction
@@ -97,7 +96,7 @@ module descriptor_store
   end
 
   // Request a read for every queue with a stored entry and a free head slot.
-  // held_count takes a pop a cycle late, so a full count with a pop pending already has room.
+  // held_count takes a pop a cycle late, so a full count with that pop pending has room.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_request
     assign request[q] = (stored_count[q] != '0) && !(held_count[q] == 2'd2 && !popped[q]);
   end
@@ -129,22 +128,17 @@ module descriptor_store
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
-      read_done <= 1'b0;
-    end else begin
-      if (grant_enable) begin
-        read_pending <= |request;
-      end
-      read_done <= read_performed;
+    end else if (grant_enable) begin
+      read_pending <= |request;
     end
   end
 
-  // The one-hot selects need no reset, read_pending low clears them within two cycles
+  // Track the granted read. The selects need no reset, read_pending clears them.
   always_ff @(posedge clk) begin
     if (grant_enable) begin
       read_select <= grant;
     end
     read_done_select <= read_performed ? read_select : '0;
-    fill <= read_done_select;
   end
 
   always_ff @(posedge clk) begin
@@ -172,21 +166,18 @@ module descriptor_store
     );
   end
 
-  // Register the macro output in its one valid cycle
+  // Hand the macro output to the queue heads in its one valid cycle. It is not registered, so
+  // that a slot refilled behind a head taken every four cycles has its urgency time when it is needed.
   logic [DESCRIPTOR_BITS-1:0] read_word;
 
   assign read_word = read_done_macro ? macro_read_data[1] : macro_read_data[0];
-
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      fill_deadline <= read_word[TIME_BITS-1:0];
-      fill_length <= read_word[TIME_BITS +: SECTION_LENGTH_BITS];
-      fill_bad <= read_word[TIME_BITS + SECTION_LENGTH_BITS];
-    end
-  end
+  assign fill = read_done_select;
+  assign fill_deadline = read_word[TIME_BITS-1:0];
+  assign fill_length = read_word[TIME_BITS +: SECTION_LENGTH_BITS];
+  assign fill_bad = read_word[TIME_BITS + SECTION_LENGTH_BITS];
 
   // Update the per-queue state. The keep attributes hold each next value as its own net,
-  // so that the late core reset meets only the last gate in front of each flop.
+  // so that the late core reset meets only the last gate.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
     logic                                push_here;
     logic                                write_here;

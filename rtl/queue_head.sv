@@ -14,10 +14,8 @@ module queue_head
   input  logic [SECTION_LENGTH_BITS-1:0] fill_length,
   input  logic                           fill_bad,
 
-  // Head leaves the queue at the next edge: on the late take if this queue is
-  // shown, or on the early drop
-  input  logic                           take,
-  input  logic                           shown,
+  // Head leaving at the next edge, pop is late and includes the early drop
+  input  logic                           pop,
   input  logic                           drop,
 
   // Key of the head as seen in the previous cycle
@@ -38,16 +36,17 @@ module queue_head
   logic [1:0][TIME_BITS-1:0]                 slot_urgency;
   logic [1:0][SECTION_LENGTH_BITS-1:0]       slot_length;
   logic [1:0]                                slot_bad;
+  logic [1:0]                                slot_ready;
   logic                                      head_slot;
   logic                                      deadline_slot;
   logic                                      urgency_slot;
-  logic                                      behind_slot;
   logic                                      fill_slot;
 
   logic                                      head_valid;
   logic [TIME_BITS-1:0]                      head_deadline;
-  logic [TIME_BITS-1:0]                      lateness;
+  logic [TIME_BITS-1:0]                      remaining_next;
   logic [TIME_BITS-1:0]                      urgency_slack;
+  logic                                      low_equal;
   logic                                      expired_next;
 
   assign head_valid = slot_valid[head_slot];
@@ -56,46 +55,37 @@ module queue_head
   assign length = slot_length[head_slot];
   assign error = slot_bad[head_slot];
 
-  // A fill never meets two valid slots, so its slot does not depend on the late take
+  // A fill never meets two valid slots, so its slot does not depend on the late pop
   assign fill_slot = head_slot ^ head_valid;
 
-  // Work out the ring for both outcomes of the late take, the reset included. The keep
-  // attributes stop synthesis from folding the take into these cones, so that it meets
-  // only a 2:1 select in front of each flop. The pointer copies split the fanout of the
-  // slot selects, behind_slot is the inverse of head_slot.
-  logic                                      pop_if_take;
+  // Work out the ring for both outcomes of the late pop. The keep attributes stop synthesis
+  // from folding the pop into these cones, so that the pop and the late reset meet only the
+  // last two gates. The pointer copies split the fanout of the wide slot selects.
   logic [1:0]                                fill_mask;
-  (* keep *) logic [1:0]                     valid_if_take;
+  (* keep *) logic [1:0]                     valid_if_pop;
   (* keep *) logic [1:0]                     valid_if_stay;
-  (* keep *) logic [3:0]                     slots_if_take;
-  (* keep *) logic [3:0]                     slots_if_stay;
+  (* keep *) logic [2:0]                     slots_if_pop;
+  logic [2:0]                                slots;
 
-  assign pop_if_take = shown || drop;
   assign fill_mask = fill ? 2'(1) << fill_slot : 2'b00;
+  assign slots = {head_slot, deadline_slot, urgency_slot};
+  assign slots_if_pop = ~slots;
+  assign valid_if_stay = slot_valid | fill_mask;
 
   always_comb begin
-    valid_if_take = slot_valid | fill_mask;
-    valid_if_stay = slot_valid | fill_mask;
-    if (pop_if_take) begin
-      valid_if_take[head_slot] = fill_mask[head_slot];
-    end
-    if (drop) begin
-      valid_if_stay[head_slot] = fill_mask[head_slot];
-    end
-    slots_if_take = {head_slot, deadline_slot, urgency_slot, behind_slot} ^ {4{pop_if_take}};
-    slots_if_stay = {head_slot, deadline_slot, urgency_slot, behind_slot} ^ {4{drop}};
-    if (reset) begin
-      valid_if_take = '0;
-      valid_if_stay = '0;
-      slots_if_take = 4'b0001;
-      slots_if_stay = 4'b0001;
-    end
+    valid_if_pop = valid_if_stay;
+    valid_if_pop[head_slot] = fill_mask[head_slot];
   end
 
   // Update the ring
   always_ff @(posedge clk) begin
-    slot_valid <= take ? valid_if_take : valid_if_stay;
-    {head_slot, deadline_slot, urgency_slot, behind_slot} <= take ? slots_if_take : slots_if_stay;
+    if (reset) begin
+      slot_valid <= '0;
+      {head_slot, deadline_slot, urgency_slot} <= '0;
+    end else begin
+      slot_valid <= pop ? valid_if_pop : valid_if_stay;
+      {head_slot, deadline_slot, urgency_slot} <= pop ? slots_if_pop : slots;
+    end
   end
 
   // Store the prefetched descriptor
@@ -108,37 +98,38 @@ module queue_head
   end
 
   // Follow the margin until the slot is the head, then hold the urgency time.
-  // Both subtractions start from registers and only a 2:1 select follows them,
-  // and the enable comes from registered state, so the late take does not reach these flops.
-  logic [TIME_BITS-1:0]                      fill_urgency;
-  logic [TIME_BITS-1:0]                      next_urgency;
-
-  assign fill_urgency = fill_deadline - margin;
-  assign next_urgency = slot_deadline[behind_slot] - margin;
-
+  // A slot works it out in the cycle after its fill, and its head is ranked only after that.
   for (genvar s = 0; s < 2; s++) begin : g_urgency
+    logic frozen;
+
+    assign frozen = slot_valid[s] && slot_ready[s] && head_slot == s;
+
     always_ff @(posedge clk) begin
-      if (fill && fill_slot == s) begin
-        slot_urgency[s] <= fill_urgency;
-      end else if (behind_slot == s) begin
-        slot_urgency[s] <= next_urgency;
+      if (!frozen) begin
+        slot_urgency[s] <= slot_deadline[s] - margin;
       end
+      slot_ready[s] <= !fill_mask[s];
     end
   end
 
-  // Compare the head with the time
-  assign lateness = time_now - head_deadline;
+  // Compare the head with the time. time_now - deadline in 1 to 2^23 - 1 is the same as
+  // deadline - time_now with its top bit set and the other bits not all zero.
+  assign remaining_next = head_deadline - time_now;
+  assign low_equal = head_deadline[TIME_BITS-2:0] == time_now[TIME_BITS-2:0];
+  assign expired_next = remaining_next[TIME_BITS-1] && !low_equal;
   assign urgency_slack = time_now - urgency;
-  assign expired_next = !lateness[TIME_BITS-1] && (time_now != head_deadline);
 
-  // Register the key. A take is masked in the tree a cycle later, so only the early drop clears it here.
-  // The key needs no reset, because the reset empties the slots and the key follows a cycle later.
-  // An empty queue gets a known key, the slots hold no reset value.
+  // Register the key. The tree masks a taken head a cycle later, so only the drop clears it here.
+  // The key follows the emptied slots a cycle into the reset, and an unranked head gets a known key.
+  logic                                      head_ranked;
+
+  assign head_ranked = head_valid && slot_ready[head_slot];
+
   always_ff @(posedge clk) begin
-    rank_valid <= head_valid && !drop && !expired_next;
+    rank_valid <= head_ranked && !drop && !expired_next;
     expired <= head_valid && !drop && expired_next;
-    not_urgent <= !head_valid || urgency_slack[TIME_BITS-1];
-    remaining <= head_valid ? head_deadline - time_now : '1;
+    not_urgent <= !head_ranked || urgency_slack[TIME_BITS-1];
+    remaining <= head_ranked ? remaining_next : '1;
   end
 
 endmodule

@@ -118,6 +118,8 @@ module urgency_ranking_tree
 
   // Mask group winners whose queue popped at the last edge
   logic [GROUPS-1:0][KEY_BITS-1:0] group_key_live;
+  logic [GROUPS-1:0]               group_shown;
+  logic [GROUPS-1:0]               group_urgent;
   logic [GROUPS-1:0]               group_repeat;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_live
@@ -132,6 +134,8 @@ module urgency_ranking_tree
     end
 
     assign group_key_live[g] = {group_key[g][KEY_BITS-1] || (|member_stale), group_key[g][KEY_BITS-2:0]};
+    assign group_shown[g] = !group_key_live[g][KEY_BITS-1];
+    assign group_urgent[g] = !group_key[g][KEY_BITS-2];
     assign group_repeat[g] = group_queue[g] == winner_queue;
   end
 
@@ -163,8 +167,8 @@ module urgency_ranking_tree
     final_queue = '0;
     final_repeat = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
-      final_valid = final_valid | (group_win[g] & !group_key_live[g][KEY_BITS-1]);
-      final_urgent = final_urgent | (group_win[g] & !group_key_live[g][KEY_BITS-2]);
+      final_valid = final_valid | (group_win[g] & group_shown[g]);
+      final_urgent = final_urgent | (group_win[g] & group_urgent[g]);
       final_urgency = final_urgency | ({TIME_BITS{group_win[g]}} & group_urgency[g]);
       final_length = final_length | ({SECTION_LENGTH_BITS{group_win[g]}} & group_length[g]);
       final_error = final_error | (group_win[g] & group_error[g]);
@@ -174,7 +178,7 @@ module urgency_ranking_tree
   end
 
   // Register the winner, with zero fields when nothing is shown.
-  // Only the valid bit is reset, the fields are zero once the reset has emptied the tree.
+  // Only the valid bit has a reset, the fields follow the emptied tree.
   always_ff @(posedge clk) begin
     if (reset) begin
       winner_valid <= 1'b0;
@@ -183,7 +187,7 @@ module urgency_ranking_tree
     end
   end
 
-  // winner_repeat marks a winner from the queue shown now, which a take in this cycle makes stale
+  // Mark a winner from the queue shown now, which a take in this cycle makes stale
   always_ff @(posedge clk) begin
     winner_repeat <= final_valid && final_repeat;
     winner_urgent <= final_valid && final_urgent;
