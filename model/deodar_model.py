@@ -661,6 +661,20 @@ def symbol(queues):
             scenario.section(streams[0][0], start + 40_000, REORDER_BYTES - filled, group + 1)
             scenario.section(streams[1][0], start + 40_000, 400, group + 1)
 
+    # Groups 12 and 13: the first queues take turns to fill the reorder buffer with sections of a block
+    # and a half, in window-close order, and the next queue fills the last four blocks. The blocks then
+    # come back from the chains in turn while a section of the queue after that waits for two of them.
+    # Every other section starts in the middle of a block, so a block that follows a freed one in its
+    # chain can still hold a section that waits to be sent.
+    per_chain = min(42, per_queue - per_queue % 2)
+    chains = -(-168 // per_chain)
+    scenario.good_south(12, 100 * 64)
+    for index in range(4):
+        scenario.section(streams[chains][0], start + 62_000, BLOCK_BYTES, 13)
+    for index in range(168):
+        scenario.section(streams[index % chains][0], start + 60_000 + index, 3 * BLOCK_BYTES // 2, 13)
+    scenario.section(streams[chains + 1][0], start + 61_000, 300, 13)
+
     exact_all(scenario)
     return scenario
 
@@ -671,6 +685,7 @@ def one_beat(queues):
     scenario.time_start(start)
     streams = symbol_streams(2, 200_000, 10_000)
     scenario.base_config(streams)
+    scenario.stream(2, 0x0122, 200_000, 10_000, valid=0)
     scenario.end_block()
     rng = scenario.rng
 
@@ -689,6 +704,27 @@ def one_beat(queues):
                          idle=rng.randint(0, 3))
     for _ in range(60):
         scenario.good_south(5, 60 + rng.randint(0, 4), idle=rng.randint(0, 2))
+
+    # Group 6: rejected one-beat sections among accepted ones. Each round starts with a long section,
+    # behind which the short ones queue up in the beat buffer and reach the header parse in consecutive
+    # cycles.
+    def rejected_section(sent):
+        reason = rng.choice(("eaxc", "invalid", "zero", "long"))
+        if reason == "eaxc":
+            scenario.section(0x0999, start + 16_000, sent, 6)
+        elif reason == "invalid":
+            scenario.section(0x0122, start + 16_000, sent, 6)
+        else:
+            field = 0 if reason == "zero" else rng.randint(MAX_SECTION_BYTES + 1, 0xFFFF)
+            scenario.section(streams[0][0], start + 16_000, field, 6, sent=sent)
+
+    for index in range(24):
+        scenario.section(streams[index % 2][0], start + 16_000, rng.randint(600, 700), 6)
+        for accept in (True, True, False, True, False, False, True, True):
+            if accept:
+                scenario.section(streams[rng.randint(0, 1)][0], start + 16_000, rng.randint(1, 24), 6)
+            else:
+                rejected_section(rng.randint(1, 24))
 
     exact_all(scenario)
     return scenario

@@ -62,6 +62,22 @@
     return count;
   endfunction
 
+  // Size and last section of a group
+  function automatic int group_size(input int group);
+    return group_reached(group, -1, WAITING);
+  endfunction
+
+  function automatic int group_last(input int group);
+    int last;
+    last = -1;
+    for (int section = 0; section < section_count; section++) begin
+      if (section_group(section) == group) begin
+        last = section;
+      end
+    end
+    return last;
+  endfunction
+
   // A section that waits for room may have at most three beats in the beat buffer
   task automatic check_waiting_beats(input string what);
     if (local_section >= 0 && local_beat > 3) begin
@@ -410,32 +426,38 @@
     end
 
     $display("symbol: six free blocks in the reorder buffer and a section that needs seven");
-    reorder_fill(9, 6, "six blocks free");
+    reorder_fill(9, 0, 6, 1, "six blocks free");
 
     $display("symbol: queue 0 fills the reorder buffer to its last byte");
-    reorder_fill(11, 7, "reorder buffer full");
+    reorder_fill(11, 0, 7, 1, "reorder buffer full");
+
+    $display("symbol: four chains fill the reorder buffer in turn, and a section of queue 5 waits for two blocks");
+    reorder_fill(13, -1, group_size(13) - 1, section_queue(group_last(13)), "blocks back from four chains in turn");
     check_counters(1'b1);
   endtask
 
-  // Fill the reorder buffer from queue 0 while the north port stalls, then check that queue 1 waits
-  task automatic reorder_fill(input int group, input int fill_sections, input string what);
+  // Fill the reorder buffer from one queue, or from any with -1, while the north port stalls, then check
+  // that a section of the waiting queue is not taken
+  task automatic reorder_fill(input int group, input int fill_queue, input int fill_sections, input int wait_queue,
+                              input string what);
     int waited;
     set_ready(1'b0);
     send_south(group - 1);
     wait_north_open(0, FRAME_BYPASS);
     send_local(group);
     waited = 0;
-    while (group_reached(group, 0, QUEUED) < fill_sections && waited < 40000) begin
+    while (group_reached(group, fill_queue, QUEUED) < fill_sections && waited < 40000) begin
       wait_cycles(16);
       waited += 16;
     end
     if (waited >= 40000) begin
-      fail($sformatf("symbol: %s: the reorder buffer took %0d of the %0d sections of queue 0 that fit", what,
-                     group_reached(group, 0, QUEUED), fill_sections));
+      fail($sformatf("symbol: %s: the reorder buffer took %0d of the %0d sections that fit", what,
+                     group_reached(group, fill_queue, QUEUED), fill_sections));
     end
     wait_cycles(2000);
-    if (group_reached(group, 1, QUEUED) != 0) begin
-      fail($sformatf("symbol: %s: a section of queue 1 was taken although its blocks were not free", what));
+    if (group_reached(group, wait_queue, QUEUED) != 0) begin
+      fail($sformatf("symbol: %s: a section of queue %0d was taken although its blocks were not free", what,
+                     wait_queue));
     end
     check_waiting_beats({"symbol: ", what});
     set_ready(1'b1);
@@ -467,6 +489,10 @@
     send_local(4);
     send_south(5);
     drain("one_beat: mixed");
+
+    $display("one_beat: rejected one-beat sections among accepted ones");
+    send_local(6);
+    drain("one_beat: rejected among accepted");
     check_counters(1'b1);
   endtask
 
