@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/deodar_uls.toml
 NUM_CORES ?= 6
 export NUM_CORES
 
-.PHONY: ci bench mutants coverage vectors docs early vt-share xcheck signoff clean
+.PHONY: ci bench mutants coverage vectors docs early vt-share xcheck clocks scan-flush dividers final-vt-share signoff clean
 
 # Flow stages
 include flow/flow.mk
@@ -39,20 +39,48 @@ vt-share: build/flow/results/3_place.odb
 xcheck: build/flow/results/1_synth.v
 	scripts/reset_xcheck.sh $<
 
-# Layout picture of the placed design for the README
+# Layout pictures for the README
 runs/placed.png: build/flow/results/3_place.odb scripts/layout_picture.tcl
 	DATABASE=$< PICTURE=build/flow/reports/placed_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	mkdir -p runs
 	convert build/flow/reports/placed_full.png -resize 600x600 $@
+
+runs/routed.png: build/flow/results/final.odb scripts/layout_picture.tcl
+	DATABASE=$< PICTURE=build/flow/reports/routed_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	mkdir -p runs
+	convert build/flow/reports/routed_full.png -resize 600x600 $@
+
+# Own checks on the routed design
+clocks: build/flow/results/final.odb
+	scripts/clock_report.sh $< build/clocks
+
+scan-flush: build/flow/results/final.odb
+	scripts/scan_flush.sh build/flow/results/final.v
+
+dividers: build/flow/results/final.odb
+	scripts/divider_sim.sh build/flow/results/final.v
+
+final-vt-share: build/flow/results/final.odb
+	DATABASE=$< openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 
 # Continuous integration: the flow runs without timing-driven placement to stay short
 ci: docs vectors bench coverage mutants
 	$(MAKE) place check-floorplan early vt-share FLOW_TIMING_DRIVEN=0
 	@echo "ci: 9 passed, 0 failed"
 
-# Everything, from a clean checkout; the flow ends at placement for now
-signoff: place flow-report runs/placed.png vt-share xcheck
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# Everything, from a clean checkout to GDS: the flow, the hand-off views,
+# the own checks, then the whole sign-off run. Every own check runs even when
+# one before it fails, and the target fails at the end if any did.
+OWN_CHECKS = check-floorplan final-vt-share xcheck scan-flush dividers clocks
+signoff: final handoff flow-report final-report runs/routed.png
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every own check and the sign-off run passed"
 
 clean:
 	rm -rf build/flow build/signoff

@@ -37,11 +37,11 @@ proc read_constraints {file} {
 }
 
 # Open the previous stage with timing views, constraints and wire models
-proc open_stage {name} {
+proc open_stage {name {constraints constraints/func.sdc}} {
   global platform results
   read_corners
   read_db $results/$name.odb
-  read_constraints constraints/func.sdc
+  read_constraints $constraints
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL}
 }

@@ -28,10 +28,6 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_SCRIPT = flow/synth.tcl
 
-# Clock gates inferred for every enable group of at least 8 flops
-export SYNTH_CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
-export SYNTH_CLOCK_GATE_MIN_FLOPS = 8
-
 # Routing: signals on M2 to M7, supplies on the mesh above
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -29,12 +29,15 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) YOSYS_MAX_THREADS=$(NUM_CORES) NUM_QUEUES=$(NUM_QUEUES) \
   RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(ORFS_DONT_USE)"
 
-.PHONY: synth floorplan global place flow-report check-floorplan flow-clean
+.PHONY: synth floorplan global place cts route final handoff flow-report final-report check-floorplan flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_5_scan.odb
 global: $(FLOW_RESULTS)/3_1_global.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_2_route.odb
+final: $(FLOW_RESULTS)/final.gds
 flow-report: $(FLOW_REPORTS)/timing.rpt
 
 $(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc
@@ -60,11 +63,48 @@ $(eval $(call flow_stage,2_4_pdn,2_3_pins,,pdn))
 $(eval $(call flow_stage,2_5_scan,2_4_pdn,,scan))
 $(eval $(call flow_stage,3_1_global,2_5_scan,flow/stitch.tcl,place))
 $(eval $(call flow_stage,3_place,3_1_global,,legalize))
+$(eval $(call flow_stage,4_1_tree,3_place,,cts))
+$(eval $(call flow_stage,4_2_repair,4_1_tree,,cts_repair))
+$(eval $(call flow_stage,4_cts,4_2_repair,constraints/shift.sdc,shift_repair))
+$(eval $(call flow_stage,5_1_global_route,4_cts,,global_route))
+$(eval $(call flow_stage,5_2_route,5_1_global_route,,detail_route))
+
+# Fill, then stream the GDS through the ORFS rule, from a DEF in its results
+# folder so that the layer file finds the LEF views
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/5_2_route.odb flow/finish.tcl flow/common.tcl
+	@mkdir -p $(FLOW_LOGS) $(ORFS_RESULTS)
+	@echo "flow: finish, 5_2_route to final"
+	set -o pipefail; $(FLOW_TIME) env FLOW_FINAL_DEF=$(abspath $(ORFS_RESULTS))/6_final.def $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/6_finish.log
+
+$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb
+	@echo "flow: GDS"
+	set -o pipefail; $(FLOW_TIME) $(ORFS_MAKE) do-gds 2>&1 | tee $(FLOW_LOGS)/6_gds.log
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 $(FLOW_REPORTS)/timing.rpt: $(FLOW_RESULTS)/3_place.odb flow/report.tcl flow/common.tcl constraints/func.sdc
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@echo "flow: timing report"
 	set -o pipefail; $(FLOW_TIME) $(FLOW_OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW_LOGS)/4_report.log
+
+# Hand-off views: abstract, timing model and parasitics at each corner,
+# netlist and constraints, each corner in a session of its own
+HANDOFF = $(FLOW_BUILD)/handoff
+handoff: $(HANDOFF)/deodar_uls_fast.lib
+
+$(HANDOFF)/deodar_uls_slow.lib: $(FLOW_RESULTS)/final.odb flow/handoff.tcl constraints/func.sdc
+	@mkdir -p $(HANDOFF) $(FLOW_LOGS)
+	set -o pipefail; env HANDOFF_CORNER=slow HANDOFF_VIEWS=$(HANDOFF) $(FLOW_OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_LOGS)/7_handoff_slow.log
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+
+$(HANDOFF)/deodar_uls_fast.lib: $(HANDOFF)/deodar_uls_slow.lib
+	set -o pipefail; env HANDOFF_CORNER=fast HANDOFF_VIEWS=$(HANDOFF) $(FLOW_OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_LOGS)/7_handoff_fast.log
+
+# Timing of the routed design, from extracted parasitics
+final-report: $(FLOW_REPORTS)/final/timing.rpt
+
+$(FLOW_REPORTS)/final/timing.rpt: $(FLOW_RESULTS)/final.odb flow/report.tcl flow/common.tcl constraints/func.sdc
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_TIME) env FLOW_REPORT_STAGE=final $(FLOW_OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW_LOGS)/6_report.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb

@@ -1,9 +1,20 @@
 # Deodar-ULS placement timing
 
 source flow/common.tcl
-open_stage 3_place
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(FLOW_REPORT_STAGE)] ? $::env(FLOW_REPORT_STAGE) : "3_place"}]
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+  set reports $reports/$stage
+}
+open_stage $stage
 file mkdir $reports
+
+# Estimate wires before the tree, and extract them once routed
+if {$stage eq "3_place"} {
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 
 # Every endpoint must be constrained
 sta::redirect_string_begin

@@ -15,11 +15,6 @@ opt -purge
 splitnets
 yosys rename -wire t:*DFF*
 
-# Gate the clock of every enable group before the flops are mapped.
-# The test enable is tied low here and joined to scan_en by the scan step.
-clockgate -pos $::env(SYNTH_CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS)
-
 # Map latches and flops
 techmap -map $::env(LATCH_MAP_FILE)
 set liberty_args {}

@@ -1,0 +1,274 @@
+# Deodar-ULS clock trees
+
+source flow/common.tcl
+open_stage 3_place
+set block [ord::get_db_block]
+
+# Time clock wires on M5, where the tree is routed. The platform's default
+# clock wire is about three times as resistive and overstates insertion.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins and the two divider flops off the core clock.
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops, and the divider flops at the leaves, which would
+# start the divided trees a whole tree late.
+set core_root [$block findNet clk_core]
+set macro_pins {}
+set divider_pins {}
+foreach iterm [$core_root getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  } elseif {[regexp {u_clock_generator\.(half|quarter)_clock_bit} [$inst getName]]} {
+    lappend divider_pins $iterm
+  }
+}
+if {[llength $macro_pins] != 18 || [llength $divider_pins] != 2} {
+  error "expected 18 SRAM clock pins and 2 divider flops on clk_core, found [llength $macro_pins] and [llength $divider_pins]"
+}
+foreach iterm [concat $macro_pins $divider_pins] {
+  $iterm disconnect
+}
+
+# Gather the clock generator at the clk_in pin: the core mux, the two divider
+# flops, their inverters and the divided muxes, so that the divided clocks
+# start beside the core root. The tree builder would otherwise move each mux
+# to the middle of its own sinks, apart from the divider flops, and leave the
+# weak mux cells long wires. The ring mux goes to the ring_clk pin.
+proc clock_cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock cell $name not found"
+  }
+  return $inst
+}
+proc pin_point {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set core_box [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set row_height [expr {round(0.27 * $micron)}]
+lassign [pin_point clk_in] clock_x clock_y
+set root_y [expr {[$core_box yMin] + 3 * $row_height}]
+set divider_flops {}
+foreach iterm $divider_pins {
+  lappend divider_flops [$iterm getInst]
+}
+set root_cells [list [clock_cell u_clock_generator.u_core_mux.u_cell] 0 0]
+lappend root_cells [lindex $divider_flops 0] -3 1 [lindex $divider_flops 1] 3 1
+foreach {mux offset} {u_half_mux -3 u_qtr_mux 3} {
+  set inst [clock_cell u_clock_generator.$mux.u_cell]
+  lappend root_cells $inst $offset 3
+  set inverter [[[$inst findITerm A1] getNet] getFirstOutput]
+  if {$inverter ne "NULL" && [string match INV* [[[$inverter getInst] getMaster] getName]]} {
+    lappend root_cells [$inverter getInst] $offset 2
+  }
+}
+foreach {inst dx rows} $root_cells {
+  $inst setLocation [expr {$clock_x + round($dx * $micron)}] [expr {$root_y + $rows * $row_height}]
+  $inst setPlacementStatus PLACED
+}
+
+# Strengthen the inverters behind the divider flops, which start the divided
+# clocks a divider stage behind the core tree. A stronger flop is slower.
+foreach {inst dx rows} $root_cells {
+  set master [[$inst getMaster] getName]
+  if {[regsub {^INVx1_} $master {INVx3_} stronger]} {
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    puts "flow: [$inst getName] resized to $stronger"
+  }
+}
+
+# Bring the dividers' own toggle logic along, so that the divider outputs
+# drive short wires
+set divider_nets {}
+foreach inst $divider_flops {
+  lappend divider_nets [[$inst findITerm D] getNet] [[$inst findITerm QN] getNet]
+}
+foreach mux {u_half_mux u_qtr_mux} {
+  lappend divider_nets [[[clock_cell u_clock_generator.$mux.u_cell] findITerm A1] getNet]
+}
+set moved {}
+foreach net $divider_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $root_cells $inst] >= 0 || [lsearch -exact $moved $inst] >= 0} continue
+    lappend moved $inst
+    $inst setLocation [expr {$clock_x + round((6 + 2 * [llength $moved]) * $micron)}] [expr {$root_y + $row_height}]
+  }
+}
+puts "flow: [llength $moved] divider logic cells moved beside the clock generator"
+lassign [pin_point ring_clk] ring_x ring_y
+set ring_mux [clock_cell u_clock_generator.u_ring_mux.u_cell]
+$ring_mux setLocation $ring_x [expr {[$core_box yMax] - 3 * $row_height}]
+$ring_mux setPlacementStatus PLACED
+
+# Buffer the clk_in and ring_clk ports at their pins
+set port_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set port_buffers {}
+foreach {port y} [list clk_in [expr {[$core_box yMin] + $row_height}] ring_clk [expr {[$core_box yMax] - 2 * $row_height}]] {
+  set port_net [[$block findBTerm $port] getNet]
+  set inner_net [odb::dbNet_create $block ${port}_buffered]
+  $inner_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  set buffer [odb::dbInst_create $block $port_master ${port}_port_buffer]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $inner_net
+  lassign [pin_point $port] x pin_y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers $buffer
+}
+
+# Drive each clock from a strong buffer beside its mux. The AO22 mux cell
+# alone would drive the wire to the tree's first buffer with a slow edge.
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set clock_cells [concat [list $ring_mux] $port_buffers]
+foreach {inst dx rows} $root_cells {
+  lappend clock_cells $inst
+}
+foreach {mux net_name} {u_core_mux clk_core u_half_mux clk_half u_qtr_mux clk_qtr u_ring_mux clk_ring} {
+  set inst [clock_cell u_clock_generator.$mux.u_cell]
+  set output [$inst findITerm Y]
+  set tree_net [$output getNet]
+  if {[$tree_net getName] ne $net_name} {
+    error "expected $net_name on the output of $mux, found [$tree_net getName]"
+  }
+  set source_net [odb::dbNet_create $block ${net_name}_source]
+  $source_net setSigType CLOCK
+  $output disconnect
+  $output connect $source_net
+  set buffer [odb::dbInst_create $block $root_master ${net_name}_root_buffer]
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $tree_net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x [expr {$y + $row_height}]
+  $buffer setPlacementStatus PLACED
+  lappend clock_cells $buffer
+}
+detailed_placement
+foreach inst $clock_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Build the trees from LVT buffers
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 80 \
+  -balance_levels
+
+# Hang the divider flops on the root net, ahead of the first tree buffer
+foreach iterm $divider_pins {
+  $iterm connect $core_root
+}
+
+# Delay the core tree by two buffers behind the divider tap. The divided
+# clocks reach their flops a divider stage, about 150 ps, after the core
+# tree's root, and their trees are only some 40 ps shorter than the core
+# tree, so without this the crossing flops would be clocked over 100 ps apart.
+set tree_tops {}
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isOutputSignal] || [lsearch -exact $divider_pins $iterm] >= 0} continue
+  lappend tree_tops $iterm
+}
+set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set delay_net $core_root
+lassign [[[$core_root getFirstOutput] getInst] getLocation] delay_x delay_y
+for {set stage 1} {$stage <= 2} {incr stage} {
+  set buffer [odb::dbInst_create $block $delay_master clk_core_delay_$stage]
+  set net [odb::dbNet_create $block clk_core_delayed_$stage]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $delay_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$delay_x + round(2 * $stage * $micron)}] [expr {$delay_y + $row_height}]
+  $buffer setPlacementStatus PLACED
+  set delay_net $net
+}
+foreach iterm $tree_tops {
+  $iterm disconnect
+  $iterm connect $delay_net
+}
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# Give each SRAM a buffer of its own beside its clock pin, driven from the
+# net above the nearest register leaf, so that the SRAM is clocked with the
+# flops around it. A leaf wire out to the pin would be slow and its slew
+# too long for the SRAM's clock pin.
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_register 0
+    set driver [$net getFirstOutput]
+    set from_buffer [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master] && [[$inst findITerm A] getNet] eq $net} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[regexp {^(SDFH|DFF)} $master]} {
+        set has_register 1
+      }
+    }
+    if {$has_register && $from_buffer && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+set leaves [leaf_nets $core_root]
+puts "flow: clk_core has [llength $leaves] register leaf nets"
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set sram_index 0
+foreach iterm $macro_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach net $leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$sram_index]
+  set net [odb::dbNet_create $block sram_clock_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {round($pin_x) - round(2.5 * $micron)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "flow: %s clock from %s, beside leaf %s" [[$iterm getInst] getName] [$parent getName] [$best getName]]
+  incr sram_index
+}
+
+# Legalize the tree buffers, and put them on the supplies
+detailed_placement
+global_connect
+
+# Time with the built tree. Reading the constraints again sets the port
+# budgets against the clock arrival at the registers.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -setup -digits 1
+
+save_stage 4_1_tree

@@ -1,0 +1,21 @@
+# Deodar-ULS detailed routing
+
+source flow/common.tcl
+set ::clock_tree_built 1
+open_stage 5_1_global_route
+
+# Route on M2 to M7
+set route_arguments [list -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_arguments
+
+# Repair what antenna faults remain, and route the diodes
+if {[repair_antennas -iterations 3]} {
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $reports/antennas.rpt
+if {![design_is_routed]} {
+  error "unrouted nets remain after detailed routing"
+}
+
+save_stage 5_2_route
