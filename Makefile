@@ -51,8 +51,10 @@ runs/routed.png: build/flow/results/final.odb scripts/layout_picture.tcl
 	convert build/flow/reports/routed_full.png -resize 600x600 $@
 
 # Own checks on the routed design
-clocks: build/flow/results/final.odb
-	scripts/clock_report.sh $< build/clocks
+clocks: build/flow/results/final.odb build/flow/handoff/deodar_uls_fast.lib
+	SPEF_SLOW=build/flow/handoff/deodar_uls_slow.spef SPEF_FAST=build/flow/handoff/deodar_uls_fast.spef \
+	  scripts/clock_report.sh $< build/clocks
+	cp build/clocks/crossings.rpt build/flow/handoff/deodar_uls_crossings.rpt
 
 scan-flush: build/flow/results/final.odb
 	scripts/scan_flush.sh build/flow/results/final.v

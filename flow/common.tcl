@@ -7,11 +7,14 @@ set reports $build/reports
 set vt_flavors {L R SL}
 
 # Read the slow and fast views of every flavor and of the SRAMs, in the
-# releases that the platform uses
-proc read_corners {} {
+# releases that the platform uses. Timing repair reads one corner at a time:
+# with both loaded, a divided clock takes the slow corner's latency up to its
+# divider at the fast corner too, which shows false hold misses of 200 ps.
+proc read_corners {{corners {slow fast}}} {
   global platform vt_flavors
-  define_corners slow fast
+  define_corners {*}$corners
   foreach {corner process} {slow SS fast FF} {
+    if {[lsearch -exact $corners $corner] < 0} continue
     foreach flavor $vt_flavors {
       foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${process}_nldm_${release}
@@ -37,9 +40,9 @@ proc read_constraints {file} {
 }
 
 # Open the previous stage with timing views, constraints and wire models
-proc open_stage {name {constraints constraints/func.sdc}} {
+proc open_stage {name {constraints constraints/func.sdc} {corners {slow fast}}} {
   global platform results
-  read_corners
+  read_corners $corners
   read_db $results/$name.odb
   read_constraints $constraints
   source $platform/setRC.tcl

@@ -105,7 +105,7 @@ $ring_mux setLocation $ring_x [expr {[$core_box yMax] - 3 * $row_height}]
 $ring_mux setPlacementStatus PLACED
 
 # Buffer the clk_in and ring_clk ports at their pins
-set port_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set port_buffers {}
 foreach {port y} [list clk_in [expr {[$core_box yMin] + $row_height}] ring_clk [expr {[$core_box yMax] - 2 * $row_height}]] {
   set port_net [[$block findBTerm $port] getNet]

@@ -1,20 +1,20 @@
-# Deodar-ULS timing repair after the clock trees
+# Deodar-ULS setup repair after the clock trees
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage 4_1_tree
+open_stage 4_1_tree constraints/func.sdc slow
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Repair setup, then hold at every corner, in the functional mode. Margins
-# are in ps. The SRAM inputs need about 50 ps
-# of hold, so the margin covers the typical-only SRAM view.
+# Buffer long wires, such as those from the scan ports on the south edge to
+# the chains of the ring domain on the north edge, then repair setup at the
+# slow corner in the functional mode. Margins are in ps.
+repair_design -max_wire_length 100
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 
 # Legalize, and put the new cells on the supplies
 detailed_placement
 check_placement -verbose
 global_connect
 
-save_stage 4_2_repair
+save_stage 4_2_setup

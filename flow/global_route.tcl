@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage 4_cts
+open_stage 4_cts constraints/func.sdc slow
 
 # Signals and clocks on M2 to M7, with routing resources held back on the
 # lower layers, where pin access and the rails crowd the tracks
@@ -15,7 +15,8 @@ set_global_routing_layer_adjustment M4-M7 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repair slew and timing on the global routes
+# Repair slew and setup on the global routes, at the slow corner alone.
+# Hold is repaired at the fast corner before routing and after it.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -24,7 +25,6 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
@@ -37,7 +37,6 @@ global_connect
 # Time on the global routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 report_tns -digits 1
 
 save_stage 5_1_global_route

@@ -6,7 +6,8 @@ if {$stage ne "3_place"} {
   set ::clock_tree_built 1
   set reports $reports/$stage
 }
-open_stage $stage
+set corners [expr {[info exists ::env(FLOW_REPORT_CORNER)] ? $::env(FLOW_REPORT_CORNER) : {slow fast}}]
+open_stage $stage constraints/func.sdc $corners
 file mkdir $reports
 
 # Estimate wires before the tree, and extract them once routed
@@ -50,22 +51,33 @@ proc violations {delay corner clock} {
   llength [find_timing_paths -path_delay $delay -corner $corner -to [get_clocks $clock] \
     -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
 }
-set summary [open $reports/timing.rpt w]
+# With the tree built, each corner is read in a session of its own, so that
+# the divided clocks' latency is not mixed between corners
+set suffix [expr {[llength $corners] == 1 ? "_$corners" : ""}]
+set summary [open $reports/timing$suffix.rpt w]
 foreach clock {clk_in clk_half clk_qtr ring_clk} {
-  set line [format "%-9s setup %8s ps (%d failing)   hold %8s ps (%d failing)" $clock \
-    [worst_slack max slow $clock] [violations max slow $clock] \
-    [worst_slack min fast $clock] [violations min fast $clock]]
+  set line [format "%-9s" $clock]
+  if {"slow" in $corners} {
+    append line [format " setup %8s ps (%d failing) at slow" [worst_slack max slow $clock] [violations max slow $clock]]
+  }
+  if {"fast" in $corners} {
+    append line [format " hold %8s ps (%d failing) at fast" [worst_slack min fast $clock] [violations min fast $clock]]
+  }
   puts "flow: $line"
   puts $summary $line
 }
 close $summary
 
 # Full reports
-report_tns -max -digits 1 > $reports/tns.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/setup_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
-  -digits 1 > $reports/hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_tns -max -digits 1 > $reports/tns$suffix.rpt
+if {"slow" in $corners} {
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/setup_slow.rpt
+}
+if {"fast" in $corners} {
+  report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $reports/hold_fast.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical$suffix.rpt
 report_design_area > $reports/area.rpt
 puts "flow: reports in $reports"

@@ -138,8 +138,22 @@ foreach chain $chains {
     }
   }
   set out_term [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$out_term getNet]
   $out_term disconnect
   $out_term connect $previous
+
+  # Drop the buffer that tied the port low in the RTL. Its net keeps the
+  # port's name, and the netlist would show it as a second driver of the port.
+  if {$old_net ne "NULL" && $old_net ne $previous} {
+    foreach iterm [$old_net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+        error "scan_out\[$index\] was driven by [$inst getName], not by a tie"
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $old_net
+  }
   puts "flow: chain $index on $root, [llength $order] flops"
   incr index
 }
@@ -170,7 +184,7 @@ while {[llength [$scan_enable getITerms]] > $fanout} {
   set index 0
   foreach group $groups {
     set name scan_enable_${level}_$index
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     set x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex [$pin getAvgXY] 1}]] / [llength $group])}]
     set y [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex [$pin getAvgXY] 2}]] / [llength $group])}]

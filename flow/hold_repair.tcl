@@ -1,0 +1,20 @@
+# Deodar-ULS hold repair after the clock trees
+
+source flow/common.tcl
+set ::clock_tree_built 1
+set mode $::env(FLOW_HOLD_MODE)
+open_stage $::env(FLOW_HOLD_FROM) constraints/$mode.sdc fast
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Repair hold at the fast corner. The SRAM inputs need about 50 ps of hold,
+# and the margin covers the typical-only SRAM view. In the shift mode this
+# repairs the chains, which the functional mode times only partly.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+
+# Legalize, and put the new cells on the supplies
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage $::env(FLOW_HOLD_TO)
