@@ -67,8 +67,8 @@ final-vt-share: build/flow/results/final.odb
 
 # Continuous integration: the flow runs without timing-driven placement to stay short
 ci: docs vectors bench coverage mutants
-	$(MAKE) place check-floorplan early vt-share FLOW_TIMING_DRIVEN=0
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) place check-floorplan early vt-share xcheck FLOW_TIMING_DRIVEN=0
+	@echo "ci: 10 passed, 0 failed"
 
 # Everything, from a clean checkout to GDS: the flow, the hand-off views,
 # the own checks, then the whole sign-off run. Every own check runs even when

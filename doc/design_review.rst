@@ -5,7 +5,7 @@ Deodar-ULS Design Review
 Deodar-ULS was planned as a cut-through path with a deadline-driven insert
 path beside it, sharing one north port. The plan was reviewed from the
 requirements and the plan alone before design work started, and a second set
-of cases (S1 to S8) was worked through the plan and the first runs later.
+of cases (S1 to S9) was worked through the plan and the first runs later.
 Every row below shows a fault with its failing case, and every fix has been
 taken into the design as the Deodar-ULS Specification describes it. You find
 the bench runs named in the Deodar-ULS Specification, section Verification.
@@ -173,3 +173,14 @@ the bench runs named in the Deodar-ULS Specification, section Verification.
      - ``NUM_QUEUES`` is set to 8 (about 69,000 placed cells), the nearest
        accepted count. The rest stays open as an architecture item.
      - runs p3 and p4 in the run records
+   * - S9
+     - high
+     - After reset the four-state check saw ``north_tx_tvalid`` unknown in
+       369 of 400 cycles. The local beat store's write pointer had no value
+       from power-up, so every compare of the store's pointers was unknown,
+       and in silicon an index of 5 to 7 addresses no entry of the
+       five-entry store.
+     - The pointer restarts at zero while both the half and the core domain
+       are in reset, and the core side follows it before reading the store.
+     - the four-state reset check on the synthesized netlist, bench runs
+       resets_together and reset_phases

@@ -302,8 +302,13 @@ The local path is store-and-forward. ``local_ingress`` holds up to four
 256-bit beats in a five-entry store on ``clk_half`` and moves them into two
 beat slots on ``clk_core``, from which they are read out as words. The fifth
 entry is kept for the marker that a half reset writes to cut an open
-section. While the reorder buffer is short of room, at most two beats are
-held in the store and the slots. The
+section. The store's write pointer has no reset of its own, because a half
+reset alone keeps the stored beats. While the core is in reset as well, the
+store is empty and the pointer restarts at zero, which also defines it from
+power-up. The half domain reads the core reset through a copy that changes
+only at the end of cycles with an even ``qtr_phase``, and the core side takes
+the cleared pointer before it reads the store again. While the reorder buffer
+is short of room, at most two beats are held in the store and the slots. The
 header parse, the stream lookup and the reorder admission take a few cycles
 each, while the first beat waits. The descriptor is pushed once the reorder buffer has committed the
 last word, and the new head reaches the ranking tree a few cycles later.

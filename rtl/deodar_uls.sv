@@ -232,6 +232,7 @@ module deodar_uls #(
     .clk_half             (clk_half),
     .core_reset           (core_reset),
     .half_reset           (half_reset),
+    .qtr_phase            (qtr_phase),
     .local_tdata          (local_tdata),
     .local_tkeep          (local_tkeep),
     .local_tlast          (local_tlast),

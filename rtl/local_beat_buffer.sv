@@ -7,6 +7,7 @@ module local_beat_buffer #(
   input  logic         clk_core,
   input  logic         half_reset,
   input  logic         core_reset,
+  input  logic [1:0]   qtr_phase,
   input  logic         port_open,
   input  logic         port_hold,
 
@@ -82,7 +83,12 @@ module local_beat_buffer #(
   logic [POINTER_BITS-1:0] used_pointer_half;
   logic                    open_half;
   logic                    hold_half;
+  logic                    flush_half;
   logic [INDEX_BITS:0]     held_beats;
+
+  // The write pointer starts at zero while both sides are in reset, and the core side follows it
+  logic                    pointer_clear;
+  logic                    store_reset;
 
   assign local_tready = ready_register & ~half_reset;
   assign transfer = local_tvalid & local_tready;
@@ -105,21 +111,25 @@ module local_beat_buffer #(
     end
   end
 
-  // Wait a cycle after a half reset, while the core copies are stale
+  // Wait a cycle after a half reset, while the core copies are stale. Flag each cycle that follows
+  // a pointer clear, in which the core side's pointers still have their old value.
   always_ff @(posedge clk_half) begin
     if (half_reset) begin
       half_toggle <= 1'b0;
       half_settled <= 1'b0;
       ready_register <= 1'b0;
+      pointer_clear <= !in_frame && flush_half;
     end else begin
       half_toggle <= ~half_toggle;
       half_settled <= 1'b1;
+      pointer_clear <= 1'b0;
       ready_register <= open_half && half_settled && (occupancy <= READY_LIMIT) &&
                         !(hold_half && held_beats > (INDEX_BITS + 1)'(1));
     end
   end
 
-  // Store beats and cut markers
+  // Store beats and cut markers. With the core also in reset the store is empty, so the pointer
+  // restarts at zero; this gives it a defined value from power-up on.
   always_ff @(posedge clk_half) begin
     if (half_reset) begin
       if (in_frame) begin
@@ -127,6 +137,8 @@ module local_beat_buffer #(
         entry_first[write_pointer[INDEX_BITS-1:0]] <= 1'b0;
         entry_last[write_pointer[INDEX_BITS-1:0]] <= 1'b1;
         write_pointer <= step(write_pointer);
+      end else if (flush_half) begin
+        write_pointer <= '0;
       end
     end else if (transfer) begin
       entry_data[write_pointer[INDEX_BITS-1:0]] <= local_tdata;
@@ -201,9 +213,20 @@ module local_beat_buffer #(
     end
   end
 
+  // Copy the core reset for clk_half at the end of each cycle that begins at a clk_half edge, which
+  // has an even qtr_phase also while the half domain is in reset and its toggle stands still
+  always_ff @(posedge clk_core) begin
+    if (!qtr_phase[0]) begin
+      flush_half <= core_reset;
+    end
+  end
+
+  // Follow the write pointer during a core reset and after a pointer clear
+  assign store_reset = core_reset || pointer_clear;
+
   // Empty the store at a core reset
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (store_reset) begin
       read_pointer <= write_pointer;
       used_pointer <= write_pointer;
       slot_full <= '0;
@@ -269,8 +292,8 @@ module local_beat_buffer #(
   // simulation clk_half rises a delta after clk_core and would see a new value that silicon does not.
   always_ff @(posedge clk_core) begin
     if (half_edge_cycle) begin
-      read_pointer_half <= core_reset ? write_pointer : read_pointer_next;
-      used_pointer_half <= core_reset ? write_pointer : used_pointer;
+      read_pointer_half <= store_reset ? write_pointer : read_pointer_next;
+      used_pointer_half <= store_reset ? write_pointer : used_pointer;
       open_half <= port_open && !core_reset;
       hold_half <= port_hold;
     end
@@ -285,7 +308,7 @@ module local_beat_buffer #(
   logic                    cut_pending;
 
   assign header_index = header_pointer[INDEX_BITS-1:0];
-  assign header_present = header_pointer != write_pointer;
+  assign header_present = header_pointer != write_pointer && !pointer_clear;
   assign header_cut = entry_cut[header_index];
   assign header_first = entry_first[header_index] && !header_cut;
   assign header_data = entry_data[header_index][63:0];
@@ -296,7 +319,7 @@ module local_beat_buffer #(
   assign header_advance = header_present && (header_first ? header_valid && header_ready : 1'b1);
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (store_reset) begin
       header_pointer <= write_pointer;
       cut_pending <= 1'b0;
     end else begin

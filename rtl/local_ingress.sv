@@ -10,6 +10,7 @@ module local_ingress
   input  logic                                 clk_half,
   input  logic                                 core_reset,
   input  logic                                 half_reset,
+  input  logic [1:0]                           qtr_phase,
 
   // Local port
   input  logic [LOCAL_BEAT_BITS-1:0]           local_tdata,
@@ -90,6 +91,7 @@ module local_ingress
     .clk_core     (clk_core),
     .half_reset   (half_reset),
     .core_reset   (core_reset),
+    .qtr_phase    (qtr_phase),
     .port_open    (local_enable),
     .port_hold    (room_short),
     .local_tdata  (local_tdata),
