@@ -723,39 +723,56 @@ estimates until placed timing replaces them.
 Clock arrival plan
 ------------------
 
-The divided roots start one mux, one flop and one more mux after the
-``clk_in`` port, about 120 ps at SS. All three trees are built to one arrival
-target at the flops, 300 ps from the ``clk_in`` port at SS with derates.
+The plan built all three trees to one arrival target at the flops, 300 ps
+from the ``clk_in`` port at SS with derates. It assumed that the divided roots
+start about 120 ps after the port (one mux, one flop and one more mux) and
+that the divided trees, in their compact regions, take about 180 ps. The
+trees as built differ from both assumptions, and the arrival table below
+gives what the tree stage measures at SS before routing (run c8). The run
+records give the routed figures.
 
-.. list-table:: Clock arrival budget at SS
+.. list-table:: Clock arrival at SS before routing, median over the registers
    :header-rows: 1
    :widths: 22 26 26 26
 
    * - Tree
      - Ahead of the tree
-     - Tree
-     - Insertion against its cap
+     - Arrival
+     - Against its cap
    * - ``clk_core``
-     - bypass mux
-     - about 300 ps
-     - 300 of 350 ps
+     - port buffer, mux, root buffer and two delay buffers, about 105 ps
+     - about 400 ps
+     - 350 ps
    * - ``clk_half``
-     - about 120 ps
-     - about 180 ps
-     - 300 of 420 ps
+     - divider stage, about 255 ps
+     - about 475 ps
+     - 420 ps
    * - ``clk_qtr``
-     - about 120 ps
-     - about 180 ps
-     - 300 of 420 ps
+     - divider stage, about 255 ps
+     - about 500 ps
+     - 420 ps
 
-A shorter tree suits the compact ``clk_qtr`` region in the west zone and the
-``clk_half`` region at the east end of the band. If every tree lands its flops
-within 40 ps of the target, the launch and capture flops of every crossing
-differ by at most 80 ps. When you read the crossing-skew report, compare each
-pair against that 80 ps. No matching delay is put ahead of the core tree,
-because that would raise the ``clk_in`` insertion to about 412 ps. The skew
-within a domain is measured over its registers, not over the two root flops,
-and the SRAM clock pins are balanced with the register tree.
+The clock generator is gathered beside the ``clk_in`` pin at the middle of
+the south edge: a BUFx4f port buffer, the core mux, a BUFx16f root buffer,
+the two divider flops with their toggle logic, an INVx3 after each divider
+flop, and the divided muxes, each followed by its own BUFx16f. The divider
+flops hang on the core root net, ahead of the tree. The ``clk_half`` flops lie
+along the east edge and the ``clk_qtr`` flops along the west edge, so each
+divided tree needs a trunk from the south edge and takes about 250 ps from
+its root buffer, against about 290 ps for the core tree. Two BUFx12f between
+the divider tap and the core tree therefore delay the core flops by about
+40 ps, which brings the median difference to about 72 ps for ``clk_half`` and
+96 ps for ``clk_qtr``. This raises the ``clk_in`` insertion above its cap,
+and both divided trees stay above theirs. These misses are listed in the
+sign-off pending list with their routed figures. The block has no clock
+gates, because gated branches made the tree builder delay every ungated flop
+by about 200 ps.
+
+Each SRAM clock pin has a buffer of its own beside it, driven from the net
+one level above the nearest register leaf, so that the SRAMs are clocked with
+the flops around them. The skew within a domain is measured over its
+registers and SRAMs, not over the two divider flops. When you read the
+crossing-skew report, compare each launch and capture pair against 80 ps.
 
 Area and floorplan
 ------------------
@@ -822,8 +839,9 @@ half. The band between the rows carries the data flow from the local ingress
 at its east end, through the scheduler in the middle, to the merge and framer
 at its west end beside the bypass banks. The reorder read mux lies in the band
 below the middle of the north row, with a register stage beside each bank
-pair. The clock generator sits at the centre of the band, and ``clk_in``
-enters at the middle of the south edge.
+pair. ``clk_in`` enters at the middle of the south edge, and the clock
+generator sits beside it in the pin channel between the descriptor column and
+reorder bank 0.
 
 Signals route on M1 to M7, and they also run over the macros, whose
 obstructions stop at M4. The power grid has followpins on M1 and M2, straps

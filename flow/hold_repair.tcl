@@ -10,7 +10,12 @@ estimate_parasitics -placement
 # Repair hold at the fast corner. The SRAM inputs need about 50 ps of hold,
 # and the margin covers the typical-only SRAM view. In the shift mode this
 # repairs the chains, which the functional mode times only partly.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+# The buffer budget covers the crossings into the divided domains, whose
+# trees reach their flops up to 110 ps after the core tree at FF. Should the
+# budget run out, the misses left are kept for the repair after routing.
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 25} message]} {
+  puts "flow: hold repair stopped: $message"
+}
 
 # Legalize, and put the new cells on the supplies
 detailed_placement
