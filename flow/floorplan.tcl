@@ -22,28 +22,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "flow: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core at the starting utilization, square where the macro rows allow.
-# The south row is the widest: 9 macro columns, 5 pin channels and the west zone.
-set utilization 0.56
-set row_height 0.27
-set site_width 0.054
-set macro_width 16.72
-set macro_height 84.0
-set channel 10.0
-set west_zone 25.0
-set east_zone 10.0
-set min_band 40.0
-set min_width [expr {$west_zone + 9 * $macro_width + 5 * $channel + $east_zone}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {max(sqrt($core_area), $min_width)}]
-set height [expr {max($core_area / $width, 2 * $macro_height + $min_band)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+# Core outline, fixed at RTL freeze. The areas above at 56% utilization gave
+# this core, square within the site and row grid. Stop if the netlist has
+# moved the utilization more than a point from that.
+set width 254.178
+set height 254.340
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
 set aspect [expr {max($width, $height) / min($width, $height)}]
-puts [format "flow: core %.3f x %.3f um, aspect %.3f, band %.1f um" \
-  $width $height $aspect [expr {$height - 2 * $macro_height}]]
-if {$aspect > 1.3} {
-  error "core aspect $aspect is outside 1.0 to 1.3"
+puts [format "flow: core %.3f x %.3f um, aspect %.3f, starting utilization %.2f%%" \
+  $width $height $aspect [expr {100 * $utilization}]]
+if {abs($utilization - 0.56) > 0.01} {
+  error "starting utilization [format %.2f [expr {100 * $utilization}]]% is more than a point from 56%"
 }
 
 # Leave a margin between die and core for the pins

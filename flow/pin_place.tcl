@@ -49,8 +49,9 @@ set south [interface_pins {scan_clk div_sync rst_* scan_mode scan_en scan_in* sc
 set_io_pin_constraint -pin_names $south -region bottom:*
 
 # clk_in enters at the middle of the south edge, below the clock generator.
-# The pin is fixed, so place_pins leaves it there.
-place_pin -pin_name clk_in -layer M5 -location [list $middle_x 0] -pin_size {0.048 0.192}
+# The pin is fixed, so place_pins leaves it there. Its centre lies half its
+# length inside the die, so that the whole pin is on the die.
+place_pin -pin_name clk_in -layer M5 -location [list $middle_x 0.096] -pin_size {0.048 0.192}
 
 # Place the rest against the macros and the zones
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 3 -min_distance 2 -min_distance_in_tracks
