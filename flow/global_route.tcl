@@ -4,12 +4,14 @@ source flow/common.tcl
 set ::clock_tree_built 1
 open_stage 4_cts constraints/func.sdc slow
 
-# Signals and clocks on M2 to M7, with routing resources held back on the
-# lower layers, where pin access and the rails crowd the tracks
+# Signals and clocks on M2 to M7, with some routing resources held back on
+# the lower layers, where pin access and the rails crowd the tracks. With
+# 0.5 on M2 and 0.15 above M3, 36 edges overflowed beside the south RX pins
+# at the west edge, at 24% usage overall.
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-M7 0.05
 
 # Route. The router stops with an error on any overflow that it can't clear.
 pin_access
