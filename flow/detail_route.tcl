@@ -5,8 +5,8 @@ set ::clock_tree_built 1
 open_stage 5_1_global_route
 
 # Route on M2 to M7
-set route_arguments [list -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set_routing_layers -signal M2-M7 -clock M2-M7
+set route_arguments [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments
 
 # Repair what antenna faults remain, and route the diodes
