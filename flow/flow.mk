@@ -86,6 +86,7 @@ $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/5_2_route.odb flow/finish.tcl flow/co
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb
 	@echo "flow: GDS"
+	@mkdir -p $(ORFS_WORK)/logs/asap7/deodar_uls/base
 	set -o pipefail; $(FLOW_TIME) $(ORFS_MAKE) do-gds 2>&1 | tee $(FLOW_LOGS)/6_gds.log
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
