@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow through placement. Timing is from the
+Each row is one run of the flow. Timing is from the
 project's report stage on the placed database (estimated parasitics, slow
 corner for setup and fast for hold, ideal clocks, 5% OCV, the specification's
 uncertainty and a 10% derate on the SRAMs, whose views are typical only).
@@ -62,9 +62,47 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 34,982
      - 70,976
 
+   * - c8
+     - commit 323d771 without clock gates, placement not timing driven, clock trees
+     - clock trees
+     - not reported
+     - not reported
+     - not reported
+     - n/a
+     - n/a
+     - not reported
+     - 91,949 before the trees
+   * - r1
+     - RTL of d372134, flow of 2cf2f74, ``make signoff`` from a clean clone
+     - global routing, failed
+     - -41.7 after the trees
+     - -0.04
+     - met before routing
+     - 12,302 edges
+     - n/a
+     - not reported
+     - 86,569 before 19,947 hold buffers
+   * - r2
+     - r1 from setup repair on, with a 5 ps hold margin
+     - see r1_first_pass.rst
+     - -41.7 after the trees
+     - -0.04
+     - met before routing
+     - see r1_first_pass.rst
+     - n/a
+     - not reported
+     - 86,569 before 13,884 hold buffers
+
+From c8 on, rows give the clk_in figures of the stage reached, with the
+clock trees built and estimated parasitics.
+
 Records of the runs that decided something:
 
 * ``p1_p2_placement.rst``: the first placements, and why global placement
   must be timing driven at this size.
 * ``p3_queue_count.rst``: the cell count against NUM_QUEUES.
 * ``p4_placement.rst``: the placement that meets the 5% bound on every clock.
+* ``c1_c8_clock_trees.rst``: how the clock trees are built, and why the
+  inferred clock gates were dropped.
+* ``r1_first_pass.rst``: the first pass of ``make signoff``, which stopped
+  in global routing.

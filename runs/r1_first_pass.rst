@@ -1,0 +1,79 @@
+===========================================
+r1: first pass to global routing, d372134
+===========================================
+
+Run r1 took a clean clone of main (RTL of commit d372134, flow of commit
+2cf2f74) through ``make signoff NUM_CORES=8``. It stopped in global routing,
+so no GDS and no sign-off run came out of it.
+
+Placement and clock trees
+=========================
+
+Timing-driven placement gave 86,569 placed cells and 10,274 taps; without
+inferred clock gates the enable muxes make the netlist about 16,000 cells
+larger than at run p4. The report stage, with ideal clocks, gave::
+
+   clk_in    setup     -9.1 ps (15 failing) at slow hold     -5.5 ps (48 failing) at fast
+   clk_half  setup    158.2 ps (0 failing) at slow hold     12.2 ps (0 failing) at fast
+   clk_qtr   setup    298.8 ps (0 failing) at slow hold      7.0 ps (0 failing) at fast
+   ring_clk  setup    287.1 ps (0 failing) at slow hold     15.7 ps (0 failing) at fast
+
+The trees were built as in run c8. Setup repair at SS buffered 1,222 long
+wires and left one endpoint failing, at -41.7 ps::
+
+   Startpoint: scan_in[13] (input port clocked by clk_in)
+   Endpoint: reg_write_data[30]$_DFFE_PP_ (clocked by ring_clk)
+   Path Group: path delay
+
+This is the functional-mode bound on clk_in to ring_clk paths (1,000 ps),
+met by the input delay of 500 ps after the mean clock arrival and the wire to
+the ring domain's chain on the north edge. The shift-mode hold repair had
+put eight hold buffers on the same wire. It stays open.
+
+Hold repair at FF inserted 9,974 buffers in the functional mode (6,467
+endpoints) and 9,973 in the shift mode (2,623 endpoints), both with a 15 ps
+margin.
+
+Global routing
+==============
+
+Global routing failed with 12,302 overflowed edges, at 22% usage overall::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1032358        383006           37.10%             9 /  1 / 1533
+   M4             1400082        385169           27.51%            16 /  1 / 2893
+   M6             1495568        167719           11.21%            27 /  0 / 3398
+   Total          8737998       1926179           22.04%            54 / 27 / 12302
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All 1,662 congested regions of the report lie within 20 um of the west
+edge, between 20 and 90 um from the south edge: the south RX pins, their
+input registers and the gearbox towards ``clk_core``. The hold buffers for
+the crossings between ``clk_core`` and ``clk_qtr`` gather there, because the
+``clk_qtr`` flops are clocked up to 110 ps after the core flops at FF (run
+c8), and because a 15 ps margin asks for buffers on every path with less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold margin
+     - Functional hold endpoints
+     - Functional hold buffers
+     - Shift hold buffers
+     - Global route overflow
+   * - r1
+     - 15 ps
+     - 6,467
+     - 9,974
+     - 9,973
+     - 12,302
+   * - r2
+     - 5 ps
+     - 2,500
+     - 4,406
+     - see r2
+     - see r2
+
+Run r2 repeated the hold repair and global routing from r1's database after
+setup repair, with a 5 ps margin, to judge that change at global routing.

@@ -12,94 +12,128 @@ SRAM macros and five clocks (`clk_in`, the on-block `clk_half` and `clk_qtr`,
 
 The placed design of run p4 (commit 6139c25): two macro rows on the north
 and south edges, the MAC gearboxes in the west zone and the local ingress at
-the east end.
+the east end. No routed layout exists yet (run r1 stopped in global routing).
 
 ## Targets and results
 
-Figures are from commit 6139c25: the bench runs through `signoff run --only
-lock,design,bench` and run p4 of the flow, which stops after placement. Timing
-there uses estimated parasitics and ideal clocks, so it is a placement figure,
-not a sign-off one.
+Bench figures are from `signoff run --only lock,design,bench` on the RTL of
+commit d372134. Flow figures name their run: p4 (placement, commit 6139c25),
+c8 (clock trees before routing, commit 323d771 without clock gates) and r1
+(the first pass of `make signoff`, RTL of d372134, which stopped in global
+routing). None of them is a sign-off figure, because no whole `signoff run`
+has been made.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_in setup at SS | slack >= 0 | +35.1 ps at placement | run p4 |
-| clk_half, clk_qtr, ring_clk setup at SS | slack >= 0 | +146.1, +301.3, +294.0 ps at placement | run p4 |
-| hold at SS and FF | slack >= 0 | -6.0 ps at FF before the clock tree (52 endpoints) | run p4 |
+| clk_in setup at SS | slack >= 0 | -9.1 ps at placement (15 endpoints); after the tree, one endpoint at -41.7 ps (a scan-in path, see open items) | r1 |
+| clk_half, clk_qtr, ring_clk setup at SS | slack >= 0 | +158.2, +298.8, +287.1 ps at placement | r1 |
+| hold at FF | slack >= 0 | met after hold repair at the tree stage (margin 15 ps) | r1 |
 | north throughput, workload run | at least 100% | 100.00% | bench run workload |
 | cut-through latency | at most 7 clk_qtr cycles | 4 | bench run cut_through |
-| starting utilization | 56% | 56.44% (57.36% placed) | run p4 floorplan check |
-| outline aspect | 1.0 to 1.3 | 1.000 (248.6 x 248.7 um core) | run p4 |
-| SRAM macros | 18 | 18 | run p4 floorplan check |
-| placed instances | about 50,000 | 70,976 at NUM_QUEUES 8 | run p4 |
-| SLVT share | at most 35% | 0% (no repair stage yet) | CI placement |
-| clock skew, insertion, crossing arrivals | 80 ps, 350 and 420 ps, 80 ps | not measured, no clock tree yet | |
+| starting utilization | 56% | 56.42% | r1 floorplan check |
+| outline aspect | 1.0 to 1.3 | 1.001 (core 254.178 x 254.340 um) | fixed at RTL freeze |
+| SRAM macros | 18 | 18 | r1 floorplan check |
+| placed instances | about 50,000 | 86,569 at NUM_QUEUES 8, before 19,947 hold buffers | r1 |
+| clock skew within a domain | at most 80 ps | clk_core 41 ps between the 5th and 95th percentile, over 80 ps over all its pins; clk_half 18 ps, clk_qtr 24 ps; before routing | c8 |
+| insertion delay | 350 ps clk_in, 420 ps divided | about 402, 474 and 498 ps (median) at SS before routing | c8 |
+| crossing arrival difference | at most 80 ps | about 72 ps (clk_half) and 96 ps (clk_qtr) at SS before routing | c8 |
+| SLVT share | at most 35% | 0% | CI placement |
+| four-state reset check | no control output unknown | 0 of 400 cycles unknown | CI |
 | static IR drop | at most 3% per rail | not measured | |
-| routing on M1 to M7, power on M8 and M9 | | grid on M1, M2, M5, M6, M8, M9 is built; signals not routed yet | |
+| routing on M1 to M7, power on M8 and M9 | | grid on M1, M2, M5, M6, M8, M9 built; global routing failed with 12,302 overflowed edges in the west zone | r1 |
 | DRC, LVS, antennas | clean | not run | |
-
 
 ## Status
 
-The design is not signed off: no whole `signoff run` has been made.
+The design is not signed off: no whole `signoff run` has been made, and
+no routed database exists yet.
 
 Closed:
-- The full-size RTL (NUM_QUEUES 8) passes all twelve bench runs, with coverage
-  over 90% of lines and branches and the mutant bars met.
-- The constraints for both modes, and the flow through placement with the
-  project's own floorplan, macro, pin, grid, scan-swap and placement stages.
-- Placed setup timing at SS meets every clock (run p4), well inside the 5%
-  bound that the trial netlist had to reach.
-- CI runs the document and vector checks, the bench, coverage and mutants,
-  the flow through placement (not timing driven, to stay near 20 minutes),
-  the floorplan and scan check, `signoff run --early` and the SLVT share.
+- The full-size RTL (NUM_QUEUES 8) passes all twelve bench runs, with
+  coverage of 99.75% of lines and 99.73% of branches, 28 of 30 mutants caught
+  and 20 of 20 in control logic (CI dry run on d372134). RTL freeze is
+  declared below.
+- The four-state reset check passes on the synthesized netlist and runs in
+  CI (the local beat store's write pointer now restarts in a double reset,
+  review row S9).
+- The flow runs from synthesis through the clock trees, timing repair one
+  corner at a time, global and detailed routing, fill, GDS and the hand-off
+  views (`make final handoff`). Every stage up to global routing has run on
+  the frozen RTL (r1). Detailed routing, fill and the GDS stream have run only
+  on trial databases (a DEF from a global-routed trial database streamed to
+  GDS).
+- The project's own checks exist and were each seen to fail on a bad input:
+  clock skew, insertion and crossing arrivals at SS and FF with the
+  crossing report (`make clocks`), the scan shift simulation through all 16
+  chains (`make scan-flush`), the divider simulation (`make dividers`), the
+  floorplan, utilization and scan check, the SLVT share and the four-state
+  reset check. `make signoff` runs them all with the sign-off command.
 
-Open, each listed in `signoff/pending` where it has a figure:
-- Clock trees, routing, GDS, the whole sign-off in both modes, and the
-  project's skew, insertion, crossing-arrival, scan-flush and IR scripts.
-- The four-state reset check (`make xcheck`) fails on the synthesized
-  netlist: `north_tx_tvalid` is unknown after reset. It stays out of CI until
-  the cause is fixed.
-- The placed instance count is about 40% over the planned 50,000 at the
-  smallest accepted queue count.
+Open, each with its figure in `signoff/pending`:
+- Global routing of r1 overflowed beside the south RX pins, where the hold
+  buffers for the crossings between clk_core and clk_qtr gather. A 5 ps hold
+  margin in place of 15 ps halves the functional hold buffers (run r2).
+- The shift mode times the functional D paths between domains and the
+  functional mode times the scan inputs, so hold repair spends about 9,500
+  buffers on shift-mode paths that the scan enable makes meaningless. A
+  scan clock delay matching the divider stage made it worse (19,102).
+- The divided trees reach their flops about 100 ps after the core tree and
+  over their insertion cap, and the core tree is over its own (run c8).
+- In the functional mode the path from `scan_in[13]` to the ring domain's
+  chain on the north edge misses the 1,000 ps bound on clk_in to ring_clk
+  paths by 41.7 ps.
+- The placed instance count is well over the planned 50,000 at the smallest
+  accepted queue count, and dropping inferred clock gates added about
+  16,000 cells.
 - Back-to-back one-beat local frames from a single queue leave the north port
-  idle about one cycle in four (100 frames in 132 clk_qtr cycles), because a
-  taken queue's next head needs more than four clk_in cycles to be picked.
-- Six mutants survive in the last mutant run (queue descriptor-space checks,
-  a queue head slot pointer, the free list and the descriptor read path),
-  and each still needs a better test.
-- RTL freeze is not declared, so the outline is not fixed yet.
+  idle about one cycle in four (100 frames in 132 clk_qtr cycles).
+- Two mutants survive, both weakening the queue-space gate in
+  `local_ingress`, which the reorder buffer's own count makes redundant.
+- Detailed routing, the whole sign-off in both modes, power and IR drop,
+  DRC and LVS have not run on the frozen design.
 
+## RTL freeze
+
+RTL freeze is declared at commit d372134. After freeze an RTL change needs a
+reason from a report, a review or a failing test. The outline is fixed in
+`flow/floorplan.tcl`: a core of 254.178 um by 254.340 um (aspect 1.001)
+inside a die of 258.498 um by 258.660 um, from 12,300 um2 of cells (flops
+counted at their scan size) and 23,876 um2 of macros at 56% utilization
+(56.42% measured with taps, run r1).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the document and
-vector checks, `signoff run --only lock,design,bench` and the mutants, the
-flow through global placement, the floorplan and scan check on the placed
-design, and `signoff run --early` on it.
+vector checks, `signoff run --only lock,design,bench`, coverage and the
+mutants, the flow through placement (not timing driven, to stay near 20
+minutes), the floorplan and scan check, `signoff run --early`, the SLVT share
+and the four-state reset check on the synthesized netlist.
 
-`make signoff` rebuilds every result from a clean checkout and runs the
-sign-off command with the project's own scripts. The flow ends at placement
-for now, so that run cannot pass yet. Build results go to `build/`, which may
-be a link to a cache folder.
+`make signoff` rebuilds every result from a clean checkout to GDS, with the
+hand-off views (`make handoff`: LEF abstract, Liberty and SPEF at SS and FF,
+netlist, both SDC files and the crossing-skew report), runs the own checks
+and then the whole sign-off run. Build results go to `build/`, which may be a
+link to a cache folder.
 
 The project needs these installed tools:
 
 | tool | use |
 |---|---|
 | `signoff` | the project's sign-off; only SIGNOFF PASS is signed off |
-| OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform | synthesis, and the kit's views |
-| OpenROAD and OpenSTA | the project's own flow stages |
+| OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform | synthesis, the GDS stream, and the kit's views |
+| OpenROAD and OpenSTA | the project's own flow stages and clock report |
 | Yosys with slang | synthesis |
-| Verilator, Icarus Verilog | the testbench, the four-state reset check |
+| Verilator, Icarus Verilog | the testbench, the four-state reset check, the scan shift and divider simulations |
+| KLayout | the GDS stream |
 | Python 3 with docutils | the reference model and the document check |
+| ImageMagick (`convert`) | the layout pictures |
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `deodar_uls` |
-| `tb/` | the top-level testbench and its stream checkers |
+| `tb/` | the top-level testbench, its stream checkers, and the benches of the own netlist checks |
 | `model/` | the reference model that writes the bench vectors |
 | `tests/cases/` | the generated vectors, committed with their generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
