@@ -77,3 +77,25 @@ c8), and because a 15 ps margin asks for buffers on every path with less.
 
 Run r2 repeated the hold repair and global routing from r1's database after
 setup repair, with a 5 ps margin, to judge that change at global routing.
+
+Own checks on r2
+================
+
+The project's clock report on r2's database after the hold repair
+(estimated parasitics, clock wires on M5, each corner in a session of its
+own) gave::
+
+   clocks: slow_func FAIL skew clk_core: 107.3 ps, limit 80 ps
+   clocks: slow_func FAIL insertion clk_in: 496.9 ps at u_bypass_buffer.g_bank[2].u_bank.u_macro/clk, limit 350 ps
+   clocks: slow_func FAIL insertion clk_half: 485.9 ps at u_half_reset.first_stage_n$_DFF_PN0_/CLK, limit 420 ps
+   clocks: slow_func FAIL insertion clk_qtr: 528.3 ps at south_beat_data[250]$_DFF_P_/CLK, limit 420 ps
+   clocks: slow_func FAIL crossing clk_in to clk_qtr: worst difference 106.1 ps over 1512 pairs, limit 80 ps
+   clocks: slow_func FAIL crossing clk_qtr to clk_in: worst difference -122.8 ps over 5376 pairs, limit 80 ps
+   clocks: fast_func PASS crossing clk_in to clk_qtr: worst difference 70.8 ps over 1512 pairs, limit 80 ps
+   clocks: fast_func FAIL crossing clk_qtr to clk_in: worst difference -87.4 ps over 5376 pairs, limit 80 ps
+
+The ring tree leaves ``ring_out_data[58]`` with a 162.5 ps clock slew at SS.
+The scan shift simulation on the netlist of the same database passed all 16
+chains (1,099 to 1,100 flops on the 11 clk_core chains, 567 and 568 on
+clk_qtr, 669 and 670 on clk_half, 155 on clk_ring, 295 s of simulation), and
+the divider simulation passed 23 of 23 checks on r1's synthesized netlist.

@@ -17,10 +17,11 @@ the east end. No routed layout exists yet (run r1 stopped in global routing).
 ## Targets and results
 
 Bench figures are from `signoff run --only lock,design,bench` on the RTL of
-commit d372134. Flow figures name their run: p4 (placement, commit 6139c25),
-c8 (clock trees before routing, commit 323d771 without clock gates) and r1
-(the first pass of `make signoff`, RTL of d372134, which stopped in global
-routing). None of them is a sign-off figure, because no whole `signoff run`
+commit d372134. Flow figures name their run: r1 (the first pass of `make
+signoff`, RTL of d372134, which stopped in global routing) and r2 (r1's
+database after setup repair, with hold repair at a 5 ps margin). The clock
+figures are from the project's clock report on r2's database with estimated
+parasitics, each corner in a session of its own. None of them is a sign-off figure, because no whole `signoff run`
 has been made.
 
 | target | limit | measured | source |
@@ -34,11 +35,13 @@ has been made.
 | outline aspect | 1.0 to 1.3 | 1.001 (core 254.178 x 254.340 um) | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | r1 floorplan check |
 | placed instances | about 50,000 | 86,569 at NUM_QUEUES 8, before 19,947 hold buffers | r1 |
-| clock skew within a domain | at most 80 ps | clk_core 41 ps between the 5th and 95th percentile, over 80 ps over all its pins; clk_half 18 ps, clk_qtr 24 ps; before routing | c8 |
-| insertion delay | 350 ps clk_in, 420 ps divided | about 402, 474 and 498 ps (median) at SS before routing | c8 |
-| crossing arrival difference | at most 80 ps | about 72 ps (clk_half) and 96 ps (clk_qtr) at SS before routing | c8 |
+| clock skew within a domain | at most 80 ps | clk_core 107.3 / 87.4 ps, clk_half 19.3 / 15.9, clk_qtr 47.0 / 49.1, ring_clk 89.7 / 85.3 (SS / FF, before routing) | `make clocks` on r2 |
+| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 496.9 / 333.1 ps, clk_half 485.9 / 303.1, clk_qtr 528.3 / 352.2 (SS / FF, before routing) | `make clocks` on r2 |
+| crossing arrival difference | at most 80 ps | worst 83.1 (clk_in to clk_half), 106.1 (clk_in to clk_qtr), 87.9 and 122.8 (back) at SS; 42.5, 70.8, 48.7 and 87.4 at FF (before routing) | `make clocks` on r2 |
 | SLVT share | at most 35% | 0% | CI placement |
 | four-state reset check | no control output unknown | 0 of 400 cycles unknown | CI |
+| scan shift through every chain | every chain flushes | 16 of 16 chains (11 of 1,099 to 1,100 flops on clk_core, 567 and 568 on clk_qtr, 669 and 670 on clk_half, 155 on clk_ring) | `make scan-flush` on r2's netlist |
+| dividers | the divider rules of the specification | 23 of 23 checks | `make dividers` on r1's synthesized netlist |
 | static IR drop | at most 3% per rail | not measured | |
 | routing on M1 to M7, power on M8 and M9 | | grid on M1, M2, M5, M6, M8, M9 built; global routing failed with 12,302 overflowed edges in the west zone | r1 |
 | DRC, LVS, antennas | clean | not run | |
@@ -77,8 +80,10 @@ Open, each with its figure in `signoff/pending`:
   functional mode times the scan inputs, so hold repair spends about 9,500
   buffers on shift-mode paths that the scan enable makes meaningless. A
   scan clock delay matching the divider stage made it worse (19,102).
-- The divided trees reach their flops about 100 ps after the core tree and
-  over their insertion cap, and the core tree is over its own (run c8).
+- The clk_qtr flops are clocked up to 106 ps after the clk_core flops that
+  feed them at SS, every tree is over its insertion cap at SS, and the
+  clk_core and ring_clk skews are over 80 ps (r2). The ring tree leaves a
+  register clock pin with a 162.5 ps slew at SS.
 - In the functional mode the path from `scan_in[13]` to the ring domain's
   chain on the north edge misses the 1,000 ps bound on clk_in to ring_clk
   paths by 41.7 ps.
