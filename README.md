@@ -8,11 +8,13 @@ DU closes. The block is flat, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with 18
 SRAM macros and five clocks (`clk_in`, the on-block `clk_half` and `clk_qtr`,
 `ring_clk` and `scan_clk`) in two modes (`func` and `shift`).
 
-![Placed layout, run p4](runs/placed.png)
+![Placed layout, run r1](runs/placed.png)
 
-The placed design of run p4 (commit 6139c25): two macro rows on the north
-and south edges, the MAC gearboxes in the west zone and the local ingress at
-the east end. No routed layout exists yet (run r1 stopped in global routing).
+The placed design of run r1 (RTL of commit d372134): two macro rows on the
+north and south edges, the MAC gearboxes in the west zone and the local
+ingress at the east end. The densest cells, in the west zone beside the
+south macro row, are where r1's global routing overflowed. No routed layout
+exists yet.
 
 ## Targets and results
 
