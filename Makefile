@@ -65,9 +65,9 @@ dividers: build/flow/results/final.odb
 final-vt-share: build/flow/results/final.odb
 	DATABASE=$< openroad -no_init -no_splash -exit scripts/check_vt_share.tcl
 
-# Continuous integration: the flow runs without timing-driven placement to stay short
+# Continuous integration: the flow through placement, as make signoff runs it
 ci: docs vectors bench coverage mutants
-	$(MAKE) place check-floorplan early vt-share xcheck FLOW_TIMING_DRIVEN=0
+	$(MAKE) place check-floorplan early vt-share xcheck
 	@echo "ci: 10 passed, 0 failed"
 
 # Everything, from a clean checkout to GDS: the flow, the hand-off views,

@@ -15,7 +15,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_REPORTS = $(FLOW_BUILD)/reports
 FLOW_TIME = /usr/bin/time -f "flow: %e s, %M KB"
-FLOW_TIMING_DRIVEN ?= 1
+FLOW_TIMING_DRIVEN ?= 0
 FLOW_OPENROAD = env FLOW_BUILD=$(FLOW_BUILD) FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 # Synthesis through ORFS. The platform sets its own dont-use list, so the

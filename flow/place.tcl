@@ -7,12 +7,14 @@ open_stage 2_5_scan
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 
-# Place at the target density, timing driven unless the run asks otherwise.
-# The timing-driven round rebuffers every net and takes about 20 minutes at
-# 90,000 cells, so quick runs can turn it off with FLOW_TIMING_DRIVEN=0.
-# One net reweighting, at 30% overflow, costs no more than the default two.
+# Place at the target density, not timing driven unless the run asks for it
+# with FLOW_TIMING_DRIVEN=1. Timing-driven placement packed the south RX
+# logic into the west zone beside the south macro row, and global routing
+# overflowed there on 12,302 and 28,258 edges (runs r1 and r2). Without it the
+# same netlist routed globally with no overflow, and setup repair after the
+# clock tree left only a scan-in path failing (run r3).
 set density 0.60
-set timing_driven [expr {[info exists ::env(FLOW_TIMING_DRIVEN)] ? $::env(FLOW_TIMING_DRIVEN) : 1}]
+set timing_driven [expr {[info exists ::env(FLOW_TIMING_DRIVEN)] ? $::env(FLOW_TIMING_DRIVEN) : 0}]
 if {$timing_driven} {
   global_placement -timing_driven -timing_driven_net_reweight_overflow {30} \
     -density $density -pad_left 1 -pad_right 1

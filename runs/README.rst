@@ -84,14 +84,24 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 86,569 before 19,947 hold buffers
    * - r2
      - r1 from setup repair on, with a 5 ps hold margin
-     - see r1_first_pass.rst
+     - global routing, failed
      - -41.7 after the trees
      - -0.04
      - met before routing
-     - see r1_first_pass.rst
+     - 28,258 edges
      - n/a
      - not reported
      - 86,569 before 13,884 hold buffers
+   * - r3
+     - r1 from the scan stage on, placement not timing driven, 5 ps hold margin
+     - global routing
+     - -107.6 on global routes
+     - -0.11
+     - met before routing
+     - 0
+     - n/a
+     - not reported
+     - 91,903 before 12,492 hold buffers
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
@@ -104,5 +114,5 @@ Records of the runs that decided something:
 * ``p4_placement.rst``: the placement that meets the 5% bound on every clock.
 * ``c1_c8_clock_trees.rst``: how the clock trees are built, and why the
   inferred clock gates were dropped.
-* ``r1_first_pass.rst``: the first pass of ``make signoff``, which stopped
-  in global routing.
+* ``r1_first_pass.rst``: the first passes of ``make signoff``, why they
+  stopped in global routing, and the placement that routes.

@@ -1,6 +1,6 @@
-===========================================
-r1: first pass to global routing, d372134
-===========================================
+=================================================
+r1 to r3: first passes to global routing, d372134
+=================================================
 
 Run r1 took a clean clone of main (RTL of commit d372134, flow of commit
 2cf2f74) through ``make signoff NUM_CORES=8``. It stopped in global routing,
@@ -76,7 +76,67 @@ c8), and because a 15 ps margin asks for buffers on every path with less.
      - see r2
 
 Run r2 repeated the hold repair and global routing from r1's database after
-setup repair, with a 5 ps margin, to judge that change at global routing.
+setup repair, with a 5 ps margin. The shift-mode hold repair still took
+9,478 buffers, and global routing overflowed worse, on 28,258 edges in the
+same place::
+
+   M4             1400082        380548           27.18%            48 /  1 / 6946
+   M6             1495568        162404           10.86%            36 /  1 / 6657
+   Total          8737998       1904168           21.79%            113 / 70 / 28258
+
+So the hold buffers were not the cause. The timing-driven placement packs
+the south RX logic into the west zone beside the south macro row, which the
+placed picture shows as the densest cells.
+
+Run r3 placed r1's scan database again without timing-driven placement
+(``make route FLOW_TIMING_DRIVEN=0``, 6 threads), with the 5 ps hold
+margin. It gave 91,903 placed cells; setup repair after the tree left one
+endpoint failing, the scan-in path below; hold repair took 7,166 buffers in
+the functional mode and 5,326 in the shift mode; and global routing ended
+with no overflow after four extra iterations::
+
+   Total          8738230       1786121           20.44%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1228603 um
+
+On the global routes, after repair, the worst setup slack at SS was
+-107.6 ps, with the total equal to it: one endpoint, the path from
+``scan_in[13]`` to the ring domain's chain (``reg_write_data[2]``). The flow
+now places without timing-driven placement by default. Detailed routing of
+r3 was started but did not finish within this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Hold buffers (functional, shift)
+     - Global route overflow
+     - Setup WNS after global routing (ps)
+   * - r1
+     - timing driven
+     - 9,974 and 9,973
+     - 12,302
+     - not reached
+   * - r2
+     - timing driven
+     - 4,406 and 9,478
+     - 28,258
+     - not reached
+   * - r3
+     - not timing driven
+     - 7,166 and 5,326
+     - 0
+     - -107.6 (one scan-in endpoint)
+
+What remains
+============
+
+The functional mode times the scan inputs and the shift mode times the
+functional D paths between domains, so both hold repairs buffer paths that
+the held scan enable makes meaningless, and the shift-mode buffers on the
+``scan_in[13]`` wire break the functional bound of 1,000 ps to the ring
+domain. The ring domain's chain starts on the north edge while every scan
+port is on the south edge.
 
 Own checks on r2
 ================

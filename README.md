@@ -20,23 +20,25 @@ exists yet.
 
 Bench figures are from `signoff run --only lock,design,bench` on the RTL of
 commit d372134. Flow figures name their run: r1 (the first pass of `make
-signoff`, RTL of d372134, which stopped in global routing) and r2 (r1's
-database after setup repair, with hold repair at a 5 ps margin). The clock
+signoff`, RTL of d372134, which stopped in global routing), r2 (r1's
+database after setup repair, with hold repair at a 5 ps margin) and r3 (r1's
+scan database placed without timing-driven placement, which the flow now
+does by default, through global routing). The clock
 figures are from the project's clock report on r2's database with estimated
 parasitics, each corner in a session of its own. None of them is a sign-off figure, because no whole `signoff run`
 has been made.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_in setup at SS | slack >= 0 | -9.1 ps at placement (15 endpoints); after the tree, one endpoint at -41.7 ps (a scan-in path, see open items) | r1 |
-| clk_half, clk_qtr, ring_clk setup at SS | slack >= 0 | +158.2, +298.8, +287.1 ps at placement | r1 |
-| hold at FF | slack >= 0 | met after hold repair at the tree stage (margin 15 ps) | r1 |
+| clk_in setup at SS | slack >= 0 | -107.6 ps on the global routes, at one endpoint (a scan-in path, see open items); every other endpoint met | r3 |
+| clk_half, clk_qtr, ring_clk setup at SS | slack >= 0 | met on the global routes | r3 |
+| hold at FF | slack >= 0 | met after hold repair at the tree stage (5 ps margin, 12,492 buffers) | r3 |
 | north throughput, workload run | at least 100% | 100.00% | bench run workload |
 | cut-through latency | at most 7 clk_qtr cycles | 4 | bench run cut_through |
 | starting utilization | 56% | 56.42% | r1 floorplan check |
 | outline aspect | 1.0 to 1.3 | 1.001 (core 254.178 x 254.340 um) | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | r1 floorplan check |
-| placed instances | about 50,000 | 86,569 at NUM_QUEUES 8, before 19,947 hold buffers | r1 |
+| placed instances | about 50,000 | 91,903 at NUM_QUEUES 8, before 12,492 hold buffers | r3 |
 | clock skew within a domain | at most 80 ps | clk_core 107.3 / 87.4 ps, clk_half 19.3 / 15.9, clk_qtr 47.0 / 49.1, ring_clk 89.7 / 85.3 (SS / FF, before routing) | `make clocks` on r2 |
 | insertion delay | 350 ps clk_in, 420 ps divided | clk_in 496.9 / 333.1 ps, clk_half 485.9 / 303.1, clk_qtr 528.3 / 352.2 (SS / FF, before routing) | `make clocks` on r2 |
 | crossing arrival difference | at most 80 ps | worst 83.1 (clk_in to clk_half), 106.1 (clk_in to clk_qtr), 87.9 and 122.8 (back) at SS; 42.5, 70.8, 48.7 and 87.4 at FF (before routing) | `make clocks` on r2 |
@@ -45,7 +47,7 @@ has been made.
 | scan shift through every chain | every chain flushes | 16 of 16 chains (11 of 1,099 to 1,100 flops on clk_core, 567 and 568 on clk_qtr, 669 and 670 on clk_half, 155 on clk_ring) | `make scan-flush` on r2's netlist |
 | dividers | the divider rules of the specification | 23 of 23 checks | `make dividers` on r1's synthesized netlist |
 | static IR drop | at most 3% per rail | not measured | |
-| routing on M1 to M7, power on M8 and M9 | | grid on M1, M2, M5, M6, M8, M9 built; global routing failed with 12,302 overflowed edges in the west zone | r1 |
+| routing on M1 to M7, power on M8 and M9 | | grid on M1, M2, M5, M6, M8, M9 built; global routing on M2 to M7 with no overflow (20.4% usage); detailed routing not finished | r3 |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Status
@@ -64,9 +66,9 @@ Closed:
 - The flow runs from synthesis through the clock trees, timing repair one
   corner at a time, global and detailed routing, fill, GDS and the hand-off
   views (`make final handoff`). Every stage up to global routing has run on
-  the frozen RTL (r1). Detailed routing, fill and the GDS stream have run only
-  on trial databases (a DEF from a global-routed trial database streamed to
-  GDS).
+  the frozen RTL (r3). Detailed routing has not finished on any database,
+  and fill and the GDS stream have run only on a global-routed trial
+  database.
 - The project's own checks exist and were each seen to fail on a bad input:
   clock skew, insertion and crossing arrivals at SS and FF with the
   crossing report (`make clocks`), the scan shift simulation through all 16
@@ -75,9 +77,10 @@ Closed:
   reset check. `make signoff` runs them all with the sign-off command.
 
 Open, each with its figure in `signoff/pending`:
-- Global routing of r1 overflowed beside the south RX pins, where the hold
-  buffers for the crossings between clk_core and clk_qtr gather. A 5 ps hold
-  margin in place of 15 ps halves the functional hold buffers (run r2).
+- No routed database exists yet. Global routing of the timing-driven
+  placements (r1, r2) overflowed in the west zone beside the south macro
+  row; the placement without timing drive routes globally with no overflow
+  (r3), and its detailed routing was started but did not finish.
 - The shift mode times the functional D paths between domains and the
   functional mode times the scan inputs, so hold repair spends about 9,500
   buffers on shift-mode paths that the scan enable makes meaningless. A
@@ -88,7 +91,8 @@ Open, each with its figure in `signoff/pending`:
   register clock pin with a 162.5 ps slew at SS.
 - In the functional mode the path from `scan_in[13]` to the ring domain's
   chain on the north edge misses the 1,000 ps bound on clk_in to ring_clk
-  paths by 41.7 ps.
+  paths, by 107.6 ps on the global routes (r3), because the shift-mode hold
+  repair buffers the same wire.
 - The placed instance count is well over the planned 50,000 at the smallest
   accepted queue count, and dropping inferred clock gates added about
   16,000 cells.
