@@ -128,8 +128,29 @@ r3 was started but did not finish within this record.
      - 0
      - -107.6 (one scan-in endpoint)
 
+The clock report on r3's global routes (parasitics estimated from the
+global routes, each corner in a session of its own) is worse than on r2's
+placement estimate, because the trees were built for M5 wires and global
+routing puts clock nets on any layer from M2 up::
+
+   clocks: slow_func FAIL skew clk_core: 141.2 ps, limit 80 ps
+   clocks: slow_func FAIL insertion clk_in: 560.1 ps at u_reorder_buffer.g_bank[9].u_bank.u_macro/clk, limit 350 ps
+   clocks: slow_func FAIL insertion clk_half: 583.8 ps at u_local_ingress.u_beat_buffer.entry_data[4][22]$_DFFE_PP_/CLK, limit 420 ps
+   clocks: slow_func FAIL insertion clk_qtr: 629.7 ps at north_tx_tdata[510]$_SDFFCE_PP0P_/CLK, limit 420 ps
+   clocks: slow_func FAIL crossing clk_qtr to clk_in: worst difference -180.5 ps over 5376 pairs, limit 80 ps
+   clocks: fast_func FAIL crossing clk_qtr to clk_in: worst difference -139.8 ps over 5376 pairs, limit 80 ps
+   clocks: slow_func INFO slew clk_half: 1455 tree pins, worst 391.4 ps at clkbuf_0_clk_half/A
+
+The divided trunks from the south edge reach the tops of their trees with
+slews of 391 ps (clk_half) and 322 ps (clk_qtr) at SS. The skews of clk_half
+(26.6 ps), clk_qtr (45.0 ps) and ring_clk (48.3 ps) are within 80 ps.
+
 What remains
 ============
+
+The clock nets need the upper layers that the tree was built for, and the
+divided trunks need repeaters there, before the crossings can come within
+80 ps.
 
 The functional mode times the scan inputs and the shift mode times the
 functional D paths between domains, so both hold repairs buffer paths that

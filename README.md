@@ -24,8 +24,8 @@ signoff`, RTL of d372134, which stopped in global routing), r2 (r1's
 database after setup repair, with hold repair at a 5 ps margin) and r3 (r1's
 scan database placed without timing-driven placement, which the flow now
 does by default, through global routing). The clock
-figures are from the project's clock report on r2's database with estimated
-parasitics, each corner in a session of its own. None of them is a sign-off figure, because no whole `signoff run`
+figures are from the project's clock report on r3's global routes, each
+corner in a session of its own. None of them is a sign-off figure, because no whole `signoff run`
 has been made.
 
 | target | limit | measured | source |
@@ -39,9 +39,9 @@ has been made.
 | outline aspect | 1.0 to 1.3 | 1.001 (core 254.178 x 254.340 um) | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | r1 floorplan check |
 | placed instances | about 50,000 | 91,903 at NUM_QUEUES 8, before 12,492 hold buffers | r3 |
-| clock skew within a domain | at most 80 ps | clk_core 107.3 / 87.4 ps, clk_half 19.3 / 15.9, clk_qtr 47.0 / 49.1, ring_clk 89.7 / 85.3 (SS / FF, before routing) | `make clocks` on r2 |
-| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 496.9 / 333.1 ps, clk_half 485.9 / 303.1, clk_qtr 528.3 / 352.2 (SS / FF, before routing) | `make clocks` on r2 |
-| crossing arrival difference | at most 80 ps | worst 83.1 (clk_in to clk_half), 106.1 (clk_in to clk_qtr), 87.9 and 122.8 (back) at SS; 42.5, 70.8, 48.7 and 87.4 at FF (before routing) | `make clocks` on r2 |
+| clock skew within a domain | at most 80 ps | clk_core 141.2 / 115.7 ps, clk_half 26.6 / 26.4, clk_qtr 45.0 / 43.8, ring_clk 48.3 / 48.4 (SS / FF, global routes) | `make clocks` on r3 |
+| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 560.1 / 389.7 ps, clk_half 583.8 / 394.2, clk_qtr 629.7 / 444.9 (SS / FF, global routes) | `make clocks` on r3 |
+| crossing arrival difference | at most 80 ps | worst 153.2 (clk_in to clk_half), 172.9 (clk_in to clk_qtr), 154.1 and 180.5 (back) at SS; 107.3, 134.8, 108.3 and 139.8 at FF (global routes) | `make clocks` on r3 |
 | SLVT share | at most 35% | 0% | CI placement |
 | four-state reset check | no control output unknown | 0 of 400 cycles unknown | CI |
 | scan shift through every chain | every chain flushes | 16 of 16 chains (11 of 1,099 to 1,100 flops on clk_core, 567 and 568 on clk_qtr, 669 and 670 on clk_half, 155 on clk_ring) | `make scan-flush` on r2's netlist |
@@ -85,10 +85,11 @@ Open, each with its figure in `signoff/pending`:
   functional mode times the scan inputs, so hold repair spends about 9,500
   buffers on shift-mode paths that the scan enable makes meaningless. A
   scan clock delay matching the divider stage made it worse (19,102).
-- The clk_qtr flops are clocked up to 106 ps after the clk_core flops that
-  feed them at SS, every tree is over its insertion cap at SS, and the
-  clk_core and ring_clk skews are over 80 ps (r2). The ring tree leaves a
-  register clock pin with a 162.5 ps slew at SS.
+- On r3's global routes the clk_qtr flops are clocked up to 181 ps after
+  the clk_core flops at SS, every tree is over its insertion cap at SS, and
+  the clk_core skew is 141 ps. The trees were built for M5 wires, global
+  routing puts clock nets on any layer from M2 up, and the divided trunks
+  reach their trees with slews near 400 ps.
 - In the functional mode the path from `scan_in[13]` to the ring domain's
   chain on the north edge misses the 1,000 ps bound on clk_in to ring_clk
   paths, by 107.6 ps on the global routes (r3), because the shift-mode hold
