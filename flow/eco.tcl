@@ -48,7 +48,7 @@ puts "flow: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$corner.rpt
 
 # Route them, and put the new cells on the supplies
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/eco_${corner}_drc.rpt -verbose 1
 global_connect
 if {![design_is_routed]} {

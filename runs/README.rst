@@ -102,6 +102,16 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - n/a
      - not reported
      - 91,903 before 12,492 hold buffers
+   * - r4
+     - r3's global routing with clock nets on M4 to M7
+     - global routing
+     - -66.5 on global routes
+     - -0.07
+     - met before routing
+     - 0
+     - n/a
+     - not reported
+     - as r3
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.

@@ -1,5 +1,5 @@
 =================================================
-r1 to r3: first passes to global routing, d372134
+r1 to r4: first passes to global routing, d372134
 =================================================
 
 Run r1 took a clean clone of main (RTL of commit d372134, flow of commit
@@ -145,12 +145,48 @@ The divided trunks from the south edge reach the tops of their trees with
 slews of 391 ps (clk_half) and 322 ps (clk_qtr) at SS. The skews of clk_half
 (26.6 ps), clk_qtr (45.0 ps) and ring_clk (48.3 ps) are within 80 ps.
 
+Run r4 repeated r3's global routing with the clock nets on M4 to M7. It
+also ended with no overflow (20.4% usage), and the setup slack on the global
+routes was -66.5 ps at SS, on the scan-in endpoint alone. The clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS / FF, ps)
+     - r3, clocks on M2 to M7
+     - r4, clocks on M4 to M7
+     - Limit
+   * - clk_core skew
+     - 141.2 / 115.7
+     - 111.6 / 85.0
+     - 80
+   * - clk_in insertion
+     - 560.1 / 389.7
+     - 508.2 / 338.5
+     - 350
+   * - clk_half, clk_qtr insertion
+     - 583.8, 629.7 / 394.2, 444.9
+     - 504.5, 531.7 / 320.0, 353.7
+     - 420
+   * - worst crossing difference, clk_qtr to clk_in
+     - 180.5 / 139.8
+     - 122.3 / 84.6
+     - 80
+   * - worst crossing difference, clk_in to clk_half
+     - 153.2 / 107.3
+     - 94.7 / 56.8
+     - 80
+
+The flow now routes clock nets on M4 to M7.
+
 What remains
 ============
 
-The clock nets need the upper layers that the tree was built for, and the
-divided trunks need repeaters there, before the crossings can come within
-80 ps.
+At FF only the clk_core skew and the crossings between clk_core and clk_qtr
+are over their limits after r4, by about 5 ps; at SS every insertion is over
+its cap and the crossings are 95 to 122 ps apart. Repeaters on the divided
+trunks, or a root nearer the middle of the divided regions, are the next
+step.
 
 The functional mode times the scan inputs and the shift mode times the
 functional D paths between domains, so both hold repairs buffer paths that

@@ -21,16 +21,17 @@ exists yet.
 Bench figures are from `signoff run --only lock,design,bench` on the RTL of
 commit d372134. Flow figures name their run: r1 (the first pass of `make
 signoff`, RTL of d372134, which stopped in global routing), r2 (r1's
-database after setup repair, with hold repair at a 5 ps margin) and r3 (r1's
+database after setup repair, with hold repair at a 5 ps margin), r3 (r1's
 scan database placed without timing-driven placement, which the flow now
-does by default, through global routing). The clock
-figures are from the project's clock report on r3's global routes, each
-corner in a session of its own. None of them is a sign-off figure, because no whole `signoff run`
+does by default, through global routing) and r4 (r3's global routing with
+clock nets on M4 to M7, as the flow now routes them). The clock figures are
+from the project's clock report on r4's global routes, each corner in a
+session of its own. None of them is a sign-off figure, because no whole `signoff run`
 has been made.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_in setup at SS | slack >= 0 | -107.6 ps on the global routes, at one endpoint (a scan-in path, see open items); every other endpoint met | r3 |
+| clk_in setup at SS | slack >= 0 | -66.5 ps on the global routes, at one endpoint (a scan-in path, see open items); every other endpoint met | r4 |
 | clk_half, clk_qtr, ring_clk setup at SS | slack >= 0 | met on the global routes | r3 |
 | hold at FF | slack >= 0 | met after hold repair at the tree stage (5 ps margin, 12,492 buffers) | r3 |
 | north throughput, workload run | at least 100% | 100.00% | bench run workload |
@@ -39,9 +40,9 @@ has been made.
 | outline aspect | 1.0 to 1.3 | 1.001 (core 254.178 x 254.340 um) | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | r1 floorplan check |
 | placed instances | about 50,000 | 91,903 at NUM_QUEUES 8, before 12,492 hold buffers | r3 |
-| clock skew within a domain | at most 80 ps | clk_core 141.2 / 115.7 ps, clk_half 26.6 / 26.4, clk_qtr 45.0 / 43.8, ring_clk 48.3 / 48.4 (SS / FF, global routes) | `make clocks` on r3 |
-| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 560.1 / 389.7 ps, clk_half 583.8 / 394.2, clk_qtr 629.7 / 444.9 (SS / FF, global routes) | `make clocks` on r3 |
-| crossing arrival difference | at most 80 ps | worst 153.2 (clk_in to clk_half), 172.9 (clk_in to clk_qtr), 154.1 and 180.5 (back) at SS; 107.3, 134.8, 108.3 and 139.8 at FF (global routes) | `make clocks` on r3 |
+| clock skew within a domain | at most 80 ps | clk_core 111.6 / 85.0 ps, clk_half 23.7 / 21.9, clk_qtr 35.2 / 35.2, ring_clk 38.0 / 39.0 (SS / FF, global routes) | `make clocks` on r4 |
+| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 508.2 / 338.5 ps, clk_half 504.5 / 320.0, clk_qtr 531.7 / 353.7 (SS / FF, global routes) | `make clocks` on r4 |
+| crossing arrival difference | at most 80 ps | worst 94.7 (clk_in to clk_half), 115.4 (clk_in to clk_qtr), 95.4 and 122.3 (back) at SS; 56.8, 80.6, 57.5 and 84.6 at FF (global routes) | `make clocks` on r4 |
 | SLVT share | at most 35% | 0% | CI placement |
 | four-state reset check | no control output unknown | 0 of 400 cycles unknown | CI |
 | scan shift through every chain | every chain flushes | 16 of 16 chains (11 of 1,099 to 1,100 flops on clk_core, 567 and 568 on clk_qtr, 669 and 670 on clk_half, 155 on clk_ring) | `make scan-flush` on r2's netlist |
@@ -85,14 +86,14 @@ Open, each with its figure in `signoff/pending`:
   functional mode times the scan inputs, so hold repair spends about 9,500
   buffers on shift-mode paths that the scan enable makes meaningless. A
   scan clock delay matching the divider stage made it worse (19,102).
-- On r3's global routes the clk_qtr flops are clocked up to 181 ps after
-  the clk_core flops at SS, every tree is over its insertion cap at SS, and
-  the clk_core skew is 141 ps. The trees were built for M5 wires, global
-  routing puts clock nets on any layer from M2 up, and the divided trunks
-  reach their trees with slews near 400 ps.
+- On r4's global routes the clk_qtr flops are clocked up to 122 ps after
+  the clk_core flops at SS (85 ps at FF), every tree is over its insertion
+  cap at SS, and the clk_core skew is 112 ps at SS and 85 ps at FF. The
+  divided trunks run from the south edge to the east and west zones
+  without repeaters.
 - In the functional mode the path from `scan_in[13]` to the ring domain's
   chain on the north edge misses the 1,000 ps bound on clk_in to ring_clk
-  paths, by 107.6 ps on the global routes (r3), because the shift-mode hold
+  paths, by 66.5 ps on the global routes (r4), because the shift-mode hold
   repair buffers the same wire.
 - The placed instance count is well over the planned 50,000 at the smallest
   accepted queue count, and dropping inferred clock gates added about
