@@ -102,7 +102,9 @@ On the global routes, after repair, the worst setup slack at SS was
 -107.6 ps, with the total equal to it: one endpoint, the path from
 ``scan_in[13]`` to the ring domain's chain (``reg_write_data[2]``). The flow
 now places without timing-driven placement by default. Detailed routing of
-r3 was started but did not finish within this record.
+r3 (clock nets still on M2 to M7, 6 threads) was started and had reached
+90% of its first iteration, with 24,583 violations open, after 55 minutes,
+when it was stopped with the session; it gave no routed database.
 
 .. list-table::
    :header-rows: 1
