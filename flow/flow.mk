@@ -31,7 +31,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) YOSYS_MAX_THREADS=$(NUM_CORES) NUM_QUEUES=$(NUM_QUEUES) \
   RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(ORFS_DONT_USE)"
 
-.PHONY: grid-repair synth floorplan global place cts route eco final handoff flow-report final-report check-floorplan flow-clean
+.PHONY: grid-repair clock-eco route-finish synth floorplan global place cts route eco final handoff flow-report final-report check-floorplan flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_5_scan.odb
@@ -114,11 +114,14 @@ $(eval $(call eco_stage,5_7_eco_func_typ,5_6_eco_shift_slow,func,typ,hold,2,5_2_
 $(eval $(call eco_stage,5_8_eco_shift_typ,5_7_eco_func_typ,shift,typ,hold,2,5_2_route,TT,1))
 
 # Fill, then stream the GDS through the ORFS rule, from a DEF in its results
-# folder so that the layer file finds the LEF views
-$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/$(ECO_LAST).odb flow/finish.tcl flow/common.tcl
+# folder so that the layer file finds the LEF views. ROUTED names the routed
+# stage that the finish takes: the last repair round, or a stage of the
+# repairs of an older routed database below.
+ROUTED ?= $(ECO_LAST)
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/$(ROUTED).odb flow/finish.tcl flow/common.tcl
 	@mkdir -p $(FLOW_LOGS) $(ORFS_RESULTS)
-	@echo "flow: finish, $(ECO_LAST) to final"
-	set -o pipefail; $(FLOW_TIME) env FLOW_ROUTED=$(ECO_LAST) FLOW_FINAL_DEF=$(abspath $(ORFS_RESULTS))/6_final.def $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/6_finish.log
+	@echo "flow: finish, $(ROUTED) to final"
+	set -o pipefail; $(FLOW_TIME) env FLOW_ROUTED=$(ROUTED) FLOW_FINAL_DEF=$(abspath $(ORFS_RESULTS))/6_final.def $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/6_finish.log
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb
 	@echo "flow: GDS"
@@ -172,3 +175,24 @@ grid-repair: $(FLOW_RESULTS)/$(GRID_FROM).odb flow/grid_repair.tcl flow/common.t
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: grid repair, $(GRID_FROM) to 5_9_grid"
 	set -o pipefail; $(FLOW_TIME) env FLOW_GRID_FROM=$(GRID_FROM) FLOW_GRID_TO=5_9_grid $(FLOW_OPENROAD) flow/grid_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_9_grid.log
+
+# Move of far clock tree buffers on a routed database whose tree was built
+# before flow/cts.tcl moved them (run r7, from r6's last repair round): the
+# moved buffers' nets lose their wires. The result is 5_8a_clock_eco; a tree
+# with no far buffer stops the stage with an error.
+CLOCK_ECO_FROM ?= $(ECO_LAST)
+clock-eco: $(FLOW_RESULTS)/$(CLOCK_ECO_FROM).odb flow/clock_eco.tcl flow/common.tcl
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: clock eco, $(CLOCK_ECO_FROM) to 5_8a_clock_eco"
+	set -o pipefail; $(FLOW_TIME) env FLOW_CLOCK_ECO_FROM=$(CLOCK_ECO_FROM) FLOW_CLOCK_ECO_TO=5_8a_clock_eco $(FLOW_OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_8a_clock_eco.log
+
+# Finish of a detailed route that stopped with violations or unrouted nets
+# left (flow/route_finish.tcl): the unrouted nets are routed and the regions
+# with violations repaired, at most ROUTE_FINISH_STEPS repair steps. The
+# result is 5_8b_route_finish.
+ROUTE_FINISH_FROM ?= 5_8a_clock_eco
+ROUTE_FINISH_STEPS ?= 40
+route-finish: $(FLOW_RESULTS)/$(ROUTE_FINISH_FROM).odb flow/route_finish.tcl flow/common.tcl
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: route finish, $(ROUTE_FINISH_FROM) to 5_8b_route_finish"
+	set -o pipefail; $(FLOW_TIME) env FLOW_FINISH_FROM=$(ROUTE_FINISH_FROM) FLOW_FINISH_TO=5_8b_route_finish FLOW_FINISH_STEPS=$(ROUTE_FINISH_STEPS) $(FLOW_OPENROAD) flow/route_finish.tcl 2>&1 | tee $(FLOW_LOGS)/5_8b_route_finish.log
