@@ -11,6 +11,11 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set west_zone 25.0
 set channel 10.0
 set halo 2.0
+# Space between the macros of one column. The two descriptor SRAMs abutted
+# on runs r5 and r7, and the wire from the top read data pin of the lower
+# one broke the M4 spacing to the upper one's obstruction (at (130.74,
+# 44.14) um), the one router violation left on both.
+set stack_gap 1.0
 
 # Find the banks by master and name
 set bypass [sram_bank fakeram_256x128 *bypass*]
@@ -66,7 +71,9 @@ foreach row {south north} {
         error "[$inst getName] lies outside the core"
       }
       if {$row eq "south"} {
-        set y [expr {$y + $height}]
+        set y [expr {$y + $height + $stack_gap}]
+      } else {
+        set y [expr {$y - $stack_gap}]
       }
     }
     set x [expr {$x + $width}]
