@@ -7,6 +7,14 @@ open_stage 5_1_global_route
 # Route signals on M2 to M7 and clocks on M4 to M7, as in global routing
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_arguments [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+# FLOW_ROUTE_ITERATIONS, for a route that must write its database within a
+# time, stops the router after the iteration of that number (counted from
+# 0) and keeps the violations left; flow/route_finish.tcl finishes such a
+# route later
+if {[info exists ::env(FLOW_ROUTE_ITERATIONS)]} {
+  lappend route_arguments -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS)
+  puts "flow: detailed route stops after iteration $::env(FLOW_ROUTE_ITERATIONS)"
+}
 detailed_route {*}$route_arguments
 
 # Repair what antenna faults remain, and route the diodes
