@@ -175,6 +175,18 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 191 router violations; the sign-off routing and DRC checks not run
      - not reported
      - 106,886
+   * - r7
+     - e3c's database with the two far ring_clk leaf buffers moved, the
+       route finish, the grid repair, fill and GDS
+     - final database, GDS, whole sign-off run
+     - +6.4 at SS (sign-off)
+     - 0.00
+     - +2.0 (shift, FF; every hold check met)
+     - 0
+     - 1 router violation (the descriptor SRAMs' M4 spacing); no deck
+       marker in 136 windows
+     - 14,213
+     - 106,886
    * - r5g
      - r5's final database with the grid repair stage
      - final database, GDS, whole sign-off run
@@ -199,6 +211,19 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - not reported
      - as r3, with 11,195 hold buffers
 
+   * - f2
+     - the flow of 190c86c from the floorplan database of a clean clone of
+       24de0c5: f1's changes and 1 um between the stacked descriptor SRAMs
+     - global routing; detailed routing started with the stage of 6114a97
+       and ``FLOW_ROUTE_ITERATIONS=1``
+     - +3.6 at SS on global routes
+     - 0.0
+     - not reported
+     - 0 (20.5% usage)
+     - n/a
+     - not reported
+     - as r3, with 11,491 hold buffers
+
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
 
@@ -217,3 +242,5 @@ Records of the runs that decided something:
   e2), the grid repair (r5g) and the whole sign-off runs.
 * ``f1_pins_and_controls.rst``: the flow changes after r5, judged at global
   routing, and why the receive registers need hold buffers.
+* ``r7_route_finish.rst``: the far ring_clk leaf buffers moved on the routed
+  database, the route finish, and the whole sign-off run on r7.

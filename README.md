@@ -8,9 +8,9 @@ DU closes. The block is flat, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with 18
 SRAM macros and five clocks (`clk_in`, the on-block `clk_half` and `clk_qtr`,
 `ring_clk` and `scan_clk`) in two modes (`func` and `shift`).
 
-![Final layout, run r5](runs/routed.png)
+![Final layout, run r7](runs/routed.png)
 
-The final database of run r5 (RTL of commit d372134), drawn by `make
+The final database of run r7 (RTL of commit d372134), drawn by `make
 runs/routed.png` with the cells and macros shown and the wires and fill
 hidden: two macro rows on the north and south edges, the MAC gearboxes in
 the west zone and the local ingress at the east end.
@@ -24,69 +24,77 @@ database after setup repair, with hold repair at a 5 ps margin), r3 (r1's
 scan database placed without timing-driven placement, which the flow now
 does by default, through global routing), r4 (r3's global routing with
 clock nets on M4 to M7, as the flow now routes them), r5 (r4's detailed
-routing, fill and the final views) and r5g (r5's final database with the
+routing, fill and the final views), r5g (r5's final database with the
 grid repair stage of 48fe638 applied after fill), e3 (the routing round of
 the repair chain on r5: two attempts that stopped on a router error and a
 third, e3c, stopped by design after three iterations), r6 (e3c's database
-with the grid repair, fill and GDS, 191 router violations left) and f1 (r5's macro placement
-through global routing with the flow changes of 24de0c5, judged there and
-not routed in detail). The clock figures are from
-the project's clock report on r5's final database with the hand-off SPEF of
-each corner, each corner in a session of its own. Sign-off figures are from
-whole `signoff run` passes in both modes on r5 and on r5g (see
-`runs/r5_first_routed.rst` and the excerpts in `runs/r5/`), and
-`runs/signoff.csv` holds r5g's figures.
+with the grid repair, fill and GDS, 191 router violations left), r7 (e3c's
+database with the two far ring_clk leaf buffers moved to their registers,
+the route finished by the route finish stage, the grid repair, fill and
+GDS), f1 (r5's macro placement through global routing with the flow
+changes of 24de0c5) and f2 (the flow of 190c86c from the floorplan database
+of a clean clone of 24de0c5 through global routing, with 1 um between the
+stacked descriptor SRAMs). f1 and f2
+were judged at global routing and not routed in detail. The clock figures
+are from the project's clock report on r7's final database with the
+hand-off SPEF of each corner, each corner in a session of its own. Sign-off
+figures are from the whole `signoff run` in both modes on r7
+(`runs/r7_route_finish.rst` and the excerpts in `runs/r7/`), and
+`runs/signoff.csv` holds r7's figures; the whole runs on r5 and r5g are in
+`runs/r5_first_routed.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, functional mode | slack >= 0 | +6.4 ps (sign-off extraction and timing, `--only`); -14.5 ps at 6 of 31,757 endpoints before the repair rounds (whole sign-off run) | r6, r5g |
-| hold at FF and TT, functional mode | slack >= 0 | +3.2 ps at FF, +11.0 ps at TT (`--only`); -12.1 ps at 67 of 31,755 endpoints at FF and -2.3 ps at 6 at TT before the repair | r6, r5g |
-| hold in shift | slack >= 0 | +8.7 and +5.5 ps at SS and TT, -4.7 ps at 3 of 31,757 endpoints at FF (`--only`); -11.8, -11.5 and -15.9 ps at 2, 9 and 88 endpoints before the repair | r6, r5g |
-| slew, capacitance, fanout | Liberty's limits | none over (`--only`); 31 pins over the slew limit at SS and 7 over their capacitance limit before the repair | r6, r5g |
-| clock pin slew | at most 60 ps at TT | 77.6 ps at 14 of 14,736 clock pins on the ring_clk tree (sign-off, r5g and r6); 11 pins over, worst 66.4 ps, on f1's global routes | r5g, r6, f1 |
-| hold repair before routing | | 12,492 buffers at a 5 ps margin (r3), 11,195 (f1) | r3, f1 |
+| setup at SS, functional mode | slack >= 0 | +6.4 ps (whole sign-off run); -14.5 ps at 6 of 31,757 endpoints on r5g, before the repair rounds | r7, r5g |
+| hold at FF and TT, functional mode | slack >= 0 | +3.1 ps at FF, +10.9 ps at TT, +23.0 ps at SS (whole sign-off run); -12.1 ps at 67 endpoints at FF on r5g | r7, r5g |
+| hold in shift | slack >= 0 | +9.7, +5.5 and +2.0 ps at SS, TT and FF (whole sign-off run); -15.9 ps at 88 endpoints at FF on r5g | r7, r5g |
+| slew, capacitance, fanout | Liberty's limits | none over at any corner in either mode (worst slew 319.2 ps of 320, capacitance 22.67 of 23.04 fF); 31 slew and 7 capacitance pins over on r5g | r7, r5g |
+| clock pin slew | at most 60 ps at TT | 58.8 ps, 0 of 14,736 clock pins over (sign-off clocks check, 19 of 19 items); 77.6 ps at 14 ring_clk pins on r5g and r6, before the two far leaf buffers moved | r7, r6 |
+| hold repair before routing | | 12,492 buffers at a 5 ps margin (r3), 11,195 (f1), 11,491 (f2) | r3, f1, f2 |
 | north throughput, workload run | at least 100% | 100.00% | bench run workload |
 | cut-through latency | at most 7 clk_qtr cycles | 4 | bench run cut_through |
 | starting utilization | 56% | 56.42% | r1 floorplan check |
 | outline aspect | 1.0 to 1.3 | 1.001 (core 254.178 x 254.340 um) | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | r1 floorplan check |
-| placed instances | about 50,000 | 91,903 at NUM_QUEUES 8, before 12,492 hold buffers (r3); 106,886 with the trees and every repair (r6) | r3, r6 |
-| clock skew within a domain | at most 80 ps | clk_core 98.5 / 74.7 ps, clk_half 22.9 / 21.0, clk_qtr 33.8 / 34.2, ring_clk 36.3 / 36.5 (SS / FF, extracted) | `make clocks` on r5 |
-| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 457.0 / 299.6 ps, clk_half 463.3 / 290.0, clk_qtr 495.4 / 326.2 (SS / FF, extracted) | `make clocks` on r5 |
-| crossing arrival difference | at most 80 ps | worst 97.3 (clk_in to clk_half), 111.5 (clk_in to clk_qtr), 97.1 and 118.1 (back) at SS; 59.2, 77.7, 59.0 and 81.7 at FF (extracted) | `make clocks` on r5 |
-| SLVT share | at most 35% | 0% of 106,506 cells | `make final-vt-share` on r5 |
+| placed instances | about 50,000 | 91,903 at NUM_QUEUES 8, before 12,492 hold buffers (r3); 106,886 with the trees and every repair (r6, r7) | r3, r7 |
+| clock skew within a domain | at most 80 ps | clk_core 98.9 / 74.9 ps, clk_half 23.0 / 21.0, clk_qtr 33.8 / 34.2, ring_clk 34.4 / 29.6 (SS / FF, extracted) | `make clocks` on r7 |
+| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 455.1 / 299.2 ps, clk_half 460.1 / 289.2, clk_qtr 492.6 / 325.8 (SS / FF, extracted) | `make clocks` on r7 |
+| crossing arrival difference | at most 80 ps | worst 96.7 (clk_in to clk_half), 111.2 (clk_in to clk_qtr), 96.5 and 117.9 (back) at SS; 59.5, 78.3, 59.4 and 82.3 at FF (extracted) | `make clocks` on r7 |
+| SLVT share | at most 35% | 0% of 106,886 cells | `make final-vt-share` on r7 |
 | four-state reset check | no control output unknown | 0 of 400 cycles unknown | CI, and r5's synthesized netlist |
-| scan shift through every chain | every chain flushes | 16 of 16 chains (11 of 1,099 to 1,100 flops on clk_core, 567 and 568 on clk_qtr, 669 and 670 on clk_half, 155 on clk_ring) | `make scan-flush` on r5's final netlist |
-| dividers | the divider rules of the specification | 23 of 23 checks | `make dividers` on r1's synthesized netlist |
-| gate-level bench and power | every run passes | gatesim 24 of 24 items, power 4 of 4 (sign-off) | r5g |
-| static IR drop | at most 3% per rail | VDD 1.41%, VSS 1.69% at the workload's power (127.4 mW at TT, sign-off, fed over the M9 pins) | r5g |
-| routing on M1 to M7, power on M8 and M9 | | grid on M1, M2, M5, M6, M8, M9 built; global routing on M2 to M7 with no overflow (20.4% usage); detailed routing from 38,676 violations after its first iteration to 1 after all 64, an M4 spacing at a descriptor SRAM, which sign-off's routing check reports | r3, r5, r5g |
-| DRC, LVS, antennas | clean | DRC passes in the 136 of 676 windows that the deck drew (263 markers of M6.W.2 and V7.M7.EN.1 on r5, none after the grid repair; the flow now draws the stacks in 8 rows, checked on two clips only); LVS passes (metal traced to the cell pins; no device deck for the kit); antennas not applicable (no rules in the kit) | r5g |
-| structure, crossings, equivalence, SDC, exceptions | every item | pass (sign-off) | r5g |
+| scan shift through every chain | every chain flushes | 16 of 16 chains (11 of 1,099 to 1,100 flops on clk_core, 567 and 568 on clk_qtr, 669 and 670 on clk_half, 155 on clk_ring) | `make scan-flush` on r7's final netlist |
+| dividers | the divider rules of the specification | 23 of 23 checks | `make dividers` on r7's final netlist |
+| gate-level bench and power | every run passes | gatesim 24 of 24 items, power 4 of 4 (sign-off) | r7 |
+| static IR drop | at most 3% per rail | VDD 1.41%, VSS 1.69% at the workload's power (127.4 mW at TT, sign-off, fed over the M9 pins) | r7 |
+| routing on M1 to M7, power on M8 and M9 | | grid on M1, M2, M5, M6, M8, M9 built; global routing on M2 to M7 with no overflow (20.4% usage on r3, 20.5% on f2); the route finish of r7 took r6's 191 router violations to 1, the M4 spacing at a descriptor SRAM that r5 also kept, which the sign-off routing check reports (no open and no short in 110,044 nets) | r3, r7, f2 |
+| DRC, LVS, antennas | clean | DRC passes in the 136 of 676 windows that the deck drew (263 markers of M6.W.2 and V7.M7.EN.1 on r5, none since the grid repair; the flow now draws the stacks in 8 rows, checked on two clips only); LVS passes (metal traced to the cell pins; no device deck for the kit); antennas not applicable (no rules in the kit) | r7 |
+| structure, crossings, equivalence, SDC, exceptions | every item | pass (sign-off) | r7 |
 
 ## Status
 
-The design is not signed off. The whole sign-off run on r5g, the first
-routed database with its grid repaired, ended in SIGNOFF FAIL: 23 checks
-pass, slack and electrical are open, and routing, clocks and record failed
-because the run read `signoff/pending` before the rows of 2a8adc4 were
-added (the router's one M4 spacing and the clock pin slew at TT are now
-listed, and the record row is gone since the run wrote
-`runs/signoff.csv`). With those rows, `signoff run --only clocks,routing`
-on r5g reads both checks as open. The repair rounds on r5's routed
-database were then routed with a trial limit of three router iterations,
-which left 191 router violations (r6): on r6, sign-off extraction and
-timing (`--only parasitics,slack,electrical,clocks`) meet setup and every
-hold check but one (shift at FF, -4.7 ps at 3 endpoints) and find no slew
-or capacitance pin over; the clocks check is open as on r5g (77.6 ps of
-clock pin slew at TT at 14 ring_clk pins); with the pending rows of 80166c6, `--only
-slack,electrical` reads slack OPEN and electrical PASS. The routing, DRC
-and other checks were not run on r6. r6 was made by the repair chain of 93ea663 (with the grid repair
-stage), with the pin list and iteration limit of 80166c6; the flow of main
-since 24de0c5 draws the grid, pins and trees as
-f1 did and has been run from a clean clone through global routing only.
-Figures in this README come from commits up to the head of main, on the
-runs that each row names.
+The design is not signed off. The whole sign-off run on r7, in both modes
+at SS, TT and FF, ended in SIGNOFF FAIL: 25 checks pass, routing is open on
+the router's one M4 spacing at a descriptor SRAM (listed in
+`signoff/pending`), and slack failed only on its pending row for the
+shift-mode hold at FF, which had nothing under it: every setup and hold
+check passes (worst setup +6.4 ps at SS, worst hold +2.0 ps in shift at
+FF). That row was removed after the run (974e3d3), and `signoff run --only
+slack` on r7 with the rows of 974e3d3 reads slack PASS (42 of 42 items).
+Electrical, clocks (clock pin slew 58.8 ps at TT against 60), DRC, LVS, IR
+drop, gatesim and power pass. The project's own clock report on r7 still
+fails: clk_core skew, insertion delay of every tree and the crossing
+arrivals at SS, and one crossing direction at FF (listed in
+`signoff/pending`). r7 is r6's last repair round with the two far ring_clk
+leaf buffers moved (`make clock-eco`), the route finished by single router
+steps (`make route-finish`, 83 minutes from 194 violations to 1), the grid
+repair, fill and GDS; it was made by the scripts of c682541, from a
+database that the repair chain of 93ea663 made on r5. The flow of main
+(f1's changes, and 1 um between the stacked descriptor SRAMs since
+bfa4759) has been run from the floorplan through global routing (f2: no
+overflow, setup +3.6 ps on the global routes) and not yet routed to the
+end, so no single `make signoff` from a clean checkout has produced this
+result. Figures in this README come from commits up to the head of main,
+on the runs that each row names.
 
 Closed:
 - The full-size RTL (NUM_QUEUES 8) passes all twelve bench runs, with
@@ -99,12 +107,28 @@ Closed:
   views (`make final handoff`). Every stage before the repair rounds on the
   routed database has run on the frozen RTL (r3 to r5), and the grid repair
   stage on r5's final database (r5g).
-- Whole sign-off runs in both modes, at SS, TT and FF, were made on r5 and
-  on r5g. On r5g they pass size, design, bench, coverage, mutants, equiv,
-  rtl, structure, crossings, goals, gatesim, power, IR drop, placement,
-  grid, macros, LVS, DRC, parasitics, corners, sdc, constrained and
-  exceptions; antenna, levels, faults, lock, frozen and rebuilt are not
-  applicable. `runs/signoff.csv` holds r5g's figures.
+- Whole sign-off runs in both modes, at SS, TT and FF, were made on r5,
+  r5g and r7. On r7 they pass size, design, bench, coverage, mutants,
+  equiv, rtl, structure, crossings, goals, gatesim, power, IR drop,
+  placement, grid, macros, LVS, DRC, parasitics, corners, electrical,
+  clocks, sdc, constrained and exceptions; antenna, levels, faults, lock,
+  frozen, rebuilt and record (written, not compared, with `--record`) are
+  not applicable. `runs/signoff.csv` holds r7's figures.
+- Sign-off timing on a routed result: on r7 every setup and hold check
+  passes in both modes at SS, TT and FF (worst setup +6.4 ps at SS, worst
+  hold +2.0 ps in shift at FF), with no slew or capacitance pin over its
+  limit and clock pin slew at TT within 60 ps (58.8 ps). The repair rounds
+  on the routed database (`flow/eco.tcl`), which time the wires from the
+  sign-off extraction, took r5g's 6 setup and 172 hold endpoints and its 31
+  slew and 7 capacitance pins to none; the far ring_clk leaf buffers, moved on the
+  routed database (`make clock-eco`), took the clock pin slew from 77.6 to
+  58.8 ps and the shift-mode hold at FF from -4.7 to +2.0 ps.
+- A detailed route that stopped with violations can be finished without
+  the router's full rip-up iterations (`make route-finish`,
+  `runs/r7_route_finish.rst`): on r7 it took 194 violations to 1 in 83
+  minutes at 8 threads, where a new route of the database had spent an
+  hour on its first two iterations. The detailed routing stage can now
+  stop after a given iteration (`FLOW_ROUTE_ITERATIONS`) for it to finish.
 - The power grid's via stacks no longer break M6.W.2 and V7.M7.EN.1 (263
   markers on r5, none on r5g in the 136 of 676 windows that the deck drew),
   through a repair stage on the routed database (`make grid-repair`). The
@@ -125,43 +149,26 @@ Closed:
   chains (`make scan-flush`), the divider simulation (`make dividers`), the
   floorplan, utilization and scan check, the SLVT share and the four-state
   reset check. `make signoff` runs them all with the sign-off command. On
-  r5 the scan flush, dividers, four-state check, SLVT share and floorplan
-  check pass, and the clock check fails (below).
+  r7 the scan flush, dividers and SLVT share pass, and the clock check
+  fails (below); the four-state check passes on the synthesized netlist
+  (CI) and the floorplan check on r5's placement.
 
-Open, each with its figure in `signoff/pending`:
-- Sign-off timing of r5g: in the functional mode setup at SS fails at 6
-  endpoints (worst -14.5 ps), hold at FF at 67 (worst -12.1 ps) and at TT at
-  6 (worst -2.3 ps); in shift, hold fails at 2, 9 and 88 endpoints at SS,
-  TT and FF (worst -15.9 ps). Slew is over the limit at 31 pins at SS,
-  worst 552 ps at the ring clock mux's `scan_clk` input, and 7 pins are over
-  their capacitance limit. The flow now repeats `scan_clk` to the ring mux
-  and lets the slew repair see the scan control nets, which left no slew
-  pin on f1's global routes; that flow has not been routed yet.
-- The repair rounds on the routed database (`flow/eco.tcl`) time the
-  wires from the sign-off extraction, which read r5 exactly as the sign-off
-  run did, and share one detailed route at the end of the chain. They have
-  not been routed to the end. The chain without its final detailed route
-  (e2) gives setup +5.8 ps and hold +5.0 ps at FF in both modes with the new
-  wires estimated, and leaves 2,300 nets for the route. Its routing round
-  (e3) stopped twice on DRT-1231, in the third detailed routing iteration
-  about 85 minutes in, each time at a scan enable pin whose net no round had
-  changed (the routed setup round e1 had stopped on the first of them); the
-  round now routes the nets of those pins again from new guides
-  (`flow/eco_reroute_pins.txt`). With both pins listed (e3c), the route
-  was limited to three iterations so that it would write a database, and
-  its third iteration ran through, leaving 191 router violations. On that
-  database with the grid repair and fill (r6), `signoff run --only
-  parasitics,slack,electrical,clocks` gives setup +6.4 ps at SS, every
-  hold check met but shift at FF (-4.7 ps at 3 endpoints, `ring_in_valid`
-  to `ring_out_data[57]`), and no slew or capacitance pin over. The rest of
-  the route (the remaining iterations on r6) and a whole sign-off run on its
-  result are the next step.
-- Clock pin slew on the ring_clk tree is 77.6 ps at TT against 60 ps at 14
-  clock pins on r5g. The flow now moves the two tree buffers that stood 65
-  and 84 um from their ring_clk registers; on f1's global routes 11 clock
-  pins are over, worst 66.4 ps, on core tree leaves in the local ingress.
-- The router left 1 violation on r5 after all 64 iterations (an M4 spacing
-  at a descriptor SRAM), which the sign-off routing check reports.
+Open (the sign-off and project misses among these have their rows and
+figures in `signoff/pending`):
+- No single `make signoff` from a clean checkout has produced a routed,
+  signed-off result: r7 came from r5's database through the repair chain,
+  the clock move and the route finish, made by commits 93ea663 to c682541
+  over several runs. The flow of main (f1's changes, 1 um between the
+  stacked descriptor SRAMs) reaches global routing with no overflow and
+  setup +3.6 ps (f2); its detailed route and repair chain have not run to
+  the end. f2's detailed routing was started with `FLOW_ROUTE_ITERATIONS=1`
+  so that a later route finish can take it on.
+- The router left 1 violation on r5 after all 64 iterations and 1 on r7
+  after the route finish, the same M4 spacing between the two abutting
+  descriptor SRAMs, which the sign-off routing check reports (routing
+  OPEN). The macro placement now leaves 1 um between them (bfa4759),
+  which the macro placement stage ran with (f2) but no detailed route has
+  checked.
 - Hold repair spends about 12,500 buffers (r3), and 11,195 with the MAC
   pins spread along the west edge (f1), 3,552 of them still in the channel
   between the south macro row and the west edge, beside the `south_rx`
@@ -176,10 +183,11 @@ Open, each with its figure in `signoff/pending`:
   crossing limit on the tree estimate and saved 3,221 buffers (run c10 in
   `runs/c1_c8_clock_trees.rst`) overflowed global routing beside the packed
   pins, so it was not taken.
-- On r5's extracted wires the clk_qtr flops are clocked up to 118 ps after
-  the clk_core flops at SS (82 ps at FF), every tree is over its insertion
-  cap at SS (457 to 495 ps), and the clk_core skew is 98.5 ps at SS. At FF
-  every figure but the clk_qtr to clk_core crossings is within its limit.
+- On r7's extracted wires (as on r5) the clk_qtr flops are clocked up to
+  117.9 ps after the clk_core flops at SS (82.3 ps at FF), every tree is
+  over its insertion cap at SS (455.1 to 492.6 ps), and the clk_core skew
+  is 98.9 ps at SS. At FF every figure but the clk_qtr to clk_core
+  crossings is within its limit.
   About 100 ps of the insertion lies before the divider tap and 40 ps in
   the two delay buffers behind it.
 - The placed instance count is well over the planned 50,000 at the smallest
@@ -201,8 +209,9 @@ Open, each with its figure in `signoff/pending`:
   window-drop counters at each step; it passes and both mutants still
   survive.
 - Detailed routing of the block takes about 5 hours and 40 GB from global
-  routes, and about 30 minutes and 40 GB an iteration for an incremental
-  route, so two detailed routes cannot run side by side on this machine.
+  routes, and about 30 minutes and 40 GB for each router pass that visits
+  every region, so two detailed routes cannot run side by side on this
+  machine.
 
 ## RTL freeze
 
@@ -230,7 +239,16 @@ routed database (`make eco`) time the wires from the sign-off command's own
 extraction of the routed stage (`signoff run --only parasitics -D
 stage=5_2_route`). The power grid draws each M5 to M8 via stack in 8 rows;
 `make grid-repair` repairs the taller stacks of databases drawn before that
-limit (runs r5g and r6), and is not part of the chain. The whole
+limit (runs r5g, r6 and r7), and is not part of the chain. Two more stages
+serve an older or unfinished routed database and are not part of the
+chain either: `make clock-eco` moves tree buffers that stand over 40 um
+from their registers, as the tree stage now does, and `make route-finish`
+finishes a detailed route that stopped with violations or unrouted nets
+left (`ROUTE_FINISH_FROM`, `ROUTE_FINISH_STEPS`); `make final ROUTED=NAME`
+takes a stage of theirs to fill and GDS. r7's stages are `make clock-eco
+CLOCK_ECO_FROM=5_8_eco_shift_typ`, `make route-finish`, `make grid-repair
+GRID_FROM=5_8b_route_finish` and `make final ROUTED=5_9_grid` (the first
+two ran as their rules' command lines, before the rules were added). The whole
 flow needs about 45 GB of memory in detailed routing, so run nothing large
 beside it.
 
