@@ -1,12 +1,14 @@
 # Deodar-ULS: finish a detailed route that stopped with violations left
 #
-# A new detailed_route on a routed database runs the router's whole scheme
-# again: its first iterations rip up every region (on run e3c the first two
-# took an hour and 40 GB at 8 threads). This stage keeps the wires and runs
-# only search-and-repair steps of the kind of the router's later
-# iterations, which rip up the nets at the violations and leave the regions
-# without any. The first step routes what is unrouted and checks every
-# region, which gives the later steps the violations to work on.
+# A new detailed_route on a routed database runs the router's whole
+# schedule of up to 64 iterations again, whose first ones visit every
+# region (on run e3c the first two took an hour and 40 GB at 8 threads).
+# This stage keeps the wires and runs single search-and-repair steps of the
+# kind of the router's later iterations, which rip up the nets at the
+# violations, and stops once the violations stop falling. The first step
+# routes what is unrouted and checks every region, which gives the later
+# steps the violations to work on; the step after it still visits every
+# region (run r7).
 #
 # FLOW_FINISH_FROM and FLOW_FINISH_TO name the stages, FLOW_FINISH_STEPS
 # caps the number of repair steps after the first.

@@ -32,10 +32,10 @@ The route finish
 ================
 
 A new ``detailed_route`` on a routed database runs the router's whole
-scheme again, and its first two iterations visit every region (on e3c they
-took 32.5 and 28.8 minutes). ``flow/route_finish.tcl`` instead opens the
-router in single steps (``detailed_route -single_step_dr``) and keeps the
-wires: a first step that routes only unrouted nets and checks every
+schedule of up to 64 iterations again, whose first two visit every region
+(on e3c they took 32.5 and 28.8 minutes, and the third 2.7).
+``flow/route_finish.tcl`` instead opens the router in single steps
+(``detailed_route -single_step_dr``) and keeps the wires: a first step that routes only unrouted nets and checks every
 region, then repair steps that rip up the nets at the violations, with the
 offsets and the rising costs of the router's later iterations, until no
 violation is left, 14 steps bring no progress, or ``ROUTE_FINISH_STEPS``

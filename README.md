@@ -123,14 +123,17 @@ Closed:
   slew and 7 capacitance pins to none; the far ring_clk leaf buffers, moved on the
   routed database (`make clock-eco`), took the clock pin slew from 77.6 to
   58.8 ps and the shift-mode hold at FF from -4.7 to +2.0 ps.
-- A detailed route that stopped with violations can be finished without
-  the router's full rip-up iterations (`make route-finish`,
+- A detailed route that stopped with violations can be finished in single
+  router steps that keep the wires (`make route-finish`,
   `runs/r7_route_finish.rst`): on r7 it took 194 violations to 1 in 83
-  minutes at 8 threads, where a new route of the database had spent an
-  hour on its first two iterations. The detailed routing stage can now
-  stop after a given iteration (`FLOW_ROUTE_ITERATIONS`) for it to finish.
+  minutes at 8 threads. Its first two steps visit every region (59
+  minutes, as the router's own first two iterations did on e3c); the rest
+  repair only where violations are, and the stage stops once they stop
+  falling. The detailed routing stage can now stop after a given iteration
+  (`FLOW_ROUTE_ITERATIONS`), for the route finish to take on.
 - The power grid's via stacks no longer break M6.W.2 and V7.M7.EN.1 (263
-  markers on r5, none on r5g in the 136 of 676 windows that the deck drew),
+  markers on r5, none on r5g and r7 in the 136 of 676 windows that the deck
+  drew),
   through a repair stage on the routed database (`make grid-repair`). The
   flow now has pdngen draw each stack in 8 rows, which the deck passed on
   two clips of r5's pin database; the IR drop of that grid and a whole DRC
