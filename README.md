@@ -189,8 +189,9 @@ figures in `signoff/pending`):
 - On r7's extracted wires (as on r5) the clk_qtr flops are clocked up to
   117.9 ps after the clk_core flops at SS (82.3 ps at FF), every tree is
   over its insertion cap at SS (455.1 to 492.6 ps), and the clk_core skew
-  is 98.9 ps at SS. At FF every figure but the clk_qtr to clk_core
-  crossings is within its limit.
+  is 98.9 ps at SS, from a local ingress skid register at 356.2 ps to the
+  clock pin of reorder SRAM bank 8 at 455.1 ps. At FF every figure but the
+  clk_qtr to clk_core crossings is within its limit.
   About 100 ps of the insertion lies before the divider tap and 40 ps in
   the two delay buffers behind it.
 - The placed instance count is well over the planned 50,000 at the smallest
