@@ -189,10 +189,11 @@ clock-eco: $(FLOW_RESULTS)/$(CLOCK_ECO_FROM).odb flow/clock_eco.tcl flow/common.
 # Finish of a detailed route that stopped with violations or unrouted nets
 # left (flow/route_finish.tcl): the unrouted nets are routed and the regions
 # with violations repaired, at most ROUTE_FINISH_STEPS repair steps. The
-# result is 5_8b_route_finish.
+# result is ROUTE_FINISH_TO, 5_8b_route_finish unless given.
 ROUTE_FINISH_FROM ?= 5_8a_clock_eco
+ROUTE_FINISH_TO ?= 5_8b_route_finish
 ROUTE_FINISH_STEPS ?= 40
 route-finish: $(FLOW_RESULTS)/$(ROUTE_FINISH_FROM).odb flow/route_finish.tcl flow/common.tcl
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	@echo "flow: route finish, $(ROUTE_FINISH_FROM) to 5_8b_route_finish"
-	set -o pipefail; $(FLOW_TIME) env FLOW_FINISH_FROM=$(ROUTE_FINISH_FROM) FLOW_FINISH_TO=5_8b_route_finish FLOW_FINISH_STEPS=$(ROUTE_FINISH_STEPS) $(FLOW_OPENROAD) flow/route_finish.tcl 2>&1 | tee $(FLOW_LOGS)/5_8b_route_finish.log
+	@echo "flow: route finish, $(ROUTE_FINISH_FROM) to $(ROUTE_FINISH_TO)"
+	set -o pipefail; $(FLOW_TIME) env FLOW_FINISH_FROM=$(ROUTE_FINISH_FROM) FLOW_FINISH_TO=$(ROUTE_FINISH_TO) FLOW_FINISH_STEPS=$(ROUTE_FINISH_STEPS) $(FLOW_OPENROAD) flow/route_finish.tcl 2>&1 | tee $(FLOW_LOGS)/$(ROUTE_FINISH_TO).log

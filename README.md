@@ -248,7 +248,7 @@ serve an older or unfinished routed database and are not part of the
 chain either: `make clock-eco` moves tree buffers that stand over 40 um
 from their registers, as the tree stage now does, and `make route-finish`
 finishes a detailed route that stopped with violations or unrouted nets
-left (`ROUTE_FINISH_FROM`, `ROUTE_FINISH_STEPS`); `make final ROUTED=NAME`
+left (`ROUTE_FINISH_FROM`, `ROUTE_FINISH_TO`, `ROUTE_FINISH_STEPS`); `make final ROUTED=NAME`
 takes a stage of theirs to fill and GDS. r7's stages are `make clock-eco
 CLOCK_ECO_FROM=5_8_eco_shift_typ`, `make route-finish`, `make grid-repair
 GRID_FROM=5_8b_route_finish` and `make final ROUTED=5_9_grid` (the first
