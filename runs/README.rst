@@ -214,13 +214,13 @@ Overflow and DRC count are not measured before routing, so they read n/a.
    * - f2
      - the flow of 190c86c from the floorplan database of a clean clone of
        24de0c5: f1's changes and 1 um between the stacked descriptor SRAMs
-     - global routing; detailed routing started with the stage of 6114a97
-       and ``FLOW_ROUTE_ITERATIONS=1``
+     - global routing, then detailed routing stopped after iteration 1
+       (``FLOW_ROUTE_ITERATIONS=1``, the stage of 6114a97)
      - +3.6 at SS on global routes
      - 0.0
      - not reported
      - 0 (20.5% usage)
-     - n/a
+     - 8,259 router violations after iteration 1
      - not reported
      - as r3, with 11,491 hold buffers
 

@@ -226,3 +226,21 @@ to 117.9 ps); at FF only clk_qtr to clk_in (82.3 ps). Excerpts:
 ``r7/crossings_summary.txt``. Against r5 the figures moved by at most
 3.2 ps (clk_half insertion at SS, 463.3 to 460.1 ps); the worst slew at a
 ring_clk register clock pin is 31.3 ps at SS in this report.
+
+The flow of main to global routing and two router iterations (f2)
+=================================================================
+
+Run f2 took the flow of 190c86c (f1's changes, and 1 um between the two
+stacked descriptor SRAMs) from the floorplan database of a clean clone of
+24de0c5 through global routing, at 4 threads: no overflow (20.54% usage on
+M2 to M7), setup +3.6 ps at SS on the global routes (f1: +3.7), and 6,722
+and 4,769 hold buffers from the two hold repairs (11,491; f1: 11,195). The
+upper descriptor SRAM stands at 45.192 um, 1.008 um above the lower one.
+Its detailed routing then ran with the stage of 6114a97 and
+``FLOW_ROUTE_ITERATIONS=1`` at 8 threads: 38,899 violations after
+iteration 0 (39.8 minutes; r5: 38,676) and 8,259 after iteration 1 (46.9
+minutes; r5: 8,709), 96.6 minutes in all at a peak resident size of 38.7
+GiB, with no antenna violation. Its database is kept as
+``5_2_route_iter1``, for ``make route-finish
+ROUTE_FINISH_FROM=5_2_route_iter1 ROUTE_FINISH_TO=5_2_route`` to finish;
+no sign-off check has read it.

@@ -91,8 +91,8 @@ repair, fill and GDS; it was made by the scripts of c682541, from a
 database that the repair chain of 93ea663 made on r5. The flow of main
 (f1's changes, and 1 um between the stacked descriptor SRAMs since
 bfa4759) has been run from the floorplan through global routing (f2: no
-overflow, setup +3.6 ps on the global routes) and not yet routed to the
-end, so no single `make signoff` from a clean checkout has produced this
+overflow, setup +3.6 ps on the global routes; two router iterations
+since) and not yet routed to the end, so no single `make signoff` from a clean checkout has produced this
 result. Figures in this README come from commits up to the head of main,
 on the runs that each row names.
 
@@ -164,8 +164,9 @@ figures in `signoff/pending`):
   over several runs. The flow of main (f1's changes, 1 um between the
   stacked descriptor SRAMs) reaches global routing with no overflow and
   setup +3.6 ps (f2); its detailed route and repair chain have not run to
-  the end. f2's detailed routing was started with `FLOW_ROUTE_ITERATIONS=1`
-  so that a later route finish can take it on.
+  the end. f2's detailed routing was stopped after iteration 1
+  (`FLOW_ROUTE_ITERATIONS=1`, 8,259 router violations, 97 minutes), so
+  that a later route finish can take it on.
 - The router left 1 violation on r5 after all 64 iterations and 1 on r7
   after the route finish, the same M4 spacing between the two abutting
   descriptor SRAMs, which the sign-off routing check reports (routing
