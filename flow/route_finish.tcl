@@ -56,6 +56,9 @@ for {set i 0} {$i < $steps && $count > 0} {incr i} {
 drt::step_end
 puts "flow: route finish: $count violations left, listed in $report"
 
+# Report antenna faults for sign-off's antenna check to judge; the kit has
+# no diode cell, and a repair would need a whole detailed route again
+check_antennas -report_file $reports/${to}_antennas.rpt
 global_connect
 if {![design_is_routed]} {
   error "unrouted nets remain after the route finish"
