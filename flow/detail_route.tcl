@@ -26,4 +26,9 @@ if {![design_is_routed]} {
   error "unrouted nets remain after detailed routing"
 }
 
-save_stage 5_2_route
+# FLOW_ROUTE_TO names the result, 5_2_route unless given
+if {[info exists ::env(FLOW_ROUTE_TO)]} {
+  save_stage $::env(FLOW_ROUTE_TO)
+} else {
+  save_stage 5_2_route
+}

@@ -39,7 +39,7 @@ global: $(FLOW_RESULTS)/3_1_global.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_2_route.odb
-eco: $(FLOW_RESULTS)/$(ECO_LAST).odb
+eco: $(FLOW_RESULTS)/5_9_eco_route.odb
 final: $(FLOW_RESULTS)/final.gds
 flow-report: $(FLOW_REPORTS)/timing.rpt
 
@@ -78,15 +78,36 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_3_hold.odb flow/hold_repair.tcl flo
 	@echo "flow: hold_repair, shift, 4_3_hold to 4_cts"
 	set -o pipefail; $(FLOW_TIME) env FLOW_HOLD_MODE=shift FLOW_HOLD_FROM=4_3_hold FLOW_HOLD_TO=4_cts $(FLOW_OPENROAD) flow/hold_repair.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
 $(eval $(call flow_stage,5_1_global_route,4_cts,,global_route))
-$(eval $(call flow_stage,5_2_route,5_1_global_route,,detail_route))
+
+# Detailed routing in two parts. The router's own schedule runs its first
+# two iterations (0 and 1), which visit every region of the block; the route
+# finish (flow/route_finish.tcl) then repairs the regions with violations
+# in single steps that keep the wires. On run r5 the router's whole schedule
+# of 64 iterations took 4 h 50 min at 8 threads, of which the two first
+# took 87 min (run f2: 97 min, 38,899 then 8,259 violations).
+$(FLOW_RESULTS)/5_2_route_iter1.odb: $(FLOW_RESULTS)/5_1_global_route.odb flow/detail_route.tcl flow/common.tcl constraints/func.sdc
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: detail_route, 5_1_global_route to 5_2_route_iter1, iterations 0 and 1"
+	set -o pipefail; $(FLOW_TIME) env FLOW_ROUTE_ITERATIONS=1 FLOW_ROUTE_TO=5_2_route_iter1 $(FLOW_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route_iter1.log
+
+# Route finish stage. Arguments: stage, stage before, most repair steps
+define finish_stage
+$(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(2).odb flow/route_finish.tcl flow/common.tcl
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: route finish, $(2) to $(1)"
+	set -o pipefail; $(FLOW_TIME) env FLOW_FINISH_FROM=$(2) FLOW_FINISH_TO=$(1) FLOW_FINISH_STEPS=$(3) $(FLOW_OPENROAD) flow/route_finish.tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
+endef
+$(eval $(call finish_stage,5_2_route,5_2_route_iter1,60))
 
 # Repair on the routed database (flow/eco.tcl), one round for each mode and
 # corner with that corner alone loaded: slew, capacitance and setup at SS in
 # the functional mode, then hold at FF, SS and TT in both modes. Each round
 # times the wires from the sign-off extraction of the routed database. The
-# rounds share one detailed route, in the last of them, since a detailed
-# route of the block takes about 30 minutes and 40 GB an iteration however
-# few nets changed. A round with nothing to repair changes nothing.
+# rounds leave their changed nets with new guides, and one route finish
+# after the last of them (5_9_eco_route) routes them and repairs the
+# regions with violations, since a detailed route of the block takes about
+# 30 minutes and 40 GB an iteration however few nets changed. A round with
+# nothing to repair changes nothing.
 ECO_PARASITICS = $(FLOW_BUILD)/eco_parasitics
 
 # Sign-off extraction of a routed stage
@@ -111,13 +132,14 @@ $(eval $(call eco_stage,5_4_eco_func_fast,5_3_eco_func_slow,func,fast,hold,5,5_2
 $(eval $(call eco_stage,5_5_eco_shift_fast,5_4_eco_func_fast,shift,fast,hold,5,5_2_route,FF,0))
 $(eval $(call eco_stage,5_6_eco_shift_slow,5_5_eco_shift_fast,shift,slow,hold,2,5_2_route,SS,0))
 $(eval $(call eco_stage,5_7_eco_func_typ,5_6_eco_shift_slow,func,typ,hold,2,5_2_route,TT,0))
-$(eval $(call eco_stage,5_8_eco_shift_typ,5_7_eco_func_typ,shift,typ,hold,2,5_2_route,TT,1))
+$(eval $(call eco_stage,5_8_eco_shift_typ,5_7_eco_func_typ,shift,typ,hold,2,5_2_route,TT,0))
+$(eval $(call finish_stage,5_9_eco_route,5_8_eco_shift_typ,60))
 
 # Fill, then stream the GDS through the ORFS rule, from a DEF in its results
 # folder so that the layer file finds the LEF views. ROUTED names the routed
-# stage that the finish takes: the last repair round, or a stage of the
-# repairs of an older routed database below.
-ROUTED ?= $(ECO_LAST)
+# stage that the finish takes: the route finish after the repair rounds,
+# or a stage of the repairs of an older routed database below.
+ROUTED ?= 5_9_eco_route
 $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/$(ROUTED).odb flow/finish.tcl flow/common.tcl
 	@mkdir -p $(FLOW_LOGS) $(ORFS_RESULTS)
 	@echo "flow: finish, $(ROUTED) to final"
