@@ -239,17 +239,22 @@ and the four-state reset check on the synthesized netlist.
 hand-off views (`make handoff`: LEF abstract, Liberty and SPEF at SS and FF,
 netlist, both SDC files and the crossing-skew report), runs the own checks
 and then the whole sign-off run. Build results go to `build/`, which may be a
-link to a cache folder. After detailed routing, the repair rounds on the
-routed database (`make eco`) time the wires from the sign-off command's own
-extraction of the routed stage (`signoff run --only parasitics -D
-stage=5_2_route`). The power grid draws each M5 to M8 via stack in 8 rows;
+link to a cache folder. Detailed routing runs in two parts: the router's
+own schedule for its first two iterations, which visit every region
+(`5_2_route_iter1`), then the route finish, single router steps that keep
+the wires and repair only the regions with violations, until none are left
+or they stop falling (`5_2_route`). After detailed routing, the repair
+rounds on the routed database (`make eco`) time the wires from the sign-off
+command's own extraction of the routed stage (`signoff run --only
+parasitics -D stage=5_2_route`); they leave their changed nets with new
+guides, and a second route finish (`5_9_eco_route`) routes them before fill. The power grid draws each M5 to M8 via stack in 8 rows;
 `make grid-repair` repairs the taller stacks of databases drawn before that
 limit (runs r5g, r6 and r7), and is not part of the chain. Two more stages
 serve an older or unfinished routed database and are not part of the
 chain either: `make clock-eco` moves tree buffers that stand over 40 um
 from their registers, as the tree stage now does, and `make route-finish`
-finishes a detailed route that stopped with violations or unrouted nets
-left (`ROUTE_FINISH_FROM`, `ROUTE_FINISH_TO`, `ROUTE_FINISH_STEPS`); `make final ROUTED=NAME`
+runs the route finish on any routed stage (`ROUTE_FINISH_FROM`,
+`ROUTE_FINISH_TO`, `ROUTE_FINISH_STEPS`); `make final ROUTED=NAME`
 takes a stage of theirs to fill and GDS. r7's stages are `make clock-eco
 CLOCK_ECO_FROM=5_8_eco_shift_typ`, `make route-finish`, `make grid-repair
 GRID_FROM=5_8b_route_finish` and `make final ROUTED=5_9_grid` (the first
