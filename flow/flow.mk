@@ -80,8 +80,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_3_hold.odb flow/hold_repair.tcl flo
 $(eval $(call flow_stage,5_1_global_route,4_cts,,global_route))
 
 # Detailed routing in two parts. The router's own schedule runs its first
-# two iterations (0 and 1), which visit every region of the block; the route
-# finish (flow/route_finish.tcl) then repairs the regions with violations
+# two iterations (0 and 1), which visit every region of the block; after the
+# pin repair below, the route finish (flow/route_finish.tcl) repairs the regions with violations
 # in single steps that keep the wires. On run r5 the router's whole schedule
 # of 64 iterations took 4 h 50 min at 8 threads, of which the two first
 # took 87 min (run f2: 97 min, 38,899 then 8,259 violations).
@@ -97,7 +97,15 @@ $(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(2).odb flow/route_finish.tcl flow/co
 	@echo "flow: route finish, $(2) to $(1)"
 	set -o pipefail; $(FLOW_TIME) env FLOW_FINISH_FROM=$(2) FLOW_FINISH_TO=$(1) FLOW_FINISH_STEPS=$(3) $(FLOW_OPENROAD) flow/route_finish.tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
 endef
-$(eval $(call finish_stage,5_2_route,5_2_route_iter1,60))
+
+# Pins on their tracks at their layer's width before the route finish
+# (flow/pin_repair.tcl): pin placement draws clk_in 48 nm wide between two
+# M5 tracks, which the router can't clear (run f2)
+$(FLOW_RESULTS)/5_2_route_pins.odb: $(FLOW_RESULTS)/5_2_route_iter1.odb flow/pin_repair.tcl flow/common.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: pin repair, 5_2_route_iter1 to 5_2_route_pins"
+	set -o pipefail; $(FLOW_TIME) env FLOW_PINS_FROM=5_2_route_iter1 FLOW_PINS_TO=5_2_route_pins $(FLOW_OPENROAD) flow/pin_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route_pins.log
+$(eval $(call finish_stage,5_2_route,5_2_route_pins,60))
 
 # Repair on the routed database (flow/eco.tcl), one round for each mode and
 # corner with that corner alone loaded: slew, capacitance and setup at SS in
