@@ -105,7 +105,12 @@ $(FLOW_RESULTS)/5_2_route_pins.odb: $(FLOW_RESULTS)/5_2_route_iter1.odb flow/pin
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: pin repair, 5_2_route_iter1 to 5_2_route_pins"
 	set -o pipefail; $(FLOW_TIME) env FLOW_PINS_FROM=5_2_route_iter1 FLOW_PINS_TO=5_2_route_pins $(FLOW_OPENROAD) flow/pin_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route_pins.log
-$(eval $(call finish_stage,5_2_route,5_2_route_pins,60))
+# The first route finish stops after 14 repair steps (two cost levels): on
+# run f2 they took the violations from 7,704 to 86 in 78 minutes at 12
+# threads, and the next 7 steps, at four times the costs, took 38 minutes
+# for 52 more. The route finish after the repair rounds takes on what is
+# left, with the repair rounds' new nets.
+$(eval $(call finish_stage,5_2_route,5_2_route_pins,14))
 
 # Repair on the routed database (flow/eco.tcl), one round for each mode and
 # corner with that corner alone loaded: slew, capacitance and setup at SS in
