@@ -81,8 +81,25 @@ set_io_pin_constraint -pin_names $south -region bottom:*
 
 # clk_in enters at the middle of the south edge, below the clock generator.
 # The pin is fixed, so place_pins leaves it there. Its centre lies half its
-# length inside the die, so that the whole pin is on the die.
-place_pin -pin_name clk_in -layer M5 -location [list $middle_x 0.096] -pin_size {0.048 0.192}
+# length inside the die, so that the whole pin is on the die. It is drawn at
+# M5's width on the M5 track nearest the middle: the layer allows 24 nm, or
+# 120 nm and more with 72 nm of spacing, and keeps wires on its tracks, so a
+# 48 nm pin between two tracks left the router a spacing fault it could not
+# repair beside the next pin.
+set m5_layer [[ord::get_db_tech] findLayer M5]
+set m5_width [$m5_layer getWidth]
+set m5_tracks [[$block findTrackGrid $m5_layer] getGridX]
+set clk_in_track [lindex $m5_tracks 0]
+foreach track $m5_tracks {
+  if {abs($track - $middle_x * $dbu) < abs($clk_in_track - $middle_x * $dbu)} {
+    set clk_in_track $track
+  }
+}
+place_pin -pin_name clk_in -layer M5 \
+  -location [list [expr {double($clk_in_track) / $dbu}] 0.096] \
+  -pin_size [list [expr {double($m5_width) / $dbu}] 0.192]
+puts [format "flow: clk_in on M5 at x = %.3f um, %.3f um wide" \
+  [expr {double($clk_in_track) / $dbu}] [expr {double($m5_width) / $dbu}]]
 
 # Place the rest against the macros and the zones
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 3 -min_distance 2 -min_distance_in_tracks
