@@ -273,7 +273,11 @@ proc leaf_nets {root} {
 }
 set leaves [leaf_nets $core_root]
 puts "flow: clk_core has [llength $leaves] register leaf nets"
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+# BUFx12f: on run f2's tree a BUFx4f here took 90 ps at SS into the SRAM's
+# clock pin and made the SRAM pins the latest clk_core pins (416.2 ps against
+# 396.0 at a register behind four tree levels), 20 ps over the registers and
+# most of the domain's skew.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set sram_index 0
 foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
