@@ -80,11 +80,14 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_3_hold.odb flow/hold_repair.tcl flo
 $(eval $(call flow_stage,5_1_global_route,4_cts,,global_route))
 
 # Detailed routing in two parts. The router's own schedule runs its first
-# two iterations (0 and 1), which visit every region of the block; after the
-# pin repair below, the route finish (flow/route_finish.tcl) repairs the regions with violations
-# in single steps that keep the wires. On run r5 the router's whole schedule
-# of 64 iterations took 4 h 50 min at 8 threads, of which the two first
-# took 87 min (run f2: 97 min, 38,899 then 8,259 violations).
+# two iterations (0 and 1), which visit every region of the block and leave
+# every net routed; after the pin repair below, that database is the routed
+# stage (5_2_route) whose wires the repair rounds are timed on. One route
+# finish after the repair rounds (flow/route_finish.tcl, 5_9_eco_route)
+# then repairs the regions with violations in single steps that keep the
+# wires, together with the repair rounds' new nets. On run r5 the router's
+# whole schedule of 64 iterations took 4 h 50 min at 8 threads, of which the
+# two first took 87 min (run f2: 97 min, 38,899 then 8,259 violations).
 $(FLOW_RESULTS)/5_2_route_iter1.odb: $(FLOW_RESULTS)/5_1_global_route.odb flow/detail_route.tcl flow/common.tcl constraints/func.sdc
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@echo "flow: detail_route, 5_1_global_route to 5_2_route_iter1, iterations 0 and 1"
@@ -98,19 +101,15 @@ $(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(2).odb flow/route_finish.tcl flow/co
 	set -o pipefail; $(FLOW_TIME) env FLOW_FINISH_FROM=$(2) FLOW_FINISH_TO=$(1) FLOW_FINISH_STEPS=$(3) $(FLOW_OPENROAD) flow/route_finish.tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
 endef
 
-# Pins on their tracks at their layer's width before the route finish
-# (flow/pin_repair.tcl): pin placement draws clk_in 48 nm wide between two
-# M5 tracks, which the router can't clear (run f2)
-$(FLOW_RESULTS)/5_2_route_pins.odb: $(FLOW_RESULTS)/5_2_route_iter1.odb flow/pin_repair.tcl flow/common.tcl
+# Pins on their tracks at their layer's width (flow/pin_repair.tcl). The
+# pin placement stage drew clk_in 48 nm wide between two M5 tracks up to
+# run f2, which the router could not clear and which stopped f2's first
+# route finish (DRT-0206); it now draws the pin on its track, and this
+# stage is kept as a guard that redraws any pin off its track.
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_route_iter1.odb flow/pin_repair.tcl flow/common.tcl
 	@mkdir -p $(FLOW_LOGS)
-	@echo "flow: pin repair, 5_2_route_iter1 to 5_2_route_pins"
-	set -o pipefail; $(FLOW_TIME) env FLOW_PINS_FROM=5_2_route_iter1 FLOW_PINS_TO=5_2_route_pins $(FLOW_OPENROAD) flow/pin_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route_pins.log
-# The first route finish stops after 14 repair steps (two cost levels): on
-# run f2 they took the violations from 7,704 to 86 in 78 minutes at 12
-# threads, and the next 7 steps, at four times the costs, took 38 minutes
-# for 52 more. The route finish after the repair rounds takes on what is
-# left, with the repair rounds' new nets.
-$(eval $(call finish_stage,5_2_route,5_2_route_pins,14))
+	@echo "flow: pin repair, 5_2_route_iter1 to 5_2_route"
+	set -o pipefail; $(FLOW_TIME) env FLOW_PINS_FROM=5_2_route_iter1 FLOW_PINS_TO=5_2_route $(FLOW_OPENROAD) flow/pin_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route.log
 
 # Repair on the routed database (flow/eco.tcl), one round for each mode and
 # corner with that corner alone loaded: slew, capacitance and setup at SS in
@@ -146,7 +145,11 @@ $(eval $(call eco_stage,5_5_eco_shift_fast,5_4_eco_func_fast,shift,fast,hold,5,5
 $(eval $(call eco_stage,5_6_eco_shift_slow,5_5_eco_shift_fast,shift,slow,hold,2,5_2_route,SS,0))
 $(eval $(call eco_stage,5_7_eco_func_typ,5_6_eco_shift_slow,func,typ,hold,2,5_2_route,TT,0))
 $(eval $(call eco_stage,5_8_eco_shift_typ,5_7_eco_func_typ,shift,typ,hold,2,5_2_route,TT,0))
-$(eval $(call finish_stage,5_9_eco_route,5_8_eco_shift_typ,60))
+# The route finish after the rounds stops after 20 repair steps. On run f2,
+# from iteration 1's 8,259 violations, the first 20 took them to 34 in 113
+# minutes at 12 threads, the last six at four times the first costs and 2 to
+# 9 minutes each; what is left is reported by sign-off's routing check.
+$(eval $(call finish_stage,5_9_eco_route,5_8_eco_shift_typ,20))
 
 # Fill, then stream the GDS through the ORFS rule, from a DEF in its results
 # folder so that the layer file finds the LEF views. ROUTED names the routed

@@ -240,14 +240,16 @@ hand-off views (`make handoff`: LEF abstract, Liberty and SPEF at SS and FF,
 netlist, both SDC files and the crossing-skew report), runs the own checks
 and then the whole sign-off run. Build results go to `build/`, which may be a
 link to a cache folder. Detailed routing runs in two parts: the router's
-own schedule for its first two iterations, which visit every region
-(`5_2_route_iter1`), then the route finish, single router steps that keep
-the wires and repair only the regions with violations, until none are left
-or they stop falling (`5_2_route`). After detailed routing, the repair
-rounds on the routed database (`make eco`) time the wires from the sign-off
-command's own extraction of the routed stage (`signoff run --only
-parasitics -D stage=5_2_route`); they leave their changed nets with new
-guides, and a second route finish (`5_9_eco_route`) routes them before fill. The power grid draws each M5 to M8 via stack in 8 rows;
+own schedule for its first two iterations, which visit every region and
+leave every net routed (`5_2_route_iter1`, then a pin check that redraws
+any pin off its track, `5_2_route`), and, after the repair rounds, the
+route finish. The repair rounds on the routed database (`make eco`) time
+the wires from the sign-off command's own extraction of `5_2_route`
+(`signoff run --only parasitics -D stage=5_2_route`) and leave their
+changed nets with new guides; the route finish (`5_9_eco_route`) then
+routes those nets and repairs the regions with violations in single
+router steps that keep the wires, for at most 20 steps or until the
+violations stop falling, before fill. The power grid draws each M5 to M8 via stack in 8 rows;
 `make grid-repair` repairs the taller stacks of databases drawn before that
 limit (runs r5g, r6 and r7), and is not part of the chain. Two more stages
 serve an older or unfinished routed database and are not part of the
