@@ -223,6 +223,18 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 8,259 router violations after iteration 1
      - not reported
      - as r3, with 11,491 hold buffers
+   * - g1
+     - ``make signoff`` from a clean clone of ebcde8c (clk_in on its track,
+       SRAM clock buffers BUFx12f, repair rounds on iteration 1's wires),
+       12 threads, in ``g1_clean_pass.rst``
+     - GDS, hand-off views, own checks and the whole sign-off run
+     - +3.2 at SS on global routes
+     - 0.0
+     - -5.8 at FF after routing (sign-off)
+     - 0 (20.5% usage)
+     - 336 router violations, all at x 7 to 8 um, y 37 to 39 um
+     - 34,617 after synthesis
+     - 92,150 before the trees and repairs, 106,249 in the final database
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
@@ -244,3 +256,9 @@ Records of the runs that decided something:
   routing, and why the receive registers need hold buffers.
 * ``r7_route_finish.rst``: the far ring_clk leaf buffers moved on the routed
   database, the route finish, and the whole sign-off run on r7.
+* ``f2_main_flow.rst``: the flow of main through the router's first two
+  iterations, the route finish's DRT-0206 at the ``clk_in`` pin and the pin
+  repair, and f2's clock paths on the tree estimate.
+* ``g1_clean_pass.rst``: the first ``make signoff`` from a clean clone to
+  GDS and a whole sign-off run, and the hold buffer hotspot that the router
+  could not clear.

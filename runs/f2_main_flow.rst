@@ -56,8 +56,9 @@ away. On ``5_2_route_iter1`` it drew one pin (64 s, 1.6 GB)::
    flow: 1 pins drawn again
 
 The fault lies in the pin placement stage, which still draws the wide pin;
-it is kept there until the next floorplan, so that the stages before
-detailed routing keep the databases of this run.
+it was kept there for the rest of this run, so that the stages before
+detailed routing kept their databases, and fixed in the pin placement stage
+for the next run (5846cdf).
 
 The route finish after the pin repair
 =====================================
@@ -93,10 +94,11 @@ its log, wall time in seconds:
 At four times the first costs each step took 2 to 9 minutes for a few
 violations, and the 39 steps left could have run for three more hours, past
 the end of the working session, which would have lost the database. The run
-was stopped after step 21 (113 minutes), and the flow now stops the first
-route finish after 14 repair steps, since the route finish after the repair
-rounds (``5_9_eco_route``) repairs what is left together with the repair
-rounds' new nets.
+was stopped after step 21 (113 minutes). The flow then stopped this first
+route finish after 14 repair steps (ce1fe7f); since 2c82fa1 it has no route
+finish before the repair rounds, which are timed on iteration 1's wires,
+and only the route finish after them (``5_9_eco_route``, at most 20 repair
+steps) runs, as in run g1 (``g1_clean_pass.rst``).
 
 The clock trees on the tree estimate
 ====================================
