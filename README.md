@@ -8,12 +8,14 @@ DU closes. The block is flat, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with 18
 SRAM macros and five clocks (`clk_in`, the on-block `clk_half` and `clk_qtr`,
 `ring_clk` and `scan_clk`) in two modes (`func` and `shift`).
 
-![Final layout, run r7](runs/routed.png)
+![Final layout, run g1](runs/routed.png)
 
-The final database of run r7 (RTL of commit d372134), drawn by `make
-runs/routed.png` with the cells and macros shown and the wires and fill
-hidden: two macro rows on the north and south edges, the MAC gearboxes in
-the west zone and the local ingress at the east end.
+The final database of run g1 (`make signoff` from a clean clone of commit
+ebcde8c, RTL of d372134), drawn by `make runs/routed.png` with the cells
+and macros shown and the wires and fill hidden: two macro rows on the north
+and south edges, the MAC gearboxes in the west zone and the local ingress
+at the east end. The dense strip at the west edge above the south macro
+row holds the hold buffers of the `south_rx` receive paths.
 
 ## Targets and results
 
@@ -34,67 +36,68 @@ the route finished by the route finish stage, the grid repair, fill and
 GDS), f1 (r5's macro placement through global routing with the flow
 changes of 24de0c5) and f2 (the flow of 190c86c from the floorplan database
 of a clean clone of 24de0c5 through global routing, with 1 um between the
-stacked descriptor SRAMs). f1 and f2
-were judged at global routing and not routed in detail. The clock figures
-are from the project's clock report on r7's final database with the
-hand-off SPEF of each corner, each corner in a session of its own. Sign-off
-figures are from the whole `signoff run` in both modes on r7
-(`runs/r7_route_finish.rst` and the excerpts in `runs/r7/`), and
-`runs/signoff.csv` holds r7's figures; the whole runs on r5 and r5g are in
-`runs/r5_first_routed.rst`.
+stacked descriptor SRAMs; its detailed routing stopped after two router
+iterations) and g1 (`make signoff` from a clean clone of ebcde8c to GDS,
+the hand-off views, the own checks and the whole sign-off run;
+`runs/g1_clean_pass.rst`). f1 was judged at global routing and not routed
+in detail. The clock figures are from the project's clock report on g1's
+final database with the hand-off SPEF of each corner, each corner in a
+session of its own. Sign-off
+figures are from the whole `signoff run` in both modes on g1
+(`runs/g1_clean_pass.rst` and the excerpts in `runs/g1/`), and
+`runs/signoff.csv` holds g1's figures; the whole runs on r7, r5 and r5g
+are in `runs/r7_route_finish.rst` and `runs/r5_first_routed.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, functional mode | slack >= 0 | +6.4 ps (whole sign-off run); -14.5 ps at 6 of 31,757 endpoints on r5g, before the repair rounds | r7, r5g |
-| hold at FF and TT, functional mode | slack >= 0 | +3.1 ps at FF, +10.9 ps at TT, +23.0 ps at SS (whole sign-off run); -12.1 ps at 67 endpoints at FF on r5g | r7, r5g |
-| hold in shift | slack >= 0 | +9.7, +5.5 and +2.0 ps at SS, TT and FF (whole sign-off run); -15.9 ps at 88 endpoints at FF on r5g | r7, r5g |
-| slew, capacitance, fanout | Liberty's limits | none over at any corner in either mode (worst slew 319.2 ps of 320, capacitance 22.67 of 23.04 fF); 31 slew and 7 capacitance pins over on r5g | r7, r5g |
-| clock pin slew | at most 60 ps at TT | 58.8 ps, 0 of 14,736 clock pins over (sign-off clocks check, 19 of 19 items); 77.6 ps at 14 ring_clk pins on r5g and r6, before the two far leaf buffers moved | r7, r6 |
-| hold repair before routing | | 12,492 buffers at a 5 ps margin (r3), 11,195 (f1), 11,491 (f2) | r3, f1, f2 |
+| setup at SS, functional mode | slack >= 0 | +6.7 ps (whole sign-off run; r7 +6.4 ps); -14.5 ps at 6 of 31,757 endpoints on r5g, before the repair rounds | g1, r7, r5g |
+| hold at FF and TT, functional mode | slack >= 0 | -5.8 ps at FF at 2 of 31,755 endpoints (reorder SRAM bank 9 `addr_in[1]`, and a free-list register at -0.3 ps), +9.8 ps at TT, +23.0 ps at SS (whole sign-off run); r7 met hold everywhere (+3.1 ps at FF) | g1, r7 |
+| hold in shift | slack >= 0 | +18.2 and +9.8 ps at SS and TT, -5.8 ps at FF at the same 2 endpoints (whole sign-off run) | g1 |
+| slew, capacitance, fanout | Liberty's limits | none over at any corner in either mode (worst slew 319.2 ps of 320, capacitance 20.48 of 23.04 fF) | g1 |
+| clock pin slew | at most 60 ps at TT | 75.6 ps at 3 of 14,736 clock pins, the worst at the `clk_half` reset synchronizer's first stage (sign-off clocks check, 17 of 19 items); 58.8 ps on r7 | g1, r7 |
+| hold repair before routing | | 12,492 buffers at a 5 ps margin (r3), 11,195 (f1), 11,491 (f2), 11,318 (g1) | r3, f1, f2, g1 |
 | north throughput, workload run | at least 100% | 100.00% | bench run workload |
 | cut-through latency | at most 7 clk_qtr cycles | 4 | bench run cut_through |
 | starting utilization | 56% | 56.42% | r1 floorplan check |
 | outline aspect | 1.0 to 1.3 | 1.001 (core 254.178 x 254.340 um) | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | r1 floorplan check |
-| placed instances | about 50,000 | 91,903 at NUM_QUEUES 8, before 12,492 hold buffers (r3); 106,886 with the trees and every repair (r6, r7) | r3, r7 |
-| clock skew within a domain | at most 80 ps | clk_core 98.9 / 74.9 ps, clk_half 23.0 / 21.0, clk_qtr 33.8 / 34.2, ring_clk 34.4 / 29.6 (SS / FF, extracted) | `make clocks` on r7 |
-| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 455.1 / 299.2 ps, clk_half 460.1 / 289.2, clk_qtr 492.6 / 325.8 (SS / FF, extracted) | `make clocks` on r7 |
-| crossing arrival difference | at most 80 ps | worst 96.7 (clk_in to clk_half), 111.2 (clk_in to clk_qtr), 96.5 and 117.9 (back) at SS; 59.5, 78.3, 59.4 and 82.3 at FF (extracted) | `make clocks` on r7 |
-| SLVT share | at most 35% | 0% of 106,886 cells | `make final-vt-share` on r7 |
-| four-state reset check | no control output unknown | 0 of 400 cycles unknown | CI, and r5's synthesized netlist |
-| scan shift through every chain | every chain flushes | 16 of 16 chains (11 of 1,099 to 1,100 flops on clk_core, 567 and 568 on clk_qtr, 669 and 670 on clk_half, 155 on clk_ring) | `make scan-flush` on r7's final netlist |
-| dividers | the divider rules of the specification | 23 of 23 checks | `make dividers` on r7's final netlist |
-| gate-level bench and power | every run passes | gatesim 24 of 24 items, power 4 of 4 (sign-off) | r7 |
-| static IR drop | at most 3% per rail | VDD 1.41%, VSS 1.69% at the workload's power (127.4 mW at TT, sign-off, fed over the M9 pins) | r7 |
-| routing on M1 to M7, power on M8 and M9 | | grid on M1, M2, M5, M6, M8, M9 built; global routing on M2 to M7 with no overflow (20.4% usage on r3, 20.5% on f2); the route finish of r7 took r6's 191 router violations to 1, the M4 spacing at a descriptor SRAM that r5 also kept, which the sign-off routing check reports (no open and no short in 110,044 nets) | r3, r7, f2 |
-| DRC, LVS, antennas | clean | DRC passes in the 136 of 676 windows that the deck drew (263 markers of M6.W.2 and V7.M7.EN.1 on r5, none since the grid repair; the flow now draws the stacks in 8 rows, checked on two clips only); LVS passes (metal traced to the cell pins; no device deck for the kit); antennas not applicable (no rules in the kit) | r7 |
-| structure, crossings, equivalence, SDC, exceptions | every item | pass (sign-off) | r7 |
+| placed instances | about 50,000 | 92,150 at NUM_QUEUES 8, before the trees and 11,318 hold buffers; 106,249 in the final database (r7: 106,886) | g1 |
+| clock skew within a domain | at most 80 ps | clk_core 82.6 / 74.4 ps, clk_half 27.9 / 26.2, clk_qtr 41.8 / 41.2, ring_clk 31.5 / 28.5 (SS / FF, extracted); r7 clk_core 98.9 ps at SS | `make clocks` on g1 |
+| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 455.4 / 310.9 ps, clk_half 468.8 / 297.1, clk_qtr 494.6 / 326.9 (SS / FF, extracted) | `make clocks` on g1 |
+| crossing arrival difference | at most 80 ps | worst 57.9 (clk_in to clk_half), 100.4 (clk_in to clk_qtr), 77.3 and 97.8 (back) at SS; 23.1, 65.5, 41.0 and 66.7 at FF (extracted) | `make clocks` on g1 |
+| SLVT share | at most 35% | 0% of 106,249 cells | `make final-vt-share` on g1 |
+| four-state reset check | no control output unknown | 0 of 400 cycles unknown | CI, and g1's synthesized netlist |
+| scan shift through every chain | every chain flushes | 16 of 16 chains (11 of 1,099 to 1,100 flops on clk_core, 567 and 568 on clk_qtr, 669 and 670 on clk_half, 155 on clk_ring) | `make scan-flush` on g1's final netlist |
+| dividers | the divider rules of the specification | 23 of 23 checks | `make dividers` on g1's final netlist |
+| gate-level bench and power | every run passes | gatesim 24 of 24 items, power 4 of 4 (sign-off) | g1 |
+| static IR drop | at most 3% per rail | VDD 1.80%, VSS 2.23% at the workload's power (127.4 mW at TT, sign-off, fed over the M9 pins), with the grid's stacks drawn in 8 rows (r7, repaired grid: 1.41% and 1.69%) | g1 |
+| routing on M1 to M7, power on M8 and M9 | | grid on M1, M2, M5, M6, M8, M9 built; global routing on M2 to M7 with no overflow (20.5% usage on g1); the route finish after the repair rounds left 336 router violations (98 shorts), all at x 6 to 9 um, y 35 to 39 um at the west edge, where hold buffers fill the rows to 95%; r7 had 1 | g1, r7 |
+| DRC, LVS, antennas | clean | DRC fails on 39 markers in 10 rules, all in that spot (136 of 676 windows drawn; the 8-row via stacks of the grid show no judged marker); LVS fails on 28 shorts in that spot (metal traced to the cell pins; no device deck for the kit); antennas not applicable (no rules in the kit) | g1 |
+| structure, crossings, equivalence, SDC, exceptions | every item | pass (sign-off) | g1 |
 
 ## Status
 
-The design is not signed off. The whole sign-off run on r7, in both modes
-at SS, TT and FF, ended in SIGNOFF FAIL: 25 checks pass, routing is open on
-the router's one M4 spacing at a descriptor SRAM (listed in
-`signoff/pending`), and slack failed only on its pending row for the
-shift-mode hold at FF, which had nothing under it: every setup and hold
-check passes (worst setup +6.4 ps at SS, worst hold +2.0 ps in shift at
-FF). That row was removed after the run (974e3d3), and `signoff run --only
-slack` on r7 with the rows of 974e3d3 reads slack PASS (42 of 42 items).
-Electrical, clocks (clock pin slew 58.8 ps at TT against 60), DRC, LVS, IR
-drop, gatesim and power pass. The project's own clock report on r7 still
-fails: clk_core skew, insertion delay of every tree and the crossing
-arrivals at SS, and one crossing direction at FF (listed in
-`signoff/pending`). r7 is r6's last repair round with the two far ring_clk
-leaf buffers moved (`make clock-eco`), the route finished by single router
-steps (`make route-finish`, 83 minutes from 194 violations to 1), the grid
-repair, fill and GDS; it was made by the scripts of c682541, from a
-database that the repair chain of 93ea663 made on r5. The flow of main
-(f1's changes, and 1 um between the stacked descriptor SRAMs since
-bfa4759) has been run from the floorplan through global routing (f2: no
-overflow, setup +3.6 ps on the global routes; two router iterations
-since) and not yet routed to the end, so no single `make signoff` from a clean checkout has produced this
-result. Figures in this README come from commits up to the head of main,
-on the runs that each row names.
+The design is not signed off. Run g1 is the first `make signoff` from a
+clean clone (commit ebcde8c, RTL of the freeze commit d372134, 12 threads,
+3 h 54 min on this machine): it built every result from synthesis to GDS
+and the hand-off views, ran every own check and then the whole sign-off run
+in both modes at SS, TT and FF, which ended in SIGNOFF FAIL: 22 checks
+pass; drc, lvs, slack and clocks fail, and routing is open on its pending
+row (`runs/g1_clean_pass.rst`, `runs/g1/`). Every routing, DRC and LVS miss
+lies in one spot at the west edge (x 6 to 9 um, y 35 to 40 um), where the
+hold buffers of the `south_rx` receive paths fill the cell rows to 95%: the
+route finish left 336 router violations there (98 shorts), the DRC deck 39
+judged markers in 10 rules and LVS 28 shorts. Hold misses at FF by 5.8 ps
+at 2 of 31,755 endpoints in each mode (reorder SRAM bank 9's address, and
+a free-list register at -0.3 ps), and clock pin slew at TT is 75.6 ps at 3
+of 14,736 clock pins (limit 60). Setup (+6.7 ps at SS), electrical, IR
+drop (2.23%), power, gatesim and the rest pass. The project's clock report
+fails at SS (clk_core skew 82.6 ps, every insertion over its cap, two
+crossing directions at 100.4 and 97.8 ps) and passes every check at FF.
+Each miss has its row and figure in `signoff/pending`; the rows of drc,
+lvs, slack and clocks were written after the run, and no sign-off run has
+been made with them. Figures in this README come from commits up to the
+head of main, on the runs that each row names.
 
 Closed:
 - The full-size RTL (NUM_QUEUES 8) passes all twelve bench runs, with
@@ -102,99 +105,84 @@ Closed:
   and 20 of 20 in control logic. RTL freeze is declared below.
 - The four-state reset check passes on the synthesized netlist and runs in
   CI.
-- The flow runs from synthesis through the clock trees, timing repair one
-  corner at a time, global and detailed routing, fill, GDS and the hand-off
-  views (`make final handoff`). Every stage before the repair rounds on the
-  routed database has run on the frozen RTL (r3 to r5), and the grid repair
-  stage on r5's final database (r5g).
+- `make signoff` builds every result from a clean checkout to GDS, the
+  hand-off views (LEF, Liberty and SPEF at SS and FF, each corner in a
+  session of its own, netlist, SDCs, crossing report), the timing reports
+  and the layout picture, runs the own checks and then the whole sign-off
+  run (run g1). At 12 threads: synthesis to global routing 17 minutes, the
+  router's first two iterations 45 minutes (42.8 GB), the sign-off
+  extraction and the six repair rounds 12 minutes, the route finish 90
+  minutes (44.0 GB), fill and GDS 1.5 minutes, the views, reports, picture
+  and own checks 16 minutes, the sign-off run 52 minutes.
 - Whole sign-off runs in both modes, at SS, TT and FF, were made on r5,
-  r5g and r7. On r7 they pass size, design, bench, coverage, mutants,
+  r5g, r7 and g1. On g1 they pass size, design, bench, coverage, mutants,
   equiv, rtl, structure, crossings, goals, gatesim, power, IR drop,
-  placement, grid, macros, LVS, DRC, parasitics, corners, electrical,
-  clocks, sdc, constrained and exceptions; antenna, levels, faults, lock,
-  frozen, rebuilt and record (written, not compared, with `--record`) are
-  not applicable. `runs/signoff.csv` holds r7's figures.
-- Sign-off timing on a routed result: on r7 every setup and hold check
-  passes in both modes at SS, TT and FF (worst setup +6.4 ps at SS, worst
-  hold +2.0 ps in shift at FF), with no slew or capacitance pin over its
-  limit and clock pin slew at TT within 60 ps (58.8 ps). The repair rounds
-  on the routed database (`flow/eco.tcl`), which time the wires from the
-  sign-off extraction, took r5g's 6 setup and 172 hold endpoints and its 31
-  slew and 7 capacitance pins to none; the far ring_clk leaf buffers, moved on the
-  routed database (`make clock-eco`), took the clock pin slew from 77.6 to
-  58.8 ps and the shift-mode hold at FF from -4.7 to +2.0 ps.
-- A detailed route that stopped with violations can be finished in single
-  router steps that keep the wires (`make route-finish`,
-  `runs/r7_route_finish.rst`): on r7 it took 194 violations to 1 in 83
-  minutes at 8 threads. Its first two steps visit every region (59
-  minutes, as the router's own first two iterations did on e3c); the rest
-  repair only where violations are, and the stage stops once they stop
-  falling. The detailed routing stage can now stop after a given iteration
-  (`FLOW_ROUTE_ITERATIONS`), for the route finish to take on.
-- The power grid's via stacks no longer break M6.W.2 and V7.M7.EN.1 (263
-  markers on r5, none on r5g and r7 in the 136 of 676 windows that the deck
-  drew),
-  through a repair stage on the routed database (`make grid-repair`). The
-  flow now has pdngen draw each stack in 8 rows, which the deck passed on
-  two clips of r5's pin database; the IR drop of that grid and a whole DRC
-  run on it are open.
-- The flow of 24de0c5 (MAC pins spread along the west edge, `scan_clk`
-  repeated to the ring mux, scan control nets seen by the slew repair, tree
-  buffers moved to far registers, 8-row via stacks) was judged at global
-  routing on r5's macro placement (f1): no slew pin (11 on r4), hold at FF
-  -10.4 ps (-15.1), 11 clock pins over 60 ps at TT (20), 11,195 hold
-  buffers (12,492), no overflow. A clean clone of 24de0c5 ran `make` from
-  synthesis to global routing in about 40 minutes at 4 threads and gave the same
-  clock tree database bit for bit and the same figures.
+  placement, grid, macros, parasitics, corners, electrical, sdc,
+  constrained and exceptions; antenna, levels, faults, lock, frozen,
+  rebuilt and record (written, not compared, with `--record`) are not
+  applicable. `runs/signoff.csv` holds g1's figures. r7 (made from r5's
+  database over several runs) also passed slack, clocks, DRC and LVS, with
+  one router violation left.
+- The repair rounds on the routed database (`flow/eco.tcl`) time the wires
+  from the sign-off extraction of the router's first two iterations. On g1
+  they took setup at SS from -8.6 to +6.7 ps (sign-off, after the route
+  finish) with 25 slew and 9 capacitance pins over to none, and hold at FF
+  from -9.8 (func) and -17.6 ps (shift) to -5.8 ps at 2 endpoints.
+- A detailed route that stopped with violations is finished in single
+  router steps that keep the wires (`flow/route_finish.tcl`): on r7 it
+  took 194 violations to 1, and on g1 16,780 to 336 in 20 steps (the
+  last 12 steps at 336 or 337, all in the hotspot above).
+- The power grid with each M5 to M8 via stack drawn in 8 rows passes IR
+  drop (VDD 1.80%, VSS 2.23%) and leaves no judged DRC marker in the 136
+  drawn windows (g1); M6.W.2 and V7.M7.EN.1, which r5's taller stacks
+  broke, are gone.
+- `clk_in` is drawn on its M5 track at M5's width (g1: the pin check
+  before the route finish found nothing to redraw); f2's first route
+  finish had stopped on DRT-0206 at the 48 nm pin drawn between two
+  tracks (`runs/f2_main_flow.rst`).
 - The project's own checks exist and were each seen to fail on a bad input:
   clock skew, insertion and crossing arrivals at SS and FF with the
   crossing report (`make clocks`), the scan shift simulation through all 16
   chains (`make scan-flush`), the divider simulation (`make dividers`), the
   floorplan, utilization and scan check, the SLVT share and the four-state
   reset check. `make signoff` runs them all with the sign-off command. On
-  r7 the scan flush, dividers and SLVT share pass, and the clock check
-  fails (below); the four-state check passes on the synthesized netlist
-  (CI) and the floorplan check on r5's placement.
+  g1 the floorplan check, SLVT share, four-state check, scan flush and
+  dividers pass, and the clock check fails at SS (below).
 
 Open (the sign-off and project misses among these have their rows and
 figures in `signoff/pending`):
-- No single `make signoff` from a clean checkout has produced a routed,
-  signed-off result: r7 came from r5's database through the repair chain,
-  the clock move and the route finish, made by commits 93ea663 to c682541
-  over several runs. The flow of main (f1's changes, 1 um between the
-  stacked descriptor SRAMs) reaches global routing with no overflow and
-  setup +3.6 ps (f2); its detailed route and repair chain have not run to
-  the end. f2's detailed routing was stopped after iteration 1
-  (`FLOW_ROUTE_ITERATIONS=1`, 8,259 router violations, 97 minutes), so
-  that a later route finish can take it on.
-- The router left 1 violation on r5 after all 64 iterations and 1 on r7
-  after the route finish, the same M4 spacing between the two abutting
-  descriptor SRAMs, which the sign-off routing check reports (routing
-  OPEN). The macro placement now leaves 1 um between them (bfa4759),
-  which the macro placement stage ran with (f2) but no detailed route has
-  checked.
-- Hold repair spends about 12,500 buffers (r3), and 11,195 with the MAC
-  pins spread along the west edge (f1), 3,552 of them still in the channel
-  between the south macro row and the west edge, beside the `south_rx`
-  receive registers. On f1's tree those registers are clocked within 8 ps
-  of the clk_qtr mean arrival that the input delays count from, and their
-  input paths miss hold by about 25 ps at FF before repair, from the late
-  derate on the unshared part of the tree, the uncertainty and the hold
-  time against one input buffer (`runs/f1_pins_and_controls.rst`).
-  Clocking them about 25 ps early, within the port register bound of the
-  clock check, is the next step; hanging their leaf buffers one level up
-  slowed the whole clk_qtr tree and was not kept. A tree that met every
-  crossing limit on the tree estimate and saved 3,221 buffers (run c10 in
-  `runs/c1_c8_clock_trees.rst`) overflowed global routing beside the packed
-  pins, so it was not taken.
-- On r7's extracted wires (as on r5) the clk_qtr flops are clocked up to
-  117.9 ps after the clk_core flops at SS (82.3 ps at FF), every tree is
-  over its insertion cap at SS (455.1 to 492.6 ps), and the clk_core skew
-  is 98.9 ps at SS, from a local ingress skid register at 356.2 ps to the
-  clock pin of reorder SRAM bank 8 at 455.1 ps. At FF every figure but the
-  clk_qtr to clk_core crossings is within its limit.
-  About 100 ps of the insertion lies before the divider tap and 40 ps in
-  the two delay buffers behind it.
+- The hold buffer hotspot at the west edge. Hold repair spends 11,318
+  buffers on g1 (about 12,500 on r3), most on the `south_rx` input paths,
+  whose receive registers are clocked within 8 ps of the clk_qtr mean
+  arrival that the input delays count from (`runs/f1_pins_and_controls.rst`).
+  On g1's routed database 996 of the 1,245 cells at x 0 to 10 um, y 30 to
+  45 um are hold buffers, and the rows at x 5 to 10 um, y 35 to 40 um are
+  95% full; the router's 336 violations, the 39 judged DRC markers and the
+  28 LVS shorts all lie there. Clocking those registers about 25 ps early,
+  within the port register bound of the clock check, or spreading the hold
+  buffers before routing, is the next step. A tree that met every crossing
+  limit on the tree estimate and saved 3,221 buffers (run c10 in
+  `runs/c1_c8_clock_trees.rst`) overflowed global routing beside the
+  packed pins, so it was not taken.
+- Hold at FF: -5.8 ps at reorder SRAM bank 9's `addr_in[1]` and -0.3 ps at
+  a free-list register, in both modes, after the route finish that
+  followed the hold round (which had left +5.0 ps with its new wires
+  estimated).
+- Clock pin slew at TT: 75.6 ps at 3 clock pins, the worst at the
+  `clk_half` reset synchronizer's first stage (`u_half_reset`); its leaf
+  buffer's distance has not been read.
+- The clock trees at SS (g1, extracted): clk_core skew 82.6 ps, from a
+  reorder buffer register at 372.8 ps to reorder SRAM bank 8's clock pin at
+  455.4 ps; insertion 455.4 ps on clk_in, 468.8 on clk_half and 494.6 on
+  clk_qtr; crossings clk_in to clk_qtr 100.4 ps and back 97.8 ps. The
+  BUFx12f SRAM clock buffers took the skew from 98.9 ps (r7) to 82.6 ps.
+  Traced on the tree estimate (`runs/g1_clean_pass.rst`), the divided trees
+  start their tree top about 130 ps after the core tree's (divider flop,
+  inverter, mux and root buffer, then 54 to 62 ps of wire from the clock
+  generator at the south edge to the tree tops), and their flops are
+  clocked about 100 ps after the core flops, although the core tree
+  carries two delay buffers (40.6 ps) that the plan does not have. Every
+  figure is within its limit at FF.
 - The placed instance count is well over the planned 50,000 at the smallest
   accepted queue count, and dropping inferred clock gates added about
   16,000 cells.
@@ -213,10 +201,10 @@ figures in `signoff/pending`):
   section counts, the waiting section's beats and the accepted and
   window-drop counters at each step; it passes and both mutants still
   survive.
-- Detailed routing of the block takes about 5 hours and 40 GB from global
-  routes, and about 30 minutes and 40 GB for each router pass that visits
-  every region, so two detailed routes cannot run side by side on this
-  machine.
+- Detailed routing of the block takes 40 to 44 GB at 12 threads (g1), so
+  two detailed routes cannot run side by side on this machine; the
+  router's own schedule of 64 iterations took 4 h 50 min at 8 threads on
+  r5.
 
 ## RTL freeze
 
