@@ -303,7 +303,9 @@ levels, faults and record not applicable (record wrote 15 figures to
 Electrical (no slew, capacitance or fanout pin over its limit), IR drop
 (2.23%, 15.6 mV, at 127.4 mW of the workload run) and power pass. The
 pending rows of these items were written after the run, so the run's
-verdict stays SIGNOFF FAIL; no run has been made with them.
+verdict stays SIGNOFF FAIL. ``signoff run --only drc,lvs,slack,clocks -j 8``
+on g1 with those rows (30 minutes) read all four OPEN, each failing item on
+its row, with the same figures.
 
 All routing, DRC and LVS misses lie in the one hotspot of hold buffers,
 and the hold and clock slew misses are at 2 endpoints and 3 clock pins.

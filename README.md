@@ -95,8 +95,9 @@ drop (2.23%), power, gatesim and the rest pass. The project's clock report
 fails at SS (clk_core skew 82.6 ps, every insertion over its cap, two
 crossing directions at 100.4 and 97.8 ps) and passes every check at FF.
 Each miss has its row and figure in `signoff/pending`; the rows of drc,
-lvs, slack and clocks were written after the run, and no sign-off run has
-been made with them. Figures in this README come from commits up to the
+lvs, slack and clocks were written after the whole run, whose verdict
+stays FAIL, and `signoff run --only drc,lvs,slack,clocks` on g1 with them
+reads all four OPEN (every failing item on its row). Figures in this README come from commits up to the
 head of main, on the runs that each row names.
 
 Closed:
