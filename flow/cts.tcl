@@ -340,6 +340,63 @@ foreach net [$block getNets] {
 }
 puts "flow: $moved_drivers tree buffers moved to their registers"
 
+# Give a leaf's far registers a buffer of their own, driven from the net
+# above the leaf. The builder can put a few registers in the cluster of a
+# group far from them: on run g1 a clk_half leaf buffer at (226.7, 125.0) um
+# clocked 20 registers within 17 um and the clk_half reset synchronizer's
+# two flops and one more register about 82 um south, whose clock pins saw
+# 75.6 ps of slew at TT (limit 60). Registers over 50 um from their leaf
+# buffer, when they are fewer than half of its registers, move to a copy
+# of that buffer at their centre.
+set split_distance [expr {50 * $micron}]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set parent [[$buffer findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  lassign [$buffer getLocation] x y
+  set registers 0
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    incr registers
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) > $split_distance} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far] || 2 * [llength $far] >= $registers} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_far]
+  set copy_net [odb::dbNet_create $block [$net getName]_far]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set centre_x [expr {$sum_x / [llength $far]}]
+  set centre_y [expr {$sum_y / [llength $far]}]
+  $copy setLocation $centre_x $centre_y
+  $copy setPlacementStatus PLACED
+  puts [format "flow: %s: %d of its %d registers, about %.0f um away, moved to %s" [$buffer getName] \
+    [llength $far] $registers [expr {double(abs($centre_x - $x) + abs($centre_y - $y)) / $micron}] [$copy getName]]
+  incr split_count
+}
+puts "flow: $split_count leaf buffers copied for their far registers"
+
 # Legalize the tree buffers, and put them on the supplies
 detailed_placement
 global_connect
