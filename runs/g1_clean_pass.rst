@@ -313,3 +313,39 @@ The next pass needs the receive registers clocked earlier or the hold
 buffers spread before routing, the route finish's hold round to leave a
 margin against the route finish's changes, and the clk_half reset
 synchronizer's leaf buffer checked for distance.
+
+After the run: the far clk_half registers
+=========================================
+
+The three clock pins over the slew limit at TT are the ``clk_half`` reset
+synchronizer's two flops (``u_half_reset``, at about (229, 43) um) and one
+beat buffer register beside them, which the tree builder put in the
+cluster of ``clkbuf_leaf_44_clk_half`` at (226.7, 125.0) um with 20
+registers within 17 um of it (read from g1's final database). The tree
+stage now gives registers over 50 um from their leaf buffer, when they are
+fewer than half of its registers, a copy of that buffer at their centre,
+driven from the net above the leaf (3a660fa). Run on g1's ``3_place`` alone
+(tree stage only, 8 threads), it split that one leaf and no other, and the
+project's clock report on the tree estimate (SS, functional mode) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - g1's tree
+     - with the split
+   * - worst clk_half register clock pin slew
+     - 75.2 ps (``u_half_reset.first_stage_n``)
+     - 38.5 ps
+   * - clk_half skew
+     - 28.3 ps
+     - 18.3 ps
+   * - clk_half insertion
+     - 493.8 ps
+     - 483.8 ps
+   * - clk_half to clk_in crossing
+     - 87.8 ps
+     - 85.6 ps
+
+Every other figure of the report is the same. The split has not been
+through the repairs, routing or sign-off.

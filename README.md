@@ -169,9 +169,15 @@ figures in `signoff/pending`):
   a free-list register, in both modes, after the route finish that
   followed the hold round (which had left +5.0 ps with its new wires
   estimated).
-- Clock pin slew at TT: 75.6 ps at 3 clock pins, the worst at the
-  `clk_half` reset synchronizer's first stage (`u_half_reset`); its leaf
-  buffer's distance has not been read.
+- Clock pin slew at TT: 75.6 ps at 3 clock pins on g1, the worst at the
+  `clk_half` reset synchronizer's first stage (`u_half_reset`), whose two
+  flops and one more register the tree builder had put in the cluster of
+  a leaf buffer 82 um north of them. The tree stage now gives such far
+  registers a copy of their leaf buffer at their centre (3a660fa); on g1's
+  placement (tree estimate, SS) that took the worst clk_half register
+  clock pin slew from 75.2 to 38.5 ps, clk_half skew from 28.3 to 18.3 ps
+  and left every other figure of the clock report as it was. It has not
+  been routed or signed off.
 - The clock trees at SS (g1, extracted): clk_core skew 82.6 ps, from a
   reorder buffer register at 372.8 ps to reorder SRAM bank 8's clock pin at
   455.4 ps; insertion 455.4 ps on clk_in, 468.8 on clk_half and 494.6 on
