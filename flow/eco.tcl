@@ -17,6 +17,12 @@ set repair $::env(FLOW_ECO_REPAIR)
 set margin $::env(FLOW_ECO_MARGIN)
 set spef $::env(FLOW_ECO_SPEF)
 set route $::env(FLOW_ECO_ROUTE)
+# Margin in percent under the slew and capacitance limits that the setup
+# round's electrical repair keeps (FLOW_ECO_DESIGN_MARGIN, 0 unless given)
+set design_margin 0
+if {[info exists ::env(FLOW_ECO_DESIGN_MARGIN)]} {
+  set design_margin $::env(FLOW_ECO_DESIGN_MARGIN)
+}
 if {![file exists $spef]} {
   error "flow: eco: no parasitics at $spef"
 }
@@ -90,7 +96,7 @@ if {!$needed && ($route == 0 || [llength $unrouted] == 0)} {
     dict for {port value} $held {
       unset_case_analysis [get_ports $port]
     }
-    repair_design
+    repair_design -slew_margin $design_margin -cap_margin $design_margin
     dict for {port value} $held {
       set_case_analysis $value [get_ports $port]
     }

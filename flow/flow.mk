@@ -39,7 +39,7 @@ global: $(FLOW_RESULTS)/3_1_global.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_2_route.odb
-eco: $(FLOW_RESULTS)/5_9_eco_route.odb
+eco: $(FLOW_RESULTS)/5_16_eco2_route.odb
 final: $(FLOW_RESULTS)/final.gds
 flow-report: $(FLOW_REPORTS)/timing.rpt
 
@@ -133,12 +133,13 @@ $(ECO_PARASITICS)/%/parasitics/SS.spef: $(FLOW_RESULTS)/%.odb signoff/deodar_uls
 
 # Arguments: stage, stage before, mode, corner, repair, margin in ps, routed
 # stage whose extraction the round reads, sign-off corner of that
-# extraction, and 1 to route
+# extraction, 1 to route, and the margin in percent under the slew and
+# capacitance limits of a setup round (0 unless given)
 define eco_stage
 $(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(2).odb $(ECO_PARASITICS)/$(7)/parasitics/SS.spef flow/eco.tcl flow/eco_reroute_pins.txt flow/common.tcl constraints/$(3).sdc
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@echo "flow: eco, $(5) in $(3) at $(4), $(2) to $(1)"
-	set -o pipefail; $(FLOW_TIME) env FLOW_ECO_MODE=$(3) FLOW_ECO_CORNER=$(4) FLOW_ECO_REPAIR=$(5) FLOW_ECO_MARGIN=$(6) \
+	set -o pipefail; $(FLOW_TIME) env FLOW_ECO_MODE=$(3) FLOW_ECO_CORNER=$(4) FLOW_ECO_REPAIR=$(5) FLOW_ECO_MARGIN=$(6) FLOW_ECO_DESIGN_MARGIN=$(or $(10),0) \
 	  FLOW_ECO_SPEF=$(ECO_PARASITICS)/$(7)/parasitics/$(8).spef FLOW_ECO_ROUTE=$(9) FLOW_ECO_FROM=$(2) FLOW_ECO_TO=$(1) \
 	  $(FLOW_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
 endef
@@ -154,11 +155,28 @@ $(eval $(call eco_stage,5_8_eco_shift_typ,5_7_eco_func_typ,shift,typ,hold,2,5_2_
 # 9 minutes each; what is left is reported by sign-off's routing check.
 $(eval $(call finish_stage,5_9_eco_route,5_8_eco_shift_typ,20))
 
+# Second pass of repair rounds, on the sign-off extraction of the route
+# finish. The route finish moves wires that the first rounds timed: on run
+# h1 it left 8 pins over the slew limit and 1 over its capacitance limit at
+# SS, and hold at FF at -0.9 ps (func) and -1.8 ps (shift) at 3 endpoints,
+# after the first rounds had met hold with 12 ps on new wires estimated.
+# These rounds repair what the route finish left, the setup round with a
+# 10% margin under the slew and capacitance limits, and their own route
+# finish routes the few nets they change. A round with nothing to repair
+# changes nothing, and the route finish then only checks the database.
+$(eval $(call eco_stage,5_10_eco2_func_slow,5_9_eco_route,func,slow,setup,5,5_9_eco_route,SS,0,10))
+$(eval $(call eco_stage,5_11_eco2_func_fast,5_10_eco2_func_slow,func,fast,hold,6,5_9_eco_route,FF,0))
+$(eval $(call eco_stage,5_12_eco2_shift_fast,5_11_eco2_func_fast,shift,fast,hold,6,5_9_eco_route,FF,0))
+$(eval $(call eco_stage,5_13_eco2_shift_slow,5_12_eco2_shift_fast,shift,slow,hold,2,5_9_eco_route,SS,0))
+$(eval $(call eco_stage,5_14_eco2_func_typ,5_13_eco2_shift_slow,func,typ,hold,2,5_9_eco_route,TT,0))
+$(eval $(call eco_stage,5_15_eco2_shift_typ,5_14_eco2_func_typ,shift,typ,hold,2,5_9_eco_route,TT,0))
+$(eval $(call finish_stage,5_16_eco2_route,5_15_eco2_shift_typ,20))
+
 # Fill, then stream the GDS through the ORFS rule, from a DEF in its results
 # folder so that the layer file finds the LEF views. ROUTED names the routed
 # stage that the finish takes: the route finish after the repair rounds,
 # or a stage of the repairs of an older routed database below.
-ROUTED ?= 5_9_eco_route
+ROUTED ?= 5_16_eco2_route
 $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/$(ROUTED).odb flow/finish.tcl flow/common.tcl
 	@mkdir -p $(FLOW_LOGS) $(ORFS_RESULTS)
 	@echo "flow: finish, $(ROUTED) to final"
