@@ -39,7 +39,7 @@ global: $(FLOW_RESULTS)/3_1_global.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_2_route.odb
-eco: $(FLOW_RESULTS)/5_16_eco2_route.odb
+eco: $(FLOW_RESULTS)/5_17_eco2_route.odb
 final: $(FLOW_RESULTS)/final.gds
 flow-report: $(FLOW_REPORTS)/timing.rpt
 
@@ -170,13 +170,21 @@ $(eval $(call eco_stage,5_12_eco2_shift_fast,5_11_eco2_func_fast,shift,fast,hold
 $(eval $(call eco_stage,5_13_eco2_shift_slow,5_12_eco2_shift_fast,shift,slow,hold,2,5_9_eco_route,SS,0))
 $(eval $(call eco_stage,5_14_eco2_func_typ,5_13_eco2_shift_slow,func,typ,hold,2,5_9_eco_route,TT,0))
 $(eval $(call eco_stage,5_15_eco2_shift_typ,5_14_eco2_func_typ,shift,typ,hold,2,5_9_eco_route,TT,0))
-$(eval $(call finish_stage,5_16_eco2_route,5_15_eco2_shift_typ,20))
+
+# Wires taken off around the pins in flow/route_access_pins.txt, at which a
+# route finish stopped with DRT-1231 (flow/route_access.tcl), before the
+# route finish of the second pass
+$(FLOW_RESULTS)/5_16_pin_access.odb: $(FLOW_RESULTS)/5_15_eco2_shift_typ.odb flow/route_access.tcl flow/route_access_pins.txt flow/common.tcl
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: pin access, 5_15_eco2_shift_typ to 5_16_pin_access"
+	set -o pipefail; $(FLOW_TIME) env FLOW_ACCESS_FROM=5_15_eco2_shift_typ FLOW_ACCESS_TO=5_16_pin_access $(FLOW_OPENROAD) flow/route_access.tcl 2>&1 | tee $(FLOW_LOGS)/5_16_pin_access.log
+$(eval $(call finish_stage,5_17_eco2_route,5_16_pin_access,20))
 
 # Fill, then stream the GDS through the ORFS rule, from a DEF in its results
 # folder so that the layer file finds the LEF views. ROUTED names the routed
 # stage that the finish takes: the route finish after the repair rounds,
 # or a stage of the repairs of an older routed database below.
-ROUTED ?= 5_16_eco2_route
+ROUTED ?= 5_17_eco2_route
 $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/$(ROUTED).odb flow/finish.tcl flow/common.tcl
 	@mkdir -p $(FLOW_LOGS) $(ORFS_RESULTS)
 	@echo "flow: finish, $(ROUTED) to final"

@@ -227,8 +227,11 @@ violations stop falling. A second pass of the same rounds
 (`5_10_eco2_func_slow` to `5_15_eco2_shift_typ`) times the sign-off
 extraction of `5_9_eco_route` and repairs what the route finish left
 (the setup round keeps 10% under the slew and capacitance limits, the
-hold rounds at FF 6 ps), and its own route finish (`5_16_eco2_route`)
-routes the nets that it changed, before fill. The power grid draws each M5 to M8 via stack in 8 rows;
+hold rounds at FF 6 ps), and its own route finish (`5_17_eco2_route`)
+routes the nets that it changed, before fill. Ahead of that route finish,
+`5_16_pin_access` takes the wires off the nets around each pin listed in
+`flow/route_access_pins.txt`, at which a route finish stopped with no
+access point (DRT-1231), so that they are routed again. The power grid draws each M5 to M8 via stack in 8 rows;
 `make grid-repair` repairs the taller stacks of databases drawn before that
 limit (runs r5g, r6 and r7), and is not part of the chain. Two more stages
 serve an older or unfinished routed database and are not part of the
