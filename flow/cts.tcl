@@ -4,6 +4,32 @@ source flow/common.tcl
 open_stage 3_place
 set block [ord::get_db_block]
 
+# The flavor of every cell of the clock paths: the tree buffers, the port
+# and root buffers, the clock gates, the SRAM tap buffers, the scan_clk
+# repeaters and the two clock muxes. FLOW_TREE_FLAVOR gives it, L (LVT)
+# unless given, or SL (SLVT). On rel1's placement (tree estimate at SS on
+# 4_cts, runs/rel1_release.rst) the LVT tree put the latest clk_in, clk_half
+# and clk_qtr sinks at 398.6, 400.8 and 411.4 ps, and the SLVT one at 345.9,
+# 346.7 and 357.1 ps. The tree holds about 600 of some 100,000 cells, well
+# inside the specification's 35% SLVT share. Timing repair keeps SLVT out of
+# the logic.
+set tree_flavor L
+if {[info exists ::env(FLOW_TREE_FLAVOR)] && $::env(FLOW_TREE_FLAVOR) ne ""} {
+  set tree_flavor $::env(FLOW_TREE_FLAVOR)
+}
+if {$tree_flavor ni {L SL}} {
+  error "FLOW_TREE_FLAVOR is $tree_flavor, not L or SL"
+}
+puts "flow: clock cells of flavor $tree_flavor"
+proc tree_master {name} {
+  set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$::tree_flavor]
+  if {$master eq "NULL"} {
+    error "no clock cell ${name}_ASAP7_75t_$::tree_flavor"
+  }
+  return $master
+}
+unset_dont_use [lmap name {BUFx24 BUFx16f BUFx12f BUFx4f ICGx8DC} {format %s_ASAP7_75t_%s $name $tree_flavor}]
+
 # Time clock wires on M5, where the tree is routed. The platform's default
 # clock wire is about three times as resistive and overstates insertion.
 set_wire_rc -clock -layer M5
@@ -71,6 +97,12 @@ $core_mux setLocation [expr {([$core_box xMin] + [$core_box xMax]) / 2}] [expr {
 $core_mux setPlacementStatus PLACED
 lassign [pin_point ring_clk] ring_x ring_y
 set ring_mux [clock_cell u_clock_generator.u_ring_mux.u_cell]
+foreach mux [list $core_mux $ring_mux] {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] {} function
+  if {[[tree_master $function] getName] ne [[$mux getMaster] getName]} {
+    $mux swapMaster [tree_master $function]
+  }
+}
 $ring_mux setLocation $ring_x [expr {[$core_box yMax] - 3 * $row_height}]
 $ring_mux setPlacementStatus PLACED
 
@@ -93,7 +125,7 @@ foreach iterm [$scan_clk_tree getITerms] {
 if {[llength $ring_scan_pin] != 1} {
   error "expected the ring mux on the scan_clk port buffer's net, found [llength $ring_scan_pin] pins"
 }
-set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set repeater_master [tree_master BUFx12f]
 set repeater_count 3
 lassign [$scan_clk_buffer getLocation] from_x from_y
 lassign [$ring_mux getLocation] to_x to_y
@@ -119,9 +151,9 @@ puts "flow: scan_clk repeated $repeater_count times on its way to the ring mux"
 # Buffer the clk_in and ring_clk ports at their pins. The clk_in buffer
 # drives the trunk to the core mux.
 set port_buffers {}
-foreach {port y master} [list clk_in [expr {[$core_box yMin] + $row_height}] BUFx12f_ASAP7_75t_L \
-                           ring_clk [expr {[$core_box yMax] - 2 * $row_height}] BUFx4f_ASAP7_75t_L] {
-  set port_master [[ord::get_db] findMaster $master]
+foreach {port y master} [list clk_in [expr {[$core_box yMin] + $row_height}] BUFx12f \
+                           ring_clk [expr {[$core_box yMax] - 2 * $row_height}] BUFx4f] {
+  set port_master [tree_master $master]
   set port_net [[$block findBTerm $port] getNet]
   set inner_net [odb::dbNet_create $block ${port}_buffered]
   $inner_net setSigType CLOCK
@@ -141,7 +173,7 @@ foreach {port y master} [list clk_in [expr {[$core_box yMin] + $row_height}] BUF
 # Drive the ring clock from a strong buffer beside its mux. The AO22 mux
 # cell alone would drive the wire to the tree's first buffer with a slow
 # edge. The core mux drives the root buffer of its tree, right beside it.
-set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set root_master [tree_master BUFx16f]
 set clock_cells [concat [list $core_mux $ring_mux] $port_buffers $scan_clk_repeaters]
 foreach {mux net_name} {u_ring_mux clk_ring} {
   set inst [clock_cell u_clock_generator.$mux.u_cell]
@@ -167,12 +199,13 @@ foreach inst $clock_cells {
   $inst setPlacementStatus FIRM
 }
 
-# Build the trees from LVT buffers. Clusters of up to 40 registers within
+# Build the trees from the buffers of the tree's flavor. Clusters of up to 40 registers within
 # 60 um and BUFx24 at every level above them gave the core registers 400 ps
 # at SS on the tree estimate, against 421 to 444 ps with clusters of 30
 # within 50 um, BUFx16f levels or a BUFx16f leaf.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
+set tree_buffer [[tree_master BUFx24] getName]
+clock_tree_synthesis -root_buf $tree_buffer -tree_buf $tree_buffer \
+  -buf_list [lmap name {BUFx24 BUFx16f BUFx12f} {[tree_master $name] getName}] -sink_clustering_buffer [[tree_master BUFx12f] getName] \
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 80
 
@@ -216,7 +249,7 @@ proc leaf_nets {root} {
 # register is then clocked a gate delay in place of a buffer delay from the
 # core registers of its region. The first leaf of each clock reuses the
 # gate of the RTL; the others get copies with its enable and test enable.
-set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gate_master [tree_master ICGx8DC]
 set divided_domain [dict create]
 foreach domain {clk_half clk_qtr} {
   foreach entry $divided_pins($domain) {
@@ -292,7 +325,7 @@ foreach domain {clk_half clk_qtr} {
 # once the tree can be timed.
 set leaves [leaf_nets $core_root]
 puts "flow: clk_core has [llength $leaves] register leaf nets"
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffer_master [tree_master BUFx12f]
 proc place_beside_driver {buffer net} {
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
   $buffer setLocation $x [expr {$y + round(0.54 * [[ord::get_db_block] getDbUnitsPerMicron])}]
