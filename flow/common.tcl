@@ -39,11 +39,21 @@ proc read_constraints {file} {
   }
 }
 
-# Open the previous stage with timing views, constraints and wire models
-proc open_stage {name {constraints constraints/func.sdc} {corners {slow fast}}} {
+# Open the previous stage with timing views, constraints and wire models.
+# A routed stage's extraction (parasitics, a SPEF file) is read ahead of the
+# constraints, as sign-off reads it: the port delays hang on the mean clock
+# arrival (at_mean_arrival), which is taken when the constraints are read.
+# On run rel1's final database, shift mode read with the constraints first
+# took its reference at 292.6 ps and met hold at ring_in_data[50] by
+# 56.2 ps at FF; read after the extraction, it took 213.2 ps and missed by
+# 23.1 ps, as sign-off did.
+proc open_stage {name {constraints constraints/func.sdc} {corners {slow fast}} {parasitics {}}} {
   global platform results
   read_corners $corners
   read_db $results/$name.odb
+  if {$parasitics ne ""} {
+    read_spef $parasitics
+  }
   read_constraints $constraints
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL}

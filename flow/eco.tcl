@@ -29,9 +29,8 @@ if {![file exists $spef]} {
 if {$repair ni {setup hold}} {
   error "flow: eco: FLOW_ECO_REPAIR is $repair, not setup or hold"
 }
-open_stage $::env(FLOW_ECO_FROM) constraints/$mode.sdc $corner
+open_stage $::env(FLOW_ECO_FROM) constraints/$mode.sdc $corner $spef
 set block [ord::get_db_block]
-read_spef $spef
 
 # The timer gives slack in seconds
 proc worst {side} {
