@@ -824,7 +824,8 @@ Each SRAM clock pin has two buffers of its own. One sits beside the driver
 of the tree net that it taps, so that the long wire out to the macro stays
 off the tree, and one sits beside the clock pin. The tap starts one level
 above the nearest register leaf and is moved up the tree until the SRAM
-lands within 10 ps of that leaf's registers. The skew within a domain is
+lands within 10 ps of that leaf's registers, and back down one level, for
+good, if a move leaves it more than 20 ps before them. The skew within a domain is
 measured over its registers and SRAM clock pins, not over the gates. When
 you read the crossing-skew report, compare each launch and capture pair
 against 80 ps.

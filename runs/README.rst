@@ -247,6 +247,18 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - none
      - 34,624 after synthesis
      - 92,384 before the trees and repairs, 99,211 in the final database
+   * - rel1
+     - release 1.0: ``make signoff`` in a fresh clone beside the checkout at
+       10 threads, from d6a87db, then 661c6b2 and 5837b84 (final database
+       from the first repair pass's route finish); in ``rel1_release.rst``
+     - GDS, hand-off views, own checks and the whole sign-off run
+     - -5.5 at SS on global routes, +8.4 at SS after routing (sign-off)
+     - 0.0
+     - -9.0 (func) and -23.1 (shift) at FF after routing (sign-off)
+     - 0 (19.9% usage)
+     - none
+     - 34,624 after synthesis
+     - 92,384 before the trees and repairs, 100,438 in the final database
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
@@ -278,3 +290,7 @@ Records of the runs that decided something:
   candidate trees and their insertion, the scan order and the two-pass
   hold repair, the routed database without violations and its whole
   sign-off run.
+* ``rel1_release.rst``: the release run, the SRAM taps moved back down,
+  both repair passes and the two route finish stops (DRT-1231), the own
+  checks, the whole sign-off run and the hand-off, and an SLVT tree on the
+  same placement judged at global routing.

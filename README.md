@@ -8,50 +8,98 @@ DU closes. The block is flat, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with 18
 SRAM macros and five clocks (`clk_in`, the gated `clk_half` and `clk_qtr`,
 `ring_clk` and `scan_clk`) in two modes (`func` and `shift`).
 
-![Final layout, run h1](runs/routed.png)
+![Final layout, run rel1](runs/routed.png)
 
-The final database of run h1, drawn by `make runs/routed.png` with the
-cells and macros shown and the wires and fill hidden: two macro rows on the
-north and south edges, the MAC gearboxes in the west zone and the local
-ingress at the east end. The route finish left no router violation.
+The final database of run rel1, the release run, drawn by `make
+runs/routed.png` with the cells and macros shown and the wires and fill
+hidden: two macro rows on the north and south edges, the MAC gearboxes in
+the west zone and the local ingress at the east end. The route finish left
+no router violation.
+
+## Release 1.0
+
+Release 1.0 is run rel1 (`runs/rel1_release.rst`): `make signoff` at 10
+threads in a fresh clone of main beside the project's checkout, with an
+empty build folder and the lock compared. It ran from synthesis to the
+second pass of repair rounds at d6a87db; the clone was then brought to
+661c6b2 and to 5837b84 (each adds what a stopped route finish asked for,
+and changes no file that a built stage reads), and the final database,
+the hand-off, the own checks and the whole sign-off run came from `make
+signoff NUM_CORES=10 ROUTED=5_9_eco_route SIGNOFF_FLAGS=--record` at
+5837b84 (a first `make signoff` at 5837b84 without `--record` was stopped
+during the timing report, before the own checks, and run again with it, so
+that `runs/signoff.csv` holds rel1's figures). The figures of this README
+are from that run unless a row names another. Main has moved on by two
+flow changes that rel1 did not run, each judged on rel1's databases but not
+routed: the repair rounds read the extraction before the constraints
+(b77d75e), and the tree stage can build its clock cells in SLVT
+(b9f5fb0, `FLOW_TREE_FLAVOR=SL`; LVT stays the default and rebuilds rel1's
+tree exactly).
+
+**Release 1.0 is not signed off.** Its whole sign-off run (43 minutes, both modes, SS, TT and FF, lock compared and passing) reads SIGNOFF FAIL: 26 checks pass, among them drc, lvs, routing, clocks, ir, power, exceptions, sdc, equivalence, gatesim, bench, coverage and mutants; electrical is open on its row (slew at SS) and slack fails on hold. The hold misses at SS and TT in shift had no row when the run started; with the rows written from it, `signoff run --only slack,electrical` on the same database reads slack and electrical OPEN, with every failing item on its row (SIGNOFF PARTIAL, since that run leaves the other checks out; `runs/rel1/pending_summary.txt`). The release therefore goes out from the best routed database, the route finish of the first repair pass, and is not signed off because hold misses in both modes and 8 pins over the slew limit at SS remain. Of the project's own checks, the clock report fails (below); the floorplan and utilization, density before routing, SLVT share, four-state reset check, scan flush (16 of 16 chains), divider simulation (36 of 36 checks on the final netlist) and mutant proof pass, and `make handoff-check` reads all four hand-off SDCs with the same worst setup and hold slack as sign-off (4 of 4).
+
+Each miss still listed in `signoff/pending`, with its figure and cause:
+
+| row | figure (rel1) | cause |
+|---|---|---|
+| hold | func at FF -9.0 ps at 6 of 31,871 endpoints; shift -23.1 ps at FF (381 of 31,979), -13.0 ps at TT (68), -0.8 ps at SS (3) | the route finish after the first repair pass moved wires that the hold rounds had timed with 12 ps of margin; the second pass repaired every endpoint (+6.0 ps func, +6.2 ps shift with new wires estimated), but its route finish stopped twice with no access point at a pin (DRT-1231) whose net no round had changed, so rel1 is released from the first pass's route finish. The shift misses come from the ring and local input ports: the repair rounds of rel1 read the constraints before the extraction and so took another reference for the port delays than sign-off (they read -0.2 ps at FF); the flow now reads the extraction first (b77d75e, not routed) |
+| slew at SS | 8 pins over 320 ps at SS in both modes, worst 347 ps at `_088853_/A` | nets that the first pass's route finish routed; the second pass repaired them, with the same stop |
+| clock insertion | clk_in 420.4 ps (limit 350), clk_qtr 428.4 ps (limit 420) at SS; all pass at FF | the port, trunk and core mux take about 120 ps and the four BUFx24 levels 35 to 48 ps each; nine LVT candidate trees on h1's placement gave 398 to 444 ps at the latest `clk_in` sink on the tree estimate, against 335 ps for a tree to be routed. An SLVT tree on the same placement gives 345.9 ps there (not routed) |
+| clock skew | clk_core 89.0 ps at SS, 80.7 ps at FF (limit 80) | the spread of the core registers themselves (331.4 to 420.4 ps at SS); the SRAMs now land inside it |
+| west zone density | 64.7% before routing, 70.1% on the final database (about 70%) | the 3,031 hold cells of the repair rounds on the routed database |
+| placed instances | 100,438 (about 50,000 in the requirements) | the smallest accepted queue count gives about 88,000 synthesized cells; see Size |
+| one-beat throughput | 100 back-to-back one-beat frames of one queue in 132 `clk_qtr` cycles | the next head of a popped queue is taken at t + 5; the candidate fix was not taken |
+
+The two surviving mutants (below) are listed too. Hand-off views, in
+`build/flow/handoff` after `make handoff` (the Deodar-ULS Integration Notes
+say how a neighbour uses each):
+
+| view | file |
+|---|---|
+| layout | `deodar_uls.gds` |
+| routed netlist | `deodar_uls.v` |
+| abstract | `deodar_uls.lef` |
+| timing models | `deodar_uls_slow.lib`, `deodar_uls_fast.lib` |
+| parasitics | `deodar_uls_slow.spef`, `deodar_uls_fast.spef` |
+| constraints, port delays resolved | `deodar_uls_func_slow.sdc`, `deodar_uls_func_fast.sdc`, `deodar_uls_shift_slow.sdc`, `deodar_uls_shift_fast.sdc` |
+| pin orders | `deodar_uls_west_pins.csv`, `deodar_uls_east_pins.csv` |
+| crossing-skew report | `build/clocks/crossings.rpt` (`make clocks`) |
+
+`make handoff-check` on rel1: every hand-off SDC reads in a plain timing session with only the hand-off netlist, Liberty and SPEF, check_setup is clean, every port the timer reaches has its -min and -max delay, and the worst setup and hold slack equal sign-off's at SS and FF in both modes (4 passed, 0 failed).
 
 ## Targets and results
 
-The design is not signed off. Run h1 (`runs/h1_gated_clocks.rst`) is the
-first full pass of the revised clock generator, in which `clk_half` and
-`clk_qtr` are gated copies of the core clock on one tree. It is `make
-signoff` at 10 threads in a clone of main at 5dea0bb, seeded with the stage
-databases up to the scan swap from a build of the same files. Bench figures
-are from `signoff run --only lock,design,bench` on the RTL of ca8f6af, and
-run g1 (`runs/g1_clean_pass.rst`, the previous clock generator) is given
-for comparison. Figures in this README come from the commits up to the head
-of main, on the runs that each row names.
+Figures are from run rel1 (`runs/rel1_release.rst`) and its whole sign-off
+run unless the source says otherwise; run h1 (`runs/h1_gated_clocks.rst`,
+the first pass of the gated clocks, seeded and not the release) is given for
+comparison. Bench figures are from the whole sign-off run of rel1 (bench
+check) and `signoff run --only lock,design,bench` in CI.
 
-| target | limit | h1 | g1 | source |
+| target | limit | rel1 | h1 | source |
 |---|---|---|---|---|
-| setup at SS | slack >= 0 | +6.4 ps in func; shift +3,864 ps | +6.7 ps | whole sign-off run |
-| hold at FF | slack >= 0 | -0.9 ps at 1 of 31,871 endpoints (func), -1.8 ps at 2 of 31,979 (shift) | -5.8 ps at 2 endpoints | whole sign-off run |
-| hold at SS and TT | slack >= 0 | +29.9 / +14.5 ps (func), +28.8 / +14.5 ps (shift) | met | whole sign-off run |
-| slew, capacitance | Liberty's limits | 8 pins over the 320 ps slew limit at SS (worst 374.5 ps), 1 pin at 24.67 fF against 23.04 | none over | whole sign-off run |
-| clock pin slew | at most 60 ps at TT | met (sign-off clocks check) | 75.6 ps at 3 pins | whole sign-off run |
-| router violations | none | 0 | 336 | route finish |
-| DRC | no rule beyond a stock block's | met | 39 markers in 10 rules | whole sign-off run |
-| LVS | clean | clean (metal traced to the cell pins; the kit has no device deck) | 28 shorts | whole sign-off run |
-| static IR drop | at most 3% per rail | VDD 1.80%, VSS 2.23% | the same | whole sign-off run |
-| clock skew within a domain | at most 80 ps | clk_core 112.1 / 91.8, clk_half 55.9 / 42.5, clk_qtr 83.8 / 70.4, ring_clk 47.5 / 40.0 ps (SS / FF) | clk_core 82.6 / 74.4 | `make clocks` on the extracted final database |
-| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 427.9 / 299.6, clk_half 402.1 / 273.6, clk_qtr 434.5 / 306.4 ps (SS / FF); 396.4, 403.5 and 411.3 ps at SS on the tree estimate | 455.4, 468.8, 494.6 at SS | `make clocks` |
-| crossing arrival difference | at most 80 ps | worst 42.5 (clk_in to clk_half), 37.9 (clk_in to clk_qtr), 44.2 (clk_half to clk_in), 116.7 (clk_qtr to clk_in, at bypass SRAM banks 2 and 3) ps at SS; 33.0, 28.2, 38.5, 96.8 at FF; no path between clk_half and clk_qtr | 100.4 and 97.8 at SS | `make clocks` |
-| hold cells | | 2,376 before routing (1,251 func, 1,125 shift), 4,378 in the final database | 11,318 before routing | flow logs, `scripts/cell_counts.tcl` |
-| west zone density | about 70% in any 10 um window | 66.9% before routing, 74.7% in the final database | 94.8% | `make density` and `scripts/check_density.tcl` |
-| north throughput, workload run | at least 100% | 100.00% | | bench run workload |
-| cut-through latency | at most 7 clk_qtr cycles | 4 | | bench run cut_through |
+| setup at SS | slack >= 0 | +8.4 ps in func; shift +4,714 ps | +6.4 ps | whole sign-off run |
+| hold at FF | slack >= 0 | -9.0 ps at 6 of 31,871 endpoints (func), -23.1 ps at 381 of 31,979 (shift) | -0.9 ps (func), -1.8 ps (shift) | whole sign-off run |
+| hold at SS and TT | slack >= 0 | func met (+24.6 / +8.8 ps); shift -0.8 ps at 3 endpoints (SS) and -13.0 ps at 68 (TT) | met | whole sign-off run |
+| slew, capacitance | Liberty's limits | 8 slew pins over 320 ps at SS (worst 347 ps); no capacitance pin over | 8 slew pins (worst 374.5 ps), 1 capacitance pin | whole sign-off run |
+| clock pin slew | at most 60 ps at TT | 55.7 ps (sign-off clocks check) | met | whole sign-off run |
+| router violations | none | 0 | 0 | route finish |
+| DRC | no rule beyond a stock block's | met | met | whole sign-off run |
+| LVS | clean | clean (metal traced to the cell pins; the kit has no device deck) | clean | whole sign-off run |
+| static IR drop | at most 3% per rail | VDD 1.80%, VSS 2.23% | VDD 1.80%, VSS 2.23% | whole sign-off run |
+| clock skew within a domain | at most 80 ps | clk_core 89.0 / 80.7, clk_half 52.5 / 41.2, clk_qtr 79.9 / 67.3, ring_clk 52.1 / 44.3 ps (SS / FF) | clk_core 112.1 / 91.8, clk_qtr 83.8 at SS | `make clocks` on the extracted final database |
+| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 420.4 / 295.5, clk_half 397.4 / 269.8, clk_qtr 428.4 / 301.9 ps (SS / FF); 398.6, 400.8 and 411.4 ps at SS on the tree estimate | clk_in 427.9, clk_qtr 434.5 at SS | `make clocks`, `scripts/tree_latency.tcl` |
+| crossing arrival difference | at most 80 ps | within the limit in every direction: clk_in to clk_half 37.2, clk_in to clk_qtr 33.7, clk_half to clk_in 46.7, clk_qtr to clk_in 72.0 ps at SS; 30.9, 25.6, 36.7, 61.0 at FF; no path between clk_half and clk_qtr | clk_qtr to clk_in 116.7 at SS | `make clocks` |
+| hold cells | | 2,555 before routing (1,474 func, 1,081 shift), 5,586 in the final database | 2,376 and 4,378 | flow logs, `scripts/cell_counts.tcl` |
+| west zone density | about 70% in any 10 um window | 64.7% before routing, 70.1% in the final database | 66.9% and 74.7% | `make density`, `scripts/check_density.tcl` |
+| north throughput, workload run | at least 100% | 100.00% | 100.00% | bench run workload |
+| cut-through latency | at most 7 clk_qtr cycles | 4 | 4 | bench run cut_through |
 | die area | at most 66,864 um2 | 66,863.1 um2 (core 254.178 x 254.340 um, aspect 1.001) | the same | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | 18 | floorplan check |
-| SLVT share | at most 35% | 0% of 99,193 cells | 0% | `make final-vt-share` |
+| SLVT share | at most 35% | 0% of 100,420 cells | 0% | `make final-vt-share` |
 | four-state reset check | no control output unknown | 0 of 400 cycles unknown on the RTL and the synthesized netlist | the same | `make xcheck`, CI |
 | scan shift through every chain | every chain flushes | 16 of 16 chains on the final netlist | 16 of 16 | `make scan-flush` |
-| divided clocks | the rules of the Deodar-ULS Specification, section div_sync | 52 of 52 checks on the RTL, 36 of 36 on the final netlist | | `make dividers-rtl`, `make dividers` |
-| structure, crossings, equivalence, RTL, gatesim, power, SDC, exceptions, constrained, corners, parasitics, grid, macros, placement, bench, coverage, mutants | every item | pass | pass | whole sign-off run |
+| divided clocks | the rules of the Deodar-ULS Specification, section div_sync | 52 of 52 checks on the RTL (CI), 36 of 36 on the final netlist | the same | `make dividers-rtl`, `make dividers` |
+| lock, structure, crossings, equivalence, RTL, gatesim, power, SDC, exceptions, constrained, corners, parasitics, grid, macros, placement, routing, bench, coverage, mutants | every item | pass | pass | whole sign-off run |
 
 ## Size
 
@@ -66,92 +114,57 @@ counts each kind apart:
 |---|---|---|
 | requirements' estimate | about 50,000 placed instances | |
 | planned size | about 88,000 synthesized, about 92,000 placed before the trees | the plan, from the first synthesis at `NUM_QUEUES` 8 |
-| synthesized | 88,193 | h1's synthesis |
-| placed before the trees | 92,384 (with the 18 macros) | h1, `3_place` |
-| final, logic | 94,221 | h1, `final` |
-| final, clock trees | 594 (tree buffers, clock gates and the SRAM taps) | h1, `final` |
-| final, hold cells | 4,378 | h1, `final` |
-| final, placed instances | 99,211 | h1, `final` |
+| synthesized | 88,193 | rel1's synthesis |
+| placed before the trees | 92,384 (with the 18 macros) | rel1, `3_place` |
+| final, logic | 94,240 | rel1, `final` |
+| final, clock trees | 594 (tree buffers, clock gates and the SRAM taps) | rel1, `final` |
+| final, hold cells | 5,586 (2,555 before routing) | rel1, `final` and `4_cts` |
+| final, placed instances | 100,438 | rel1, `final` |
 
 ## Status
 
-Run h1 reads SIGNOFF FAIL in its whole sign-off run (43 minutes, both
-modes, SS, TT and FF). 21 checks pass. Slack is open (hold at FF misses by
-0.9 and 1.8 ps at three endpoints), electrical fails (8 slew pins and one
-capacitance pin over, written to the pending list after the run), and
-routing, drc, lvs and clocks failed only on the pending rows of run g1,
-whose misses are gone. `signoff run --only drc,lvs,clocks,slack,electrical`
-on h1 with the new rows reads drc, lvs and clocks PASS and slack and
-electrical OPEN, with every failing item on its row (routing, whose only
-failing item was g1's row, was not run again). The
-project's clock report fails at SS on clk_core skew, on two insertions and
-on the clk_qtr to clk_in crossings at two bypass SRAMs, and at FF on
-clk_core skew and that crossing. Each miss has its row and figure in
-`signoff/pending`.
+Run rel1 reads SIGNOFF FAIL in its whole sign-off run: 26 checks pass, electrical is open on its row and slack fails on hold (the Release 1.0 section above). The project's clock report fails at SS on clk_core skew (89.0 ps) and on the clk_in and clk_qtr insertions (420.4 and 428.4 ps), and at FF on clk_core skew (80.7 ps); every crossing passes. Each miss has its row and figure in `signoff/pending`.
 
-Closed in this pass:
-- The divided clocks are gated copies of the core clock on one tree
-  (the Deodar-ULS Specification, sections Divided clocks, div_sync and
-  Bring-up). The crossings among the three related clocks dropped from
-  100.4 ps (g1) to at most 44.2 ps at SS except at two bypass SRAMs, and
-  hold repair before routing from 11,318 to 2,376 cells.
-- The west-edge hotspot is gone: the densest 10 um window of the west
-  zone is 66.9% after hold repair (g1: 94.8%), the route finish left no
-  router violation (g1: 336), and DRC and LVS pass (g1: 39 markers, 28
-  shorts).
-- Clock pin slew at TT passes (g1: 75.6 ps at 3 pins).
-- The scan chains are ordered by leaf buffer after the trees (review R15):
-  the shift round of hold repair before routing added 1,125 cells, where g1
-  spent 4,976, and the scan flush passes on all 16 chains.
-- The bring-up sequence (review R13) is followed by every bench, the
-  four-state check and the divider simulation, which deposits each counter
-  state. The reset hold after an out-of-phase `div_sync` (review R14) has
-  its bench run (reset_hold) and passes.
-- The hand-off (`make handoff`) builds the GDS, netlist, LEF, Liberty and
-  SPEF at SS and FF, resolved SDCs for each mode and corner and the two pin
-  orders; `make handoff-check` reads the SDCs in a plain timing session.
-- CI runs its steps side by side in 8 to 9 minutes (14 minutes before).
+Closed since run h1:
+- The crossings among the three related clocks are within 80 ps in every
+  direction at SS and FF (worst 72.0 ps, clk_qtr to clk_in at SS; h1:
+  116.7 ps). The tree stage moves an SRAM tap back down one level when
+  moving it up left the SRAM over 20 ps early, so bypass SRAM banks 2 and 3
+  now land inside the registers' spread.
+- clk_qtr skew passes (79.9 ps at SS; h1 83.8), and clk_core skew fell from
+  112.1 to 89.0 ps at SS and from 91.8 to 80.7 ps at FF.
+- Capacitance: no pin over its limit (h1: one).
+- The release run is a fresh clone beside the checkout with the lock
+  compared (the lock check passes), where h1 was seeded and read lock N/A.
+- A second pass of repair rounds on the route finish's own extraction, and
+  a pin access stage for pins that stop a route finish, are in the flow;
+  the repair rounds now read the extraction before the constraints, as
+  sign-off does (below).
 
-Open (the sign-off and project misses among these have their rows and
-figures in `signoff/pending`):
-- Hold at FF: -0.9 ps at a bypass record table scan input (func) and
-  -1.8 ps at `south_rx_tdata[329]` (shift), after the route finish that
-  followed the hold rounds (+12.0 ps with new wires estimated). A repair
-  round on the final database, scripted like the others, and a route
-  finish of its nets are the next step.
-- Electrical: 8 pins over the 320 ps slew limit at SS (worst 374.5 ps)
-  and one pin at 24.67 fF against 23.04, on nets that the repair rounds
-  left; the same round fixes them.
-- The clock trees on the extracted database: clk_core skew 112.1 ps at SS,
-  because the tree stage moved the taps of bypass SRAM banks 2 and 3 up
-  the tree until they landed 50 to 110 ps before the registers (the stage
-  moves a tap up while it is late, but never back down), and the routed
-  core tree landing about 30 ps later than its estimate. The same SRAMs
-  give the clk_qtr to clk_in crossing of 116.7 ps. Insertion is 427.9 ps
-  on clk_in and 434.5 ps on clk_qtr at SS. On the tree estimate the
-  latest `clk_in` sink was at 396.4 ps against the 335 ps at which a tree
-  is to be routed. The tree stage now moves a tap back down one level
-  when moving it up left its SRAM over 20 ps early (ee4e9cd); on h1's
-  placement that takes bypass banks 2 and 3 from 46 and 43 ps early to 11
-  and 13 ps late on the tree estimate, and it has not been routed. Nine
-  candidate trees from 398 to 444 ps were built
-  (`runs/h1_gated_clocks.rst`), and none came near it, since the port,
-  the trunk and the mux take 122 ps and four BUFx24 levels 35 to 48 ps
-  each. The tree was routed with this miss listed.
-- The west zone is 74.7% full in its densest window on the final
-  database, after the hold rounds on the routed database added 2,002
-  cells there and elsewhere.
-- The placed instance count (99,211) is about twice the requirements'
-  estimate; the Size section gives the planned and measured counts.
-- Back-to-back one-beat local frames from a single queue leave the north
-  port idle about one cycle in four (100 frames in 132 clk_qtr cycles). The
-  next head of a popped queue reaches the tree output at t + 4 and is
-  taken at t + 5 (the Deodar-ULS Specification, section Scheduling). A
-  candidate that keys the slot behind the head reached one beat per cycle
-  once the queue drains from its own descriptors, but cost -91 ps at the
-  tree's group stage at placement, still lost a north cycle whenever a
-  descriptor push meets the refill read, and let a new mutant survive, so
-  it was not taken.
+Open (each with its row and figure in `signoff/pending`; the Release 1.0
+table above gives the causes):
+- Hold (sign-off slack): func at FF -9.0 ps (6 endpoints), left by the first pass's route finish; shift -23.1 ps at FF, -13.0 at TT and -0.8 at SS, from the ring and local input ports, which rel1's repair rounds did not see (next item).
+- Slew at SS: 8 pins, worst 347 ps, left by the same route finish.
+- Clock insertion on clk_in and clk_qtr at SS, clk_core skew at SS and FF
+  (0.7 ps over at FF), west zone density on the final database (70.1%),
+  the placed instance count and the one-beat throughput, as in the table.
+- The shift-mode hold misses are invisible to the repair rounds of rel1:
+  shift mode times every port against the mean `scan_clk` arrival
+  (`at_mean_arrival`), which the timer takes when the constraints are read,
+  and the rounds read the constraints before the extraction. On rel1's
+  final database, shift mode at FF read that way took its reference at
+  292.6 ps and met hold at `ring_in_data[50]` by 56.2 ps; read after the
+  extraction it took 213.2 ps and missed by 23.1 ps, as sign-off did. The
+  flow now reads the extraction first (b77d75e): the shift round at FF on rel1's second pass then reads -23.1 ps
+  and repairs it to +6.0 ps with 707 cells on estimated wires. Not routed
+  yet.
+- The second pass's route finish stopped twice with DRT-1231; both pins
+  are listed for the pin access stage, and a trial with both listed
+  reached 80% of its first step without the error before it was ended to
+  free memory. Not routed yet.
+- An SLVT clock tree (`FLOW_TREE_FLAVOR=SL`, b9f5fb0) takes the latest sink on the tree estimate from 398.6 to
+  345.9 ps on rel1's placement; judged at global routing (no overflow,
+  setup -11.8 ps against -5.5 ps), not routed.
 - Two mutants survive, both holding the queue-space gate of
   `local_ingress` open. A bounded proof (`make mutant-proof`, 80 steps of
   half a `clk_core` cycle, SymbiYosys with abc bmc3) on `local_ingress`
@@ -165,12 +178,6 @@ figures in `signoff/pending`):
   it has to reach inside the design, which the sign-off bench does not
   allow, so no bench check kills them. `formal/README.md` lists the
   assumptions.
-- h1 is not a run from a clean clone beside the project's checkout: it was
-  seeded up to the scan swap, and its lock check read N/A. The nets of its
-  routed database were renamed once by hand-run script (the run record
-  gives it), since the flow of that commit gave 188 nets the names of
-  their buffers; the flow now names them apart.
-- Release 1.0 has not been made: it follows the run that closes.
 
 ## RTL freeze
 
@@ -198,10 +205,12 @@ reset check on the synthesized netlist, then the floorplan and scan check,
 threads. Each step writes its log to `build/ci/STEP.log` and prints a line
 when it passes or fails, and the run ends with a table of the steps, the
 log of each failed step and a non-zero exit if any step failed or was not
-run. A clean clone of f165958 passed in 6 min 55 s on this machine with
-nothing else running, and one of 9929be4 in 8 min 13 s beside a route
-finish at 10 threads; the sequential CI of 66aa614 took 14 min 05 s on the
-same machine.
+run. A clean clone of b77d75e with the release records of the commit
+that adds this sentence passed in 7 min 30 s on this machine beside the
+end of a sign-off run, one of d6a87db in 8 min 25 s on five cores beside a
+detailed route, and one of f165958 in 6 min 55 s with nothing else
+running; the sequential CI of 66aa614 took 14 min 05 s on the same
+machine.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, with the
 hand-off views in `build/flow/handoff` (`make handoff`: GDS, routed netlist,
