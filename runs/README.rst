@@ -282,6 +282,18 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 5,885 after iteration 1, no Rect Only
      - 34,624 after synthesis
      - 92,384 before the trees and repairs
+   * - rel3
+     - release 1.1: ``make signoff`` in a fresh clone beside the checkout at
+       10 threads, from 2c44c0b, then 18da482 and 7c4cdf6 (SLVT fillers,
+       finish stage onwards); in ``rel3_release.rst``
+     - GDS, hand-off views, own checks and the whole sign-off run (SIGNOFF PASS)
+     - -7.5 at SS on global routes, +5.6 at SS after routing (sign-off)
+     - 0.0
+     - +6.9 (func) and +6.5 (shift) at FF after routing (sign-off)
+     - 0 (20.0% usage)
+     - none
+     - 34,624 after synthesis
+     - 92,384 before the trees and repairs, 98,132 in the final database
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
@@ -322,3 +334,7 @@ Records of the runs that decided something:
   after detailed routing but break the router's width and rectangle rules,
   and the same nets on M6 and M7 at the default width (rel2m6), which meet
   them with room (clk_in 315.9 ps at SS).
+* ``rel3_release.rst``: release 1.1, the SLVT tree on M6 and M7 from a
+  clean clone to a final database: both repair passes, the second route
+  finish's DRT-1231 retry, the SLVT fillers, the own checks, the whole
+  sign-off run (SIGNOFF PASS) and the hand-off.
