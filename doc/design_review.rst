@@ -123,8 +123,10 @@ the bench runs named in the Deodar-ULS Specification, section Verification.
        root beside it, every level above the leaves is a BUFx24, clusters
        hold up to 40 registers, and each SRAM taps the tree through a
        buffer of its own, moved up the tree until it lands with its
-       neighbour registers. A tree is routed only when its estimate puts
-       every sink at most 335 ps at SS, or when the miss is listed.
+       neighbour registers. The clock cells are SLVT, and the nets between
+       tree cells route on M6 and M7. A tree is routed only when its
+       estimate puts every sink at most 335 ps at SS, or when the miss is
+       listed.
      - clock report and clock trace on the tree estimate and on the
        extracted final database at SS and FF
    * - R13

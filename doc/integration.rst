@@ -267,10 +267,11 @@ latency of the register that sits at the clock's mean arrival, and an output
 delay is the budget less that latency, late for ``-max`` and early for
 ``-min``. They are marked ``-source_latency_included``, so the timer adds
 no latency of its own, and each file holds its corner's figures, with the
-reference register and its latencies listed in its header. On run rel1
-(release 1.0) at SS the latencies of the reference registers are 308 to
-363 ps for ``clk_in``, 318 to 382 ps for ``clk_half``, 323 to 386 ps for
-``clk_qtr`` and 229 to 266 ps for ``ring_clk``. On run g1, whose divided
+reference register and its latencies listed in its header. On run rel3
+(release 1.1) at SS the latencies of the reference registers are 236 to
+278 ps for ``clk_in``, 247 to 297 ps for ``clk_half``, 244 to 293 ps for
+``clk_qtr`` and 188 to 219 ps for ``ring_clk`` (run rel1, release 1.0: 308
+to 363, 318 to 382, 323 to 386 and 229 to 266 ps). On run g1, whose divided
 clocks still came from divider flops and muxes, they were 336 to 394,
 379 to 448, 403 to 476 and 230 to 269 ps.
 
@@ -345,9 +346,10 @@ order is a CSV file with one row for each pin, in the stream order above.
    * - ``width_um``
      - Pin width along the edge in um
 
-On runs g1 and rel1 the two columns of order are equal on every row of both edges,
+On runs g1, rel1 and rel3 the two columns of order are equal on every row of both edges,
 so you can place your own pins at the same heights in the same order and route each bus
-straight across the gap, with no wire crossing another. On both runs the west
+straight across the gap, with no wire crossing another (rel3's pin files are
+the same as rel1's, byte for byte). On those runs the west
 pins lie on M4 from 3.0 to 128.3 um (``south_rx``) and from 130.3 to
 255.7 um (``north_tx``), 0.19 or 0.24 um apart, and the east pins on M4 from
 115.3 to 143.2 um, 0.096 um apart. Every pin is 24 nm wide.
@@ -375,14 +377,14 @@ pins. Signals inside the block use M1 to M7, so the chip routes no signal over
 it.
 
 The static IR drop inside the block is held to 3% of the supply on each rail,
-measured from the M9 pins. On run rel1 (release 1.0) it was 1.80% on VDD
-and 2.23% on VSS, at the workload's power of 127.6 mW at TT (runs h1 and g1
-gave the same drops at 127.5 and 127.4 mW). For that analysis each
+measured from the M9 pins. On run rel3 (release 1.1) it was 1.86% on VDD
+and 2.23% on VSS, at the workload's power of 128.6 mW at TT (run rel1,
+release 1.0: 1.80% and 2.23% at 127.6 mW). For that analysis each
 ``fakeram_256x128`` is taken at 2.5 mW and each ``fakeram_256x64`` at
 1.5 mW at 1 GHz, which is 43 mW for the 18 macros. Because the drops of the
 levels add, the chip grid may take only what is left of the chip's budget
 once the block's 3% is set aside (for example 2% of a 5% budget). Sized
-against run rel1's figures instead, it may take the budget less 1.80% on VDD
+against run rel3's figures instead, it may take the budget less 1.86% on VDD
 and less 2.23% on VSS.
 
 Hand-off views

@@ -820,9 +820,11 @@ clock nets between tree cells (the trunk, the level nets and the SRAM tap
 nets) are routed on M6 and M7, whose wires have about 60% of the
 resistance of M4 and M5, and the leaf nets into the registers stay on the
 lower layers. On M4 to M7 the level nets had cost up to 50 ps of wire
-delay once routed. On M6 and M7 the detailed route puts the registers at
-254 to 316 ps at SS, so the 320 ps plan holds with 4 ps to spare and the
-350 ps cap with 34 ps.
+delay once routed. On M6 and M7 the extracted final database of run rel3
+puts the ``clk_core`` registers and SRAM clock pins at 253.4 to 318.0 ps at
+SS, so the 320 ps plan holds with 2 ps to spare and the 350 ps cap with
+32 ps; ``clk_half`` and ``clk_qtr`` land at up to 313.6 and 323.3 ps,
+against 420 ps.
 
 Each SRAM clock pin has two buffers of its own. One sits beside the driver
 of the tree net that it taps, so that the long wire out to the macro stays

@@ -8,60 +8,57 @@ DU closes. The block is flat, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with 18
 SRAM macros and five clocks (`clk_in`, the gated `clk_half` and `clk_qtr`,
 `ring_clk` and `scan_clk`) in two modes (`func` and `shift`).
 
-![Final layout, run rel1](runs/routed.png)
+![Final layout, run rel3](runs/routed.png)
 
-The final database of run rel1, the release run, drawn by `make
+The final database of run rel3, the release run of 1.1, drawn by `make
 runs/routed.png` with the cells and macros shown and the wires and fill
 hidden: two macro rows on the north and south edges, the MAC gearboxes in
 the west zone and the local ingress at the east end. The route finish left
 no router violation.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is run rel1 (`runs/rel1_release.rst`): `make signoff` at 10
-threads in a fresh clone of main beside the project's checkout, with an
-empty build folder and the lock compared. It ran from synthesis to the
-second pass of repair rounds at d6a87db; the clone was then brought to
-661c6b2 and to 5837b84 (each adds what a stopped route finish asked for,
-and changes no file that a built stage reads), and the final database,
-the hand-off, the own checks and the whole sign-off run came from `make
-signoff NUM_CORES=10 ROUTED=5_9_eco_route SIGNOFF_FLAGS=--record` at
-5837b84 (a first `make signoff` at 5837b84 without `--record` was stopped
-during the timing report, before the own checks, and run again with it, so
-that `runs/signoff.csv` holds rel1's figures). The figures of this README
-are from that run unless a row names another. Main has moved on by flow
-changes that no whole run has carried to a final database: the repair
-rounds read the extraction before the constraints (b77d75e), the tree
-stage builds its clock cells in SLVT (84c042a; `FLOW_TREE_FLAVOR=L`
-rebuilds rel1's tree exactly), and the route finish retries with the wires
-taken off around a pin at which the router stops with DRT-1231 (e224c1f).
-Run rel2 took the first two to a detailed route, with the clock nets
-between tree cells at double width, where every insertion and skew limit
-is met, but that wire rule breaks the router's rules and stopped rel2
-after its first route finish (the rule was dropped again in 6de994f).
-Those nets now route on M6 and M7 at the default width (154db6d), and on
-that detailed route (run rel2m6) the project's clock report passes every
-check at SS and FF, with clk_in at 315.9 ps and clk_core skew at 61.9 ps
-(`runs/rel2_clock_routing.rst`). No run has yet carried these changes to
-a final database.
+Release 1.1 is run rel3 (`runs/rel3_release.rst`): `make signoff
+NUM_CORES=10 SIGNOFF_FLAGS=--record` in a fresh clone of main beside the
+project's checkout, with an empty build folder and the lock compared. It
+ran from synthesis to the route finish of the second repair pass at
+2c44c0b. The finish stage then stopped, since it listed no filler for the
+implant of the SLVT clock cells (DPL-0050), so the clone was brought to
+18da482 (the slew row leaves the pending list) and 7c4cdf6 (SLVT fillers),
+and the same `make signoff` went on from the stages already built: make
+rebuilt the finish stage and everything after it, and neither commit
+changes a file that an earlier stage reads. Main after 7c4cdf6 changes only
+the run records, the figures in the documents, this README and the pending
+list. The figures of this
+README are from rel3 unless a row names another run.
 
-**Release 1.0 is not signed off.** Its whole sign-off run (43 minutes, both modes, SS, TT and FF, lock compared and passing) reads SIGNOFF FAIL: 26 checks pass, among them drc, lvs, routing, clocks, ir, power, exceptions, sdc, equivalence, gatesim, bench, coverage and mutants; electrical is open on its row (slew at SS) and slack fails on hold. The hold misses at SS and TT in shift had no row when the run started; with the rows written from it, `signoff run --only slack,electrical` on the same database reads slack and electrical OPEN, with every failing item on its row (SIGNOFF PARTIAL, since that run leaves the other checks out; `runs/rel1/pending_summary.txt`). The release therefore goes out from the best routed database, the route finish of the first repair pass, and is not signed off because hold misses in both modes and 8 pins over the slew limit at SS remain. Of the project's own checks, the clock report fails (below); the floorplan and utilization, density before routing, SLVT share, four-state reset check, scan flush (16 of 16 chains), divider simulation (36 of 36 checks on the final netlist) and mutant proof pass, and `make handoff-check` reads all four hand-off SDCs with the same worst setup and hold slack as sign-off (4 of 4).
+**Release 1.1 is signed off.** Its whole sign-off run (31 minutes, both
+modes, SS, TT and FF, lock compared and passing) reads SIGNOFF PASS: 28
+checks pass, and frozen, antenna, rebuilt, levels, faults and record have
+nothing to judge (record because `--record` wrote the figures to
+`runs/signoff.csv` instead of comparing them). Every own check of `make
+signoff` passes: floorplan and utilization, west zone density, SLVT share,
+four-state reset check, scan flush (16 of 16 chains), divider simulation
+(36 of 36 checks on the final netlist), the project's clock report at SS and
+FF, and the mutant proof; `make handoff-check` reads all four hand-off SDCs
+with the same worst setup and hold slack as sign-off (4 of 4), and `make
+signoff` ends with "every own check and the sign-off run passed"
+(`runs/rel3/signoff_summary.txt`, `runs/rel3/own_checks.txt`,
+`runs/rel3/handoff_check.txt`).
 
-Each miss still listed in `signoff/pending`, with its figure and cause:
+What stays open is below. The first two are rows of the project's own in
+`signoff/pending` (the sign-off judges only rows keyed by its checks); the
+mutant check passes its bar, and its two survivors are listed as a
+weakness:
 
-| row | figure (rel1) | cause |
+| row | figure (rel3) | cause |
 |---|---|---|
-| hold | func at FF -9.0 ps at 6 of 31,871 endpoints; shift -23.1 ps at FF (381 of 31,979), -13.0 ps at TT (68), -0.8 ps at SS (3) | the route finish after the first repair pass moved wires that the hold rounds had timed with 12 ps of margin; the second pass repaired every endpoint (+6.0 ps func, +6.2 ps shift with new wires estimated), but its route finish stopped twice with no access point at a pin (DRT-1231) whose net no round had changed, so rel1 is released from the first pass's route finish. The shift misses come from the ring and local input ports: the repair rounds of rel1 read the constraints before the extraction and so took another reference for the port delays than sign-off (they read -0.2 ps at FF); the flow now reads the extraction first (b77d75e). Run rel2m6's first route finish, with that fix and the SLVT tree on M6 and M7, meets hold at every mode and corner (+4.4 ps, setup +5.6 ps), so this row has left `signoff/pending` |
-| slew at SS | 8 pins over 320 ps at SS in both modes, worst 347 ps at `_088853_/A` | nets that the first pass's route finish routed; the second pass repaired them, with the same stop. Run rel2m6's first route finish leaves 1 pin (333 ps), which the row now gives |
-| clock insertion | clk_in 420.4 ps (limit 350), clk_qtr 428.4 ps (limit 420) at SS; all pass at FF | the port, trunk and core mux take about 120 ps and the four BUFx24 levels 35 to 48 ps each; nine LVT candidate trees on h1's placement gave 398 to 444 ps at the latest `clk_in` sink on the tree estimate, against 335 ps for a tree to be routed. An SLVT tree on the same placement gives 345.9 ps there. With that tree and the clock nets between tree cells on M6 and M7 (154db6d), run rel2m6's first route finish meets every insertion limit (clk_in 318.5, clk_half 313.5, clk_qtr 323.2 ps at SS) and the whole clock report passes; no final database has it yet |
-| clock skew | clk_core 89.0 ps at SS, 80.7 ps at FF (limit 80) | the spread of the core registers themselves (331.4 to 420.4 ps at SS); the SRAMs now land inside it. Run rel2m6's first route finish with the SLVT tree on M6 and M7 reads 65.3 ps at SS and 56.6 at FF, with no final database yet |
-| west zone density | 64.7% before routing, 70.1% on the final database (about 70%) | the 3,031 hold cells of the repair rounds on the routed database |
-| placed instances | 100,438 (about 50,000 in the requirements) | the smallest accepted queue count gives about 88,000 synthesized cells; see Size |
-| one-beat throughput | 100 back-to-back one-beat frames of one queue in 132 `clk_qtr` cycles | the next head of a popped queue is taken at t + 5; the candidate fix was not taken |
+| placed instances | 98,132 in the final database (about 50,000 in the requirements) | the smallest accepted queue count gives about 88,000 synthesized cells; see Size |
+| one-beat throughput | 100 back-to-back one-beat frames of one queue in 132 `clk_qtr` cycles | the next head of a popped queue is taken at t + 5; the one candidate fix cost -91 ps at placement, lost a north cycle elsewhere and let a new mutant survive, so it was not taken |
+| two surviving mutants | 28 of 30 caught (the bar is 26), control 20 of 20 | both hold the queue-space gate of `local_ingress` open; they admit one `clk_core` cycle sooner after a full queue's entry is freed (the bounded proof of `make mutant-proof`), which no port-level rule of the documents forbids; see Status |
 
-The two surviving mutants (below) are listed too. Hand-off views, in
-`build/flow/handoff` after `make handoff` (the Deodar-ULS Integration Notes
-say how a neighbour uses each):
+Hand-off views, in `build/flow/handoff` after `make handoff` (the
+Deodar-ULS Integration Notes say how a neighbour uses each):
 
 | view | file |
 |---|---|
@@ -72,43 +69,47 @@ say how a neighbour uses each):
 | parasitics | `deodar_uls_slow.spef`, `deodar_uls_fast.spef` |
 | constraints, port delays resolved | `deodar_uls_func_slow.sdc`, `deodar_uls_func_fast.sdc`, `deodar_uls_shift_slow.sdc`, `deodar_uls_shift_fast.sdc` |
 | pin orders | `deodar_uls_west_pins.csv`, `deodar_uls_east_pins.csv` |
-| crossing-skew report | `build/clocks/crossings.rpt` (`make clocks`) |
+| crossing-skew report | `deodar_uls_crossings.rpt` (from `make clocks`) |
 
-`make handoff-check` on rel1: every hand-off SDC reads in a plain timing session with only the hand-off netlist, Liberty and SPEF, check_setup is clean, every port the timer reaches has its -min and -max delay, and the worst setup and hold slack equal sign-off's at SS and FF in both modes (4 passed, 0 failed).
+Release 1.0 was run rel1 (`runs/rel1_release.rst`) and was not signed off:
+its whole sign-off run read SIGNOFF FAIL on hold (func -9.0 ps and shift
+-23.1 ps at FF) with 8 slew pins over at SS, and its clock report failed at
+SS on the clk_in and clk_qtr insertions (420.4 and 428.4 ps) and on clk_core
+skew (89.0 ps). Release 1.1 closes each of those at its cause (Status).
 
 ## Targets and results
 
-Figures are from run rel1 (`runs/rel1_release.rst`) and its whole sign-off
-run unless the source says otherwise; run h1 (`runs/h1_gated_clocks.rst`,
-the first pass of the gated clocks, seeded and not the release) is given for
-comparison. Bench figures are from the whole sign-off run of rel1 (bench
+Figures are from run rel3 (`runs/rel3_release.rst`) and its whole sign-off
+run unless the source says otherwise; run rel1, release 1.0, is given for
+comparison. Bench figures are from the whole sign-off run of rel3 (bench
 check) and `signoff run --only lock,design,bench` in CI.
 
-| target | limit | rel1 | h1 | source |
+| target | limit | rel3 | rel1 | source |
 |---|---|---|---|---|
-| setup at SS | slack >= 0 | +8.4 ps in func; shift +4,714 ps | +6.4 ps | whole sign-off run |
-| hold at FF | slack >= 0 | -9.0 ps at 6 of 31,871 endpoints (func), -23.1 ps at 381 of 31,979 (shift) | -0.9 ps (func), -1.8 ps (shift) | whole sign-off run |
-| hold at SS and TT | slack >= 0 | func met (+24.6 / +8.8 ps); shift -0.8 ps at 3 endpoints (SS) and -13.0 ps at 68 (TT) | met | whole sign-off run |
-| slew, capacitance | Liberty's limits | 8 slew pins over 320 ps at SS (worst 347 ps); no capacitance pin over | 8 slew pins (worst 374.5 ps), 1 capacitance pin | whole sign-off run |
-| clock pin slew | at most 60 ps at TT | 55.7 ps (sign-off clocks check) | met | whole sign-off run |
+| setup at SS | slack >= 0 | +5.6 ps in func; shift +4,707 ps | +8.4 ps | whole sign-off run |
+| hold at FF | slack >= 0 | +6.9 ps (func), +6.5 ps (shift) | -9.0 ps (func), -23.1 ps (shift) | whole sign-off run |
+| hold at SS and TT | slack >= 0 | +32.6 and +17.3 ps in both modes | shift -0.8 ps (SS), -13.0 ps (TT) | whole sign-off run |
+| slew, capacitance | Liberty's limits | no pin over; worst slew 319 ps at SS (limit 320), worst load 19.09 fF (limit 23.04) | 8 slew pins over (worst 347 ps) | whole sign-off run |
+| clock pin slew | at most 60 ps at TT | 50.9 ps | 55.7 ps | whole sign-off run (clocks check) |
 | router violations | none | 0 | 0 | route finish |
 | DRC | no rule beyond a stock block's | met | met | whole sign-off run |
 | LVS | clean | clean (metal traced to the cell pins; the kit has no device deck) | clean | whole sign-off run |
-| static IR drop | at most 3% per rail | VDD 1.80%, VSS 2.23% | VDD 1.80%, VSS 2.23% | whole sign-off run |
-| clock skew within a domain | at most 80 ps | clk_core 89.0 / 80.7, clk_half 52.5 / 41.2, clk_qtr 79.9 / 67.3, ring_clk 52.1 / 44.3 ps (SS / FF) | clk_core 112.1 / 91.8, clk_qtr 83.8 at SS | `make clocks` on the extracted final database |
-| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 420.4 / 295.5, clk_half 397.4 / 269.8, clk_qtr 428.4 / 301.9 ps (SS / FF); 398.6, 400.8 and 411.4 ps at SS on the tree estimate | clk_in 427.9, clk_qtr 434.5 at SS | `make clocks`, `scripts/tree_latency.tcl` |
-| crossing arrival difference | at most 80 ps | within the limit in every direction: clk_in to clk_half 37.2, clk_in to clk_qtr 33.7, clk_half to clk_in 46.7, clk_qtr to clk_in 72.0 ps at SS; 30.9, 25.6, 36.7, 61.0 at FF; no path between clk_half and clk_qtr | clk_qtr to clk_in 116.7 at SS | `make clocks` |
-| hold cells | | 2,555 before routing (1,474 func, 1,081 shift), 5,586 in the final database | 2,376 and 4,378 | flow logs, `scripts/cell_counts.tcl` |
-| west zone density | about 70% in any 10 um window | 64.7% before routing, 70.1% in the final database | 66.9% and 74.7% | `make density`, `scripts/check_density.tcl` |
+| static IR drop | at most 3% per rail | VDD 1.86%, VSS 2.23% | VDD 1.80%, VSS 2.23% | whole sign-off run |
+| clock skew within a domain | at most 80 ps | clk_core 64.6 / 55.9, clk_half 51.4 / 42.5, clk_qtr 62.3 / 52.7, ring_clk 35.4 / 30.9 ps (SS / FF) | clk_core 89.0 / 80.7 ps | `make clocks` on the extracted final database |
+| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 318.0 / 226.6, clk_half 313.6 / 222.6, clk_qtr 323.3 / 232.3 ps (SS / FF); 345.9 ps at SS at the latest clk_in sink on the tree estimate | clk_in 420.4, clk_qtr 428.4 ps at SS | `make clocks`, `scripts/tree_latency.tcl` |
+| crossing arrival difference | at most 80 ps | within the limit in every direction: clk_in to clk_half 26.1, clk_in to clk_qtr 32.5, clk_half to clk_in 44.7, clk_qtr to clk_in 57.0 ps at SS; 25.6, 25.0, 40.1, 47.1 at FF; no path between clk_half and clk_qtr | clk_qtr to clk_in 72.0 ps at SS | `make clocks` |
+| hold cells | | 2,628 before routing (1,351 func, 1,277 shift), 3,245 in the final database | 2,555 and 5,586 | flow logs, `scripts/cell_counts.tcl` |
+| west zone density | about 70% in any 10 um window | 66.8% before routing, 67.2% in the final database | 64.7% and 70.1% | `make density`, `scripts/check_density.tcl` |
 | north throughput, workload run | at least 100% | 100.00% | 100.00% | bench run workload |
 | cut-through latency | at most 7 clk_qtr cycles | 4 | 4 | bench run cut_through |
 | die area | at most 66,864 um2 | 66,863.1 um2 (core 254.178 x 254.340 um, aspect 1.001) | the same | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | 18 | floorplan check |
-| SLVT share | at most 35% | 0% of 100,420 cells | 0% | `make final-vt-share` |
-| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the RTL and the synthesized netlist | the same | `make xcheck`, CI |
+| SLVT share | at most 35% | 0.6% of 98,114 cells (the clock cells) | 0% | `make final-vt-share` |
+| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the RTL (CI) and the synthesized netlist | the same | `make xcheck`, CI |
 | scan shift through every chain | every chain flushes | 16 of 16 chains on the final netlist | 16 of 16 | `make scan-flush` |
 | divided clocks | the rules of the Deodar-ULS Specification, section div_sync | 52 of 52 checks on the RTL (CI), 36 of 36 on the final netlist | the same | `make dividers-rtl`, `make dividers` |
-| lock, structure, crossings, equivalence, RTL, gatesim, power, SDC, exceptions, constrained, corners, parasitics, grid, macros, placement, routing, bench, coverage, mutants | every item | pass | pass | whole sign-off run |
+| power | | 128.6 mW on the workload run at TT | 127.6 mW | whole sign-off run |
+| lock, structure, crossings, equivalence, RTL, gatesim, power, SDC, exceptions, constrained, corners, parasitics, grid, macros, placement, routing, bench, coverage, mutants, goals, size | every item | pass | pass | whole sign-off run |
 
 ## Size
 
@@ -123,73 +124,63 @@ counts each kind apart:
 |---|---|---|
 | requirements' estimate | about 50,000 placed instances | |
 | planned size | about 88,000 synthesized, about 92,000 placed before the trees | the plan, from the first synthesis at `NUM_QUEUES` 8 |
-| synthesized | 88,193 | rel1's synthesis |
-| placed before the trees | 92,384 (with the 18 macros) | rel1, `3_place` |
-| final, logic | 94,240 | rel1, `final` |
-| final, clock trees | 594 (tree buffers, clock gates and the SRAM taps) | rel1, `final` |
-| final, hold cells | 5,586 (2,555 before routing) | rel1, `final` and `4_cts` |
-| final, placed instances | 100,438 | rel1, `final` |
+| synthesized | 88,193 (the sign-off's size figure counts 88,175) | rel3's synthesis log, `runs/signoff.csv` |
+| placed before the trees | 92,384 (with the 18 macros) | rel3, `3_place` |
+| after the trees and hold repair | 97,228 (590 tree cells, 2,628 hold cells) | rel3, `4_cts` |
+| final, logic | 94,275 | rel3, `final` |
+| final, clock trees | 594 (tree buffers, clock gates and the SRAM taps) | rel3, `final` |
+| final, hold cells | 3,245 (2,628 before routing) | rel3, `final` and `4_cts` |
+| final, placed instances | 98,132 | rel3, `final` |
 
 ## Status
 
-Run rel1 reads SIGNOFF FAIL in its whole sign-off run: 26 checks pass, electrical is open on its row and slack fails on hold (the Release 1.0 section above). The project's clock report fails at SS on clk_core skew (89.0 ps) and on the clk_in and clk_qtr insertions (420.4 and 428.4 ps), and at FF on clk_core skew (80.7 ps); every crossing passes. Each miss has its row and figure in `signoff/pending`.
+Run rel3 reads SIGNOFF PASS in its whole sign-off run, and every own check
+passes (Release 1.1 above). The open items are the three in the table
+there: the placed instance count, the one-beat throughput and the two
+surviving mutants.
 
-Closed since run h1:
-- The crossings among the three related clocks are within 80 ps in every
-  direction at SS and FF (worst 72.0 ps, clk_qtr to clk_in at SS; h1:
-  116.7 ps). The tree stage moves an SRAM tap back down one level when
-  moving it up left the SRAM over 20 ps early, so bypass SRAM banks 2 and 3
-  now land inside the registers' spread.
-- clk_qtr skew passes (79.9 ps at SS; h1 83.8), and clk_core skew fell from
-  112.1 to 89.0 ps at SS and from 91.8 to 80.7 ps at FF.
-- Capacitance: no pin over its limit (h1: one).
-- The release run is a fresh clone beside the checkout with the lock
-  compared (the lock check passes), where h1 was seeded and read lock N/A.
-- A second pass of repair rounds on the route finish's own extraction, and
-  a pin access stage for pins that stop a route finish, are in the flow;
-  the repair rounds now read the extraction before the constraints, as
-  sign-off does (below).
+Closed since rel1, each at its cause:
+- Clock insertion and skew. The tree cells are SLVT (84c042a), and the
+  clock nets between tree cells (trunk, level nets, SRAM tap nets) route on
+  M6 and M7 (154db6d), whose wires have about 60% of the resistance of M4
+  and M5 at the default width. On the extracted final database clk_in
+  lands at 318.0 ps (rel1 420.4), clk_qtr at 323.3 ps (428.4) and clk_core
+  skew is 64.6 ps (89.0) at SS. A first try with the same nets at double
+  width met the limits after detailed routing but breaks the width table
+  and rectangle rules of M4 to M7, and left 294 markers after its route
+  finish (run rel2, `runs/rel2_clock_routing.rst`); it was dropped.
+- Hold in both modes. The repair rounds read the extraction before the
+  constraints (b77d75e), so shift mode takes the same reference for its
+  port delays as sign-off and the rounds now see the ring and local input
+  ports (rel1's rounds read -0.2 ps where sign-off read -23.1 ps). With the
+  balanced tree the rounds on the routed database need 617 hold cells
+  (rel1: 3,031), and the second pass's route finish, which rel1 never
+  completed, lands at +6.9 ps (func) and +6.5 ps (shift) at FF.
+- Slew at SS. The second repair pass keeps 10% under the limits on the
+  first route finish's own extraction and repaired its one pin; its route
+  finish leaves none (worst 319 ps against 320).
+- The route finish stops at a pin without an access point (DRT-1231). The
+  stage now takes the wires off around the named pin and routes again, at
+  most four times (e224c1f). rel3's second route finish stopped once, at
+  `u_reorder_buffer.output_above[392]`, and went on by itself to no
+  violation.
+- West zone density: 66.8% before routing and 67.2% on the final database
+  (rel1 70.1%), with the fewer hold cells.
+- Fill beside SLVT cells: the finish stage lists the SLVT fillers
+  (7c4cdf6).
 
-Open (each with its row and figure in `signoff/pending`; the Release 1.0
-table above gives the causes):
-- Hold (sign-off slack) on rel1: func at FF -9.0 ps (6 endpoints), left by the first pass's route finish; shift -23.1 ps at FF, -13.0 at TT and -0.8 at SS, from the ring and local input ports, which rel1's repair rounds did not see (next item). On run rel2m6's first route finish every hold and setup item passes (`signoff run --only parasitics,slack,electrical,routing`, `runs/rel2/signoff_m6_5_9.txt`), so the row has gone.
-- Slew at SS: 8 pins, worst 347 ps, on rel1; 1 pin (333 ps) on rel2m6's first route finish, which the row gives. The second repair pass, which keeps 10% under the limits, was not run on rel2m6.
-- Clock insertion on clk_in and clk_qtr at SS, clk_core skew at SS and FF
-  (0.7 ps over at FF), west zone density on the final database (70.1%),
-  the placed instance count and the one-beat throughput, as in the table.
-- The shift-mode hold misses are invisible to the repair rounds of rel1:
-  shift mode times every port against the mean `scan_clk` arrival
-  (`at_mean_arrival`), which the timer takes when the constraints are read,
-  and the rounds read the constraints before the extraction. On rel1's
-  final database, shift mode at FF read that way took its reference at
-  292.6 ps and met hold at `ring_in_data[50]` by 56.2 ps; read after the
-  extraction it took 213.2 ps and missed by 23.1 ps, as sign-off did. The
-  flow now reads the extraction first (b77d75e): the shift round at FF on rel1's second pass then reads -23.1 ps
-  and repairs it to +6.0 ps with 707 cells on estimated wires. Not routed
-  yet.
-- The second pass's route finish stopped twice with DRT-1231; both pins
-  are listed for the pin access stage, and both route finishes now retry
-  on their own (e224c1f): the stage adds the pin that the router names,
-  takes the wires off around it and runs again, at most four times. Run
-  rel2's first route finish needed no retry, and no second pass has run
-  with it yet.
-- SLVT clock cells (the default since 84c042a) take the latest sink on
-  the tree estimate from 398.6 to 345.9 ps on rel1's placement. Run rel2
-  routed the clock nets between tree cells at double width and met every
-  insertion and skew limit after the router's first iterations (clk_in
-  341.3 ps), but M4 to M7 allow no such width (`WIDTHTABLE`, `RECTONLY`):
-  the route finish kept 294 markers on those nets and left 38 of them
-  partly routed, so the rule was dropped. Those nets now route on M6 and
-  M7 (154db6d), whose resistance is about 60% of M4's and M5's: run
-  rel2m6's detailed route reads clk_in 315.9, clk_half 314.9 and clk_qtr
-  317.4 ps at SS, clk_core skew 61.9 ps, and every crossing within 56 ps,
-  with 5,885 router violations after iteration 1 (rel1: 5,995) and no
-  marker of the wide-wire kind. Its first repair pass and route finish
-  (35 minutes, no violation left) meet setup (+5.6 ps) and hold (+4.4 ps)
-  at every mode and corner and pass the routing check, with 1 slew pin
-  over at SS, and the clock report passes there too (clk_in 318.5 ps,
-  clk_core skew 65.3 ps); the second pass and the final stages were not
-  run.
+Open:
+- Placed instances: 98,132 against about 50,000. `NUM_QUEUES` 8 is the
+  smallest accepted count (Size).
+- One-beat throughput: back-to-back one-beat local frames from one queue
+  give 100 frames in 132 `clk_qtr` cycles, against one beat per cycle with
+  both kinds of traffic mixed (100.00% on the workload run). The next head
+  of a popped queue reaches the tree output at t + 4 and is taken at t + 5,
+  one cycle more than the shortest north frame (the Deodar-ULS
+  Specification, section Scheduling). The one candidate, which keys
+  the slot behind the head, cost -91 ps at the tree's group stage at
+  placement, left a north cycle lost when a descriptor push meets the
+  refill read, and let a new mutant survive, so it was not taken.
 - Two mutants survive, both holding the queue-space gate of
   `local_ingress` open. A bounded proof (`make mutant-proof`, 80 steps of
   half a `clk_core` cycle, SymbiYosys with abc bmc3) on `local_ingress`
@@ -202,13 +193,19 @@ table above gives the causes):
   in the Deodar-ULS Specification, section Unit interfaces, but a check of
   it has to reach inside the design, which the sign-off bench does not
   allow, so no bench check kills them. `formal/README.md` lists the
-  assumptions. The symbol run now also checks the one port-level rule of
-  the documents that bears on the freed entry, a lower bound of 4 `clk_in`
+  assumptions. The symbol run also checks the one port-level rule of the
+  documents that bears on the freed entry, a lower bound of 4 `clk_in`
   cycles from the time word that frees it to the waiting section's third
   beat. The design takes 14 to 174 cycles and both mutants 14 to 172, so
-  they still survive (28 of 30 caught); the design itself takes 14 cycles
-  once, so only a requirement that fixes the latency would let a port
-  check kill them.
+  they still survive (28 of 30 caught); only a requirement that fixes the
+  latency would let a port check kill them.
+- The tree was routed with its tree estimate (345.9 ps at the latest
+  clk_in sink) 11 ps over the 335 ps at which a tree is to be routed, on
+  the strength of the global-route estimate with the M6 and M7 nets
+  (335.6 ps) and of run rel2m6's routed figures; the extracted final
+  database meets every limit.
+- The worst slew on the final database is 319 ps against 320 ps at SS, the
+  nearest sign-off figure to its limit.
 
 ## RTL freeze
 
@@ -236,11 +233,11 @@ reset check on the synthesized netlist, then the floorplan and scan check,
 threads. Each step writes its log to `build/ci/STEP.log` and prints a line
 when it passes or fails, and the run ends with a table of the steps, the
 log of each failed step and a non-zero exit if any step failed or was not
-run. A clean clone of d1ed1b3 passed all 14 steps in 6 min 25 s on five
-cores of this machine beside the repair rounds of a run, one of d6a87db
-in 8 min 25 s on five cores beside a detailed route, and one of f165958
-in 6 min 55 s with nothing else running; the sequential CI of 66aa614 took 14 min 05 s on the same
-machine.
+run. A clean clone of 7c4cdf6 passed all 14 steps in 5 min 59 s on five
+cores of this machine beside the hand-off stages and own checks of run rel3, one of d1ed1b3 in
+6 min 25 s beside the repair rounds of a run, and one of f165958 in
+6 min 55 s with nothing else running; the sequential CI of 66aa614 took
+14 min 05 s on the same machine.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, with the
 hand-off views in `build/flow/handoff` (`make handoff`: GDS, routed netlist,
