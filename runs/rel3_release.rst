@@ -34,6 +34,14 @@ M7 put the latest register at 335.6 ps on the global-route estimate and
 passed every check of the clock report on rel2m6's detailed route. The
 extracted final database bears that out (below).
 
+The scan order stage (``4_1_scan_order``) ordered the chains by leaf
+buffer after the trees, as on rel1:
+
+.. code-block:: text
+
+   flow: before reorder: 725 shift paths step up by more than the tolerance (worst 37.8 ps), 799 scan inputs below 5 ps of hold slack at FF, 410 below 0, 54351 um of flop-to-flop distance
+   flow: after reorder: 5 shift paths step up by more than the tolerance (worst 7.1 ps), 38 scan inputs below 5 ps of hold slack at FF, 13 below 0, 33029 um of flop-to-flop distance
+
 Hold repair before routing (``4_3_hold``, ``4_cts``):
 
 .. list-table::
