@@ -233,8 +233,9 @@ reset check on the synthesized netlist, then the floorplan and scan check,
 threads. Each step writes its log to `build/ci/STEP.log` and prints a line
 when it passes or fails, and the run ends with a table of the steps, the
 log of each failed step and a non-zero exit if any step failed or was not
-run. A clean clone of 7c4cdf6 passed all 14 steps in 5 min 59 s on five
-cores of this machine beside the hand-off stages and own checks of run rel3, one of d1ed1b3 in
+run. A clean clone of f3d0906 passed all 14 steps in 5 min 27 s on ten
+cores of this machine with nothing else running, one of 7c4cdf6 in 5 min 59 s on five
+cores beside the hand-off stages and own checks of run rel3, one of d1ed1b3 in
 6 min 25 s beside the repair rounds of a run, and one of f165958 in
 6 min 55 s with nothing else running; the sequential CI of 66aa614 took
 14 min 05 s on the same machine.
