@@ -33,14 +33,17 @@ module command_fifo #(
   assign out_data = entry[read_index];
   assign read = out_valid && out_ready;
 
-  // Write both free slots whenever two are free, so that only a data select waits for first_valid
+  // Write every free slot of the two, so that only a data select waits for first_valid. A take
+  // is written without room, because its pick reserved a place for it and one drop.
   (* keep *) logic [WIDTH-1:0] head_data;
 
   assign head_data = first_valid ? first_data : second_data;
 
   always_ff @(posedge clk) begin
-    if (room) begin
+    if (count != COUNT_BITS'(DEPTH)) begin
       entry[write_index] <= head_data;
+    end
+    if (count < COUNT_BITS'(DEPTH - 1)) begin
       entry[write_index + 1'b1] <= second_data;
     end
   end

@@ -35,6 +35,8 @@ module deadline_scheduler
   output logic [SECTION_LENGTH_BITS-1:0]         head_length,
   output logic                                   head_error,
   input  logic                                   head_take,
+  input  logic [QUEUE_BITS-1:0]                  take_queue,
+  input  logic [SECTION_LENGTH_BITS-1:0]         take_length,
 
   // Section commands to reorder_buffer
   output logic                                   cmd_valid,
@@ -83,24 +85,20 @@ module deadline_scheduler
     end
   end
 
-  // Decode the pops of this cycle
-  (* keep *) logic [NUM_QUEUES-1:0]               take_select;
+  // Decode the pops of this cycle. The take commits to the pick registered in the egress, so
+  // its queue comes from a register and not from the tree.
+  logic [NUM_QUEUES-1:0]                          take_select;
   logic [NUM_QUEUES-1:0]                          drop_select;
-  (* keep *) logic [NUM_QUEUES-1:0]               pop;
+  logic [NUM_QUEUES-1:0]                          pop;
+  logic [NUM_QUEUES-1:0]                          popped;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_take_select
-    assign take_select[q] = head_queue == QUEUE_BITS'(q);
+    assign take_select[q] = take_queue == QUEUE_BITS'(q);
   end
 
   assign pop = ({NUM_QUEUES{head_take}} & take_select) | drop_select;
 
-  // Register the take and the pops. Only the queue heads and the command FIFO see the late
-  // take in its own cycle, through one kept gate per queue, and the rest see it a cycle later.
-  logic                                           take_registered;
-  logic [NUM_QUEUES-1:0]                          popped;
-
   always_ff @(posedge clk_core) begin
-    take_registered <= head_take;
     popped <= pop;
   end
 
@@ -121,6 +119,7 @@ module deadline_scheduler
     .push_length   (desc_push_length),
     .push_bad      (desc_push_bad),
     .queue_space   (queue_space),
+    .pop           (pop),
     .popped        (popped),
     .fill          (fill),
     .fill_deadline (fill_deadline),
@@ -148,7 +147,6 @@ module deadline_scheduler
       .fill_length   (fill_length),
       .fill_bad      (fill_bad),
       .pop           (pop[q]),
-      .drop          (drop_select[q]),
       .rank_valid    (rank_valid[q]),
       .expired       (expired[q]),
       .not_urgent    (not_urgent[q]),
@@ -161,7 +159,6 @@ module deadline_scheduler
 
   // Ranking
   logic                                           winner_valid;
-  logic                                           winner_repeat;
   logic                                           command_room;
 
   urgency_ranking_tree #(
@@ -175,9 +172,7 @@ module deadline_scheduler
     .urgency        (urgency),
     .length         (length),
     .error          (error),
-    .stale          (popped),
     .winner_valid   (winner_valid),
-    .winner_repeat  (winner_repeat),
     .winner_urgent  (head_urgent),
     .winner_urgency (head_urgency),
     .winner_queue   (head_queue),
@@ -185,9 +180,10 @@ module deadline_scheduler
     .winner_error   (head_error)
   );
 
-  // Show a head only while its command and a drop command both fit.
-  // Hide a winner from the queue taken in the last cycle, because it is that queue's old head.
-  assign head_valid = winner_valid && command_room && !(take_registered && winner_repeat);
+  // Show a head only while its take and a drop command both fit. The egress picks only in
+  // the cycle three after a take, when the winner is ranked from the next head's key, so the
+  // old head that the tree still holds in between is never picked.
+  assign head_valid = winner_valid && command_room;
 
   // Pick one expired head a cycle
   logic                                           drop_pending;
@@ -200,10 +196,10 @@ module deadline_scheduler
   logic                                           drop_now;
   logic [SECTION_LENGTH_BITS-1:0]                 drop_length;
 
-  // Hold a drop while its queue is shown, so that a take and a drop never meet.
+  // Hold a drop while its queue is shown or taken, so that a take and a drop never meet.
   // Drop no candidate whose queue popped at the last edge, it was found on the old head.
   assign drop_live = drop_pending && !(|(drop_candidate & popped));
-  assign drop_shown = winner_valid && head_queue == drop_queue;
+  assign drop_shown = (winner_valid && head_queue == drop_queue) || (head_take && take_queue == drop_queue);
   assign drop_now = drop_live && command_room && !drop_shown;
   assign drop_select = drop_now ? drop_candidate : '0;
 
@@ -253,7 +249,7 @@ module deadline_scheduler
   logic [COMMAND_BITS-1:0]                        drop_command;
   logic [COMMAND_BITS-1:0]                        command_out;
 
-  assign take_command = {head_queue, head_length, 1'b0};
+  assign take_command = {take_queue, take_length, 1'b0};
   assign drop_command = {drop_queue, drop_length, 1'b1};
 
   command_fifo #(

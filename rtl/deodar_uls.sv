@@ -97,6 +97,8 @@ module deodar_uls #(
   logic [SECTION_LENGTH_BITS-1:0] head_length;
   logic head_error;
   logic head_take;
+  logic [QUEUE_BITS-1:0] take_queue;
+  logic [SECTION_LENGTH_BITS-1:0] take_length;
   logic [TIME_BITS-1:0] time_now;
 
   // Reorder read stream
@@ -329,6 +331,8 @@ module deodar_uls #(
     .head_length        (head_length),
     .head_error         (head_error),
     .head_take          (head_take),
+    .take_queue         (take_queue),
+    .take_length        (take_length),
     .cmd_valid          (cmd_valid),
     .cmd_queue          (cmd_queue),
     .cmd_length         (cmd_length),
@@ -423,6 +427,8 @@ module deodar_uls #(
     .head_length             (head_length),
     .head_error              (head_error),
     .head_take               (head_take),
+    .take_queue              (take_queue),
+    .take_length             (take_length),
     .time_now                (time_now),
     .rob_word_valid          (rob_word_valid),
     .rob_word_data           (rob_word_data),

@@ -17,7 +17,8 @@ module descriptor_store
   input  logic                           push_bad,
   output logic [NUM_QUEUES-1:0]          queue_space,
 
-  // Heads that left their queues at the last edge
+  // Heads leaving their queues at the next edge, and those that left at the last one
+  input  logic [NUM_QUEUES-1:0]          pop,
   input  logic [NUM_QUEUES-1:0]          popped,
 
   // Prefetched descriptor for the queue heads
@@ -95,10 +96,10 @@ module descriptor_store
     end
   end
 
-  // Request a read for every queue with a stored entry and a free head slot.
-  // held_count takes a pop a cycle late, so a full count with that pop pending has room.
+  // Request a read for every queue with a stored entry and a free head slot. A pop frees its
+  // slot in its own cycle, so that the refill is granted with the take.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_request
-    assign request[q] = (stored_count[q] != '0) && !(held_count[q] == 2'd2 && !popped[q]);
+    assign request[q] = (stored_count[q] != '0) && !(held_count[q] == 2'd2 && !pop[q]);
   end
 
   // Grant the lowest requesting queue
@@ -195,7 +196,7 @@ module descriptor_store
     assign write_next = push_here ? next_offset(write_offset[q]) : write_offset[q];
     assign read_next = read_here ? next_offset(read_offset[q]) : read_offset[q];
     assign stored_next = stored_count[q] + COUNT_BITS'(write_here) - COUNT_BITS'(grant[q]);
-    assign held_next = held_count[q] + 2'(grant[q]) - 2'(popped[q]);
+    assign held_next = held_count[q] + 2'(grant[q]) - 2'(pop[q]);
     assign owned_next = owned_count[q] + COUNT_BITS'(push_here) - COUNT_BITS'(popped[q]);
     assign space_next = owned_next != COUNT_BITS'(ENTRIES_PER_QUEUE);
 

@@ -19,6 +19,8 @@ module egress_framer
   input  logic [SECTION_LENGTH_BITS-1:0]       head_length,
   input  logic                                 head_error,
   output logic                                 head_take,
+  output logic [QUEUE_BITS-1:0]                take_queue,
+  output logic [SECTION_LENGTH_BITS-1:0]       take_length,
   input  logic [TIME_BITS-1:0]                 time_now,
 
   input  logic                                 rob_word_valid,
@@ -89,9 +91,6 @@ module egress_framer
   // Pick, then the take one cycle later
   logic [3:0] beats_ahead;
   logic pick_enable;
-  logic [1:0] take_history;
-  logic [1:0] head_history;
-  logic head_unsettled;
   logic [TIME_BITS-1:0] elapsed;
   logic urgent;
   logic bypass_ready;
@@ -218,25 +217,10 @@ module egress_framer
     end
   end
 
-  // Wait two cycles after a take or after the shown head disappears. The ranking tree
-  // masks the whole group of a popped winner for a cycle, so the head shown one cycle
-  // later can be the best of the other groups instead of the true winner.
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      take_history <= '0;
-      head_history <= '0;
-    end else begin
-      take_history <= {take_history[0], head_take};
-      head_history <= {head_history[0], head_valid};
-    end
-  end
-
-  assign head_unsettled = (|take_history) | (head_history[0] & ~head_valid) | (head_history[1] & ~head_history[0]);
-
-  // Pick the next frame early enough to hide the reorder buffer latency. No pick is made
-  // in qtr phase 0, so that no take lands in phase 1 with the issue.
-  assign pick_enable = (beats_ahead <= 4'd2) & ~phase[0] & ~local_picked & ~bypass_picked & ~head_unsettled
-                     & ~flush & ~draining & ~core_reset;
+  // Pick the next frame early enough to hide the reorder buffer latency, once per clk_qtr
+  // cycle in qtr phase 2. The take then lands in phase 3, clear of the issue in phase 1, and
+  // the next head of a taken queue reaches the tree output exactly at the next pick.
+  assign pick_enable = (beats_ahead <= 4'd2) & phase[2] & ~flush & ~draining & ~core_reset;
   assign elapsed = time_now - head_urgency;
   assign urgent = head_urgent | ~elapsed[TIME_BITS-1];
   assign bypass_ready = bypass_pending != 8'd0;
@@ -267,10 +251,11 @@ module egress_framer
     picked_sequence <= sequence_table[head_queue];
   end
 
-  // Take the picked head only if it is still shown. Its queue then names the same
-  // section, because the scheduler masks a popped queue until its next head is ranked.
-  // Otherwise the pick is made again.
-  assign head_take = local_picked & head_valid & (head_queue == picked_queue) & ~flush & ~core_reset;
+  // Take the picked head whatever the tree shows now. The scheduler holds off a drop of
+  // the picked queue and keeps command room for the take.
+  assign head_take = local_picked & ~flush & ~core_reset;
+  assign take_queue = picked_queue;
+  assign take_length = picked_length;
   assign take_local = head_take;
   assign take_bypass = bypass_picked;
 

@@ -14,9 +14,8 @@ module queue_head
   input  logic [SECTION_LENGTH_BITS-1:0] fill_length,
   input  logic                           fill_bad,
 
-  // Head leaving at the next edge, pop is late and includes the early drop
+  // Head leaving at the next edge, by a take or a drop
   input  logic                           pop,
-  input  logic                           drop,
 
   // Key of the head as seen in the previous cycle
   output logic                           rank_valid,
@@ -119,17 +118,40 @@ module queue_head
   assign expired_next = remaining_next[TIME_BITS-1] && !low_equal;
   assign urgency_slack = time_now - urgency;
 
-  // Register the key. The tree masks a taken head a cycle later, so only the drop clears it here.
-  // The key follows the emptied slots a cycle into the reset, and an unranked head gets a known key.
+  // Key the slot behind in parallel, from its deadline and the margin as it stands, since its
+  // urgency register may not have settled after a late fill
+  logic                                      behind_valid;
+  logic [TIME_BITS-1:0]                      behind_deadline;
+  logic [TIME_BITS-1:0]                      behind_remaining;
+  logic [TIME_BITS-1:0]                      behind_slack;
+  logic                                      behind_low_equal;
+  logic                                      behind_expired;
+
+  assign behind_valid = slot_valid[!head_slot];
+  assign behind_deadline = slot_deadline[!deadline_slot];
+  assign behind_remaining = behind_deadline - time_now;
+  assign behind_low_equal = behind_deadline[TIME_BITS-2:0] == time_now[TIME_BITS-2:0];
+  assign behind_expired = behind_remaining[TIME_BITS-1] && !behind_low_equal;
+  assign behind_slack = time_now + margin - behind_deadline;
+
+  // Register the key. A pop registers the key of the slot behind, so the next head reaches the
+  // tree one cycle after the take. An unranked head gets a known key.
   logic                                      head_ranked;
 
   assign head_ranked = head_valid && slot_ready[head_slot];
 
   always_ff @(posedge clk) begin
-    rank_valid <= head_ranked && !drop && !expired_next;
-    expired <= head_valid && !drop && expired_next;
-    not_urgent <= !head_ranked || urgency_slack[TIME_BITS-1];
-    remaining <= head_ranked ? remaining_next : '1;
+    if (pop) begin
+      rank_valid <= behind_valid && !behind_expired;
+      expired <= behind_valid && behind_expired;
+      not_urgent <= !behind_valid || behind_slack[TIME_BITS-1];
+      remaining <= behind_valid ? behind_remaining : '1;
+    end else begin
+      rank_valid <= head_ranked && !expired_next;
+      expired <= head_valid && expired_next;
+      not_urgent <= !head_ranked || urgency_slack[TIME_BITS-1];
+      remaining <= head_ranked ? remaining_next : '1;
+    end
   end
 
 endmodule

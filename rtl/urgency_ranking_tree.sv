@@ -17,12 +17,8 @@ module urgency_ranking_tree
   input  logic [NUM_QUEUES-1:0][SECTION_LENGTH_BITS-1:0]  length,
   input  logic [NUM_QUEUES-1:0]                           error,
 
-  // Queues popped at the last edge, whose older keys are still in the tree
-  input  logic [NUM_QUEUES-1:0]                           stale,
-
   // Ranked winner
   output logic                                            winner_valid,
-  output logic                                            winner_repeat,
   output logic                                            winner_urgent,
   output logic [TIME_BITS-1:0]                            winner_urgency,
   output logic [QUEUE_BITS-1:0]                           winner_queue,
@@ -50,7 +46,7 @@ module urgency_ranking_tree
   logic [NUM_QUEUES-1:0][KEY_BITS-1:0] queue_key;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_key
-    assign queue_key[q] = {!rank_valid[q] || stale[q], not_urgent[q], remaining[q]};
+    assign queue_key[q] = {!rank_valid[q], not_urgent[q], remaining[q]};
   end
 
   // First level registers
@@ -59,7 +55,6 @@ module urgency_ranking_tree
   logic [GROUPS-1:0][SECTION_LENGTH_BITS-1:0] group_length;
   logic [GROUPS-1:0]                          group_error;
   logic [GROUPS-1:0][QUEUE_BITS-1:0]          group_queue;
-  logic [GROUPS-1:0][GROUP_SIZE-1:0]          group_member;
 
   // First level: best head of each group
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -112,31 +107,16 @@ module urgency_ranking_tree
       group_length[g] <= best_length;
       group_error[g] <= best_error;
       group_queue[g] <= best_queue;
-      group_member[g] <= member_win;
     end
   end
 
-  // Mask group winners whose queue popped at the last edge
-  logic [GROUPS-1:0][KEY_BITS-1:0] group_key_live;
-  logic [GROUPS-1:0]               group_shown;
-  logic [GROUPS-1:0]               group_urgent;
-  logic [GROUPS-1:0]               group_repeat;
+  // Flags of the group winners
+  logic [GROUPS-1:0] group_shown;
+  logic [GROUPS-1:0] group_urgent;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group_live
-    logic [GROUP_SIZE-1:0] member_stale;
-
-    for (genvar m = 0; m < GROUP_SIZE; m++) begin : g_member
-      if (g * GROUP_SIZE + m < NUM_QUEUES) begin : g_real
-        assign member_stale[m] = group_member[g][m] & stale[g * GROUP_SIZE + m];
-      end else begin : g_pad
-        assign member_stale[m] = 1'b0;
-      end
-    end
-
-    assign group_key_live[g] = {group_key[g][KEY_BITS-1] || (|member_stale), group_key[g][KEY_BITS-2:0]};
-    assign group_shown[g] = !group_key_live[g][KEY_BITS-1];
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_flags
+    assign group_shown[g] = !group_key[g][KEY_BITS-1];
     assign group_urgent[g] = !group_key[g][KEY_BITS-2];
-    assign group_repeat[g] = group_queue[g] == winner_queue;
   end
 
   // Second level: best of the groups
@@ -146,7 +126,7 @@ module urgency_ranking_tree
     .INPUTS   (GROUPS),
     .KEY_BITS (KEY_BITS)
   ) u_final_select (
-    .key    (group_key_live),
+    .key    (group_key),
     .winner (group_win)
   );
 
@@ -156,7 +136,6 @@ module urgency_ranking_tree
   logic [SECTION_LENGTH_BITS-1:0] final_length;
   logic                           final_error;
   logic [QUEUE_BITS-1:0]          final_queue;
-  logic                           final_repeat;
 
   always_comb begin
     final_valid = 1'b0;
@@ -165,7 +144,6 @@ module urgency_ranking_tree
     final_length = '0;
     final_error = 1'b0;
     final_queue = '0;
-    final_repeat = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
       final_valid = final_valid | (group_win[g] & group_shown[g]);
       final_urgent = final_urgent | (group_win[g] & group_urgent[g]);
@@ -173,7 +151,6 @@ module urgency_ranking_tree
       final_length = final_length | ({SECTION_LENGTH_BITS{group_win[g]}} & group_length[g]);
       final_error = final_error | (group_win[g] & group_error[g]);
       final_queue = final_queue | ({QUEUE_BITS{group_win[g]}} & group_queue[g]);
-      final_repeat = final_repeat | (group_win[g] & group_repeat[g]);
     end
   end
 
@@ -187,9 +164,7 @@ module urgency_ranking_tree
     end
   end
 
-  // Mark a winner from the queue shown now, which a take in this cycle makes stale
   always_ff @(posedge clk) begin
-    winner_repeat <= final_valid && final_repeat;
     winner_urgent <= final_valid && final_urgent;
     winner_urgency <= final_valid ? final_urgency : '0;
     winner_queue <= final_valid ? final_queue : '0;
