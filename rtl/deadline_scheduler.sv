@@ -204,8 +204,9 @@ module deadline_scheduler
   assign drop_select = drop_now ? drop_candidate : '0;
 
   // Search past the present candidate, so that the drop decision stays out of the search.
-  // A candidate that is held is found again a cycle later.
-  assign drop_search = expired & ~popped & ~drop_candidate;
+  // A candidate that is held is found again a cycle later. A queue popped at the last edge
+  // already shows its next head's key, so it is searched at once.
+  assign drop_search = expired & ~drop_candidate;
 
   always_comb begin
     drop_first = '0;
