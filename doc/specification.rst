@@ -135,29 +135,64 @@ tree. Each queue's key is registered in ``queue_head``, so the tree sees a
 head one cycle after it is loaded. The order that results at the north port is given in the Deodar-ULS
 Interface, section Order of north frames.
 
-A queue that is popped is marked invalid at every stage that holds it, so it
-shows again only with its next head. A take at cycle t lets the next head of the
-same queue reach the tree output at cycle t + 4. The egress picks it at
-t + 4 and takes it at t + 5, so back-to-back one-beat frames from a single
-queue take five ``clk_core`` cycles each, one more than the shortest north
-frame, and with no pick in the cycle with ``qtr_phase`` 0 the north port
-idles about one cycle in four. The winner shown
-in the cycle after a take is hidden when it repeats the queue just taken.
+A take or a drop pops a queue's head. In every cycle the key stage works out
+two keys for each queue, one for its head and one for the descriptor in the
+slot behind it, and a pop registers the second. The slot behind is keyed from
+its stored deadline and the stream's ``MARGIN`` as it stands in that cycle,
+because the urgency time is fixed only when a section becomes the head (the
+Deodar-ULS Interface, section Order of north frames). The loop from a take to
+the next take of the same queue then closes in four ``clk_core`` cycles,
+which is the length of a one-beat frame at the north port.
+
+.. list-table:: Pick loop, after a take at cycle t
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Step
+   * - t
+     - The take pops the picked queue, its key register takes the key of the
+       slot behind, and the refill of the freed slot is requested
+   * - t + 1
+     - The key of the next head is registered, and the group stage ranks it
+   * - t + 2
+     - The group winner is registered, and the final stage ranks it
+   * - t + 3
+     - The tree output shows the next head, and the egress picks it
+       (``qtr_phase`` 2)
+   * - t + 4
+     - The take (``qtr_phase`` 3)
+
+The egress picks once per ``clk_qtr`` cycle, in the cycle with ``qtr_phase``
+2, and takes in the next cycle. A take commits to the registered pick
+whatever the tree shows in its cycle. It pops the picked queue, and the
+command is built from the picked queue and length. The tree still holds the
+taken head at its group and winner stages in cycles t + 1 and t + 2, but no
+pick is made in those cycles. At the next pick the winner has been ranked
+from keys registered after the take, so no section is picked twice and no
+stage needs a mask.
 
 Every head is also compared with its window close in every cycle. One expired
 head is dropped per cycle, the lowest queue first, and becomes a discard
-command. Commands leave through a four-entry FIFO, and a head is shown at the tree
-output only while the FIFO has room for a take and a drop in the same cycle.
+command. A drop is held off while its queue is shown at the tree output or
+taken, so a take and a drop never pop one queue together. Commands leave
+through a four-entry FIFO. A head is shown at the tree output only while the
+FIFO has room for two commands, so the take that follows a pick always fits,
+even after a drop in the pick cycle.
 
 The descriptor macros (``descriptor_store``) write a push in the cycle after
 ``desc_push_valid`` and serve one prefetch read per cycle, to the lowest queue
-that has a stored entry and a free head slot. The macro output is written into
-the head slot in the cycle in which it is valid, and the slot works out its
-urgency time (deadline less the stream margin) in the next cycle, in a
-register of its own, so the key stage only compares with the time. The read
-that refills a popped queue is granted in the cycle after the pop and fills
-the slot three cycles after the pop. A push and a read on one macro
-resolve to the push, and the read follows in the next cycle.
+that has a stored entry and a free head slot. A pop frees its slot in its own
+cycle, so the refill is granted in the take cycle. The read is made in the
+next cycle, and the macro output is written into the slot in the cycle after
+that, two cycles after the take. A push and a read on one macro resolve to
+the push, and the read follows in the next cycle, so the fill comes three
+cycles after the take. In both cases the slot behind holds its descriptor by
+the next take at t + 4. The slot also works out its urgency time in a
+register of its own, which is frozen once the slot is the head, so the key
+stage of a head only compares with the time. A slot that fills after the take
+that needs it is ranked through the head's own key two cycles after its fill,
+and its queue then misses one pick.
 
 Unit interfaces
 ---------------
@@ -195,19 +230,21 @@ the ``clk_core`` domain.
      - Low 24 bits of the last valid time word
    * - ``head_take``
      - in
-     - One-cycle pulse with ``head_valid`` high, takes the head shown in that
-       cycle
+     - One-cycle pulse in the cycle after a local pick, pops the picked queue
+   * - ``take_queue[QUEUE_BITS-1:0]``
+     - in
+     - With ``head_take``, the queue of the pick
+   * - ``take_length[12:0]``
+     - in
+     - With ``head_take``, the length of the picked head
 
 The ``head_*`` signals may change in any cycle. The egress treats the head as
 urgent when ``head_urgent`` is set or ``time_now`` has reached
 ``head_urgency``. This 24-bit compare and the two-way choice against a ready
-cut-through frame form the pick, which is registered. ``head_take`` follows
-one cycle later, and only if ``head_valid`` is still high with the same
-``head_queue``. Otherwise the pick is made again. No pick is made in the cycle
-with ``qtr_phase`` 0, and after a take, or after ``head_valid`` falls, the
-egress waits 2 cycles before the next pick. The ranking tree masks the whole
-group of a popped winner for one cycle, so the head shown in that cycle need
-not be the true winner.
+cut-through frame form the pick, which is made only in the cycle with
+``qtr_phase`` 2 and is registered with the head's queue and length. A local
+pick raises ``head_take`` in the next cycle, with ``take_queue`` and
+``take_length`` from the pick register, whatever the tree shows then.
 
 The reorder read stream runs from ``reorder_buffer`` to ``egress_framer``,
 with valid and ready per 128-bit word.
@@ -326,10 +363,11 @@ while at most two beats of earlier frames remain to be issued. This hides the re
 the read engine can finish a section early and hide its idle cycles before
 the next one.
 
-A cut-through frame that becomes ready just after a take can slip by one
-``clk_qtr`` cycle, because the pick waits after the take and is not made in
-``qtr_phase`` 0. Its latency is then 5 ``clk_qtr`` cycles against the bound
-of 7. The plain cut-through latency is 4.
+A cut-through frame becomes ready for the pick in the cycle with
+``qtr_phase`` 2 after its first beat is written, which is the cycle in which
+the egress picks. A frame that finds no earlier frame waiting is therefore
+picked at edge 3, and its latency is 4 ``clk_qtr`` cycles against the bound
+of 7.
 
 Memories
 ========

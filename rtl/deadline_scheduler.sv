@@ -36,6 +36,7 @@ module deadline_scheduler
   output logic                                   head_error,
   input  logic                                   head_take,
   input  logic [QUEUE_BITS-1:0]                  take_queue,
+  input  logic [NUM_QUEUES-1:0]                  take_select,
   input  logic [SECTION_LENGTH_BITS-1:0]         take_length,
 
   // Section commands to reorder_buffer
@@ -85,18 +86,16 @@ module deadline_scheduler
     end
   end
 
-  // Decode the pops of this cycle. The take commits to the pick registered in the egress, so
-  // its queue comes from a register and not from the tree.
-  logic [NUM_QUEUES-1:0]                          take_select;
+  // Pops of this cycle. The take commits to the pick registered in the egress, so its queue
+  // comes from a register and not from the tree. The key registers take the one-hot select
+  // of the pick without the reset gating of head_take.
   logic [NUM_QUEUES-1:0]                          drop_select;
   logic [NUM_QUEUES-1:0]                          pop;
+  logic [NUM_QUEUES-1:0]                          key_pop;
   logic [NUM_QUEUES-1:0]                          popped;
 
-  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_take_select
-    assign take_select[q] = take_queue == QUEUE_BITS'(q);
-  end
-
   assign pop = ({NUM_QUEUES{head_take}} & take_select) | drop_select;
+  assign key_pop = take_select | drop_select;
 
   always_ff @(posedge clk_core) begin
     popped <= pop;
@@ -147,6 +146,7 @@ module deadline_scheduler
       .fill_length   (fill_length),
       .fill_bad      (fill_bad),
       .pop           (pop[q]),
+      .key_pop       (key_pop[q]),
       .rank_valid    (rank_valid[q]),
       .expired       (expired[q]),
       .not_urgent    (not_urgent[q]),
@@ -199,7 +199,7 @@ module deadline_scheduler
   // Hold a drop while its queue is shown or taken, so that a take and a drop never meet.
   // Drop no candidate whose queue popped at the last edge, it was found on the old head.
   assign drop_live = drop_pending && !(|(drop_candidate & popped));
-  assign drop_shown = (winner_valid && head_queue == drop_queue) || (head_take && take_queue == drop_queue);
+  assign drop_shown = (winner_valid && head_queue == drop_queue) || (|(take_select & drop_candidate));
   assign drop_now = drop_live && command_room && !drop_shown;
   assign drop_select = drop_now ? drop_candidate : '0;
 

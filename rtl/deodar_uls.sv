@@ -98,6 +98,7 @@ module deodar_uls #(
   logic head_error;
   logic head_take;
   logic [QUEUE_BITS-1:0] take_queue;
+  logic [NUM_QUEUES-1:0] take_select;
   logic [SECTION_LENGTH_BITS-1:0] take_length;
   logic [TIME_BITS-1:0] time_now;
 
@@ -332,6 +333,7 @@ module deodar_uls #(
     .head_error         (head_error),
     .head_take          (head_take),
     .take_queue         (take_queue),
+    .take_select        (take_select),
     .take_length        (take_length),
     .cmd_valid          (cmd_valid),
     .cmd_queue          (cmd_queue),
@@ -428,6 +430,7 @@ module deodar_uls #(
     .head_error              (head_error),
     .head_take               (head_take),
     .take_queue              (take_queue),
+    .take_select             (take_select),
     .take_length             (take_length),
     .time_now                (time_now),
     .rob_word_valid          (rob_word_valid),

@@ -20,6 +20,7 @@ module egress_framer
   input  logic                                 head_error,
   output logic                                 head_take,
   output logic [QUEUE_BITS-1:0]                take_queue,
+  output logic [NUM_QUEUES-1:0]                take_select,
   output logic [SECTION_LENGTH_BITS-1:0]       take_length,
   input  logic [TIME_BITS-1:0]                 time_now,
 
@@ -235,9 +236,13 @@ module egress_framer
     if (core_reset || flush) begin
       local_picked <= 1'b0;
       bypass_picked <= 1'b0;
+      take_select <= '0;
     end else begin
       local_picked <= pick_local;
       bypass_picked <= pick_bypass;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        take_select[q] <= pick_local && head_queue == QUEUE_BITS'(q);
+      end
     end
   end
 

@@ -14,8 +14,10 @@ module queue_head
   input  logic [SECTION_LENGTH_BITS-1:0] fill_length,
   input  logic                           fill_bad,
 
-  // Head leaving at the next edge, by a take or a drop
+  // Head leaving at the next edge, by a take or a drop, and the select of the key register.
+  // The select is not gated by the resets, see below.
   input  logic                           pop,
+  input  logic                           key_pop,
 
   // Key of the head as seen in the previous cycle
   output logic                           rank_valid,
@@ -114,7 +116,7 @@ module queue_head
   // Compare the head with the time. time_now - deadline in 1 to 2^23 - 1 is the same as
   // deadline - time_now with its top bit set and the other bits not all zero.
   assign remaining_next = head_deadline - time_now;
-  assign low_equal = head_deadline[TIME_BITS-2:0] == time_now[TIME_BITS-2:0];
+  assign low_equal = remaining_next[TIME_BITS-2:0] == '0;
   assign expired_next = remaining_next[TIME_BITS-1] && !low_equal;
   assign urgency_slack = time_now - urgency;
 
@@ -130,18 +132,21 @@ module queue_head
   assign behind_valid = slot_valid[!head_slot];
   assign behind_deadline = slot_deadline[!deadline_slot];
   assign behind_remaining = behind_deadline - time_now;
-  assign behind_low_equal = behind_deadline[TIME_BITS-2:0] == time_now[TIME_BITS-2:0];
+  assign behind_low_equal = behind_remaining[TIME_BITS-2:0] == '0;
   assign behind_expired = behind_remaining[TIME_BITS-1] && !behind_low_equal;
   assign behind_slack = time_now + margin - behind_deadline;
 
   // Register the key. A pop registers the key of the slot behind, so the next head reaches the
-  // tree one cycle after the take. An unranked head gets a known key.
+  // tree one cycle after the take. An unranked head gets a known key. A take refused by a reset
+  // in its own cycle still selects the key behind, which is harmless: the core reset empties the
+  // slots, and no pick is made while the clk_qtr reset holds, so the head's own key is back
+  // long before the next pick.
   logic                                      head_ranked;
 
   assign head_ranked = head_valid && slot_ready[head_slot];
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (key_pop) begin
       rank_valid <= behind_valid && !behind_expired;
       expired <= behind_valid && behind_expired;
       not_urgent <= !behind_valid || behind_slack[TIME_BITS-1];
