@@ -100,63 +100,52 @@ module queue_head
 
   // Follow the margin until the slot is the head, then hold the urgency time.
   // A slot works it out in the cycle after its fill, and its head is ranked only after that.
+  logic [1:0][TIME_BITS-1:0]                 urgency_next;
+
   for (genvar s = 0; s < 2; s++) begin : g_urgency
     logic frozen;
 
     assign frozen = slot_valid[s] && slot_ready[s] && head_slot == s;
+    assign urgency_next[s] = slot_deadline[s] - margin;
 
     always_ff @(posedge clk) begin
       if (!frozen) begin
-        slot_urgency[s] <= slot_deadline[s] - margin;
+        slot_urgency[s] <= urgency_next[s];
       end
       slot_ready[s] <= !fill_mask[s];
     end
   end
 
-  // Compare the head with the time. time_now - deadline in 1 to 2^23 - 1 is the same as
-  // deadline - time_now with its top bit set and the other bits not all zero.
-  assign remaining_next = head_deadline - time_now;
-  assign low_equal = remaining_next[TIME_BITS-2:0] == '0;
-  assign expired_next = remaining_next[TIME_BITS-1] && !low_equal;
-  assign urgency_slack = time_now - urgency;
-
-  // Key the slot behind in parallel, from its deadline and the margin as it stands, since its
-  // urgency register may not have settled after a late fill
-  logic                                      behind_valid;
-  logic [TIME_BITS-1:0]                      behind_deadline;
-  logic [TIME_BITS-1:0]                      behind_remaining;
-  logic [TIME_BITS-1:0]                      behind_slack;
-  logic                                      behind_low_equal;
-  logic                                      behind_expired;
-
-  assign behind_valid = slot_valid[!head_slot];
-  assign behind_deadline = slot_deadline[!deadline_slot];
-  assign behind_remaining = behind_deadline - time_now;
-  assign behind_low_equal = behind_remaining[TIME_BITS-2:0] == '0;
-  assign behind_expired = behind_remaining[TIME_BITS-1] && !behind_low_equal;
-  assign behind_slack = time_now + margin - behind_deadline;
-
-  // Register the key. A pop registers the key of the slot behind, so the next head reaches the
-  // tree one cycle after the take. An unranked head gets a known key. A take refused by a reset
-  // in its own cycle still selects the key behind, which is harmless: the core reset empties the
-  // slots, and no pick is made while the clk_qtr reset holds, so the head's own key is back
-  // long before the next pick.
+  // Select the slot to key. A pop keys the slot behind the head, from its deadline and the
+  // margin as it stands, since its urgency register may not have settled after a late fill.
   logic                                      head_ranked;
+  logic                                      key_present;
+  logic                                      key_ranked;
+  logic [TIME_BITS-1:0]                      key_deadline;
+  logic [TIME_BITS-1:0]                      key_urgency;
 
   assign head_ranked = head_valid && slot_ready[head_slot];
+  assign key_present = key_pop ? slot_valid[!head_slot] : head_valid;
+  assign key_ranked = key_pop ? slot_valid[!head_slot] : head_ranked;
+  assign key_deadline = key_pop ? slot_deadline[!deadline_slot] : head_deadline;
+  assign key_urgency = key_pop ? urgency_next[!urgency_slot] : urgency;
 
+  // Compare with the time. time_now - deadline in 1 to 2^23 - 1 is the same as
+  // deadline - time_now with its top bit set and the other bits not all zero.
+  assign remaining_next = key_deadline - time_now;
+  assign low_equal = key_deadline[TIME_BITS-2:0] == time_now[TIME_BITS-2:0];
+  assign expired_next = remaining_next[TIME_BITS-1] && !low_equal;
+  assign urgency_slack = time_now - key_urgency;
+
+  // Register the key, so that after a pop the next head reaches the tree one cycle after the
+  // take. An unranked head gets a known key. A take refused by a reset in its own cycle still
+  // keys the slot behind, which is harmless: the core reset empties the slots, and no pick is
+  // made while the clk_qtr reset holds, so the head's own key is back long before the next pick.
   always_ff @(posedge clk) begin
-    if (key_pop) begin
-      rank_valid <= behind_valid && !behind_expired;
-      expired <= behind_valid && behind_expired;
-      not_urgent <= !behind_valid || behind_slack[TIME_BITS-1];
-      remaining <= behind_valid ? behind_remaining : '1;
-    end else begin
-      rank_valid <= head_ranked && !expired_next;
-      expired <= head_valid && expired_next;
-      not_urgent <= !head_ranked || urgency_slack[TIME_BITS-1];
-      remaining <= head_ranked ? remaining_next : '1;
-    end
+    rank_valid <= key_ranked && !expired_next;
+    expired <= key_present && expired_next;
+    not_urgent <= !key_ranked || urgency_slack[TIME_BITS-1];
+    remaining <= key_ranked ? remaining_next : '1;
   end
 
 endmodule
