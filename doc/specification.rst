@@ -135,12 +135,14 @@ tree. Each queue's key is registered in ``queue_head``, so the tree sees a
 head one cycle after it is loaded. The order that results at the north port is given in the Deodar-ULS
 Interface, section Order of north frames.
 
-A take or a drop pops a queue's head. In every cycle the key stage works out
-two keys for each queue, one for its head and one for the descriptor in the
-slot behind it, and a pop registers the second. The slot behind is keyed from
-its stored deadline and the stream's ``MARGIN`` as it stands in that cycle,
-because the urgency time is fixed only when a section becomes the head (the
-Deodar-ULS Interface, section Order of north frames). The loop from a take to
+A take or a drop pops a queue's head. The key stage keys the head in every
+cycle, and in the cycle of a pop it keys the descriptor in the slot behind
+instead, so the key register holds the next head's key at the edge that pops
+the queue. The pop selects the slot's deadline and urgency time ahead of the
+compares. The urgency time of the slot behind is its stored deadline less the
+stream's ``MARGIN`` as it stands in that cycle, because the urgency time is
+fixed only when a section becomes the head (the Deodar-ULS Interface, section
+Order of north frames). The loop from a take to
 the next take of the same queue then closes in four ``clk_core`` cycles,
 which is the length of a one-beat frame at the north port.
 

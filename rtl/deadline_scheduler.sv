@@ -10,6 +10,7 @@ module deadline_scheduler
   input  logic                                   clk_qtr,
   input  logic                                   core_reset,
   input  logic                                   qtr_reset,
+  input  logic [1:0]                             qtr_phase,
 
   // Time bus
   input  logic [63:0]                            time_ptp,
@@ -192,15 +193,15 @@ module deadline_scheduler
   logic [NUM_QUEUES-1:0]                          drop_search;
   logic [NUM_QUEUES-1:0]                          drop_first;
   logic                                           drop_live;
-  logic                                           drop_shown;
   logic                                           drop_now;
   logic [SECTION_LENGTH_BITS-1:0]                 drop_length;
 
-  // Hold a drop while its queue is shown or taken, so that a take and a drop never meet.
-  // Drop no candidate whose queue popped at the last edge, it was found on the old head.
+  // Drop only in qtr phases 0 and 1, away from the pick in phase 2 and the take in phase 3.
+  // A dropped head was already unranked in the key register of the cycle before, so the tree
+  // never shows it at the next pick, and a take and a drop never meet. Drop no candidate whose
+  // queue popped at the last edge, it was found on the old head.
   assign drop_live = drop_pending && !(|(drop_candidate & popped));
-  assign drop_shown = (winner_valid && head_queue == drop_queue) || (|(take_select & drop_candidate));
-  assign drop_now = drop_live && command_room && !drop_shown;
+  assign drop_now = drop_live && command_room && !qtr_phase[1];
   assign drop_select = drop_now ? drop_candidate : '0;
 
   // Search past the present candidate, so that the drop decision stays out of the search.

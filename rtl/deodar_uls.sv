@@ -315,6 +315,7 @@ module deodar_uls #(
     .clk_qtr            (clk_qtr),
     .core_reset         (core_reset),
     .qtr_reset          (qtr_reset),
+    .qtr_phase          (qtr_phase),
     .time_ptp           (time_ptp),
     .time_valid         (time_valid),
     .time_now           (time_now),
