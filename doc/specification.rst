@@ -174,13 +174,15 @@ pick is made in those cycles. At the next pick the winner has been ranked
 from keys registered after the take, so no section is picked twice and no
 stage needs a mask.
 
-Every head is also compared with its window close in every cycle. One expired
-head is dropped per cycle, the lowest queue first, and becomes a discard
-command. A drop is held off while its queue is shown at the tree output or
-taken, so a take and a drop never pop one queue together. Commands leave
-through a four-entry FIFO. A head is shown at the tree output only while the
-FIFO has room for two commands, so the take that follows a pick always fits,
-even after a drop in the pick cycle.
+Every head is also compared with its window close in every cycle. An expired
+head is dropped in a cycle with ``qtr_phase`` 0 or 1, one per cycle, the
+lowest queue first, and becomes a discard command. A dropped head was already
+unranked in the key register of the cycle before its drop, so the winner
+shown at the pick in phase 2 is never a head that is being dropped, and a take
+in phase 3 never meets a drop. A drop also registers the key of the slot
+behind, as a take does. Commands leave through a four-entry FIFO. A head is
+shown at the tree output only while the FIFO has room for two commands, so
+the take that follows a pick always fits.
 
 The descriptor macros (``descriptor_store``) write a push in the cycle after
 ``desc_push_valid`` and serve one prefetch read per cycle, to the lowest queue

@@ -88,15 +88,12 @@ module deadline_scheduler
   end
 
   // Pops of this cycle. The take commits to the pick registered in the egress, so its queue
-  // comes from a register and not from the tree. The key registers take the one-hot select
-  // of the pick without the reset gating of head_take.
+  // comes one-hot from a register and not from the tree.
   logic [NUM_QUEUES-1:0]                          drop_select;
   logic [NUM_QUEUES-1:0]                          pop;
-  logic [NUM_QUEUES-1:0]                          key_pop;
   logic [NUM_QUEUES-1:0]                          popped;
 
-  assign pop = ({NUM_QUEUES{head_take}} & take_select) | drop_select;
-  assign key_pop = take_select | drop_select;
+  assign pop = take_select | drop_select;
 
   always_ff @(posedge clk_core) begin
     popped <= pop;
@@ -146,8 +143,8 @@ module deadline_scheduler
       .fill_deadline (fill_deadline),
       .fill_length   (fill_length),
       .fill_bad      (fill_bad),
-      .pop           (pop[q]),
-      .key_pop       (key_pop[q]),
+      .take          (take_select[q]),
+      .drop          (drop_select[q]),
       .rank_valid    (rank_valid[q]),
       .expired       (expired[q]),
       .not_urgent    (not_urgent[q]),

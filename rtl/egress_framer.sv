@@ -256,9 +256,11 @@ module egress_framer
     picked_sequence <= sequence_table[head_queue];
   end
 
-  // Take the picked head whatever the tree shows now. The scheduler holds off a drop of
-  // the picked queue and keeps command room for the take.
-  assign head_take = local_picked & ~flush & ~core_reset;
+  // Take the picked head whatever the tree shows now. The scheduler drops no head in the
+  // pick and take phases and keeps command room for the take. The take needs no reset gate:
+  // the clk_qtr reset moves only at the phase-0 edge, so it was low at the pick, and the core
+  // reset clears every register that a take writes.
+  assign head_take = local_picked;
   assign take_queue = picked_queue;
   assign take_length = picked_length;
   assign take_local = head_take;

@@ -14,10 +14,9 @@ module queue_head
   input  logic [SECTION_LENGTH_BITS-1:0] fill_length,
   input  logic                           fill_bad,
 
-  // Head leaving at the next edge, by a take or a drop, and the select of the key register.
-  // The select is not gated by the resets, see below.
-  input  logic                           pop,
-  input  logic                           key_pop,
+  // Head leaving at the next edge, by a take or by a drop
+  input  logic                           take,
+  input  logic                           drop,
 
   // Key of the head as seen in the previous cycle
   output logic                           rank_valid,
@@ -42,6 +41,7 @@ module queue_head
   logic                                      deadline_slot;
   logic                                      urgency_slot;
   logic                                      fill_slot;
+  logic                                      pop;
 
   logic                                      head_valid;
   logic [TIME_BITS-1:0]                      head_deadline;
@@ -50,6 +50,7 @@ module queue_head
   logic                                      low_equal;
   logic                                      expired_next;
 
+  assign pop = take || drop;
   assign head_valid = slot_valid[head_slot];
   assign head_deadline = slot_deadline[deadline_slot];
   assign urgency = slot_urgency[urgency_slot];
@@ -116,7 +117,7 @@ module queue_head
     end
   end
 
-  // Select the slot to key. A pop keys the slot behind the head, from its deadline and the
+  // Select the slot to key. A take keys the slot behind the head, from its deadline and the
   // margin as it stands, since its urgency register may not have settled after a late fill.
   logic                                      head_ranked;
   logic                                      key_present;
@@ -125,10 +126,10 @@ module queue_head
   logic [TIME_BITS-1:0]                      key_urgency;
 
   assign head_ranked = head_valid && slot_ready[head_slot];
-  assign key_present = key_pop ? slot_valid[!head_slot] : head_valid;
-  assign key_ranked = key_pop ? slot_valid[!head_slot] : head_ranked;
-  assign key_deadline = key_pop ? slot_deadline[!deadline_slot] : head_deadline;
-  assign key_urgency = key_pop ? urgency_next[!urgency_slot] : urgency;
+  assign key_present = take ? slot_valid[!head_slot] : head_valid;
+  assign key_ranked = take ? slot_valid[!head_slot] : head_ranked;
+  assign key_deadline = take ? slot_deadline[!deadline_slot] : head_deadline;
+  assign key_urgency = take ? urgency_next[!urgency_slot] : urgency;
 
   // Compare with the time. time_now - deadline in 1 to 2^23 - 1 is the same as
   // deadline - time_now with its top bit set and the other bits not all zero.
@@ -137,13 +138,12 @@ module queue_head
   assign expired_next = remaining_next[TIME_BITS-1] && !low_equal;
   assign urgency_slack = time_now - key_urgency;
 
-  // Register the key, so that after a pop the next head reaches the tree one cycle after the
-  // take. An unranked head gets a known key. A take refused by a reset in its own cycle still
-  // keys the slot behind, which is harmless: the core reset empties the slots, and no pick is
-  // made while the clk_qtr reset holds, so the head's own key is back long before the next pick.
+  // Register the key, so that after a take the next head reaches the tree one cycle later.
+  // A drop clears the key for a cycle, and the next head is keyed as the head after that.
+  // An unranked head gets a known key.
   always_ff @(posedge clk) begin
-    rank_valid <= key_ranked && !expired_next;
-    expired <= key_present && expired_next;
+    rank_valid <= key_ranked && !expired_next && !drop;
+    expired <= key_present && expired_next && !drop;
     not_urgent <= !key_ranked || urgency_slack[TIME_BITS-1];
     remaining <= key_ranked ? remaining_next : '1;
   end
