@@ -136,10 +136,10 @@ head one cycle after it is loaded. The order that results at the north port is g
 Interface, section Order of north frames.
 
 A take or a drop pops a queue's head. The key stage keys the head in every
-cycle, and in the cycle of a pop it keys the descriptor in the slot behind
+cycle, and in the cycle of a take it keys the descriptor in the slot behind
 instead, so the key register holds the next head's key at the edge that pops
-the queue. The pop selects the slot's deadline and urgency time ahead of the
-compares. The urgency time of the slot behind is its stored deadline less the
+the queue. The take selects the slot's deadline and urgency time ahead of the
+compares, and the select comes from a one-hot register of the pick. The urgency time of the slot behind is its stored deadline less the
 stream's ``MARGIN`` as it stands in that cycle, because the urgency time is
 fixed only when a section becomes the head (the Deodar-ULS Interface, section
 Order of north frames). The loop from a take to
@@ -179,8 +179,8 @@ head is dropped in a cycle with ``qtr_phase`` 0 or 1, one per cycle, the
 lowest queue first, and becomes a discard command. A dropped head was already
 unranked in the key register of the cycle before its drop, so the winner
 shown at the pick in phase 2 is never a head that is being dropped, and a take
-in phase 3 never meets a drop. A drop also registers the key of the slot
-behind, as a take does. Commands leave through a four-entry FIFO. A head is
+in phase 3 never meets a drop. A drop clears the queue's key for one
+cycle, and the next head is keyed as the head in the cycle after. Commands leave through a four-entry FIFO. A head is
 shown at the tree output only while the FIFO has room for two commands, so
 the take that follows a pick always fits.
 
