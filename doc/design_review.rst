@@ -7,7 +7,11 @@ path beside it, sharing one north port. The plan was reviewed from the
 requirements and the plan alone before design work started, and a second set
 of cases (S1 to S9) was worked through the plan and the first runs later.
 After run g1 the clock plan was revised to gated divided clocks on one
-tree, and that revision was reviewed in the same way (R12 to R15).
+tree, and that revision was reviewed in the same way (R12 to R15). After
+release 1.1, whose back-to-back one-beat frames from one queue filled only
+100 of 132 north cycles, the scheduling was revised with a budget for the loop
+from a take to the next take of the same queue, and that revision was
+reviewed in the same way (R16 to R19).
 Every row below shows a fault with its failing case, and every fix has been
 taken into the design as the Deodar-ULS Specification describes it. You find
 the bench runs named in the Deodar-ULS Specification, section Verification.
@@ -79,7 +83,10 @@ the bench runs named in the Deodar-ULS Specification, section Verification.
        still showed its old head, so at 24 queues a section could be sent
        twice and its blocks freed twice.
      - The mask holds until the next head has reached the tree output, and
-       the tree has at most three stages.
+       the tree has at most three stages. The pick loop revision (R16 to
+       R19) replaced the mask: the egress picks only in ``qtr_phase`` 2,
+       when the winner has been ranked from keys registered after the last
+       take.
      - bench run one_beat, whose frame check fails on a section sent twice
    * - R8
      - medium
@@ -161,6 +168,54 @@ the bench runs named in the Deodar-ULS Specification, section Verification.
        path stays on one leaf or runs from a later leaf to an earlier one.
      - hold repair count in shift mode in the run records, scan flush
        simulation
+   * - R16
+     - high
+     - With one pick per ``clk_qtr`` cycle, the take still required the tree
+       to show the picked queue. A section for an empty queue with the same
+       window close and a lower number reached the winner stage in the take
+       cycle, the take was refused, and the next pick came four cycles
+       later, so one north beat was lost. A drop that filled the command
+       FIFO in the take cycle did the same.
+     - The take commits to the registered pick. It pops the picked queue and
+       builds the command from the picked queue and length. Drops are made
+       only in ``qtr_phase`` 0 and 1, away from the pick and the take, and
+       the pick needs room for two commands.
+     - bench run one_beat, window with an empty queue's section of equal
+       window close arriving in each cycle of the pick loop
+   * - R17
+     - high
+     - Three slots with precomputed urgency time and window close would add
+       about 1,070 flip-flops and 1,900 other cells, and keying the head and
+       the slot behind in parallel cost 347 um2 at synthesis. Either takes
+       the start utilization to within 0.1 point of its bound in the outline
+       fixed at freeze.
+     - The slot behind is keyed from its stored deadline, with no
+       precomputed field, and a take selects its deadline and urgency time
+       ahead of the compares. The refill is granted in the take cycle, so two
+       slots suffice.
+     - synthesis area and the floorplan check's start utilization, in the
+       run records
+   * - R18
+     - medium
+     - An expired head still costs north cycles. A bench that asserted one
+       beat per cycle with expiries would fail.
+     - A dropped head is unranked a cycle before its drop, and the next head
+       is keyed two cycles after the drop. The specification states the
+       north cycles lost per expired section, and the bench asserts one beat
+       per cycle where nothing expires and the stated loss where sections
+       expire.
+     - bench run one_beat, windows with and without expiry between takes
+   * - R19
+     - medium
+     - Urgency worked out when a slot is written breaks the interface rule
+       that a section's urgency time uses ``MARGIN`` as it stands when it
+       becomes the head. After a ``MARGIN`` write with sections waiting
+       behind a head, the north order would differ from the model's.
+     - The slot behind is keyed from its deadline and the current
+       ``MARGIN``, and the urgency time is fixed at promotion, as in
+       release 1.1.
+     - bench run one_beat, window with a ``MARGIN`` write while sections
+       wait behind a head
    * - S1
      - high
      - A reset asserted asynchronously into synchronous-reset logic while

@@ -812,6 +812,25 @@ timing closure adds. Each hop of a four-unit chain spends its latency from
 the DU's window budget, which is why the margin is kept rather than spent on
 deeper registers.
 
+Expired sections
+----------------
+
+An expired section is not sent, but it still costs north cycles, because
+its head is dropped a few cycles after it shows and the next head of its
+queue is ranked only after the drop. When the next head of the queue that
+is being sent has passed its window close at the take (cycle t, with
+``qtr_phase`` 3), its key is registered as expired at t + 1, it is dropped
+at t + 2 (``qtr_phase`` 1), the key is clear at t + 3, and the head after it
+is keyed as the head and reaches the tree output at t + 7, where the pick
+of that cycle finds it. The pick at t + 3 finds no head of that queue, so
+one north cycle is lost when nothing else waits. When the refill of that
+head met a descriptor push, the head is ranked a cycle later and the pick at
+t + 11 takes it, so two cycles are lost. The discard command also passes the
+read engine, which steps through its blocks one a cycle without reading
+them, ahead of the next section. The bound is
+two north cycles for each expired section, and the bench asserts it in the
+runs with expiries and one beat per cycle in the runs without.
+
 The pick
 --------
 

@@ -121,8 +121,9 @@ module descriptor_store
     end
   end
 
-  // The push write wins its macro, the read then waits a cycle
-  assign read_stall = push_pending && (push_entry[ENTRY_BITS-1] == read_address[ENTRY_BITS-1]);
+  // The push write wins its macro, the read then waits a cycle. Entries alternate between the
+  // macros, so two pushes of one queue in a row never stall a refill twice.
+  assign read_stall = push_pending && (push_entry[0] == read_address[0]);
   assign read_performed = read_pending && !read_stall;
   assign grant_enable = !read_pending || !read_stall;
 
@@ -143,7 +144,7 @@ module descriptor_store
   end
 
   always_ff @(posedge clk) begin
-    read_done_macro <= read_address[ENTRY_BITS-1];
+    read_done_macro <= read_address[0];
   end
 
   // Drive the two macros
@@ -151,11 +152,11 @@ module descriptor_store
     logic write_here;
     logic read_here;
 
-    assign write_here = push_pending && (push_entry[ENTRY_BITS-1] == m);
-    assign read_here = read_performed && (read_address[ENTRY_BITS-1] == m);
+    assign write_here = push_pending && (push_entry[0] == m);
+    assign read_here = read_performed && (read_address[0] == m);
     assign macro_enable[m] = write_here || read_here;
     assign macro_write[m] = write_here;
-    assign macro_address[m] = write_here ? push_entry[7:0] : read_address[7:0];
+    assign macro_address[m] = write_here ? push_entry[ENTRY_BITS-1:1] : read_address[ENTRY_BITS-1:1];
 
     sram_256x64 u_descriptor_macro (
       .clk          (clk),
