@@ -68,6 +68,7 @@ SECTION_ACCEPTED = 1
 SECTION_BAD = 2
 SECTION_MUST_SEND = 4
 SECTION_AT_ONCE = 8
+SECTION_EXPIRES = 16
 
 # Expected frame kinds
 FRAME_BYPASS = 1
@@ -288,6 +289,7 @@ class Scenario:
                                 len(self.sections), len(self.north_beats), len(north)))
             self.north_beats.extend((data, keep, last, bad and last) for data, keep, last in north)
             if expire:
+                flags |= SECTION_EXPIRES
                 self.counts[COUNT_WINDOW_DROP] += 1
             else:
                 self.sequence[queue] += 1
@@ -699,6 +701,7 @@ def one_beat(queues):
     streams = symbol_streams(2, 200_000, 10_000)
     scenario.base_config(streams)
     scenario.stream(2, 0x0122, 200_000, 10_000, valid=0)
+    scenario.stream(ONE_BEAT_MARGIN_QUEUE, 0x0100 + 0x11 * ONE_BEAT_MARGIN_QUEUE, 200_000, 300_000)
     scenario.end_block()
     rng = scenario.rng
 
@@ -739,8 +742,93 @@ def one_beat(queues):
             else:
                 rejected_section(rng.randint(1, 24))
 
+    one_beat_windows(scenario, streams, start)
     exact_all(scenario)
     return scenario
+
+
+ONE_BEAT_MARGIN_QUEUE = 3
+ONE_BEAT_EXPIRY_RELEASE = 20_000
+
+
+def push_pattern(rng, count, idle_base):
+    """Idle gaps and U-plane lengths of one-beat sections whose tlast handshakes and last-beat words put
+    the descriptor push at each clk_in offset of a clk_qtr cycle in turn.
+
+    Odd entries move the tlast handshake by half a clk_qtr cycle and end on a one-word beat, even entries
+    keep the phase and end on a two-word beat, so four entries in a row take four offsets."""
+    pattern = []
+    for index in range(count):
+        two_beats = rng.random() < 0.4
+        if index % 2 == 0:
+            idle = idle_base + (1 if two_beats else 0) + 2 * rng.randint(0, 1)
+            length = rng.randint(25, 40) if two_beats else rng.randint(1, 8)
+        else:
+            idle = idle_base + (0 if two_beats else 1) + 2 * rng.randint(0, 1)
+            length = rng.randint(41, 42) if two_beats else rng.randint(9, 24)
+        pattern.append((idle, length))
+    return pattern
+
+
+def one_beat_windows(scenario, streams, start):
+    """Measured windows of one-beat frames, each queued behind a held cut-through frame."""
+    rng = scenario.rng
+    queue0, queue1 = streams[0][0], streams[1][0]
+
+    # Groups 9 and 10: sections alternating between two queues, in window-close order
+    scenario.good_south(9, 40 * 64)
+    for index in range(100):
+        scenario.section(streams[index % 2][0], start + 18_000 + index, rng.randint(1, 42), 10)
+
+    # Groups 11 to 13: local sections interleaved with one-beat cut-through frames at half the port rate
+    scenario.good_south(11, 40 * 64)
+    for _ in range(60):
+        scenario.section(queue0, start + 18_500, rng.randint(1, 42), 12)
+    for _ in range(60):
+        scenario.good_south(13, 60 + rng.randint(0, 4), idle=1)
+
+    # Groups 14 to 16: one queue sent back to back while another queue of the same descriptor macro
+    # pushes at every clk_in offset
+    scenario.good_south(14, 40 * 64)
+    for _ in range(60):
+        scenario.section(queue0, start + 19_000, rng.randint(1, 42), 15)
+    for idle, length in push_pattern(rng, 40, 0):
+        scenario.section(queue1, start + 19_500, length, 16, idle=idle)
+
+    # Groups 17 to 19: sections for an empty lower queue with the same window close as those of the
+    # queue that runs, arriving at every clk_in offset
+    scenario.good_south(17, 40 * 64)
+    for _ in range(62):
+        scenario.section(queue1, start + 20_000, rng.randint(1, 42), 18)
+    for idle, length in push_pattern(rng, 8, 6):
+        scenario.section(queue0, start + 20_000, length, 19, idle=idle)
+
+    # Groups 20 to 22: a MARGIN write while sections wait behind an urgent head, with cut-through frames
+    # waiting. The head keeps the margin that it was loaded with, and the sections behind it take the
+    # new one when they become the head, which the model gives them as it writes the register first.
+    margin_eaxc = 0x0100 + 0x11 * ONE_BEAT_MARGIN_QUEUE
+    scenario.good_south(20, 30 * 64)
+    scenario.section(margin_eaxc, start + 20_500, rng.randint(1, 42), 21, rank=1)
+    scenario.write(REG_STREAM + 16 * ONE_BEAT_MARGIN_QUEUE + 8, 0)
+    scenario.end_block()
+    for rank in range(2, 6):
+        scenario.section(margin_eaxc, start + 20_500, rng.randint(1, 42), 21, rank=rank)
+    for _ in range(8):
+        scenario.good_south(22, 60 + rng.randint(0, 4))
+
+    # Groups 23 and 24: one queue back to back while tready falls
+    scenario.good_south(23, 40 * 64)
+    for _ in range(60):
+        scenario.section(queue0, start + 21_000, rng.randint(1, 42), 24)
+
+    # Groups 25 and 26: one queue back to back, some of its sections passing their window close 40 ns
+    # after the release while they wait behind earlier ones
+    release = start + ONE_BEAT_EXPIRY_RELEASE
+    scenario.good_south(25, 4 * 64)
+    for index in range(60):
+        expire = index in (12, 24, 25, 36, 37, 38, 50)
+        symbol = release + 40 - streams[0][1] if expire else start + 21_500
+        scenario.section(queue0, symbol, rng.randint(1, 42), 26, expire=expire)
 
 
 def ring(queues):

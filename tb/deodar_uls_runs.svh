@@ -586,26 +586,193 @@
     drain({"symbol: ", what});
   endtask
 
-  // Back-to-back one-beat sections
-  task automatic run_one_beat();
-    $display("one_beat: bring-up and configuration");
-    bring_up();
-    order_checks_on = 1'b1;
-    expect_north_stall = 1'b1;
-    expect_local_stall = 1'b1;
+  // Open a measured window over the sections and cut-through frames of some groups
+  task automatic window_begin(input string name, input int groups [$], input int probe_group = -1);
+    window_name = name;
+    for (int group = 0; group < GROUPS; group++) begin
+      window_member_group[group] = 1'b0;
+    end
+    foreach (groups[index]) begin
+      window_member_group[groups[index]] = 1'b1;
+    end
+    window_sections.delete();
+    window_frames.delete();
+    for (int section = 0; section < section_count; section++) begin
+      if (window_member_group[section_group(section)] && (section_flags(section) & SECTION_ACCEPTED) != 0) begin
+        window_sections.push_back(section);
+      end
+    end
+    for (int frame = 0; frame < south_frame_count; frame++) begin
+      if (window_member_group[south_group(frame)] && (south_flags(frame) & SOUTH_ACCEPTED) != 0) begin
+        window_frames.push_back(frame);
+      end
+    end
+    window_open = 1'b0;
+    window_closed = 1'b0;
+    window_beats = 0;
+    window_cycles = 0;
+    window_misses = 0;
+    window_ready_low = 0;
+    window_member_offers = 0;
+    window_stray_offers = 0;
+    window_first_miss = -1;
+    window_probe_group = probe_group;
+    window_probe_offsets = '{0, 0, 0, 0};
+    window_on = 1'b1;
+    $display("%s: window of %0d sections and %0d cut-through frames", name, window_sections.size(),
+             window_frames.size());
+  endtask
 
+  task automatic wait_window_open();
+    int waited;
+    waited = 0;
+    while (!window_open && waited < 20000) begin
+      @(posedge clk_in);
+      waited++;
+    end
+    if (!window_open) begin
+      fail($sformatf("%s: no north beat of the window within %0d cycles", window_name, waited));
+    end
+  endtask
+
+  // Close the window after its frames have drained, and check it. Every section is sent exactly once
+  // or, where the model lets it pass its window close, dropped, and each missed cycle is allowed only
+  // for a dropped section, up to loss_per_drop of them.
+  task automatic window_finish(input int loss_per_drop, input int probe_minimum = 0);
+    int sent;
+    int dropped;
+    int expected_drops;
+    real percent;
+    window_on = 1'b0;
+    sent = 0;
+    dropped = 0;
+    expected_drops = 0;
+    foreach (window_sections[index]) begin
+      int section;
+      section = window_sections[index];
+      if ((section_flags(section) & SECTION_EXPIRES) != 0) begin
+        expected_drops++;
+        if (section_state[section] != DROPPED || section_reason[section] != REASON_WINDOW) begin
+          fail($sformatf("%s: section %0d of queue %0d was to pass its window close and be dropped, it ended in state %0d",
+                         window_name, section, section_queue(section), section_state[section]));
+        end else begin
+          dropped++;
+        end
+      end else if (section_state[section] != SENT) begin
+        fail($sformatf("%s: section %0d of queue %0d was not sent (state %0d)", window_name, section,
+                       section_queue(section), section_state[section]));
+      end else begin
+        sent++;
+      end
+    end
+    foreach (window_frames[index]) begin
+      if (south_state[window_frames[index]] != SENT) begin
+        fail($sformatf("%s: cut-through frame %0d was not sent", window_name, window_frames[index]));
+      end else begin
+        sent++;
+      end
+    end
+    if (!window_closed) begin
+      fail($sformatf("%s: the window did not close", window_name));
+    end
+    if (window_member_offers != sent || window_stray_offers != 0) begin
+      fail($sformatf("%s: %0d frames of the window and %0d others were offered, %0d were sent once each", window_name,
+                     window_member_offers, window_stray_offers, sent));
+    end
+    if (window_cycles < (window_sections.size() + window_frames.size()) / 2) begin
+      fail($sformatf("%s: only %0d clk_qtr cycles measured for %0d frames", window_name, window_cycles,
+                     window_sections.size() + window_frames.size()));
+    end
+    percent = window_cycles == 0 ? 0.0 : 100.0 * real'(window_beats) / real'(window_cycles);
+    $display("bench: window %s: %0d beats in %0d clk_qtr cycles with tready high and data waiting (%0.2f%%), %0d missed, %0d with tready low, %0d clk_qtr cycles from first to last beat, %0d sent, %0d dropped at window close",
+             window_name, window_beats, window_cycles, percent, window_misses, window_ready_low,
+             (window_last_cycle - window_first_cycle) / 4 + 1, sent, dropped);
+    windows_measured++;
+    if (percent < window_worst_pct) begin
+      window_worst_pct = percent;
+    end
+    if (loss_per_drop == 0 && window_misses != 0) begin
+      fail($sformatf("%s: north idle in %0d of %0d clk_qtr cycles with tready high while data waited, the first at %0t",
+                     window_name, window_misses, window_cycles, window_first_miss * period_ns));
+    end else if (window_misses > loss_per_drop * dropped) begin
+      fail($sformatf("%s: north idle in %0d clk_qtr cycles while data waited, at most %0d for the %0d sections dropped, the first at %0t",
+                     window_name, window_misses, loss_per_drop * dropped, dropped, window_first_miss * period_ns));
+    end
+    if (dropped != expected_drops) begin
+      fail($sformatf("%s: %0d of %0d sections dropped at their window close", window_name, dropped, expected_drops));
+    end
+    if (window_probe_group >= 0) begin
+      $display("bench: window %s: descriptor pushes of group %0d at clk_in offsets 0 to 3: %0d %0d %0d %0d",
+               window_name, window_probe_group, window_probe_offsets[0], window_probe_offsets[1],
+               window_probe_offsets[2], window_probe_offsets[3]);
+      foreach (window_probe_offsets[offset]) begin
+        if (window_probe_offsets[offset] < probe_minimum) begin
+          fail($sformatf("%s: %0d descriptor pushes at clk_in offset %0d inside the window, at least %0d are needed",
+                         window_name, window_probe_offsets[offset], offset, probe_minimum));
+        end
+      end
+    end
+    window_probe_group = -1;
+  endtask
+
+  // Queue a group behind a cut-through frame that holds the north port
+  task automatic queue_behind_stall(input int hold_group, input int local_group, input string what);
+    set_ready(1'b0);
+    send_south(hold_group);
+    wait_north_open(0, FRAME_BYPASS);
+    send_local(local_group);
+    wait_drivers(20000, what);
+    wait_cycles(200);
+  endtask
+
+  // Idle cycles allowed in a window for each section that passes its window close between takes
+  localparam int EXPIRY_LOSS = 2;
+
+  // Release of the expiry window in ns after the run's start time, as the model sets it
+  localparam longint EXPIRY_RELEASE_NS = 20_000;
+
+  // One queue back to back behind a stall, then while the port runs
+  task automatic one_queue_windows();
+    int groups [$];
     $display("one_beat: one queue sent back to back after a stall");
     set_ready(1'b0);
     send_south(1);
     wait_cycles(100);
     send_local(2);
     wait_cycles(1500);
+    groups = '{2};
+    window_begin("one_beat: one queue after a stall", groups);
     set_ready(1'b1);
     drain("one_beat: after a stall");
+    window_finish(0);
 
     $display("one_beat: one queue while the port runs");
+    groups = '{3};
+    window_begin("one_beat: one queue while the port runs", groups);
     send_local(3);
     drain("one_beat: running");
+    window_finish(0);
+  endtask
+
+  task automatic print_window_figure();
+    if (windows_measured == 0) begin
+      fail("no one-beat window was measured");
+    end
+    $display("bench: %0d one-beat windows measured, the worst at %0.2f%%", windows_measured, window_worst_pct);
+    $display("FIGURE one_beat_throughput_pct %0.2f", window_worst_pct);
+  endtask
+
+  // Back-to-back one-beat sections and the measured one-beat windows
+  task automatic run_one_beat();
+    int groups [$];
+    longint start;
+    start = ring_time_start();
+    $display("one_beat: bring-up and configuration");
+    bring_up();
+    order_checks_on = 1'b1;
+    expect_north_stall = 1'b1;
+    expect_local_stall = 1'b1;
+    one_queue_windows();
 
     $display("one_beat: two queues and one-beat cut-through frames");
     send_local(4);
@@ -615,7 +782,175 @@
     $display("one_beat: rejected one-beat sections among accepted ones");
     send_local(6);
     drain("one_beat: rejected among accepted");
+
+    $display("one_beat: two queues alternating");
+    queue_behind_stall(9, 10, "one_beat: two queues");
+    groups = '{10};
+    window_begin("one_beat: two queues alternating", groups);
+    set_ready(1'b1);
+    drain("one_beat: two queues");
+    window_finish(0);
+
+    $display("one_beat: local sections between one-beat cut-through frames");
+    queue_behind_stall(11, 12, "one_beat: with cut-through frames");
+    groups = '{12, 13};
+    window_begin("one_beat: sections between cut-through frames", groups);
+    set_ready(1'b1);
+    wait_window_open();
+    send_south(13);
+    drain("one_beat: with cut-through frames");
+    window_finish(0);
+
+    $display("one_beat: descriptor pushes to the macro of the queue that runs");
+    queue_behind_stall(14, 15, "one_beat: pushes to the same macro");
+    groups = '{15};
+    window_begin("one_beat: pushes to the macro of the queue that runs", groups, 16);
+    set_ready(1'b1);
+    wait_window_open();
+    send_local(16);
+    drain("one_beat: pushes to the same macro");
+    window_finish(0, 2);
+
+    $display("one_beat: an empty lower queue with the same window close");
+    queue_behind_stall(17, 18, "one_beat: equal window close");
+    groups = '{18, 19};
+    window_begin("one_beat: an empty lower queue with the same window close", groups, 19);
+    set_ready(1'b1);
+    wait_window_open();
+    send_local(19);
+    drain("one_beat: equal window close");
+    window_finish(0, 1);
+    check_tie_latency(19);
+
+    $display("one_beat: a MARGIN write while sections wait behind the head");
+    queue_behind_stall(20, 21, "one_beat: margin write");
+    send_south(22);
+    wait_drivers(2000, "one_beat: margin write");
+    wait_cycles(200);
+    ring_block(1);
+    wait_cycles(100);
+    groups = '{21, 22};
+    window_begin("one_beat: a MARGIN write behind the head", groups);
+    set_ready(1'b1);
+    drain("one_beat: margin write");
+    window_finish(0);
+    check_margin_order(21, 22);
+
+    $display("one_beat: tready low for 1 to 4 cycles after 1 to 4 frames");
+    queue_behind_stall(23, 24, "one_beat: tready low");
+    ready_pattern_frames.delete();
+    ready_pattern_low.delete();
+    for (int low = 1; low <= 4; low++) begin
+      for (int frames = 1; frames <= 4; frames++) begin
+        ready_pattern_frames.push_back(frames);
+        ready_pattern_low.push_back(low);
+      end
+    end
+    ready_step = 0;
+    ready_beats_since = 0;
+    ready_low_left = 0;
+    groups = '{24};
+    window_begin("one_beat: tready low inside the window", groups);
+    ready_mode = 2;
+    drain("one_beat: tready low");
+    window_finish(0);
+    if (ready_step != ready_pattern_frames.size()) begin
+      fail($sformatf("one_beat: %0d of the %0d tready drops came inside the window", ready_step,
+                     ready_pattern_frames.size()));
+    end
+    set_ready(1'b1);
+
+    $display("one_beat: sections that pass their window close between takes");
+    if (time_value > start + EXPIRY_RELEASE_NS - 1_000) begin
+      fail($sformatf("one_beat: the expiry window starts at %0d ns, too late for its release", time_value - start));
+    end
+    queue_behind_stall(25, 26, "one_beat: window drops");
+    groups = '{26};
+    window_begin("one_beat: sections dropped between takes", groups);
+    wait_time(start + EXPIRY_RELEASE_NS);
+    set_ready(1'b1);
+    drain("one_beat: window drops");
+    window_finish(EXPIRY_LOSS);
+
+    print_window_figure();
     check_counters(1'b1);
+  endtask
+
+  // A section that ranks first by the lower queue number, its window close equal to that of the queue
+  // that runs, is picked as promptly as one with nothing else to send
+  localparam int TIE_PICK_CYCLES = 120;
+
+  task automatic check_tie_latency(input int group);
+    longint waited;
+    longint worst;
+    worst = 0;
+    for (int section = 0; section < section_count; section++) begin
+      if (section_group(section) == group && section_offer_index[section] >= 0) begin
+        waited = section_offer_cycle[section] - section_push_cycle[section];
+        if (waited > worst) begin
+          worst = waited;
+        end
+        if (waited > TIE_PICK_CYCLES) begin
+          fail($sformatf("equal window close: section %0d of queue %0d went out %0d cycles after its tlast, behind the higher queue, at most %0d",
+                         section, section_queue(section), waited, TIE_PICK_CYCLES));
+        end
+      end
+    end
+    $display("bench: equal window close: the lower queue's sections went out at most %0d cycles after their tlast (at most %0d)",
+             worst, TIE_PICK_CYCLES);
+  endtask
+
+  // After a MARGIN write, the head that was loaded before it stays urgent and goes ahead of the waiting
+  // cut-through frames, and the sections behind it, no longer urgent, follow them
+  task automatic check_margin_order(input int local_group, input int bypass_group);
+    int head;
+    int first_bypass;
+    int last_bypass;
+    int first_behind;
+    head = -1;
+    first_behind = -1;
+    first_bypass = -1;
+    last_bypass = -1;
+    for (int section = 0; section < section_count; section++) begin
+      if (section_group(section) == local_group) begin
+        if (head < 0) begin
+          head = section;
+        end else if (first_behind < 0 || section_offer_index[section] < section_offer_index[first_behind]) begin
+          first_behind = section;
+        end
+      end
+    end
+    for (int frame = 0; frame < south_frame_count; frame++) begin
+      if (south_group(frame) == bypass_group) begin
+        if (first_bypass < 0 || south_offer_index[frame] < first_bypass) begin
+          first_bypass = south_offer_index[frame];
+        end
+        if (south_offer_index[frame] > last_bypass) begin
+          last_bypass = south_offer_index[frame];
+        end
+      end
+    end
+    $display("bench: margin write: the head went out as frame %0d, the cut-through frames as %0d to %0d, the first section behind the head as %0d",
+             section_offer_index[head], first_bypass, last_bypass, section_offer_index[first_behind]);
+    if (head < 0 || first_behind < 0 || first_bypass < 0 || section_offer_index[head] < 0
+        || section_offer_index[first_behind] < 0) begin
+      fail("margin write: a frame of the order check was not sent");
+    end else if (section_offer_index[head] > first_bypass) begin
+      fail($sformatf("margin write: the head, urgent with the margin that it was loaded with, went out after %0d cut-through frames",
+                     section_offer_index[head] - first_bypass));
+    end else if (section_offer_index[first_behind] < last_bypass) begin
+      fail($sformatf("margin write: section %0d behind the head went out ahead of a waiting cut-through frame, so it kept the old margin",
+                     first_behind));
+    end
+  endtask
+
+  // Window a alone, for runs at other queue counts
+  task automatic run_one_queue();
+    $display("one_queue: bring-up and configuration");
+    bring_up();
+    order_checks_on = 1'b1;
+    one_queue_windows();
+    print_window_figure();
   endtask
 
   // Register ring
@@ -1435,6 +1770,7 @@
       "errors": run_errors();
       "symbol": run_symbol();
       "one_beat": run_one_beat();
+      "one_queue": run_one_queue();
       "ring": run_ring();
       "dividers": run_dividers();
       "resets_alone": run_resets_alone();

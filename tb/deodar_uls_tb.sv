@@ -28,6 +28,7 @@ module deodar_uls_tb;
   localparam int SECTION_BAD = 2;
   localparam int SECTION_MUST_SEND = 4;
   localparam int SECTION_AT_ONCE = 8;
+  localparam int SECTION_EXPIRES = 16;
   localparam int FRAME_BYPASS = 1;
   localparam int FRAME_LOCAL = 2;
   localparam int OP_WRITE = 1;
@@ -69,6 +70,10 @@ module deodar_uls_tb;
   // local_tready is registered on clk_half, so it rises at the earliest one edge later and the beat is
   // taken at the clk_half edge after that.
   localparam int RELEASE_MIN_CYCLES = 4;
+
+  // A cut-through frame counts as waiting in a measured window once its first beat has had the
+  // cut-through latency bound of 7 clk_qtr cycles to reach the north port
+  localparam int CUT_THROUGH_SETTLE = 28;
 
   // Ring
   localparam logic [7:0] NODE_ID = 8'h10;
@@ -329,11 +334,26 @@ module deodar_uls_tb;
     return int'(frame_memory[frame][15:0]);
   endfunction
 
+  string cases_folder;
+
+  // The reset_hold run takes the vectors of the dividers run, and one_queue those of one_beat
+  function automatic string vector_name(input string name);
+    if (name == "reset_hold") begin
+      return "dividers";
+    end
+    if (name == "one_queue") begin
+      return "one_beat";
+    end
+    return name;
+  endfunction
+
   task automatic load_vectors();
     string prefix;
     int blocks;
-    // The reset_hold run takes the configuration of the dividers run
-    prefix = {"tests/cases/", test_name == "reset_hold" ? "dividers" : test_name, "_"};
+    if (!$value$plusargs("cases=%s", cases_folder)) begin
+      cases_folder = "tests/cases";
+    end
+    prefix = {cases_folder, "/", vector_name(test_name), "_"};
     $readmemh({prefix, "south_beats.hex"}, south_beat_memory);
     $readmemh({prefix, "south_frames.hex"}, south_frame_memory);
     $readmemh({prefix, "local_beats.hex"}, local_beat_memory);
@@ -370,7 +390,7 @@ module deodar_uls_tb;
       ring_line_count++;
     end
     if (ring_line_count == 0) begin
-      $display("BENCH ERROR: no vectors for run %s in tests/cases", test_name);
+      $display("BENCH ERROR: no vectors for run %s in %s", test_name, cases_folder);
       error_count++;
       finish_run();
     end
@@ -542,6 +562,32 @@ module deodar_uls_tb;
   longint throughput_cycles;
   longint throughput_beats;
 
+  // Measured one-beat window: the sections and cut-through frames of some groups, from the first north
+  // beat of one of them to the last
+  string window_name;
+  bit window_on;
+  bit window_open;
+  bit window_closed;
+  bit window_member_group [GROUPS];
+  int window_sections [$];
+  int window_frames [$];
+  longint window_first_cycle;
+  longint window_last_cycle;
+  longint window_first_miss;
+  int window_beats;
+  int window_cycles;
+  int window_misses;
+  int window_ready_low;
+  int window_member_offers;
+  int window_stray_offers;
+  int window_probe_group;
+  int window_probe_offsets [4];
+  real window_worst_pct;
+  int windows_measured;
+  int section_offer_index [SECTIONS];
+  longint section_offer_cycle [SECTIONS];
+  int south_offer_index [SOUTH_FRAMES];
+
   // Drivers
   int south_queue [$];
   int south_frame;
@@ -558,6 +604,13 @@ module deodar_uls_tb;
   int ready_mode;
   bit ready_force;
   int ready_percent;
+
+  // Ready pattern of mode 2: after ready_pattern_frames[i] beats, ready_pattern_low[i] clk_qtr cycles low
+  int ready_pattern_frames [$];
+  int ready_pattern_low [$];
+  int ready_step;
+  int ready_beats_since;
+  int ready_low_left;
 
   // Reset input tracking: 0 core, 1 half, 2 qtr, 3 ring
   int reset_low_cycles [4];
@@ -650,6 +703,22 @@ module deodar_uls_tb;
     throughput_on = 1'b0;
     throughput_cycles = 0;
     throughput_beats = 0;
+    window_on = 1'b0;
+    window_open = 1'b0;
+    window_closed = 1'b0;
+    window_worst_pct = 100.0;
+    windows_measured = 0;
+    window_probe_group = -1;
+    for (int index = 0; index < SECTIONS; index++) begin
+      section_offer_index[index] = -1;
+      section_offer_cycle[index] = -1;
+    end
+    for (int index = 0; index < SOUTH_FRAMES; index++) begin
+      south_offer_index[index] = -1;
+    end
+    ready_step = 0;
+    ready_beats_since = 0;
+    ready_low_left = 0;
     south_frame = -1;
     south_beat = 0;
     south_idle_left = 0;
@@ -808,6 +877,12 @@ module deodar_uls_tb;
     return !reached(time_now, section_urgency(section));
   endfunction
 
+  // Within one urgency group the earlier window close ranks first, and of equal ones the lower queue
+  function automatic bit ranks_ahead(input int head, input int section);
+    return earlier(section_deadline(head), section_deadline(section))
+           || (section_deadline(head) == section_deadline(section) && section_queue(head) < section_queue(section));
+  endfunction
+
   function automatic int queue_head(input int queue, input longint settled);
     int section;
     for (int position = queue_next[queue]; position < queue_count[queue]; position++) begin
@@ -858,13 +933,12 @@ module deodar_uls_tb;
       end
       if (kind == FRAME_LOCAL) begin
         if (sure_urgent(head, window_start)
-            && (sure_not_urgent(section) || earlier(section_deadline(head), section_deadline(section)))) begin
+            && (sure_not_urgent(section) || ranks_ahead(head, section))) begin
           fail($sformatf("pick order: section %0d of queue %0d sent while urgent section %0d of queue %0d ranked first",
                          section, section_queue(section), head, queue));
         end
-        if (sure_not_urgent(head) && sure_not_urgent(section)
-            && earlier(section_deadline(head), section_deadline(section))) begin
-          fail($sformatf("pick order: section %0d of queue %0d sent ahead of section %0d of queue %0d with an earlier window close",
+        if (sure_not_urgent(head) && sure_not_urgent(section) && ranks_ahead(head, section)) begin
+          fail($sformatf("pick order: section %0d of queue %0d sent ahead of section %0d of queue %0d, which ranks first by its window close or lower queue",
                          section, section_queue(section), head, queue));
         end
       end
@@ -1022,6 +1096,19 @@ module deodar_uls_tb;
       end
     end
 
+    if (north_kind == FRAME_LOCAL) begin
+      section_offer_index[north_item] = frames_offered;
+      section_offer_cycle[north_item] = cycle;
+    end else if (north_kind == FRAME_BYPASS) begin
+      south_offer_index[north_item] = frames_offered;
+    end
+    if (window_open && !window_closed) begin
+      if (window_member(north_kind, north_item)) begin
+        window_member_offers++;
+      end else begin
+        window_stray_offers++;
+      end
+    end
     if (trace) begin
       $display("trace: %0t north frame %0d offered, kind %0d item %0d", $time, frames_offered, north_kind, north_item);
     end
@@ -1101,9 +1188,115 @@ module deodar_uls_tb;
     end
   endtask
 
+  // Membership of a north frame in the measured window
+  function automatic bit window_member(input int kind, input int item);
+    if (kind == FRAME_LOCAL) begin
+      return window_member_group[section_group(item)];
+    end
+    if (kind == FRAME_BYPASS) begin
+      return window_member_group[south_group(item)];
+    end
+    return 1'b0;
+  endfunction
+
+  // A section of the window is done once sent, dropped or past its window close
+  function automatic bit window_section_done(input int section);
+    return section_state[section] == SENT || section_state[section] == DROPPED
+           || (section_state[section] == QUEUED && passed(time_now, section_deadline(section)));
+  endfunction
+
+  // Data waits while a window section has been queued long enough to reach the ranking tree, or a
+  // window cut-through frame has had its latency bound, and it has not been sent
+  function automatic bit window_data_waits();
+    int section;
+    int frame;
+    foreach (window_sections[index]) begin
+      section = window_sections[index];
+      if (section_state[section] == SENDING) begin
+        return 1'b1;
+      end
+      if (section_state[section] == QUEUED && !passed(time_now, section_deadline(section))
+          && cycle - section_push_cycle[section] >= HEAD_SETTLE) begin
+        return 1'b1;
+      end
+    end
+    foreach (window_frames[index]) begin
+      frame = window_frames[index];
+      if (south_state[frame] == SENDING) begin
+        return 1'b1;
+      end
+      if ((south_state[frame] == ENTERING || south_state[frame] == QUEUED) && south_reason[frame] == REASON_NONE
+          && south_first_handshake[frame] >= 0 && cycle - south_first_handshake[frame] >= CUT_THROUGH_SETTLE) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit window_remaining();
+    foreach (window_sections[index]) begin
+      if (!window_section_done(window_sections[index])) begin
+        return 1'b1;
+      end
+    end
+    foreach (window_frames[index]) begin
+      if (south_state[window_frames[index]] != SENT && south_state[window_frames[index]] != DROPPED) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Count one clk_qtr edge of the window. Edges with tready low are left out.
+  task automatic window_edge(input bit waiting, input bit beat_taken);
+    if (window_closed) begin
+      return;
+    end
+    if (!window_open) begin
+      if (!(beat_taken && window_member(north_kind, north_item))) begin
+        return;
+      end
+      window_open = 1'b1;
+      window_first_cycle = cycle;
+      window_member_offers = 1;
+      window_stray_offers = 0;
+    end
+    if (north_tx_tready !== 1'b1) begin
+      window_ready_low++;
+    end else if (beat_taken) begin
+      window_beats++;
+      window_cycles++;
+    end else if (waiting) begin
+      window_cycles++;
+      window_misses++;
+      if (window_first_miss < 0) begin
+        window_first_miss = cycle;
+      end
+      if (trace) begin
+        $display("trace: %0t %s: north idle with tready high while data waits", $time, window_name);
+      end
+    end
+    if (!window_remaining()) begin
+      window_closed = 1'b1;
+      window_last_cycle = cycle;
+    end
+  endtask
+
+  // Offset of a descriptor push in the four clk_in cycles of a clk_qtr cycle, counted from the phase of
+  // the tlast handshake and the 128-bit words of the last beat, which the gear-down passes one per cycle
+  function automatic int push_offset();
+    int bytes;
+    bytes = $countones(local_tkeep);
+    return int'(((cycle - qtr_origin) & 3) + (bytes > 16 ? 2 : 1)) & 3;
+  endfunction
+
   // Sample the clk_qtr ports at a clk_qtr edge
   task automatic qtr_monitor();
     int waiting;
+    bit window_waiting;
+    bit beat_taken;
+    window_waiting = window_on && window_data_waits();
+    beat_taken = north_tx_tvalid === 1'b1 && north_tx_tready === 1'b1;
 
     // South handshake
     south_taken = south_rx_tvalid && south_rx_tready;
@@ -1157,6 +1350,14 @@ module deodar_uls_tb;
           end
         end
       end
+    end
+
+    // Count the edge in the measured window and in the ready pattern
+    if (window_on) begin
+      window_edge(window_waiting, beat_taken);
+    end
+    if (ready_mode == 2 && beat_taken && window_open) begin
+      ready_beats_since++;
     end
 
     // Follow the time bus as the design sees it
@@ -1264,6 +1465,9 @@ module deodar_uls_tb;
       if (local_tlast && section_state[local_section] == ENTERING) begin
         section_state[local_section] = QUEUED;
         section_push_cycle[local_section] = cycle;
+      end
+      if (local_tlast && window_open && !window_closed && section_group(local_section) == window_probe_group) begin
+        window_probe_offsets[push_offset()]++;
       end
       if (trace && (local_beat == 0 || local_tlast)) begin
         $display("trace: %0t section %0d beat %0d taken, state %0d", $time, local_section, local_beat,
@@ -1562,6 +1766,17 @@ module deodar_uls_tb;
   task automatic qtr_drive();
     if (ready_mode == 0) begin
       north_ready_drive = ready_force;
+    end else if (ready_mode == 2) begin
+      if (ready_low_left == 0 && ready_step < ready_pattern_frames.size()
+          && ready_beats_since >= ready_pattern_frames[ready_step]) begin
+        ready_low_left = ready_pattern_low[ready_step];
+        ready_step++;
+        ready_beats_since = 0;
+      end
+      north_ready_drive = ready_low_left == 0;
+      if (ready_low_left > 0) begin
+        ready_low_left--;
+      end
     end else begin
       north_ready_drive = $urandom_range(99) < ready_percent;
     end
