@@ -1,0 +1,20 @@
+# Moves the symbol time in the local headers of the lower queue's sections in the equal window close
+# window 1000 ns later, while one_beat_sections.hex keeps their window close equal to that of the
+# running queue. The design then sends them last, and the pick order check must fail. The line
+# numbers are those of one_beat_local_beats.hex as generated at NUM_QUEUES 8.
+1406c\
+00ffffffff85b97ab02f60bb9b7fa8cc2040d0817b72a3f2a3ffb01f1d001b0088df5b0001
+1408c\
+01000fffff00000000000000000000000062983e5203434f2ea7e0aae8000c0088df5b0001
+1409c\
+00fffffffff7d09a13a544506e96dce74a3b4d5b33759b4414ea77c98b001b0088df5b0001
+1411c\
+00ffffffffddfcb4a3b91f7d428000628726226d584684808f99c54a92002a0088df5b0001
+1413c\
+01000003ff0000000000000000000000000000000000000000000065b700020088df5b0001
+1414c\
+01001fffff0000000000000000000000df01a5401354e2877d03a9a205000d0088df5b0001
+1415c\
+01000007ff000000000000000000000000000000000000000000c588a600030088df5b0001
+1416c\
+01001fffff000000000000000000000063fafea3704fbba981ce1c67bb000d0088df5b0001
