@@ -946,8 +946,18 @@ and the Deodar-ULS Design Review refers to them by name.
        descriptor queues and a full reorder buffer, and a full queue whose
        entries are freed one at a time by window drops
    * - one_beat
-     - Back-to-back one-beat sections from one queue, and 512 one-PRB
-       sections
+     - Measured windows of one-beat frames (a header and at most 42 bytes
+       of payload): one queue after a stall and while the port runs, two
+       queues in turn, sections between one-beat cut-through frames,
+       descriptor pushes to the macro of the running queue at each
+       ``clk_in`` offset, an empty lower queue with the same window close,
+       a ``MARGIN`` write behind a head, ``north_tx_tready`` low for one
+       to four cycles, and sections that pass their window close between
+       takes. Also rejected one-beat sections among accepted ones. Prints
+       ``FIGURE one_beat_throughput_pct``
+   * - one_queue
+     - The two one-queue windows of one_beat alone, for a build at
+       another ``NUM_QUEUES`` (``scripts/bench_queues.sh``)
    * - ring
      - Register accesses, forwarding, a second request while one is pending
    * - dividers
@@ -974,3 +984,14 @@ You can also run it alone with ``+test=reset_hold``.
 ``clk_qtr`` cycles in the measured window, with ``north_tx_tready`` high and
 traffic waiting, and it must be at least 100. ``cut_through_cycles`` is the
 worst first-beat latency in ``clk_qtr`` cycles, and it must be at most 7.
+
+``one_beat_throughput_pct`` is the worst over the one-beat windows of the
+run. A window runs from the first north beat of its frames to the last, and
+its figure is the number of beats as a percentage of the ``clk_qtr`` cycles
+with ``north_tx_tready`` high and data waiting. A section waits from 64
+``clk_in`` cycles after its ``tlast`` was taken until it is sent or its
+window close has passed, and a cut-through frame from 28 cycles after its
+first beat was taken. Every such cycle must carry a beat, so the figure must
+be 100. Where sections pass their window close between takes, the bench
+allows 2 idle cycles for each section dropped. Cycles with
+``north_tx_tready`` low are not counted.
