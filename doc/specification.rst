@@ -1047,12 +1047,14 @@ traffic waiting, and it must be at least 100. ``cut_through_cycles`` is the
 worst first-beat latency in ``clk_qtr`` cycles, and it must be at most 7.
 
 ``one_beat_throughput_pct`` is the worst over the one-beat windows of the
-run. A window runs from the first north beat of its frames to the last, and
-its figure is the number of beats as a percentage of the ``clk_qtr`` cycles
-with ``north_tx_tready`` high and data waiting. A section waits from 64
+run without window drops. A window runs from the first north beat of its
+frames to the last, and its figure is the number of beats as a percentage of
+the ``clk_qtr`` cycles with ``north_tx_tready`` high and data waiting. A section waits from 64
 ``clk_in`` cycles after its ``tlast`` was taken until it is sent or its
 window close has passed, and a cut-through frame from 28 cycles after its
 first beat was taken. Every such cycle must carry a beat, so the figure must
 be 100. Where sections pass their window close between takes, the bench
-allows 2 idle cycles for each section dropped. Cycles with
+allows 2 idle cycles for each section dropped (Sizes and margins, Expired
+sections), and those windows count in ``one_beat_drop_idle_cycles``, not in
+``one_beat_throughput_pct``. Cycles with
 ``north_tx_tready`` low are not counted.

@@ -821,13 +821,14 @@ def one_beat_windows(scenario, streams, start):
     for _ in range(60):
         scenario.section(queue0, start + 21_000, rng.randint(1, 42), 24)
 
-    # Groups 25 and 26: one queue back to back, some of its sections passing their window close 40 ns
-    # after the release while they wait behind earlier ones
+    # Groups 25 and 26: one queue back to back, some of its sections passing their window close 16 ns
+    # after the release while they wait behind earlier ones. The first of them cannot reach the head
+    # before about 48 ns after the release, so each is dropped however fast the queue runs.
     release = start + ONE_BEAT_EXPIRY_RELEASE
     scenario.good_south(25, 4 * 64)
     for index in range(60):
         expire = index in (12, 24, 25, 36, 37, 38, 50)
-        symbol = release + 40 - streams[0][1] if expire else start + 21_500
+        symbol = release + 16 - streams[0][1] if expire else start + 21_500
         scenario.section(queue0, symbol, rng.randint(1, 42), 26, expire=expire)
 
 

@@ -688,8 +688,12 @@
              window_name, window_beats, window_cycles, percent, window_misses, window_ready_low,
              (window_last_cycle - window_first_cycle) / 4 + 1, sent, dropped);
     windows_measured++;
-    if (percent < window_worst_pct) begin
+    if (loss_per_drop == 0 && percent < window_worst_pct) begin
       window_worst_pct = percent;
+    end
+    if (loss_per_drop != 0) begin
+      expiry_idle_cycles += window_misses;
+      expiry_drops += dropped;
     end
     if (loss_per_drop == 0 && window_misses != 0) begin
       fail($sformatf("%s: north idle in %0d of %0d clk_qtr cycles with tready high while data waited, the first at %0t",
@@ -758,8 +762,11 @@
     if (windows_measured == 0) begin
       fail("no one-beat window was measured");
     end
-    $display("bench: %0d one-beat windows measured, the worst at %0.2f%%", windows_measured, window_worst_pct);
+    $display("bench: %0d one-beat windows measured, the worst without window drops at %0.2f%%", windows_measured,
+             window_worst_pct);
+    $display("bench: %0d idle clk_qtr cycles for %0d sections dropped between takes", expiry_idle_cycles, expiry_drops);
     $display("FIGURE one_beat_throughput_pct %0.2f", window_worst_pct);
+    $display("FIGURE one_beat_drop_idle_cycles %0d", expiry_idle_cycles);
   endtask
 
   // Back-to-back one-beat sections and the measured one-beat windows

@@ -584,6 +584,8 @@ module deodar_uls_tb;
   int window_probe_offsets [4];
   real window_worst_pct;
   int windows_measured;
+  int expiry_idle_cycles;
+  int expiry_drops;
   int section_offer_index [SECTIONS];
   longint section_offer_cycle [SECTIONS];
   int south_offer_index [SOUTH_FRAMES];
@@ -708,6 +710,8 @@ module deodar_uls_tb;
     window_closed = 1'b0;
     window_worst_pct = 100.0;
     windows_measured = 0;
+    expiry_idle_cycles = 0;
+    expiry_drops = 0;
     window_probe_group = -1;
     for (int index = 0; index < SECTIONS; index++) begin
       section_offer_index[index] = -1;
