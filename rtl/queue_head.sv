@@ -119,24 +119,28 @@ module queue_head
 
   // Select the slot to key. A take keys the slot behind the head, from its deadline and the
   // margin as it stands, since its urgency register may not have settled after a late fill.
+  // Only the sign of its urgency slack is needed, so it is formed beside the head's in one sum
+  // and selected after it.
   logic                                      head_ranked;
   logic                                      key_present;
   logic                                      key_ranked;
   logic [TIME_BITS-1:0]                      key_deadline;
-  logic [TIME_BITS-1:0]                      key_urgency;
+  logic [TIME_BITS-1:0]                      behind_slack;
+  logic                                      key_not_urgent;
 
   assign head_ranked = head_valid && slot_ready[head_slot];
   assign key_present = take ? slot_valid[!head_slot] : head_valid;
   assign key_ranked = take ? slot_valid[!head_slot] : head_ranked;
   assign key_deadline = take ? slot_deadline[!deadline_slot] : head_deadline;
-  assign key_urgency = take ? urgency_next[!urgency_slot] : urgency;
 
   // Compare with the time. time_now - deadline in 1 to 2^23 - 1 is the same as
   // deadline - time_now with its top bit set and the other bits not all zero.
   assign remaining_next = key_deadline - time_now;
   assign low_equal = key_deadline[TIME_BITS-2:0] == time_now[TIME_BITS-2:0];
   assign expired_next = remaining_next[TIME_BITS-1] && !low_equal;
-  assign urgency_slack = time_now - key_urgency;
+  assign urgency_slack = time_now - urgency;
+  assign behind_slack = time_now + margin - slot_deadline[!deadline_slot];
+  assign key_not_urgent = take ? behind_slack[TIME_BITS-1] : urgency_slack[TIME_BITS-1];
 
   // Register the key, so that after a take the next head reaches the tree one cycle later.
   // A drop clears the key for a cycle, and the next head is keyed as the head after that.
@@ -144,7 +148,7 @@ module queue_head
   always_ff @(posedge clk) begin
     rank_valid <= key_ranked && !expired_next && !drop;
     expired <= key_present && expired_next && !drop;
-    not_urgent <= !key_ranked || urgency_slack[TIME_BITS-1];
+    not_urgent <= !key_ranked || key_not_urgent;
     remaining <= key_ranked ? remaining_next : '1;
   end
 
