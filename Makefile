@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/deodar_uls.toml
 NUM_CORES ?= 6
 export NUM_CORES
 
-.PHONY: ci bench mutants coverage vectors docs early vt-share xcheck xcheck-rtl clocks scan-flush dividers dividers-rtl density mutant-proof handoff-check route-finish-test final-vt-share signoff clean
+.PHONY: ci bench bench-queues mutants coverage vectors docs early vt-share xcheck xcheck-rtl clocks scan-flush dividers dividers-rtl density mutant-proof handoff-check route-finish-test final-vt-share signoff clean
 
 # Flow stages
 include flow/flow.mk
@@ -16,6 +16,10 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+# One-queue one-beat windows at NUM_QUEUES 8 and 24
+bench-queues:
+	scripts/bench_queues.sh 8 24
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
@@ -135,6 +139,7 @@ $(eval $(call ci_step,coverage,,bench,$(CI_SIGNOFF) -j 5 --only coverage --out b
 $(eval $(call ci_step,mutants,,coverage,$(CI_SIGNOFF) -j 5 --only mutants --out build/signoff/mutants))
 $(eval $(call ci_step,dividers-rtl,,mutants,$(MAKE) --no-print-directory dividers-rtl))
 $(eval $(call ci_step,xcheck-rtl,,dividers-rtl,$(MAKE) --no-print-directory xcheck-rtl))
+$(eval $(call ci_step,bench-queues,vectors,xcheck-rtl,BENCH_QUEUES_JOBS=5 $(MAKE) --no-print-directory bench-queues))
 
 # Flow through placement and the checks on its results
 $(eval $(call ci_step,synth,,,$(CI_FLOW) synth))
