@@ -528,6 +528,11 @@ def stalls(queues):
         scenario.section(streams[1][0], jumped - 94_000, 3000, 7)
     scenario.section(streams[2][0], jumped + 100_000, 8191, 8, flags=SECTION_MUST_SEND)
 
+    # Group 9: two sections of queue 2 whose window close has bit 20 clear, for a time bus held 2^20 ns past it
+    scenario.good_south(9, 100 * 64)
+    for _ in range(2):
+        scenario.section(streams[2][0], jumped + 600_000, 200, 9, expire=True)
+
     scenario.exact = {COUNT_SOUTH_HEADER_DROP, COUNT_LOCAL_ACCEPTED, COUNT_LOCAL_REJECTED, COUNT_LOCAL_ERROR,
                       COUNT_SOUTH_OVERFLOW_DROP, COUNT_SOUTH_RESET_DROP, COUNT_LOCAL_RESET_DROP,
                       COUNT_SOUTH_ACCEPTED, COUNT_NORTH_BYPASS_SENT}

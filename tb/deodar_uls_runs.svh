@@ -318,7 +318,86 @@
     wait_drivers(40000, "stalls: reorder buffer nearly full");
     set_ready(1'b1);
     drain("stalls: reorder buffer nearly full");
+
+    $display("stalls: the time bus held 2^20 ns past the window close of waiting sections");
+    hold_past_close(9);
     check_counters(1'b1);
+  endtask
+
+  // Queue a group behind a held cut-through frame, then hold the time bus 2^20 ns past the window close of
+  // its first section. Every section of the group whose window close has passed at that time must be
+  // dropped while the time still holds.
+  task automatic hold_past_close(input int group);
+    int members [$];
+    int expired;
+    int waited;
+    logic [23:0] close;
+    logic [23:0] held;
+    logic [31:0] dropped_base;
+    logic [31:0] value;
+    for (int section = 0; section < section_count; section++) begin
+      if (section_group(section) == group) begin
+        members.push_back(section);
+      end
+    end
+    if (members.size() == 0) begin
+      fail($sformatf("stalls: group %0d has no section to hold the time on", group));
+      return;
+    end
+    close = section_deadline(members[0]);
+    held = close + 24'h100000;
+    if (close[20] !== 1'b0) begin
+      fail($sformatf("stalls: window close %h has bit 20 set, the held time must have it set instead", close));
+    end
+    ring_read(12'h040 + 12'(4 * COUNT_WINDOW_DROP), dropped_base);
+
+    // Queue the group behind the held frame
+    set_ready(1'b0);
+    send_south(group);
+    wait_north_open(0, FRAME_BYPASS);
+    send_local(group);
+    wait_drivers(20000, "stalls: time held past the window close");
+    waited = 0;
+    while (group_reached(group, -1, QUEUED) < members.size() && waited < 20000) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (group_reached(group, -1, QUEUED) < members.size()) begin
+      fail($sformatf("stalls: %0d of the %0d sections of group %0d were queued", group_reached(group, -1, QUEUED),
+                     members.size(), group));
+    end
+    if (passed(time_now, close)) begin
+      fail($sformatf("stalls: the window close %h passed at %h before the time bus was held", close, time_now));
+    end
+
+    // Jump to the held time and repeat it
+    time_step = 0;
+    time_value = time_value + longint'(24'(held - time_value[23:0]));
+    expired = 0;
+    foreach (members[index]) begin
+      if (passed(held, section_deadline(members[index]))) begin
+        expired++;
+      end
+    end
+    wait_cycles(400);
+
+    // Read the drops while the time still holds
+    ring_read(12'h040 + 12'(4 * COUNT_WINDOW_DROP), value);
+    if (time_now !== held) begin
+      fail($sformatf("stalls: the time moved to %h during the hold at %h", time_now, held));
+    end
+    if (value != dropped_base + 32'(expired)) begin
+      fail($sformatf("stalls: COUNT_WINDOW_DROP rose by %0d with the time held %0d ns past the window close %h, %0d sections have passed it",
+                     value - dropped_base, held - close, close, expired));
+    end else begin
+      $display("bench: stalls: %0d of %0d sections dropped with the time held at %h, 2^20 ns past their window close",
+               expired, members.size(), held);
+    end
+
+    // Let the time run and send the held frame
+    time_step = 4;
+    set_ready(1'b1);
+    drain("stalls: time held past the window close");
   endtask
 
   // Header errors, overflow and bad sections
