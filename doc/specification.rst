@@ -138,11 +138,13 @@ Interface, section Order of north frames.
 A take or a drop pops a queue's head. The key stage keys the head in every
 cycle, and in the cycle of a take it keys the descriptor in the slot behind
 instead, so the key register holds the next head's key at the edge that pops
-the queue. The take selects the slot's deadline and urgency time ahead of the
-compares, and the select comes from a one-hot register of the pick. The urgency time of the slot behind is its stored deadline less the
-stream's ``MARGIN`` as it stands in that cycle, because the urgency time is
-fixed only when a section becomes the head (the Deodar-ULS Interface, section
-Order of north frames). The loop from a take to
+the queue. The take selects the slot's deadline ahead of the compares, and
+the select comes from a one-hot register of the pick. The not-urgent bit of
+the slot behind comes from a sum of its own, ``time_now`` plus the stream's
+``MARGIN`` as it stands in that cycle less the slot's stored deadline, formed
+beside the head's urgency compare and selected by its sign after it, because
+the urgency time is fixed only when a section becomes the head (the
+Deodar-ULS Interface, section Order of north frames). The loop from a take to
 the next take of the same queue then closes in four ``clk_core`` cycles,
 which is the length of a one-beat frame at the north port.
 
@@ -835,13 +837,43 @@ The pick
 --------
 
 The pick closes in one ``clk_core`` cycle into its own register, and the
-take is formed from that register in the next cycle. A period of 1,000 ps less 30 ps of
-setup uncertainty leaves 970 ps. The pick needs a 24-bit modulo subtraction of
-``head_urgency`` from ``time_now``, its sign bit ORed with ``head_urgent``,
-and a two-way choice against the ready cut-through frame, about 550 ps at SS.
+take is formed from that register in the next cycle. A period of 1,000 ps
+less 30 ps of setup uncertainty leaves 970 ps for each stage of the pick
+loop (Scheduling). The stages and their worst setup slack at SS on the placed
+database of run rel4, with placement parasitics and ideal clocks, before
+the repair of the tree stage:
+
+.. list-table:: Pick loop stages at SS, placed (run rel4)
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Stage
+     - Logic
+     - Slack
+   * - Key registers
+     - The slot select from the one-hot take register, a 24-bit subtraction
+       of ``time_now`` from the deadline, the equality of the low bits, and
+       the not-urgent sign from the urgency register or the slot's own sum
+       with ``MARGIN``
+     - +26.1 ps
+   * - Group registers
+     - The smallest of ceil(sqrt(``NUM_QUEUES``)) keys
+     - +128.0 ps
+   * - Winner registers
+     - The smallest of the group winners
+     - +151.5 ps
+   * - Pick register
+     - The urgency check of the winner against ``time_now`` and the choice
+       against the ready cut-through frame
+     - +354.9 ps
+   * - Slot ring and command FIFO from the take
+     - The pop of the picked queue and the command write
+     - +120.2 and +130.4 ps
+
 The SRAM read path (clock to output 218 ps in the typical view, 240 ps with
-derate, then the bank mux and a register) needs about 450 ps. Both are
-estimates until placed timing replaces them.
+derate, then the bank mux and a register) needs about 450 ps. The sign-off
+judges every path on the final database; these placed figures are the
+budget's check before routing.
 
 Clock arrival plan
 ------------------
