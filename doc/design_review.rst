@@ -190,11 +190,13 @@ the bench runs named in the Deodar-ULS Specification, section Verification.
        the start utilization to within 0.1 point of its bound in the outline
        fixed at freeze.
      - The slot behind is keyed from its stored deadline, with no
-       precomputed field, and a take selects its deadline and urgency time
-       ahead of the compares. The refill is granted in the take cycle, so two
-       slots suffice.
-     - synthesis area and the floorplan check's start utilization, in the
-       run records
+       precomputed field: a take selects its deadline ahead of the compares,
+       and its not-urgent bit comes from a sum of its own with the current
+       ``MARGIN``, selected after the head's. The refill is granted in the
+       take cycle, so two slots suffice.
+     - synthesis area and the floorplan check's start utilization in the
+       run record of the pick loop (run rel4: 222.7 um2 more than rel3 at
+       synthesis, start utilization 56.78%)
    * - R18
      - medium
      - An expired head still costs north cycles. A bench that asserted one

@@ -16,9 +16,54 @@ hidden: two macro rows on the north and south edges, the MAC gearboxes in
 the west zone and the local ingress at the east end. The route finish left
 no router violation.
 
+## Release 1.2
+
+Release 1.2 takes one north beat in every `clk_qtr` cycle with
+back-to-back one-beat frames, the one target that release 1.1 left open.
+The next head of a popped queue is now taken four `clk_core` cycles after
+the take, the length of a one-beat frame: the key stage keys the slot
+behind the head in the take cycle, the egress picks once per `clk_qtr`
+cycle in `qtr_phase` 2 and takes in phase 3, the take commits to the
+registered pick, expired heads are dropped in phases 0 and 1, and each
+queue's descriptor entries alternate between the two descriptor macros
+(the Deodar-ULS Specification, section Scheduling; the Deodar-ULS Design
+Review, rows R16 to R19).
+
+Its release commit is 7e4cf79. Its release run, rel4, is `make signoff
+NUM_CORES=10 SIGNOFF_FLAGS=--record` in a fresh clone of 7e4cf79 beside the
+project's checkout, with an empty build folder and the lock compared, on
+cores 0 to 9 of this machine. **Release 1.2 is not signed off yet**: rel4
+started at 14:49 (UTC) on 2026-12-28 and had passed synthesis,
+placement, the trees, the hold repair and the global route when this
+README was written; its verdict goes here when the whole run has ended.
+Until then release 1.1 below is the signed-off release.
+
+What rel4 and the checks on 7e4cf79 have measured so far, against rel3
+(`runs/pick_loop.rst`):
+
+| figure | limit | release 1.2 | release 1.1 | source |
+|---|---|---|---|---|
+| one-beat throughput, worst window without drops | 100% | 100.00% in each of the 8 windows | 68.97% (one queue: 100 frames in 132 cycles) | bench run one_beat: `signoff run --only lock,design,bench,coverage,mutants` on 7e4cf79; the same bench with the RTL of 0f2292b |
+| idle cycles where 7 sections expire between takes | at most 14 | 6 | 22 | the same |
+| one-queue windows at 8 and 24 queues | 100% | pass | 100 frames in 132 cycles at both | `make bench-queues` on 49114f8 and in CI |
+| north throughput, workload run | at least 100% | 100.00% | 100.00% | bench run workload |
+| cut-through latency | at most 7 `clk_qtr` cycles | 4 | 4 | bench run cut_through |
+| synthesized cells | | 89,714 (34,846.6 um2) | 88,193 (34,623.9 um2) | rel4 and rel3 synthesis |
+| start utilization | within a point of 56% | 56.78% | 56.43% | floorplan check on the placed database |
+| placed setup at SS, before the tree stage | | WNS -100.8 ps, TNS -1.66 ns; every pick loop stage met (key registers +26.1 ps) | WNS -109.7 ps, TNS -2.0 ns | `scripts/pick_paths.tcl` on `3_place` |
+| global route | no overflow | no overflow, WNS -8.0 ps after repair | no overflow, -5.5 ps | rel4 and rel3 global route logs |
+| coverage, mutants | the locked bars | pass; 28 of 30 mutants caught, the same two survivors | pass; 28 of 30 | `signoff run` on 7e4cf79 |
+
+The mutant that inverted a bit of `time_now` in the window-close equality
+of a queue head survived the first mutant run of the new RTL; the stalls
+run now holds the time bus 2^20 ns past the window close of two waiting
+sections and reads `COUNT_WINDOW_DROP` while it holds, which catches it.
+
 ## Release 1.1
 
-Release 1.1 is run rel3 (`runs/rel3_release.rst`): `make signoff
+Release 1.1 is main at 0f2292b: check out that commit and run `make
+signoff NUM_CORES=10` in a clean clone to rebuild it. Its release run was
+rel3 (`runs/rel3_release.rst`): `make signoff
 NUM_CORES=10 SIGNOFF_FLAGS=--record` in a fresh clone of main beside the
 project's checkout, with an empty build folder and the lock compared. It
 ran from synthesis to the route finish of the second repair pass at
@@ -135,9 +180,12 @@ counts each kind apart:
 ## Status
 
 Run rel3 reads SIGNOFF PASS in its whole sign-off run, and every own check
-passes (Release 1.1 above). The open items are the three in the table
-there: the placed instance count, the one-beat throughput and the two
-surviving mutants.
+passes (Release 1.1 above). The open items of release 1.1 are the three in
+the table there: the placed instance count, the one-beat throughput and the
+two surviving mutants. On release 1.2 (7e4cf79) the bench measures one
+north beat per `clk_qtr` cycle in every one-beat window, so the one-beat
+row has left `signoff/pending`; its release run rel4 has not ended yet
+(Release 1.2 above).
 
 Closed since rel1, each at its cause:
 - Clock insertion and skew. The tree cells are SLVT (84c042a), and the
@@ -172,7 +220,10 @@ Closed since rel1, each at its cause:
 Open:
 - Placed instances: 98,132 against about 50,000. `NUM_QUEUES` 8 is the
   smallest accepted count (Size).
-- One-beat throughput: back-to-back one-beat local frames from one queue
+- Release 1.2's release run rel4, in progress (Release 1.2). Until it
+  reads SIGNOFF PASS, release 1.2 is not signed off.
+- One-beat throughput, open on release 1.1 and closed on the bench in
+  release 1.2: on 1.1, back-to-back one-beat local frames from one queue
   give 100 frames in 132 `clk_qtr` cycles, against one beat per cycle with
   both kinds of traffic mixed (100.00% on the workload run). The next head
   of a popped queue reaches the tree output at t + 4 and is taken at t + 5,
@@ -180,7 +231,9 @@ Open:
   Specification, section Scheduling). The one candidate, which keys
   the slot behind the head, cost -91 ps at the tree's group stage at
   placement, left a north cycle lost when a descriptor push meets the
-  refill read, and let a new mutant survive, so it was not taken.
+  refill read, and let a new mutant survive, so it was not taken. Release
+  1.2 takes the next head at t + 4 with every pick loop stage met at
+  placement (`runs/pick_loop.rst`).
 - Two mutants survive, both holding the queue-space gate of
   `local_ingress` open. A bounded proof (`make mutant-proof`, 80 steps of
   half a `clk_core` cycle, SymbiYosys with abc bmc3) on `local_ingress`
@@ -233,7 +286,10 @@ reset check on the synthesized netlist, then the floorplan and scan check,
 threads. Each step writes its log to `build/ci/STEP.log` and prints a line
 when it passes or fails, and the run ends with a table of the steps, the
 log of each failed step and a non-zero exit if any step failed or was not
-run. A clean clone of f3d0906 passed all 14 steps in 5 min 27 s on ten
+run. `make bench-queues` (the one-queue one-beat windows at 8 and 24
+queues, each on its own build) runs after the RTL checks. A clean clone of
+7e4cf79 passed all 15 steps in 13 min 7 s on five cores beside the
+synthesis, placement and tree stages of run rel4. A clean clone of f3d0906 passed all 14 steps in 5 min 27 s on ten
 cores of this machine with nothing else running, one of 7c4cdf6 in 5 min 59 s on five
 cores beside the hand-off stages and own checks of run rel3, one of d1ed1b3 in
 6 min 25 s beside the repair rounds of a run, and one of f165958 in
