@@ -294,6 +294,59 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - none
      - 34,624 after synthesis
      - 92,384 before the trees and repairs, 98,132 in the final database
+   * - pl1
+     - 702b6f5, the pick loop with the head and the slot behind keyed in
+       parallel; in ``pick_loop.rst``
+     - placement
+     - -100.9
+     - not reported
+     - not reported
+     - n/a
+     - n/a
+     - 34,971 after synthesis
+     - not reported
+   * - pl3
+     - 85706bc, one slot selected before the compares; in ``pick_loop.rst``
+     - placement
+     - -232.6
+     - not reported
+     - not reported
+     - n/a
+     - n/a
+     - 34,840 after synthesis
+     - not reported
+   * - pl4
+     - 8c79c7b, drops only in ``qtr_phase`` 0 and 1; in ``pick_loop.rst``
+     - placement
+     - -276.1
+     - not reported
+     - not reported
+     - n/a
+     - n/a
+     - 34,816 after synthesis
+     - not reported
+   * - p10
+     - cc91363, a drop clears the key for a cycle, at 10 threads; in
+       ``pick_loop.rst``
+     - first detailed route (6,727 violations after iteration 1)
+     - -149.5 placed, -31.5 after the global route repair
+     - -4.1 placed
+     - not reported
+     - 0
+     - n/a
+     - 34,820 after synthesis
+     - not reported
+   * - rel4
+     - release 1.2: ``make signoff`` in a fresh clone of 7e4cf79 beside the
+       checkout at 10 threads; placement in ``pick_loop.rst``
+     - in progress
+     - -100.8 placed, -8.0 after the global route repair
+     - -1.66 placed
+     - -55.7 at FF before the func hold repair, +2.5 after
+     - 0
+     - not yet
+     - 34,847 after synthesis
+     - 93,896 placed cells (flow count)
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
@@ -338,3 +391,6 @@ Records of the runs that decided something:
   clean clone to a final database: both repair passes, the second route
   finish's DRT-1231 retry, the SLVT fillers, the own checks, the whole
   sign-off run (SIGNOFF PASS) and the hand-off.
+* ``pick_loop.rst``: the one-beat pick loop of release 1.2, its candidates
+  at synthesis and placement beside rel3, the pick loop paths, and the
+  one_beat windows on the release 1.1 and 1.2 RTL.
