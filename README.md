@@ -268,7 +268,13 @@ changed after freeze (ca8f6af), because run g1's clock report failed at SS
 on every insertion and on the `clk_in` to `clk_qtr` crossings (100.4 ps),
 and the hold repair of those crossings put about 11,300 buffers into the
 design. The Deodar-ULS Design Review gives the revision's findings (R12 to
-R15) and the tests or runs that cover each. The outline is fixed in
+R15) and the tests or runs that cover each. The pick loop of the
+scheduler, the descriptor store and the egress was changed after freeze for
+release 1.2 (702b6f5 to 4b5cf26), because back-to-back one-beat frames of
+one queue filled only 100 of 132 north cycles on release 1.1 (its one-beat
+row of `signoff/pending`, and the bench run one_beat at 68.97%); the review
+rows R16 to R19 give the revision's findings and what covers each. The
+outline did not change. The outline is fixed in
 `flow/floorplan.tcl`: a core of 254.178 um by 254.340 um (aspect 1.001)
 inside a die of 258.498 um by 258.660 um, from 12,300 um2 of cells (flops
 counted at their scan size) and 23,876 um2 of macros at 56% utilization
