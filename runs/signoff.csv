@@ -1,16 +1,18 @@
 name,figure,value
 deodar_uls,bench_cut_through_cycles,4
 deodar_uls,bench_north_throughput_pct,100
-deodar_uls,cell_area_um2,13648.1
+deodar_uls,bench_one_beat_drop_idle_cycles,6
+deodar_uls,bench_one_beat_throughput_pct,100
+deodar_uls,cell_area_um2,13931.5
 deodar_uls,core_area_um2,64647.6
 deodar_uls,die_area_um2,66863.1
 deodar_uls,excepted_endpoints,190
 deodar_uls,exceptions,14
-deodar_uls,hold_slack_ns,0.006513
+deodar_uls,hold_slack_ns,0.002398
 deodar_uls,max_delays_ns,5
 deodar_uls,period_ns,1
-deodar_uls,power_mw,128.638
-deodar_uls,setup_slack_ns,0.005578
-deodar_uls,synth_cells,88175
-deodar_uls,timed_endpoints,65190
-deodar_uls,wire_length_um,1.01692e+06
+deodar_uls,power_mw,128.811
+deodar_uls,setup_slack_ns,0.00121
+deodar_uls,synth_cells,89696
+deodar_uls,timed_endpoints,65174
+deodar_uls,wire_length_um,1.04355e+06

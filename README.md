@@ -8,9 +8,9 @@ DU closes. The block is flat, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with 18
 SRAM macros and five clocks (`clk_in`, the gated `clk_half` and `clk_qtr`,
 `ring_clk` and `scan_clk`) in two modes (`func` and `shift`).
 
-![Final layout, run rel3](runs/routed.png)
+![Final layout, run rel4](runs/routed.png)
 
-The final database of run rel3, the release run of 1.1, drawn by `make
+The final database of run rel4, the release run of 1.2, drawn by `make
 runs/routed.png` with the cells and macros shown and the wires and fill
 hidden: two macro rows on the north and south edges, the MAC gearboxes in
 the west zone and the local ingress at the east end. The route finish left
@@ -29,35 +29,60 @@ queue's descriptor entries alternate between the two descriptor macros
 (the Deodar-ULS Specification, section Scheduling; the Deodar-ULS Design
 Review, rows R16 to R19).
 
-Its release commit is 7e4cf79. Its release run, rel4, is `make signoff
-NUM_CORES=10 SIGNOFF_FLAGS=--record` in a fresh clone of 7e4cf79 beside the
-project's checkout, with an empty build folder and the lock compared, on
-cores 0 to 9 of this machine. **Release 1.2 is not signed off yet**: rel4
-started at 14:49 (UTC) on 2026-12-28 and had passed synthesis,
-placement, the trees, the hold repair and the global route when this
-README was written; its verdict goes here when the whole run has ended.
-Until then release 1.1 below is the signed-off release.
+**Release 1.2 is signed off at commit 7e4cf79.** Its release run, rel4
+(`runs/rel4_release.rst`), is `make signoff NUM_CORES=10
+SIGNOFF_FLAGS=--record` in a fresh clone of 7e4cf79 beside the project's
+checkout, with an empty build folder and the lock compared, on 10 threads
+pinned to cores 0 to 9. Every stage from synthesis to the hand-off check
+ran at that one commit, from 14:49 to 18:50 (UTC) on 2026-12-28. Its whole
+sign-off run reads SIGNOFF PASS: 28 checks pass, and frozen, antenna,
+rebuilt, levels, faults and record have nothing to judge (record because
+`--record` wrote the figures to `runs/signoff.csv`). Every own check of
+`make signoff` passes, `make handoff-check` reads 4 of 4, and `make
+signoff` ends with "every own check and the sign-off run passed"
+(`runs/rel4/`). To rebuild it, check out 7e4cf79 and run `make signoff
+NUM_CORES=10` in a clean clone. Main after 7e4cf79 changes only the run
+records, the documents, this README, `runs/signoff.csv`, the layout
+picture, the figures of the placed-instances row of `signoff/pending`
+(a row of the project's own, which the sign-off does not judge) and two
+report scripts (`scripts/pick_paths.tcl`, `scripts/release_paths.tcl`)
+that no stage or check reads.
 
-What rel4 and the checks on 7e4cf79 have measured so far, against rel3
-(`runs/pick_loop.rst`):
-
-| figure | limit | release 1.2 | release 1.1 | source |
+| target | limit | release 1.2 (rel4) | release 1.1 (rel3) | source |
 |---|---|---|---|---|
-| one-beat throughput, worst window without drops | 100% | 100.00% in each of the 8 windows | 68.97% (one queue: 100 frames in 132 cycles) | bench run one_beat: `signoff run --only lock,design,bench,coverage,mutants` on 7e4cf79; the same bench with the RTL of 0f2292b |
+| one-beat throughput, worst window without drops | 100% | 100.00% in each of the 8 windows | 68.97% (one queue: 100 frames in 132 cycles) | bench run one_beat in rel4's whole run; the same bench with the RTL of 0f2292b (`runs/pick_loop.rst`) |
 | idle cycles where 7 sections expire between takes | at most 14 | 6 | 22 | the same |
 | one-queue windows at 8 and 24 queues | 100% | pass | 100 frames in 132 cycles at both | `make bench-queues` on 49114f8 and in CI |
 | north throughput, workload run | at least 100% | 100.00% | 100.00% | bench run workload |
 | cut-through latency | at most 7 `clk_qtr` cycles | 4 | 4 | bench run cut_through |
-| synthesized cells | | 89,714 (34,846.6 um2) | 88,193 (34,623.9 um2) | rel4 and rel3 synthesis |
-| start utilization | within a point of 56% | 56.78% | 56.43% | floorplan check on the placed database |
-| placed setup at SS, before the tree stage | | WNS -100.8 ps, TNS -1.66 ns; every pick loop stage met (key registers +26.1 ps) | WNS -109.7 ps, TNS -2.0 ns | `scripts/pick_paths.tcl` on `3_place` |
-| global route | no overflow | no overflow, WNS -8.0 ps after repair | no overflow, -5.5 ps | rel4 and rel3 global route logs |
-| coverage, mutants | the locked bars | pass; 28 of 30 mutants caught, the same two survivors | pass; 28 of 30 | `signoff run` on 7e4cf79 |
+| setup at SS | slack >= 0 | +1.2 ps (section aligner to egress slot); rel3's worst path +24.3 ps | +5.6 ps | whole sign-off run; `scripts/release_paths.tcl` |
+| hold at FF | slack >= 0 | +2.4 ps in both modes (bypass bank 3 address); rel3's worst path +15.4 ps | +6.9 ps (func), +6.5 ps (shift) | the same |
+| hold at SS and TT | slack >= 0 | +28.6 and +14.4 ps | +32.6 and +17.3 ps | whole sign-off run |
+| slew, capacitance | Liberty's limits | no pin over; worst slew 302 ps (limit 320), worst load 18.39 fF | no pin over; 319 ps, 19.09 fF | whole sign-off run |
+| clock pin slew | at most 60 ps at TT | 47.3 ps | 50.9 ps | whole sign-off run |
+| router violations | none | 0 | 0 | route finish |
+| DRC, LVS | met, clean | met, clean (metal traced to the cell pins) | the same | whole sign-off run |
+| static IR drop | at most 3% per rail | VDD 1.80%, VSS 2.23% | VDD 1.86%, VSS 2.23% | whole sign-off run |
+| clock skew within a domain | at most 80 ps | clk_core 57.5 / 51.7 ps (SS / FF) | 64.6 / 55.9 ps | `make clocks` |
+| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 313.0, clk_half 310.7, clk_qtr 318.6 ps at SS | 318.0, 313.6, 323.3 ps | `make clocks` |
+| crossing arrival difference | at most 80 ps | worst 41.3 ps (clk_qtr to clk_in, SS) | 57.0 ps | `make clocks` |
+| start utilization | within a point of 56% | 56.78% | 56.43% | floorplan check |
+| west zone density | about 70% in any 10 um window | 66.5% before routing, 69.3% in the final database | 66.8%, 67.2% | `make density`, `scripts/check_density.tcl` |
+| synthesized cells | | 89,714 in the synthesis log (the sign-off's size figure counts 89,696) | 88,193 (88,175) | synthesis log, `runs/signoff.csv` |
+| placed instances, final | about 50,000 | 100,425 (95,926 logic, 592 tree, 3,889 hold, 18 macros) | 98,132 | `scripts/cell_counts.tcl` |
+| SLVT share | at most 35% | 0.6% of 100,407 cells | 0.6% | `make final-vt-share` |
+| four-state reset, scan flush, dividers | every check | pass; 16 of 16 chains; 36 of 36 | the same | own checks |
+| power | | 128.8 mW on the workload run at TT | 128.6 mW | whole sign-off run |
+| mutants, coverage | the locked bars | 28 of 30 (the two space-gate survivors), lines 99.75%, branches 99.59% | 28 of 30, 99.75%, 99.73% | whole sign-off run |
 
-The mutant that inverted a bit of `time_now` in the window-close equality
-of a queue head survived the first mutant run of the new RTL; the stalls
-run now holds the time bus 2^20 ns past the window close of two waiting
-sections and reads `COUNT_WINDOW_DROP` while it holds, which catches it.
+What stays open on release 1.2:
+
+| item | figure (rel4) | cause |
+|---|---|---|
+| placed instances | 100,425 in the final database (about 50,000 in the requirements) | the smallest accepted queue count gives about 89,700 synthesized cells; see Size (`signoff/pending`) |
+| two surviving mutants | 28 of 30 caught (the bar is 26) | as on release 1.1 (Status) |
+| worst setup and hold slack below rel3's | +1.2 ps setup, +2.4 ps hold at FF | new worst paths (the section aligner into the egress slots, and a bypass macro address input whose view is typical only); release 1.1's worst paths improved; no repair was tried in the release run |
+| three DRT-1231 stops in the second route finish | 3 retries, about 49 minutes | the stage recovered by itself; the pins are not yet listed in `flow/route_access_pins.txt` |
 
 ## Release 1.1
 
@@ -124,7 +149,8 @@ skew (89.0 ps). Release 1.1 closes each of those at its cause (Status).
 
 ## Targets and results
 
-Figures are from run rel3 (`runs/rel3_release.rst`) and its whole sign-off
+This section gives release 1.1's figures; release 1.2's are in its
+section above. Figures are from run rel3 (`runs/rel3_release.rst`) and its whole sign-off
 run unless the source says otherwise; run rel1, release 1.0, is given for
 comparison. Bench figures are from the whole sign-off run of rel3 (bench
 check) and `signoff run --only lock,design,bench` in CI.
@@ -162,8 +188,11 @@ The requirements estimate about 50,000 placed instances. The smallest
 accepted queue count (`NUM_QUEUES` 8) gives about 88,000 synthesized cells,
 about 3,000 for each queue, and about 92,000 placed cells before the trees
 and hold repair, which the plan takes as the planned size. The design is
-neither padded nor cut to reach the estimate. `scripts/cell_counts.tcl`
-counts each kind apart:
+neither padded nor cut to reach the estimate. The table gives release
+1.1's counts (rel3); release 1.2's pick loop adds about 1,500 cells, and
+rel4 counts 89,714 synthesized, 93,896 placed before the trees and 100,425
+placed instances in the final database (95,926 logic, 592 tree, 3,889
+hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 
 | | cells | source |
 |---|---|---|
@@ -179,13 +208,12 @@ counts each kind apart:
 
 ## Status
 
-Run rel3 reads SIGNOFF PASS in its whole sign-off run, and every own check
-passes (Release 1.1 above). The open items of release 1.1 are the three in
-the table there: the placed instance count, the one-beat throughput and the
-two surviving mutants. On release 1.2 (7e4cf79) the bench measures one
-north beat per `clk_qtr` cycle in every one-beat window, so the one-beat
-row has left `signoff/pending`; its release run rel4 has not ended yet
-(Release 1.2 above).
+Run rel4, the release run of 1.2, reads SIGNOFF PASS in its whole
+sign-off run, and every own check passes (Release 1.2 above); so did run
+rel3 for release 1.1. The open items of release 1.2 are in the table of
+its section: the placed instance count, the two surviving mutants, the
+worst setup and hold slack below rel3's, and the route finish stops. The
+one-beat throughput, open on release 1.1, is closed on release 1.2.
 
 Closed since rel1, each at its cause:
 - Clock insertion and skew. The tree cells are SLVT (84c042a), and the
@@ -220,10 +248,19 @@ Closed since rel1, each at its cause:
 Open:
 - Placed instances: 98,132 against about 50,000. `NUM_QUEUES` 8 is the
   smallest accepted count (Size).
-- Release 1.2's release run rel4, in progress (Release 1.2). Until it
-  reads SIGNOFF PASS, release 1.2 is not signed off.
-- One-beat throughput, open on release 1.1 and closed on the bench in
-  release 1.2: on 1.1, back-to-back one-beat local frames from one queue
+- Worst slack on release 1.2: setup +1.2 ps at SS (rel3 +5.6) from the
+  section aligner's `none_popped` into `u_egress_framer.slot[259]`, and
+  hold +2.4 ps at FF (rel3 +6.5) at `addr_in[5]` of bypass bank 3, whose
+  timing view is typical only. Both meet their limits; release 1.1's worst
+  paths improved to +24.3 and +15.4 ps. The hold round of the second
+  repair pass lifted every hold path to 6 ps on its own estimate, and the
+  route finish took 4 ps back on this one.
+- The second route finish of rel4 stopped three times with DRT-1231 and
+  recovered each time (`runs/rel4_release.rst`); listing the three pins in
+  `flow/route_access_pins.txt` would save about 49 minutes but changes a
+  stage input, so it waits for the next release run.
+- One-beat throughput, open on release 1.1 and closed in release 1.2
+  (rel4): on 1.1, back-to-back one-beat local frames from one queue
   give 100 frames in 132 `clk_qtr` cycles, against one beat per cycle with
   both kinds of traffic mixed (100.00% on the workload run). The next head
   of a popped queue reaches the tree output at t + 4 and is taken at t + 5,
