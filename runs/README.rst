@@ -338,15 +338,17 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - not reported
    * - rel4
      - release 1.2: ``make signoff`` in a fresh clone of 7e4cf79 beside the
-       checkout at 10 threads; placement in ``pick_loop.rst``
-     - in progress
-     - -100.8 placed, -8.0 after the global route repair
-     - -1.66 placed
-     - -55.7 at FF before the func hold repair, +2.5 after
-     - 0
-     - not yet
+       checkout at 10 threads; placement in ``pick_loop.rst``, the rest in
+       ``rel4_release.rst``
+     - GDS, hand-off views, own checks and the whole sign-off run (SIGNOFF PASS)
+     - -100.8 placed, -8.0 after the global route repair, +1.2 at SS after
+       routing (sign-off)
+     - -1.66 placed, 0.0 after routing
+     - +2.4 at FF in both modes after routing (sign-off)
+     - 0 (20.4% usage)
+     - none
      - 34,847 after synthesis
-     - 93,896 placed cells (flow count)
+     - 93,896 before the trees and repairs, 100,425 in the final database
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
@@ -394,3 +396,7 @@ Records of the runs that decided something:
 * ``pick_loop.rst``: the one-beat pick loop of release 1.2, its candidates
   at synthesis and placement beside rel3, the pick loop paths, and the
   one_beat windows on the release 1.1 and 1.2 RTL.
+* ``rel4_release.rst``: release 1.2 from a clean clone at one commit to a
+  final database: both repair passes, the second route finish's three
+  DRT-1231 retries, the cell counts, the own checks, the whole sign-off run
+  (SIGNOFF PASS), the worst paths beside release 1.1's, and the hand-off.
