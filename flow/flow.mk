@@ -165,9 +165,18 @@ $(eval $(call finish_stage,5_9_eco_route,5_8_eco_shift_typ,20))
 # 10% margin under the slew and capacitance limits, and their own route
 # finish routes the few nets they change. A round with nothing to repair
 # changes nothing, and the route finish then only checks the database.
-$(eval $(call eco_stage,5_10_eco2_func_slow,5_9_eco_route,func,slow,setup,5,5_9_eco_route,SS,0,10))
-$(eval $(call eco_stage,5_11_eco2_func_fast,5_10_eco2_func_slow,func,fast,hold,6,5_9_eco_route,FF,0))
-$(eval $(call eco_stage,5_12_eco2_shift_fast,5_11_eco2_func_fast,shift,fast,hold,6,5_9_eco_route,FF,0))
+# The setup round at SS and the hold rounds at FF keep 12 ps. Their own
+# route finish moves wires too: on run rel4, with 5 ps for setup and 6 ps
+# for hold, the estimates of 5.8 ps (setup) and 6.4 and 6.2 ps (hold, func
+# and shift) read 1.2 ps and 2.4 ps at sign-off, below release 1.1's 5.6
+# and 6.5 ps. On rel4's route finish database (run j5) the setup round
+# with 12 ps estimated 11.3 ps, where 8 and 10 ps stopped at 5.8 ps on the
+# same path (into u_egress_framer.slot[259]), and the hold rounds with 12
+# ps estimated 12.0 ps in both modes, for 237 new, moved or resized cells
+# against rel4's 89.
+$(eval $(call eco_stage,5_10_eco2_func_slow,5_9_eco_route,func,slow,setup,12,5_9_eco_route,SS,0,10))
+$(eval $(call eco_stage,5_11_eco2_func_fast,5_10_eco2_func_slow,func,fast,hold,12,5_9_eco_route,FF,0))
+$(eval $(call eco_stage,5_12_eco2_shift_fast,5_11_eco2_func_fast,shift,fast,hold,12,5_9_eco_route,FF,0))
 $(eval $(call eco_stage,5_13_eco2_shift_slow,5_12_eco2_shift_fast,shift,slow,hold,2,5_9_eco_route,SS,0))
 $(eval $(call eco_stage,5_14_eco2_func_typ,5_13_eco2_shift_slow,func,typ,hold,2,5_9_eco_route,TT,0))
 $(eval $(call eco_stage,5_15_eco2_shift_typ,5_14_eco2_func_typ,shift,typ,hold,2,5_9_eco_route,TT,0))

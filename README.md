@@ -362,8 +362,9 @@ router steps that keep the wires, for at most 20 steps or until the
 violations stop falling. A second pass of the same rounds
 (`5_10_eco2_func_slow` to `5_15_eco2_shift_typ`) times the sign-off
 extraction of `5_9_eco_route` and repairs what the route finish left
-(the setup round keeps 10% under the slew and capacitance limits, the
-hold rounds at FF 6 ps), and its own route finish (`5_17_eco2_route`)
+(the setup round at SS keeps 12 ps of slack and 10% under the slew and
+capacitance limits, the hold rounds at FF 12 ps, since the route finish
+after them took about 4 to 5 ps back on run rel4), and its own route finish (`5_17_eco2_route`)
 routes the nets that it changed, before fill. Ahead of that route finish,
 `5_16_pin_access` takes the wires off the nets around each pin listed in
 `flow/route_access_pins.txt`, at which a route finish stopped with no
