@@ -154,13 +154,38 @@ if {!$needed && ($route == 0 || [llength $unrouted] == 0)} {
   }
 
   # Take the wires off every net of those cells, so that the router routes
-  # those nets again
+  # those nets again. The clock nets of the neighbours keep their wires, as
+  # in flow/route_access.tcl, so that the trees stay as timed: on a trial
+  # of the second pass on run rel4's route finish database (run j5), the
+  # route finish routed 34 clock nets of neighbours again, and the worst
+  # hold at FF, in both modes at registers on two of those nets, fell from
+  # the 12.0 ps that the rounds had estimated to 3.1 ps. A clock net of a
+  # new, moved or resized cell is routed again, since its pin moved.
+  set moved {}
+  foreach inst $changed {
+    dict set moved [$inst getName] 1
+  }
   set touched {}
+  set kept {}
   dict for {name inst} $cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getSigType] eq "CLOCK" && ![dict exists $moved $name]} {
+        dict set kept [$net getName] 1
+        continue
+      }
       dict set touched [$net getName] $net
+    }
+  }
+  foreach name [dict keys $touched] {
+    dict unset kept $name
+  }
+  puts "flow: eco $mode $corner $repair: [dict size $kept] clock nets of neighbours keep their wires"
+  foreach name [dict keys $touched] {
+    set net [dict get $touched $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "flow: eco $mode $corner $repair: clock net $name of a new, moved or resized cell is routed again"
     }
   }
   # Nets on the pins whose access points the detailed router lost in an

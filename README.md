@@ -356,7 +356,8 @@ any pin off its track, `5_2_route`), and, after the repair rounds, the
 route finish. The repair rounds on the routed database (`make eco`) time
 the wires from the sign-off command's own extraction of `5_2_route`
 (`signoff run --only parasitics -D stage=5_2_route`) and leave their
-changed nets with new guides; the route finish (`5_9_eco_route`) then
+changed nets, and the nets of the cells beside them except their clock
+nets, with new guides; the route finish (`5_9_eco_route`) then
 routes those nets and repairs the regions with violations in single
 router steps that keep the wires, for at most 20 steps or until the
 violations stop falling. A second pass of the same rounds
