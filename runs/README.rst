@@ -349,6 +349,40 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - none
      - 34,847 after synthesis
      - 93,896 before the trees and repairs, 100,425 in the final database
+   * - j5b
+     - the second pass of repair rounds of b03d8ba (12 ps margins) on rel4's
+       ``5_9_eco_route``, its route finish at 5 threads; ``eco_trials.rst``
+     - second route finish
+     - +2.4 at SS (sign-off extraction, the rounds' timing)
+     - not reported
+     - +3.1 at FF in both modes (the same)
+     - not reported
+     - none
+     - not reported
+     - not reported
+   * - j6
+     - the stages of 7540cb2 from rel4's ``5_2_route`` on, 10 threads;
+       ``eco_trials.rst``
+     - second pass of repair rounds; its route finish ended after two
+       DRT-1231 stops
+     - -1.3 at SS on the first route finish (sign-off extraction)
+     - not reported
+     - +2.6 (func), -2.9 (shift) at FF on the first route finish
+     - not reported
+     - none after the first route finish
+     - not reported
+     - not reported
+   * - rel6
+     - ``make signoff`` in a fresh clone of 7540cb2 beside the checkout at
+       10 threads; ``eco_trials.rst``, README Release 1.2
+     - GDS, hand-off views, own checks and the whole sign-off run (SIGNOFF PASS)
+     - +3.1 at SS on ``5_17_eco2_route`` (sign-off extraction, ``scripts/stage_paths.tcl``)
+     - not reported
+     - +9.3 at FF in both modes (the same)
+     - not reported
+     - none
+     - as rel4 (same synthesis)
+     - not reported
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
@@ -358,6 +392,8 @@ Records of the runs that decided something:
 * ``p1_p2_placement.rst``: the first placements, and why global placement
   must be timing driven at this size.
 * ``p3_queue_count.rst``: the cell count against NUM_QUEUES.
+* ``eco_trials.rst``: the margins of the second repair pass and the clock
+  nets that the repair rounds routed again.
 * ``p4_placement.rst``: the placement that meets the 5% bound on every clock.
 * ``c1_c8_clock_trees.rst``: how the clock trees are built, and why the
   inferred clock gates were dropped.

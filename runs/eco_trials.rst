@@ -113,3 +113,52 @@ next try, at
 It was then ended, so that the release run rel6 (same commit, same
 stages) could route: two detailed routes do not fit in memory side by
 side. j6 has no routed second pass and no sign-off figure.
+
+rel6: the release run of 7540cb2 up to its routed database
+==========================================================
+
+Run rel6 is ``make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`` in a
+fresh clone of 7540cb2 (README, Release 1.2). Its stages up to
+``5_2_route`` read as rel4's (35,180 and 6,321 violations after the two
+router iterations), and its repair rounds and first route finish repeat
+j6 line for line (``rel6/route_finishes.txt``). Its second route finish
+stopped with DRT-1231 at j6's two pins and then at
+``u_local_ingress.u_beat_buffer.entry_data[1][49]$_DFFE_PP_/SE``; the
+fourth try, the last that the stage allows, ended with no violation
+(3,642, 1,318, 8, 3, 3, then 0).
+
+``signoff run --only parasitics -D stage=5_17_eco2_route`` extracted that
+database, and ``scripts/stage_paths.tcl`` timed it one mode and corner a
+session (``rel6/routed_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel3 (sign-off)
+     - rel4 (sign-off)
+     - j5b (second pass only)
+     - rel6, ``5_17_eco2_route``
+   * - setup at SS, func
+     - +5.6 ps
+     - +1.2 ps
+     - +2.4 ps
+     - +3.1 ps, into ``u_egress_framer.slot[259]``
+   * - hold at FF, func and shift
+     - +6.9, +6.5 ps
+     - +2.4, +2.4 ps
+     - +3.1, +3.1 ps
+     - +9.3, +9.3 ps, at ``wd_in[14]`` of bypass bank 1
+
+With the clock wires kept, hold at FF lands 2.7 ps under the 12 ps that the
+rounds estimated, and past rel3's. Setup does not: the setup round of the
+second pass estimated 12.1 ps and the routed database reads 3.1 ps on the
+same endpoint as rel4 and j5b, whose last net runs 82 um from the logic
+to the slot register. No repair in the rounds has changed that net so
+far; it is the next cause to fix.
+
+rel6 then went on to the end: its whole sign-off run read SIGNOFF PASS
+(``rel6/signoff_summary.txt``), its slack check +3.138 ps setup at SS and
++9.329 ps hold at FF in both modes, every own check passed
+(``rel6/own_checks.txt``) and ``make handoff-check`` read 4 of 4
+(``rel6/handoff_check.txt``).

@@ -41,12 +41,42 @@ rebuilt, levels, faults and record have nothing to judge (record because
 `make signoff` passes, `make handoff-check` reads 4 of 4, and `make
 signoff` ends with "every own check and the sign-off run passed"
 (`runs/rel4/`). To rebuild it, check out 7e4cf79 and run `make signoff
-NUM_CORES=10` in a clean clone. Main after 7e4cf79 changes only the run
-records, the documents, this README, `runs/signoff.csv`, the layout
-picture, the figures of the placed-instances row of `signoff/pending`
-(a row of the project's own, which the sign-off does not judge) and two
-report scripts (`scripts/pick_paths.tcl`, `scripts/release_paths.tcl`)
-that no stage or check reads.
+NUM_CORES=10` in a clean clone. Between 7e4cf79 and b03d8ba main changes
+only the run records, the documents, this README, `runs/signoff.csv`, the
+layout picture, the figures of the placed-instances row of
+`signoff/pending` (a row of the project's own, which the sign-off does not
+judge) and two report scripts (`scripts/pick_paths.tcl`,
+`scripts/release_paths.tcl`) that no stage or check reads. b03d8ba and
+7540cb2 change the repair rounds on the routed database, and with them
+every stage from `5_3_eco_func_slow` on (below).
+
+**A second release run of 1.2, rel6, reads SIGNOFF PASS at 7540cb2; its
+figures are not yet recorded.** It is `make
+signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` in a fresh clone of 7540cb2
+beside the checkout, with an empty build folder, from 20:29 (UTC) on
+2026-12-28. 7540cb2 has the RTL of 7e4cf79 and changes only the repair
+rounds: the second pass keeps 12 ps of setup at SS and of hold at FF
+(was 5 and 6 ps), the rounds keep the wires of the clock nets of the
+cells beside a changed cell, and the pin access stage lists the three
+pins at which rel4's second route finish stopped (`runs/eco_trials.rst`
+gives the trials behind each). Its stages up to `5_2_route` equal rel4's
+(the same violation counts, 35,180 and 6,321). Its second route finish
+stopped three times with DRT-1231, at three pins other than rel4's, and
+the fourth try ended with no violation at 23:53. The timing of that
+database on the sign-off extraction (`signoff run --only parasitics -D
+stage=5_17_eco2_route`, timed by the flow's own reader, not by the
+sign-off's slack check) reads setup +3.1 ps at SS (the same endpoint,
+`u_egress_framer.slot[259]`; rel4 +1.2, rel3 +5.6) and hold +9.3 ps at
+FF in both modes (a write-data input of bypass bank 1; rel4 +2.4, rel3
++6.5). rel6 went on to the end and read SIGNOFF PASS at 00:47 on 2026-12-29 (28
+checks pass; frozen, antenna, rebuilt, levels, faults and record have
+nothing to judge), with every own check passing and `make handoff-check`
+4 of 4 (`runs/rel6/`). The sign-off's own slack check agrees with the
+figures above: +3.138 ps setup (func, SS) and +9.329 ps hold (FF, both
+modes). Its `--record` wrote the figures to its clone's
+`runs/signoff.csv`; main's `runs/signoff.csv`, the table below and the
+layout picture are still rel4's, and release 1.2 is rel4 at 7e4cf79 until
+rel6's record, picture, cell counts and clock report are in `runs/`.
 
 | target | limit | release 1.2 (rel4) | release 1.1 (rel3) | source |
 |---|---|---|---|---|
@@ -81,8 +111,8 @@ What stays open on release 1.2:
 |---|---|---|
 | placed instances | 100,425 in the final database (about 50,000 in the requirements) | the smallest accepted queue count gives about 89,700 synthesized cells; see Size (`signoff/pending`) |
 | two surviving mutants | 28 of 30 caught (the bar is 26) | as on release 1.1 (Status) |
-| worst setup and hold slack below rel3's | +1.2 ps setup, +2.4 ps hold at FF | new worst paths (the section aligner into the egress slots, and a bypass macro address input whose view is typical only); release 1.1's worst paths improved; no repair was tried in the release run |
-| three DRT-1231 stops in the second route finish | 3 retries, about 49 minutes | the stage recovered by itself; the pins are not yet listed in `flow/route_access_pins.txt` |
+| worst setup and hold slack below rel3's | +1.2 ps setup, +2.4 ps hold at FF | new worst paths (the section aligner into the egress slots, and a bypass macro address input whose view is typical only); release 1.1's worst paths improved. The rounds at 7540cb2 read +3.1 ps setup and +9.3 ps hold on rel6's routed database (above), so hold is past rel3's and setup is not: the route finish takes about 9 ps back from the setup round's estimate on the path into `slot[259]`, whose last net runs 82 um (`runs/eco_trials.rst`). rel6 reads SIGNOFF PASS with these figures; its full record is not yet in `runs/` |
+| DRT-1231 stops in the second route finish | rel4: 3 retries, about 49 minutes | rel4's pins are listed in `flow/route_access_pins.txt` from b03d8ba; rel6 stopped at three other pins and recovered each time |
 
 ## Release 1.1
 
@@ -254,11 +284,21 @@ Open:
   timing view is typical only. Both meet their limits; release 1.1's worst
   paths improved to +24.3 and +15.4 ps. The hold round of the second
   repair pass lifted every hold path to 6 ps on its own estimate, and the
-  route finish took 4 ps back on this one.
-- The second route finish of rel4 stopped three times with DRT-1231 and
-  recovered each time (`runs/rel4_release.rst`); listing the three pins in
-  `flow/route_access_pins.txt` would save about 49 minutes but changes a
-  stage input, so it waits for the next release run.
+  route finish took 4 ps back on this one. Trials on rel4's databases
+  (`runs/eco_trials.rst`) found two causes: each round took the wires off
+  the clock nets of the cells beside a changed cell, so the route finish
+  moved clock arrivals (34 clock nets with 12 ps margins, and hold fell
+  from 12.0 ps estimated to 3.1 ps at registers on two of them), and the
+  setup round's estimate on the path into `slot[259]` is about 9 ps better
+  than the routed figure. 7540cb2 keeps the clock wires and 12 ps margins;
+  rel6 (Release 1.2) reads +9.3 ps hold and +3.1 ps setup at sign-off. The setup path still needs its own cause
+  fixed, for example a repeater on its 82 um last net, before a release
+  run.
+- Route finish stops at pins without access points (DRT-1231): rel4's
+  second route finish stopped at three pins, now listed in
+  `flow/route_access_pins.txt` (b03d8ba); rel6's, with the changed
+  rounds, stopped at three other pins and recovered each time, the last
+  at the fourth try, the most the stage allows.
 - One-beat throughput, open on release 1.1 and closed in release 1.2
   (rel4): on 1.1, back-to-back one-beat local frames from one queue
   give 100 frames in 132 `clk_qtr` cycles, against one beat per cycle with
