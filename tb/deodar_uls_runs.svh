@@ -1867,14 +1867,26 @@
     endcase
   endtask
 
-  // Follow the selected run with a second one on request (+then=NAME).
-  // The sign-off takes at most twelve bench runs, so reset_hold runs behind
-  // dividers.
+  // Follow the selected run with others on request (+then=NAME,NAME).
+  // The sign-off takes at most twelve bench runs, so short runs follow
+  // longer ones.
   task automatic run_test();
-    string next;
+    string list;
+    string done;
+    int start;
     run_named(test_name);
-    if ($value$plusargs("then=%s", next)) begin
-      $display("bench: %s done, then %s", test_name, next);
-      run_named(next);
+    done = test_name;
+    if ($value$plusargs("then=%s", list)) begin
+      start = 0;
+      for (int index = 0; index <= list.len(); index++) begin
+        if (index == list.len() || list[index] == ",") begin
+          if (index > start) begin
+            $display("bench: %s done, then %s", done, list.substr(start, index - 1));
+            done = list.substr(start, index - 1);
+            run_named(done);
+          end
+          start = index + 1;
+        end
+      end
     end
   endtask
