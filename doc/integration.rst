@@ -71,8 +71,11 @@ section Divided clocks.
 div_sync
 --------
 
-``div_sync`` is a pulse launched from a ``clk_in`` register and reaching
-every block on the same edge. The block samples it with a register at an
+``div_sync`` is a pulse of exactly one ``clk_in`` cycle, launched from a
+``clk_in`` register and reaching every block on the same edge. Longer pulses
+are not allowed, because the block restarts its phase counter at every high
+sample. The phase would then follow the pulse's last cycle, and after
+bring-up the later samples hold both divided domains in reset. The block samples it with a register at an
 edge E0 and restarts its phase counter at E1. The first rising edge of
 ``clk_half`` and ``clk_qtr`` in the new phase falls at E3, exactly three
 ``clk_in`` cycles after the sampling edge, and the following ones every two
@@ -103,7 +106,7 @@ block up in this order (Deodar-ULS Specification, section Bring-up):
 
 #. Run ``clk_in``.
 #. Assert every reset input.
-#. Pulse ``div_sync`` high for at least one ``clk_in`` cycle.
+#. Pulse ``div_sync`` high for one ``clk_in`` cycle.
 #. Keep every reset asserted for its minimum length after the end of the
    pulse, then release the resets in any order.
 

@@ -283,15 +283,22 @@ reset.
    * - Port
      - Low while
    * - ``south_rx_tready``
-     - ``qtr_reset`` or ``core_reset`` is asserted, and never otherwise
+     - ``qtr_reset`` or ``core_reset`` is asserted, and for up to two
+       ``clk_qtr`` edges after ``core_reset`` falls
    * - ``local_tready``
      - ``half_reset`` or ``core_reset`` is asserted, the local port is
-       closed, or the beat buffer holds four beats (a section waits for space, or a reorder write waits for one cycle)
+       closed, or the beat buffer holds four beats (a section waits for
+       space, a reorder write waits for one cycle, the writer pads a short
+       section, or a section needs one more word write than twice its beats)
 
 The ready outputs are registered on their port clock. After ``core_reset``
 or the port's own reset asserts, each falls within two edges of its port
 clock, and a beat transferred in that window is dropped with its frame or
-section. A change of ``LOCAL_ENABLE`` reaches ``local_tready`` within two
+section. The reorder writer writes one 16-byte word in each ``clk_core``
+cycle, and it writes again the word that a section shares with the one
+before it. Padding therefore takes one cycle for each 16 bytes, and a
+section whose bytes, from its queue's write pointer, span one more word than
+twice its beats takes one cycle more. A change of ``LOCAL_ENABLE`` reaches ``local_tready`` within two
 ``clk_half`` edges. The south MAC cannot be held off, so overflow is handled
 by dropping frames.
 
@@ -368,8 +375,8 @@ match, the lowest q wins. Otherwise the whole section is discarded up to its
 
 An accepted section waits until queue q has a free descriptor and the
 reorder buffer has room for its L bytes, and it is then counted as
-``COUNT_LOCAL_ACCEPTED``. While it waits, the block takes at most two beats of it and then holds
-``local_tready`` low. Its window close
+``COUNT_LOCAL_ACCEPTED``. While it waits, the block holds at most two beats
+in all, of this section and the next, and then holds ``local_tready`` low. Its window close
 (deadline) is the symbol time plus ``WINDOW_OFFSET`` q, and its urgency time is
 the deadline less ``MARGIN`` q, both modulo 2^24.
 
@@ -377,8 +384,11 @@ A section is bad when it ends before L bytes (the rest is padded with zero
 bytes), when it runs past L bytes (the extra bytes are discarded), or when
 ``local_tuser`` is 1 at its ``tlast``. A bad section is still queued and
 sent, with ``north_tx_tuser`` 1 at its last beat, and it is counted once as
-``COUNT_LOCAL_ERROR``. A section becomes eligible for the north port only
-after its ``tlast`` has been taken.
+``COUNT_LOCAL_ERROR`` when it is queued, also if it is later dropped at its
+window close or lost to ``rst_qtr_n``. A section becomes eligible for the
+north port only after its ``tlast`` has been taken, and it is ranked at most
+64 ``clk_in`` cycles after that, or after its admission if it waited, plus
+one cycle for each 16 bytes of padding.
 
 North frame of a local section
 ------------------------------
@@ -428,13 +438,15 @@ is ``time_now`` and every compare is modulo 2^24. A time has been reached when
 ``time_now`` less it is 1 to 2^23 - 1.
 
 The next frame is chosen while at most two beats of the frames before it
-remain to be sent, in this order:
+remain to be issued, in this order:
 
 #. the ranked winner, if its urgency time has been reached,
 #. the oldest accepted cut-through frame, if its first beat is ready,
 #. the ranked winner,
 #. nothing.
 
+Up to three issued beats wait between the egress and the port, so up to
+five beats of earlier frames remain to be sent when a frame is chosen.
 Frames never interleave. A head whose window close has passed is dropped
 before it is picked, its payload is discarded, and it is counted as
 ``COUNT_WINDOW_DROP``. A head that has been picked is never dropped.
@@ -498,7 +510,8 @@ completed, the node sends a response with the request's source as its
 destination, ``RING_NODE_ID`` as its source, opcode 9 with the read data or A
 with data 0, and the address echoed. Forwarded flits have priority on
 ``ring_out``, and a response waits for a cycle in which no flit arrives on
-``ring_in``, so no flit is ever dropped. An access is pending from the cycle
+``ring_in``, so no flit is ever dropped. Flits that arrive while the ring
+node is in reset are lost. An access is pending from the cycle
 in which its request arrives until its response has been sent. The ring
 master sends at most one request at a time to this node and waits for its
 response.
@@ -589,8 +602,9 @@ other than ``ID`` and ``STATUS.CORE_RESET`` resets to 0.
      - South frames dropped for lack of room
    * - 3
      - ``COUNT_SOUTH_RESET_DROP``
-     - Resets by ``rst_qtr_n`` that flush a bypass FIFO holding or receiving
-       a frame
+     - Resets by ``rst_qtr_n`` that find bypass FIFO rows not yet read or an
+       accepted frame still arriving. A frame whose rows have all been read,
+       or that the header check dropped, does not count.
    * - 4
      - ``COUNT_NORTH_BYPASS_SENT``
      - Bypass frames at their last north beat
@@ -616,6 +630,9 @@ other than ``ID`` and ``STATUS.CORE_RESET`` resets to 0.
    * - 11
      - ``COUNT_REORDER_WAIT``
      - ``clk_core`` cycles in which a reorder write waited for a read
+
+``COUNT_NORTH_BYPASS_SENT`` and ``COUNT_LOCAL_SENT`` also count a frame
+whose last beat is taken after the core leaves reset.
 
 Where requests meet
 ===================

@@ -364,7 +364,11 @@ each, while the first beat waits. The descriptor is pushed once the reorder buff
 last word, and the new head reaches the ranking tree a few cycles later.
 
 The egress keeps a queue of up to three picked frames and makes the next pick
-while at most two beats of earlier frames remain to be issued. This hides the reorder read latency behind the frame in progress.
+while at most two beats of earlier frames remain to be issued. This hides
+the reorder read latency behind the frame in progress. Up to three issued
+beats wait in the read stages, the gear-up slots and the output register,
+so up to five beats of earlier frames remain to be sent at the port when the
+next frame is picked.
 ``section_aligner`` holds up to six words from the reorder read stream, so
 the read engine can finish a section early and hide its idle cycles before
 the next one.
@@ -581,7 +585,10 @@ The first divided rising edge of the new phase therefore falls exactly three
 ``clk_in`` cycles after the sampling edge, and the following ones every two
 (``clk_half``) or four (``clk_qtr``) cycles. A strobe that finds the counter
 already in this phase (``qtr_phase`` 1 in the cycle after E0) changes
-nothing.
+nothing. ``div_sync`` must be high for exactly one ``clk_in`` cycle, and
+longer pulses are not allowed. Every high sample restarts the counter, so
+the phase of a longer pulse follows its last cycle, and each later sample
+is out of phase, which after bring-up holds both divided domains in reset.
 
 A strobe out of phase takes effect at E1, but the enables in the cycle
 before E1 still come from the old phase, so each gate can pass E1. The
@@ -607,7 +614,7 @@ Bring the block up in this order:
 
 #. Run ``clk_in``.
 #. Assert every reset input.
-#. Pulse ``div_sync`` high for at least one ``clk_in`` cycle.
+#. Pulse ``div_sync`` high for one ``clk_in`` cycle.
 #. Keep every reset asserted for its minimum length after the pulse, then
    release the resets in any order.
 
@@ -717,12 +724,13 @@ Reset of one domain alone
        ``time_now`` and the sequence counters start from 0.
    * - ``rst_qtr_n``
      - The south and north MAC sides reset. The core flushes the bypass
-       buffer and counts one ``COUNT_SOUTH_RESET_DROP`` if it held or was
-       receiving any frame, and it aborts a north frame in progress. Every
-       local section that the egress has picked and not finished sending (at
-       most three, the one in progress and those picked behind it) is
-       consumed from the reorder buffer and counted once as
-       ``COUNT_LOCAL_RESET_DROP``. Sections still queued stay queued and are
+       buffer and counts one ``COUNT_SOUTH_RESET_DROP`` if it finds rows not
+       yet read or an accepted frame still arriving, and it aborts a north
+       frame in progress. Every local section that the egress has picked and
+       not finished sending is consumed from the reorder buffer and counted
+       once as ``COUNT_LOCAL_RESET_DROP``. These are at most six, because a
+       section is picked while up to five beats of earlier frames remain to be
+       sent (see Pipeline), and each of them can be a one-beat section. Sections still queued stay queued and are
        sent once the north side is out of reset. The time register keeps its
        value.
    * - ``rst_half_n``
