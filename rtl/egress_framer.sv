@@ -92,6 +92,7 @@ module egress_framer
   // Pick, then the take one cycle later
   logic [3:0] beats_ahead;
   logic pick_enable;
+  logic head_shown;
   logic [TIME_BITS-1:0] elapsed;
   logic urgent;
   logic bypass_ready;
@@ -218,6 +219,11 @@ module egress_framer
     end
   end
 
+  // Keep a cut-through frame behind an urgent head that waits for command room. head_valid is low
+  // while the room is short, but the tree zeroes head_length only when it shows no winner, and every
+  // queued section has at least one byte.
+  assign head_shown = |head_length;
+
   // Pick the next frame early enough to hide the reorder buffer latency, once per clk_qtr
   // cycle in qtr phase 2. The take then lands in phase 3, clear of the issue in phase 1, and
   // the next head of a taken queue reaches the tree output exactly at the next pick.
@@ -226,7 +232,7 @@ module egress_framer
   assign urgent = head_urgent | ~elapsed[TIME_BITS-1];
   assign bypass_ready = bypass_pending != 8'd0;
   assign pick_local = pick_enable & head_valid & (urgent | ~bypass_ready);
-  assign pick_bypass = pick_enable & bypass_ready & ~(head_valid & urgent);
+  assign pick_bypass = pick_enable & bypass_ready & ~(head_shown & urgent);
 
   assign take_end_byte = 14'(head_length) + 14'd21;
   assign take_beats = 8'(take_end_byte >> 6) + 8'd1;
