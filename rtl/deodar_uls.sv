@@ -66,6 +66,7 @@ module deodar_uls #(
   logic clk_ring;
   logic [1:0] qtr_phase;
   logic core_reset;
+  logic core_reset_next;
   logic half_reset;
   logic qtr_reset;
   logic ring_reset;
@@ -133,28 +134,32 @@ module deodar_uls #(
     .clk        (clk_core),
     .reset_in_n (rst_in_n),
     .reset_hold (1'b0),
-    .reset_out  (core_reset)
+    .reset_out  (core_reset),
+    .reset_next (core_reset_next)
   );
 
   reset_synchronizer u_half_reset (
     .clk        (clk_half),
     .reset_in_n (rst_half_n),
     .reset_hold (divided_reset_hold),
-    .reset_out  (half_reset)
+    .reset_out  (half_reset),
+    .reset_next ()
   );
 
   reset_synchronizer u_qtr_reset (
     .clk        (clk_qtr),
     .reset_in_n (rst_qtr_n),
     .reset_hold (divided_reset_hold),
-    .reset_out  (qtr_reset)
+    .reset_out  (qtr_reset),
+    .reset_next ()
   );
 
   reset_synchronizer u_ring_reset (
     .clk        (clk_ring),
     .reset_in_n (rst_ring_n),
     .reset_hold (1'b0),
-    .reset_out  (ring_reset)
+    .reset_out  (ring_reset),
+    .reset_next ()
   );
 
   // Control
@@ -422,6 +427,7 @@ module deodar_uls #(
     .clk_qtr                 (clk_qtr),
     .qtr_phase               (qtr_phase),
     .core_reset              (core_reset),
+    .core_reset_next         (core_reset_next),
     .qtr_reset               (qtr_reset),
     .head_valid              (head_valid),
     .head_urgent             (head_urgent),

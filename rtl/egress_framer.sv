@@ -10,6 +10,7 @@ module egress_framer
   input  logic                                 clk_qtr,
   input  logic [1:0]                           qtr_phase,
   input  logic                                 core_reset,
+  input  logic                                 core_reset_next,
   input  logic                                 qtr_reset,
 
   input  logic                                 head_valid,
@@ -196,12 +197,14 @@ module egress_framer
     assign phase[p] = qtr_phase == 2'(p);
   end
 
-  // Hold the core reset for clk_qtr logic across each clk_qtr edge. In zero-delay
+  // Copy the core reset for clk_qtr logic, held across each clk_qtr edge. In zero-delay
   // simulation a clk_qtr register sees a clk_core register that changes at its own
-  // edge with the new value, while the silicon takes the old one.
+  // edge with the new value, while the silicon takes the old one. The copy loads the
+  // input of the synchronizer's output flop, so it equals core_reset in qtr_phase 3
+  // and a reset that rises at the start of that phase still reaches the next clk_qtr edge.
   always_ff @(posedge clk_core) begin
     if (!phase[3]) begin
-      core_reset_held <= core_reset;
+      core_reset_held <= core_reset_next;
     end
   end
 
