@@ -83,7 +83,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=cut_through",
+      "+test=cut_through +then=port_pick,port_reset",
       "+test=deadlines",
       "+test=stalls",
       "+test=errors",

@@ -184,7 +184,9 @@ shown at the pick in phase 2 is never a head that is being dropped, and a take
 in phase 3 never meets a drop. A drop clears the queue's key for one
 cycle, and the next head is keyed as the head in the cycle after. Commands leave through a four-entry FIFO. A head is
 shown at the tree output only while the FIFO has room for two commands, so
-the take that follows a pick always fits.
+the take that follows a pick always fits. While the room is short, an urgent
+winner still keeps cut-through frames from the pick, and the egress picks
+nothing until the room returns.
 
 The descriptor macros (``descriptor_store``) write a push in the cycle after
 ``desc_push_valid`` and serve one prefetch read per cycle, to the lowest queue
@@ -215,7 +217,7 @@ the ``clk_core`` domain.
      - Meaning
    * - ``head_valid``
      - out
-     - A ranked head is shown
+     - A ranked head is shown and the command FIFO has room for its take
    * - ``head_urgent``
      - out
      - The head had reached its urgency time in the tree
@@ -251,6 +253,11 @@ cut-through frame form the pick, which is made only in the cycle with
 ``qtr_phase`` 2 and is registered with the head's queue and length. A local
 pick raises ``head_take`` in the next cycle, with ``take_queue`` and
 ``take_length`` from the pick register, whatever the tree shows then.
+
+A cut-through frame is not picked while the tree shows an urgent winner,
+whether ``head_valid`` is high or low. The egress takes a nonzero
+``head_length`` as the sign of a winner, because the tree zeroes the fields
+when it shows none and every queued section has at least one byte.
 
 The reorder read stream runs from ``reorder_buffer`` to ``egress_framer``,
 with valid and ready per 128-bit word.
@@ -627,9 +634,11 @@ must never change at a rising edge of that clock. In silicon the divided
 clock captures the value from before the edge, while a zero-delay
 simulation, in which the divided clock rises a delta after ``clk_core``,
 shows the new one. Such registers are therefore updated only in cycles that
-do not end at a divided edge (for example the core reset copy that the north
-output register reads, which holds across ``qtr_phase`` 3), so that the
-bench and the silicon agree. ``clk_ring`` crosses to ``clk_core`` only through the four-phase
+do not end at a divided edge, so that the bench and the silicon agree. An
+example is the core reset copy that the north output register reads, which
+holds across ``qtr_phase`` 3. It is loaded from the input of the output flop
+of the core reset synchronizer, so it shows at each ``clk_qtr`` edge the
+value that ``core_reset`` had in the cycle before. ``clk_ring`` crosses to ``clk_core`` only through the four-phase
 handshake of the register access, with ``bit_synchronizer`` on the request and
 on the acknowledge, and the request data held while the request is high.
 
@@ -711,7 +720,8 @@ Reset of one domain alone
        ``tuser`` 1 and ``tkeep`` 64'h1. The closing beat follows the offered
        beat whatever ``north_tx_tready`` or the reset do meanwhile, and it is
        not counted as a sent frame. After that the north back end offers
-       nothing until the core is out of reset. Cut-through forwarding resumes at once after the
+       nothing until the core is out of reset. With no frame open, it
+       finishes the beat that it offers, if any, and offers nothing more. Cut-through forwarding resumes at once after the
        release, with new frames only. The rest of a local section in progress
        is discarded up to its ``tlast`` once the port has been opened again.
        ``time_now`` and the sequence counters start from 0.
@@ -1069,8 +1079,20 @@ and the Deodar-ULS Design Review refers to them by name.
      - Resets together at their minimum length from a random start state
    * - reset_phases
      - Each reset in each cycle of a transfer between clocks
+   * - port_pick
+     - An urgent head of queue 0 and 40 heads that pass their window close
+       arrive while ``north_tx_tready`` holds an 8,000-byte section in
+       mid-frame, with eight cut-through frames. After the release the
+       urgent section must follow the long one directly
+   * - port_reset
+     - ``rst_in_n`` in each ``qtr_phase`` during back-to-back one- and
+       two-beat cut-through frames. The beats taken while the core is in
+       reset must be the offered beat and, if a frame is then open, the
+       closing beat
 
-The sign-off takes at most twelve runs, so reset_hold runs behind dividers.
+The sign-off takes at most twelve runs, so reset_hold runs behind dividers,
+and port_pick and port_reset behind cut_through. Each of them loads its own
+vectors and brings the block up again.
 You can also run it alone with ``+test=reset_hold``.
 
 ``north_throughput_pct`` is the number of north beats as a percentage of the
