@@ -83,7 +83,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=cut_through",
+      "+test=cut_through +then=port_refill",
       "+test=deadlines",
       "+test=stalls",
       "+test=errors",

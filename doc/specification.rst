@@ -187,14 +187,18 @@ shown at the tree output only while the FIFO has room for two commands, so
 the take that follows a pick always fits.
 
 The descriptor macros (``descriptor_store``) write a push in the cycle after
-``desc_push_valid`` and serve one prefetch read per cycle, to the lowest queue
-that has a stored entry and a free head slot. A pop frees its slot in its own
-cycle, so the refill is granted in the take cycle. The read is made in the
-next cycle, and the macro output is written into the slot in the cycle after
-that, two cycles after the take. A push and a read on one macro resolve to
-the push, and the read follows in the next cycle, so the fill comes three
-cycles after the take. In both cases the slot behind holds its descriptor by
-the next take at t + 4. The slot also works out its urgency time in a
+``desc_push_valid`` and make one prefetch read per cycle. The refill of a
+taken queue is granted in the take cycle on a path of its own, whatever the
+other queues request, and it is read in the next cycle. A push to the same
+macro in that cycle is held and written one cycle later. The macro output is
+written into the slot two cycles after the take. A held push is always
+written first, so a refill that meets one is read a cycle later and fills the
+slot three cycles after the take. In both cases the slot behind holds its
+descriptor by the next take at t + 4. It can be late only when pushes to its
+macro come in five cycles in a row. The other reads go to the lowest queue
+that has a stored entry and a free head slot, in cycles with no refill and no
+write on their macro. A drop frees its slot in its own cycle, and its refill
+is read in this way. The slot also works out its urgency time in a
 register of its own, which is frozen once the slot is the head, so the key
 stage of a head only compares with the time. A slot that fills after the take
 that needs it is ranked through the head's own key two cycles after its fill,

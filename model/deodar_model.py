@@ -952,6 +952,15 @@ def resets(name, queues, seed, rounds):
     return scenario
 
 
+def port_refill(queues):
+    """Only the identity read, since the run builds its own sections and configuration."""
+    scenario = Scenario("port_refill", queues, 113)
+    scenario.time_start(5_000_000)
+    scenario.read(REG_ID, 0xD0DA0100 | queues)
+    scenario.end_block()
+    return scenario
+
+
 BUILDERS = {
     "workload": workload,
     "cut_through": cut_through,
@@ -965,6 +974,7 @@ BUILDERS = {
     "resets_alone": lambda queues: resets("resets_alone", queues, 110, 6),
     "resets_together": lambda queues: resets("resets_together", queues, 111, 6),
     "reset_phases": lambda queues: resets("reset_phases", queues, 112, 12),
+    "port_refill": port_refill,
 }
 
 

@@ -1847,6 +1847,8 @@
     $display("reset_hold: %0d cases", hold_cases);
   endtask
 
+  `include "runs_port_refill.svh"
+
   task automatic run_named(input string name);
     case (name)
       "workload": run_workload();
@@ -1863,6 +1865,7 @@
       "resets_together": run_resets_together();
       "reset_phases": run_reset_phases();
       "reset_hold": run_reset_hold();
+      "port_refill": run_port_refill();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
