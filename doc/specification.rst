@@ -194,10 +194,11 @@ macro in that cycle is held and written one cycle later. The macro output is
 written into the slot two cycles after the take. A held push is always
 written first, so a refill that meets one is read a cycle later and fills the
 slot three cycles after the take. In both cases the slot behind holds its
-descriptor by the next take at t + 4. It can be late only when pushes to its
-macro come in five cycles in a row. The other reads go to the lowest queue
-that has a stored entry and a free head slot, in cycles with no refill and no
-write on their macro. A drop frees its slot in its own cycle, and its refill
+descriptor by the next take at t + 4. A second wait would need pushes to
+one macro in five cycles in a row, and because every section takes a local
+beat of its own, pushes come in at most two cycles in a row. The other reads
+go to the lowest queue that has a stored entry and a free head slot, in
+cycles with no refill and no write on their macro. A drop frees its slot in its own cycle, and its refill
 is read in this way. The slot also works out its urgency time in a
 register of its own, which is frozen once the slot is the head, so the key
 stage of a head only compares with the time. A slot that fills after the take

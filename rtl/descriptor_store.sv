@@ -145,8 +145,11 @@ module descriptor_store
 
   // Order the macro accesses: the held push, the refill, the new push, then the shared read.
   // The held push is always written, so that one hold register is enough. A refill that meets
-  // it waits a cycle, which still fills the slot in time unless pushes to that macro come in
-  // five cycles in a row. Only one read is made per cycle, because the heads take one fill.
+  // it waits a cycle and still fills the slot by the next take. Waiting twice would take pushes
+  // to one macro in five cycles in a row, and a section needs a local beat of its own, so pushes
+  // come at most two cycles in a row. Only one read is made per cycle, because the heads take
+  // one fill. Note that a queue's entries alternate between the macros except at the wrap of an
+  // odd-sized range, which the order above does not rely on.
   assign refill_performed = refill_pending && !(hold_valid && hold_entry[0] == refill_address[0]);
   assign push_write = push_pending && !(hold_valid && hold_entry[0] == push_entry[0])
                       && !(refill_performed && refill_address[0] == push_entry[0]);
