@@ -83,7 +83,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=cut_through +then=port_pick,port_reset",
+      "+test=cut_through +then=port_pick,port_reset,port_refill",
       "+test=deadlines",
       "+test=stalls",
       "+test=errors",

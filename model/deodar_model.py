@@ -997,6 +997,15 @@ def port_reset(queues):
     return scenario
 
 
+def port_refill(queues):
+    """Only the identity read, since the run builds its own sections and configuration."""
+    scenario = Scenario("port_refill", queues, 113)
+    scenario.time_start(5_000_000)
+    scenario.read(REG_ID, 0xD0DA0100 | queues)
+    scenario.end_block()
+    return scenario
+
+
 BUILDERS = {
     "workload": workload,
     "cut_through": cut_through,
@@ -1012,6 +1021,7 @@ BUILDERS = {
     "reset_phases": lambda queues: resets("reset_phases", queues, 112, 12),
     "port_pick": port_pick,
     "port_reset": port_reset,
+    "port_refill": port_refill,
 }
 
 

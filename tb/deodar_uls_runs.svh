@@ -1848,6 +1848,7 @@
   endtask
 
   `include "runs_egress.svh"
+  `include "runs_port_refill.svh"
 
   task automatic run_named(input string name);
     case (name)
@@ -1867,6 +1868,7 @@
       "reset_hold": run_reset_hold();
       "port_pick": run_port_pick();
       "port_reset": run_port_reset();
+      "port_refill": run_port_refill();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
