@@ -15,13 +15,12 @@ module block_free_list (
   input  logic [7:0] push_last,
   input  logic [5:0] push_count,
 
-  // Chain links, read when link_read_granted
+  // Chain links
   input  logic       link_write_valid,
   input  logic [7:0] link_write_block,
   input  logic [7:0] link_write_next,
   input  logic [7:0] link_read_block,
-  output logic [7:0] link_read_next,
-  output logic       link_read_granted
+  output logic [7:0] link_read_next
 );
 
   localparam int BLOCKS = 256;
@@ -47,18 +46,15 @@ module block_free_list (
   logic       list_link_write;
   logic       list_next_valid_next;
   logic       fetch_next;
-  logic [7:0] read_block;
-  logic [7:0] read_next;
+  logic [7:0] fetch_read_next;
   logic       append_valid;
   logic [7:0] append_block;
   logic [7:0] append_next;
 
-  // Fetch the head's successor after each pop, ahead of the chain reads. The port select is a flop,
-  // as each address bit fans out to the whole table.
-  assign read_block = fetch_next ? list_head : link_read_block;
-  assign read_next = link_table[read_block];
-  assign link_read_next = read_next;
-  assign link_read_granted = !fetch_next;
+  // Read the chain link and the head's successor on separate ports, so that a pop never delays the
+  // read engine at a block end
+  assign link_read_next = link_table[link_read_block];
+  assign fetch_read_next = link_table[list_head];
 
   // Decode the list count
   assign pop_fresh = !fresh_next[8];
@@ -138,7 +134,7 @@ module block_free_list (
     if (list_link_write && after_pop_one) begin
       list_next <= push_first;
     end else if (fetch_next) begin
-      list_next <= read_next;
+      list_next <= fetch_read_next;
     end
   end
 
