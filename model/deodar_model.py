@@ -912,6 +912,15 @@ def ring(queues):
     return scenario
 
 
+def port_room(name, queues, seed):
+    """Configuration only: the local port runs build their own sections in the bench."""
+    scenario = Scenario(name, queues, seed)
+    scenario.time_start(2_000_000)
+    scenario.base_config({})
+    scenario.end_block()
+    return scenario
+
+
 def dividers(queues):
     scenario = Scenario("dividers", queues, 109)
     scenario.time_start(8_000_000)
@@ -965,6 +974,8 @@ BUILDERS = {
     "resets_alone": lambda queues: resets("resets_alone", queues, 110, 6),
     "resets_together": lambda queues: resets("resets_together", queues, 111, 6),
     "reset_phases": lambda queues: resets("reset_phases", queues, 112, 12),
+    "port_room": lambda queues: port_room("port_room", queues, 113),
+    "port_half_reset": lambda queues: port_room("port_half_reset", queues, 114),
 }
 
 

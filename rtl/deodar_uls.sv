@@ -225,6 +225,8 @@ module deodar_uls #(
   logic [SECTION_LENGTH_BITS-1:0] admit_length;
   logic                           admit_grant;
   logic [3:0]                     admit_offset;
+  logic [NUM_QUEUES-1:0]          queue_crowded;
+  logic [15:0]                    room_bytes;
   logic                           reorder_write_valid;
   logic [WORD_BITS-1:0]           reorder_write_data;
   logic [4:0]                     reorder_write_bytes;
@@ -263,6 +265,8 @@ module deodar_uls #(
     .admit_length         (admit_length),
     .admit_grant          (admit_grant),
     .admit_offset         (admit_offset),
+    .queue_crowded        (queue_crowded),
+    .room_bytes           (room_bytes),
     .write_valid          (reorder_write_valid),
     .write_data           (reorder_write_data),
     .write_bytes          (reorder_write_bytes),
@@ -286,6 +290,8 @@ module deodar_uls #(
     .admit_length       (admit_length),
     .admit_grant        (admit_grant),
     .admit_offset       (admit_offset),
+    .queue_crowded      (queue_crowded),
+    .room_bytes         (room_bytes),
     .write_valid        (reorder_write_valid),
     .write_data         (reorder_write_data),
     .write_bytes        (reorder_write_bytes),

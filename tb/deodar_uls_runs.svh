@@ -1847,6 +1847,8 @@
     $display("reset_hold: %0d cases", hold_cases);
   endtask
 
+  `include "runs_local.svh"
+
   task automatic run_named(input string name);
     case (name)
       "workload": run_workload();
@@ -1863,6 +1865,8 @@
       "resets_together": run_resets_together();
       "reset_phases": run_reset_phases();
       "reset_hold": run_reset_hold();
+      "port_room": run_port_room();
+      "port_half_reset": run_port_half_reset();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
