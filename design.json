@@ -86,7 +86,7 @@
       "+test=cut_through",
       "+test=deadlines",
       "+test=stalls",
-      "+test=errors",
+      "+test=errors +then=port_room,port_half_reset",
       "+test=symbol",
       "+test=one_beat",
       "+test=ring",

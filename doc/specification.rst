@@ -357,10 +357,22 @@ reset alone keeps the stored beats. While the core is in reset as well, the
 store is empty and the pointer restarts at zero, which also defines it from
 power-up. The half domain reads the core reset through a copy that changes
 only at the end of cycles with an even ``qtr_phase``, and the core side takes
-the cleared pointer before it reads the store again. While the reorder buffer
-is short of room, at most two beats are held in the store and the slots. The
-header parse, the stream lookup and the reorder admission take a few cycles
-each, while the first beat waits. The descriptor is pushed once the reorder buffer has committed the
+the cleared pointer before it reads the store again. The header parse, the
+stream lookup and the reorder admission take a few cycles each, while the
+first beat waits.
+
+Because admission comes later than the third beat of a section at full rate,
+the header walk judges each header in the cycle in which it parses it. A
+section is sure of its room when its queue holds at most D - 4 sections in
+the reorder buffer's count, which leaves a descriptor for it behind the
+three tickets that can wait ahead of it, and when L + 191 bytes fit in the
+free blocks, less those granted, less the claims of the accepted sections
+that are not yet granted. L + 191 bytes cover the new blocks of L bytes at
+any start byte. The port takes a sure section at full rate. From a section
+that is not sure, and from every section behind it, at most two beats are
+held in the store and the slots until that section is granted. A header
+that is parsed in the cycle after another is not judged sure, because the
+claim of the first is then a cycle old. The descriptor is pushed once the reorder buffer has committed the
 last word, and the new head reaches the ranking tree a few cycles later.
 
 The egress keeps a queue of up to three picked frames and makes the next pick
@@ -726,11 +738,13 @@ Reset of one domain alone
        sent once the north side is out of reset. The time register keeps its
        value.
    * - ``rst_half_n``
-     - The local front end resets. The core drops the section being received
-       (also one still waiting for admission at its first beat), without a
-       descriptor, moves the queue's write pointer back to the section start,
-       and counts ``COUNT_LOCAL_RESET_DROP``. Sections already queued stay
-       queued and are sent.
+     - The local front end resets. The core drops the section being received,
+       without a descriptor, moves the queue's write pointer back to the
+       section start, and counts ``COUNT_LOCAL_RESET_DROP``. A section that
+       still waits for admission is withdrawn as soon as the header walk
+       reaches the cut marker, during the reset, and it is never counted as
+       ``COUNT_LOCAL_ACCEPTED``. Sections already queued stay queued and are
+       sent.
    * - ``rst_ring_n``
      - The ring node resets. A register access already handed to the core
        completes there, and its response is lost. The register values are
@@ -1069,9 +1083,19 @@ and the Deodar-ULS Design Review refers to them by name.
      - Resets together at their minimum length from a random start state
    * - reset_phases
      - Each reset in each cycle of a transfer between clocks
+   * - port_room
+     - ``local_tready`` stays high for sections of an empty queue beside a
+       queue that holds D - 3 sections, and for a 1,000-byte section with 70
+       blocks free. A section that waits for a full queue or for blocks has
+       at most two beats taken
+   * - port_half_reset
+     - A section that waits for blocks is dropped and counted at a
+       ``rst_half_n`` pulse, and four sections of another queue are taken
+       at once after it
 
-The sign-off takes at most twelve runs, so reset_hold runs behind dividers.
-You can also run it alone with ``+test=reset_hold``.
+The sign-off takes at most twelve runs, so reset_hold runs behind dividers,
+and port_room and port_half_reset run behind errors. You can also run each
+of them alone, for example with ``+test=reset_hold``.
 
 ``north_throughput_pct`` is the number of north beats as a percentage of the
 ``clk_qtr`` cycles in the measured window, with ``north_tx_tready`` high and
