@@ -23,12 +23,11 @@ The miter (`space_gate_miter.sv`) holds one `local_ingress` at the built
 count of 8 queues, with the admission handshake of `reorder_buffer` around
 it. The mutant is shadowed rather than copied: its gate feeds only
 `admit_valid`, and `admit_valid` reaches the rest of the unit only through
-the grant and through `sized`, which decides when `room_short` is sampled.
-The miter therefore keeps a second admission handshake and a second
-`sized` and `room_short` for the mutant, and the two designs hold the same
-state until the grant or `room_short` differ. Those two are asserted
-equal. A grant that differs shows at `accepted_event` in the next cycle
-and moves every later step of the section.
+the grant. The miter therefore keeps a second admission handshake for the
+mutant, and the two designs hold the same state until the grants differ.
+The grants are asserted equal. A grant that differs shows at
+`accepted_event` in the next cycle and moves every later step of the
+section.
 
 The proof is a bounded model check (`abc bmc3` through SymbiYosys) over
 global steps of half a `clk_core` cycle. These assumptions apply:
@@ -39,7 +38,8 @@ global steps of half a `clk_core` cycle. These assumptions apply:
 | Both resets are asserted from power-up and released together at a `clk_half` edge, and every flop starts at 0 | a legal start, narrower than the block allows |
 | A local beat is held until it is taken, `tkeep` is all ones except at `tlast`, where it is contiguous from bit 0 with at least one bit set, and the payload bytes are 0 | Interface, Stream rules, and a narrowing |
 | The configuration is free but constant | a narrowing |
-| The grant is `size_valid && size_room && admit_valid` and one free term, `admit_offset` carries `room_short` until the request is sized, and `size_room` is registered from the full count | `reorder_buffer` RTL; the free term stands for block fit, sizing, the waiting slot and aborts |
+| The grant is `size_valid && size_room && admit_valid` and one free term, `size_valid` follows `admit_valid` a cycle later until the grant, `admit_offset` is the sized start byte, and `size_room` is registered from the full count | `reorder_buffer` RTL; the free term stands for block fit, sizing, the waiting slot and aborts |
+| `queue_crowded` and `room_bytes` are free, registered, and crowded and empty in reset | `reorder_buffer` RTL; free values add traces |
 | `queue_space` falls only at the edge after a push to its queue | `descriptor_store` RTL (the owned count rises only at a push) |
 | The full count rises only at the edge after a grant to its queue, at any fill level | `reorder_buffer` RTL (the held count rises only at a grant) |
 | The full count stays full while `queue_space` is low | the argument of the open item; it is not proved |
