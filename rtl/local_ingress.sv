@@ -349,15 +349,17 @@ module local_ingress
 
   // Keep the claims of accepted tickets not yet granted, L + 191 bytes each, which covers the blocks
   // of any start byte. A grant leaves the claims only once room_bytes has counted its blocks.
-  logic        [15:0] pending_next;
-  logic        [1:0]  grant_release;
-  logic        [15:0] grant_claim [2];
+  logic [15:0] claim_add;
+  logic [15:0] claim_release;
+  logic [15:0] claim_cancel;
+  logic [1:0]  grant_release;
+  logic [15:0] grant_claim [2];
 
-  assign pending_next = pending_claim
-                        + ((parse_valid && parse_accept) ? 16'(parse_length) + 16'd191 : 16'd0)
-                        - (grant_release[1] ? grant_claim[1] : 16'd0)
-                        - (cut_cancel ? 16'(ticket_length[cut_index]) + 16'd191 : 16'd0);
+  assign claim_add = (parse_valid && parse_accept) ? 16'(parse_length) + 16'd191 : 16'd0;
+  assign claim_release = grant_release[1] ? grant_claim[1] : 16'd0;
+  assign claim_cancel = cut_cancel ? 16'(ticket_length[cut_index]) + 16'd191 : 16'd0;
 
+  // Form the budget from the same terms as the claims, not from their sum, to keep one adder tree
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       grant_release <= '0;
@@ -365,8 +367,9 @@ module local_ingress
       room_budget <= '0;
     end else begin
       grant_release <= {grant_release[0], admit_grant};
-      pending_claim <= pending_next;
-      room_budget <= $signed({1'b0, room_bytes}) - $signed({1'b0, pending_next}) - 17'sd191;
+      pending_claim <= pending_claim + claim_add - claim_release - claim_cancel;
+      room_budget <= 17'(room_bytes) - 17'(pending_claim) - 17'(claim_add) + 17'(claim_release) + 17'(claim_cancel)
+                     - 17'd191;
     end
     grant_claim[0] <= 16'(admit_length) + 16'd191;
     grant_claim[1] <= grant_claim[0];
