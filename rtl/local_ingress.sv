@@ -137,6 +137,13 @@ module local_ingress
   logic [TICKET_BITS:0]                               ticket_read;
   logic [TICKET_BITS:0]                               ticket_used;
 
+  // Section cut by a half reset while it waits for admission
+  logic                           cut_armed;
+  logic [TICKET_BITS:0]           cut_ticket;
+  logic [TICKET_BITS-1:0]         cut_index;
+  logic                           cut_waits;
+  logic                           cut_cancel;
+
   // Parse the header in the beat buffer
   logic                           parse_valid;
   logic [NUM_QUEUES-1:0]          parse_match;
@@ -272,13 +279,6 @@ module local_ingress
   logic [1:0][SECTION_LENGTH_BITS-1:0] candidate_length;
   logic [1:0][TICKET_BITS:0]      candidate_request;
   logic [1:0]                     candidate_valid;
-
-  // Section cut by a half reset while it waits for admission
-  logic                           cut_armed;
-  logic [TICKET_BITS:0]           cut_ticket;
-  logic [TICKET_BITS-1:0]         cut_index;
-  logic                           cut_waits;
-  logic                           cut_cancel;
 
   assign request_index = ticket_request[TICKET_BITS-1:0];
   assign candidate[0] = ticket_request;
