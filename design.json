@@ -86,7 +86,7 @@
       "+test=cut_through +then=port_pick,port_reset,port_refill",
       "+test=deadlines",
       "+test=stalls",
-      "+test=errors",
+      "+test=errors +then=port_room,port_half_reset",
       "+test=symbol",
       "+test=one_beat",
       "+test=ring",

@@ -1849,6 +1849,7 @@
 
   `include "runs_egress.svh"
   `include "runs_port_refill.svh"
+  `include "runs_local.svh"
 
   task automatic run_named(input string name);
     case (name)
@@ -1869,6 +1870,8 @@
       "port_pick": run_port_pick();
       "port_reset": run_port_reset();
       "port_refill": run_port_refill();
+      "port_room": run_port_room();
+      "port_half_reset": run_port_half_reset();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
