@@ -78,6 +78,8 @@ module reorder_buffer
   logic [7:0] link_write_block;
   logic [7:0] link_write_next;
   logic [7:0] link_read_next;
+  logic       link_read_granted;
+  logic       link_read_request;
 
   // Bank access registers
   logic                     access_valid;
@@ -624,9 +626,14 @@ module reorder_buffer
   assign start_final_end = (start_at_end ? 8'd0 : {start_position[7:4], 4'd0}) + start_rest[7:0];
   assign start_span = (start_at_end ? 14'd0 : {6'd0, start_position}) + {1'b0, queued_length};
 
-  // Read the link of the running block
+  // Ask for the link of the running block until it is read, ahead of the free list's fetch
+  assign link_read_request = run_valid && !link_valid;
+
+  // Hold the link while the free list has the port, as it stays good while the block stays
   always_ff @(posedge clk_core) begin
-    link_next <= link_read_next;
+    if (link_read_granted) begin
+      link_next <= link_read_next;
+    end
   end
 
   // Compare the waiting and running queues a cycle ahead
@@ -653,7 +660,7 @@ module reorder_buffer
       run_valid <= 1'b0;
       link_valid <= 1'b0;
     end else begin
-      link_valid <= 1'b1;
+      link_valid <= link_valid || link_read_granted;
 
       // Refetch when the running command stores the waiting one's queue
       if (cmd_take) begin
@@ -679,7 +686,7 @@ module reorder_buffer
         run_final <= start_final;
         run_final_end <= start_final_end;
         run_span <= start_span;
-        link_valid <= forward && end_block == run_block;
+        link_valid <= forward && end_block == run_block && (link_valid || link_read_granted);
       end else if (run_ending) begin
         run_valid <= 1'b0;
       end else if (send_issue) begin
@@ -909,7 +916,9 @@ module reorder_buffer
     .link_write_block (link_write_block),
     .link_write_next  (link_write_next),
     .link_read_block  (run_block),
-    .link_read_next   (link_read_next)
+    .link_read_request (link_read_request),
+    .link_read_next   (link_read_next),
+    .link_read_granted (link_read_granted)
   );
 
   // Banks

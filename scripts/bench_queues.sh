@@ -67,7 +67,7 @@ for count in "${counts[@]}"; do
     esac
   done
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-       -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$jobs" --build-jobs "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+       -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$jobs" --build-jobs "$jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
        --Mdir "$folder/obj" --top-module deodar_uls_tb -o bench -I"$root/tb" -I"$folder/rtl" \
        "$work/cells.v" "${sources[@]}" > "$folder/build.log" 2>&1; then
     grep -E "%Error" "$folder/build.log" | head -20 || tail -20 "$folder/build.log"
