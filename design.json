@@ -89,7 +89,7 @@
       "+test=errors +then=port_room,port_half_reset",
       "+test=symbol",
       "+test=one_beat",
-      "+test=ring",
+      "+test=ring +then=ring_reset",
       "+test=dividers +then=reset_hold",
       "+test=resets_alone",
       "+test=resets_together",

@@ -1006,6 +1006,15 @@ def port_reset(queues):
     return scenario
 
 
+def identity_only(name, queues, seed):
+    """Only the identity read, for a run that drives its own traffic."""
+    scenario = Scenario(name, queues, seed)
+    scenario.time_start(5_000_000)
+    scenario.read(REG_ID, 0xD0DA0100 | queues)
+    scenario.end_block()
+    return scenario
+
+
 def port_refill(queues):
     """Only the identity read, since the run builds its own sections and configuration."""
     scenario = Scenario("port_refill", queues, 113)
@@ -1031,6 +1040,7 @@ BUILDERS = {
     "port_pick": port_pick,
     "port_reset": port_reset,
     "port_refill": port_refill,
+    "ring_reset": lambda queues: identity_only("ring_reset", queues, 115),
     "port_room": lambda queues: port_room("port_room", queues, 113),
     "port_half_reset": lambda queues: port_room("port_half_reset", queues, 114),
 }

@@ -1850,6 +1850,7 @@
   `include "runs_egress.svh"
   `include "runs_port_refill.svh"
   `include "runs_local.svh"
+  `include "runs_ring_reset.svh"
 
   task automatic run_named(input string name);
     case (name)
@@ -1872,6 +1873,7 @@
       "port_refill": run_port_refill();
       "port_room": run_port_room();
       "port_half_reset": run_port_half_reset();
+      "ring_reset": run_ring_reset();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
