@@ -83,13 +83,13 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=cut_through +then=port_pick,port_reset,port_refill",
+      "+test=cut_through",
       "+test=deadlines",
       "+test=stalls",
-      "+test=errors +then=port_room,port_half_reset",
+      "+test=errors",
       "+test=symbol",
       "+test=one_beat",
-      "+test=ring +then=ring_reset",
+      "+test=ring",
       "+test=dividers +then=reset_hold",
       "+test=resets_alone",
       "+test=resets_together",

@@ -10,7 +10,6 @@ module local_beat_buffer #(
   input  logic [1:0]   qtr_phase,
   input  logic         port_open,
   input  logic         port_hold,
-  input  logic         header_sure,
 
   // Local port
   input  logic [255:0] local_tdata,
@@ -24,7 +23,6 @@ module local_beat_buffer #(
   output logic         header_valid,
   output logic [63:0]  header_data,
   input  logic         header_ready,
-  output logic         cut_seen,
 
   // Word stream
   output logic         word_valid,
@@ -85,7 +83,6 @@ module local_beat_buffer #(
   logic [POINTER_BITS-1:0] used_pointer_half;
   logic                    open_half;
   logic                    hold_half;
-  logic                    walk_done;
   logic                    flush_half;
   logic [INDEX_BITS:0]     held_beats;
 
@@ -100,8 +97,8 @@ module local_beat_buffer #(
   // ENTRIES - 1 entries, so one entry is always free for a cut marker.
   assign occupancy = distance(write_pointer, read_pointer_half) + (INDEX_BITS + 1)'(ready_register);
 
-  // Hold at most two beats in the store and the slots while the newest section is not sure of its
-  // room. A section that waits for room then has at most two beats taken.
+  // Hold at most two beats in the store and the slots while room is short. A section that waits for
+  // room then has at most two beats taken, and a full queue few sections beyond its descriptors.
   assign held_beats = distance(write_pointer, used_pointer_half) + (INDEX_BITS + 1)'(ready_register);
 
   // Count the kept bytes
@@ -298,7 +295,7 @@ module local_beat_buffer #(
       read_pointer_half <= store_reset ? write_pointer : read_pointer_next;
       used_pointer_half <= store_reset ? write_pointer : used_pointer;
       open_half <= port_open && !core_reset;
-      hold_half <= port_hold || !walk_done;
+      hold_half <= port_hold;
     end
   end
 
@@ -320,11 +317,6 @@ module local_beat_buffer #(
   // reset is then admitted while the cut section may still roll its queue back.
   assign header_valid = header_present && header_first && !cut_pending;
   assign header_advance = header_present && (header_first ? header_valid && header_ready : 1'b1);
-  assign cut_seen = header_advance && header_cut;
-
-  // The walk is done once it passes the newest entry, and a header only when it is sure of its room
-  assign walk_done = !header_present ||
-                     (step(header_pointer) == write_pointer && (header_first ? header_advance && header_sure : 1'b1));
 
   always_ff @(posedge clk_core) begin
     if (store_reset) begin
