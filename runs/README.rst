@@ -383,6 +383,39 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - none
      - as rel4 (same synthesis)
      - not reported
+   * - t0
+     - ``make synth`` at 36c7b84 (release 1.2's RTL) and ``signoff run
+       --only size``; ``t1_port_mends.rst``
+     - synthesis: 80,819 cells, buffers and ties aside, against 75,000
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reported
+     - 89,696 synthesized (``synth_cells``)
+   * - t1
+     - ``make route`` at 8 threads in a fresh clone of the port mends
+       (1fee22f); ``t1_port_mends.rst``
+     - tree and hold repair; stopped in global routing
+     - -116.6 at ``4_2_setup`` (``hold_half``), 26 endpoints below zero
+     - not reported
+     - +3.3 (func), +5.1 (shift), repair estimates
+     - not reached
+     - n/a
+     - start utilization 57.08% in the floorplan check
+     - 91,320 synthesized (``synth_cells``)
+   * - t2
+     - ``make floorplan`` of 844f759 (the patch's RTL); ``t1_port_mends.rst``
+     - scan insertion
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 56.84% at the floorplan stage, 57.31% counted as the floorplan check
+       counts
+     - not reported
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
@@ -432,6 +465,9 @@ Records of the runs that decided something:
 * ``pick_loop.rst``: the one-beat pick loop of release 1.2, its candidates
   at synthesis and placement beside rel3, the pick loop paths, and the
   one_beat windows on the release 1.1 and 1.2 RTL.
+* ``t1_port_mends.rst``: the five port mends and their bench runs, the size
+  check on release 1.2's RTL, and the mended RTL at the floorplan and after
+  the tree (t0 to t2).
 * ``rel4_release.rst``: release 1.2 from a clean clone at one commit to a
   final database: both repair passes, the second route finish's three
   DRT-1231 retries, the cell counts, the own checks, the whole sign-off run

@@ -16,6 +16,41 @@ hidden: two macro rows on the north and south edges, the MAC gearboxes in
 the west zone and the local ingress at the east end. The route finish left
 no router violation.
 
+## Sign-off status
+
+**The block is not signed off (SIGNOFF OPEN).** The locked limits set the
+planned size at 50,000 cells, and the sign-off's size check allows 1.5 times
+that in synthesized cells, buffers and ties aside. Main's RTL, which is
+release 1.2's, counts 80,819 there against 75,000 (89,696 with buffers and
+ties; run t0, `runs/t1_port_mends.rst`). `NUM_QUEUES` 8 is the smallest
+accepted count and the design is neither padded nor cut, so the miss
+stands in `signoff/pending` as `deodar_uls:size`. Release 1.2's whole
+sign-off runs (rel4, rel6) read SIGNOFF PASS against the limits locked at
+the time (`cells = 100,000`, a bar of 150,000); no whole run has read the
+present limits.
+
+Five defects at the ports of release 1.2 are mended in
+`eco/port_mends.patch`, each with a bench run that fails on release 1.2's
+RTL and passes on the mended one (`runs/t1_port_mends.rst`):
+
+| defect | bench run | state on main's RTL |
+|---|---|---|
+| an urgent head overtaken by cut-through frames while the command FIFO is short of room | port_pick | open |
+| `local_tready` throttled for sections that have room and a descriptor | port_room | open |
+| an idle north cycle when the refill of the queue being sent lands late | port_refill | open |
+| a section waiting for admission not dropped by `rst_half_n` | port_half_reset | open |
+| the north back end one `clk_qtr` edge late on a core reset in `qtr_phase` 3 | port_reset | open |
+
+`make eco-bench`, a CI step, applies the patch to a copy of the sources and
+runs the sign-off bench there (design 14 of 14, bench 17 of 17, with
+ring_reset for a mutant that the mends add). The mends are not on main's
+RTL yet, because the mended RTL does not fit the fixed outline: the
+floorplan check reads a starting utilization of 57.08% against 56% within
+a point (run t1), and 57.31% with the last change of the patch (t2). After
+the tree, two new paths of the local port miss setup at SS (into
+`hold_half` by 107.7 ps, into the room budget by 42.9 ps, t1). The layout of
+the mends, and the whole `make signoff` on them, have not been run.
+
 ## Release 1.2
 
 Release 1.2 takes one north beat in every `clk_qtr` cycle with
@@ -29,7 +64,9 @@ queue's descriptor entries alternate between the two descriptor macros
 (the Deodar-ULS Specification, section Scheduling; the Deodar-ULS Design
 Review, rows R16 to R19).
 
-**Release 1.2 is signed off at commit 7e4cf79.** Its release run, rel4
+**Release 1.2 read SIGNOFF PASS at commit 7e4cf79 against the limits of
+that time; against the present limits it is open on size (Sign-off
+status).** Its release run, rel4
 (`runs/rel4_release.rst`), is `make signoff NUM_CORES=10
 SIGNOFF_FLAGS=--record` in a fresh clone of 7e4cf79 beside the project's
 checkout, with an empty build folder and the lock compared, on 10 threads
@@ -80,6 +117,8 @@ rel6's record, picture, cell counts and clock report are in `runs/`.
 
 | target | limit | release 1.2 (rel4) | release 1.1 (rel3) | source |
 |---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN against the present limits (size); SIGNOFF PASS against those of the run | SIGNOFF PASS against those of the run | Sign-off status |
+| synthesized cells, buffers and ties aside | at most 75,000 (1.5 times the planned 50,000) | 80,819 (miss) | not measured | run t0 on the same RTL, `signoff run --only size` |
 | one-beat throughput, worst window without drops | 100% | 100.00% in each of the 8 windows | 68.97% (one queue: 100 frames in 132 cycles) | bench run one_beat in rel4's whole run; the same bench with the RTL of 0f2292b (`runs/pick_loop.rst`) |
 | idle cycles where 7 sections expire between takes | at most 14 | 6 | 22 | the same |
 | one-queue windows at 8 and 24 queues | 100% | pass | 100 frames in 132 cycles at both | `make bench-queues` on 49114f8 and in CI |
@@ -109,6 +148,8 @@ What stays open on release 1.2:
 
 | item | figure (rel4) | cause |
 |---|---|---|
+| size check | 80,819 synthesized cells, buffers and ties aside, against 75,000 (run t0) | the smallest accepted queue count; see Size (`signoff/pending`, `deodar_uls:size`) |
+| five defects at the ports | mended in `eco/port_mends.patch`, not on main's RTL | the mended RTL is over the outline's starting utilization and misses setup on two local port paths (Sign-off status) |
 | placed instances | 100,425 in the final database (about 50,000 in the requirements) | the smallest accepted queue count gives about 89,700 synthesized cells; see Size (`signoff/pending`) |
 | two surviving mutants | 28 of 30 caught (the bar is 26) | as on release 1.1 (Status) |
 | worst setup and hold slack below rel3's | +1.2 ps setup, +2.4 ps hold at FF | new worst paths (the section aligner into the egress slots, and a bypass macro address input whose view is typical only); release 1.1's worst paths improved. The rounds at 7540cb2 read +3.1 ps setup and +9.3 ps hold on rel6's routed database (above), so hold is past rel3's and setup is not: the route finish takes about 9 ps back from the setup round's estimate on the path into `slot[259]`, whose last net runs 82 um (`runs/eco_trials.rst`). rel6 reads SIGNOFF PASS with these figures; its full record is not yet in `runs/` |
@@ -214,11 +255,14 @@ check) and `signoff run --only lock,design,bench` in CI.
 
 ## Size
 
-The requirements estimate about 50,000 placed instances. The smallest
-accepted queue count (`NUM_QUEUES` 8) gives about 88,000 synthesized cells,
-about 3,000 for each queue, and about 92,000 placed cells before the trees
-and hold repair, which the plan takes as the planned size. The design is
-neither padded nor cut to reach the estimate. The table gives release
+The requirements estimate about 50,000 placed instances, and the locked
+limits take 50,000 as the planned size. The sign-off's size check allows
+1.5 times that, 75,000 synthesized cells with buffers and ties aside. The
+smallest accepted queue count (`NUM_QUEUES` 8) gives about 89,700
+synthesized cells, about 3,000 for each queue (80,819 without buffers and
+ties, run t0), and about 92,000 placed cells before the trees and hold
+repair, so the size check fails (`deodar_uls:size` in `signoff/pending`).
+The design is neither padded nor cut to reach the estimate. The table gives release
 1.1's counts (rel3); release 1.2's pick loop adds about 1,500 cells, and
 rel4 counts 89,714 synthesized, 93,896 placed before the trees and 100,425
 placed instances in the final database (95,926 logic, 592 tree, 3,889
@@ -238,10 +282,12 @@ hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 
 ## Status
 
-Run rel4, the release run of 1.2, reads SIGNOFF PASS in its whole
-sign-off run, and every own check passes (Release 1.2 above); so did run
-rel3 for release 1.1. The open items of release 1.2 are in the table of
-its section: the placed instance count, the two surviving mutants, the
+The block is not signed off: against the present limits the size check
+fails (Sign-off status). Run rel4, the release run of 1.2, read SIGNOFF
+PASS against the limits of its time, and every own check passed; so did
+run rel3 for release 1.1. The open items are in the table of the Release
+1.2 section: the size check and the placed instance count, the five port
+defects whose mends are not yet laid out, the two surviving mutants, the
 worst setup and hold slack below rel3's, and the route finish stops. The
 one-beat throughput, open on release 1.1, is closed on release 1.2.
 
@@ -351,7 +397,10 @@ release 1.2 (702b6f5 to 4b5cf26), because back-to-back one-beat frames of
 one queue filled only 100 of 132 north cycles on release 1.1 (its one-beat
 row of `signoff/pending`, and the bench run one_beat at 68.97%); the review
 rows R16 to R19 give the revision's findings and what covers each. The
-outline did not change. The outline is fixed in
+outline did not change. The mends of five defects at the ports, each found
+by a bench run that fails on release 1.2, are an RTL change after freeze
+held in `eco/port_mends.patch`; `make eco-bench` applies it to a copy
+(Sign-off status). The outline is fixed in
 `flow/floorplan.tcl`: a core of 254.178 um by 254.340 um (aspect 1.001)
 inside a die of 258.498 um by 258.660 um, from 12,300 um2 of cells (flops
 counted at their scan size) and 23,876 um2 of macros at 56% utilization
@@ -361,8 +410,10 @@ most 66,864 um2.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the document
-and vector checks, the route finish retry test, `signoff run --only lock,design,bench`, coverage, the
-mutants, the divider simulation and the four-state reset check on the RTL
+and vector checks, the route finish retry test, `signoff run --only lock,design,bench`,
+the same bench on a copy with `eco/port_mends.patch` applied (`make
+eco-bench`; the copy is no repository, so its lock check reads not
+applicable), coverage, the mutants, the divider simulation and the four-state reset check on the RTL
 beside the flow through placement (not timing driven) and the four-state
 reset check on the synthesized netlist, then the floorplan and scan check,
 `signoff run --early` and the SLVT share on the placed database, within 10
@@ -371,13 +422,10 @@ when it passes or fails, and the run ends with a table of the steps, the
 log of each failed step and a non-zero exit if any step failed or was not
 run. `make bench-queues` (the one-queue one-beat windows at 8 and 24
 queues, each on its own build) runs after the RTL checks. A clean clone of
-7e4cf79 passed all 15 steps in 13 min 7 s on five cores beside the
-synthesis, placement and tree stages of run rel4. A clean clone of f3d0906 passed all 14 steps in 5 min 27 s on ten
-cores of this machine with nothing else running, one of 7c4cdf6 in 5 min 59 s on five
-cores beside the hand-off stages and own checks of run rel3, one of d1ed1b3 in
-6 min 25 s beside the repair rounds of a run, and one of f165958 in
-6 min 55 s with nothing else running; the sequential CI of 66aa614 took
-14 min 05 s on the same machine.
+f220849 passed all 16 steps in 13 min 43 s on ten cores, beside coverage
+and the mutants on the patched copy.
+`make eco-coverage` and `make eco-mutants` run coverage and the mutants on
+the patched copy, outside CI.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, with the
 hand-off views in `build/flow/handoff` (`make handoff`: GDS, routed netlist,
