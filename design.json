@@ -83,13 +83,13 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=cut_through",
+      "+test=cut_through +then=port_pick,port_reset,port_refill",
       "+test=deadlines",
       "+test=stalls",
-      "+test=errors",
+      "+test=errors +then=port_room,port_half_reset",
       "+test=symbol",
       "+test=one_beat",
-      "+test=ring",
+      "+test=ring +then=ring_reset",
       "+test=dividers +then=reset_hold",
       "+test=resets_alone",
       "+test=resets_together",

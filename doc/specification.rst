@@ -184,17 +184,24 @@ shown at the pick in phase 2 is never a head that is being dropped, and a take
 in phase 3 never meets a drop. A drop clears the queue's key for one
 cycle, and the next head is keyed as the head in the cycle after. Commands leave through a four-entry FIFO. A head is
 shown at the tree output only while the FIFO has room for two commands, so
-the take that follows a pick always fits.
+the take that follows a pick always fits. While the room is short, an urgent
+winner still keeps cut-through frames from the pick, and the egress picks
+nothing until the room returns.
 
 The descriptor macros (``descriptor_store``) write a push in the cycle after
-``desc_push_valid`` and serve one prefetch read per cycle, to the lowest queue
-that has a stored entry and a free head slot. A pop frees its slot in its own
-cycle, so the refill is granted in the take cycle. The read is made in the
-next cycle, and the macro output is written into the slot in the cycle after
-that, two cycles after the take. A push and a read on one macro resolve to
-the push, and the read follows in the next cycle, so the fill comes three
-cycles after the take. In both cases the slot behind holds its descriptor by
-the next take at t + 4. The slot also works out its urgency time in a
+``desc_push_valid`` and make one prefetch read per cycle. The refill of a
+taken queue is granted in the take cycle on a path of its own, whatever the
+other queues request, and it is read in the next cycle. A push to the same
+macro in that cycle is held and written one cycle later. The macro output is
+written into the slot two cycles after the take. A held push is always
+written first, so a refill that meets one is read a cycle later and fills the
+slot three cycles after the take. In both cases the slot behind holds its
+descriptor by the next take at t + 4. A second wait would need pushes to
+one macro in five cycles in a row, and because every section takes a local
+beat of its own, pushes come in at most two cycles in a row. The other reads
+go to the lowest queue that has a stored entry and a free head slot, in
+cycles with no refill and no write on their macro. A drop frees its slot in its own cycle, and its refill
+is read in this way. The slot also works out its urgency time in a
 register of its own, which is frozen once the slot is the head, so the key
 stage of a head only compares with the time. A slot that fills after the take
 that needs it is ranked through the head's own key two cycles after its fill,
@@ -215,7 +222,7 @@ the ``clk_core`` domain.
      - Meaning
    * - ``head_valid``
      - out
-     - A ranked head is shown
+     - A ranked head is shown and the command FIFO has room for its take
    * - ``head_urgent``
      - out
      - The head had reached its urgency time in the tree
@@ -251,6 +258,11 @@ cut-through frame form the pick, which is made only in the cycle with
 ``qtr_phase`` 2 and is registered with the head's queue and length. A local
 pick raises ``head_take`` in the next cycle, with ``take_queue`` and
 ``take_length`` from the pick register, whatever the tree shows then.
+
+A cut-through frame is not picked while the tree shows an urgent winner,
+whether ``head_valid`` is high or low. The egress takes a nonzero
+``head_length`` as the sign of a winner, because the tree zeroes the fields
+when it shows none and every queued section has at least one byte.
 
 The reorder read stream runs from ``reorder_buffer`` to ``egress_framer``,
 with valid and ready per 128-bit word.
@@ -357,10 +369,22 @@ reset alone keeps the stored beats. While the core is in reset as well, the
 store is empty and the pointer restarts at zero, which also defines it from
 power-up. The half domain reads the core reset through a copy that changes
 only at the end of cycles with an even ``qtr_phase``, and the core side takes
-the cleared pointer before it reads the store again. While the reorder buffer
-is short of room, at most two beats are held in the store and the slots. The
-header parse, the stream lookup and the reorder admission take a few cycles
-each, while the first beat waits. The descriptor is pushed once the reorder buffer has committed the
+the cleared pointer before it reads the store again. The header parse, the
+stream lookup and the reorder admission take a few cycles each, while the
+first beat waits.
+
+Because admission comes later than the third beat of a section at full rate,
+the header walk judges each header in the cycle in which it parses it. A
+section is sure of its room when its queue holds at most D - 4 sections in
+the reorder buffer's count, which leaves a descriptor for it behind the
+three tickets that can wait ahead of it, and when L + 191 bytes fit in the
+free blocks, less those granted, less the claims of the accepted sections
+that are not yet granted. L + 191 bytes cover the new blocks of L bytes at
+any start byte. The port takes a sure section at full rate. From a section
+that is not sure, and from every section behind it, at most two beats are
+held in the store and the slots until that section is granted. A header
+that is parsed in the cycle after another is not judged sure, because the
+claim of the first is then a cycle old. The descriptor is pushed once the reorder buffer has committed the
 last word, and the new head reaches the ranking tree a few cycles later.
 
 The egress keeps a queue of up to three picked frames and makes the next pick
@@ -634,9 +658,11 @@ must never change at a rising edge of that clock. In silicon the divided
 clock captures the value from before the edge, while a zero-delay
 simulation, in which the divided clock rises a delta after ``clk_core``,
 shows the new one. Such registers are therefore updated only in cycles that
-do not end at a divided edge (for example the core reset copy that the north
-output register reads, which holds across ``qtr_phase`` 3), so that the
-bench and the silicon agree. ``clk_ring`` crosses to ``clk_core`` only through the four-phase
+do not end at a divided edge, so that the bench and the silicon agree. An
+example is the core reset copy that the north output register reads, which
+holds across ``qtr_phase`` 3. It is loaded from the input of the output flop
+of the core reset synchronizer, so it shows at each ``clk_qtr`` edge the
+value that ``core_reset`` had in the cycle before. ``clk_ring`` crosses to ``clk_core`` only through the four-phase
 handshake of the register access, with ``bit_synchronizer`` on the request and
 on the acknowledge, and the request data held while the request is high.
 
@@ -718,7 +744,8 @@ Reset of one domain alone
        ``tuser`` 1 and ``tkeep`` 64'h1. The closing beat follows the offered
        beat whatever ``north_tx_tready`` or the reset do meanwhile, and it is
        not counted as a sent frame. After that the north back end offers
-       nothing until the core is out of reset. Cut-through forwarding resumes at once after the
+       nothing until the core is out of reset. With no frame open, it
+       finishes the beat that it offers, if any, and offers nothing more. Cut-through forwarding resumes at once after the
        release, with new frames only. The rest of a local section in progress
        is discarded up to its ``tlast`` once the port has been opened again.
        ``time_now`` and the sequence counters start from 0.
@@ -734,11 +761,13 @@ Reset of one domain alone
        sent once the north side is out of reset. The time register keeps its
        value.
    * - ``rst_half_n``
-     - The local front end resets. The core drops the section being received
-       (also one still waiting for admission at its first beat), without a
-       descriptor, moves the queue's write pointer back to the section start,
-       and counts ``COUNT_LOCAL_RESET_DROP``. Sections already queued stay
-       queued and are sent.
+     - The local front end resets. The core drops the section being received,
+       without a descriptor, moves the queue's write pointer back to the
+       section start, and counts ``COUNT_LOCAL_RESET_DROP``. A section that
+       still waits for admission is withdrawn as soon as the header walk
+       reaches the cut marker, during the reset, and it is never counted as
+       ``COUNT_LOCAL_ACCEPTED``. Sections already queued stay queued and are
+       sent.
    * - ``rst_ring_n``
      - The ring node resets. A register access already handed to the core
        completes there, and its response is lost. The register values are
@@ -1077,9 +1106,35 @@ and the Deodar-ULS Design Review refers to them by name.
      - Resets together at their minimum length from a random start state
    * - reset_phases
      - Each reset in each cycle of a transfer between clocks
+   * - port_pick
+     - An urgent head of queue 0 and 40 heads that pass their window close
+       arrive while ``north_tx_tready`` holds an 8,000-byte section in
+       mid-frame, with eight cut-through frames. After the release the
+       urgent section must follow the long one directly
+   * - port_reset
+     - ``rst_in_n`` in each ``qtr_phase`` during back-to-back one- and
+       two-beat cut-through frames. The beats taken while the core is in
+       reset must be the offered beat and, if a frame is then open, the
+       closing beat
+   * - port_room
+     - ``local_tready`` stays high for sections of an empty queue beside a
+       queue that holds D - 3 sections, and for a 1,000-byte section with 70
+       blocks free. A section that waits for a full queue or for blocks has
+       at most two beats taken
+   * - port_half_reset
+     - A section that waits for blocks is dropped and counted at a
+       ``rst_half_n`` pulse, and four sections of another queue are taken
+       at once after it
+   * - port_refill
+     - Six rounds of 300 one-beat sections, 70% to the queue with the later
+       window close. The north port must carry a beat in every ``clk_qtr``
+       cycle of each round
 
-The sign-off takes at most twelve runs, so reset_hold runs behind dividers.
-You can also run it alone with ``+test=reset_hold``.
+The sign-off takes at most twelve runs, so reset_hold runs behind dividers,
+port_pick, port_reset and port_refill behind cut_through, and port_room and
+port_half_reset behind errors. Each of them loads its own vectors and brings
+the block up again. You can also run each of them alone, for example with
+``+test=reset_hold``.
 
 ``north_throughput_pct`` is the number of north beats as a percentage of the
 ``clk_qtr`` cycles in the measured window, with ``north_tx_tready`` high and

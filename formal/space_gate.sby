@@ -8,7 +8,7 @@ abc bmc3
 
 [script]
 read_slang -G NUM_QUEUES=8 --top local_ingress deodar_pkg.sv local_beat_buffer.sv local_ingress.sv
-expose local_ingress/request_valid local_ingress/space_sample local_ingress/sized local_ingress/room_short
+expose local_ingress/request_valid local_ingress/space_sample
 read_verilog -formal space_gate_miter.sv
 prep -top space_gate_miter
 memory_map

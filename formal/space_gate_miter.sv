@@ -13,7 +13,8 @@ module space_gate_miter #(
   input wire [7:0]   next_queue_space,
   input wire [7:0]   next_held_full,
   input wire         next_grant_ready,
-  input wire         next_room_short,
+  input wire [7:0]   next_queue_crowded,
+  input wire [15:0]  next_room_bytes,
   input wire [3:0]   next_start_offset,
   input wire         next_write_ready,
   input wire         next_section_done
@@ -80,7 +81,8 @@ module space_gate_miter #(
   reg [7:0] queue_space = 8'hff;
   reg [7:0] held_full = 8'h00;
   reg       grant_ready = 1'b0;
-  reg       room_short = 1'b1;
+  reg [7:0] queue_crowded = 8'hff;
+  reg [15:0] room_bytes = 16'd0;
   reg [3:0] start_offset = 4'd0;
   reg       write_ready = 1'b0;
   reg       section_done = 1'b0;
@@ -89,7 +91,8 @@ module space_gate_miter #(
     queue_space <= core_reset ? 8'hff : next_queue_space;
     held_full <= core_reset ? 8'h00 : next_held_full;
     grant_ready <= next_grant_ready;
-    room_short <= core_reset || next_room_short;
+    queue_crowded <= core_reset ? 8'hff : next_queue_crowded;
+    room_bytes <= core_reset ? 16'd0 : next_room_bytes;
     start_offset <= next_start_offset;
     write_ready <= next_write_ready;
     section_done <= !core_reset && next_section_done;
@@ -105,8 +108,6 @@ module space_gate_miter #(
   wire [2:0]   desc_push_queue;
   wire         request_valid;
   wire [7:0]   space_sample;
-  wire         ingress_sized;
-  wire         ingress_room_short;
   wire         write_valid;
   wire         write_end;
 
@@ -119,30 +120,25 @@ module space_gate_miter #(
     .desc_push_valid (desc_push_valid), .desc_push_queue (desc_push_queue), .desc_push_deadline (),
     .desc_push_length (), .desc_push_bad (), .admit_valid (admit_valid), .admit_queue (admit_queue),
     .admit_length (admit_length), .admit_grant (admit_grant), .admit_offset (admit_offset),
+    .queue_crowded (queue_crowded), .room_bytes (room_bytes),
     .write_valid (write_valid), .write_data (), .write_bytes (), .write_end (write_end), .write_drop (),
     .write_ready (write_ready), .section_done (section_done), .accepted_event (), .rejected_event (),
     .reset_drop_event (), .error_event (),
-    .request_valid (request_valid), .space_sample (space_sample), .sized (ingress_sized),
-    .room_short (ingress_room_short)
+    .request_valid (request_valid), .space_sample (space_sample)
   );
 
-  // Admission of the reorder buffer, as it forms the grant and the offset
+  // Admission of the reorder buffer, as it forms the grant and the offset. A withdrawn request is
+  // sized again.
   reg       size_valid = 1'b0;
   reg       size_room = 1'b0;
   reg [2:0] size_queue = 3'd0;
   reg [3:0] size_start = 4'd0;
 
   assign admit_grant = size_valid && grant_ready && size_room && admit_valid;
-  assign admit_offset = size_valid ? size_start : {3'd0, room_short};
+  assign admit_offset = size_start;
 
   always @(posedge clk_core) begin
-    if (core_reset) begin
-      size_valid <= 1'b0;
-    end else if (admit_grant) begin
-      size_valid <= 1'b0;
-    end else if (admit_valid) begin
-      size_valid <= 1'b1;
-    end
+    size_valid <= !core_reset && admit_valid && !admit_grant;
     size_room <= !held_full[size_valid ? size_queue : admit_queue];
     if (!size_valid) begin
       size_queue <= admit_queue;
@@ -151,48 +147,22 @@ module space_gate_miter #(
   end
 
   // Shadow the mutant. Its gate feeds only admit_valid, which reaches the rest of its state only
-  // through the grant and room_short, so the two designs agree until one of those parts.
+  // through the grant, so the two designs agree until the grants part.
   wire       mutant_admit_valid = `MUTANT_ADMIT_VALID;
   wire       mutant_grant;
-  wire [3:0] mutant_offset;
   reg        mutant_size_valid = 1'b0;
   reg        mutant_size_room = 1'b0;
   reg  [2:0] mutant_size_queue = 3'd0;
   reg  [3:0] mutant_size_start = 4'd0;
-  reg        mutant_sized = 1'b0;
-  reg        mutant_room_short = 1'b1;
 
   assign mutant_grant = mutant_size_valid && grant_ready && mutant_size_room && mutant_admit_valid;
-  assign mutant_offset = mutant_size_valid ? mutant_size_start : {3'd0, room_short};
 
   always @(posedge clk_core) begin
-    if (core_reset) begin
-      mutant_size_valid <= 1'b0;
-    end else if (mutant_grant) begin
-      mutant_size_valid <= 1'b0;
-    end else if (mutant_admit_valid) begin
-      mutant_size_valid <= 1'b1;
-    end
+    mutant_size_valid <= !core_reset && mutant_admit_valid && !mutant_grant;
     mutant_size_room <= !held_full[mutant_size_valid ? mutant_size_queue : admit_queue];
     if (!mutant_size_valid) begin
       mutant_size_queue <= admit_queue;
       mutant_size_start <= start_offset;
-    end
-  end
-
-  always @(posedge clk_core) begin
-    if (core_reset) begin
-      mutant_sized <= 1'b0;
-      mutant_room_short <= 1'b1;
-    end else begin
-      if (mutant_grant) begin
-        mutant_sized <= 1'b0;
-      end else if (mutant_admit_valid) begin
-        mutant_sized <= 1'b1;
-      end
-      if (!mutant_sized) begin
-        mutant_room_short <= mutant_offset[0];
-      end
     end
   end
 
@@ -218,11 +188,10 @@ module space_gate_miter #(
     assume (next_tkeep_count != 6'd0 && next_tkeep_count <= 6'd32);
   end
 
-  // Compare the parts through which the mutant can differ
+  // Compare the part through which the mutant can differ
   always @(*) begin
     if (!core_reset) begin
       grant_equal: assert (admit_grant == mutant_grant);
-      room_equal: assert (ingress_room_short == mutant_room_short);
     end
   end
 

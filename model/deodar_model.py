@@ -912,6 +912,15 @@ def ring(queues):
     return scenario
 
 
+def port_room(name, queues, seed):
+    """Configuration only: the local port runs build their own sections in the bench."""
+    scenario = Scenario(name, queues, seed)
+    scenario.time_start(2_000_000)
+    scenario.base_config({})
+    scenario.end_block()
+    return scenario
+
+
 def dividers(queues):
     scenario = Scenario("dividers", queues, 109)
     scenario.time_start(8_000_000)
@@ -952,6 +961,69 @@ def resets(name, queues, seed, rounds):
     return scenario
 
 
+PORT_PICK_START = 10_000_000
+PORT_PICK_MARK = PORT_PICK_START + 20_000
+PORT_PICK_OFFSET = 100_000
+
+
+def port_pick(queues):
+    scenario = Scenario("port_pick", queues, 113)
+    scenario.time_start(PORT_PICK_START)
+    streams = {queue: (0x0C00 + queue, PORT_PICK_OFFSET, 52_000 if queue == 0 else 10_000) for queue in range(8)}
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+    symbol = PORT_PICK_MARK - PORT_PICK_OFFSET
+
+    # Group 1: one long section of queue 7, held in mid-frame at the north port
+    scenario.section(0x0C07, symbol + 40_000, 8000, 1)
+
+    # Group 2: a head of queue 0 that turns urgent while 40 heads of queues 1 to 6 pass their window close
+    scenario.section(0x0C00, symbol + 60_000, rng.randint(20, 200), 2, rank=1)
+    for index in range(40):
+        scenario.section(0x0C01 + index % 6, symbol + 2_000 + 50 * index, rng.randint(1, 60), 2, expire=True)
+
+    # Group 3: short cut-through frames that wait behind the urgent head
+    for _ in range(8):
+        scenario.good_south(3, rng.randint(60, 3 * 64))
+
+    exact_all(scenario)
+    return scenario
+
+
+def port_reset(queues):
+    scenario = Scenario("port_reset", queues, 114)
+    scenario.time_start(11_000_000)
+    scenario.base_config({})
+    scenario.end_block()
+    rng = scenario.rng
+
+    # Groups 1 to 32: back-to-back one- and two-beat frames, one group for each core reset
+    for group in range(1, 33):
+        for index in range(40):
+            length = rng.randint(60, 64) if index % 2 == 0 else rng.randint(65, 128)
+            scenario.good_south(group, length)
+    return scenario
+
+
+def identity_only(name, queues, seed):
+    """Only the identity read, for a run that drives its own traffic."""
+    scenario = Scenario(name, queues, seed)
+    scenario.time_start(5_000_000)
+    scenario.read(REG_ID, 0xD0DA0100 | queues)
+    scenario.end_block()
+    return scenario
+
+
+def port_refill(queues):
+    """Only the identity read, since the run builds its own sections and configuration."""
+    scenario = Scenario("port_refill", queues, 113)
+    scenario.time_start(5_000_000)
+    scenario.read(REG_ID, 0xD0DA0100 | queues)
+    scenario.end_block()
+    return scenario
+
+
 BUILDERS = {
     "workload": workload,
     "cut_through": cut_through,
@@ -965,6 +1037,12 @@ BUILDERS = {
     "resets_alone": lambda queues: resets("resets_alone", queues, 110, 6),
     "resets_together": lambda queues: resets("resets_together", queues, 111, 6),
     "reset_phases": lambda queues: resets("reset_phases", queues, 112, 12),
+    "port_pick": port_pick,
+    "port_reset": port_reset,
+    "port_refill": port_refill,
+    "ring_reset": lambda queues: identity_only("ring_reset", queues, 115),
+    "port_room": lambda queues: port_room("port_room", queues, 113),
+    "port_half_reset": lambda queues: port_room("port_half_reset", queues, 114),
 }
 
 

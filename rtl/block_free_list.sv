@@ -20,6 +20,7 @@ module block_free_list (
   input  logic [7:0] link_write_block,
   input  logic [7:0] link_write_next,
   input  logic [7:0] link_read_block,
+  input  logic       link_read_request,
   output logic [7:0] link_read_next,
   output logic       link_read_granted
 );
@@ -47,18 +48,22 @@ module block_free_list (
   logic       list_link_write;
   logic       list_next_valid_next;
   logic       fetch_next;
+  logic       fetch_grant;
   logic [7:0] read_block;
   logic [7:0] read_next;
   logic       append_valid;
   logic [7:0] append_block;
   logic [7:0] append_next;
 
-  // Fetch the head's successor after each pop, ahead of the chain reads. The port select is a flop,
-  // as each address bit fans out to the whole table.
-  assign read_block = fetch_next ? list_head : link_read_block;
+  // Fetch the head's successor after each pop, unless the read engine asks for the link of the
+  // block that it has just entered. The fetch then waits a cycle, so that the read never stalls at
+  // the block end. Both terms of the port select are flops, as each address bit fans out to the
+  // whole table.
+  assign fetch_grant = fetch_next && !link_read_request;
+  assign read_block = fetch_grant ? list_head : link_read_block;
   assign read_next = link_table[read_block];
   assign link_read_next = read_next;
-  assign link_read_granted = !fetch_next;
+  assign link_read_granted = !fetch_grant;
 
   // Decode the list count
   assign pop_fresh = !fresh_next[8];
@@ -122,7 +127,7 @@ module block_free_list (
     end else if (pop_list || (push_valid && after_pop_empty)) begin
       list_next_valid_next = 1'b0;
     end else begin
-      list_next_valid_next = list_next_valid || fetch_next;
+      list_next_valid_next = list_next_valid || fetch_grant;
     end
   end
 
@@ -137,7 +142,7 @@ module block_free_list (
     end
     if (list_link_write && after_pop_one) begin
       list_next <= push_first;
-    end else if (fetch_next) begin
+    end else if (fetch_grant) begin
       list_next <= read_next;
     end
   end

@@ -117,6 +117,7 @@ module deadline_scheduler
     .push_bad      (desc_push_bad),
     .queue_space   (queue_space),
     .pop           (pop),
+    .take          (take_select),
     .popped        (popped),
     .fill          (fill),
     .fill_deadline (fill_deadline),

@@ -66,6 +66,7 @@ module deodar_uls #(
   logic clk_ring;
   logic [1:0] qtr_phase;
   logic core_reset;
+  logic core_reset_next;
   logic half_reset;
   logic qtr_reset;
   logic ring_reset;
@@ -133,28 +134,32 @@ module deodar_uls #(
     .clk        (clk_core),
     .reset_in_n (rst_in_n),
     .reset_hold (1'b0),
-    .reset_out  (core_reset)
+    .reset_out  (core_reset),
+    .reset_next (core_reset_next)
   );
 
   reset_synchronizer u_half_reset (
     .clk        (clk_half),
     .reset_in_n (rst_half_n),
     .reset_hold (divided_reset_hold),
-    .reset_out  (half_reset)
+    .reset_out  (half_reset),
+    .reset_next ()
   );
 
   reset_synchronizer u_qtr_reset (
     .clk        (clk_qtr),
     .reset_in_n (rst_qtr_n),
     .reset_hold (divided_reset_hold),
-    .reset_out  (qtr_reset)
+    .reset_out  (qtr_reset),
+    .reset_next ()
   );
 
   reset_synchronizer u_ring_reset (
     .clk        (clk_ring),
     .reset_in_n (rst_ring_n),
     .reset_hold (1'b0),
-    .reset_out  (ring_reset)
+    .reset_out  (ring_reset),
+    .reset_next ()
   );
 
   // Control
@@ -225,6 +230,8 @@ module deodar_uls #(
   logic [SECTION_LENGTH_BITS-1:0] admit_length;
   logic                           admit_grant;
   logic [3:0]                     admit_offset;
+  logic [NUM_QUEUES-1:0]          queue_crowded;
+  logic [15:0]                    room_bytes;
   logic                           reorder_write_valid;
   logic [WORD_BITS-1:0]           reorder_write_data;
   logic [4:0]                     reorder_write_bytes;
@@ -263,6 +270,8 @@ module deodar_uls #(
     .admit_length         (admit_length),
     .admit_grant          (admit_grant),
     .admit_offset         (admit_offset),
+    .queue_crowded        (queue_crowded),
+    .room_bytes           (room_bytes),
     .write_valid          (reorder_write_valid),
     .write_data           (reorder_write_data),
     .write_bytes          (reorder_write_bytes),
@@ -286,6 +295,8 @@ module deodar_uls #(
     .admit_length       (admit_length),
     .admit_grant        (admit_grant),
     .admit_offset       (admit_offset),
+    .queue_crowded      (queue_crowded),
+    .room_bytes         (room_bytes),
     .write_valid        (reorder_write_valid),
     .write_data         (reorder_write_data),
     .write_bytes        (reorder_write_bytes),
@@ -422,6 +433,7 @@ module deodar_uls #(
     .clk_qtr                 (clk_qtr),
     .qtr_phase               (qtr_phase),
     .core_reset              (core_reset),
+    .core_reset_next         (core_reset_next),
     .qtr_reset               (qtr_reset),
     .head_valid              (head_valid),
     .head_urgent             (head_urgent),

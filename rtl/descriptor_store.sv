@@ -19,6 +19,7 @@ module descriptor_store
 
   // Heads leaving their queues at the next edge, and those that left at the last one
   input  logic [NUM_QUEUES-1:0]          pop,
+  input  logic [NUM_QUEUES-1:0]          take,
   input  logic [NUM_QUEUES-1:0]          popped,
 
   // Prefetched descriptor for the queue heads
@@ -48,6 +49,13 @@ module descriptor_store
   logic [QUEUE_BITS-1:0]                 push_pending_queue;
   logic [ENTRY_BITS-1:0]                 push_entry;
   logic [DESCRIPTOR_BITS-1:0]            push_word;
+  logic                                  push_write;
+
+  // Push held back a cycle by a refill
+  logic                                  hold_valid;
+  logic [QUEUE_BITS-1:0]                 hold_queue;
+  logic [ENTRY_BITS-1:0]                 hold_entry;
+  logic [DESCRIPTOR_BITS-1:0]            hold_word;
 
   // Granted read
   logic                                  read_pending;
@@ -58,6 +66,13 @@ module descriptor_store
   logic                                  read_done_macro;
   logic [NUM_QUEUES-1:0]                 read_done_select;
 
+  // Refill of the taken queue
+  logic                                  refill_pending;
+  logic [NUM_QUEUES-1:0]                 refill_select;
+  logic [ENTRY_BITS-1:0]                 refill_address;
+  logic                                  refill_performed;
+  logic [NUM_QUEUES-1:0]                 refill_grant;
+
   // Arbitration
   logic [NUM_QUEUES-1:0]                 request;
   logic [NUM_QUEUES-1:0]                 grant;
@@ -67,6 +82,7 @@ module descriptor_store
   logic [1:0]                            macro_enable;
   logic [1:0]                            macro_write;
   logic [1:0][7:0]                       macro_address;
+  logic [1:0][DESCRIPTOR_BITS-1:0]       macro_write_data;
   logic [1:0][DESCRIPTOR_BITS-1:0]       macro_read_data;
 
   // Count pointers within the queue's own range
@@ -97,73 +113,128 @@ module descriptor_store
   end
 
   // Request a read for every queue with a stored entry and a free head slot. A pop frees its
-  // slot in its own cycle, so that the refill is granted with the take.
+  // slot in its own cycle, so that the refill is granted with the pop.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_request
     assign request[q] = (stored_count[q] != '0) && !(held_count[q] == 2'd2 && !pop[q]);
   end
 
-  // Grant the lowest requesting queue
+  // Grant the refill of a taken queue on its own. The next take of the queue can come four
+  // cycles later, and the shared read can be held by pushes and by lower queues for longer.
+  assign refill_grant = (refill_pending && !refill_performed) ? '0 : request & take;
+
+  // Grant the lowest other requesting queue
   always_comb begin
     grant = '0;
     for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (request[q]) begin
+      if (request[q] && !refill_grant[q]) begin
         grant = '0;
         grant[q] = grant_enable;
       end
     end
   end
 
-  // Select the granted entry
+  // Select the granted entries
   always_comb begin
     read_address = '0;
+    refill_address = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       read_address = read_address | ({ENTRY_BITS{read_select[q]}} & read_entry[q]);
+      refill_address = refill_address | ({ENTRY_BITS{refill_select[q]}} & read_entry[q]);
     end
   end
 
-  // The push write wins its macro, the read then waits a cycle. Entries alternate between the
-  // macros, so two pushes of one queue in a row never stall a refill twice.
-  assign read_stall = push_pending && (push_entry[0] == read_address[0]);
+  // Order the macro accesses: the held push, the refill, the new push, then the shared read.
+  // The held push is always written, so that one hold register is enough. A refill that meets
+  // it waits a cycle and still fills the slot by the next take. Waiting twice would take pushes
+  // to one macro in five cycles in a row, and a section needs a local beat of its own, so pushes
+  // come at most two cycles in a row. Only one read is made per cycle, because the heads take
+  // one fill. Note that a queue's entries alternate between the macros except at the wrap of an
+  // odd-sized range, which the order above does not rely on.
+  assign refill_performed = refill_pending && !(hold_valid && hold_entry[0] == refill_address[0]);
+  assign push_write = push_pending && !(hold_valid && hold_entry[0] == push_entry[0])
+                      && !(refill_performed && refill_address[0] == push_entry[0]);
+  assign read_stall = refill_performed || (hold_valid && hold_entry[0] == read_address[0])
+                      || (push_write && push_entry[0] == read_address[0]);
   assign read_performed = read_pending && !read_stall;
   assign grant_enable = !read_pending || !read_stall;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
-    end else if (grant_enable) begin
-      read_pending <= |request;
+      refill_pending <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      if (grant_enable) begin
+        read_pending <= |grant;
+      end
+      if (!refill_pending || refill_performed) begin
+        refill_pending <= |refill_grant;
+      end
+      hold_valid <= push_pending && !push_write;
     end
   end
 
-  // Track the granted read. The selects need no reset, read_pending clears them.
+  // Keep the push that lost its macro
+  always_ff @(posedge clk) begin
+    if (push_pending && !push_write) begin
+      hold_queue <= push_pending_queue;
+      hold_entry <= push_entry;
+      hold_word <= push_word;
+    end
+  end
+
+  // Track the granted reads. The selects need no reset, the pending flags clear them.
   always_ff @(posedge clk) begin
     if (grant_enable) begin
       read_select <= grant;
     end
-    read_done_select <= read_performed ? read_select : '0;
+    if (!refill_pending || refill_performed) begin
+      refill_select <= refill_grant;
+    end
+    if (refill_performed) begin
+      read_done_select <= refill_select;
+    end else begin
+      read_done_select <= read_performed ? read_select : '0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    read_done_macro <= read_address[0];
+    read_done_macro <= refill_performed ? refill_address[0] : read_address[0];
   end
 
   // Drive the two macros
   for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic hold_here;
     logic write_here;
+    logic refill_here;
     logic read_here;
 
-    assign write_here = push_pending && (push_entry[0] == m);
+    assign hold_here = hold_valid && (hold_entry[0] == m);
+    assign write_here = push_write && (push_entry[0] == m);
+    assign refill_here = refill_performed && (refill_address[0] == m);
     assign read_here = read_performed && (read_address[0] == m);
-    assign macro_enable[m] = write_here || read_here;
-    assign macro_write[m] = write_here;
-    assign macro_address[m] = write_here ? push_entry[ENTRY_BITS-1:1] : read_address[ENTRY_BITS-1:1];
+    assign macro_enable[m] = hold_here || write_here || refill_here || read_here;
+    assign macro_write[m] = hold_here || write_here;
+    assign macro_write_data[m] = hold_here ? hold_word : push_word;
+
+    always_comb begin
+      if (hold_here) begin
+        macro_address[m] = hold_entry[ENTRY_BITS-1:1];
+      end else if (write_here) begin
+        macro_address[m] = push_entry[ENTRY_BITS-1:1];
+      end else if (refill_here) begin
+        macro_address[m] = refill_address[ENTRY_BITS-1:1];
+      end else begin
+        macro_address[m] = read_address[ENTRY_BITS-1:1];
+      end
+    end
 
     sram_256x64 u_descriptor_macro (
       .clk          (clk),
       .chip_enable  (macro_enable[m]),
       .write_enable (macro_write[m]),
       .address      (macro_address[m]),
-      .write_data   (push_word),
+      .write_data   (macro_write_data[m]),
       .read_data    (macro_read_data[m])
     );
   end
@@ -183,6 +254,7 @@ module descriptor_store
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
     logic                                push_here;
     logic                                write_here;
+    logic                                hold_here;
     logic                                read_here;
     (* keep *) logic [OFFSET_BITS-1:0]   write_next;
     (* keep *) logic [OFFSET_BITS-1:0]   read_next;
@@ -192,12 +264,14 @@ module descriptor_store
     (* keep *) logic                     space_next;
 
     assign push_here = push_valid && (push_queue == QUEUE_BITS'(q));
-    assign write_here = push_pending && (push_pending_queue == QUEUE_BITS'(q));
-    assign read_here = read_performed && read_select[q];
+    assign write_here = push_write && (push_pending_queue == QUEUE_BITS'(q));
+    assign hold_here = hold_valid && (hold_queue == QUEUE_BITS'(q));
+    assign read_here = (read_performed && read_select[q]) || (refill_performed && refill_select[q]);
     assign write_next = push_here ? next_offset(write_offset[q]) : write_offset[q];
     assign read_next = read_here ? next_offset(read_offset[q]) : read_offset[q];
-    assign stored_next = stored_count[q] + COUNT_BITS'(write_here) - COUNT_BITS'(grant[q]);
-    assign held_next = held_count[q] + 2'(grant[q]) - 2'(pop[q]);
+    assign stored_next = stored_count[q] + COUNT_BITS'(write_here) + COUNT_BITS'(hold_here)
+                         - COUNT_BITS'(grant[q]) - COUNT_BITS'(refill_grant[q]);
+    assign held_next = held_count[q] + 2'(grant[q]) + 2'(refill_grant[q]) - 2'(pop[q]);
     assign owned_next = owned_count[q] + COUNT_BITS'(push_here) - COUNT_BITS'(popped[q]);
     assign space_next = owned_next != COUNT_BITS'(ENTRIES_PER_QUEUE);
 

@@ -10,6 +10,7 @@ module egress_framer
   input  logic                                 clk_qtr,
   input  logic [1:0]                           qtr_phase,
   input  logic                                 core_reset,
+  input  logic                                 core_reset_next,
   input  logic                                 qtr_reset,
 
   input  logic                                 head_valid,
@@ -92,6 +93,7 @@ module egress_framer
   // Pick, then the take one cycle later
   logic [3:0] beats_ahead;
   logic pick_enable;
+  logic head_shown;
   logic [TIME_BITS-1:0] elapsed;
   logic urgent;
   logic bypass_ready;
@@ -195,12 +197,14 @@ module egress_framer
     assign phase[p] = qtr_phase == 2'(p);
   end
 
-  // Hold the core reset for clk_qtr logic across each clk_qtr edge. In zero-delay
+  // Copy the core reset for clk_qtr logic, held across each clk_qtr edge. In zero-delay
   // simulation a clk_qtr register sees a clk_core register that changes at its own
-  // edge with the new value, while the silicon takes the old one.
+  // edge with the new value, while the silicon takes the old one. The copy loads the
+  // input of the synchronizer's output flop, so it equals core_reset in qtr_phase 3
+  // and a reset that rises at the start of that phase still reaches the next clk_qtr edge.
   always_ff @(posedge clk_core) begin
     if (!phase[3]) begin
-      core_reset_held <= core_reset;
+      core_reset_held <= core_reset_next;
     end
   end
 
@@ -218,6 +222,11 @@ module egress_framer
     end
   end
 
+  // Keep a cut-through frame behind an urgent head that waits for command room. head_valid is low
+  // while the room is short, but the tree zeroes head_length only when it shows no winner, and every
+  // queued section has at least one byte.
+  assign head_shown = |head_length;
+
   // Pick the next frame early enough to hide the reorder buffer latency, once per clk_qtr
   // cycle in qtr phase 2. The take then lands in phase 3, clear of the issue in phase 1, and
   // the next head of a taken queue reaches the tree output exactly at the next pick.
@@ -226,7 +235,7 @@ module egress_framer
   assign urgent = head_urgent | ~elapsed[TIME_BITS-1];
   assign bypass_ready = bypass_pending != 8'd0;
   assign pick_local = pick_enable & head_valid & (urgent | ~bypass_ready);
-  assign pick_bypass = pick_enable & bypass_ready & ~(head_valid & urgent);
+  assign pick_bypass = pick_enable & bypass_ready & ~(head_shown & urgent);
 
   assign take_end_byte = 14'(head_length) + 14'd21;
   assign take_beats = 8'(take_end_byte >> 6) + 8'd1;

@@ -1,7 +1,8 @@
 // Local port beat buffer
 
 module local_beat_buffer #(
-  parameter int ENTRIES = 5
+  parameter int ENTRIES = 5,
+  parameter int QUEUES = 8
 ) (
   input  logic         clk_half,
   input  logic         clk_core,
@@ -10,6 +11,9 @@ module local_beat_buffer #(
   input  logic [1:0]   qtr_phase,
   input  logic         port_open,
   input  logic         port_hold,
+  input  logic         header_sure,
+  input  logic [QUEUES-1:0]       stream_valid,
+  input  logic [QUEUES-1:0][15:0] stream_eaxc,
 
   // Local port
   input  logic [255:0] local_tdata,
@@ -22,7 +26,9 @@ module local_beat_buffer #(
   // Next header, ahead of its data
   output logic         header_valid,
   output logic [63:0]  header_data,
+  output logic [QUEUES-1:0] header_queues,
   input  logic         header_ready,
+  output logic         cut_seen,
 
   // Word stream
   output logic         word_valid,
@@ -69,6 +75,8 @@ module local_beat_buffer #(
   logic [ENTRIES-1:0]      entry_user;
   logic [ENTRIES-1:0]      entry_first;
   logic [ENTRIES-1:0]      entry_cut;
+  logic [QUEUES-1:0]       entry_queues [ENTRIES];
+  logic [QUEUES-1:0]       write_queues;
   logic [POINTER_BITS-1:0] write_pointer;
   logic                    in_frame;
   logic                    ready_register;
@@ -83,8 +91,11 @@ module local_beat_buffer #(
   logic [POINTER_BITS-1:0] used_pointer_half;
   logic                    open_half;
   logic                    hold_half;
+  logic                    walk_done;
   logic                    flush_half;
   logic [INDEX_BITS:0]     held_beats;
+  logic [QUEUES-1:0]       stream_valid_half;
+  logic [QUEUES-1:0][15:0] stream_eaxc_half;
 
   // The write pointer starts at zero while both sides are in reset, and the core side follows it
   logic                    pointer_clear;
@@ -97,9 +108,18 @@ module local_beat_buffer #(
   // ENTRIES - 1 entries, so one entry is always free for a cut marker.
   assign occupancy = distance(write_pointer, read_pointer_half) + (INDEX_BITS + 1)'(ready_register);
 
-  // Hold at most two beats in the store and the slots while room is short. A section that waits for
-  // room then has at most two beats taken, and a full queue few sections beyond its descriptors.
+  // Hold at most two beats in the store and the slots while the newest section is not sure of its
+  // room. A section that waits for room then has at most two beats taken.
   assign held_beats = distance(write_pointer, used_pointer_half) + (INDEX_BITS + 1)'(ready_register);
+
+  // Match each beat's eAxC ID against the streams as it is stored. The room judgement of a header
+  // then reads the matching queues from the store, as the compare after the header select does
+  // not fit in the cycle before hold_half.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      write_queues[q] = stream_valid_half[q] && stream_eaxc_half[q] == {local_tdata[7:0], local_tdata[15:8]};
+    end
+  end
 
   // Count the kept bytes
   always_comb begin
@@ -147,6 +167,7 @@ module local_beat_buffer #(
       entry_user[write_pointer[INDEX_BITS-1:0]] <= local_tuser;
       entry_first[write_pointer[INDEX_BITS-1:0]] <= ~in_frame;
       entry_cut[write_pointer[INDEX_BITS-1:0]] <= 1'b0;
+      entry_queues[write_pointer[INDEX_BITS-1:0]] <= write_queues;
       write_pointer <= step(write_pointer);
     end
   end
@@ -295,7 +316,9 @@ module local_beat_buffer #(
       read_pointer_half <= store_reset ? write_pointer : read_pointer_next;
       used_pointer_half <= store_reset ? write_pointer : used_pointer;
       open_half <= port_open && !core_reset;
-      hold_half <= port_hold;
+      hold_half <= port_hold || !walk_done;
+      stream_valid_half <= stream_valid;
+      stream_eaxc_half <= stream_eaxc;
     end
   end
 
@@ -312,11 +335,17 @@ module local_beat_buffer #(
   assign header_cut = entry_cut[header_index];
   assign header_first = entry_first[header_index] && !header_cut;
   assign header_data = entry_data[header_index][63:0];
+  assign header_queues = entry_queues[header_index];
 
   // Hold headers after a cut marker until the data side takes the cut. No section behind a half
   // reset is then admitted while the cut section may still roll its queue back.
   assign header_valid = header_present && header_first && !cut_pending;
   assign header_advance = header_present && (header_first ? header_valid && header_ready : 1'b1);
+  assign cut_seen = header_advance && header_cut;
+
+  // The walk is done once it passes the newest entry, and a header only when it is sure of its room
+  assign walk_done = !header_present ||
+                     (step(header_pointer) == write_pointer && (header_first ? header_advance && header_sure : 1'b1));
 
   always_ff @(posedge clk_core) begin
     if (store_reset) begin

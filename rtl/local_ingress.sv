@@ -40,6 +40,8 @@ module local_ingress
   output logic [SECTION_LENGTH_BITS-1:0]       admit_length,
   input  logic                                 admit_grant,
   input  logic [3:0]                           admit_offset,
+  input  logic [NUM_QUEUES-1:0]                queue_crowded,
+  input  logic [15:0]                          room_bytes,
 
   // Reorder buffer write
   output logic                                 write_valid,
@@ -81,11 +83,14 @@ module local_ingress
   logic [5:0]           pair_bytes;
   logic                 pair_last;
   logic                 pair_ready;
-  logic                 sized;
-  logic                 room_short;
+  logic                 room_hold;
+  logic                 header_sure;
+  logic                 cut_seen;
+  logic [NUM_QUEUES-1:0] header_queues;
 
   local_beat_buffer #(
-    .ENTRIES (BEAT_ENTRIES)
+    .ENTRIES (BEAT_ENTRIES),
+    .QUEUES  (NUM_QUEUES)
   ) u_beat_buffer (
     .clk_half     (clk_half),
     .clk_core     (clk_core),
@@ -93,7 +98,10 @@ module local_ingress
     .core_reset   (core_reset),
     .qtr_phase    (qtr_phase),
     .port_open    (local_enable),
-    .port_hold    (room_short),
+    .port_hold    (room_hold),
+    .header_sure  (header_sure),
+    .stream_valid (stream_valid),
+    .stream_eaxc  (stream_eaxc),
     .local_tdata  (local_tdata),
     .local_tkeep  (local_tkeep),
     .local_tlast  (local_tlast),
@@ -102,7 +110,9 @@ module local_ingress
     .local_tready (local_tready),
     .header_valid (header_valid),
     .header_data  (header_data),
+    .header_queues (header_queues),
     .header_ready (header_ready),
+    .cut_seen     (cut_seen),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_bytes   (word_bytes),
@@ -132,6 +142,13 @@ module local_ingress
   logic [TICKET_BITS:0]                               ticket_read;
   logic [TICKET_BITS:0]                               ticket_used;
 
+  // Section cut by a half reset while it waits for admission
+  logic                           cut_armed;
+  logic [TICKET_BITS:0]           cut_ticket;
+  logic [TICKET_BITS-1:0]         cut_index;
+  logic                           cut_waits;
+  logic                           cut_cancel;
+
   // Parse the header in the beat buffer
   logic                           parse_valid;
   logic [NUM_QUEUES-1:0]          parse_match;
@@ -142,6 +159,8 @@ module local_ingress
   logic [15:0]                    header_eaxc;
   logic [15:0]                    header_length;
   logic [SECTION_LENGTH_BITS:0]   parse_end;
+  logic                           parse_sure;
+  logic [NUM_QUEUES-1:0]          header_match;
 
   // Reserve a ticket for the parse stage
   assign ticket_used = ticket_write - ticket_read;
@@ -158,10 +177,26 @@ module local_ingress
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      parse_match[q] <= stream_valid[q] && (stream_eaxc[q] == header_eaxc);
+      header_match[q] = stream_valid[q] && (stream_eaxc[q] == header_eaxc);
     end
+  end
+
+  // Judge the offered header sure of its room when its queue is not crowded and its L bytes fit in
+  // the room left by the sections ahead. A rejected section needs no room. Right behind another
+  // parse the claims ahead are a cycle old, so the header is not judged sure.
+  logic        [15:0] pending_claim;
+  logic signed [16:0] room_budget;
+  logic               claim_fits;
+
+  assign claim_fits = !room_budget[16] && {3'd0, header_length[SECTION_LENGTH_BITS-1:0]} <= room_budget[15:0];
+  assign header_sure = !(|header_queues) || header_length[15:SECTION_LENGTH_BITS] != '0 || header_length == 16'd0 ||
+                       (!parse_valid && !(|(header_queues & queue_crowded)) && claim_fits);
+
+  always_ff @(posedge clk_core) begin
+    parse_match <= header_match;
+    parse_sure <= header_sure;
     parse_time <= {header_data[23:16], header_data[31:24], header_data[39:32]};
     parse_length <= header_length[SECTION_LENGTH_BITS-1:0];
     parse_length_ok <= (header_length[15:SECTION_LENGTH_BITS] == '0) && (header_length != 16'd0);
@@ -217,6 +252,9 @@ module local_ingress
     lookup_queue <= lowest_queue;
     lookup_time <= parse_time;
     lookup_index <= ticket_write[TICKET_BITS-1:0];
+    if (cut_cancel) begin
+      ticket_accept[cut_index] <= 1'b0;
+    end
     if (parse_valid) begin
       ticket_accept[ticket_write[TICKET_BITS-1:0]] <= parse_accept;
       ticket_queue[ticket_write[TICKET_BITS-1:0]] <= lowest_queue;
@@ -256,7 +294,8 @@ module local_ingress
 
     assign index = candidate[choice][TICKET_BITS-1:0];
     assign candidate_stored[choice] = candidate[choice] != ticket_write;
-    assign candidate_accept[choice] = candidate_stored[choice] ? ticket_accept[index] : parse_accept;
+    assign candidate_accept[choice] = candidate_stored[choice] ? ticket_accept[index] && !(cut_cancel && candidate[choice] == cut_ticket)
+                                                               : parse_accept;
     assign candidate_queue[choice] = candidate_stored[choice] ? ticket_queue[index] : lowest_queue;
     assign candidate_length[choice] = candidate_stored[choice] ? ticket_length[index] : parse_length;
     assign candidate_request[choice] = (candidate_stored[choice] && !candidate_accept[choice]) ? candidate[choice] + 1'b1
@@ -274,7 +313,7 @@ module local_ingress
       accepted_event <= 1'b0;
     end else begin
       accepted_event <= admit_grant;
-      if (admit_grant || !request_valid) begin
+      if (admit_grant || !request_valid || (cut_cancel && ticket_request == cut_ticket)) begin
         ticket_request <= candidate_request[admit_grant];
         request_valid <= candidate_valid[admit_grant];
         admit_queue <= candidate_queue[admit_grant];
@@ -292,22 +331,73 @@ module local_ingress
   assign grant_first_last = admit_length <= SECTION_LENGTH_BITS'(grant_room);
   assign grant_first_bytes = grant_first_last ? admit_length[4:0] : grant_room;
 
-  // Sample room_short, which admit_offset carries while the reorder buffer sizes no request. Follow
-  // its sizing state to tell the two apart.
   always_ff @(posedge clk_core) begin
     space_sample <= queue_space;
+  end
+
+  // Take the cut on the newest ticket, which the walk parsed just ahead of the cut marker. Withdraw
+  // it while it still waits for admission, and let the data side discard its beats up to the cut.
+  // A grant in the same cycle wins, and the cut then drops the section as it is written.
+  assign cut_index = cut_ticket[TICKET_BITS-1:0];
+  assign cut_waits = cut_armed && ticket_accept[cut_index] &&
+                     (cut_ticket - ticket_request) < (ticket_write - ticket_request);
+  assign cut_cancel = cut_waits && !(admit_grant && ticket_request == cut_ticket);
+
+  always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      sized <= 1'b0;
-      room_short <= 1'b1;
+      cut_armed <= 1'b0;
     end else begin
-      if (admit_grant) begin
-        sized <= 1'b0;
-      end else if (admit_valid) begin
-        sized <= 1'b1;
-      end
-      if (!sized) begin
-        room_short <= admit_offset[0];
-      end
+      cut_armed <= cut_seen;
+    end
+    cut_ticket <= parse_valid ? ticket_write : ticket_write - 1'b1;
+  end
+
+  // Keep the claims of accepted tickets not yet granted, L + 191 bytes each, which covers the blocks
+  // of any start byte. A grant leaves the claims only once room_bytes has counted its blocks.
+  logic [15:0] claim_add;
+  logic [15:0] claim_release;
+  logic [15:0] claim_cancel;
+  logic [1:0]  grant_release;
+  logic [15:0] grant_claim [2];
+
+  assign claim_add = (parse_valid && parse_accept) ? 16'(parse_length) + 16'd191 : 16'd0;
+  assign claim_release = grant_release[1] ? grant_claim[1] : 16'd0;
+
+  // Form the budget from the same terms as the claims, not from their sum, to keep one adder tree.
+  // A withdrawn ticket's claim leaves a cycle after the withdrawal, which only delays a sure verdict.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      grant_release <= '0;
+      claim_cancel <= '0;
+      pending_claim <= '0;
+      room_budget <= '0;
+    end else begin
+      grant_release <= {grant_release[0], admit_grant};
+      claim_cancel <= cut_cancel ? 16'(ticket_length[cut_index]) + 16'd191 : 16'd0;
+      pending_claim <= pending_claim + claim_add - claim_release - claim_cancel;
+      room_budget <= 17'(room_bytes) - 17'(pending_claim) - 17'(claim_add) + 17'(claim_release) + 17'(claim_cancel)
+                     - 17'd191;
+    end
+    grant_claim[0] <= 16'(admit_length) + 16'd191;
+    grant_claim[1] <= grant_claim[0];
+  end
+
+  // Hold the port while a parsed section that is not sure of its room waits for its grant
+  logic                 holding;
+  logic [TICKET_BITS:0] hold_ticket;
+  logic                 hold_waits;
+
+  assign hold_waits = holding && (hold_ticket - ticket_request) < (ticket_write - ticket_request);
+  assign room_hold = hold_waits || (parse_valid && parse_accept && !parse_sure);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      holding <= 1'b0;
+    end else if (parse_valid && parse_accept && !parse_sure) begin
+      holding <= 1'b1;
+      hold_ticket <= ticket_write;
+    end else begin
+      holding <= hold_waits;
     end
   end
 
@@ -656,7 +746,7 @@ module local_ingress
     end else begin
       desc_push_valid <= section_done && push_commit[push_read];
       error_event <= section_done && push_commit[push_read] && push_bad[push_read];
-      reset_drop_event <= cut_drop;
+      reset_drop_event <= cut_drop || cut_cancel;
       if (end_sent) begin
         push_write <= push_write + 1'b1;
       end

@@ -16,6 +16,10 @@ module reorder_buffer
   output logic                           admit_grant,
   output logic [3:0]                     admit_offset,
 
+  // Room for sections not yet granted
+  output logic [NUM_QUEUES-1:0]          queue_crowded,
+  output logic [15:0]                    room_bytes,
+
   // Section write
   input  logic                           write_valid,
   input  logic [WORD_BITS-1:0]           write_data,
@@ -49,11 +53,9 @@ module reorder_buffer
   localparam int ENTRIES_PER_QUEUE = DESCRIPTORS / NUM_QUEUES;
   localparam int HELD_BITS = $clog2(ENTRIES_PER_QUEUE + 1);
 
-  // Room the local port side can use before its sections are sized. The beat buffer, its two slots
-  // and the beats taken while room_short travels hold up to 10 sections, one of up to 43 blocks and
-  // the others of up to 3. With less room the port holds back.
-  localparam logic [8:0] ROOM_BLOCKS = 9'd72;
-  localparam int ROOM_SECTIONS = 10;
+  // A queue is crowded when it cannot take one more section behind the three tickets that the local
+  // ingress may hold ahead of it. The count is a cycle old, which those tickets cover.
+  localparam int ROOM_SECTIONS = 4;
 
   // Per-queue chain state. write_position and chain_valid already include every granted section.
   logic [NUM_QUEUES-1:0]   chain_valid;
@@ -77,6 +79,7 @@ module reorder_buffer
   logic [7:0] link_write_next;
   logic [7:0] link_read_next;
   logic       link_read_granted;
+  logic       link_read_request;
 
   // Bank access registers
   logic                     access_valid;
@@ -134,9 +137,8 @@ module reorder_buffer
   logic                           block_fit;
   logic                           aborting;
   logic                           next_valid;
-  logic                           room_short;
   logic [5:0]                     granted_blocks;
-  logic [NUM_QUEUES-1:0]          queue_crowded;
+  logic [8:0]                     room_blocks;
 
   assign request_start = chain_valid[admit_queue] ? write_position[admit_queue] : BLOCK_END;
   assign sum_less_one = size_sum - 14'd1;
@@ -166,17 +168,14 @@ module reorder_buffer
   // Grant into a free waiting slot
   assign admit_grant = size_valid && (size_short || size_ready) && block_fit && size_room && admit_valid &&
                        !next_valid && !aborting;
-  // Give the start offset while a request is sized, and room_short otherwise. A request sized while
-  // room is not short finds room, as nothing else is granted meanwhile.
-  assign admit_offset = size_valid ? size_start[3:0] : {3'd0, room_short};
+  assign admit_offset = size_start[3:0];
 
+  // Size again after a withdrawn request
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       size_valid <= 1'b0;
-    end else if (admit_grant) begin
-      size_valid <= 1'b0;
-    end else if (admit_valid) begin
-      size_valid <= 1'b1;
+    end else begin
+      size_valid <= admit_valid && !admit_grant;
     end
   end
 
@@ -215,12 +214,14 @@ module reorder_buffer
 
   assign cmd_take = cmd_valid && cmd_ready;
 
-  // Flag short room to the port side
+  // Report the room left to the local ingress, free blocks less those granted, in bytes
+  assign room_blocks = available - {3'd0, granted_blocks};
+
   always_ff @(posedge clk_core) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      queue_crowded[q] <= held_count[q] > HELD_BITS'(ENTRIES_PER_QUEUE - ROOM_SECTIONS);
+      queue_crowded[q] <= core_reset || held_count[q] > HELD_BITS'(ENTRIES_PER_QUEUE - ROOM_SECTIONS);
     end
-    room_short <= core_reset || (available - {3'd0, granted_blocks}) < ROOM_BLOCKS || (|queue_crowded);
+    room_bytes <= core_reset ? 16'd0 : {room_blocks, 7'd0} + {1'b0, room_blocks, 6'd0};
   end
 
   // Give a dropped section's entry and untaken blocks back a cycle late, which can only delay a grant
@@ -625,6 +626,9 @@ module reorder_buffer
   assign start_final_end = (start_at_end ? 8'd0 : {start_position[7:4], 4'd0}) + start_rest[7:0];
   assign start_span = (start_at_end ? 14'd0 : {6'd0, start_position}) + {1'b0, queued_length};
 
+  // Ask for the link of the running block until it is read, ahead of the free list's fetch
+  assign link_read_request = run_valid && !link_valid;
+
   // Hold the link while the free list has the port, as it stays good while the block stays
   always_ff @(posedge clk_core) begin
     if (link_read_granted) begin
@@ -912,6 +916,7 @@ module reorder_buffer
     .link_write_block (link_write_block),
     .link_write_next  (link_write_next),
     .link_read_block  (run_block),
+    .link_read_request (link_read_request),
     .link_read_next   (link_read_next),
     .link_read_granted (link_read_granted)
   );

@@ -4,7 +4,8 @@ module reset_synchronizer (
   input  logic clk,
   input  logic reset_in_n,
   input  logic reset_hold,
-  output logic reset_out
+  output logic reset_out,
+  output logic reset_next
 );
 
   logic first_stage_n;
@@ -25,8 +26,10 @@ module reset_synchronizer (
   // Drive every synchronous reset from a flop without asynchronous clear.
   // Both edges of the reset then reach the domain on one clock edge.
   // reset_hold keeps the domain in reset while its clock is restarted.
+  assign reset_next = ~second_stage_n | reset_hold;
+
   always_ff @(posedge clk) begin
-    output_stage <= ~second_stage_n | reset_hold;
+    output_stage <= reset_next;
   end
 
   assign reset_out = output_stage;

@@ -63,7 +63,7 @@ if [ "$result" != PASS ]; then
 fi
 echo "mutant proof: unchanged gate equal for $depth steps"
 
-# Find each mutant's first difference at the grant or room_short
+# Find each mutant's first difference at the grant
 declare -A missed=()
 for header in "${mutants[@]}"; do
   name=$(basename "$header" .vh)

@@ -1847,6 +1847,11 @@
     $display("reset_hold: %0d cases", hold_cases);
   endtask
 
+  `include "runs_egress.svh"
+  `include "runs_port_refill.svh"
+  `include "runs_local.svh"
+  `include "runs_ring_reset.svh"
+
   task automatic run_named(input string name);
     case (name)
       "workload": run_workload();
@@ -1863,6 +1868,12 @@
       "resets_together": run_resets_together();
       "reset_phases": run_reset_phases();
       "reset_hold": run_reset_hold();
+      "port_pick": run_port_pick();
+      "port_reset": run_port_reset();
+      "port_refill": run_port_refill();
+      "port_room": run_port_room();
+      "port_half_reset": run_port_half_reset();
+      "ring_reset": run_ring_reset();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask

@@ -1849,6 +1849,7 @@ module deodar_uls_tb;
 
   // Ring master
   logic [63:0] ring_send_queue [$];
+  logic [63:0] ring_reset_flits [$];
   logic [63:0] ring_responses [$];
   bit ring_forward_expected;
   logic [63:0] ring_forward_flit;
@@ -1859,12 +1860,16 @@ module deodar_uls_tb;
     return flit[63:56] != NODE_ID || (flit[47:44] != RING_OP_READ && flit[47:44] != RING_OP_WRITE);
   endfunction
 
-  // Hold flits back until the node is out of reset, three ring_clk edges after the release
+  // Hold flits back until the node is out of reset, three ring_clk edges after the release, except
+  // those that a run sends into the reset
   int ring_edges_released;
 
   always @(negedge ring_clk) begin
     if (ring_send_queue.size() != 0 && rst_ring_n && ring_edges_released >= 3) begin
       ring_in_data = ring_send_queue.pop_front();
+      ring_in_valid = 1'b1;
+    end else if (ring_reset_flits.size() != 0 && !rst_ring_n) begin
+      ring_in_data = ring_reset_flits.pop_front();
       ring_in_valid = 1'b1;
     end else begin
       ring_in_valid = 1'b0;

@@ -23,12 +23,11 @@ The miter (`space_gate_miter.sv`) holds one `local_ingress` at the built
 count of 8 queues, with the admission handshake of `reorder_buffer` around
 it. The mutant is shadowed rather than copied: its gate feeds only
 `admit_valid`, and `admit_valid` reaches the rest of the unit only through
-the grant and through `sized`, which decides when `room_short` is sampled.
-The miter therefore keeps a second admission handshake and a second
-`sized` and `room_short` for the mutant, and the two designs hold the same
-state until the grant or `room_short` differ. Those two are asserted
-equal. A grant that differs shows at `accepted_event` in the next cycle
-and moves every later step of the section.
+the grant. The miter therefore keeps a second admission handshake for the
+mutant, and the two designs hold the same state until the grants differ.
+The grants are asserted equal. A grant that differs shows at
+`accepted_event` in the next cycle and moves every later step of the
+section.
 
 The proof is a bounded model check (`abc bmc3` through SymbiYosys) over
 global steps of half a `clk_core` cycle. These assumptions apply:
@@ -39,7 +38,8 @@ global steps of half a `clk_core` cycle. These assumptions apply:
 | Both resets are asserted from power-up and released together at a `clk_half` edge, and every flop starts at 0 | a legal start, narrower than the block allows |
 | A local beat is held until it is taken, `tkeep` is all ones except at `tlast`, where it is contiguous from bit 0 with at least one bit set, and the payload bytes are 0 | Interface, Stream rules, and a narrowing |
 | The configuration is free but constant | a narrowing |
-| The grant is `size_valid && size_room && admit_valid` and one free term, `admit_offset` carries `room_short` until the request is sized, and `size_room` is registered from the full count | `reorder_buffer` RTL; the free term stands for block fit, sizing, the waiting slot and aborts |
+| The grant is `size_valid && size_room && admit_valid` and one free term, `size_valid` follows `admit_valid` a cycle later until the grant, `admit_offset` is the sized start byte, and `size_room` is registered from the full count | `reorder_buffer` RTL; the free term stands for block fit, sizing, the waiting slot and aborts |
+| `queue_crowded` and `room_bytes` are free, registered, and crowded and empty in reset | `reorder_buffer` RTL; free values add traces |
 | `queue_space` falls only at the edge after a push to its queue | `descriptor_store` RTL (the owned count rises only at a push) |
 | The full count rises only at the edge after a grant to its queue, at any fill level | `reorder_buffer` RTL (the held count rises only at a grant) |
 | The full count stays full while `queue_space` is low | the argument of the open item; it is not proved |
@@ -58,7 +58,7 @@ original and each mutant (`tb/port_trace.sv`).
 | unchanged gate, 80 steps (40 `clk_core` cycles) | equal; this covers reset, two one-beat sections through parse, admission, write and push, and the wait for a freed entry |
 | survivor 1 | grant differs at step 45 (`clk_core` cycle 22) |
 | survivor 26 | grant differs at step 45 (`clk_core` cycle 22) |
-| survivor 1, symbol run | passes; `local_tready` rises at 34,030 ns instead of 34,032 ns, with every input equal up to then |
+| survivor 1, symbol run | passes; the outputs part at 73,030 ns, with every input equal up to then |
 | survivor 26, symbol run | the same |
 | `tests/cases/mutant_proof_equal.vh` (the gate with its terms swapped) | fails as it must: no difference in 80 steps, and equal port traces |
 
@@ -119,30 +119,33 @@ The symbol run checks that bound (`RELEASE_MIN_CYCLES` in
 freed by window drops while a held cut-through frame keeps every head
 unpicked. Each phase also fails if fewer sections were checked than
 entries were freed. The measured latencies, in `clk_in` cycles, are from
-`+verilator+seed+1`, and the original gives the same with seeds 2, 3 and 7:
+`+verilator+seed+1`, with the local port judging the room of each section
+at its header:
 
 | section | phase | original | survivors 1 and 26 |
 |---|---|---|---|
-| 740 | four heads close together | 16 | 14 |
-| 741 | four heads close together | 68 | 66 |
-| 742 | four heads close together | 122 | 120 |
-| 743 | four heads close together | 174 | 172 |
+| 740 | four heads close together | 14 | 14 |
+| 741 | four heads close together | 44 | 44 |
+| 742 | four heads close together | 74 | 74 |
+| 743 | four heads close together | 104 | 104 |
 | 998 | one entry freed at a time | 18 | 14 |
-| 999 | one entry freed at a time | 14 | 14 |
+| 999 | one entry freed at a time | 18 | 14 |
 | 1000 | one entry freed at a time | 18 | 14 |
 | 1001 | one entry freed at a time | 18 | 14 |
 
 In the first phase the four heads close together, so sections 741 to 743
 also wait for the sections in front of them. Every design meets the bound
 with at least 10 cycles to spare. Note that the original itself takes 14
-cycles for section 999, which is also the shortest latency of the mutants,
+cycles for section 740, which is also the shortest latency of the mutants,
 so no single lower bound that the original always meets can fail the
 mutants on these inputs. A bound that does would have to differ from case
 to case, and the documents give no such rule. Only a new requirement that fixes the latency, such as the
 `clk_half` edge at which `local_tready` rises after the drop, would let a
 check of the ports kill them, and the two survivors therefore stay listed.
 
-You can see the check fail on two bad inputs. Copy `tb/` to a scratch
+The bad-input results below were taken before the room of each section was
+judged at its header, and they have not been repeated since. You can see the
+check fail on two bad inputs. Copy `tb/` to a scratch
 folder, apply a script from `tests/cases/` with `sed -i -f`, and run the
 symbol run on the copy:
 
