@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/deodar_uls.toml
 NUM_CORES ?= 6
 export NUM_CORES
 
-.PHONY: ci bench bench-queues mutants coverage vectors docs eco-copy eco-bench eco-coverage eco-mutants early vt-share xcheck xcheck-rtl clocks scan-flush dividers dividers-rtl density mutant-proof handoff-check route-finish-test final-vt-share signoff clean
+.PHONY: ci bench bench-queues mutants coverage vectors docs early vt-share xcheck xcheck-rtl clocks scan-flush dividers dividers-rtl density mutant-proof handoff-check route-finish-test final-vt-share signoff clean
 
 # Flow stages
 include flow/flow.mk
@@ -31,25 +31,6 @@ vectors:
 # Check that every document parses
 docs:
 	python3 scripts/check_docs.py doc
-
-# The port mends of eco/port_mends.patch on a copy of the committed sources,
-# with their own vectors and bench runs
-ECO_COPY = build/eco/port_mends
-
-eco-copy:
-	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
-	git ls-files -z | xargs -0 cp --parents -t $(ECO_COPY)
-	patch -p1 -s -d $(ECO_COPY) < eco/port_mends.patch
-	cd $(ECO_COPY) && python3 model/deodar_model.py --check --out tests/cases
-
-eco-bench: eco-copy
-	cd $(ECO_COPY) && signoff run $(SIGNOFF_CONFIG) -j 5 --only lock,design,bench --out build/signoff/bench
-
-eco-coverage: eco-copy
-	cd $(ECO_COPY) && signoff run $(SIGNOFF_CONFIG) -j 5 --only coverage --out build/signoff/coverage
-
-eco-mutants: eco-copy
-	cd $(ECO_COPY) && signoff run $(SIGNOFF_CONFIG) -j 5 --only mutants --out build/signoff/mutants
 
 # Constraints and taps on the placed design
 early: build/flow/results/3_place.odb
@@ -154,8 +135,7 @@ $(eval $(call ci_step,docs,,,python3 scripts/check_docs.py doc))
 $(eval $(call ci_step,route-finish-test,,docs,$(MAKE) --no-print-directory route-finish-test))
 $(eval $(call ci_step,vectors,,docs,python3 model/deodar_model.py --check --out tests/cases))
 $(eval $(call ci_step,bench,,vectors,$(CI_SIGNOFF) -j 5 --only lock$(comma)design$(comma)bench --out build/signoff/bench))
-$(eval $(call ci_step,eco-bench,,bench,$(MAKE) --no-print-directory eco-bench))
-$(eval $(call ci_step,coverage,,eco-bench,$(CI_SIGNOFF) -j 5 --only coverage --out build/signoff/coverage))
+$(eval $(call ci_step,coverage,,bench,$(CI_SIGNOFF) -j 5 --only coverage --out build/signoff/coverage))
 $(eval $(call ci_step,mutants,,coverage,$(CI_SIGNOFF) -j 5 --only mutants --out build/signoff/mutants))
 $(eval $(call ci_step,dividers-rtl,,mutants,$(MAKE) --no-print-directory dividers-rtl))
 $(eval $(call ci_step,xcheck-rtl,,dividers-rtl,$(MAKE) --no-print-directory xcheck-rtl))

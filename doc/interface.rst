@@ -664,10 +664,10 @@ Where requests meet
        ``COUNT_LOCAL_SENT``, and it is never counted as
        ``COUNT_WINDOW_DROP``.
    * - A descriptor push and a prefetch on one descriptor macro
-     - The push is always taken in its cycle. The refill of a queue that was
-       just taken goes first and the push is written a cycle later, and any
-       other prefetch follows the push. Nothing changes at the ports, and the
-       north order is the one given in Order of north frames.
+     - The push is always taken in its cycle and written in the next. The
+       refill of a queue that was just taken waits for it, and any other
+       prefetch follows both. Nothing changes at the ports, and the north
+       order is the one given in Order of north frames.
    * - A ``div_sync`` out of phase
      - The phase counter restarts at the phase of the Deodar-ULS
        Specification, section div_sync, and both divided resets are held

@@ -189,16 +189,15 @@ winner still keeps cut-through frames from the pick, and the egress picks
 nothing until the room returns.
 
 The descriptor macros (``descriptor_store``) write a push in the cycle after
-``desc_push_valid`` and make one prefetch read per cycle. The refill of a
-taken queue is granted in the take cycle on a path of its own, whatever the
-other queues request, and it is read in the next cycle. A push to the same
-macro in that cycle is held and written one cycle later. The macro output is
-written into the slot two cycles after the take. A held push is always
-written first, so a refill that meets one is read a cycle later and fills the
-slot three cycles after the take. In both cases the slot behind holds its
-descriptor by the next take at t + 4. A second wait would need pushes to
-one macro in five cycles in a row, and because every section takes a local
-beat of its own, pushes come in at most two cycles in a row. The other reads
+``desc_push_valid`` and make one prefetch read per cycle. A push always has
+its macro. The refill of a taken queue is granted in the take cycle on a
+path of its own, whatever the other queues request, and it is read in that
+cycle unless a push writes its macro, in which case it waits. Because every
+section takes a local beat of its own, pushes come in at most two cycles in
+a row, so the refill is read by t + 2 and its macro output fills the slot
+behind by t + 3, before the next take at t + 4. The bound on pushes is
+derived, not proved; a third push in a row would delay the slot by a cycle
+and cost that queue one pick, with no loss or reordering. The other reads
 go to the lowest queue that has a stored entry and a free head slot, in
 cycles with no refill and no write on their macro. A drop frees its slot in its own cycle, and its refill
 is read in this way. The slot also works out its urgency time in a
@@ -373,14 +372,21 @@ the cleared pointer before it reads the store again. The header parse, the
 stream lookup and the reorder admission take a few cycles each, while the
 first beat waits.
 
+Each beat's eAxC ID is matched against the stream table as the beat is
+stored, and the lowest matching stream is kept with the beat. A section is
+accepted, queued and judged for room on the match of its first beat, so a
+``STREAM_EAXC`` write takes effect from the first beat stored after it.
+
 Because admission comes later than the third beat of a section at full rate,
 the header walk judges each header in the cycle in which it parses it. A
 section is sure of its room when its queue holds at most D - 4 sections in
 the reorder buffer's count, which leaves a descriptor for it behind the
-three tickets that can wait ahead of it, and when L + 191 bytes fit in the
+three tickets that can wait ahead of it, and when its claim fits in the
 free blocks, less those granted, less the claims of the accepted sections
-that are not yet granted. L + 191 bytes cover the new blocks of L bytes at
-any start byte. The port takes a sure section at full rate. From a section
+that are not yet granted. Claims and room count units of 64 bytes: a
+section of L bytes claims ceil((L + 191) / 64) units, which cover the new
+192-byte blocks of L bytes at any start byte, and a free block is three
+units. The port takes a sure section at full rate. From a section
 that is not sure, and from every section behind it, at most two beats are
 held in the store and the slots until that section is granted. A header
 that is parsed in the cycle after another is not judged sure, because the

@@ -14,7 +14,7 @@ module space_gate_miter #(
   input wire [7:0]   next_held_full,
   input wire         next_grant_ready,
   input wire [7:0]   next_queue_crowded,
-  input wire [15:0]  next_room_bytes,
+  input wire [9:0]   next_room_units,
   input wire [3:0]   next_start_offset,
   input wire         next_write_ready,
   input wire         next_section_done
@@ -82,7 +82,7 @@ module space_gate_miter #(
   reg [7:0] held_full = 8'h00;
   reg       grant_ready = 1'b0;
   reg [7:0] queue_crowded = 8'hff;
-  reg [15:0] room_bytes = 16'd0;
+  reg [9:0] room_units = 10'd0;
   reg [3:0] start_offset = 4'd0;
   reg       write_ready = 1'b0;
   reg       section_done = 1'b0;
@@ -92,7 +92,7 @@ module space_gate_miter #(
     held_full <= core_reset ? 8'h00 : next_held_full;
     grant_ready <= next_grant_ready;
     queue_crowded <= core_reset ? 8'hff : next_queue_crowded;
-    room_bytes <= core_reset ? 16'd0 : next_room_bytes;
+    room_units <= core_reset ? 10'd0 : next_room_units;
     start_offset <= next_start_offset;
     write_ready <= next_write_ready;
     section_done <= !core_reset && next_section_done;
@@ -120,7 +120,7 @@ module space_gate_miter #(
     .desc_push_valid (desc_push_valid), .desc_push_queue (desc_push_queue), .desc_push_deadline (),
     .desc_push_length (), .desc_push_bad (), .admit_valid (admit_valid), .admit_queue (admit_queue),
     .admit_length (admit_length), .admit_grant (admit_grant), .admit_offset (admit_offset),
-    .queue_crowded (queue_crowded), .room_bytes (room_bytes),
+    .queue_crowded (queue_crowded), .room_units (room_units),
     .write_valid (write_valid), .write_data (), .write_bytes (), .write_end (write_end), .write_drop (),
     .write_ready (write_ready), .section_done (section_done), .accepted_event (), .rejected_event (),
     .reset_drop_event (), .error_event (),

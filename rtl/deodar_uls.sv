@@ -231,7 +231,7 @@ module deodar_uls #(
   logic                           admit_grant;
   logic [3:0]                     admit_offset;
   logic [NUM_QUEUES-1:0]          queue_crowded;
-  logic [15:0]                    room_bytes;
+  logic [9:0]                     room_units;
   logic                           reorder_write_valid;
   logic [WORD_BITS-1:0]           reorder_write_data;
   logic [4:0]                     reorder_write_bytes;
@@ -271,7 +271,7 @@ module deodar_uls #(
     .admit_grant          (admit_grant),
     .admit_offset         (admit_offset),
     .queue_crowded        (queue_crowded),
-    .room_bytes           (room_bytes),
+    .room_units           (room_units),
     .write_valid          (reorder_write_valid),
     .write_data           (reorder_write_data),
     .write_bytes          (reorder_write_bytes),
@@ -296,7 +296,7 @@ module deodar_uls #(
     .admit_grant        (admit_grant),
     .admit_offset       (admit_offset),
     .queue_crowded      (queue_crowded),
-    .room_bytes         (room_bytes),
+    .room_units         (room_units),
     .write_valid        (reorder_write_valid),
     .write_data         (reorder_write_data),
     .write_bytes        (reorder_write_bytes),

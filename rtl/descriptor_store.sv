@@ -49,18 +49,10 @@ module descriptor_store
   logic [QUEUE_BITS-1:0]                 push_pending_queue;
   logic [ENTRY_BITS-1:0]                 push_entry;
   logic [DESCRIPTOR_BITS-1:0]            push_word;
-  logic                                  push_write;
-
-  // Push held back a cycle by a refill
-  logic                                  hold_valid;
-  logic [QUEUE_BITS-1:0]                 hold_queue;
-  logic [ENTRY_BITS-1:0]                 hold_entry;
-  logic [DESCRIPTOR_BITS-1:0]            hold_word;
 
   // Granted read
   logic                                  read_pending;
   logic [NUM_QUEUES-1:0]                 read_select;
-  logic [ENTRY_BITS-1:0]                 read_address;
   logic                                  read_stall;
   logic                                  read_performed;
   logic                                  read_done_macro;
@@ -69,9 +61,14 @@ module descriptor_store
   // Refill of the taken queue
   logic                                  refill_pending;
   logic [NUM_QUEUES-1:0]                 refill_select;
-  logic [ENTRY_BITS-1:0]                 refill_address;
-  logic                                  refill_performed;
   logic [NUM_QUEUES-1:0]                 refill_grant;
+  logic [NUM_QUEUES-1:0]                 refill_queue;
+  logic                                  refill_valid;
+
+  // The read of this cycle, the refill's if there is one
+  logic [NUM_QUEUES-1:0]                 access_select;
+  logic [ENTRY_BITS-1:0]                 access_address;
+  logic                                  refill_performed;
 
   // Arbitration
   logic [NUM_QUEUES-1:0]                 request;
@@ -82,7 +79,6 @@ module descriptor_store
   logic [1:0]                            macro_enable;
   logic [1:0]                            macro_write;
   logic [1:0][7:0]                       macro_address;
-  logic [1:0][DESCRIPTOR_BITS-1:0]       macro_write_data;
   logic [1:0][DESCRIPTOR_BITS-1:0]       macro_read_data;
 
   // Count pointers within the queue's own range
@@ -118,9 +114,10 @@ module descriptor_store
     assign request[q] = (stored_count[q] != '0) && !(held_count[q] == 2'd2 && !pop[q]);
   end
 
-  // Grant the refill of a taken queue on its own. The next take of the queue can come four
-  // cycles later, and the shared read can be held by pushes and by lower queues for longer.
-  assign refill_grant = (refill_pending && !refill_performed) ? '0 : request & take;
+  // Grant the refill of a taken queue on its own, in the take cycle. The next take of the queue
+  // can come four cycles later, and the shared read can be held by pushes and by lower queues for
+  // longer. A take pops its queue, so the taken queue requests whenever it has a stored entry.
+  assign refill_grant = refill_pending ? '0 : request & take;
 
   // Grant the lowest other requesting queue
   always_comb begin
@@ -133,28 +130,28 @@ module descriptor_store
     end
   end
 
-  // Select the granted entries
+  // Select the entry to read. The refill is tried in its grant cycle and waits in refill_select,
+  // and the shared read waits for it.
+  assign refill_queue = refill_pending ? refill_select : refill_grant;
+  assign refill_valid = refill_pending || (|refill_grant);
+  assign access_select = refill_valid ? refill_queue : read_select;
+
   always_comb begin
-    read_address = '0;
-    refill_address = '0;
+    access_address = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      read_address = read_address | ({ENTRY_BITS{read_select[q]}} & read_entry[q]);
-      refill_address = refill_address | ({ENTRY_BITS{refill_select[q]}} & read_entry[q]);
+      access_address = access_address | ({ENTRY_BITS{access_select[q]}} & read_entry[q]);
     end
   end
 
-  // Order the macro accesses: the held push, the refill, the new push, then the shared read.
-  // The held push is always written, so that one hold register is enough. A refill that meets
-  // it waits a cycle and still fills the slot by the next take. Waiting twice would take pushes
-  // to one macro in five cycles in a row, and a section needs a local beat of its own, so pushes
-  // come at most two cycles in a row. Only one read is made per cycle, because the heads take
-  // one fill. Note that a queue's entries alternate between the macros except at the wrap of an
+  // Order the macro accesses: the push, the refill, then the shared read. A refill waits while
+  // pushes write its macro. A section needs a local beat of its own, so pushes come at most two
+  // cycles in a row, and a refill is made at the latest two cycles after its take. Its macro output
+  // then fills the slot three cycles after the take, by the next take of the queue at t + 4. Only
+  // one read is made per cycle, because the heads take one fill, so the shared read waits for the
+  // refill. Note that a queue's entries alternate between the macros except at the wrap of an
   // odd-sized range, which the order above does not rely on.
-  assign refill_performed = refill_pending && !(hold_valid && hold_entry[0] == refill_address[0]);
-  assign push_write = push_pending && !(hold_valid && hold_entry[0] == push_entry[0])
-                      && !(refill_performed && refill_address[0] == push_entry[0]);
-  assign read_stall = refill_performed || (hold_valid && hold_entry[0] == read_address[0])
-                      || (push_write && push_entry[0] == read_address[0]);
+  assign refill_performed = refill_valid && !(push_pending && push_entry[0] == access_address[0]);
+  assign read_stall = refill_valid || (push_pending && push_entry[0] == access_address[0]);
   assign read_performed = read_pending && !read_stall;
   assign grant_enable = !read_pending || !read_stall;
 
@@ -162,24 +159,11 @@ module descriptor_store
     if (reset) begin
       read_pending <= 1'b0;
       refill_pending <= 1'b0;
-      hold_valid <= 1'b0;
     end else begin
       if (grant_enable) begin
         read_pending <= |grant;
       end
-      if (!refill_pending || refill_performed) begin
-        refill_pending <= |refill_grant;
-      end
-      hold_valid <= push_pending && !push_write;
-    end
-  end
-
-  // Keep the push that lost its macro
-  always_ff @(posedge clk) begin
-    if (push_pending && !push_write) begin
-      hold_queue <= push_pending_queue;
-      hold_entry <= push_entry;
-      hold_word <= push_word;
+      refill_pending <= refill_valid && !refill_performed;
     end
   end
 
@@ -188,53 +172,35 @@ module descriptor_store
     if (grant_enable) begin
       read_select <= grant;
     end
-    if (!refill_pending || refill_performed) begin
-      refill_select <= refill_grant;
-    end
+    refill_select <= refill_queue;
     if (refill_performed) begin
-      read_done_select <= refill_select;
+      read_done_select <= refill_queue;
     end else begin
       read_done_select <= read_performed ? read_select : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_done_macro <= refill_performed ? refill_address[0] : read_address[0];
+    read_done_macro <= access_address[0];
   end
 
   // Drive the two macros
   for (genvar m = 0; m < 2; m++) begin : g_macro
-    logic hold_here;
     logic write_here;
-    logic refill_here;
     logic read_here;
 
-    assign hold_here = hold_valid && (hold_entry[0] == m);
-    assign write_here = push_write && (push_entry[0] == m);
-    assign refill_here = refill_performed && (refill_address[0] == m);
-    assign read_here = read_performed && (read_address[0] == m);
-    assign macro_enable[m] = hold_here || write_here || refill_here || read_here;
-    assign macro_write[m] = hold_here || write_here;
-    assign macro_write_data[m] = hold_here ? hold_word : push_word;
-
-    always_comb begin
-      if (hold_here) begin
-        macro_address[m] = hold_entry[ENTRY_BITS-1:1];
-      end else if (write_here) begin
-        macro_address[m] = push_entry[ENTRY_BITS-1:1];
-      end else if (refill_here) begin
-        macro_address[m] = refill_address[ENTRY_BITS-1:1];
-      end else begin
-        macro_address[m] = read_address[ENTRY_BITS-1:1];
-      end
-    end
+    assign write_here = push_pending && (push_entry[0] == m);
+    assign read_here = (refill_performed || read_performed) && (access_address[0] == m);
+    assign macro_enable[m] = write_here || read_here;
+    assign macro_write[m] = write_here;
+    assign macro_address[m] = write_here ? push_entry[ENTRY_BITS-1:1] : access_address[ENTRY_BITS-1:1];
 
     sram_256x64 u_descriptor_macro (
       .clk          (clk),
       .chip_enable  (macro_enable[m]),
       .write_enable (macro_write[m]),
       .address      (macro_address[m]),
-      .write_data   (macro_write_data[m]),
+      .write_data   (push_word),
       .read_data    (macro_read_data[m])
     );
   end
@@ -254,7 +220,6 @@ module descriptor_store
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
     logic                                push_here;
     logic                                write_here;
-    logic                                hold_here;
     logic                                read_here;
     (* keep *) logic [OFFSET_BITS-1:0]   write_next;
     (* keep *) logic [OFFSET_BITS-1:0]   read_next;
@@ -264,14 +229,12 @@ module descriptor_store
     (* keep *) logic                     space_next;
 
     assign push_here = push_valid && (push_queue == QUEUE_BITS'(q));
-    assign write_here = push_write && (push_pending_queue == QUEUE_BITS'(q));
-    assign hold_here = hold_valid && (hold_queue == QUEUE_BITS'(q));
-    assign read_here = (read_performed && read_select[q]) || (refill_performed && refill_select[q]);
+    assign write_here = push_pending && (push_pending_queue == QUEUE_BITS'(q));
+    assign read_here = (read_performed && read_select[q]) || (refill_performed && refill_queue[q]);
     assign write_next = push_here ? next_offset(write_offset[q]) : write_offset[q];
     assign read_next = read_here ? next_offset(read_offset[q]) : read_offset[q];
-    assign stored_next = stored_count[q] + COUNT_BITS'(write_here) + COUNT_BITS'(hold_here)
-                         - COUNT_BITS'(grant[q]) - COUNT_BITS'(refill_grant[q]);
-    assign held_next = held_count[q] + 2'(grant[q]) + 2'(refill_grant[q]) - 2'(pop[q]);
+    assign stored_next = stored_count[q] + COUNT_BITS'(write_here) - COUNT_BITS'(grant[q] || refill_grant[q]);
+    assign held_next = held_count[q] + 2'(grant[q] || refill_grant[q]) - 2'(pop[q]);
     assign owned_next = owned_count[q] + COUNT_BITS'(push_here) - COUNT_BITS'(popped[q]);
     assign space_next = owned_next != COUNT_BITS'(ENTRIES_PER_QUEUE);
 

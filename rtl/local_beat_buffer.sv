@@ -2,7 +2,8 @@
 
 module local_beat_buffer #(
   parameter int ENTRIES = 5,
-  parameter int QUEUES = 8
+  parameter int QUEUES = 8,
+  parameter int QUEUE_BITS = $clog2(QUEUES)
 ) (
   input  logic         clk_half,
   input  logic         clk_core,
@@ -26,7 +27,8 @@ module local_beat_buffer #(
   // Next header, ahead of its data
   output logic         header_valid,
   output logic [63:0]  header_data,
-  output logic [QUEUES-1:0] header_queues,
+  output logic         header_hit,
+  output logic [QUEUE_BITS-1:0] header_queue,
   input  logic         header_ready,
   output logic         cut_seen,
 
@@ -75,8 +77,10 @@ module local_beat_buffer #(
   logic [ENTRIES-1:0]      entry_user;
   logic [ENTRIES-1:0]      entry_first;
   logic [ENTRIES-1:0]      entry_cut;
-  logic [QUEUES-1:0]       entry_queues [ENTRIES];
-  logic [QUEUES-1:0]       write_queues;
+  logic [ENTRIES-1:0]      entry_hit;
+  logic [QUEUE_BITS-1:0]   entry_queue [ENTRIES];
+  logic                    write_hit;
+  logic [QUEUE_BITS-1:0]   write_queue;
   logic [POINTER_BITS-1:0] write_pointer;
   logic                    in_frame;
   logic                    ready_register;
@@ -94,8 +98,6 @@ module local_beat_buffer #(
   logic                    walk_done;
   logic                    flush_half;
   logic [INDEX_BITS:0]     held_beats;
-  logic [QUEUES-1:0]       stream_valid_half;
-  logic [QUEUES-1:0][15:0] stream_eaxc_half;
 
   // The write pointer starts at zero while both sides are in reset, and the core side follows it
   logic                    pointer_clear;
@@ -112,12 +114,17 @@ module local_beat_buffer #(
   // room. A section that waits for room then has at most two beats taken.
   assign held_beats = distance(write_pointer, used_pointer_half) + (INDEX_BITS + 1)'(ready_register);
 
-  // Match each beat's eAxC ID against the streams as it is stored. The room judgement of a header
-  // then reads the matching queues from the store, as the compare after the header select does
-  // not fit in the cycle before hold_half.
+  // Match each beat's eAxC ID against the stream table as it is stored, and keep the lowest
+  // matching stream. A section is accepted and judged for room on the match of its first beat. The
+  // table is read from clk_core flops, a synchronous crossing with a whole clk_core cycle.
   always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      write_queues[q] = stream_valid_half[q] && stream_eaxc_half[q] == {local_tdata[7:0], local_tdata[15:8]};
+    write_hit = 1'b0;
+    write_queue = '0;
+    for (int q = QUEUES - 1; q >= 0; q--) begin
+      if (stream_valid[q] && stream_eaxc[q] == {local_tdata[7:0], local_tdata[15:8]}) begin
+        write_hit = 1'b1;
+        write_queue = QUEUE_BITS'(q);
+      end
     end
   end
 
@@ -167,7 +174,8 @@ module local_beat_buffer #(
       entry_user[write_pointer[INDEX_BITS-1:0]] <= local_tuser;
       entry_first[write_pointer[INDEX_BITS-1:0]] <= ~in_frame;
       entry_cut[write_pointer[INDEX_BITS-1:0]] <= 1'b0;
-      entry_queues[write_pointer[INDEX_BITS-1:0]] <= write_queues;
+      entry_hit[write_pointer[INDEX_BITS-1:0]] <= write_hit;
+      entry_queue[write_pointer[INDEX_BITS-1:0]] <= write_queue;
       write_pointer <= step(write_pointer);
     end
   end
@@ -317,8 +325,6 @@ module local_beat_buffer #(
       used_pointer_half <= store_reset ? write_pointer : used_pointer;
       open_half <= port_open && !core_reset;
       hold_half <= port_hold || !walk_done;
-      stream_valid_half <= stream_valid;
-      stream_eaxc_half <= stream_eaxc;
     end
   end
 
@@ -335,7 +341,8 @@ module local_beat_buffer #(
   assign header_cut = entry_cut[header_index];
   assign header_first = entry_first[header_index] && !header_cut;
   assign header_data = entry_data[header_index][63:0];
-  assign header_queues = entry_queues[header_index];
+  assign header_hit = entry_hit[header_index];
+  assign header_queue = entry_queue[header_index];
 
   // Hold headers after a cut marker until the data side takes the cut. No section behind a half
   // reset is then admitted while the cut section may still roll its queue back.

@@ -41,7 +41,7 @@ module local_ingress
   input  logic                                 admit_grant,
   input  logic [3:0]                           admit_offset,
   input  logic [NUM_QUEUES-1:0]                queue_crowded,
-  input  logic [15:0]                          room_bytes,
+  input  logic [9:0]                           room_units,
 
   // Reorder buffer write
   output logic                                 write_valid,
@@ -86,7 +86,8 @@ module local_ingress
   logic                 room_hold;
   logic                 header_sure;
   logic                 cut_seen;
-  logic [NUM_QUEUES-1:0] header_queues;
+  logic                  header_hit;
+  logic [QUEUE_BITS-1:0] header_queue;
 
   local_beat_buffer #(
     .ENTRIES (BEAT_ENTRIES),
@@ -110,7 +111,8 @@ module local_ingress
     .local_tready (local_tready),
     .header_valid (header_valid),
     .header_data  (header_data),
-    .header_queues (header_queues),
+    .header_hit   (header_hit),
+    .header_queue (header_queue),
     .header_ready (header_ready),
     .cut_seen     (cut_seen),
     .word_valid   (word_valid),
@@ -151,22 +153,20 @@ module local_ingress
 
   // Parse the header in the beat buffer
   logic                           parse_valid;
-  logic [NUM_QUEUES-1:0]          parse_match;
+  logic                           parse_hit;
+  logic [QUEUE_BITS-1:0]          parse_queue;
   logic [TIME_BITS-1:0]           parse_time;
   logic [SECTION_LENGTH_BITS-1:0] parse_length;
   logic                           parse_length_ok;
   logic                           parse_open;
-  logic [15:0]                    header_eaxc;
   logic [15:0]                    header_length;
   logic [SECTION_LENGTH_BITS:0]   parse_end;
   logic                           parse_sure;
-  logic [NUM_QUEUES-1:0]          header_match;
 
   // Reserve a ticket for the parse stage
   assign ticket_used = ticket_write - ticket_read;
   assign header_ready = ticket_used + (TICKET_BITS + 1)'(parse_valid) < (TICKET_BITS + 1)'(TICKETS);
 
-  assign header_eaxc = {header_data[7:0], header_data[15:8]};
   assign header_length = {header_data[47:40], header_data[55:48]};
 
   always_ff @(posedge clk_core) begin
@@ -177,25 +177,26 @@ module local_ingress
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      header_match[q] = stream_valid[q] && (stream_eaxc[q] == header_eaxc);
-    end
-  end
-
-  // Judge the offered header sure of its room when its queue is not crowded and its L bytes fit in
+  // Judge the offered header sure of its room when its queue is not crowded and its claim fits in
   // the room left by the sections ahead. A rejected section needs no room. Right behind another
   // parse the claims ahead are a cycle old, so the header is not judged sure.
-  logic        [15:0] pending_claim;
-  logic signed [16:0] room_budget;
+  //
+  // Claims and room count units of 64 bytes. A section of L bytes claims ceil((L + 191) / 64) units,
+  // which covers the 192-byte blocks of any start byte, and a free block is three units. The claim
+  // of L fits in a budget of b units when L <= 64 b - 191, that is L <= 64 (b - 3) + 1, so the
+  // budget register holds b - 3 and the header compares its L with {b - 3, 6'd1}.
+  logic        [9:0]  pending_claim;
+  logic signed [10:0] room_budget;
   logic               claim_fits;
 
-  assign claim_fits = !room_budget[16] && {3'd0, header_length[SECTION_LENGTH_BITS-1:0]} <= room_budget[15:0];
-  assign header_sure = !(|header_queues) || header_length[15:SECTION_LENGTH_BITS] != '0 || header_length == 16'd0 ||
-                       (!parse_valid && !(|(header_queues & queue_crowded)) && claim_fits);
+  assign claim_fits = !room_budget[10] &&
+                      (room_budget[9:7] != 3'd0 || header_length[SECTION_LENGTH_BITS-1:0] <= {room_budget[6:0], 6'd1});
+  assign header_sure = !header_hit || header_length[15:SECTION_LENGTH_BITS] != '0 || header_length == 16'd0 ||
+                       (!parse_valid && !queue_crowded[header_queue] && claim_fits);
 
   always_ff @(posedge clk_core) begin
-    parse_match <= header_match;
+    parse_hit <= header_hit;
+    parse_queue <= header_queue;
     parse_sure <= header_sure;
     parse_time <= {header_data[23:16], header_data[31:24], header_data[39:32]};
     parse_length <= header_length[SECTION_LENGTH_BITS-1:0];
@@ -207,16 +208,9 @@ module local_ingress
   logic [QUEUE_BITS-1:0] lowest_queue;
   logic                  parse_accept;
 
-  always_comb begin
-    lowest_queue = '0;
-    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (parse_match[q]) begin
-        lowest_queue = QUEUE_BITS'(q);
-      end
-    end
-  end
+  assign lowest_queue = parse_queue;
 
-  assign parse_accept = (|parse_match) && parse_open && parse_length_ok;
+  assign parse_accept = parse_hit && parse_open && parse_length_ok;
 
   // Locate the end of the L + 8 input bytes
   assign parse_end = {1'b0, parse_length} + (SECTION_LENGTH_BITS + 1)'(LOCAL_HEADER_BYTES - 1);
@@ -352,34 +346,37 @@ module local_ingress
     cut_ticket <= parse_valid ? ticket_write : ticket_write - 1'b1;
   end
 
-  // Keep the claims of accepted tickets not yet granted, L + 191 bytes each, which covers the blocks
-  // of any start byte. A grant leaves the claims only once room_bytes has counted its blocks.
-  logic [15:0] claim_add;
-  logic [15:0] claim_release;
-  logic [15:0] claim_cancel;
-  logic [1:0]  grant_release;
-  logic [15:0] grant_claim [2];
+  // Keep the claims of accepted tickets not yet granted. A grant leaves the claims only once
+  // room_units has counted its blocks, two cycles after the grant, and a withdrawn ticket's claim a
+  // cycle after the withdrawal, which only delays a sure verdict. Both come back in one register.
+  logic [7:0] claim_add;
+  logic [8:0] claim_return;
+  logic       grant_release;
+  logic [7:0] grant_claim;
 
-  assign claim_add = (parse_valid && parse_accept) ? 16'(parse_length) + 16'd191 : 16'd0;
-  assign claim_release = grant_release[1] ? grant_claim[1] : 16'd0;
+  function automatic logic [7:0] claim_units(input logic [SECTION_LENGTH_BITS-1:0] length);
+    logic [SECTION_LENGTH_BITS:0] end_byte;
+    end_byte = {1'b0, length} + (SECTION_LENGTH_BITS + 1)'(254);
+    return 8'(end_byte >> 6);
+  endfunction
 
-  // Form the budget from the same terms as the claims, not from their sum, to keep one adder tree.
-  // A withdrawn ticket's claim leaves a cycle after the withdrawal, which only delays a sure verdict.
+  assign claim_add = (parse_valid && parse_accept) ? claim_units(parse_length) : 8'd0;
+
+  // Form the budget from the same terms as the claims, not from their sum, to keep one adder tree
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      grant_release <= '0;
-      claim_cancel <= '0;
+      grant_release <= 1'b0;
+      claim_return <= '0;
       pending_claim <= '0;
-      room_budget <= '0;
+      room_budget <= -11'sd3;
     end else begin
-      grant_release <= {grant_release[0], admit_grant};
-      claim_cancel <= cut_cancel ? 16'(ticket_length[cut_index]) + 16'd191 : 16'd0;
-      pending_claim <= pending_claim + claim_add - claim_release - claim_cancel;
-      room_budget <= 17'(room_bytes) - 17'(pending_claim) - 17'(claim_add) + 17'(claim_release) + 17'(claim_cancel)
-                     - 17'd191;
+      grant_release <= admit_grant;
+      claim_return <= 9'(grant_release ? grant_claim : 8'd0) +
+                      9'(cut_cancel ? claim_units(ticket_length[cut_index]) : 8'd0);
+      pending_claim <= pending_claim + 10'(claim_add) - 10'(claim_return);
+      room_budget <= 11'(room_units) - 11'(pending_claim) - 11'(claim_add) + 11'(claim_return) - 11'd3;
     end
-    grant_claim[0] <= 16'(admit_length) + 16'd191;
-    grant_claim[1] <= grant_claim[0];
+    grant_claim <= claim_units(admit_length);
   end
 
   // Hold the port while a parsed section that is not sure of its room waits for its grant

@@ -18,7 +18,7 @@ module reorder_buffer
 
   // Room for sections not yet granted
   output logic [NUM_QUEUES-1:0]          queue_crowded,
-  output logic [15:0]                    room_bytes,
+  output logic [9:0]                     room_units,
 
   // Section write
   input  logic                           write_valid,
@@ -214,14 +214,14 @@ module reorder_buffer
 
   assign cmd_take = cmd_valid && cmd_ready;
 
-  // Report the room left to the local ingress, free blocks less those granted, in bytes
+  // Report the room left to the local ingress, free blocks less those granted, in units of 64 bytes
   assign room_blocks = available - {3'd0, granted_blocks};
 
   always_ff @(posedge clk_core) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       queue_crowded[q] <= core_reset || held_count[q] > HELD_BITS'(ENTRIES_PER_QUEUE - ROOM_SECTIONS);
     end
-    room_bytes <= core_reset ? 16'd0 : {room_blocks, 7'd0} + {1'b0, room_blocks, 6'd0};
+    room_units <= core_reset ? 10'd0 : 10'({room_blocks, 1'b0}) + 10'(room_blocks);
   end
 
   // Give a dropped section's entry and untaken blocks back a cycle late, which can only delay a grant

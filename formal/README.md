@@ -39,7 +39,7 @@ global steps of half a `clk_core` cycle. These assumptions apply:
 | A local beat is held until it is taken, `tkeep` is all ones except at `tlast`, where it is contiguous from bit 0 with at least one bit set, and the payload bytes are 0 | Interface, Stream rules, and a narrowing |
 | The configuration is free but constant | a narrowing |
 | The grant is `size_valid && size_room && admit_valid` and one free term, `size_valid` follows `admit_valid` a cycle later until the grant, `admit_offset` is the sized start byte, and `size_room` is registered from the full count | `reorder_buffer` RTL; the free term stands for block fit, sizing, the waiting slot and aborts |
-| `queue_crowded` and `room_bytes` are free, registered, and crowded and empty in reset | `reorder_buffer` RTL; free values add traces |
+| `queue_crowded` and `room_units` are free, registered, and crowded and empty in reset | `reorder_buffer` RTL; free values add traces |
 | `queue_space` falls only at the edge after a push to its queue | `descriptor_store` RTL (the owned count rises only at a push) |
 | The full count rises only at the edge after a grant to its queue, at any fill level | `reorder_buffer` RTL (the held count rises only at a grant) |
 | The full count stays full while `queue_space` is low | the argument of the open item; it is not proved |
