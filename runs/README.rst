@@ -416,6 +416,72 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 56.84% at the floorplan stage, 57.31% counted as the floorplan check
        counts
      - not reported
+   * - t3
+     - ``make synth floorplan`` of the port mends with the stored stream match and claims in 64-byte units (worktree); ``t3_port_area.rst``
+     - scan insertion
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 56.59% at the floorplan stage, 57.05% counted as the floorplan check
+       counts
+     - not reported
+   * - t4
+     - ``make synth floorplan`` of t3 with pushes first and no held push (worktree); ``t3_port_area.rst``
+     - scan insertion
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 56.50% at the floorplan stage, not counted counted as the floorplan check
+       counts
+     - not reported
+   * - t5
+     - ``make synth floorplan`` of t3 with a pending push counted as stored (worktree); ``t3_port_area.rst``
+     - scan insertion
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 56.62% at the floorplan stage, 57.08% counted as the floorplan check
+       counts
+     - not reported
+   * - t6
+     - ``make synth floorplan`` of t5 with one return register for claims (worktree); ``t3_port_area.rst``
+     - scan insertion
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 56.57% at the floorplan stage, 57.03% counted as the floorplan check
+       counts
+     - not reported
+   * - t7
+     - ``make synth floorplan`` of t6 with the refill tried in the take cycle, no held push (worktree); ``t3_port_area.rst``
+     - scan insertion
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 56.55% at the floorplan stage, 57.01% counted as the floorplan check
+       counts
+     - not reported
+   * - t8
+     - ``make synth floorplan`` of t7 with one read address in the descriptor store (3564fe7); ``t3_port_area.rst``
+     - scan insertion
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 56.41% at the floorplan stage, 56.87% counted as the floorplan check
+       counts
+     - not reported
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
@@ -468,6 +534,9 @@ Records of the runs that decided something:
 * ``t1_port_mends.rst``: the five port mends and their bench runs, the size
   check on release 1.2's RTL, and the mended RTL at the floorplan and after
   the tree (t0 to t2).
+* ``t3_port_area.rst``: the port mends brought within the outline's
+  starting utilization, form by form (t3 to t8), and the refill order that
+  needs no held push.
 * ``rel4_release.rst``: release 1.2 from a clean clone at one commit to a
   final database: both repair passes, the second route finish's three
   DRT-1231 retries, the cell counts, the own checks, the whole sign-off run
