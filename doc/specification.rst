@@ -1076,7 +1076,8 @@ and the Deodar-ULS Design Review refers to them by name.
      - ``north_tx_tready`` stalls, one while the time bus moves on by more
        than 2^23 ns
    * - errors
-     - Header errors, overflow, cut frames, short and long sections
+     - Header errors, overflow, cut frames, short and long sections, and
+       eAxC IDs one bit away from a stream's
    * - symbol
      - One symbol of six streams at 273 PRBs split into many sections, full
        descriptor queues and a full reorder buffer, and a full queue whose

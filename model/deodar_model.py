@@ -595,6 +595,11 @@ def errors(queues):
     for index in range(24):
         scenario.good_south(5, 60, must_drop=index >= FRAME_RECORDS)
 
+    # Group 6: eAxC IDs one bit away from stream 0's, each rejected, so that every bit of the
+    # stream match is seen at both values
+    for bit in range(16):
+        scenario.section(0x0100 ^ (1 << bit), symbol + 40_000, 40, 6)
+
     scenario.exact = {COUNT_SOUTH_HEADER_DROP, COUNT_LOCAL_ACCEPTED, COUNT_LOCAL_REJECTED, COUNT_LOCAL_ERROR,
                       COUNT_LOCAL_SENT, COUNT_WINDOW_DROP, COUNT_SOUTH_RESET_DROP, COUNT_LOCAL_RESET_DROP}
     return scenario

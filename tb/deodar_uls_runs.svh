@@ -437,6 +437,10 @@
       fail($sformatf("errors: %0d of the 24 frames behind the long section were dropped, expected the 8 beyond 16 records",
                      tally_overflow_drop - overflow_before));
     end
+
+    $display("errors: eAxC IDs one bit away from a stream's, each rejected");
+    send_local(6);
+    drain("errors: one-bit eAxC IDs");
     check_counters(1'b1);
   endtask
 
