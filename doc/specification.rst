@@ -1077,7 +1077,7 @@ and the Deodar-ULS Design Review refers to them by name.
        than 2^23 ns
    * - errors
      - Header errors, overflow, cut frames, short and long sections, and
-       eAxC IDs one bit away from a stream's
+       every stream's eAxC ID with the IDs one bit away
    * - symbol
      - One symbol of six streams at 273 PRBs split into many sections, full
        descriptor queues and a full reorder buffer, and a full queue whose

@@ -595,10 +595,17 @@ def errors(queues):
     for index in range(24):
         scenario.good_south(5, 60, must_drop=index >= FRAME_RECORDS)
 
-    # Group 6: eAxC IDs one bit away from stream 0's, each rejected, so that every bit of the
-    # stream match is seen at both values
-    for bit in range(16):
-        scenario.section(0x0100 ^ (1 << bit), symbol + 40_000, 40, 6)
+    # Group 6: every stream valid, with IDs at least two bits apart, and for each stream one section
+    # of its own ID and one of each ID one bit away, which is rejected. Every bit of each stream's
+    # match is then seen at both values.
+    identities = [0xA5C3 ^ (queue * 0x0101) for queue in range(queues)]
+    for queue, identity in enumerate(identities):
+        scenario.stream(queue, identity, 200_000, 10_000)
+    scenario.end_block()
+    for identity in identities:
+        scenario.section(identity, symbol + 40_000, 1, 6)
+        for bit in range(16):
+            scenario.section(identity ^ (1 << bit), symbol + 40_000, 1, 6)
 
     scenario.exact = {COUNT_SOUTH_HEADER_DROP, COUNT_LOCAL_ACCEPTED, COUNT_LOCAL_REJECTED, COUNT_LOCAL_ERROR,
                       COUNT_LOCAL_SENT, COUNT_WINDOW_DROP, COUNT_SOUTH_RESET_DROP, COUNT_LOCAL_RESET_DROP}

@@ -438,9 +438,10 @@
                      tally_overflow_drop - overflow_before));
     end
 
-    $display("errors: eAxC IDs one bit away from a stream's, each rejected");
+    $display("errors: every stream valid, each with its own ID and the IDs one bit away");
+    ring_block(1);
     send_local(6);
-    drain("errors: one-bit eAxC IDs");
+    drain("errors: stream match");
     check_counters(1'b1);
   endtask
 
