@@ -98,6 +98,34 @@ with no held push. port_refill passes on t7 and t8.
 t8 is 3564fe7, the RTL of the release run rel7. Its synthesized area is
 34,900.9 um2 with the macros (release 1.2: 34,846.6).
 
+Mutants and the stream match
+============================
+
+The mutant run of t8 (3564fe7, ``signoff run --only mutants`` in a CI
+dry run) caught 27 of 30: beside the two space-gate survivors of release
+1.2, ``local_tdata[6]`` held at 0 in the beat buffer's match against stream
+6 survived, since no run had stream 6 valid and no eAxC ID of the bench had
+bit 14 set. The errors run now (457441e) makes every stream valid with an ID
+at least two bits from the others' (``0xA5C3`` XOR 0x0101 times the queue
+number) and sends, for each stream, one section of its ID and sixteen one
+bit away, which are rejected. It fails on a copy with that bit held at 0 in
+stream 6's compare alone:
+
+.. code-block:: text
+
+   BENCH ERROR 12065.0 ns errors: north local frame (PC_ID a3c5, SEQ_ID 1) matches no waiting section: no candidate
+   BENCH ERROR 12946.0 ns errors: counter 5 reads 20, the bench counted 19
+
+and passes on the RTL at 8 and 24 queues. ``signoff run --only
+lock,design,bench,coverage,mutants`` on 457441e: bench 17 of 17, lines
+99.76% and branches 99.60%, mutants 28 of 30 (the two space-gate
+survivors) and 20 of 20 in control logic.
+
+Since acceptance and the room verdict now read the same stored match, a
+``STREAM_EAXC`` write while a header waits in the beat buffer no longer
+judges the section on one match and accepts it on another (a weakness
+listed in ``t1_port_mends.rst``).
+
 Open
 ====
 
