@@ -537,6 +537,8 @@ Records of the runs that decided something:
 * ``t3_port_area.rst``: the port mends brought within the outline's
   starting utilization, form by form (t3 to t8), and the refill order that
   needs no held push.
+* ``rel7_release.rst``: release 1.3 from a clean clone of 3564fe7, up to
+  the second repair pass; not run to the end.
 * ``rel4_release.rst``: release 1.2 from a clean clone at one commit to a
   final database: both repair passes, the second route finish's three
   DRT-1231 retries, the cell counts, the own checks, the whole sign-off run

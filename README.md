@@ -10,7 +10,8 @@ SRAM macros and five clocks (`clk_in`, the gated `clk_half` and `clk_qtr`,
 
 ![Final layout, run rel4](runs/routed.png)
 
-The final database of run rel4, the release run of 1.2, drawn by `make
+The final database of run rel4, the release run of 1.2 (release 1.3's
+layout has not been run to the end), drawn by `make
 runs/routed.png` with the cells and macros shown and the wires and fill
 hidden: two macro rows on the north and south edges, the MAC gearboxes in
 the west zone and the local ingress at the east end. The route finish left
@@ -20,36 +21,77 @@ no router violation.
 
 **The block is not signed off (SIGNOFF OPEN).** The locked limits set the
 planned size at 50,000 cells, and the sign-off's size check allows 1.5 times
-that in synthesized cells, buffers and ties aside. Main's RTL, which is
-release 1.2's, counts 80,819 there against 75,000 (89,696 with buffers and
-ties; run t0, `runs/t1_port_mends.rst`). `NUM_QUEUES` 8 is the smallest
+that in synthesized cells, buffers and ties aside. The RTL counts
+80,819 on release 1.2's RTL (run t0, `runs/t1_port_mends.rst`; 89,696 with buffers and ties), and release 1.3's RTL synthesizes to about the same (34,900.9 um2 against 34,846.6 with the macros, run t8) there against 75,000. `NUM_QUEUES` 8 is the smallest
 accepted count and the design is neither padded nor cut, so the miss
-stands in `signoff/pending` as `deodar_uls:size`. Release 1.2's whole
-sign-off runs (rel4, rel6) read SIGNOFF PASS against the limits locked at
-the time (`cells = 100,000`, a bar of 150,000); no whole run has read the
-present limits.
+stands in `signoff/pending` as `deodar_uls:size`. Release 1.2's whole sign-off runs (rel4, rel6) read SIGNOFF PASS against
+the limits locked at the time (`cells = 100,000`, a bar of 150,000). No
+whole sign-off run has yet read the present limits or release 1.3's
+layout: its release run, rel7, had not finished when these figures were
+written (Release 1.3).
 
-Five defects at the ports of release 1.2 are mended in
-`eco/port_mends.patch`, each with a bench run that fails on release 1.2's
-RTL and passes on the mended one (`runs/t1_port_mends.rst`):
+## Release 1.3
 
-| defect | bench run | state on main's RTL |
+Release 1.3 mends five defects at the ports of release 1.2. Each is mended
+at its cause, and each has a bench run that fails on release 1.2's RTL and
+passes on release 1.3's (`runs/t1_port_mends.rst`), at 8 and 24 queues:
+
+| defect | mend | bench run |
 |---|---|---|
-| an urgent head overtaken by cut-through frames while the command FIFO is short of room | port_pick | open |
-| `local_tready` throttled for sections that have room and a descriptor | port_room | open |
-| an idle north cycle when the refill of the queue being sent lands late | port_refill | open |
-| a section waiting for admission not dropped by `rst_half_n` | port_half_reset | open |
-| the north back end one `clk_qtr` edge late on a core reset in `qtr_phase` 3 | port_reset | open |
+| an urgent head overtaken by cut-through frames while the command FIFO is short of room | the pick keeps cut-through frames behind an urgent winner that the tree shows, also while the winner waits for command room | port_pick |
+| `local_tready` throttled for sections that have room and a descriptor | room is judged per section at its header: its queue's count and its claim against the free blocks less the claims ahead; only a section that is not sure of its room, and those behind it, are held to two beats | port_room |
+| an idle north cycle when the refill of the queue being sent lands late | the taken queue's refill has a path of its own, tried in the take cycle and waiting only for pushes; the reorder read engine's link request goes ahead of the free list's successor fetch | port_refill |
+| a section waiting for admission not dropped by `rst_half_n` | a half reset withdraws the waiting ticket and counts it in `COUNT_LOCAL_RESET_DROP` | port_half_reset |
+| the north back end one `clk_qtr` edge late on a core reset in `qtr_phase` 3 | the north back end's copy of the core reset loads the synchronizer's next state, and still never changes at a `clk_qtr` edge | port_reset |
 
-`make eco-bench`, a CI step, applies the patch to a copy of the sources and
-runs the sign-off bench there (design 14 of 14, bench 17 of 17, with
-ring_reset for a mutant that the mends add). The mends are not on main's
-RTL yet, because the mended RTL does not fit the fixed outline: the
-floorplan check reads a starting utilization of 57.08% against 56% within
-a point (run t1), and 57.31% with the last change of the patch (t2). After
-the tree, two new paths of the local port miss setup at SS (into
-`hold_half` by 107.7 ps, into the room budget by 42.9 ps, t1). The layout of
-the mends, and the whole `make signoff` on them, have not been run.
+The mends fit the fixed outline: the floorplan check counts a starting
+utilization of 56.87% (release 1.2: 56.78%; the first form of the mends,
+57.31%). Each beat's eAxC ID is matched against the stream table as it is
+stored, claims and room count 64-byte units, and the descriptor store holds
+no push; `runs/t3_port_area.rst` gives the forms t3 to t8 and what each
+counted. The Deodar-ULS Specification (Scheduling, the local path) and
+Interface (the corner cases) describe the design as it now is.
+
+The RTL checks pass on release 1.3. In a clean clone of 61e69c6 (the RTL
+of 3564fe7 with the better bench of 457441e), CI passed all 15 steps in
+16 min 22 s on five cores: the sign-off bench (17 of 17), coverage (lines
+99.76%, branches 99.60%), the mutants (28 of 30, the two space-gate
+survivors of release 1.2; 20 of 20 in control logic), the divider
+simulation and four-state reset check on the RTL, the one-queue windows at
+8 and 24 queues, the four-state check on the synthesized netlist, the
+floorplan and scan check (56.87%), `signoff run --early` and the SLVT
+share on the placed database. `make mutant-proof` passes on the mended
+`local_ingress` (2 of 2 survivors differ at the grant and at the ports).
+On 3564fe7 itself the mutant run caught 27 of 30: the match of a stream
+that no run had valid survived with one bit held at 0, and the errors run
+now checks every stream's match (`runs/t3_port_area.rst`).
+
+**Release 1.3 is not laid out to the end yet.** Its release run, rel7, is
+`make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` in a fresh clone of
+3564fe7 beside the checkout, with an empty build folder, on 10 threads
+pinned to cores 0 to 9, from 02:30 (UTC) on 2026-12-30. By 07:32 its first route finish had ended with no router violation (11,849, 3,185, 27, 4, 4, then 0 violations), and the second pass of repair rounds read, on the sign-off extraction of that route finish, setup +6.4 ps at SS (+12.6 ps estimated after the round), hold +4.9 ps (func) and +3.6 ps (shift) at FF before its hold rounds; its route finish was running. The stop of the session ends the run; the clone keeps its finished stages, so the same `make signoff` in the same clone resumes at the stage that did not end.
+Until rel7 or a later run ends with SIGNOFF PASS on every item but size,
+release 1.2 (rel4 at 7e4cf79) stays the last layout that was run to the
+end, and its figures below are not release 1.3's.
+
+rel7's figures so far (the flow's own reports, not the sign-off's):
+
+| stage | figure | release 1.2 (rel4) |
+|---|---|---|
+| synthesis | 34,900.9 um2 with the macros | 34,846.6 um2 (t0) |
+| floorplan check | start utilization 56.87% | 56.78% |
+| placement | 94,612 cells, 14,819 flops, 10,282 taps | |
+| tree stage, setup repair | -15.5 ps at SS at one endpoint after repair (`u_register_file.event_count[191]`) | |
+| hold repair before routing, func | 1,427 cells; -62.1 ps at FF before, +2.6 ps after | 1,475 cells; -55.7, +2.5 |
+| hold repair before routing, shift | 1,306 cells; -35.7 ps at FF before, +4.8 ps after | 270 cells; -48.6, +5.0 |
+| west zone density before routing | 66.2% | 66.5% |
+| global route | no overflow (20.5% usage); setup -9.3 ps at SS on estimated wires after repair (`event_count[191]`) | no overflow (20.4%); -8.0 ps (`event_count[159]`) |
+| detailed route, iterations 0 and 1 | 5,175 s at 10 threads, 39.9 GB | 1,980 s, 40.1 GB |
+| setup round on the sign-off extraction of `5_2_route` | -27.5 ps before (12 endpoints, the worst `u_egress_framer.slot[316]`), +5.8 ps estimated after | -12.5 ps, +6.8 ps |
+| hold round at FF, func | -9.6 ps before, +12.0 ps estimated after (386 cells changed) | -9.8 ps |
+| hold round at FF, shift | -6.3 ps before, +12.0 ps estimated after | -19.5 ps |
+| route finish | 0 violations (11,849, 3,185, 27, 4, 4, 0) | 0 violations |
+| second pass, before its rounds | setup +6.4 ps at SS; hold +4.9 ps (func), +3.6 ps (shift) at FF | -2.1 ps; +3.2, +0.3 ps |
 
 ## Release 1.2
 
@@ -149,7 +191,7 @@ What stays open on release 1.2:
 | item | figure (rel4) | cause |
 |---|---|---|
 | size check | 80,819 synthesized cells, buffers and ties aside, against 75,000 (run t0) | the smallest accepted queue count; see Size (`signoff/pending`, `deodar_uls:size`) |
-| five defects at the ports | mended in `eco/port_mends.patch`, not on main's RTL | the mended RTL is over the outline's starting utilization and misses setup on two local port paths (Sign-off status) |
+| five defects at the ports | mended in release 1.3 (3564fe7) | see Release 1.3 |
 | placed instances | 100,425 in the final database (about 50,000 in the requirements) | the smallest accepted queue count gives about 89,700 synthesized cells; see Size (`signoff/pending`) |
 | two surviving mutants | 28 of 30 caught (the bar is 26) | as on release 1.1 (Status) |
 | worst setup and hold slack below rel3's | +1.2 ps setup, +2.4 ps hold at FF | new worst paths (the section aligner into the egress slots, and a bypass macro address input whose view is typical only); release 1.1's worst paths improved. The rounds at 7540cb2 read +3.1 ps setup and +9.3 ps hold on rel6's routed database (above), so hold is past rel3's and setup is not: the route finish takes about 9 ps back from the setup round's estimate on the path into `slot[259]`, whose last net runs 82 um (`runs/eco_trials.rst`). rel6 reads SIGNOFF PASS with these figures; its full record is not yet in `runs/` |
@@ -283,13 +325,15 @@ hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 ## Status
 
 The block is not signed off: against the present limits the size check
-fails (Sign-off status). Run rel4, the release run of 1.2, read SIGNOFF
-PASS against the limits of its time, and every own check passed; so did
-run rel3 for release 1.1. The open items are in the table of the Release
-1.2 section: the size check and the placed instance count, the five port
-defects whose mends are not yet laid out, the two surviving mutants, the
-worst setup and hold slack below rel3's, and the route finish stops. The
-one-beat throughput, open on release 1.1, is closed on release 1.2.
+fails (Sign-off status). Release 1.3 (3564fe7) mends five defects at the
+ports; its RTL checks pass, and its release run rel7 had not finished when
+these figures were written (Release 1.3). Run rel4, the release run of
+1.2, read SIGNOFF PASS against the limits of its time, and every own check
+passed; so did run rel3 for release 1.1. The open items are: release 1.3's
+layout and whole sign-off run, the size check and the placed instance
+count, the two surviving mutants, the worst setup and hold slack below
+rel3's on release 1.2, and the route finish stops. The one-beat
+throughput, open on release 1.1, is closed on release 1.2.
 
 Closed since rel1, each at its cause:
 - Clock insertion and skew. The tree cells are SLVT (84c042a), and the
@@ -399,8 +443,9 @@ row of `signoff/pending`, and the bench run one_beat at 68.97%); the review
 rows R16 to R19 give the revision's findings and what covers each. The
 outline did not change. The mends of five defects at the ports, each found
 by a bench run that fails on release 1.2, are an RTL change after freeze
-held in `eco/port_mends.patch`; `make eco-bench` applies it to a copy
-(Sign-off status). The outline is fixed in
+for release 1.3 (3564fe7), in the fixed outline (Release 1.3). Their first
+form, `eco/port_mends.patch`, applies to 35cf0f1 and is kept for the
+record only; no make target or CI step reads it. The outline is fixed in
 `flow/floorplan.tcl`: a core of 254.178 um by 254.340 um (aspect 1.001)
 inside a die of 258.498 um by 258.660 um, from 12,300 um2 of cells (flops
 counted at their scan size) and 23,876 um2 of macros at 56% utilization
@@ -411,9 +456,7 @@ most 66,864 um2.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the document
 and vector checks, the route finish retry test, `signoff run --only lock,design,bench`,
-the same bench on a copy with `eco/port_mends.patch` applied (`make
-eco-bench`; the copy is no repository, so its lock check reads not
-applicable), coverage, the mutants, the divider simulation and the four-state reset check on the RTL
+coverage, the mutants, the divider simulation and the four-state reset check on the RTL
 beside the flow through placement (not timing driven) and the four-state
 reset check on the synthesized netlist, then the floorplan and scan check,
 `signoff run --early` and the SLVT share on the placed database, within 10
@@ -422,10 +465,8 @@ when it passes or fails, and the run ends with a table of the steps, the
 log of each failed step and a non-zero exit if any step failed or was not
 run. `make bench-queues` (the one-queue one-beat windows at 8 and 24
 queues, each on its own build) runs after the RTL checks. A clean clone of
-f220849 passed all 16 steps in 13 min 43 s on ten cores, beside coverage
-and the mutants on the patched copy.
-`make eco-coverage` and `make eco-mutants` run coverage and the mutants on
-the patched copy, outside CI.
+3564fe7 passed all 15 steps in 17 min 51 s on five cores (10 to 14), beside
+the release run rel7 on cores 0 to 9.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, with the
 hand-off views in `build/flow/handoff` (`make handoff`: GDS, routed netlist,
