@@ -1,80 +1,109 @@
 // Section command FIFO
 
 module command_fifo #(
-  parameter int WIDTH = 19,
+  parameter int QUEUE_BITS = 3,
+  parameter int LENGTH_BITS = 13,
   parameter int DEPTH = 4
 ) (
-  input  logic             clk,
-  input  logic             reset,
+  input  logic                   clk,
+  input  logic                   reset,
 
-  // Up to two commands a cycle, first_data ahead of second_data.
-  // first_valid may arrive late in the cycle, second_valid may not.
-  input  logic             first_valid,
-  input  logic [WIDTH-1:0] first_data,
-  input  logic             second_valid,
-  input  logic [WIDTH-1:0] second_data,
-  output logic             room,
+  // One command a cycle, a take or a discard
+  input  logic                   push_valid,
+  input  logic [QUEUE_BITS-1:0]  push_queue,
+  input  logic [LENGTH_BITS-1:0] push_length,
+  input  logic                   push_discard,
+  output logic                   take_room,
+  output logic                   discard_room,
 
-  output logic             out_valid,
-  output logic [WIDTH-1:0] out_data,
-  input  logic             out_ready
+  output logic                   out_valid,
+  output logic [QUEUE_BITS-1:0]  out_queue,
+  output logic [LENGTH_BITS-1:0] out_length,
+  output logic                   out_discard,
+  input  logic                   out_ready
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [INDEX_BITS-1:0]       write_index;
-  logic [INDEX_BITS-1:0]       read_index;
-  logic [COUNT_BITS-1:0]       count;
-  logic                        read;
+  // Entries in age order, entry 0 the oldest
+  logic [DEPTH-1:0][QUEUE_BITS-1:0]  entry_queue;
+  logic [DEPTH-1:0][LENGTH_BITS-1:0] entry_length;
+  logic [DEPTH-1:0]                  entry_discard;
+  logic [COUNT_BITS-1:0]             count;
 
-  assign out_valid = count != '0;
-  assign out_data = entry[read_index];
-  assign read = out_valid && out_ready;
+  // Find the oldest take. It leaves ahead of older discards unless one of them is for its own
+  // queue, because a discard frees blocks that the read engine walks in queue order.
+  logic [DEPTH-1:0]                  is_take;
+  logic [DEPTH-1:0]                  take_first;
+  logic [DEPTH-1:0]                  take_blocked;
+  logic [INDEX_BITS-1:0]             out_index;
+  logic                              read;
 
-  // Write every free slot of the two, so that only a data select waits for first_valid. A take
-  // is written without room, because its pick reserved a place for it and one drop.
-  (* keep *) logic [WIDTH-1:0] head_data;
-
-  assign head_data = first_valid ? first_data : second_data;
-
-  always_ff @(posedge clk) begin
-    if (count != COUNT_BITS'(DEPTH)) begin
-      entry[write_index] <= head_data;
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      is_take[i] = COUNT_BITS'(i) < count && !entry_discard[i];
     end
-    if (count < COUNT_BITS'(DEPTH - 1)) begin
-      entry[write_index + 1'b1] <= second_data;
+    take_first = '0;
+    take_blocked = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (is_take[i]) begin
+        take_first = '0;
+        take_first[i] = 1'b1;
+      end
+    end
+    for (int i = 1; i < DEPTH; i++) begin
+      for (int j = 0; j < i; j++) begin
+        if (entry_discard[j] && entry_queue[j] == entry_queue[i]) begin
+          take_blocked[i] = 1'b1;
+        end
+      end
+    end
+    out_index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (take_first[i] && !take_blocked[i]) begin
+        out_index = INDEX_BITS'(i);
+      end
     end
   end
 
-  // Work out both outcomes of first_valid. The keep attributes hold it out of these cones,
-  // so that it and the late reset meet only the last two gates.
-  (* keep *) logic [INDEX_BITS-1:0] write_base;
-  (* keep *) logic [INDEX_BITS-1:0] write_first;
-  (* keep *) logic [COUNT_BITS-1:0] count_base;
-  (* keep *) logic [COUNT_BITS-1:0] count_first;
-  (* keep *) logic                  room_base;
-  (* keep *) logic                  room_first;
+  assign out_valid = count != '0;
+  assign out_queue = entry_queue[out_index];
+  assign out_length = entry_length[out_index];
+  assign out_discard = entry_discard[out_index];
+  assign read = out_valid && out_ready;
 
-  assign write_base = write_index + INDEX_BITS'(second_valid);
-  assign write_first = write_base + 1'b1;
-  assign count_base = count + COUNT_BITS'(second_valid) - COUNT_BITS'(read);
-  assign count_first = count_base + 1'b1;
-  assign room_base = count_base <= COUNT_BITS'(DEPTH - 2);
-  assign room_first = count_first <= COUNT_BITS'(DEPTH - 2);
+  // Close the gap of the entry read, then write behind the rest
+  logic [COUNT_BITS-1:0] count_kept;
+  logic [COUNT_BITS-1:0] count_next;
+
+  assign count_kept = count - COUNT_BITS'(read);
+  assign count_next = count_kept + COUNT_BITS'(push_valid);
 
   always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push_valid && COUNT_BITS'(i) == count_kept) begin
+        entry_queue[i] <= push_queue;
+        entry_length[i] <= push_length;
+        entry_discard[i] <= push_discard;
+      end else if (read && i >= int'(out_index) && i < DEPTH - 1) begin
+        entry_queue[i] <= entry_queue[i+1];
+        entry_length[i] <= entry_length[i+1];
+        entry_discard[i] <= entry_discard[i+1];
+      end
+    end
+  end
+
+  // Keep the last place for a take, so that discards never hold one up
+  always_ff @(posedge clk) begin
     if (reset) begin
-      write_index <= '0;
-      read_index <= '0;
       count <= '0;
-      room <= 1'b1;
+      take_room <= 1'b1;
+      discard_room <= 1'b1;
     end else begin
-      write_index <= first_valid ? write_first : write_base;
-      read_index <= read_index + INDEX_BITS'(read);
-      count <= first_valid ? count_first : count_base;
-      room <= first_valid ? room_first : room_base;
+      count <= count_next;
+      take_room <= count_next <= COUNT_BITS'(DEPTH - 1);
+      discard_room <= count_next <= COUNT_BITS'(DEPTH - 2);
     end
   end
 

@@ -15,7 +15,6 @@ module deadline_scheduler
   // Time bus
   input  logic [63:0]                            time_ptp,
   input  logic                                   time_valid,
-  output logic [TIME_BITS-1:0]                   time_now,
 
   // Configuration
   input  logic [NUM_QUEUES-1:0][TIME_BITS-1:0]   stream_margin,
@@ -31,7 +30,6 @@ module deadline_scheduler
   // Pick interface to egress_framer
   output logic                                   head_valid,
   output logic                                   head_urgent,
-  output logic [TIME_BITS-1:0]                   head_urgency,
   output logic [QUEUE_BITS-1:0]                  head_queue,
   output logic [SECTION_LENGTH_BITS-1:0]         head_length,
   output logic                                   head_error,
@@ -51,8 +49,6 @@ module deadline_scheduler
   output logic                                   window_drop
 );
 
-  localparam int COMMAND_BITS = QUEUE_BITS + SECTION_LENGTH_BITS + 1;
-
   // Capture the time bus. It is cleared only by the core reset, which starts time_now
   // from 0 again, and it holds its value while the clk_qtr domain is in reset.
   logic [TIME_BITS-1:0] time_captured;
@@ -65,16 +61,8 @@ module deadline_scheduler
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      time_now <= '0;
-    end else begin
-      time_now <= time_captured;
-    end
-  end
-
-  // Copy the time for each group of four queue heads, so that time_now feeds only the egress.
-  // The keep attribute stops synthesis from merging the copies.
+  // Copy the time for each group of four queue heads. The keep attribute stops synthesis
+  // from merging the copies.
   localparam int TIME_GROUP = 4;
   localparam int TIME_COPIES = (NUM_QUEUES + TIME_GROUP - 1) / TIME_GROUP;
 
@@ -130,7 +118,6 @@ module deadline_scheduler
   logic [NUM_QUEUES-1:0]                          expired;
   logic [NUM_QUEUES-1:0]                          not_urgent;
   logic [NUM_QUEUES-1:0][TIME_BITS-1:0]           remaining;
-  logic [NUM_QUEUES-1:0][TIME_BITS-1:0]           urgency;
   logic [NUM_QUEUES-1:0][SECTION_LENGTH_BITS-1:0] length;
   logic [NUM_QUEUES-1:0]                          error;
 
@@ -150,7 +137,6 @@ module deadline_scheduler
       .expired       (expired[q]),
       .not_urgent    (not_urgent[q]),
       .remaining     (remaining[q]),
-      .urgency       (urgency[q]),
       .length        (length[q]),
       .error         (error[q])
     );
@@ -158,7 +144,8 @@ module deadline_scheduler
 
   // Ranking
   logic                                           winner_valid;
-  logic                                           command_room;
+  logic                                           take_room;
+  logic                                           discard_room;
 
   urgency_ranking_tree #(
     .NUM_QUEUES (NUM_QUEUES)
@@ -168,21 +155,19 @@ module deadline_scheduler
     .rank_valid     (rank_valid),
     .not_urgent     (not_urgent),
     .remaining      (remaining),
-    .urgency        (urgency),
     .length         (length),
     .error          (error),
     .winner_valid   (winner_valid),
     .winner_urgent  (head_urgent),
-    .winner_urgency (head_urgency),
     .winner_queue   (head_queue),
     .winner_length  (head_length),
     .winner_error   (head_error)
   );
 
-  // Show a head only while its take and a drop command both fit. The egress picks only in
-  // the cycle three after a take, when the winner is ranked from the next head's key, so the
-  // old head that the tree still holds in between is never picked.
-  assign head_valid = winner_valid && command_room;
+  // Show a head only while its take fits. The egress picks only in the cycle three after a
+  // take, when the winner is ranked from the next head's key, so the old head that the tree
+  // still holds in between is never picked.
+  assign head_valid = winner_valid && take_room;
 
   // Pick one expired head a cycle
   logic                                           drop_pending;
@@ -199,7 +184,7 @@ module deadline_scheduler
   // never shows it at the next pick, and a take and a drop never meet. Drop no candidate whose
   // queue popped at the last edge, it was found on the old head.
   assign drop_live = drop_pending && !(|(drop_candidate & popped));
-  assign drop_now = drop_live && command_room && !qtr_phase[1];
+  assign drop_now = drop_live && discard_room && !qtr_phase[1];
   assign drop_select = drop_now ? drop_candidate : '0;
 
   // Search past the present candidate, so that the drop decision stays out of the search.
@@ -244,30 +229,26 @@ module deadline_scheduler
     end
   end
 
-  // Commands leave in pop order, a take ahead of a drop in the same cycle
-  logic [COMMAND_BITS-1:0]                        take_command;
-  logic [COMMAND_BITS-1:0]                        drop_command;
-  logic [COMMAND_BITS-1:0]                        command_out;
-
-  assign take_command = {take_queue, take_length, 1'b0};
-  assign drop_command = {drop_queue, drop_length, 1'b1};
+  // Queue the commands, takes ahead of discards of other queues
 
   command_fifo #(
-    .WIDTH (COMMAND_BITS),
-    .DEPTH (4)
+    .QUEUE_BITS  (QUEUE_BITS),
+    .LENGTH_BITS (SECTION_LENGTH_BITS),
+    .DEPTH       (4)
   ) u_command_fifo (
     .clk          (clk_core),
     .reset        (core_reset),
-    .first_valid  (head_take),
-    .first_data   (take_command),
-    .second_valid (drop_now),
-    .second_data  (drop_command),
-    .room         (command_room),
+    .push_valid   (head_take || drop_now),
+    .push_queue   (head_take ? take_queue : drop_queue),
+    .push_length  (head_take ? take_length : drop_length),
+    .push_discard (!head_take),
+    .take_room    (take_room),
+    .discard_room (discard_room),
     .out_valid    (cmd_valid),
-    .out_data     (command_out),
+    .out_queue    (cmd_queue),
+    .out_length   (cmd_length),
+    .out_discard  (cmd_discard),
     .out_ready    (cmd_ready)
   );
-
-  assign {cmd_queue, cmd_length, cmd_discard} = command_out;
 
 endmodule

@@ -93,7 +93,6 @@ module deodar_uls #(
   // Scheduler pick
   logic head_valid;
   logic head_urgent;
-  logic [TIME_BITS-1:0] head_urgency;
   logic [QUEUE_BITS-1:0] head_queue;
   logic [SECTION_LENGTH_BITS-1:0] head_length;
   logic head_error;
@@ -101,7 +100,6 @@ module deodar_uls #(
   logic [QUEUE_BITS-1:0] take_queue;
   logic [NUM_QUEUES-1:0] take_select;
   logic [SECTION_LENGTH_BITS-1:0] take_length;
-  logic [TIME_BITS-1:0] time_now;
 
   // Reorder read stream
   logic rob_word_valid;
@@ -329,7 +327,6 @@ module deodar_uls #(
     .qtr_phase          (qtr_phase),
     .time_ptp           (time_ptp),
     .time_valid         (time_valid),
-    .time_now           (time_now),
     .stream_margin      (stream_margin),
     .desc_push_valid    (desc_push_valid),
     .desc_push_queue    (desc_push_queue),
@@ -339,7 +336,6 @@ module deodar_uls #(
     .queue_space        (queue_space),
     .head_valid         (head_valid),
     .head_urgent        (head_urgent),
-    .head_urgency       (head_urgency),
     .head_queue         (head_queue),
     .head_length        (head_length),
     .head_error         (head_error),
@@ -437,7 +433,6 @@ module deodar_uls #(
     .qtr_reset               (qtr_reset),
     .head_valid              (head_valid),
     .head_urgent             (head_urgent),
-    .head_urgency            (head_urgency),
     .head_queue              (head_queue),
     .head_length             (head_length),
     .head_error              (head_error),
@@ -445,7 +440,6 @@ module deodar_uls #(
     .take_queue              (take_queue),
     .take_select             (take_select),
     .take_length             (take_length),
-    .time_now                (time_now),
     .rob_word_valid          (rob_word_valid),
     .rob_word_data           (rob_word_data),
     .rob_word_first          (rob_word_first),

@@ -15,7 +15,6 @@ module egress_framer
 
   input  logic                                 head_valid,
   input  logic                                 head_urgent,
-  input  logic [TIME_BITS-1:0]                 head_urgency,
   input  logic [QUEUE_BITS-1:0]                head_queue,
   input  logic [SECTION_LENGTH_BITS-1:0]       head_length,
   input  logic                                 head_error,
@@ -23,7 +22,6 @@ module egress_framer
   output logic [QUEUE_BITS-1:0]                take_queue,
   output logic [NUM_QUEUES-1:0]                take_select,
   output logic [SECTION_LENGTH_BITS-1:0]       take_length,
-  input  logic [TIME_BITS-1:0]                 time_now,
 
   input  logic                                 rob_word_valid,
   input  logic [WORD_BITS-1:0]                 rob_word_data,
@@ -94,8 +92,6 @@ module egress_framer
   logic [3:0] beats_ahead;
   logic pick_enable;
   logic head_shown;
-  logic [TIME_BITS-1:0] elapsed;
-  logic urgent;
   logic bypass_ready;
   logic pick_local;
   logic pick_bypass;
@@ -110,6 +106,7 @@ module egress_framer
   logic [7:0] picked_sequence;
   logic take_local;
   logic take_bypass;
+  logic bypass_hold;
   logic [7:0] bypass_pending;
   logic [8:0] bypass_next_start;
   logic [NUM_QUEUES-1:0][7:0] sequence_table;
@@ -230,12 +227,12 @@ module egress_framer
   // Pick the next frame early enough to hide the reorder buffer latency, once per clk_qtr
   // cycle in qtr phase 2. The take then lands in phase 3, clear of the issue in phase 1, and
   // the next head of a taken queue reaches the tree output exactly at the next pick.
+  // Judge urgency from the head's key alone, which saw the same time as its window close, so
+  // that a step of the time never shows a head as urgent before the tree has unranked it.
   assign pick_enable = (beats_ahead <= 4'd2) & phase[2] & ~flush & ~draining & ~core_reset;
-  assign elapsed = time_now - head_urgency;
-  assign urgent = head_urgent | ~elapsed[TIME_BITS-1];
   assign bypass_ready = bypass_pending != 8'd0;
-  assign pick_local = pick_enable & head_valid & (urgent | ~bypass_ready);
-  assign pick_bypass = pick_enable & bypass_ready & ~(head_shown & urgent);
+  assign pick_local = pick_enable & head_valid & (head_urgent | ~bypass_ready);
+  assign pick_bypass = pick_enable & bypass_ready & ~(head_shown & head_urgent);
 
   assign take_end_byte = 14'(head_length) + 14'd21;
   assign take_beats = 8'(take_end_byte >> 6) + 8'd1;
@@ -275,8 +272,19 @@ module egress_framer
   assign take_local = head_take;
   assign take_bypass = bypass_picked;
 
+  // Hold a cut-through frame taken into an empty queue for one issue phase. A local section
+  // needs one clk_qtr cycle more from pick to port, and the hold evens the two out, so that
+  // a section picked right behind the frame follows it with no idle cycle.
+  always_ff @(posedge clk_core) begin
+    if (core_reset || flush || phase[1]) begin
+      bypass_hold <= 1'b0;
+    end else if (take_bypass && push_index == 2'd0) begin
+      bypass_hold <= 1'b1;
+    end
+  end
+
   // Issue from entry 0 once its row is readable
-  assign issue_now = phase[1] & entry_valid[0] & ~issue_valid & ~lead_full & ~flush
+  assign issue_now = phase[1] & entry_valid[0] & ~issue_valid & ~lead_full & ~flush & ~bypass_hold
                    & (entry_local[0] | (entry_row[0] != bypass_readable_pointer));
   assign issue_last_now = entry_known[0] & (entry_remaining[0] == 8'd1);
 

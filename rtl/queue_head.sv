@@ -25,7 +25,6 @@ module queue_head
   output logic [TIME_BITS-1:0]           remaining,
 
   // Current head
-  output logic [TIME_BITS-1:0]           urgency,
   output logic [SECTION_LENGTH_BITS-1:0] length,
   output logic                           error
 );
@@ -42,6 +41,7 @@ module queue_head
   logic                                      urgency_slot;
   logic                                      fill_slot;
   logic                                      pop;
+  logic [TIME_BITS-1:0]                      urgency;
 
   logic                                      head_valid;
   logic [TIME_BITS-1:0]                      head_deadline;

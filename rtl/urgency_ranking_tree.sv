@@ -13,14 +13,12 @@ module urgency_ranking_tree
   input  logic [NUM_QUEUES-1:0]                           rank_valid,
   input  logic [NUM_QUEUES-1:0]                           not_urgent,
   input  logic [NUM_QUEUES-1:0][TIME_BITS-1:0]            remaining,
-  input  logic [NUM_QUEUES-1:0][TIME_BITS-1:0]            urgency,
   input  logic [NUM_QUEUES-1:0][SECTION_LENGTH_BITS-1:0]  length,
   input  logic [NUM_QUEUES-1:0]                           error,
 
   // Ranked winner
   output logic                                            winner_valid,
   output logic                                            winner_urgent,
-  output logic [TIME_BITS-1:0]                            winner_urgency,
   output logic [QUEUE_BITS-1:0]                           winner_queue,
   output logic [SECTION_LENGTH_BITS-1:0]                  winner_length,
   output logic                                            winner_error
@@ -51,7 +49,6 @@ module urgency_ranking_tree
 
   // First level registers
   logic [GROUPS-1:0][KEY_BITS-1:0]            group_key;
-  logic [GROUPS-1:0][TIME_BITS-1:0]           group_urgency;
   logic [GROUPS-1:0][SECTION_LENGTH_BITS-1:0] group_length;
   logic [GROUPS-1:0]                          group_error;
   logic [GROUPS-1:0][QUEUE_BITS-1:0]          group_queue;
@@ -61,7 +58,6 @@ module urgency_ranking_tree
     logic [GROUP_SIZE-1:0][KEY_BITS-1:0] member_key;
     logic [GROUP_SIZE-1:0]               member_win;
     logic [KEY_BITS-1:0]                 best_key;
-    logic [TIME_BITS-1:0]                best_urgency;
     logic [SECTION_LENGTH_BITS-1:0]      best_length;
     logic                                best_error;
     logic [QUEUE_BITS-1:0]               best_queue;
@@ -86,14 +82,12 @@ module urgency_ranking_tree
     // Select the winner with a one-hot AND-OR
     always_comb begin
       best_key = '0;
-      best_urgency = '0;
       best_length = '0;
       best_error = 1'b0;
       best_queue = '0;
       for (int m = 0; m < GROUP_SIZE; m++) begin
         if (g * GROUP_SIZE + m < NUM_QUEUES) begin
           best_key = best_key | ({KEY_BITS{member_win[m]}} & member_key[m]);
-          best_urgency = best_urgency | ({TIME_BITS{member_win[m]}} & urgency[g * GROUP_SIZE + m]);
           best_length = best_length | ({SECTION_LENGTH_BITS{member_win[m]}} & length[g * GROUP_SIZE + m]);
           best_error = best_error | (member_win[m] & error[g * GROUP_SIZE + m]);
           best_queue = best_queue | ({QUEUE_BITS{member_win[m]}} & QUEUE_BITS'(g * GROUP_SIZE + m));
@@ -103,7 +97,6 @@ module urgency_ranking_tree
 
     always_ff @(posedge clk) begin
       group_key[g] <= best_key;
-      group_urgency[g] <= best_urgency;
       group_length[g] <= best_length;
       group_error[g] <= best_error;
       group_queue[g] <= best_queue;
@@ -132,7 +125,6 @@ module urgency_ranking_tree
 
   logic                           final_valid;
   logic                           final_urgent;
-  logic [TIME_BITS-1:0]           final_urgency;
   logic [SECTION_LENGTH_BITS-1:0] final_length;
   logic                           final_error;
   logic [QUEUE_BITS-1:0]          final_queue;
@@ -140,14 +132,12 @@ module urgency_ranking_tree
   always_comb begin
     final_valid = 1'b0;
     final_urgent = 1'b0;
-    final_urgency = '0;
     final_length = '0;
     final_error = 1'b0;
     final_queue = '0;
     for (int g = 0; g < GROUPS; g++) begin
       final_valid = final_valid | (group_win[g] & group_shown[g]);
       final_urgent = final_urgent | (group_win[g] & group_urgent[g]);
-      final_urgency = final_urgency | ({TIME_BITS{group_win[g]}} & group_urgency[g]);
       final_length = final_length | ({SECTION_LENGTH_BITS{group_win[g]}} & group_length[g]);
       final_error = final_error | (group_win[g] & group_error[g]);
       final_queue = final_queue | ({QUEUE_BITS{group_win[g]}} & group_queue[g]);
@@ -166,7 +156,6 @@ module urgency_ranking_tree
 
   always_ff @(posedge clk) begin
     winner_urgent <= final_valid && final_urgent;
-    winner_urgency <= final_valid ? final_urgency : '0;
     winner_queue <= final_valid ? final_queue : '0;
     winner_length <= final_valid ? final_length : '0;
     winner_error <= final_valid && final_error;

@@ -1177,12 +1177,13 @@ module deodar_uls_tb;
       if (!closing && north_beats_after_reset > 2) begin
         fail("north frame open at the core reset was not closed with a tlast and tuser beat");
       end
+      // Count no frame that ends while the core is in reset, since its counters are held at zero
       if (!closing && north_kind == FRAME_LOCAL) begin
         section_state[north_item] = SENT;
-        tally_local_sent++;
+        tally_local_sent += int'(rst_in_n);
       end else if (!closing && north_kind == FRAME_BYPASS) begin
         south_state[north_item] = SENT;
-        tally_bypass_sent++;
+        tally_bypass_sent += int'(rst_in_n);
       end
       north_active = 1'b0;
       previous_end_cycle = cycle;
