@@ -83,10 +83,10 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=cut_through +then=port_pick,port_reset,port_refill",
+      "+test=cut_through +then=port_pick,port_reset,port_refill,port_gap",
       "+test=deadlines",
       "+test=stalls",
-      "+test=errors +then=port_room,port_half_reset",
+      "+test=errors +then=port_room,port_half_reset,port_time_step",
       "+test=symbol",
       "+test=one_beat",
       "+test=ring +then=ring_reset",

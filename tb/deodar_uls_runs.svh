@@ -1854,6 +1854,7 @@
 
   `include "runs_egress.svh"
   `include "runs_port_refill.svh"
+  `include "runs_port_gap.svh"
   `include "runs_local.svh"
   `include "runs_ring_reset.svh"
 
@@ -1876,6 +1877,8 @@
       "port_pick": run_port_pick();
       "port_reset": run_port_reset();
       "port_refill": run_port_refill();
+      "port_gap": run_port_gap();
+      "port_time_step": run_port_time_step();
       "port_room": run_port_room();
       "port_half_reset": run_port_half_reset();
       "ring_reset": run_ring_reset();

@@ -31,8 +31,10 @@
     int held;
     int urgent;
     int waited;
+    int idle;
     longint mark;
     longint released;
+    longint held_end;
     start_own_run("port_pick");
     order_checks_on = 1'b1;
     expect_north_stall = 1'b1;
@@ -74,6 +76,14 @@
     end
     set_ready(1'b1);
     released = cycle;
+
+    // Note the last beat of the long frame
+    waited = 0;
+    while (section_state[held] != SENT && waited < 20000) begin
+      @(negedge clk_in);
+      waited++;
+    end
+    held_end = previous_end_cycle;
     drain("port_pick");
 
     // Check the order behind the long frame
@@ -84,6 +94,13 @@
     end else if (section_offer_index[urgent] != section_offer_index[held] + 1) begin
       fail($sformatf("pick order: %0d frames went out between the section of queue 7 and the urgent section of queue 0",
                      section_offer_index[urgent] - section_offer_index[held] - 1));
+    end else begin
+      idle = int'((section_offer_cycle[urgent] - held_end) / 4) - 1;
+      $display("port_pick: %0d idle clk_qtr cycles between the last beat of queue 7 and the first of queue 0", idle);
+      if (idle != 0) begin
+        fail($sformatf("port_pick: north idle for %0d clk_qtr cycles with tready high between the section of queue 7 and the urgent section of queue 0",
+                       idle));
+      end
     end
     for (int frame = 0; frame < south_frame_count; frame++) begin
       if (south_group(frame) == 3 && south_offer_index[frame] >= 0
