@@ -435,7 +435,8 @@ The heads of all queues are ranked. Heads whose urgency time has been reached
 rank first, and within each group the earliest window close ranks first. Time
 is ``time_now`` and every compare is modulo 2^24. A time has been reached when
 ``time_now`` less it is 0 to 2^23 - 1, and a window close has passed when
-``time_now`` less it is 1 to 2^23 - 1.
+``time_now`` less it is 1 to 2^23 - 1. The choice below judges urgency and
+window close on ``time_now`` as it stood three ``clk_core`` cycles before.
 
 The next frame is chosen while at most two beats of the frames before it
 remain to be issued, in this order:

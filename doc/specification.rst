@@ -129,9 +129,11 @@ head, the best head of each group of ceil(sqrt(``NUM_QUEUES``)) queues, and
 the winner. The key, smallest first, is the invalid bit, the not-urgent bit
 and the time left to the window close (deadline less ``time_now``). Equal keys
 go to the lower queue number. The urgent flag is computed with the key and
-carried through the tree, and the pick in the egress checks it again against
-``time_now``, because a head can become urgent while it passes through the
-tree. Each queue's key is registered in ``queue_head``, so the tree sees a
+carried through the tree, and the pick takes it from there, so urgency and
+the window close are judged on the same ``time_now``, the one of the cycle
+in which the head was keyed, three ``clk_core`` cycles before the pick. A
+step of the time therefore never shows a head as urgent at a pick before
+the tree has unranked it for its passed window close. Each queue's key is registered in ``queue_head``, so the tree sees a
 head one cycle after it is loaded. The order that results at the north port is given in the Deodar-ULS
 Interface, section Order of north frames.
 
@@ -182,11 +184,16 @@ lowest queue first, and becomes a discard command. A dropped head was already
 unranked in the key register of the cycle before its drop, so the winner
 shown at the pick in phase 2 is never a head that is being dropped, and a take
 in phase 3 never meets a drop. A drop clears the queue's key for one
-cycle, and the next head is keyed as the head in the cycle after. Commands leave through a four-entry FIFO. A head is
-shown at the tree output only while the FIFO has room for two commands, so
-the take that follows a pick always fits. While the room is short, an urgent
-winner still keeps cut-through frames from the pick, and the egress picks
-nothing until the room returns.
+cycle, and the next head is keyed as the head in the cycle after.
+
+Commands wait in a four-entry FIFO in the order of their pops. The oldest
+take leaves ahead of older discards, unless one of them is for its own
+queue, because the read engine walks the blocks of a queue in order. A drop
+needs two free places and a take one, so discards never fill the last place.
+A head is shown at the tree output only while its take fits, so the take
+that follows a pick always fits and never waits for discards. While the FIFO
+is full, an urgent winner still keeps cut-through frames from the pick, and
+the egress picks nothing until a place is free.
 
 The descriptor macros (``descriptor_store``) write a push in the cycle after
 ``desc_push_valid`` and make one prefetch read per cycle. A push always has
@@ -225,9 +232,6 @@ the ``clk_core`` domain.
    * - ``head_urgent``
      - out
      - The head had reached its urgency time in the tree
-   * - ``head_urgency[23:0]``
-     - out
-     - Urgency time of the head
    * - ``head_queue[QUEUE_BITS-1:0]``
      - out
      - Queue of the head
@@ -237,9 +241,6 @@ the ``clk_core`` domain.
    * - ``head_error``
      - out
      - The section is bad
-   * - ``time_now[23:0]``
-     - out
-     - Low 24 bits of the last valid time word
    * - ``head_take``
      - in
      - One-cycle pulse in the cycle after a local pick, pops the picked queue
@@ -250,10 +251,8 @@ the ``clk_core`` domain.
      - in
      - With ``head_take``, the length of the picked head
 
-The ``head_*`` signals may change in any cycle. The egress treats the head as
-urgent when ``head_urgent`` is set or ``time_now`` has reached
-``head_urgency``. This 24-bit compare and the two-way choice against a ready
-cut-through frame form the pick, which is made only in the cycle with
+The ``head_*`` signals may change in any cycle. The two-way choice between
+the head, by ``head_urgent``, and a ready cut-through frame forms the pick, which is made only in the cycle with
 ``qtr_phase`` 2 and is registered with the head's queue and length. A local
 pick raises ``head_take`` in the next cycle, with ``take_queue`` and
 ``take_length`` from the pick register, whatever the tree shows then.
@@ -338,16 +337,18 @@ Steps on the cut-through path are counted in ``clk_core`` edges after the
      - 2 to 4
    * - Frame picked into the egress queue
      - 3
-   * - Beat 0 becomes readable, then issued
-     - 5, 6
+   * - Beat 0 becomes readable
+     - 5
+   * - Beat 0 issued, after one issue phase of waiting
+     - 10
    * - Words 0 to 3 read from banks 0 to 3
-     - 7 to 10
+     - 11 to 14
    * - Gear-up slots hold all four words
-     - 11
+     - 15
    * - Output register presents beat 0
-     - 12
-   * - North MAC takes beat 0
      - 16
+   * - North MAC takes beat 0
+     - 20
 
 Bank k is written in ``qtr_phase`` k and read in phase k + 2 or later, so a
 write and a read never meet on one bank. A beat becomes readable at the
@@ -406,8 +407,13 @@ the next one.
 A cut-through frame becomes ready for the pick in the cycle with
 ``qtr_phase`` 2 after its first beat is written, which is the cycle in which
 the egress picks. A frame that finds no earlier frame waiting is therefore
-picked at edge 3, and its latency is 4 ``clk_qtr`` cycles against the bound
-of 7.
+picked at edge 3. A frame taken into an empty pick queue waits one issue
+phase before its first beat is issued. A local section takes one
+``clk_qtr`` cycle more than a cut-through frame from its pick to the port,
+because its first word comes through the command FIFO and the read engine,
+and the wait evens the two out. A section picked behind the last of a run of
+one-beat cut-through frames then follows it with no idle cycle. The latency
+of a cut-through frame is 5 ``clk_qtr`` cycles against the bound of 7.
 
 Memories
 ========
@@ -851,8 +857,8 @@ Cut-through latency
 -------------------
 
 The bound is 7 ``clk_qtr`` cycles, which is 28 ``clk_core`` cycles between
-the two port handshakes. The pipeline of the section Pipeline takes 16, that
-is 4 ``clk_qtr`` cycles, which leaves 3 ``clk_qtr`` cycles for the stages that
+the two port handshakes. The pipeline of the section Pipeline takes 20, that
+is 5 ``clk_qtr`` cycles, which leaves 2 ``clk_qtr`` cycles for the stages that
 timing closure adds. Each hop of a four-unit chain spends its latency from
 the DU's window budget, which is why the margin is kept rather than spent on
 deeper registers.
@@ -872,7 +878,7 @@ one north cycle is lost when nothing else waits. When the refill of that
 head met a descriptor push, the head is ranked a cycle later and the pick at
 t + 11 takes it, so two cycles are lost. The discard command also passes the
 read engine, which steps through its blocks one a cycle without reading
-them, ahead of the next section. The bound is
+them. A take of another queue leaves the command FIFO ahead of it. The bound is
 two north cycles for each expired section, and the bench asserts it in the
 runs with expiries and one beat per cycle in the runs without.
 
@@ -906,8 +912,9 @@ the repair of the tree stage:
      - The smallest of the group winners
      - +151.5 ps
    * - Pick register
-     - The urgency check of the winner against ``time_now`` and the choice
-       against the ready cut-through frame
+     - The choice of the winner, by its urgent flag, against the ready
+       cut-through frame (rel4 also compared the winner's urgency time with
+       ``time_now`` here)
      - +354.9 ps
    * - Slot ring and command FIFO from the take
      - The pop of the picked queue and the command write
