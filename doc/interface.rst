@@ -287,9 +287,13 @@ reset.
        ``clk_qtr`` edges after ``core_reset`` falls
    * - ``local_tready``
      - ``half_reset`` or ``core_reset`` is asserted, the local port is
-       closed, or the beat buffer holds four beats (a section waits for
+       closed, the beat buffer holds four beats (a section waits for
        space, a reorder write waits for one cycle, the writer pads a short
-       section, or a section needs one more word write than twice its beats)
+       section, a section needs one more word write than twice its beats,
+       or the writer waits for the admission of a section that follows
+       another, up to two ``clk_half`` cycles in each section), or it holds
+       two beats while a section is not sure of its room (Deodar-ULS
+       Specification, section Pipeline), until that section is admitted
 
 The ready outputs are registered on their port clock. After ``core_reset``
 or the port's own reset asserts, each falls within two edges of its port
@@ -376,7 +380,10 @@ match, the lowest q wins. Otherwise the whole section is discarded up to its
 An accepted section waits until queue q has a free descriptor and the
 reorder buffer has room for its L bytes, and it is then counted as
 ``COUNT_LOCAL_ACCEPTED``. While it waits, the block holds at most two beats
-in all, of this section and the next, and then holds ``local_tready`` low. Its window close
+in all, of this section and the next, and then holds ``local_tready`` low. A
+section whose queue holds more than D - 4 sections, where D is 512 /
+``NUM_QUEUES``, also has at most two beats taken, of it and the sections
+behind it, until it is admitted. Its window close
 (deadline) is the symbol time plus ``WINDOW_OFFSET`` q, and its urgency time is
 the deadline less ``MARGIN`` q, both modulo 2^24.
 

@@ -386,7 +386,13 @@ free blocks, less those granted, less the claims of the accepted sections
 that are not yet granted. Claims and room count units of 64 bytes: a
 section of L bytes claims ceil((L + 191) / 64) units, which cover the new
 192-byte blocks of L bytes at any start byte, and a free block is three
-units. The port takes a sure section at full rate. From a section
+units. The writer starts a sure section four to seven ``clk_core`` cycles
+after its header is parsed and then writes at the port's rate, so the wait
+stays in the beat buffer. The section before keeps the writer busy for at
+least the first three of those cycles, which leaves a wait of up to three
+``clk_core`` cycles. ``local_tready`` therefore falls for up to two
+``clk_half`` cycles in a sure section that follows another, and padding of
+the section before adds to the wait. From a section
 that is not sure, and from every section behind it, at most two beats are
 held in the store and the slots until that section is granted. A header
 that is parsed in the cycle after another is not judged sure, because the
@@ -769,11 +775,12 @@ Reset of one domain alone
    * - ``rst_half_n``
      - The local front end resets. The core drops the section being received,
        without a descriptor, moves the queue's write pointer back to the
-       section start, and counts ``COUNT_LOCAL_RESET_DROP``. A section that
-       still waits for admission is withdrawn as soon as the header walk
-       reaches the cut marker, during the reset, and it is never counted as
-       ``COUNT_LOCAL_ACCEPTED``. Sections already queued stay queued and are
-       sent.
+       section start, and counts ``COUNT_LOCAL_RESET_DROP``. A section being
+       received that still waits for admission is withdrawn as soon as the
+       header walk reaches the cut marker, during the reset, and it is never
+       counted as ``COUNT_LOCAL_ACCEPTED``. A section whose ``tlast`` has
+       been taken stays, also while it waits for admission. Sections already
+       queued stay queued and are sent.
    * - ``rst_ring_n``
      - The ring node resets. A register access already handed to the core
        completes there, and its response is lost. The register values are
