@@ -1131,7 +1131,8 @@ and the Deodar-ULS Design Review refers to them by name.
      - An urgent head of queue 0 and 40 heads that pass their window close
        arrive while ``north_tx_tready`` holds an 8,000-byte section in
        mid-frame, with eight cut-through frames. After the release the
-       urgent section must follow the long one directly
+       urgent section must follow the long one directly, in the next
+       ``clk_qtr`` cycle
    * - port_reset
      - ``rst_in_n`` in each ``qtr_phase`` during back-to-back one- and
        two-beat cut-through frames. The beats taken while the core is in
@@ -1150,12 +1151,24 @@ and the Deodar-ULS Design Review refers to them by name.
      - Six rounds of 300 one-beat sections, 70% to the queue with the later
        window close. The north port must carry a beat in every ``clk_qtr``
        cycle of each round
+   * - port_gap
+     - Twelve rounds of 120 one-beat cut-through frames with twelve one-beat
+       sections that wait behind them. The north port must carry a beat in
+       every ``clk_qtr`` cycle while a frame waits, also where the
+       cut-through run ends
+   * - port_time_step
+     - Ten rounds in which one section waits behind one-beat cut-through
+       frames and ``time_ptp`` steps forward past its window close. The
+       section must be dropped and counted as ``COUNT_WINDOW_DROP``, never
+       sent
 
 The sign-off takes at most twelve runs, so reset_hold runs behind dividers,
-port_pick, port_reset and port_refill behind cut_through, and port_room and
-port_half_reset behind errors. Each of them loads its own vectors and brings
-the block up again. You can also run each of them alone, for example with
-``+test=reset_hold``.
+port_pick, port_reset, port_refill and port_gap behind cut_through, and
+port_room, port_half_reset and port_time_step behind errors. Each of them
+brings the block up again. You can also run each of them alone, for example
+with ``+test=reset_hold``, except port_refill, port_gap and port_time_step,
+which write their sections into the ends of the vector memories of the run
+before.
 
 ``north_throughput_pct`` is the number of north beats as a percentage of the
 ``clk_qtr`` cycles in the measured window, with ``north_tx_tready`` high and
