@@ -80,9 +80,14 @@ module command_fifo #(
   assign count_kept = count - COUNT_BITS'(read);
   assign count_next = count_kept + COUNT_BITS'(push_valid);
 
+  // Clear the entries in reset, because the read select looks at every entry, valid or not
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push_valid && COUNT_BITS'(i) == count_kept) begin
+      if (reset) begin
+        entry_queue[i] <= '0;
+        entry_length[i] <= '0;
+        entry_discard[i] <= 1'b0;
+      end else if (push_valid && COUNT_BITS'(i) == count_kept) begin
         entry_queue[i] <= push_queue;
         entry_length[i] <= push_length;
         entry_discard[i] <= push_discard;

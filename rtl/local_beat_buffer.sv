@@ -156,16 +156,18 @@ module local_beat_buffer #(
   end
 
   // Store beats and cut markers. With the core also in reset the store is empty, so the pointer
-  // restarts at zero; this gives it a defined value from power-up on.
+  // restarts at zero; this gives it a defined value from power-up on. The clear comes first, as
+  // a plain synchronous reset, so that no gate of the pointer's next state reads its old value
+  // while it clears.
   always_ff @(posedge clk_half) begin
-    if (half_reset) begin
+    if (half_reset && !in_frame && flush_half) begin
+      write_pointer <= '0;
+    end else if (half_reset) begin
       if (in_frame) begin
         entry_cut[write_pointer[INDEX_BITS-1:0]] <= 1'b1;
         entry_first[write_pointer[INDEX_BITS-1:0]] <= 1'b0;
         entry_last[write_pointer[INDEX_BITS-1:0]] <= 1'b1;
         write_pointer <= step(write_pointer);
-      end else if (flush_half) begin
-        write_pointer <= '0;
       end
     end else if (transfer) begin
       entry_data[write_pointer[INDEX_BITS-1:0]] <= local_tdata;
