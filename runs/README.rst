@@ -483,6 +483,27 @@ Overflow and DRC count are not measured before routing, so they read n/a.
        counts
      - not reported
 
+   * - rel8
+     - ``make signoff NUM_CORES=12`` in a clean clone of c510c91; ``rel8_rel9_release.rst``
+     - route finish of the first pass, stopped
+     - +3.3 at global route, estimated wires
+     - 0.0
+     - n/a
+     - 0
+     - n/a
+     - 34,838.7 with the macros (synthesis)
+     - 94,152
+   * - rel9
+     - ``make signoff NUM_CORES=12`` in a clean clone of d8145c6; ``rel8_rel9_release.rst``
+     - REL9_STAGE
+     - REL9_WNS
+     - REL9_TNS
+     - n/a
+     - REL9_OVERFLOW
+     - n/a
+     - REL9_AREA
+     - REL9_CELLS
+
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
 
@@ -539,6 +560,9 @@ Records of the runs that decided something:
   needs no held push.
 * ``rel7_release.rst``: release 1.3 from a clean clone of 3564fe7, up to
   the second repair pass; not run to the end.
+* ``rel8_rel9_release.rst``: the last three north port mends of release
+  1.3, the four-state check that stopped rel8 at c510c91 and its cause, and
+  the release run rel9 at d8145c6; not run to the end.
 * ``rel4_release.rst``: release 1.2 from a clean clone at one commit to a
   final database: both repair passes, the second route finish's three
   DRT-1231 retries, the cell counts, the own checks, the whole sign-off run

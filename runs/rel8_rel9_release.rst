@@ -1,0 +1,145 @@
+====================================================
+rel8 and rel9: release 1.3 with the north port mends
+====================================================
+
+Release 1.3 takes three more mends at the north port into the RTL of the
+five port mends, so that the block is laid out once (c510c91, with the
+bench runs of 7d67df5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Defect
+     - Mend
+     - Bench check, before and after
+   * - An urgent head waits four ``clk_qtr`` cycles for command room behind
+       a long frame, while the discards of expired heads fill the command
+       FIFO
+     - The FIFO keeps its commands in age order and lets the oldest take
+       leave ahead of older discards of other queues. Discards never take
+       the last place, so the take of a shown head always fits
+     - port_pick: 4 idle ``clk_qtr`` cycles between the long frame and the
+       urgent section, then 0
+   * - An idle north cycle where a run of one-beat cut-through frames ends
+       and a waiting section follows
+     - A cut-through frame taken into an empty pick queue waits one issue
+       phase, which evens out the two kinds' time from pick to port
+     - port_gap: 12 idle cycles at 12 ends of cut-through runs, then 0
+   * - A head sent after a step of ``time_ptp`` passed its window close
+     - The pick judges urgency from the head's key, which saw the same time
+       as its window close. The urgency field of the ranking tree and the
+       ``clk_core`` copy of ``time_now`` go
+     - port_time_step: 10 of 10 sections sent, ``COUNT_WINDOW_DROP`` 0,
+       then 0 sent and 10 dropped
+
+The cut-through latency becomes 5 ``clk_qtr`` cycles (4 before, bound 7),
+as the bench's ``cut_through_cycles`` figure reads. The longer cut-through
+path moved a frame of the port_reset run into its last core reset, where the
+bench tallied it as sent although the counters are held at zero in reset.
+The bench now tallies no frame that ends while ``rst_in_n`` is low.
+
+RTL checks of c510c91
+=====================
+
+``signoff run --only lock,design,bench,coverage,mutants`` on c510c91 (its
+own bench, before the three new checks) passed: bench 17 of 17, lines
+99.76%, branches 99.73%, mutants 28 of 30 (the two space-gate survivors),
+control 20 of 20. On c510c91 with the bench of 7d67df5, all twelve bench
+entries pass at 8 queues. At 24 queues (the bench built with generated
+vectors, outside the repository), on d8145c6, the two entries that hold the
+new checks pass too:
+
+.. code-block:: text
+
+   port_pick: 0 idle clk_qtr cycles between the last beat of queue 7 and the first of queue 0
+   port_gap: 0 idle clk_qtr cycles while a frame waited in 12 rounds, 0 at 12 changes from cut-through to local
+   port_time_step: 0 sections sent and 10 dropped at their window close in 10 rounds
+
+On the RTL before the mends (638eb32) the same checks read 4 idle cycles,
+12 idle cycles at 12 changes, and 10 of 10 sections sent, at 8 and at 24
+queues.
+
+CI on a clean clone of main at 20b298a (the RTL of c510c91) passed 14 of 15
+steps in 22 min 24 s on three cores. The floorplan check read:
+
+.. code-block:: text
+
+   PASS start_utilization: 56.76% (cells, taps and macros over 64648 um2), 56% within 1 point
+
+against 56.87% on 3564fe7. The four-state reset check on the synthesized
+netlist failed:
+
+.. code-block:: text
+
+   xcheck: unknown control output at 140.0 ns: south_rx_tready 1 north_tx_tvalid x local_tready 0 ring_out_valid 0
+   xcheck: 400 cycles checked, 369 unknown
+
+A trace of the unknown back through the netlist, flop by flop, ends at the
+write pointer of the local beat buffer. The pointer has no reset of its
+own and is cleared by the half reset while the core is in reset. Synthesis
+of c510c91 built bit 1 of its next state as ``OA21(not q, 0, q or 0 or 0)``,
+which is 0 in silicon but stays unknown in a four-state simulation, so the
+pointer never left X and the unknown reached ``desc_push_valid``, the queue
+heads, the ranking tree, the take and the north output register. The
+netlist of 638eb32 passes the same check, so the form that synthesis chose
+is what changed. d8145c6 makes the clear its own first branch, a plain
+synchronous reset, and clears the command FIFO's entries in reset, since its
+read select looks at every entry. Its netlist passes (400 cycles, 0
+unknown).
+
+rel8: c510c91, stopped at the first route finish
+================================================
+
+rel8 is ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a fresh
+clone of c510c91, on 12 threads pinned to cores 0 to 11, from 14:18 (UTC)
+on 2026-12-30. It was stopped at 16:20 in the route finish of the first
+pass, once the four-state check had failed on its RTL, so that the release
+run could start again at d8145c6. Its figures, from the flow's own reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Stage
+     - rel8 (c510c91)
+     - rel7 (3564fe7)
+   * - synthesis, with the macros
+     - 34,838.7 um2
+     - 34,900.9 um2
+   * - floorplan stage, starting utilization
+     - 56.30% (cells 12,519 um2)
+     - 56.41% (12,590 um2)
+   * - placement
+     - 94,152 cells, 14,697 flops
+     - 94,612 cells, 14,819 flops
+   * - tree stage, setup after repair
+     - +10.3 ps at SS
+     - -15.5 ps
+   * - hold repair before routing
+     - func 1,361 cells, +3.9 ps; shift 1,261 cells, +4.5 ps at FF
+     - func 1,427 cells, +2.6 ps; shift 1,306 cells, +4.8 ps
+   * - west zone density before routing
+     - 67.5%
+     - 66.2%
+   * - global route
+     - no overflow (20.3% usage), setup +3.3 ps at SS on estimated wires
+     - no overflow (20.5%), -9.3 ps
+   * - detailed route, iterations 0 and 1
+     - 3,919 s at 12 threads, 40.8 GB, 5,983 violations left
+     - 5,175 s at 10 threads, 39.9 GB
+   * - setup round on the sign-off extraction of ``5_2_route``
+     - -10.3 ps before, +5.3 ps estimated after (96 cells changed)
+     - -27.5 ps, +5.8 ps
+   * - hold rounds at FF
+     - func -4.3 ps, shift -0.4 ps before, +12.0 ps estimated after
+     - func -9.6 ps, shift -6.3 ps
+
+The detailed route took twice as long as rel4's 1,980 s on 10 threads, as
+it did in rel7. Its cause is still not looked into.
+
+rel9: d8145c6
+=============
+
+rel9 is the same command in a fresh clone of d8145c6, on 12 threads pinned
+to cores 0 to 11, from 16:26 (UTC) on 2026-12-30.

@@ -22,76 +22,67 @@ no router violation.
 **The block is not signed off (SIGNOFF OPEN).** The locked limits set the
 planned size at 50,000 cells, and the sign-off's size check allows 1.5 times
 that in synthesized cells, buffers and ties aside. The RTL counts
-80,819 on release 1.2's RTL (run t0, `runs/t1_port_mends.rst`; 89,696 with buffers and ties), and release 1.3's RTL synthesizes to about the same (34,900.9 um2 against 34,846.6 with the macros, run t8) there against 75,000. `NUM_QUEUES` 8 is the smallest
-accepted count and the design is neither padded nor cut, so the miss
-stands in `signoff/pending` as `deodar_uls:size`. Release 1.2's whole sign-off runs (rel4, rel6) read SIGNOFF PASS against
-the limits locked at the time (`cells = 100,000`, a bar of 150,000). No
-whole sign-off run has yet read the present limits or release 1.3's
-layout: its release run, rel7, had not finished when these figures were
-written (Release 1.3).
+80,819 on release 1.2's RTL (run t0, `runs/t1_port_mends.rst`; 89,696 with
+buffers and ties), and release 1.3's RTL synthesizes to about the same
+(34,838.7 um2 against 34,846.6 with the macros, run rel8) there against
+75,000. `NUM_QUEUES` 8 is the smallest accepted count and the design is
+neither padded nor cut, so the miss stands in `signoff/pending` as
+`deodar_uls:size`. Release 1.2's whole sign-off runs (rel4, rel6) read
+SIGNOFF PASS against the limits locked at the time (`cells = 100,000`, a
+bar of 150,000). No whole sign-off run has yet read the present limits or a
+layout of release 1.3: its release run, rel9 at d8145c6, had not reached
+the route finish when these figures were written (Release 1.3).
 
 ## Release 1.3
 
-Release 1.3 mends five defects at the ports of release 1.2. Each is mended
-at its cause, and each has a bench run that fails on release 1.2's RTL and
-passes on release 1.3's (`runs/t1_port_mends.rst`), at 8 and 24 queues:
+Release 1.3 mends eight defects at the ports of release 1.2. Each is
+mended at its cause, and each has a bench check that fails on the RTL
+before its mend and passes after it, at 8 and 24 queues
+(`runs/t1_port_mends.rst` for the first five, `runs/rel8_rel9_release.rst`
+for the last three). The RTL of release 1.3 is d8145c6.
 
 | defect | mend | bench run |
 |---|---|---|
-| an urgent head overtaken by cut-through frames while the command FIFO is short of room | the pick keeps cut-through frames behind an urgent winner that the tree shows, also while the winner waits for command room | port_pick |
+| an urgent head overtaken by cut-through frames while the command FIFO is short of room | the pick keeps cut-through frames behind an urgent winner that the tree shows | port_pick |
 | `local_tready` throttled for sections that have room and a descriptor | room is judged per section at its header: its queue's count and its claim against the free blocks less the claims ahead; only a section that is not sure of its room, and those behind it, are held to two beats | port_room |
 | an idle north cycle when the refill of the queue being sent lands late | the taken queue's refill has a path of its own, tried in the take cycle and waiting only for pushes; the reorder read engine's link request goes ahead of the free list's successor fetch | port_refill |
 | a section waiting for admission not dropped by `rst_half_n` | a half reset withdraws the waiting ticket and counts it in `COUNT_LOCAL_RESET_DROP` | port_half_reset |
 | the north back end one `clk_qtr` edge late on a core reset in `qtr_phase` 3 | the north back end's copy of the core reset loads the synchronizer's next state, and still never changes at a `clk_qtr` edge | port_reset |
+| an urgent head waiting four `clk_qtr` cycles for command room behind a long frame | the command FIFO lets the oldest take leave ahead of older discards of other queues, and discards never take its last place | port_pick (the gap behind the long frame) |
+| an idle north cycle where a run of one-beat cut-through frames ends and a waiting section follows | a cut-through frame taken into an empty pick queue waits one issue phase, so both kinds take the same time from pick to port; cut-through latency becomes 5 `clk_qtr` cycles (bound 7) | port_gap |
+| a head sent after a step of `time_ptp` passed its window close | the pick judges urgency from the head's key, which saw the same time as its window close | port_time_step |
 
-The mends fit the fixed outline: the floorplan check counts a starting
-utilization of 56.87% (release 1.2: 56.78%; the first form of the mends,
-57.31%). Each beat's eAxC ID is matched against the stream table as it is
-stored, claims and room count 64-byte units, and the descriptor store holds
-no push; `runs/t3_port_area.rst` gives the forms t3 to t8 and what each
-counted. The Deodar-ULS Specification (Scheduling, the local path) and
-Interface (the corner cases) describe the design as it now is.
+The Deodar-ULS Specification (Scheduling, Pipeline, Sizes and margins) and
+Interface (Stream rules, Local sections, Order of north frames) describe
+the design as it now is. The mends fit the fixed outline: CI's floorplan
+check counts a starting utilization of 56.76% on the RTL of c510c91
+(release 1.2: 56.78%; 3564fe7, the first five mends: 56.87%). d8145c6 adds
+to c510c91 only a reset term on the beat buffer's write pointer and the
+command FIFO's entries, because the four-state check on c510c91's
+synthesized netlist found the pointer unknown after reset
+(`runs/rel8_rel9_release.rst`).
 
-The RTL checks pass on release 1.3. In a clean clone of 61e69c6 (the RTL
-of 3564fe7 with the better bench of 457441e), CI passed all 15 steps in
-16 min 22 s on five cores: the sign-off bench (17 of 17), coverage (lines
-99.76%, branches 99.60%), the mutants (28 of 30, the two space-gate
-survivors of release 1.2; 20 of 20 in control logic), the divider
-simulation and four-state reset check on the RTL, the one-queue windows at
-8 and 24 queues, the four-state check on the synthesized netlist, the
-floorplan and scan check (56.87%), `signoff run --early` and the SLVT
-share on the placed database. `make mutant-proof` passes on the mended
-`local_ingress` (2 of 2 survivors differ at the grant and at the ports).
-On 3564fe7 itself the mutant run caught 27 of 30: the match of a stream
-that no run had valid survived with one bit held at 0, and the errors run
-now checks every stream's match (`runs/t3_port_area.rst`).
+RTL checks of release 1.3: `signoff run --only
+lock,design,bench,coverage,mutants` on c510c91 passed (bench 17 of 17,
+lines 99.76%, branches 99.73%, mutants 28 of 30 with the two space-gate
+survivors of release 1.2, control 20 of 20). CI on d8145c6: see Building
+and testing.
 
-**Release 1.3 is not laid out to the end yet.** Its release run, rel7, is
-`make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` in a fresh clone of
-3564fe7 beside the checkout, with an empty build folder, on 10 threads
-pinned to cores 0 to 9, from 02:30 (UTC) on 2026-12-30. By 07:32 its first route finish had ended with no router violation (11,849, 3,185, 27, 4, 4, then 0 violations), and the second pass of repair rounds read, on the sign-off extraction of that route finish, setup +6.4 ps at SS (+12.6 ps estimated after the round), hold +4.9 ps (func) and +3.6 ps (shift) at FF before its hold rounds; its route finish was running. The stop of the session ends the run; the clone keeps its finished stages, so the same `make signoff` in the same clone resumes at the stage that did not end.
-Until rel7 or a later run ends with SIGNOFF PASS on every item but size,
-release 1.2 (rel4 at 7e4cf79) stays the last layout that was run to the
-end, and its figures below are not release 1.3's.
+**Release 1.3 is not laid out to the end yet.** Its release run, rel9, is
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of
+d8145c6 beside the checkout, with an empty build folder, on 12 threads
+pinned to cores 0 to 11, from 16:26 (UTC) on 2026-12-30. The stop of the
+session ends the run; the clone keeps its finished stages, so the same
+`make signoff` in the same clone resumes at the stage that did not end.
+Two earlier release runs of 1.3 did not end: rel7 at 3564fe7, before the
+last three mends (`runs/rel7_release.rst`), and rel8 at c510c91, stopped at
+its first route finish when the four-state check failed on its RTL
+(`runs/rel8_rel9_release.rst`). Until a release run ends with SIGNOFF PASS
+on every item but size, release 1.2 (rel4 at 7e4cf79) stays the last
+layout that was run to the end, and its figures below are not release
+1.3's.
 
-rel7's figures so far (the flow's own reports, not the sign-off's):
-
-| stage | figure | release 1.2 (rel4) |
-|---|---|---|
-| synthesis | 34,900.9 um2 with the macros | 34,846.6 um2 (t0) |
-| floorplan check | start utilization 56.87% | 56.78% |
-| placement | 94,612 cells, 14,819 flops, 10,282 taps | |
-| tree stage, setup repair | -15.5 ps at SS at one endpoint after repair (`u_register_file.event_count[191]`) | |
-| hold repair before routing, func | 1,427 cells; -62.1 ps at FF before, +2.6 ps after | 1,475 cells; -55.7, +2.5 |
-| hold repair before routing, shift | 1,306 cells; -35.7 ps at FF before, +4.8 ps after | 270 cells; -48.6, +5.0 |
-| west zone density before routing | 66.2% | 66.5% |
-| global route | no overflow (20.5% usage); setup -9.3 ps at SS on estimated wires after repair (`event_count[191]`) | no overflow (20.4%); -8.0 ps (`event_count[159]`) |
-| detailed route, iterations 0 and 1 | 5,175 s at 10 threads, 39.9 GB | 1,980 s, 40.1 GB |
-| setup round on the sign-off extraction of `5_2_route` | -27.5 ps before (12 endpoints, the worst `u_egress_framer.slot[316]`), +5.8 ps estimated after | -12.5 ps, +6.8 ps |
-| hold round at FF, func | -9.6 ps before, +12.0 ps estimated after (386 cells changed) | -9.8 ps |
-| hold round at FF, shift | -6.3 ps before, +12.0 ps estimated after | -19.5 ps |
-| route finish | 0 violations (11,849, 3,185, 27, 4, 4, 0) | 0 violations |
-| second pass, before its rounds | setup +6.4 ps at SS; hold +4.9 ps (func), +3.6 ps (shift) at FF | -2.1 ps; +3.2, +0.3 ps |
+REL9_TABLE
 
 ## Release 1.2
 
@@ -325,14 +316,17 @@ hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 ## Status
 
 The block is not signed off: against the present limits the size check
-fails (Sign-off status). Release 1.3 (3564fe7) mends five defects at the
-ports; its RTL checks pass, and its release run rel7 had not finished when
+fails (Sign-off status). Release 1.3 (d8145c6) mends eight defects at the
+ports; its RTL checks pass, and its release run rel9 had not finished when
 these figures were written (Release 1.3). Run rel4, the release run of
 1.2, read SIGNOFF PASS against the limits of its time, and every own check
 passed; so did run rel3 for release 1.1. The open items are: release 1.3's
 layout and whole sign-off run, the size check and the placed instance
 count, the two surviving mutants, the worst setup and hold slack below
-rel3's on release 1.2, and the route finish stops. The one-beat
+rel3's on release 1.2, the route finish stops, the detailed route that
+takes about twice rel4's time (3,919 s on 12 threads in rel8, 1,980 s on
+10 in rel4, cause not looked into), and the weaknesses of the bench listed
+below. The one-beat
 throughput, open on release 1.1, is closed on release 1.2.
 
 Closed since rel1, each at its cause:
@@ -427,6 +421,38 @@ Open:
 - The worst slew on the final database is 319 ps against 320 ps at SS, the
   nearest sign-off figure to its limit.
 
+Weaknesses of release 1.3's checks, found by reasoning or while the bench
+runs were written, and not yet answered by a test:
+- The refill of a taken queue relies on descriptor pushes coming at most
+  two cycles in a row. That bound is derived, not proved; the Deodar-ULS
+  Specification says that a third push in a row would cost that queue one
+  pick.
+- port_room and port_half_reset turn off the bench's north and stream
+  checks for their own traffic.
+- The bench does not mark, between the fall of `rst_in_n` and the port's
+  closing beat, the cut-through frames that a core reset drops; port_reset
+  marks them itself.
+- No run holds an urgent head waiting under a long run of drops.
+- The pick judges urgency and window close on `time_now` as it stood three
+  `clk_core` cycles before (the Deodar-ULS Interface, Order of north
+  frames). A head that is already urgent at its key and whose window close
+  passes in those three cycles, by a step of the time or by the time
+  itself, can still be picked. port_time_step covers only steps that take a
+  waiting, not yet urgent head past its window close, always behind
+  cut-through frames, forward only.
+- port_gap uses one-beat frames only, with `north_tx_tready` always high,
+  and checks the change from cut-through to local traffic, not the change
+  back. The bench's idle count starts a section 64 `clk_in` cycles after it
+  is queued and a cut-through frame 28 cycles after its first beat, so a
+  gap inside those times is not counted. port_pick checks only the one
+  boundary behind the long frame.
+- port_refill, port_gap and port_time_step run only behind the run before
+  them in their bench entry, whose vector memories they use.
+- The bound of two `clk_half` cycles for which `local_tready` falls while
+  the writer waits for the admission of a section that follows another is
+  derived from the pipeline; a probe outside the repository saw at most
+  one such cycle in a section, never two.
+
 ## RTL freeze
 
 RTL freeze is declared at commit d372134. After freeze an RTL change needs a
@@ -441,11 +467,14 @@ release 1.2 (702b6f5 to 4b5cf26), because back-to-back one-beat frames of
 one queue filled only 100 of 132 north cycles on release 1.1 (its one-beat
 row of `signoff/pending`, and the bench run one_beat at 68.97%); the review
 rows R16 to R19 give the revision's findings and what covers each. The
-outline did not change. The mends of five defects at the ports, each found
-by a bench run that fails on release 1.2, are an RTL change after freeze
-for release 1.3 (3564fe7), in the fixed outline (Release 1.3). Their first
-form, `eco/port_mends.patch`, applies to 35cf0f1 and is kept for the
-record only; no make target or CI step reads it. The outline is fixed in
+outline did not change. The mends of eight defects at the ports, each
+found by a bench run that fails on the RTL before it, are one RTL change
+after freeze for release 1.3 (3564fe7 for the first five, c510c91 for the
+last three, d8145c6 for the reset term that the four-state check asked
+for), in the fixed outline, laid out once (Release 1.3). The first form of
+the first five, `eco/port_mends.patch`, applies to 35cf0f1 and is kept for
+the record only; no make target or CI step reads it, and the layout of
+release 1.3 is a new run from synthesis. The outline is fixed in
 `flow/floorplan.tcl`: a core of 254.178 um by 254.340 um (aspect 1.001)
 inside a die of 258.498 um by 258.660 um, from 12,300 um2 of cells (flops
 counted at their scan size) and 23,876 um2 of macros at 56% utilization
