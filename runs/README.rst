@@ -495,14 +495,14 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 94,152
    * - rel9
      - ``make signoff NUM_CORES=12`` in a clean clone of d8145c6; ``rel8_rel9_release.rst``
-     - REL9_STAGE
-     - REL9_WNS
-     - REL9_TNS
+     - floorplan (running)
      - n/a
-     - REL9_OVERFLOW
      - n/a
-     - REL9_AREA
-     - REL9_CELLS
+     - n/a
+     - n/a
+     - n/a
+     - 34,910.8 with the macros (synthesis)
+     - not reported
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.

@@ -82,7 +82,13 @@ on every item but size, release 1.2 (rel4 at 7e4cf79) stays the last
 layout that was run to the end, and its figures below are not release
 1.3's.
 
-REL9_TABLE
+rel9's figures so far (the flow's own reports, not the sign-off's), beside
+rel8's at c510c91 (`runs/rel8_rel9_release.rst`):
+
+| stage | rel9 (d8145c6) | rel8 (c510c91) |
+|---|---|---|
+| synthesis | 34,910.8 um2 with the macros | 34,838.7 um2 |
+| floorplan stage, starting utilization | 56.41% (cells 12,591 um2) | 56.30% (12,519 um2) |
 
 ## Release 1.2
 
