@@ -143,3 +143,16 @@ rel9: d8145c6
 
 rel9 is the same command in a fresh clone of d8145c6, on 12 threads pinned
 to cores 0 to 11, from 16:26 (UTC) on 2026-12-30.
+
+CI on a clean clone of 7dc6646 (the RTL of d8145c6) passed all 15 steps in
+17 min 53 s on three cores, beside rel9: bench 17 of 17, lines 99.76%,
+branches 99.73%, mutants 28 of 30 and control 20 of 20, the four-state
+check on the synthesized netlist with 0 unknown in 400 cycles, and
+
+.. code-block:: text
+
+   PASS start_utilization: 56.87% (cells, taps and macros over 64648 um2), 56% within 1 point
+
+The reset of the command FIFO's entries and the new form of the write
+pointer's clear cost about 72 um2 of cells at synthesis against c510c91
+(12,591 against 12,519 um2 at the floorplan stage).

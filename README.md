@@ -55,8 +55,9 @@ for the last three). The RTL of release 1.3 is d8145c6.
 The Deodar-ULS Specification (Scheduling, Pipeline, Sizes and margins) and
 Interface (Stream rules, Local sections, Order of north frames) describe
 the design as it now is. The mends fit the fixed outline: CI's floorplan
-check counts a starting utilization of 56.76% on the RTL of c510c91
-(release 1.2: 56.78%; 3564fe7, the first five mends: 56.87%). d8145c6 adds
+check counts a starting utilization of 56.87% on the RTL of d8145c6
+(c510c91: 56.76%; release 1.2: 56.78%; 3564fe7, the first five mends:
+56.87%), within the point of 56% that the outline allows. d8145c6 adds
 to c510c91 only a reset term on the beat buffer's write pointer and the
 command FIFO's entries, because the four-state check on c510c91's
 synthesized netlist found the pointer unknown after reset
@@ -65,8 +66,15 @@ synthesized netlist found the pointer unknown after reset
 RTL checks of release 1.3: `signoff run --only
 lock,design,bench,coverage,mutants` on c510c91 passed (bench 17 of 17,
 lines 99.76%, branches 99.73%, mutants 28 of 30 with the two space-gate
-survivors of release 1.2, control 20 of 20). CI on d8145c6: see Building
-and testing.
+survivors of release 1.2, control 20 of 20). CI on a clean clone of
+7dc6646 (the RTL of d8145c6 with the bench of its three new checks) passed
+all 15 steps: the sign-off bench (17 of 17), coverage (lines 99.76%,
+branches 99.73%), the mutants (28 of 30, control 20 of 20), the divider
+simulation and four-state check on the RTL, the one-queue windows at 8 and
+24 queues, the four-state check on the synthesized netlist (400 cycles, 0
+unknown), the floorplan and scan check (56.87%), `signoff run --early` and
+the SLVT share on the placed database. The two bench entries that hold the
+three new checks pass at 24 queues too.
 
 **Release 1.3 is not laid out to the end yet.** Its release run, rel9, is
 `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of
@@ -500,8 +508,8 @@ when it passes or fails, and the run ends with a table of the steps, the
 log of each failed step and a non-zero exit if any step failed or was not
 run. `make bench-queues` (the one-queue one-beat windows at 8 and 24
 queues, each on its own build) runs after the RTL checks. A clean clone of
-3564fe7 passed all 15 steps in 17 min 51 s on five cores (10 to 14), beside
-the release run rel7 on cores 0 to 9.
+7dc6646 (the RTL of d8145c6) passed all 15 steps in 17 min 53 s on three
+cores (12 to 14), beside the release run rel9 on cores 0 to 11.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, with the
 hand-off views in `build/flow/handoff` (`make handoff`: GDS, routed netlist,
