@@ -495,14 +495,14 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 94,152
    * - rel9
      - ``make signoff NUM_CORES=12`` in a clean clone of d8145c6; ``rel8_rel9_release.rst``
-     - floorplan (running)
+     - global route; detailed route running
+     - +4.4 at global route, estimated wires
+     - 0.0
      - n/a
-     - n/a
-     - n/a
-     - n/a
+     - 0
      - n/a
      - 34,910.8 with the macros (synthesis)
-     - not reported
+     - 94,964
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.

@@ -156,3 +156,38 @@ check on the synthesized netlist with 0 unknown in 400 cycles, and
 The reset of the command FIFO's entries and the new form of the write
 pointer's clear cost about 72 um2 of cells at synthesis against c510c91
 (12,591 against 12,519 um2 at the floorplan stage).
+
+rel9's stages up to global routing, from the flow's own reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Stage
+     - rel9 (d8145c6)
+     - rel8 (c510c91)
+   * - synthesis, with the macros
+     - 34,910.8 um2
+     - 34,838.7 um2
+   * - floorplan stage, starting utilization
+     - 56.41% (cells 12,591 um2)
+     - 56.30%
+   * - placement
+     - 94,964 cells, 14,697 flops
+     - 94,152 cells, 14,697 flops
+   * - clock gates, register leaf nets of ``clk_core``
+     - 47 ``clk_half`` and 48 ``clk_qtr`` gates, 337 leaf nets
+     - 53 and 53, 339
+   * - tree stage, setup after repair
+     - +3.2 ps at SS (``u_free_list.list_next[4]``)
+     - +10.3 ps
+   * - hold repair before routing
+     - func 1,475 cells, -45.1 to +3.5 ps; shift 1,302 cells, -41.8 to
+       +4.6 ps at FF
+     - func 1,361 cells, +3.9 ps; shift 1,261 cells, +4.5 ps
+   * - west zone density before routing
+     - 67.6%
+     - 67.5%
+   * - global route
+     - no overflow (20.4% usage), setup +4.4 ps at SS on estimated wires
+     - no overflow (20.3%), +3.3 ps

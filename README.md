@@ -97,6 +97,13 @@ rel8's at c510c91 (`runs/rel8_rel9_release.rst`):
 |---|---|---|
 | synthesis | 34,910.8 um2 with the macros | 34,838.7 um2 |
 | floorplan stage, starting utilization | 56.41% (cells 12,591 um2) | 56.30% (12,519 um2) |
+| floorplan check (CI's placement) | 56.87% | 56.76% |
+| placement | 94,964 cells, 14,697 flops, 10,282 taps | 94,152 cells, 14,697 flops |
+| tree stage, setup after repair | +3.2 ps at SS | +10.3 ps |
+| hold repair before routing, func | 1,475 cells; -45.1 ps at FF before, +3.5 ps after | 1,361 cells; -65.9, +3.9 |
+| hold repair before routing, shift | 1,302 cells; -41.8 ps at FF before, +4.6 ps after | 1,261 cells; -33.0, +4.5 |
+| west zone density before routing | 67.6% | 67.5% |
+| global route | no overflow (20.4% usage); setup +4.4 ps at SS on estimated wires after repair | no overflow (20.3%); +3.3 ps |
 
 ## Release 1.2
 
