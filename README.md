@@ -90,6 +90,13 @@ on every item but size, release 1.2 (rel4 at 7e4cf79) stays the last
 layout that was run to the end, and its figures below are not release
 1.3's.
 
+![Placed database, run rel9](runs/placed.png)
+
+The placed database (`3_place`) of rel9, release 1.3 at d8145c6, drawn by
+`make runs/placed.png` in rel9's clone: the same floorplan as release 1.2,
+with the macro rows on the north and south edges, the MAC gearboxes in the
+west zone and the local ingress at the east end.
+
 rel9's figures so far (the flow's own reports, not the sign-off's), beside
 rel8's at c510c91 (`runs/rel8_rel9_release.rst`):
 
