@@ -495,7 +495,7 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 94,152
    * - rel9
      - ``make signoff NUM_CORES=12`` in a clean clone of d8145c6; ``rel8_rel9_release.rst``
-     - global route; detailed route running
+     - route finish of the second pass, stopped by the end of the session
      - +4.4 at global route, estimated wires
      - 0.0
      - n/a

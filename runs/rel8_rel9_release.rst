@@ -191,3 +191,30 @@ rel9's stages up to global routing, from the flow's own reports:
    * - global route
      - no overflow (20.4% usage), setup +4.4 ps at SS on estimated wires
      - no overflow (20.3%), +3.3 ps
+
+After global routing (the flow's own lines):
+
+.. code-block:: text
+
+   flow: eco func slow before: setup -15.6 ps, hold 16.1 ps, 53 slew and 4 capacitance pins over
+   flow: eco func slow after repair, new wires estimated: setup 3.7 ps, hold 16.1 ps, 23 slew and 0 capacitance pins over
+   flow: eco func fast before: setup 270.1 ps, hold -7.9 ps, 0 slew and 4 capacitance pins over
+   flow: eco shift fast before: setup 3945.9 ps, hold -6.6 ps, 0 slew and 4 capacitance pins over
+   flow: route finish: step offset 0 costs 8/32/8 mode 3: 11209 violations, 1312 s
+   flow: route finish: step offset 0 costs 8/32/8 mode 0: 2653 violations, 1367 s
+   flow: route finish: step offset -1 costs 8/32/8 mode 0: 42 violations, 349 s
+   flow: route finish: step offset -4 costs 8/32/8 mode 0: 0 violations, 71 s
+   flow: eco func slow before: setup -9.5 ps, hold 32.0 ps, 0 slew and 0 capacitance pins over
+   flow: eco func slow after repair, new wires estimated: setup 0.4 ps, hold 32.0 ps, 0 slew and 0 capacitance pins over
+   flow: eco func fast before: setup 259.1 ps, hold 4.3 ps, 0 slew and 0 capacitance pins over
+   flow: eco shift fast before: setup 3945.6 ps, hold 5.0 ps, 0 slew and 0 capacitance pins over
+   flow: route finish: step offset 0 costs 8/32/8 mode 3: 2574 violations, 1316 s
+
+The detailed route took about 3,460 s on 12 threads (41.0 GB). The first
+route finish ended with no violation. The second pass's setup round reached
+only +0.4 ps estimated against its 12 ps target, so the second route finish
+may leave a setup miss at SS; that is not known. The second route finish
+was running when the session stopped, which ends the run. Fill, the final
+database, the hand-off views, the own checks, the whole sign-off run and
+the hand-off check did not run. No routed picture of release 1.3 exists;
+``routed.png`` is still rel4's.

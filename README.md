@@ -30,8 +30,9 @@ neither padded nor cut, so the miss stands in `signoff/pending` as
 `deodar_uls:size`. Release 1.2's whole sign-off runs (rel4, rel6) read
 SIGNOFF PASS against the limits locked at the time (`cells = 100,000`, a
 bar of 150,000). No whole sign-off run has yet read the present limits or a
-layout of release 1.3: its release run, rel9 at d8145c6, had not reached
-the route finish when these figures were written (Release 1.3).
+layout of release 1.3: its release run, rel9 at d8145c6, was in the route
+finish of its second repair pass when these figures were written, and the
+stop of the session ends it (Release 1.3).
 
 ## Release 1.3
 
@@ -111,6 +112,11 @@ rel8's at c510c91 (`runs/rel8_rel9_release.rst`):
 | hold repair before routing, shift | 1,302 cells; -41.8 ps at FF before, +4.6 ps after | 1,261 cells; -33.0, +4.5 |
 | west zone density before routing | 67.6% | 67.5% |
 | global route | no overflow (20.4% usage); setup +4.4 ps at SS on estimated wires after repair | no overflow (20.3%); +3.3 ps |
+| detailed route, iterations 0 and 1 | about 3,460 s at 12 threads, 41.0 GB | 3,919 s, 40.8 GB |
+| first pass, on the sign-off extraction of `5_2_route` | setup -15.6 ps at SS before, +3.7 ps estimated after; hold -7.9 (func), -6.6 ps (shift) at FF before, +12.0 estimated after | setup -10.3, +5.3; hold -4.3, -0.4 |
+| first route finish | 0 violations (11,209, 2,653, 42, 3, 3, 0) | stopped |
+| second pass, on the sign-off extraction of the first route finish | setup -9.5 ps at SS before, +0.4 ps estimated after (short of the round's 12 ps target); hold +4.3 (func), +5.0 ps (shift) at FF before | |
+| second route finish | running at the stop (2,574 violations after its first step) | |
 
 ## Release 1.2
 
