@@ -218,3 +218,46 @@ was running when the session stopped, which ends the run. Fill, the final
 database, the hand-off views, the own checks, the whole sign-off run and
 the hand-off check did not run. No routed picture of release 1.3 exists;
 ``routed.png`` is still rel4's.
+
+v1: a threshold swap on rel9's first route finish
+=================================================
+
+The setup round of the second pass reached only +0.4 ps estimated: it
+resized 16 cells and swapped pins on 14, and could buffer none of the
+nets on the worst paths (RSZ-0075 on their drivers). Its worst endpoint
+was ``u_egress_framer.slot[398]``. Run v1 tried ``flow/vt_swap.tcl`` on
+rel9's ``5_9_eco_route`` and its sign-off extraction at SS, in a scratch
+build folder, at 3 threads: the cells on the paths under the margin go
+from LVT to the SLVT cell of the same outline and pins, so that no wire
+moves and the same extraction stays valid. Hold at FF was then read on the
+FF extraction of the same stage, each mode in a session of its own
+(the flow's timer, not the sign-off's slack check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin (ps)
+     - Paths under the margin
+     - Cells swapped
+     - Setup at SS (ps)
+     - Hold at FF, func and shift (ps)
+   * - none (``5_9_eco_route``)
+     - n/a
+     - 0
+     - -9.5
+     - +4.3, +4.3
+   * - 5
+     - 4 (path search under 0 ps, an error in the first form of the
+       script, since mended)
+     - 64
+     - +6.4
+     - +4.3, +4.3
+   * - 10
+     - 21
+     - 264
+     - +10.5
+     - not read
+
+The swapped cells at 10 ps are mostly AO21x1 (58), OA211x2 (48), AND2x2
+(26) and OR3x1 (21). The stage joins the flow as ``5_18_vt_swap``, at 10
+ps, after the second route finish and ahead of fill.
