@@ -39,7 +39,7 @@ global: $(FLOW_RESULTS)/3_1_global.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_2_route.odb
-eco: $(FLOW_RESULTS)/5_18_vt_swap.odb
+eco: $(FLOW_RESULTS)/5_19_vt_swap.odb
 final: $(FLOW_RESULTS)/final.gds
 flow-report: $(FLOW_REPORTS)/timing.rpt
 
@@ -190,29 +190,46 @@ $(FLOW_RESULTS)/5_16_pin_access.odb: $(FLOW_RESULTS)/5_15_eco2_shift_typ.odb flo
 	set -o pipefail; $(FLOW_TIME) env FLOW_ACCESS_FROM=5_15_eco2_shift_typ FLOW_ACCESS_TO=5_16_pin_access $(FLOW_OPENROAD) flow/route_access.tcl 2>&1 | tee $(FLOW_LOGS)/5_16_pin_access.log
 $(eval $(call finish_stage,5_17_eco2_route,5_16_pin_access,20))
 
-# Threshold swap on the second route finish (flow/vt_swap.tcl): the cells on
-# the paths under VT_MARGIN ps of setup at SS in the functional mode, timed
-# on the sign-off extraction of 5_17_eco2_route, go from LVT to the SLVT
-# cell of the same outline and pins, so that no wire moves and that
-# extraction stays the one that sign-off reads. The second pass's setup
-# round resizes and buffers on estimated new wires, and its route finish
-# moves wires again: on run rel9 it estimated only +0.4 ps from -9.5 ps. On
-# rel9's first route finish (5_9_eco_route, -9.5 ps at SS on its sign-off
-# extraction), a trial of this stage (run v1) swapped 264 cells and read
+# Split of slow clock leaf nets on the second route finish
+# (flow/clock_leaf.tcl): every leaf net with a register clock pin over
+# LEAF_LIMIT ps at TT on the sign-off extraction of 5_17_eco2_route gets a
+# copy of its buffer for the half of its registers further from the
+# buffer, and the changed nets are routed again. Sign-off holds register
+# clock pins to 60 ps at TT; on run rel9 one leaf net of 40 registers
+# (clknet_leaf_244_clk_core) read 62.1 ps at 8 of them with 21.9 ps at its
+# buffer's output, and another 59.1 ps. A database with no such net is
+# written unchanged.
+LEAF_LIMIT ?= 55
+$(FLOW_RESULTS)/5_18_clock_leaf.odb: $(FLOW_RESULTS)/5_17_eco2_route.odb $(ECO_PARASITICS)/5_17_eco2_route/parasitics/SS.spef flow/clock_leaf.tcl flow/common.tcl constraints/func.sdc
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: clock leaf split, 5_17_eco2_route to 5_18_clock_leaf"
+	set -o pipefail; $(FLOW_TIME) env FLOW_LEAF_FROM=5_17_eco2_route FLOW_LEAF_TO=5_18_clock_leaf FLOW_LEAF_LIMIT=$(LEAF_LIMIT) \
+	  FLOW_LEAF_SPEF=$(ECO_PARASITICS)/5_17_eco2_route/parasitics/TT.spef $(FLOW_OPENROAD) flow/clock_leaf.tcl 2>&1 | tee $(FLOW_LOGS)/5_18_clock_leaf.log
+
+# Threshold swap, last before fill (flow/vt_swap.tcl): the cells on the
+# paths under VT_MARGIN ps of setup at SS in the functional mode, timed on
+# the sign-off extraction of 5_18_clock_leaf, go from LVT to the SLVT cell
+# of the same outline and pins, so that no wire moves and that extraction
+# stays the one that sign-off reads. The second pass's setup round resizes
+# and buffers on estimated new wires, and its route finish moves wires
+# again: on run rel9 it estimated only +0.4 ps from -9.5 ps, and the
+# second route finish read -2.7 ps, which this stage took to +12.9 ps with
+# 51 cells. On rel9's first route finish (5_9_eco_route, -9.5 ps at SS on
+# its sign-off extraction), a trial (run v1) swapped 264 cells and read
 # +10.5 ps, and hold at FF stayed +4.3 ps in both modes. A database that
 # meets the margin is written unchanged.
 VT_MARGIN ?= 10
-$(FLOW_RESULTS)/5_18_vt_swap.odb: $(FLOW_RESULTS)/5_17_eco2_route.odb $(ECO_PARASITICS)/5_17_eco2_route/parasitics/SS.spef flow/vt_swap.tcl flow/common.tcl constraints/func.sdc
+$(FLOW_RESULTS)/5_19_vt_swap.odb: $(FLOW_RESULTS)/5_18_clock_leaf.odb $(ECO_PARASITICS)/5_18_clock_leaf/parasitics/SS.spef flow/vt_swap.tcl flow/common.tcl constraints/func.sdc
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	@echo "flow: threshold swap, 5_17_eco2_route to 5_18_vt_swap"
-	set -o pipefail; $(FLOW_TIME) env FLOW_VT_FROM=5_17_eco2_route FLOW_VT_TO=5_18_vt_swap FLOW_VT_MARGIN=$(VT_MARGIN) \
-	  FLOW_VT_SPEF=$(ECO_PARASITICS)/5_17_eco2_route/parasitics/SS.spef $(FLOW_OPENROAD) flow/vt_swap.tcl 2>&1 | tee $(FLOW_LOGS)/5_18_vt_swap.log
+	@echo "flow: threshold swap, 5_18_clock_leaf to 5_19_vt_swap"
+	set -o pipefail; $(FLOW_TIME) env FLOW_VT_FROM=5_18_clock_leaf FLOW_VT_TO=5_19_vt_swap FLOW_VT_MARGIN=$(VT_MARGIN) \
+	  FLOW_VT_SPEF=$(ECO_PARASITICS)/5_18_clock_leaf/parasitics/SS.spef $(FLOW_OPENROAD) flow/vt_swap.tcl 2>&1 | tee $(FLOW_LOGS)/5_19_vt_swap.log
 
 # Fill, then stream the GDS through the ORFS rule, from a DEF in its results
 # folder so that the layer file finds the LEF views. ROUTED names the routed
 # stage that the finish takes: the threshold swap after the repair rounds,
 # or a stage of the repairs of an older routed database below.
-ROUTED ?= 5_18_vt_swap
+ROUTED ?= 5_19_vt_swap
 $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/$(ROUTED).odb flow/finish.tcl flow/common.tcl
 	@mkdir -p $(FLOW_LOGS) $(ORFS_RESULTS)
 	@echo "flow: finish, $(ROUTED) to final"
