@@ -494,15 +494,31 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 34,838.7 with the macros (synthesis)
      - 94,152
    * - rel9
-     - ``make signoff NUM_CORES=12`` in a clean clone of d8145c6; ``rel8_rel9_release.rst``
-     - route finish of the second pass, stopped by the end of the session
-     - +4.4 at global route, estimated wires
+     - ``make signoff NUM_CORES=12`` in a clean clone of d8145c6, resumed in
+       the next session and brought to aa4d785 before the finish stage;
+       ``rel8_rel9_release.rst``, ``rel9/``
+     - GDS, hand-off views, own checks and the whole sign-off run (SIGNOFF
+       FAIL: clock pin slew at TT, 62.1 ps at 8 pins; size open)
+     - +4.4 at global route, estimated wires; +12.887 at SS after routing
+       (sign-off)
      - 0.0
-     - n/a
+     - +3.882 at FF in both modes after routing (sign-off)
      - 0
-     - n/a
+     - none
      - 34,910.8 with the macros (synthesis)
-     - 94,964
+     - 94,964 placed, 100,849 in the final database
+   * - v1
+     - ``flow/vt_swap.tcl`` on rel9's ``5_9_eco_route``, scratch build
+       folder, 3 threads; ``rel8_rel9_release.rst``
+     - threshold swap trial
+     - -9.5 before, +6.4 (5 ps margin) and +10.5 (10 ps) after, at SS on
+       the sign-off extraction
+     - not reported
+     - +4.3 at FF in both modes, unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 From c8 on, rows give the clk_in figures of the stage reached, with the
 clock trees built and estimated parasitics.
@@ -562,7 +578,9 @@ Records of the runs that decided something:
   the second repair pass; not run to the end.
 * ``rel8_rel9_release.rst``: the last three north port mends of release
   1.3, the four-state check that stopped rel8 at c510c91 and its cause, and
-  the release run rel9 at d8145c6; not run to the end.
+  the release run rel9 (d8145c6, finished at aa4d785) with its threshold
+  swap and whole sign-off run (SIGNOFF FAIL on one leaf net's clock slew),
+  the trial v1 and the clock leaf split of eab2bfb.
 * ``rel4_release.rst``: release 1.2 from a clean clone at one commit to a
   final database: both repair passes, the second route finish's three
   DRT-1231 retries, the cell counts, the own checks, the whole sign-off run

@@ -212,12 +212,63 @@ After global routing (the flow's own lines):
 
 The detailed route took about 3,460 s on 12 threads (41.0 GB). The first
 route finish ended with no violation. The second pass's setup round reached
-only +0.4 ps estimated against its 12 ps target, so the second route finish
-may leave a setup miss at SS; that is not known. The second route finish
-was running when the session stopped, which ends the run. Fill, the final
-database, the hand-off views, the own checks, the whole sign-off run and
-the hand-off check did not run. No routed picture of release 1.3 exists;
-``routed.png`` is still rel4's.
+only +0.4 ps estimated against its 12 ps target. The second route finish
+was running when the session stopped, which ended the run.
+
+rel9 to the end
+===============
+
+The next session ran the same ``make signoff`` in the same clone, pinned
+to cores 0 to 11. make began the second route finish again from
+``5_16_pin_access``; it ended with no violation after six steps
+(``rel9/route_finishes.txt``). While it ran, the clone was brought to
+aa4d785, which adds the threshold swap (run v1 below) and changes no file
+that an earlier stage reads, and a watcher stopped the ``make signoff``
+as it reached the finish stage and started it again, so that make built
+the sign-off extraction of ``5_17_eco2_route``, the swap, fill, GDS,
+hand-off views, own checks, the whole sign-off run and the hand-off check
+at aa4d785:
+
+.. code-block:: text
+
+   flow: vt swap before: setup -2.7 ps at SS, margin 10.0 ps
+   flow: vt swap round 1: 4 paths under the margin, 51 cells swapped, setup 12.9 ps
+   SIGNOFF FAIL deodar_uls (not signed off): 25 passed; failed: clocks; open: size; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   fail slew/func/TT: 62.079 ps (at most 60), u_reorder_buffer.u_free_list.link_table[32][7]$_DFFE_PP_/CLK; 8 of 14697 pins over
+   handoff_check: 4 passed, 0 failed
+
+Every own check passed (``rel9/own_checks.txt``), the whole sign-off run
+failed only ``clocks`` on the clock pin slew at TT in both modes, with
+``size`` open (``rel9/signoff_summary.txt``), and the hand-off check read
+4 of 4 (``rel9/handoff_check.txt``). ``lock`` read not applicable, since
+the clone stood in the build cache, not beside the checkout. The sign-off
+figures: setup +12.887 ps at SS, hold +3.882 ps at FF, 90,663 synthesized
+cells, 128.41 mW. ``scripts/cell_counts.tcl`` on the final database: 96,980
+logic, 582 tree, 3,269 hold cells and 18 macros, 100,849 placed
+instances. The swapped cells are listed in ``rel9/vt_swap.txt``.
+
+The 8 pins over the limit are all on ``clknet_leaf_244_clk_core``, a leaf
+net of 40 registers in an 11 um box driven by a BUFx12f SLVT cell. Timed
+on the sign-off extraction at TT with the flow's own reader, the buffer's
+input reads 29.5 ps, its output 21.9 ps and the far register 62.1 ps, so
+the net's wires make the slew, not the buffer. The net and its wires read
+the same on ``5_9_eco_route``, so the first route finish drew them and the
+repair rounds did not touch them. Of all ``CLK`` pins at TT, 53 read over
+60 ps by this reader; the 45 besides these 8 are on level nets
+(``clknet_5_*``, worst 110.9 ps) and are not among the 14,697 register
+clock pins that the sign-off's check counts. The next register leaf net
+reads 59.1 ps (``clknet_leaf_163_clk_core``).
+
+eab2bfb adds ``flow/clock_leaf.tcl`` as stage ``5_18_clock_leaf`` after the
+second route finish, and moves the swap behind it as ``5_19_vt_swap``. The
+stage ran in rel9's clone from ``5_17_eco2_route``:
+
+.. code-block:: text
+
+   flow: clock leaf: 18 of 14697 register clock pins over 55.0 ps at TT, on 2 nets
+   flow: clock leaf: clknet_leaf_163_clk_core (BUFx12f_ASAP7_75t_SL, 40 registers, worst 59.1 ps): 20 registers moved to clock_leaf_split_1 at (162.02, 163.61) um
+   flow: clock leaf: clknet_leaf_244_clk_core (BUFx12f_ASAP7_75t_SL, 40 registers, worst 62.1 ps): 20 registers moved to clock_leaf_split_2 at (210.96, 162.09) um
+   flow: clock leaf: 2 leaf buffers added, 22 nets to route again
 
 v1: a threshold swap on rel9's first route finish
 =================================================

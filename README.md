@@ -8,31 +8,45 @@ DU closes. The block is flat, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with 18
 SRAM macros and five clocks (`clk_in`, the gated `clk_half` and `clk_qtr`,
 `ring_clk` and `scan_clk`) in two modes (`func` and `shift`).
 
-![Final layout, run rel4](runs/routed.png)
+![Final layout, run rel9](runs/routed.png)
 
-The final database of run rel4, the release run of 1.2 (release 1.3's
-layout has not been run to the end), drawn by `make
+The final database of run rel9, release 1.3 at aa4d785, drawn by `make
 runs/routed.png` with the cells and macros shown and the wires and fill
 hidden: two macro rows on the north and south edges, the MAC gearboxes in
 the west zone and the local ingress at the east end. The route finish left
-no router violation.
+no router violation. Its whole sign-off run failed one check, the clock
+pin slew at TT (Sign-off status).
 
 ## Sign-off status
 
-**The block is not signed off (SIGNOFF OPEN).** The locked limits set the
-planned size at 50,000 cells, and the sign-off's size check allows 1.5 times
-that in synthesized cells, buffers and ties aside. The RTL counts
-80,819 on release 1.2's RTL (run t0, `runs/t1_port_mends.rst`; 89,696 with
-buffers and ties), and release 1.3's RTL synthesizes to about the same
-(34,838.7 um2 against 34,846.6 with the macros, run rel8) there against
-75,000. `NUM_QUEUES` 8 is the smallest accepted count and the design is
-neither padded nor cut, so the miss stands in `signoff/pending` as
-`deodar_uls:size`. Release 1.2's whole sign-off runs (rel4, rel6) read
-SIGNOFF PASS against the limits locked at the time (`cells = 100,000`, a
-bar of 150,000). No whole sign-off run has yet read the present limits or a
-layout of release 1.3: its release run, rel9 at d8145c6, was in the route
-finish of its second repair pass when these figures were written, and the
-stop of the session ends it (Release 1.3).
+**The block is not signed off (SIGNOFF FAIL).** Release 1.3's release
+run, rel9, ran `make signoff` to the end at aa4d785 (stages up to the
+second route finish built at d8145c6, whose RTL and earlier stages
+aa4d785 keeps). Its whole sign-off run read **SIGNOFF FAIL**: 25 checks
+pass, `clocks` fails and `size` is open (`runs/rel9/signoff_summary.txt`).
+- `clocks` fails on the clock pin slew at TT, in both modes: 8 of 14,697
+  register clock pins read 62.1 ps against 60 ps, all on one leaf net of
+  40 registers (`clknet_leaf_244_clk_core`, worst at
+  `u_reorder_buffer.u_free_list.link_table[32][7]`), whose buffer's
+  output reads 21.9 ps, so the wires make the slew. rel4 passed the check on release 1.2 (rel3 read 50.9 ps on release
+  1.1). The flow now splits such nets on the routed database
+  (`5_18_clock_leaf`, eab2bfb); that stage has not yet been through a
+  whole sign-off run (Release 1.3).
+- `size` is open: the locked limits set the planned size at 50,000 cells,
+  and the size check allows 1.5 times that in synthesized cells, buffers
+  and ties aside. Release 1.3's RTL counts 81,212 (90,663 with buffers and
+  ties) against 75,000. `NUM_QUEUES` 8 is the smallest accepted count and
+  the design is neither padded nor cut, so the miss stands in
+  `signoff/pending` as `deodar_uls:size`.
+- `lock` reads not applicable in rel9, since its clone stood in the build
+  cache and not beside the checkout; `signoff lock` in the checkout
+  compares the project's copy of the locked limits.
+
+Every own check of `make signoff` passed on rel9's final database
+(`runs/rel9/own_checks.txt`), and so did `make handoff-check`, 4 of 4
+(`runs/rel9/handoff_check.txt`). Release 1.2's whole sign-off runs (rel4,
+rel6) read SIGNOFF PASS against the limits locked at the time
+(`cells = 100,000`, a bar of 150,000).
 
 ## Release 1.3
 
@@ -77,19 +91,36 @@ unknown), the floorplan and scan check (56.87%), `signoff run --early` and
 the SLVT share on the placed database. The two bench entries that hold the
 three new checks pass at 24 queues too.
 
-**Release 1.3 is not laid out to the end yet.** Its release run, rel9, is
-`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of
-d8145c6 beside the checkout, with an empty build folder, on 12 threads
-pinned to cores 0 to 11, from 16:26 (UTC) on 2026-12-30. The stop of the
-session ends the run; the clone keeps its finished stages, so the same
-`make signoff` in the same clone resumes at the stage that did not end.
-Two earlier release runs of 1.3 did not end: rel7 at 3564fe7, before the
-last three mends (`runs/rel7_release.rst`), and rel8 at c510c91, stopped at
-its first route finish when the four-state check failed on its RTL
-(`runs/rel8_rel9_release.rst`). Until a release run ends with SIGNOFF PASS
-on every item but size, release 1.2 (rel4 at 7e4cf79) stays the last
-layout that was run to the end, and its figures below are not release
-1.3's.
+**Release 1.3 is laid out once, and its whole sign-off run fails on one
+leaf net's clock slew.** Its release run, rel9, is `make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of d8145c6 in the
+build cache, with an empty build folder, on 12 threads pinned to cores 0
+to 11, from 16:26 (UTC) on 2026-12-30. The stop of that session ended the
+run in its second route finish; the next session ran the same `make
+signoff` in the same clone, which began that route finish again from
+`5_16_pin_access`. The second repair pass's setup round had reached only
++0.4 ps estimated, and the second route finish read -2.7 ps at SS, so
+aa4d785 added the threshold swap (`5_18_vt_swap` then, `flow/vt_swap.tcl`)
+ahead of fill; the clone was brought to aa4d785 while the route finish
+ran, and its `make signoff` was stopped when it reached the finish stage
+and started again, so make built the swap, fill, GDS, hand-off, own checks
+and the whole sign-off run at aa4d785. aa4d785 changes no file that an
+earlier stage reads. The swap changed 51 cells from LVT to SLVT and took
+setup to +12.9 ps; the sign-off run read +12.887 ps. It failed only
+`clocks`, on one leaf net's slew at TT (Sign-off status), with `size`
+open. Two earlier release runs of 1.3 did not end: rel7 at 3564fe7, before
+the last three mends (`runs/rel7_release.rst`), and rel8 at c510c91,
+stopped at its first route finish when the four-state check failed on its
+RTL (`runs/rel8_rel9_release.rst`).
+
+eab2bfb adds the split of slow clock leaf nets (`5_18_clock_leaf`,
+`flow/clock_leaf.tcl`) after the second route finish and moves the
+threshold swap behind it (`5_19_vt_swap`), since the swap moves no wire
+and must come last. The split stage ran in rel9's clone from
+`5_17_eco2_route`: it found 18 register clock pins over 55 ps at TT on two
+leaf nets (62.1 and 59.1 ps) and gave each a copy of its buffer for its
+far 20 registers. The rest of `make signoff` at eab2bfb, and so the whole
+sign-off run of the mended layout, has not run yet.
 
 ![Placed database, run rel9](runs/placed.png)
 
@@ -98,8 +129,9 @@ The placed database (`3_place`) of rel9, release 1.3 at d8145c6, drawn by
 with the macro rows on the north and south edges, the MAC gearboxes in the
 west zone and the local ingress at the east end.
 
-rel9's figures so far (the flow's own reports, not the sign-off's), beside
-rel8's at c510c91 (`runs/rel8_rel9_release.rst`):
+rel9's figures (the flow's own reports up to the threshold swap, then the
+sign-off run's), beside rel8's at c510c91 (`runs/rel8_rel9_release.rst`,
+`runs/rel9/`):
 
 | stage | rel9 (d8145c6) | rel8 (c510c91) |
 |---|---|---|
@@ -116,7 +148,10 @@ rel8's at c510c91 (`runs/rel8_rel9_release.rst`):
 | first pass, on the sign-off extraction of `5_2_route` | setup -15.6 ps at SS before, +3.7 ps estimated after; hold -7.9 (func), -6.6 ps (shift) at FF before, +12.0 estimated after | setup -10.3, +5.3; hold -4.3, -0.4 |
 | first route finish | 0 violations (11,209, 2,653, 42, 3, 3, 0) | stopped |
 | second pass, on the sign-off extraction of the first route finish | setup -9.5 ps at SS before, +0.4 ps estimated after (short of the round's 12 ps target); hold +4.3 (func), +5.0 ps (shift) at FF before | |
-| second route finish | running at the stop (2,574 violations after its first step) | |
+| second route finish | 0 violations (2,574, 1,083, 7, 2, 2, 0), started again in the next session | |
+| threshold swap (aa4d785), on the sign-off extraction of the second route finish | setup -2.7 ps at SS before, +12.9 ps after, 51 cells from LVT to SLVT | |
+| final database | 100,849 placed instances: 96,980 logic, 582 tree, 3,269 hold, 18 macros (`scripts/cell_counts.tcl`) | |
+| whole sign-off run | SIGNOFF FAIL: 25 pass, `clocks` fails (clock pin slew 62.1 ps at TT at 8 pins, limit 60), `size` open; setup +12.887 ps at SS, hold +3.882 ps at FF | |
 
 ## Release 1.2
 
@@ -287,38 +322,43 @@ skew (89.0 ps). Release 1.1 closes each of those at its cause (Status).
 
 ## Targets and results
 
-This section gives release 1.1's figures; release 1.2's are in its
-section above. Figures are from run rel3 (`runs/rel3_release.rst`) and its whole sign-off
-run unless the source says otherwise; run rel1, release 1.0, is given for
-comparison. Bench figures are from the whole sign-off run of rel3 (bench
-check) and `signoff run --only lock,design,bench` in CI.
+Release 1.3's figures, from run rel9 at aa4d785 (Release 1.3): its whole
+sign-off run (`runs/rel9/signoff_summary.txt`, the figures in
+`runs/signoff.csv`) and the own checks of its `make signoff`
+(`runs/rel9/own_checks.txt`), unless the source says otherwise. Run rel4,
+release 1.2 at 7e4cf79, is given for comparison; release 1.1's figures
+(rel3) are in `runs/rel3_release.rst`. rel9's layout is not the one that
+the present flow builds: eab2bfb adds the split of slow clock leaf nets,
+which has not been through a whole sign-off run.
 
-| target | limit | rel3 | rel1 | source |
+| target | limit | rel9 (release 1.3) | rel4 (release 1.2) | source |
 |---|---|---|---|---|
-| setup at SS | slack >= 0 | +5.6 ps in func; shift +4,707 ps | +8.4 ps | whole sign-off run |
-| hold at FF | slack >= 0 | +6.9 ps (func), +6.5 ps (shift) | -9.0 ps (func), -23.1 ps (shift) | whole sign-off run |
-| hold at SS and TT | slack >= 0 | +32.6 and +17.3 ps in both modes | shift -0.8 ps (SS), -13.0 ps (TT) | whole sign-off run |
-| slew, capacitance | Liberty's limits | no pin over; worst slew 319 ps at SS (limit 320), worst load 19.09 fF (limit 23.04) | 8 slew pins over (worst 347 ps) | whole sign-off run |
-| clock pin slew | at most 60 ps at TT | 50.9 ps | 55.7 ps | whole sign-off run (clocks check) |
+| setup at SS | slack >= 0 | +12.9 ps (func); shift +3,900.6 ps | +1.2 ps | whole sign-off run |
+| hold at FF | slack >= 0 | +3.9 ps (func and shift) | +2.4 ps | whole sign-off run |
+| hold at SS | slack >= 0 | +35.7 ps (func), +32.1 ps (shift) | not recorded here | whole sign-off run, `make handoff-check` |
+| slew, capacitance | Liberty's limits | no pin over (electrical, 13 of 13) | no pin over | whole sign-off run |
+| clock pin slew | at most 60 ps at TT | **62.1 ps at 8 of 14,697 pins, one leaf net: fails** | met (clocks check passed) | whole sign-off run (clocks check) |
 | router violations | none | 0 | 0 | route finish |
 | DRC | no rule beyond a stock block's | met | met | whole sign-off run |
 | LVS | clean | clean (metal traced to the cell pins; the kit has no device deck) | clean | whole sign-off run |
-| static IR drop | at most 3% per rail | VDD 1.86%, VSS 2.23% | VDD 1.80%, VSS 2.23% | whole sign-off run |
-| clock skew within a domain | at most 80 ps | clk_core 64.6 / 55.9, clk_half 51.4 / 42.5, clk_qtr 62.3 / 52.7, ring_clk 35.4 / 30.9 ps (SS / FF) | clk_core 89.0 / 80.7 ps | `make clocks` on the extracted final database |
-| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 318.0 / 226.6, clk_half 313.6 / 222.6, clk_qtr 323.3 / 232.3 ps (SS / FF); 345.9 ps at SS at the latest clk_in sink on the tree estimate | clk_in 420.4, clk_qtr 428.4 ps at SS | `make clocks`, `scripts/tree_latency.tcl` |
-| crossing arrival difference | at most 80 ps | within the limit in every direction: clk_in to clk_half 26.1, clk_in to clk_qtr 32.5, clk_half to clk_in 44.7, clk_qtr to clk_in 57.0 ps at SS; 25.6, 25.0, 40.1, 47.1 at FF; no path between clk_half and clk_qtr | clk_qtr to clk_in 72.0 ps at SS | `make clocks` |
-| hold cells | | 2,628 before routing (1,351 func, 1,277 shift), 3,245 in the final database | 2,555 and 5,586 | flow logs, `scripts/cell_counts.tcl` |
-| west zone density | about 70% in any 10 um window | 66.8% before routing, 67.2% in the final database | 64.7% and 70.1% | `make density`, `scripts/check_density.tcl` |
-| north throughput, workload run | at least 100% | 100.00% | 100.00% | bench run workload |
-| cut-through latency | at most 7 clk_qtr cycles | 4 | 4 | bench run cut_through |
+| static IR drop | at most 3% per rail | VDD 1.80%, VSS 2.23% | met | whole sign-off run (ir) |
+| clock skew within a domain | at most 80 ps | clk_core 56.7 / 47.9, clk_half 48.8 / 41.0, clk_qtr 38.9 / 30.3, ring_clk 27.0 / 23.7 ps (SS / FF) | clk_core 57.5 / 51.7 ps | `make clocks` |
+| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 320.9 / 225.0, clk_half 320.1 / 228.2, clk_qtr 305.0 / 213.2 ps (SS / FF) | clk_in 313.0 / 221.9 ps | `make clocks` |
+| crossing arrival difference | at most 80 ps | clk_in to clk_half 51.3, clk_in to clk_qtr -33.2, clk_half to clk_in -45.1, clk_qtr to clk_in 36.5 ps at SS; 47.5, -25.5, -43.0, 28.7 at FF | within 41.3 ps | `make clocks` |
+| hold cells | | 2,777 before routing (1,475 func, 1,302 shift), 3,269 in the final database | 3,889 final | flow logs, `scripts/cell_counts.tcl` |
+| west zone density | about 70% in any 10 um window | 67.6% | 66.5% | `make density` |
+| north throughput, workload run | at least 100% | 100% | 100% | bench |
+| cut-through latency | at most 7 clk_qtr cycles | 5 | 4 | bench run cut_through |
 | die area | at most 66,864 um2 | 66,863.1 um2 (core 254.178 x 254.340 um, aspect 1.001) | the same | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | 18 | floorplan check |
-| SLVT share | at most 35% | 0.6% of 98,114 cells (the clock cells) | 0% | `make final-vt-share` |
-| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the RTL (CI) and the synthesized netlist | the same | `make xcheck`, CI |
+| SLVT share | at most 35% | 0.6% of 100,831 cells | 0.6% | `make final-vt-share` |
+| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the synthesized netlist | the same | `make xcheck` |
 | scan shift through every chain | every chain flushes | 16 of 16 chains on the final netlist | 16 of 16 | `make scan-flush` |
-| divided clocks | the rules of the Deodar-ULS Specification, section div_sync | 52 of 52 checks on the RTL (CI), 36 of 36 on the final netlist | the same | `make dividers-rtl`, `make dividers` |
-| power | | 128.6 mW on the workload run at TT | 127.6 mW | whole sign-off run |
-| lock, structure, crossings, equivalence, RTL, gatesim, power, SDC, exceptions, constrained, corners, parasitics, grid, macros, placement, routing, bench, coverage, mutants, goals, size | every item | pass | pass | whole sign-off run |
+| divided clocks | the rules of the Deodar-ULS Specification, section div_sync | 36 of 36 on the final netlist | the same | `make dividers` |
+| power | | 128.41 mW on the workload run | | whole sign-off run |
+| placed instances | about 50,000 | 100,849 | 100,425 | `scripts/cell_counts.tcl` (`placed_instances` in `signoff/pending`) |
+| synthesized cells | at most 75,000, buffers and ties aside | 81,212 (90,663 with them): open | 80,819 (run t0) | whole sign-off run (size; `deodar_uls:size` in `signoff/pending`) |
+| structure, crossings, equivalence, RTL, gatesim, power, SDC, exceptions, constrained, corners, parasitics, grid, macros, placement, routing, bench, coverage, mutants, design, goals | every item | pass | pass | whole sign-off run |
 
 ## Size
 
@@ -329,7 +369,11 @@ smallest accepted queue count (`NUM_QUEUES` 8) gives about 89,700
 synthesized cells, about 3,000 for each queue (80,819 without buffers and
 ties, run t0), and about 92,000 placed cells before the trees and hold
 repair, so the size check fails (`deodar_uls:size` in `signoff/pending`).
-The design is neither padded nor cut to reach the estimate. The table gives release
+The design is neither padded nor cut to reach the estimate. Release 1.3
+(rel9 at aa4d785) counts 81,212 synthesized cells without buffers and ties
+(90,663 with them, the sign-off's size check) and 100,849 placed instances
+in the final database (96,980 logic, 582 tree, 3,269 hold, 18 macros;
+94,964 cells at placement). The table gives release
 1.1's counts (rel3); release 1.2's pick loop adds about 1,500 cells, and
 rel4 counts 89,714 synthesized, 93,896 placed before the trees and 100,425
 placed instances in the final database (95,926 logic, 592 tree, 3,889
@@ -349,19 +393,27 @@ hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 
 ## Status
 
-The block is not signed off: against the present limits the size check
-fails (Sign-off status). Release 1.3 (d8145c6) mends eight defects at the
-ports; its RTL checks pass, and its release run rel9 had not finished when
-these figures were written (Release 1.3). Run rel4, the release run of
-1.2, read SIGNOFF PASS against the limits of its time, and every own check
-passed; so did run rel3 for release 1.1. The open items are: release 1.3's
-layout and whole sign-off run, the size check and the placed instance
-count, the two surviving mutants, the worst setup and hold slack below
-rel3's on release 1.2, the route finish stops, the detailed route that
-takes about twice rel4's time (3,919 s on 12 threads in rel8, 1,980 s on
-10 in rel4, cause not looked into), and the weaknesses of the bench listed
-below. The one-beat
-throughput, open on release 1.1, is closed on release 1.2.
+The block is not signed off. Release 1.3's release run rel9 (aa4d785)
+read SIGNOFF FAIL: the clock pin slew at TT fails on one leaf net, and the
+size check is open (Sign-off status). Release 1.3 (RTL d8145c6) mends eight
+defects at the ports, and its RTL checks pass (Release 1.3). Run rel4, the
+release run of 1.2, read SIGNOFF PASS against the limits of its time, and
+every own check passed; so did run rel3 for release 1.1.
+
+Open:
+- The clock pin slew of rel9: the split of slow leaf nets (eab2bfb) ran on
+  rel9's second route finish, but the rest of `make signoff` after it, and
+  a whole sign-off run of the mended layout, have not run.
+- The size check and the placed instance count (Size).
+- The two surviving mutants (below).
+- The threshold swap is the only step that met setup on rel9: the second
+  repair pass's setup round reached +0.4 ps estimated, short of its 12 ps
+  target, because it could buffer none of the nets on the worst paths
+  (RSZ-0075), and the second route finish read -2.7 ps.
+- The detailed route takes about twice rel4's time (about 3,460 s on 12
+  threads in rel9, 3,919 s in rel8, 1,980 s on 10 in rel4); the cause was
+  not looked into.
+- The weaknesses of the bench listed below.
 
 Closed since rel1, each at its cause:
 - Clock insertion and skew. The tree cells are SLVT (84c042a), and the
@@ -393,42 +445,19 @@ Closed since rel1, each at its cause:
 - Fill beside SLVT cells: the finish stage lists the SLVT fillers
   (7c4cdf6).
 
-Open:
-- Placed instances: 98,132 against about 50,000. `NUM_QUEUES` 8 is the
-  smallest accepted count (Size).
-- Worst slack on release 1.2: setup +1.2 ps at SS (rel3 +5.6) from the
-  section aligner's `none_popped` into `u_egress_framer.slot[259]`, and
-  hold +2.4 ps at FF (rel3 +6.5) at `addr_in[5]` of bypass bank 3, whose
-  timing view is typical only. Both meet their limits; release 1.1's worst
-  paths improved to +24.3 and +15.4 ps. The hold round of the second
-  repair pass lifted every hold path to 6 ps on its own estimate, and the
-  route finish took 4 ps back on this one. Trials on rel4's databases
-  (`runs/eco_trials.rst`) found two causes: each round took the wires off
-  the clock nets of the cells beside a changed cell, so the route finish
-  moved clock arrivals (34 clock nets with 12 ps margins, and hold fell
-  from 12.0 ps estimated to 3.1 ps at registers on two of them), and the
-  setup round's estimate on the path into `slot[259]` is about 9 ps better
-  than the routed figure. 7540cb2 keeps the clock wires and 12 ps margins;
-  rel6 (Release 1.2) reads +9.3 ps hold and +3.1 ps setup at sign-off. The setup path still needs its own cause
-  fixed, for example a repeater on its 82 um last net, before a release
-  run.
+Items of earlier releases, as they stood then:
+- Worst slack on release 1.2: setup +1.2 ps at SS (rel3 +5.6) into
+  `u_egress_framer.slot[259]`, and hold +2.4 ps at FF (rel3 +6.5), both
+  met; rel6 read +3.1 and +9.3 ps with the clock wires kept in the repair
+  rounds (`runs/eco_trials.rst`). rel9 reads +12.9 and +3.9 ps on release
+  1.3 after the threshold swap.
 - Route finish stops at pins without access points (DRT-1231): rel4's
   second route finish stopped at three pins, now listed in
-  `flow/route_access_pins.txt` (b03d8ba); rel6's, with the changed
-  rounds, stopped at three other pins and recovered each time, the last
-  at the fourth try, the most the stage allows.
+  `flow/route_access_pins.txt` (b03d8ba); rel6's stopped at three other
+  pins and recovered each time. rel9's two route finishes did not stop.
 - One-beat throughput, open on release 1.1 and closed in release 1.2
-  (rel4): on 1.1, back-to-back one-beat local frames from one queue
-  give 100 frames in 132 `clk_qtr` cycles, against one beat per cycle with
-  both kinds of traffic mixed (100.00% on the workload run). The next head
-  of a popped queue reaches the tree output at t + 4 and is taken at t + 5,
-  one cycle more than the shortest north frame (the Deodar-ULS
-  Specification, section Scheduling). The one candidate, which keys
-  the slot behind the head, cost -91 ps at the tree's group stage at
-  placement, left a north cycle lost when a descriptor push meets the
-  refill read, and let a new mutant survive, so it was not taken. Release
-  1.2 takes the next head at t + 4 with every pick loop stage met at
-  placement (`runs/pick_loop.rst`).
+  (rel4, `runs/pick_loop.rst`).
+
 - Two mutants survive, both holding the queue-space gate of
   `local_ingress` open. A bounded proof (`make mutant-proof`, 80 steps of
   half a `clk_core` cycle, SymbiYosys with abc bmc3) on `local_ingress`
@@ -558,7 +587,19 @@ extraction of `5_9_eco_route` and repairs what the route finish left
 (the setup round at SS keeps 12 ps of slack and 10% under the slew and
 capacitance limits, the hold rounds at FF 12 ps, since the route finish
 after them took about 4 to 5 ps back on run rel4), and its own route finish (`5_17_eco2_route`)
-routes the nets that it changed, before fill. Ahead of that route finish,
+routes the nets that it changed. The clock leaf split
+(`5_18_clock_leaf`, `flow/clock_leaf.tcl`) then reads the sign-off
+extraction of `5_17_eco2_route` at TT and gives every leaf net with a
+register clock pin over 55 ps (sign-off's limit is 60 ps at TT) a copy of
+its buffer on the same input net for the half of its registers further
+from the buffer, and routes the changed nets again. Last before fill, the
+threshold swap (`5_19_vt_swap`, `flow/vt_swap.tcl`) times the sign-off
+extraction of `5_18_clock_leaf` at SS and swaps the cells on the functional paths under
+10 ps of setup from LVT to the SLVT cell of the same outline and pins
+(checked for each swap), so that no wire moves and that extraction stays
+the one sign-off reads; it lists the swapped cells in
+`build/flow/reports/vt_swap.txt` and writes a database that meets the
+margin unchanged. Ahead of the second route finish,
 `5_16_pin_access` takes the wires off the nets around each pin listed in
 `flow/route_access_pins.txt`, at which a route finish stopped with no
 access point (DRT-1231), so that they are routed again. Both route
