@@ -30,8 +30,12 @@ pass, `clocks` fails and `size` is open (`runs/rel9/signoff_summary.txt`).
   `u_reorder_buffer.u_free_list.link_table[32][7]`), whose buffer's
   output reads 21.9 ps, so the wires make the slew. rel4 passed the check on release 1.2 (rel3 read 50.9 ps on release
   1.1). The flow now splits such nets on the routed database
-  (`5_18_clock_leaf`, eab2bfb); that stage has not yet been through a
-  whole sign-off run (Release 1.3).
+  (`5_18_clock_leaf`, eab2bfb). On the split database of rel9's clone,
+  timed by the flow's own reader at TT on its sign-off extraction (not by
+  the sign-off's check), 0 of 14,697 register clock pins are over 60 ps,
+  the worst at 52.7 ps; setup after the threshold swap reads +12.3 ps at
+  SS and hold +3.9 ps at FF in both modes. That database has not yet been
+  through a whole sign-off run (Release 1.3).
 - `size` is open: the locked limits set the planned size at 50,000 cells,
   and the size check allows 1.5 times that in synthesized cells, buffers
   and ties aside. Release 1.3's RTL counts 81,212 (90,663 with buffers and
@@ -119,8 +123,14 @@ threshold swap behind it (`5_19_vt_swap`), since the swap moves no wire
 and must come last. The split stage ran in rel9's clone from
 `5_17_eco2_route`: it found 18 register clock pins over 55 ps at TT on two
 leaf nets (62.1 and 59.1 ps) and gave each a copy of its buffer for its
-far 20 registers. The rest of `make signoff` at eab2bfb, and so the whole
-sign-off run of the mended layout, has not run yet.
+far 20 registers, and its detailed route ended with no violation (2,875
+s, 43.9 GB at 12 threads). The same `make signoff`, now at 1f70722 (eab2bfb
+and documents), then built the sign-off extraction of the split database,
+the threshold swap (setup -2.4 ps before, +12.3 ps after, 51 cells), fill,
+the GDS and the hand-off views at SS and FF, and was in the rest of the
+hand-off when the session stopped, which ends it. Its own checks, whole
+sign-off run and hand-off check have not run; the clone keeps its stages,
+so the same `make signoff` in it goes on from there.
 
 ![Placed database, run rel9](runs/placed.png)
 
@@ -402,8 +412,15 @@ every own check passed; so did run rel3 for release 1.1.
 
 Open:
 - The clock pin slew of rel9: the split of slow leaf nets (eab2bfb) ran on
-  rel9's second route finish, but the rest of `make signoff` after it, and
-  a whole sign-off run of the mended layout, have not run.
+  rel9's second route finish and the flow's own reader finds no register
+  clock pin over the limit, but the own checks, the whole sign-off run and
+  the hand-off check of that layout have not run.
+- rel9's stages were built at three commits with the same RTL: d8145c6 up
+  to the second route finish, aa4d785 for the threshold swap and after,
+  and eab2bfb (1f70722) for the split and after; each later commit changes
+  no file that an earlier stage reads. A whole `make signoff` from
+  synthesis at one commit takes longer than a session (about seven hours
+  at 12 threads) and has not been run for release 1.3.
 - The size check and the placed instance count (Size).
 - The two surviving mutants (below).
 - The threshold swap is the only step that met setup on rel9: the second
@@ -557,8 +574,9 @@ when it passes or fails, and the run ends with a table of the steps, the
 log of each failed step and a non-zero exit if any step failed or was not
 run. `make bench-queues` (the one-queue one-beat windows at 8 and 24
 queues, each on its own build) runs after the RTL checks. A clean clone of
-7dc6646 (the RTL of d8145c6) passed all 15 steps in 17 min 53 s on three
-cores (12 to 14), beside the release run rel9 on cores 0 to 11.
+1f70722 (the RTL of d8145c6 and the flow of eab2bfb) passed all 15 steps
+in 19 min 27 s on three cores (12 to 14), with an empty home folder,
+beside rel9's `make signoff` on cores 0 to 11.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, with the
 hand-off views in `build/flow/handoff` (`make handoff`: GDS, routed netlist,
