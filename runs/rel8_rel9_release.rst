@@ -271,16 +271,16 @@ stage ran in rel9's clone from ``5_17_eco2_route``:
    flow: clock leaf: 2 leaf buffers added, 22 nets to route again
 
 The detailed route of the stage ended with no violation in 2,875 s at 12
-threads (43.9 GB). The same ``make signoff`` in the clone, at 1f70722
-(eab2bfb and documents), then built:
+threads (43.9 GB). The same ``make signoff`` in the clone, at eab2bfb,
+then built:
 
 .. code-block:: text
 
    flow: vt swap before: setup -2.4 ps at SS, margin 10.0 ps
    flow: vt swap round 1: 4 paths under the margin, 51 cells swapped, setup 12.3 ps
 
-and fill, the GDS and the hand-off views at SS and FF before the stop of
-the session ended it. On ``5_19_vt_swap``, timed by the flow's own reader
+and fill, the GDS and the hand-off views at SS and FF by the time this
+record was written; the stop of the session ends the run. On ``5_19_vt_swap``, timed by the flow's own reader
 on the sign-off extraction of ``5_18_clock_leaf`` (the swap moves no
 wire), at TT: 0 of 14,697 register clock pins over 60 ps, the worst 52.7
 ps (``clk_half_34``); at FF: hold +3.9 ps in both modes. These are not the

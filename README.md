@@ -124,11 +124,11 @@ and must come last. The split stage ran in rel9's clone from
 `5_17_eco2_route`: it found 18 register clock pins over 55 ps at TT on two
 leaf nets (62.1 and 59.1 ps) and gave each a copy of its buffer for its
 far 20 registers, and its detailed route ended with no violation (2,875
-s, 43.9 GB at 12 threads). The same `make signoff`, now at 1f70722 (eab2bfb
-and documents), then built the sign-off extraction of the split database,
+s, 43.9 GB at 12 threads). The same `make signoff`, now at eab2bfb,
+then built the sign-off extraction of the split database,
 the threshold swap (setup -2.4 ps before, +12.3 ps after, 51 cells), fill,
-the GDS and the hand-off views at SS and FF, and was in the rest of the
-hand-off when the session stopped, which ends it. Its own checks, whole
+the GDS and the hand-off views at SS and FF by the time these figures
+were written; the stop of the session ends it. Its own checks, whole
 sign-off run and hand-off check have not run; the clone keeps its stages,
 so the same `make signoff` in it goes on from there.
 
@@ -417,7 +417,7 @@ Open:
   the hand-off check of that layout have not run.
 - rel9's stages were built at three commits with the same RTL: d8145c6 up
   to the second route finish, aa4d785 for the threshold swap and after,
-  and eab2bfb (1f70722) for the split and after; each later commit changes
+  and eab2bfb for the split and after; each later commit changes
   no file that an earlier stage reads. A whole `make signoff` from
   synthesis at one commit takes longer than a session (about seven hours
   at 12 threads) and has not been run for release 1.3.
