@@ -290,8 +290,8 @@ reset.
        closed, the beat buffer holds four beats (a section waits for
        space, a reorder write waits for one cycle, the writer pads a short
        section, a section needs one more word write than twice its beats,
-       or the writer waits for the admission of a section that follows
-       another, up to two ``clk_half`` cycles in each section), or it holds
+       or the writer waits for the admission of a section, up to one
+       ``clk_half`` cycle in each section), or it holds
        two beats while a section is not sure of its room (Deodar-ULS
        Specification, section Pipeline), until that section is admitted
 

@@ -387,18 +387,48 @@ free blocks, less those granted, less the claims of the accepted sections
 that are not yet granted. Claims and room count units of 64 bytes: a
 section of L bytes claims ceil((L + 191) / 64) units, which cover the new
 192-byte blocks of L bytes at any start byte, and a free block is three
-units. The writer starts a sure section four to seven ``clk_core`` cycles
-after its header is parsed and then writes at the port's rate, so the wait
-stays in the beat buffer. The section before keeps the writer busy for at
-least the first three of those cycles, which leaves a wait of up to three
-``clk_core`` cycles. ``local_tready`` therefore falls for up to two
-``clk_half`` cycles in a sure section that follows another, and padding of
-the section before adds to the wait. From a section
+units. From a section
 that is not sure, and from every section behind it, at most two beats are
 held in the store and the slots until that section is granted. A header
 that is parsed in the cycle after another is not judged sure, because the
 claim of the first is then a cycle old. The descriptor is pushed once the reorder buffer has committed the
 last word, and the new head reaches the ranking tree a few cycles later.
+
+A sure section is taken while it waits for admission, and the wait is held
+in the beat buffer. Count ``clk_core`` cycles from the ``clk_half`` edge
+that takes the first beat of the section, so that beat k is taken at the
+end of cycle 2k. The header is parsed in cycle 1, and its ticket requests
+admission in cycle 3. The reorder buffer sizes the request in cycle 4 and
+grants it in that cycle when start + L is at most 576 bytes, where start
+is the queue's write position in its block, or 192 for a queue without a
+part-filled block. A longer section needs three division steps and is
+granted in cycle 7. A writer that is free starts the section in the next
+cycle, cycle 5 or 8. When the section starts above byte 8 of a reorder
+word, the first output word holds bytes of the first input word only, so
+the first beat takes two cycles instead of one. The writer then takes one
+beat every two cycles, which is the port's rate.
+
+The store holds four beats and the slots hold two, but the store's ready
+term counts from a copy of the read pointer that is taken once per
+``clk_half`` cycle, and it allows for the beat that the registered ready
+can still take. The port therefore runs at full rate only while the first
+beat leaves the slots by the end of cycle 8, when the fifth beat is taken,
+so that the buffer holds at most four beats in any cycle. A first beat that
+leaves in cycle 9 or 10 holds ``local_tready`` low for one ``clk_half``
+cycle, and every two cycles later add one more. In a section that follows
+none, the first beat leaves by the end of cycle 9, and ``local_tready``
+falls for one ``clk_half`` cycle only when the section is granted in cycle
+7 and starts above byte 8 of a word.
+
+A section that follows another starts once the writer has finished the
+section before. The writer writes at most two words for each beat of that
+section, one per cycle, so it finishes it no later, counted from the first
+beat of the next section, than it started it, counted from its own first
+beat. It therefore starts a section that follows another by cycle 8 as
+well, and ``local_tready`` falls for up to one ``clk_half`` cycle in every
+sure section. The other waits in the ready terms of the Deodar-ULS
+Interface, such as padding or a reorder write that waits, add to this, also
+when they occur in the section before.
 
 The egress keeps a queue of up to three picked frames and makes the next pick
 while at most two beats of earlier frames remain to be issued. This hides

@@ -528,10 +528,11 @@ runs were written, and not yet answered by a test:
   boundary behind the long frame.
 - port_refill, port_gap and port_time_step run only behind the run before
   them in their bench entry, whose vector memories they use.
-- The bound of two `clk_half` cycles for which `local_tready` falls while
-  the writer waits for the admission of a section that follows another is
-  derived from the pipeline; a probe outside the repository saw at most
-  one such cycle in a section, never two.
+- The bound of one `clk_half` cycle for which `local_tready` falls while
+  the writer waits for the admission of a section is derived from the
+  pipeline and is not checked by the bench. A probe outside the repository
+  saw it reached, and never passed, in sure sections that follow none and
+  in sure sections that follow another.
 
 ## RTL freeze
 
