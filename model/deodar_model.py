@@ -226,7 +226,9 @@ class Scenario:
         self.write(REG_STREAM + 16 * queue + 8, margin)
 
     # South frames
-    def south_frame(self, data, group, idle=0, tuser=0, gap=False, may_overflow=False, must_drop=False):
+    def south_frame(self, data, group, idle=0, tuser=0, gap=False, may_overflow=False, must_drop=False,
+                    beat_idle=None):
+        """beat_idle gives the idle clk_qtr cycles ahead of each beat after the first (0 to 63)."""
         beats = beats_of(data, MAC_BEAT_BYTES)
         flags = SOUTH_GAP if gap else 0
         flags |= SOUTH_MAY_OVERFLOW if may_overflow else 0
@@ -248,7 +250,7 @@ class Scenario:
         else:
             self.counts[COUNT_SOUTH_HEADER_DROP] += 1
         self.south.append(dict(group=group, flags=flags, idle=idle, tuser=tuser, beats=beats,
-                               frame=frame if frame is not None else 0xFFFF))
+                               beat_idle=beat_idle or [0] * len(beats), frame=frame if frame is not None else 0xFFFF))
         return frame
 
     def good_south(self, group, length, idle=0, vlan=False, tuser=0, may_overflow=False, must_drop=False):
@@ -313,7 +315,9 @@ class Scenario:
         for frame in self.south:
             first = len(beats)
             for index, (data, keep, last) in enumerate(frame["beats"]):
+                # Bits 2 to 7 of the control byte hold the idle cycles ahead of the beat
                 control = (1 if last else 0) | ((frame["tuser"] << 1) if last else 0)
+                control |= frame["beat_idle"][index] << 2
                 beats.append(f"{control:02x}{keep:016x}{data:0128x}")
             lines.append(f"{frame['group']:02x}{frame['flags']:02x}{first:04x}{len(frame['beats']):04x}"
                          f"{frame['idle']:04x}{frame['frame']:04x}")
@@ -1003,6 +1007,118 @@ def port_pick(queues):
     return scenario
 
 
+PORT_EXPIRY_START = 12_000_000
+PORT_EXPIRY_ROUNDS = 3
+PORT_EXPIRY_ROUND_NS = 20_000
+
+
+def port_expiry_streams(queues):
+    """Every queue at the window offset of port_pick, the queue below the last one with its long margin."""
+    return {queue: (0x0C00 + queue, PORT_PICK_OFFSET, 52_000 if queue == queues - 2 else 10_000)
+            for queue in range(queues)}
+
+
+def port_discard(queues):
+    scenario = Scenario("port_discard", queues, 116)
+    scenario.time_start(PORT_EXPIRY_START)
+    streams = port_expiry_streams(queues)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+    held, urgent = queues - 1, queues - 2
+
+    for round_index in range(PORT_EXPIRY_ROUNDS):
+        group = 3 * round_index + 1
+        symbol = PORT_EXPIRY_START + 10_000 + PORT_EXPIRY_ROUND_NS * round_index - PORT_PICK_OFFSET
+
+        # First group: the long section held in mid-frame
+        scenario.section(streams[held][0], symbol + 40_000, 8000, group)
+
+        # Second group: three long sections that pass their window close in the stall, then an urgent one
+        for index in range(3):
+            scenario.section(streams[urgent][0], symbol + 3_000 + 100 * index, 4000, group + 1, expire=True)
+        scenario.section(streams[urgent][0], symbol + 60_000, rng.randint(20, 200), group + 1, rank=1)
+
+        # Third group: short cut-through frames
+        for _ in range(8):
+            scenario.good_south(group + 2, rng.randint(60, 3 * 64))
+
+    exact_all(scenario)
+    return scenario
+
+
+def port_hidden(queues):
+    scenario = Scenario("port_hidden", queues, 117)
+    scenario.time_start(PORT_EXPIRY_START)
+    streams = port_expiry_streams(queues)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+    held, urgent = queues - 1, queues - 2
+
+    for round_index in range(PORT_EXPIRY_ROUNDS):
+        group = 3 * round_index + 1
+        symbol = PORT_EXPIRY_START + 10_000 + PORT_EXPIRY_ROUND_NS * round_index - PORT_PICK_OFFSET
+
+        # First group: the long section held in mid-frame
+        scenario.section(streams[held][0], symbol + 40_000, 8000, group)
+
+        # Second group: an expired head with an urgent section behind it, and 40 heads of the lower
+        # queues that pass their window close
+        scenario.section(streams[urgent][0], symbol + 3_000, rng.randint(1, 60), group + 1, expire=True)
+        scenario.section(streams[urgent][0], symbol + 60_000, rng.randint(20, 200), group + 1, rank=1)
+        for index in range(40):
+            scenario.section(streams[index % urgent][0], symbol + 2_000 + 50 * index, rng.randint(1, 60), group + 1,
+                             expire=True)
+
+        # Third group: short cut-through frames
+        for _ in range(12):
+            scenario.good_south(group + 2, rng.randint(60, 3 * 64))
+
+    exact_all(scenario)
+    return scenario
+
+
+def port_late_end(queues):
+    scenario = Scenario("port_late_end", queues, 118)
+    start = 13_000_000
+    scenario.time_start(start)
+    streams = symbol_streams(queues, PORT_PICK_OFFSET, 10_000)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+
+    for round_index in range(12):
+        group = 2 * round_index + 1
+
+        # First group: a 13-beat cut-through frame whose last eight beats come 3 to 8 clk_qtr cycles apart
+        scenario.south_frame(south_frame_bytes(rng, 13 * 64 - rng.randint(0, 40)), group,
+                             beat_idle=[0] * 5 + [rng.randint(2, 7) for _ in range(8)])
+
+        # Second group: four one-beat sections that wait behind it, far from their window close
+        for _ in range(4):
+            queue = rng.randrange(queues)
+            scenario.section(streams[queue][0], start + 400_000 - PORT_PICK_OFFSET, rng.randint(1, 24), group + 1)
+
+    exact_all(scenario)
+    return scenario
+
+
+def port_latency(queues):
+    scenario = Scenario("port_latency", queues, 119)
+    scenario.time_start(14_000_000)
+    scenario.base_config({})
+    scenario.end_block()
+    rng = scenario.rng
+
+    # Group 1: cut-through frames of 1 to 40 beats, each after 0 to 30 idle clk_qtr cycles
+    for _ in range(300):
+        scenario.good_south(1, rng.randint(60, 40 * 64), idle=rng.randint(0, 30))
+
+    exact_all(scenario)
+    return scenario
+
+
 def port_reset(queues):
     scenario = Scenario("port_reset", queues, 114)
     scenario.time_start(11_000_000)
@@ -1051,6 +1167,10 @@ BUILDERS = {
     "reset_phases": lambda queues: resets("reset_phases", queues, 112, 12),
     "port_pick": port_pick,
     "port_reset": port_reset,
+    "port_discard": port_discard,
+    "port_hidden": port_hidden,
+    "port_late_end": port_late_end,
+    "port_latency": port_latency,
     "port_refill": port_refill,
     "ring_reset": lambda queues: identity_only("ring_reset", queues, 115),
     "port_room": lambda queues: port_room("port_room", queues, 113),
