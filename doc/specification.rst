@@ -875,7 +875,10 @@ Expired sections
 
 An expired section is not sent, but it still costs north cycles, because
 its head is dropped a few cycles after it shows and the next head of its
-queue is ranked only after the drop. When the next head of the queue that
+queue is ranked only after the drop. A head whose window close has passed
+is dropped at most 8 ``clk_core`` cycles after it becomes the head or its
+window close passes, whichever is later, whatever the command FIFO, the
+read engine and the other queues are doing. When the next head of the queue that
 is being sent has passed its window close at the take (cycle t, with
 ``qtr_phase`` 3), its key is registered as expired at t + 1, it is dropped
 at t + 2 (``qtr_phase`` 1), the key is clear at t + 3, and the head after it
@@ -1174,6 +1177,23 @@ before.
 ``clk_qtr`` cycles in the measured window, with ``north_tx_tready`` high and
 traffic waiting, and it must be at least 100. ``cut_through_cycles`` is the
 worst first-beat latency in ``clk_qtr`` cycles, and it must be at most 7.
+
+Every run checks the order of north frames (the Deodar-ULS Interface,
+section Order of north frames) where the verdict does not depend on the
+moment of the pick. A frame is judged against the heads that were surely
+ranked over the whole span in which it can have been picked. That span
+starts where at most 9 beats of earlier frames (a local section) or 5 (a
+cut-through frame) were still to be sent at the port, the issue limit plus
+the three issued beats in flight. A local section can also have been picked
+from the first beat of an open cut-through frame ahead of it. A section
+that is not urgent fails for going ahead of a ready cut-through frame only
+where it arrived after at most two beats were left and the frame ahead had
+ended. A head past its window close is taken as dropped 48 ``clk_in``
+cycles after its window close or after it surely shows, whichever is
+later, and the section behind it is then judged as the head. Because the
+span is counted in beats at the port, stalls of ``north_tx_tready`` do not
+stop the check, but a step of ``time_ptp`` by 2^22 ns or more, forward or
+back, does.
 
 ``one_beat_throughput_pct`` is the worst over the one-beat windows of the
 run without window drops. A window runs from the first north beat of its

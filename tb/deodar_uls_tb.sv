@@ -75,6 +75,24 @@ module deodar_uls_tb;
   // cut-through latency bound of 7 clk_qtr cycles to reach the north port
   localparam int CUT_THROUGH_SETTLE = 28;
 
+  // Beats of earlier frames that may remain to be issued at a pick, of a cut-through frame and of a local
+  // section, the count of an open cut-through frame, and the issued beats that wait ahead of the port
+  localparam int BYPASS_PICK_BEATS = 2;
+  localparam int LOCAL_PICK_BEATS = 6;
+  localparam int OPEN_FRAME_BEATS = 3;
+  localparam int ISSUED_BEATS = 3;
+  localparam int PICK_SLACK = 8;
+  localparam int BEAT_HISTORY = 1024;
+  localparam int RECENT_FRAMES = 4;
+
+  // Allowance in clk_in cycles for one expired head to be dropped and the head behind it loaded, counted
+  // from its window close or from the time it surely shows, whichever is later. It covers the drop bound
+  // of 8 clk_core cycles and a refill read that waits for the reads of other queues.
+  localparam int DROP_SETTLE = 48;
+
+  // Step of the time bus, in ns, forward or back, after which the pick order is not judged over it
+  localparam int TIME_JUMP = 1 << 22;
+
   // Ring
   localparam logic [7:0] NODE_ID = 8'h10;
   localparam logic [7:0] MASTER_ID = 8'h01;
@@ -171,6 +189,8 @@ module deodar_uls_tb;
   bit expect_local_stall;
 
   bit finishing;
+  int picks_judged;
+  int picks_seen;
 
   task automatic finish_run();
     int total;
@@ -181,6 +201,7 @@ module deodar_uls_tb;
     total = error_count + south_violations + north_violations + local_violations;
     $display("bench: %s stalls seen: north %0d, local %0d, south %0d", test_name, north_stalls, local_stalls,
              south_stalls);
+    $display("bench: %s pick order judged on %0d of %0d north frames", test_name, picks_judged, picks_seen);
     if (expect_north_stall && north_stalls == 0) begin
       $display("BENCH ERROR %s: the run is meant to stall north_tx but never did", test_name);
       total++;
@@ -420,6 +441,7 @@ module deodar_uls_tb;
   longint time_step;
   bit time_running;
   logic [23:0] time_now;
+  longint time_jump_cycle;
   logic [23:0] time_history [HISTORY];
 
   function automatic bit passed(input logic [23:0] now, input logic [23:0] mark);
@@ -499,6 +521,7 @@ module deodar_uls_tb;
   int section_epoch [SECTIONS];
   longint section_push_cycle [SECTIONS];
   longint section_expired_cycle [SECTIONS];
+  longint section_close_cycle [SECTIONS];
   int section_expired_frames [SECTIONS];
   bit section_droppable [SECTIONS];
   int queue_order [QUEUES][SECTIONS];
@@ -550,12 +573,20 @@ module deodar_uls_tb;
   int north_beats_after_reset;
   int frames_offered;
   longint previous_end_cycle;
-  longint previous_offer_cycle;
   longint last_ready_low_cycle;
   int core_reset_north_state;
   int max_cut_through;
+  int worst_cut_through_frame;
   int cut_through_frames;
   longint south_first_handshake [SOUTH_FRAMES];
+  longint south_last_handshake [SOUTH_FRAMES];
+
+  // North beats taken, and the frames offered before the present one, newest first
+  longint north_beat_cycle [BEAT_HISTORY];
+  longint north_beats_total;
+  int recent_kind [RECENT_FRAMES];
+  int recent_item [RECENT_FRAMES];
+  longint recent_first_beat [RECENT_FRAMES];
 
   // Throughput window
   bit throughput_on;
@@ -642,6 +673,7 @@ module deodar_uls_tb;
     time_step = 4;
     time_running = 1'b0;
     time_now = '0;
+    time_jump_cycle = cycle;
     for (int index = 0; index < HISTORY; index++) begin
       time_history[index] = '0;
     end
@@ -654,6 +686,7 @@ module deodar_uls_tb;
       south_reason[index] = REASON_NONE;
       south_start_cycle[index] = -1;
       south_first_handshake[index] = -1;
+      south_last_handshake[index] = -1;
     end
     bypass_next = 0;
     for (int index = 0; index < SECTIONS; index++) begin
@@ -662,6 +695,7 @@ module deodar_uls_tb;
       section_epoch[index] = 0;
       section_push_cycle[index] = -1;
       section_expired_cycle[index] = -1;
+      section_close_cycle[index] = -1;
       section_expired_frames[index] = 0;
       section_droppable[index] = 1'b0;
     end
@@ -697,11 +731,17 @@ module deodar_uls_tb;
     north_beats_after_reset = 0;
     frames_offered = 0;
     previous_end_cycle = 0;
-    previous_offer_cycle = 0;
     last_ready_low_cycle = 0;
     core_reset_north_state = 0;
     max_cut_through = 0;
+    worst_cut_through_frame = -1;
     cut_through_frames = 0;
+    north_beats_total = 0;
+    for (int back = 0; back < RECENT_FRAMES; back++) begin
+      recent_kind[back] = 0;
+      recent_item[back] = 0;
+      recent_first_beat[back] = 0;
+    end
     throughput_on = 1'b0;
     throughput_cycles = 0;
     throughput_beats = 0;
@@ -887,33 +927,122 @@ module deodar_uls_tb;
            || (section_deadline(head) == section_deadline(section) && section_queue(head) < section_queue(section));
   endfunction
 
+  // Head of a queue that has surely been ranked since the settled cycle, or -1. Heads that have passed
+  // their window close are passed over once they have surely been dropped, so that the section behind
+  // them is judged as well.
   function automatic int queue_head(input int queue, input longint settled);
     int section;
+    longint shown;
+    shown = queue_resolved_cycle[queue];
     for (int position = queue_next[queue]; position < queue_count[queue]; position++) begin
       section = queue_order[queue][position];
-      if (section_state[section] < SENDING) begin
-        if (section_state[section] == QUEUED && !section_droppable[section]
-            && section_push_cycle[section] <= settled && queue_resolved_cycle[queue] <= settled) begin
-          return section;
-        end
+      if (section_state[section] >= SENDING) begin
+        continue;
+      end
+      if (section_state[section] != QUEUED || section_push_cycle[section] > settled || shown > settled) begin
         return -1;
       end
+      if (!section_droppable[section]) begin
+        return section;
+      end
+      if (section_reason[section] != REASON_WINDOW || section_close_cycle[section] < 0) begin
+        return -1;
+      end
+
+      // Count the expired head as dropped once its allowance has run out
+      if (shown < section_push_cycle[section] + HEAD_SETTLE) begin
+        shown = section_push_cycle[section] + HEAD_SETTLE;
+      end
+      if (shown < section_close_cycle[section]) begin
+        shown = section_close_cycle[section];
+      end
+      shown += DROP_SETTLE;
     end
     return -1;
   endfunction
 
+  // Cycle of the north handshake of a beat counted since the run began, 0 before the first beat
+  function automatic longint beat_cycle(input longint index);
+    if (index < 0) begin
+      return 0;
+    end
+    if (index < north_beats_total - BEAT_HISTORY) begin
+      return -1;
+    end
+    return north_beat_cycle[int'(index % BEAT_HISTORY)];
+  endfunction
+
+  // Earliest cycle in which the frame now offered can have been picked, from the beats of earlier frames
+  // that were still to be sent, or -1 where they are no longer known. A local section can also be picked
+  // behind an open cut-through frame, no earlier than that frame's first beat.
+  function automatic longint earliest_pick(input int kind);
+    longint earliest;
+    longint between;
+    int frame;
+    earliest = beat_cycle(north_beats_total - ISSUED_BEATS - 1
+                          - (kind == FRAME_LOCAL ? LOCAL_PICK_BEATS : BYPASS_PICK_BEATS));
+    if (earliest < 0 || kind != FRAME_LOCAL) begin
+      return earliest;
+    end
+    for (int back = 0; back < RECENT_FRAMES; back++) begin
+      between = back == 0 ? 0 : north_beats_total - recent_first_beat[back - 1];
+      if (recent_kind[back] != FRAME_BYPASS || between > LOCAL_PICK_BEATS - OPEN_FRAME_BEATS) begin
+        continue;
+      end
+      frame = recent_item[back];
+      if (south_first_handshake[frame] >= 0 && south_last_handshake[frame] != south_first_handshake[frame]
+          && south_first_handshake[frame] < earliest) begin
+        earliest = south_first_handshake[frame];
+      end
+    end
+    return earliest;
+  endfunction
+
+  // First cycle from which at most two beats of the frames before the present one remained to be issued
+  // and none of them was open, so that a ready cut-through frame went ahead of any section that was not
+  // urgent
+  function automatic longint bypass_turn();
+    longint turn;
+    turn = beat_cycle(north_beats_total - BYPASS_PICK_BEATS - 1);
+    if (turn < 0) begin
+      return -1;
+    end
+    if (recent_kind[0] == FRAME_BYPASS && south_last_handshake[recent_item[0]] > turn) begin
+      turn = south_last_handshake[recent_item[0]];
+    end
+    return turn + PICK_SLACK;
+  endfunction
+
+  // Judge the pick of the frame now offered against the heads that were surely ranked over the whole
+  // window in which it can have been picked
   task automatic check_pick(input int kind, input int section);
     longint window_start;
+    longint earliest;
     longint settled;
     int head;
     bit bypass_ready;
     int frame;
-    window_start = previous_end_cycle - PICK_WINDOW;
-    settled = window_start - HEAD_SETTLE;
-    if (!order_checks_on || window_start - TIME_LAG <= cycle - HISTORY + 8
-        || last_ready_low_cycle >= previous_offer_cycle - PICK_WINDOW) begin
+    picks_seen += int'(order_checks_on);
+    earliest = earliest_pick(kind);
+    if (earliest < 0) begin
       return;
     end
+    if (kind == FRAME_LOCAL) begin
+      window_start = earliest - PICK_SLACK;
+      if (window_start < section_push_cycle[section]) begin
+        window_start = section_push_cycle[section];
+      end
+    end else begin
+      window_start = earliest - PICK_SLACK;
+      if (window_start > previous_end_cycle - PICK_WINDOW) begin
+        window_start = previous_end_cycle - PICK_WINDOW;
+      end
+    end
+    settled = window_start - HEAD_SETTLE;
+    if (!order_checks_on || window_start - TIME_LAG <= cycle - HISTORY + 8 || time_jump_cycle >= settled) begin
+      return;
+    end
+    picks_judged++;
 
     // Find a surely ready cut-through frame
     bypass_ready = 1'b0;
@@ -948,7 +1077,10 @@ module deodar_uls_tb;
       end
     end
 
-    if (kind == FRAME_LOCAL && bypass_ready && sure_not_urgent(section)) begin
+    // A section that is not urgent may go ahead of a ready cut-through frame only while more than two beats
+    // of earlier frames remain to be issued
+    if (kind == FRAME_LOCAL && bypass_ready && sure_not_urgent(section) && bypass_turn() >= 0
+        && window_start >= bypass_turn()) begin
       fail($sformatf("pick order: section %0d of queue %0d, not urgent, sent ahead of a ready cut-through frame",
                      section, section_queue(section)));
     end
@@ -1116,13 +1248,20 @@ module deodar_uls_tb;
     if (trace) begin
       $display("trace: %0t north frame %0d offered, kind %0d item %0d", $time, frames_offered, north_kind, north_item);
     end
+    for (int back = RECENT_FRAMES - 1; back > 0; back--) begin
+      recent_kind[back] = recent_kind[back - 1];
+      recent_item[back] = recent_item[back - 1];
+      recent_first_beat[back] = recent_first_beat[back - 1];
+    end
+    recent_kind[0] = north_kind;
+    recent_item[0] = north_item;
+    recent_first_beat[0] = north_beats_total;
     north_active = 1'b1;
     north_beat = 0;
     north_offer_cycle = cycle;
     north_saw_core_reset = !rst_in_n || mark_next_offer;
     mark_next_offer = 1'b0;
     north_beats_after_reset = 0;
-    previous_offer_cycle = cycle;
     frames_offered++;
   endtask
 
@@ -1165,6 +1304,7 @@ module deodar_uls_tb;
     if (north_beat == 0 && north_kind == FRAME_BYPASS && south_first_handshake[north_item] >= 0) begin
       if ((cycle - south_first_handshake[north_item]) / 4 > max_cut_through) begin
         max_cut_through = int'((cycle - south_first_handshake[north_item]) / 4);
+        worst_cut_through_frame = north_item;
       end
       cut_through_frames++;
     end
@@ -1320,6 +1460,9 @@ module deodar_uls_tb;
           tally_header_drop++;
         end
       end
+      if (south_rx_tlast) begin
+        south_last_handshake[south_frame] = cycle;
+      end
       if (south_rx_tlast && south_state[south_frame] == ENTERING) begin
         south_state[south_frame] = QUEUED;
       end
@@ -1342,6 +1485,8 @@ module deodar_uls_tb;
         north_new_frame();
       end
       if (north_tx_tvalid === 1'b1 && north_tx_tready && north_active) begin
+        north_beat_cycle[int'(north_beats_total % BEAT_HISTORY)] = cycle;
+        north_beats_total++;
         if (!rst_in_n) begin
           north_saw_core_reset = 1'b1;
         end
@@ -1365,8 +1510,11 @@ module deodar_uls_tb;
       ready_beats_since++;
     end
 
-    // Follow the time bus as the design sees it
+    // Follow the time bus as the design sees it, and note a step that can turn the order of two times
     if (time_valid) begin
+      if (time_ptp[23:0] - time_now >= 24'(TIME_JUMP)) begin
+        time_jump_cycle = cycle;
+      end
       time_now = time_ptp[23:0];
     end
 
@@ -1388,6 +1536,9 @@ module deodar_uls_tb;
           break;
         end
         mark_section_droppable(section, REASON_WINDOW);
+        if (section_close_cycle[section] < 0) begin
+          section_close_cycle[section] = cycle;
+        end
         if (section_expired_cycle[section] < 0 && passed(time_now - LATE_SLACK_NS, section_deadline(section))) begin
           section_expired_cycle[section] = cycle;
           section_expired_frames[section] = frames_offered;
@@ -1680,8 +1831,13 @@ module deodar_uls_tb;
       south_beat++;
       if (south_rx_tlast) begin
         south_frame = -1;
-      end else if (south_beat == 1 && (south_flags(south_frame) & SOUTH_GAP) != 0) begin
-        south_hold = 1'b1;
+      end else begin
+        // Wait the idle cycles that the vector line gives ahead of the next beat
+        line = south_beat_memory[south_first(south_frame) + south_beat];
+        south_idle_left = int'(line[583:578]);
+        if (south_beat == 1 && (south_flags(south_frame) & SOUTH_GAP) != 0) begin
+          south_hold = 1'b1;
+        end
       end
     end
     south_taken = 1'b0;
@@ -2211,6 +2367,8 @@ module deodar_uls_tb;
   initial begin
     $timeformat(-9, 1, " ns", 0);
     finishing = 1'b0;
+    picks_judged = 0;
+    picks_seen = 0;
     initial_state();
     error_count = 0;
     ring_forwarded = 0;

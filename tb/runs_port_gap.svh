@@ -55,6 +55,7 @@
     south_reason[frame] = REASON_NONE;
     south_start_cycle[frame] = -1;
     south_first_handshake[frame] = -1;
+    south_last_handshake[frame] = -1;
     south_offer_index[frame] = -1;
   endtask
 

@@ -86,6 +86,7 @@
     section_epoch[section] = epoch;
     section_push_cycle[section] = -1;
     section_expired_cycle[section] = -1;
+    section_close_cycle[section] = -1;
     section_expired_frames[section] = 0;
     section_droppable[section] = 1'b0;
     section_offer_index[section] = -1;
