@@ -83,7 +83,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=cut_through +then=port_pick,port_reset,port_refill,port_gap",
+      "+test=cut_through +then=port_pick,port_reset,port_refill,port_gap,port_latency",
       "+test=deadlines",
       "+test=stalls",
       "+test=errors +then=port_room,port_half_reset,port_time_step",
@@ -91,9 +91,9 @@
       "+test=one_beat",
       "+test=ring +then=ring_reset",
       "+test=dividers +then=reset_hold",
-      "+test=resets_alone",
-      "+test=resets_together",
-      "+test=reset_phases"
+      "+test=resets_alone +then=port_discard",
+      "+test=resets_together +then=port_hidden",
+      "+test=reset_phases +then=port_late_end"
     ]
   },
   "spec": "doc/specification.rst",

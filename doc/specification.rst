@@ -419,7 +419,7 @@ phase before its first beat is issued. A local section takes one
 because its first word comes through the command FIFO and the read engine,
 and the wait evens the two out. A section picked behind the last of a run of
 one-beat cut-through frames then follows it with no idle cycle. The latency
-of a cut-through frame is 5 ``clk_qtr`` cycles against the bound of 7.
+of a cut-through frame is 4 ``clk_qtr`` cycles against the bound of 7.
 
 Memories
 ========
@@ -864,8 +864,8 @@ Cut-through latency
 -------------------
 
 The bound is 7 ``clk_qtr`` cycles, which is 28 ``clk_core`` cycles between
-the two port handshakes. The pipeline of the section Pipeline takes 20, that
-is 5 ``clk_qtr`` cycles, which leaves 2 ``clk_qtr`` cycles for the stages that
+the two port handshakes. The pipeline of the section Pipeline takes 16, that
+is 4 ``clk_qtr`` cycles, which leaves 3 ``clk_qtr`` cycles for the stages that
 timing closure adds. Each hop of a four-unit chain spends its latency from
 the DU's window budget, which is why the margin is kept rather than spent on
 deeper registers.
@@ -1164,19 +1164,44 @@ and the Deodar-ULS Design Review refers to them by name.
        frames and ``time_ptp`` steps forward past its window close. The
        section must be dropped and counted as ``COUNT_WINDOW_DROP``, never
        sent
+   * - port_discard
+     - Three rounds in which an 8,000-byte section of the last queue is held
+       in mid-frame while three 4,000-byte sections of the queue below pass
+       their window close, with an urgent section of that queue behind them
+       and eight cut-through frames. After the release the urgent section
+       must follow the long one directly, and the north port may be idle
+       with traffic waiting for at most 2 ``clk_qtr`` cycles for each
+       expired section
+   * - port_hidden
+     - As port_discard, with one short expired head ahead of the urgent
+       section, 40 heads of the lower queues that pass their window close
+       and twelve cut-through frames. In every round the urgent section must
+       go before the cut-through frames
+   * - port_late_end
+     - Twelve rounds of a 13-beat cut-through frame whose last eight beats
+       come 3 to 8 ``clk_qtr`` cycles apart, with four one-beat sections
+       that wait behind it. The first section must follow the frame's last
+       beat in the next ``clk_qtr`` cycle
+   * - port_latency
+     - 300 cut-through frames of 1 to 40 beats after gaps of 0 to 30
+       ``clk_qtr`` cycles, with no local traffic. Prints ``FIGURE
+       cut_through_cycles``, which must be at most 4
 
 The sign-off takes at most twelve runs, so reset_hold runs behind dividers,
-port_pick, port_reset, port_refill and port_gap behind cut_through, and
-port_room, port_half_reset and port_time_step behind errors. Each of them
-brings the block up again. You can also run each of them alone, for example
-with ``+test=reset_hold``, except port_refill, port_gap and port_time_step,
-which write their sections into the ends of the vector memories of the run
-before.
+port_pick, port_reset, port_refill, port_gap and port_latency behind
+cut_through, port_room, port_half_reset and port_time_step behind errors,
+port_discard behind resets_alone, port_hidden behind resets_together and
+port_late_end behind reset_phases. Each of them brings the block up again. You
+can also run each of them alone, for example with ``+test=reset_hold``, except
+port_refill, port_gap and port_time_step, which write their sections into the
+ends of the vector memories of the run before.
 
 ``north_throughput_pct`` is the number of north beats as a percentage of the
 ``clk_qtr`` cycles in the measured window, with ``north_tx_tready`` high and
 traffic waiting, and it must be at least 100. ``cut_through_cycles`` is the
-worst first-beat latency in ``clk_qtr`` cycles, and it must be at most 7.
+worst first-beat latency in ``clk_qtr`` cycles. The sign-off holds it to the
+bound of 7, and the port_latency run fails above the 4 of the pipeline
+(Sizes and margins, Cut-through latency).
 
 Every run checks the order of north frames (the Deodar-ULS Interface,
 section Order of north frames) where the verdict does not depend on the

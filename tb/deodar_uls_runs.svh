@@ -1855,6 +1855,8 @@
   `include "runs_egress.svh"
   `include "runs_port_refill.svh"
   `include "runs_port_gap.svh"
+  `include "runs_port_expiry.svh"
+  `include "runs_port_latency.svh"
   `include "runs_local.svh"
   `include "runs_ring_reset.svh"
 
@@ -1879,6 +1881,10 @@
       "port_refill": run_port_refill();
       "port_gap": run_port_gap();
       "port_time_step": run_port_time_step();
+      "port_discard": run_port_expiry("port_discard");
+      "port_hidden": run_port_expiry("port_hidden");
+      "port_late_end": run_port_late_end();
+      "port_latency": run_port_latency();
       "port_room": run_port_room();
       "port_half_reset": run_port_half_reset();
       "ring_reset": run_ring_reset();
