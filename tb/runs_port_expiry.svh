@@ -13,6 +13,15 @@
     return -1;
   endfunction
 
+  function automatic int group_frames(input int group);
+    int count;
+    count = 0;
+    for (int frame = 0; frame < south_frame_count; frame++) begin
+      count += int'(south_group(frame) == group);
+    end
+    return count;
+  endfunction
+
   // One round: the long section of the last queue is held in mid-frame while sections that pass their
   // window close, an urgent section of the queue below and short cut-through frames arrive behind it
   task automatic expiry_round(input string name, input int group, output int idle, output int misses,
@@ -20,6 +29,7 @@
     int held;
     int urgent;
     int waited;
+    int ahead;
     int groups [$];
     longint mark;
     longint held_end;
@@ -88,12 +98,16 @@
     $display("%s: queue %0d offered as frame %0d, the urgent section of queue %0d as frame %0d, %0d idle clk_qtr cycles between them",
              name, section_queue(held), section_offer_index[held], section_queue(urgent),
              section_offer_index[urgent], urgent_next ? idle : -1);
+    ahead = 0;
     for (int frame = 0; frame < south_frame_count; frame++) begin
       if (south_group(frame) == group + 2 && south_offer_index[frame] >= 0
           && south_offer_index[frame] < section_offer_index[urgent]) begin
-        fail($sformatf("pick order: %s: cut-through frame %0d went out as frame %0d, ahead of the urgent section of queue %0d",
-                       name, frame, south_offer_index[frame], section_queue(urgent)));
+        ahead++;
       end
+    end
+    if (ahead != 0) begin
+      fail($sformatf("pick order: %s: %0d of the %0d cut-through frames went out ahead of the urgent section of queue %0d",
+                     name, ahead, group_frames(group + 2), section_queue(urgent)));
     end
   endtask
 
