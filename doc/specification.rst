@@ -337,18 +337,16 @@ Steps on the cut-through path are counted in ``clk_core`` edges after the
      - 2 to 4
    * - Frame picked into the egress queue
      - 3
-   * - Beat 0 becomes readable
-     - 5
-   * - Beat 0 issued, after one issue phase of waiting
-     - 10
+   * - Beat 0 becomes readable, then issued
+     - 5, 6
    * - Words 0 to 3 read from banks 0 to 3
-     - 11 to 14
+     - 7 to 10
    * - Gear-up slots hold all four words
-     - 15
+     - 11
    * - Output register presents beat 0
-     - 16
+     - 12
    * - North MAC takes beat 0
-     - 20
+     - 16
 
 Bank k is written in ``qtr_phase`` k and read in phase k + 2 or later, so a
 write and a read never meet on one bank. A beat becomes readable at the
@@ -413,13 +411,21 @@ the next one.
 A cut-through frame becomes ready for the pick in the cycle with
 ``qtr_phase`` 2 after its first beat is written, which is the cycle in which
 the egress picks. A frame that finds no earlier frame waiting is therefore
-picked at edge 3. A frame taken into an empty pick queue waits one issue
-phase before its first beat is issued. A local section takes one
-``clk_qtr`` cycle more than a cut-through frame from its pick to the port,
-because its first word comes through the command FIFO and the read engine,
-and the wait evens the two out. A section picked behind the last of a run of
-one-beat cut-through frames then follows it with no idle cycle. The latency
-of a cut-through frame is 5 ``clk_qtr`` cycles against the bound of 7.
+picked at edge 3, and with no local section waiting its latency is 4
+``clk_qtr`` cycles against the bound of 7.
+
+A local section takes one ``clk_qtr`` cycle more than a cut-through frame
+from its pick to the port, because its first word comes through the command
+FIFO and the read engine. It is therefore late by one cycle when it is picked
+with no beat of an earlier frame left to issue. This happens behind the last
+of a run of one-beat cut-through frames, and behind a frame whose end arrives
+only with its last beat, because the frame's length becomes known just as
+that beat is issued. To avoid it, while the ranking tree shows a winner, a
+cut-through beat is issued no sooner than one issue phase after it became
+readable. At least one beat of the frame is then left to issue when the
+section is picked, and the section follows the frame with no idle cycle. The
+wait adds one ``clk_qtr`` cycle to the latency of a cut-through frame while a
+section waits, so its latency is then 5 ``clk_qtr`` cycles.
 
 Memories
 ========
@@ -864,8 +870,8 @@ Cut-through latency
 -------------------
 
 The bound is 7 ``clk_qtr`` cycles, which is 28 ``clk_core`` cycles between
-the two port handshakes. The pipeline of the section Pipeline takes 20, that
-is 5 ``clk_qtr`` cycles, which leaves 2 ``clk_qtr`` cycles for the stages that
+the two port handshakes. The pipeline of the section Pipeline takes 16, that
+is 4 ``clk_qtr`` cycles, which leaves 3 ``clk_qtr`` cycles for the stages that
 timing closure adds. Each hop of a four-unit chain spends its latency from
 the DU's window budget, which is why the margin is kept rather than spent on
 deeper registers.
