@@ -1243,10 +1243,9 @@ Every run checks the order of north frames (the Deodar-ULS Interface,
 section Order of north frames) where the verdict does not depend on the
 moment of the pick. A frame is judged against the heads that were surely
 ranked over the whole span in which it can have been picked. That span
-starts where at most 9 beats of earlier frames (a local section) or 5 (a
-cut-through frame) were still to be sent at the port, the issue limit plus
-the three issued beats in flight. A local section can also have been picked
-from the first beat of an open cut-through frame ahead of it. A section
+starts where at most 5 beats of earlier frames were still to be sent at
+the port, the issue limit of two plus the three issued beats in flight. A
+section
 that is not urgent fails for going ahead of a ready cut-through frame only
 where it arrived after at most two beats were left and the frame ahead had
 ended. A head past its window close is taken as dropped 48 ``clk_in``

@@ -75,11 +75,9 @@ module deodar_uls_tb;
   // cut-through latency bound of 7 clk_qtr cycles to reach the north port
   localparam int CUT_THROUGH_SETTLE = 28;
 
-  // Beats of earlier frames that may remain to be issued at a pick, of a cut-through frame and of a local
-  // section, the count of an open cut-through frame, and the issued beats that wait ahead of the port
-  localparam int BYPASS_PICK_BEATS = 2;
-  localparam int LOCAL_PICK_BEATS = 6;
-  localparam int OPEN_FRAME_BEATS = 3;
+  // Beats of earlier frames that may remain to be issued at a pick, and the issued beats that wait ahead
+  // of the port
+  localparam int PICK_BEATS = 2;
   localparam int ISSUED_BEATS = 3;
   localparam int PICK_SLACK = 8;
   localparam int BEAT_HISTORY = 1024;
@@ -586,7 +584,6 @@ module deodar_uls_tb;
   longint north_beats_total;
   int recent_kind [RECENT_FRAMES];
   int recent_item [RECENT_FRAMES];
-  longint recent_first_beat [RECENT_FRAMES];
 
   // Throughput window
   bit throughput_on;
@@ -740,7 +737,6 @@ module deodar_uls_tb;
     for (int back = 0; back < RECENT_FRAMES; back++) begin
       recent_kind[back] = 0;
       recent_item[back] = 0;
-      recent_first_beat[back] = 0;
     end
     throughput_on = 1'b0;
     throughput_cycles = 0;
@@ -973,29 +969,9 @@ module deodar_uls_tb;
   endfunction
 
   // Earliest cycle in which the frame now offered can have been picked, from the beats of earlier frames
-  // that were still to be sent, or -1 where they are no longer known. A local section can also be picked
-  // behind an open cut-through frame, no earlier than that frame's first beat.
-  function automatic longint earliest_pick(input int kind);
-    longint earliest;
-    longint between;
-    int frame;
-    earliest = beat_cycle(north_beats_total - ISSUED_BEATS - 1
-                          - (kind == FRAME_LOCAL ? LOCAL_PICK_BEATS : BYPASS_PICK_BEATS));
-    if (earliest < 0 || kind != FRAME_LOCAL) begin
-      return earliest;
-    end
-    for (int back = 0; back < RECENT_FRAMES; back++) begin
-      between = back == 0 ? 0 : north_beats_total - recent_first_beat[back - 1];
-      if (recent_kind[back] != FRAME_BYPASS || between > LOCAL_PICK_BEATS - OPEN_FRAME_BEATS) begin
-        continue;
-      end
-      frame = recent_item[back];
-      if (south_first_handshake[frame] >= 0 && south_last_handshake[frame] != south_first_handshake[frame]
-          && south_first_handshake[frame] < earliest) begin
-        earliest = south_first_handshake[frame];
-      end
-    end
-    return earliest;
+  // that were still to be sent, or -1 where they are no longer known
+  function automatic longint earliest_pick();
+    return beat_cycle(north_beats_total - ISSUED_BEATS - 1 - PICK_BEATS);
   endfunction
 
   // First cycle from which at most two beats of the frames before the present one remained to be issued
@@ -1003,7 +979,7 @@ module deodar_uls_tb;
   // urgent
   function automatic longint bypass_turn();
     longint turn;
-    turn = beat_cycle(north_beats_total - BYPASS_PICK_BEATS - 1);
+    turn = beat_cycle(north_beats_total - PICK_BEATS - 1);
     if (turn < 0) begin
       return -1;
     end
@@ -1023,7 +999,7 @@ module deodar_uls_tb;
     bit bypass_ready;
     int frame;
     picks_seen += int'(order_checks_on);
-    earliest = earliest_pick(kind);
+    earliest = earliest_pick();
     if (earliest < 0) begin
       return;
     end
@@ -1251,11 +1227,9 @@ module deodar_uls_tb;
     for (int back = RECENT_FRAMES - 1; back > 0; back--) begin
       recent_kind[back] = recent_kind[back - 1];
       recent_item[back] = recent_item[back - 1];
-      recent_first_beat[back] = recent_first_beat[back - 1];
     end
     recent_kind[0] = north_kind;
     recent_item[0] = north_item;
-    recent_first_beat[0] = north_beats_total;
     north_active = 1'b1;
     north_beat = 0;
     north_offer_cycle = cycle;
