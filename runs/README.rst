@@ -507,6 +507,42 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - none
      - 34,910.8 with the macros (synthesis)
      - 94,964 placed, 100,849 in the final database
+   * - rel9, split
+     - the same clone at eab2bfb from ``5_18_clock_leaf`` on, ``make
+       signoff`` resumed at 8 threads; ``rel8_rel9_release.rst``, ``rel9/``
+     - whole ``make signoff`` (SIGNOFF OPEN: 26 checks pass, size open;
+       clock pin slew 52.742 ps at TT; every own check and the hand-off
+       check pass)
+     - +12.344 at SS after routing (sign-off)
+     - 0.0
+     - +3.883 at FF after routing (sign-off)
+     - 0
+     - none
+     - as rel9
+     - 100,851 in the final database
+   * - b1
+     - bench, coverage and mutants on ecd9b0c with ``eco/drop_walker.patch``
+       applied (four more north port mends); ``b1_north_mends.rst``
+     - RTL checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - rel10
+     - ``make signoff NUM_CORES=12`` in a clean clone of ecd9b0c with
+       ``eco/drop_walker.patch`` applied; ``b1_north_mends.rst``
+     - placement, then stopped: the floorplan check's starting utilization
+       reads 57.35%, over 57%
+     - not reported
+     - not reported
+     - not reported
+     - n/a
+     - n/a
+     - 35,189.1 with the macros (synthesis)
+     - not reported
    * - v1
      - ``flow/vt_swap.tcl`` on rel9's ``5_9_eco_route``, scratch build
        folder, 3 threads; ``rel8_rel9_release.rst``
@@ -576,11 +612,15 @@ Records of the runs that decided something:
   needs no held push.
 * ``rel7_release.rst``: release 1.3 from a clean clone of 3564fe7, up to
   the second repair pass; not run to the end.
+* ``b1_north_mends.rst``: the four north port mends that followed rel9,
+  their bench runs, and the two forms of the cut-through mend that were
+  dropped.
 * ``rel8_rel9_release.rst``: the last three north port mends of release
   1.3, the four-state check that stopped rel8 at c510c91 and its cause, and
   the release run rel9 (d8145c6, finished at aa4d785) with its threshold
   swap and whole sign-off run (SIGNOFF FAIL on one leaf net's clock slew),
-  the trial v1 and the clock leaf split of eab2bfb.
+  the trial v1, and the clock leaf split of eab2bfb with the whole
+  sign-off run of the split layout (SIGNOFF OPEN, size open).
 * ``rel4_release.rst``: release 1.2 from a clean clone at one commit to a
   final database: both repair passes, the second route finish's three
   DRT-1231 retries, the cell counts, the own checks, the whole sign-off run

@@ -237,10 +237,10 @@ at aa4d785:
    fail slew/func/TT: 62.079 ps (at most 60), u_reorder_buffer.u_free_list.link_table[32][7]$_DFFE_PP_/CLK; 8 of 14697 pins over
    handoff_check: 4 passed, 0 failed
 
-Every own check passed (``rel9/own_checks.txt``), the whole sign-off run
+Every own check passed (``rel9/own_checks_aa4d785.txt``), the whole sign-off run
 failed only ``clocks`` on the clock pin slew at TT in both modes, with
-``size`` open (``rel9/signoff_summary.txt``), and the hand-off check read
-4 of 4 (``rel9/handoff_check.txt``). ``lock`` read not applicable, since
+``size`` open (``rel9/signoff_summary_aa4d785.txt``), and the hand-off check read
+4 of 4 (``rel9/handoff_check_aa4d785.txt``). ``lock`` read not applicable, since
 the clone stood in the build cache, not beside the checkout. The sign-off
 figures: setup +12.887 ps at SS, hold +3.882 ps at FF, 90,663 synthesized
 cells, 128.41 mW. ``scripts/cell_counts.tcl`` on the final database: 96,980
@@ -279,13 +279,50 @@ then built:
    flow: vt swap before: setup -2.4 ps at SS, margin 10.0 ps
    flow: vt swap round 1: 4 paths under the margin, 51 cells swapped, setup 12.3 ps
 
-and fill, the GDS and the hand-off views at SS and FF by the time this
-record was written; the stop of the session ends the run. On ``5_19_vt_swap``, timed by the flow's own reader
-on the sign-off extraction of ``5_18_clock_leaf`` (the swap moves no
-wire), at TT: 0 of 14,697 register clock pins over 60 ps, the worst 52.7
-ps (``clk_half_34``); at FF: hold +3.9 ps in both modes. These are not the
-sign-off's figures; the own checks, the whole sign-off run and the
-hand-off check of this layout have not run.
+and fill, the GDS and the hand-off views at SS and FF, before the stop of
+that session ended it. The next session ran the same ``make signoff`` in
+the clone on 8 threads pinned to cores 0 to 7; make went on from the
+shift-mode hand-off constraints and built the rest of the hand-off, the
+reports, the own checks, the whole sign-off run and the hand-off check at
+eab2bfb (``rel9/signoff_summary.txt``, ``rel9/own_checks.txt``,
+``rel9/handoff_check.txt``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN deodar_uls (not signed off): 26 passed; open: size; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   pass 52.742 ps (at most 60), u_local_ingress.u_beat_buffer.entry_data[3][95]$_DFFE_PP_/CLK; 0 of 14697 pins over
+   handoff_check: 4 passed, 0 failed
+   signoff: every own check and the sign-off run passed
+
+.. list-table:: rel9 before and after the clock leaf split
+   :header-rows: 1
+
+   * - Figure
+     - aa4d785 (no split)
+     - eab2bfb (split)
+   * - Clock pin slew at TT, register pins over 60 ps
+     - 62.079 ps, 8 of 14,697
+     - 52.742 ps, 0 of 14,697
+   * - Setup at SS (sign-off)
+     - +12.887 ps
+     - +12.344 ps
+   * - Hold at FF (sign-off)
+     - +3.882 ps
+     - +3.883 ps
+   * - clk_core skew at SS / FF
+     - 56.7 / 47.9 ps
+     - 55.5 / 47.5 ps
+   * - Placed instances (``scripts/cell_counts.tcl``)
+     - 100,849 (582 tree cells)
+     - 100,851 (584 tree cells)
+   * - Verdict
+     - SIGNOFF FAIL (clocks), size open
+     - SIGNOFF OPEN, size open, 26 checks pass
+
+``lock`` again read not applicable, since the clone is not beside the
+checkout. This is a layout of release 1.3's RTL as it stood at d8145c6.
+The four mends that followed (``b1_north_mends.rst``) change the RTL, so
+rel9 is not a layout of the present release.
 
 v1: a threshold swap on rel9's first route finish
 =================================================
