@@ -411,8 +411,11 @@ check passed (Sign-off status). Run rel4, the release run of 1.2, read
 SIGNOFF PASS against the limits of its time, and every own check passed;
 so did run rel3 for release 1.1.
 
-CI on a clean clone of main, with an empty `HOME`, is run before each
-landing; the closing record of the landing gives its result and commit.
+CI on a clean clone of 47eb487 (the RTL and bench of this landing), with an
+empty `HOME`, passed all 15 steps in 20 min 51 s on 7 cores, among them the
+sign-off bench (17 of 17), coverage, the mutants (28 of 30), the one-queue
+windows at 8 and 24 queues and the floorplan check (starting utilization
+56.88%, 0.12 points under the limit).
 
 Open:
 - The discard and drop defects (port_discard, port_hidden, both held out
