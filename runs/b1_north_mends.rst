@@ -112,6 +112,22 @@ every queue (256 at 8 queues). The mend therefore stays out of the RTL as
 the RTL of ecd9b0c. The release run rel10 that had started on that RTL was
 stopped after placement. No make target or CI step reads the patch.
 
+A second attempt tried to shrink the patch with its function kept: a
+three-entry take FIFO (the egress picks only while at most two beats wait,
+and the read engine holds the take it runs and the next one, so a fourth
+place is never needed; over the whole bench the FIFO never held more than
+one take), and a walk that no longer marks its queue busy. Its best tree
+synthesized to 35,138.1 um2 and its last to 35,186.3 um2, with the floorplan
+check at 57.34%. The flops alone, about 400 over the RTL of d8145c6 and 256
+of them the start in both head slots, cost about 117 um2 against about 75
+um2 of headroom, and functionally identical trees varied by up to 105 um2
+at synthesis. Deriving the start byte from lengths modulo 192 was judged a
+wash and not built. The one change weighed that could save enough is to
+read the taken head's start from the descriptor macro instead of keeping
+it in both head slots, which needs an arbiter for the macro's read port
+and a guard against the freed entry being overwritten; it has not been
+tried.
+
 RTL checks
 ==========
 

@@ -421,7 +421,9 @@ Open:
 - The discard and drop defects (port_discard, port_hidden, both held out
   of the sign-off's run list and failing): their mend must be brought
   within the outline's point of utilization, about 75 um2 of headroom at
-  synthesis, before the RTL is laid out.
+  synthesis, before the RTL is laid out. A smaller form with a three-entry
+  take FIFO still read 57.34%; reading the taken head's start from the
+  descriptor macro is the change left to try (`runs/b1_north_mends.rst`).
 - The layout of release 1.3: a whole `make signoff` from synthesis at one
   commit takes about seven hours at 12 threads, longer than a session, and
   waits for the RTL above.
