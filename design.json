@@ -91,8 +91,8 @@
       "+test=one_beat",
       "+test=ring +then=ring_reset",
       "+test=dividers +then=reset_hold",
-      "+test=resets_alone",
-      "+test=resets_together",
+      "+test=resets_alone +then=port_discard",
+      "+test=resets_together +then=port_hidden",
       "+test=reset_phases +then=port_late_end"
     ]
   },

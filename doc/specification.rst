@@ -64,8 +64,8 @@ way out.
    * - ``reorder_buffer``
      - LOCAL
      - ``clk_core``
-     - Twelve payload banks, admission, write skid, read path, with
-       ``block_free_list`` (links and free list)
+     - Twelve payload banks, admission, write skid, read path, release of
+       dropped blocks, with ``block_free_list`` (links and free list)
    * - ``deadline_scheduler``
      - LOCAL
      - ``clk_core``, ``clk_qtr``
@@ -112,11 +112,13 @@ stands and written into the reorder buffer one word per ``clk_core`` cycle. At
 the end of the section, a descriptor is pushed onto the queue's list in
 ``deadline_scheduler``.
 
-When the egress takes a head, the scheduler passes a send command to the
+When the egress takes a head, the scheduler passes a take command to the
 reorder buffer, whose read engine streams the section's words in order. The
 framer builds the 22-byte header, rotates the payload behind it and gears it
-up to the north beat. An expired head becomes a discard command instead,
-which moves the queue's read pointer past the section without output.
+up to the north beat. An expired head is dropped from its queue without a
+command. The next take of that queue starts at the section start stored in
+its descriptor, and the blocks of the dropped sections are given back beside
+the read.
 
 Scheduling
 ----------
@@ -142,11 +144,11 @@ cycle, and in the cycle of a take it keys the descriptor in the slot behind
 instead, so the key register holds the next head's key at the edge that pops
 the queue. The take selects the slot's deadline ahead of the compares, and
 the select comes from a one-hot register of the pick. The not-urgent bit of
-the slot behind comes from a sum of its own, ``time_now`` plus the stream's
-``MARGIN`` as it stands in that cycle less the slot's stored deadline, formed
-beside the head's urgency compare and selected by its sign after it, because
-the urgency time is fixed only when a section becomes the head (the
-Deodar-ULS Interface, section Order of north frames). The loop from a take to
+the slot behind is the sign of ``time_now`` less the slot's urgency time, its
+stored deadline less the stream's ``MARGIN`` as it stands in that cycle,
+formed beside the head's urgency compare and selected after it, because the
+urgency time is fixed only when a section becomes the head (the Deodar-ULS
+Interface, section Order of north frames). The loop from a take to
 the next take of the same queue then closes in four ``clk_core`` cycles,
 which is the length of a one-beat frame at the north port.
 
@@ -172,28 +174,36 @@ which is the length of a one-beat frame at the north port.
 The egress picks once per ``clk_qtr`` cycle, in the cycle with ``qtr_phase``
 2, and takes in the next cycle. A take commits to the registered pick
 whatever the tree shows in its cycle. It pops the picked queue, and the
-command is built from the picked queue and length. The tree still holds the
+command is built from the picked queue and length and the start stored in
+the head slot. The tree still holds the
 taken head at its group and winner stages in cycles t + 1 and t + 2, but no
 pick is made in those cycles. At the next pick the winner has been ranked
 from keys registered after the take, so no section is picked twice and no
 stage needs a mask.
 
-Every head is also compared with its window close in every cycle. An expired
-head is dropped in a cycle with ``qtr_phase`` 0 or 1, one per cycle, the
-lowest queue first, and becomes a discard command. A dropped head was already
-unranked in the key register of the cycle before its drop, so the winner
-shown at the pick in phase 2 is never a head that is being dropped, and a take
-in phase 3 never meets a drop. A drop clears the queue's key for one
-cycle, and the next head is keyed as the head in the cycle after.
+Every head is also compared with its window close in every cycle. Each queue
+drops its own expired head in a cycle with ``qtr_phase`` 0 or 1, whatever the
+other queues, the command FIFO and the read engine do, so several queues can
+drop in one cycle. A head is dropped in phase 0 when its key register shows
+it expired, and in phase 1 only when the key register showed it expired in
+phase 0 as well, because the pick in phase 2 ranks the keys registered two
+cycles before it. The winner shown at the pick is therefore never a head that
+is being dropped, and a take in phase 3 never meets a drop. A drop clears the
+queue's key for one cycle, and the next head is keyed as the head in the
+cycle after.
 
-Commands wait in a four-entry FIFO in the order of their pops. The oldest
-take leaves ahead of older discards, unless one of them is for its own
-queue, because the read engine walks the blocks of a queue in order. A drop
-needs two free places and a take one, so discards never fill the last place.
-A head is shown at the tree output only while its take fits, so the take
-that follows a pick always fits and never waits for discards. While the FIFO
-is full, an urgent winner still keeps cut-through frames from the pick, and
-the egress picks nothing until a place is free.
+A drop gives no command. The queue keeps a flag that bytes were dropped ahead
+of its next head, and the next take of the queue carries the flag to the
+reorder buffer and clears it. The scheduler also tells the reorder buffer
+which queues dropped, a cycle later, for its count of held sections. Every
+drop is counted as ``COUNT_WINDOW_DROP``. Drops of several queues in one
+cycle go into a backlog counter, which sends the register file one event
+pulse a cycle until it is empty.
+
+Takes wait in a four-entry FIFO in the order of the picks. A head is shown at
+the tree output only while its take fits, so the take that follows a pick
+always fits. While the FIFO is full, an urgent winner still keeps cut-through
+frames from the pick, and the egress picks nothing until a place is free.
 
 The descriptor macros (``descriptor_store``) write a push in the cycle after
 ``desc_push_valid`` and make one prefetch read per cycle. A push always has
@@ -207,9 +217,12 @@ derived, not proved; a third push in a row would delay the slot by a cycle
 and cost that queue one pick, with no loss or reordering. The other reads
 go to the lowest queue that has a stored entry and a free head slot, in
 cycles with no refill and no write on their macro. A drop frees its slot in its own cycle, and its refill
-is read in this way. The slot also works out its urgency time in a
-register of its own, which is frozen once the slot is the head, so the key
-stage of a head only compares with the time. A slot that fills after the take
+is read in this way. Each queue holds its head's urgency time in one
+register, so the key stage of a head only compares with the time. The
+register follows the head's deadline less ``MARGIN`` until the head is
+ranked and then holds, and a pop loads it with the urgency time of the slot
+behind, from that slot's deadline and ``MARGIN`` as they stand in the pop
+cycle. A slot that fills after the take
 that needs it is ranked through the head's own key two cycles after its fill,
 and its queue then misses one pick.
 
@@ -228,7 +241,7 @@ the ``clk_core`` domain.
      - Meaning
    * - ``head_valid``
      - out
-     - A ranked head is shown and the command FIFO has room for its take
+     - A ranked head is shown and the take FIFO has room for its take
    * - ``head_urgent``
      - out
      - The head had reached its urgency time in the tree
@@ -295,20 +308,27 @@ Sections come out in ``head_take`` order, each as ceil((offset + L) / 16)
 words. Bytes outside the section in its first and last word are don't-care.
 When the read engine is idle, the first word of a section is offered 7
 ``clk_core`` cycles after its ``head_take``. It takes 8 cycles when the
-previous section of the queue ended on the last byte of a block, because the
-link to the next block must be read first. The following words come one per
+previous section of the queue was sent and ended on the last byte of a block,
+because the link to the next block must be read first. A take that follows
+dropped sections of its queue starts at its stored start and needs no link. The following words come one per
 cycle while ``rob_word_ready`` is high. When the next command is already
 waiting, the read engine starts its section in the cycle after the last word
 of the previous one. Up to four words are queued at the output, because
 ``rob_word_ready`` may fall at any time.
 
-The scheduler gives one command per section leaving a queue, in the order in
-which the sections leave, on ``cmd_valid``, ``cmd_queue``, ``cmd_length``,
-``cmd_discard`` and ``cmd_ready``. A take gives a send and an expiry gives a
-discard. ``local_ingress`` pushes each descriptor at the end of its section on
-``desc_push_valid``, ``desc_push_queue``, ``desc_push_deadline``,
-``desc_push_length`` and ``desc_push_bad``, and a push is always taken in its
-cycle. ``queue_space`` tells ``local_ingress`` which queues can take one more
+The scheduler gives one command per take, in the order of the takes, on
+``cmd_valid``, ``cmd_queue``, ``cmd_length``, ``cmd_start_block``,
+``cmd_start_byte``, ``cmd_skip`` and ``cmd_ready``. The start is the block
+and byte of the section's first U-plane byte, from its descriptor, and
+``cmd_skip`` is the flag that sections of the queue were dropped since its
+last take. ``dropped[NUM_QUEUES-1:0]`` marks the queues that dropped a head,
+one cycle after the drop. The reorder buffer gives the start of each section
+that it has written with ``section_done`` (``section_start_block`` and
+``section_start_byte``). ``local_ingress`` pushes each descriptor at the end of
+its section on ``desc_push_valid``, ``desc_push_queue``,
+``desc_push_deadline``, ``desc_push_length``, ``desc_push_bad``,
+``desc_push_start_block`` and ``desc_push_start_byte``, and a push is always
+taken in its cycle. ``queue_space`` tells ``local_ingress`` which queues can take one more
 descriptor. ``local_ingress`` asks the reorder buffer to admit a section
 only while ``queue_space`` of its queue, as registered in the cycle before,
 is high. Events reach the register file as one-cycle ``clk_core`` pulses
@@ -517,10 +537,25 @@ one-word skid register, with ``local_tready`` low for that cycle. A meet can
 recur only after either side pauses or moves to another chain, so the local
 port loses at most one cycle for each such event.
 
-A section dropped at its window close is a discard command. It walks the
-queue's chain in order and only after every earlier section of that queue
-has been fully read, so it never frees a block that is still being read and
-never leaves one behind.
+A section dropped at its window close is never read. The next take of its
+queue carries ``cmd_skip`` and starts at its own stored start, so the read
+engine does not step through the dropped bytes. The blocks that the dropped
+sections leave, from the queue's read position up to but not including the
+block in which the take starts, go to a walker beside the send. The walker
+reads the link of each block on the table port in cycles that neither the
+send nor the free list's fetch needs, and gives one block back per
+``clk_core`` cycle in which the send releases none. When it is busy, the walk
+of one more take waits in a register of its own, and a third take with
+``cmd_skip`` waits until that register is free. The read has passed every
+byte of a walked block and the write has left it, because the block lies
+before the start of a written section.
+
+Sections that are dropped with no section behind them in the queue are given
+back by the idle scan. A queue that holds no section (none granted and not
+yet taken or dropped), that no engine is using, and whose read stops short of
+its write is drained: its read moves to the write end, and the walker gives
+back the blocks before the last one, which the idle release then takes. A
+queue with blocks still to be given back is never idle.
 
 Descriptors
 -----------
@@ -547,15 +582,23 @@ it holds D.
    * - [37]
      - bad
      - The section was short, long or marked bad by ``local_tuser``
-   * - [63:38]
+   * - [45:38]
+     - start block
+     - Reorder block that holds the first U-plane byte
+   * - [53:46]
+     - start byte
+     - Byte of the first U-plane byte within that block, 0 to 191
+   * - [63:54]
      - zero
      - Unused
 
-The other values that a head needs are not stored. The queue is given by the
-entry's region, the urgency time is computed from the stream's ``MARGIN``
-when the head is loaded, and the start block and byte are the queue's read
-pointer in the reorder buffer. The eCPRI header fields are built by the
-framer, and the O-RAN headers travel with the payload.
+The start is known when the descriptor is pushed, because the section has
+then been written. Both head slots of ``queue_head`` hold it, and the take
+selects it from the head slot by the one-hot take register. The other values
+that a head needs are not stored. The queue is given by the entry's region,
+the urgency time is computed from the stream's ``MARGIN`` when the head is
+loaded, the eCPRI header fields are built by the framer, and the O-RAN
+headers travel with the payload.
 
 Clocking
 ========
@@ -893,8 +936,9 @@ queues, each holds 21 and 8 entries stay unused. One symbol of six streams
 fits when the sections of each stream average at least five PRBs, since
 273 / 64 is 4.3. The first layout carried the queue, both
 times, the start block and byte and the header fields, which did not fit in
-64 bits. The stored fields need 38 bits, and the rest is derived when the
-head is loaded, as given under Descriptors in Memories.
+64 bits. The stored fields, with the start block and byte, need 54 bits, and
+the rest is derived when the head is loaded, as given under Descriptors in
+Memories.
 
 Cut-through latency
 -------------------
@@ -909,21 +953,31 @@ deeper registers.
 Expired sections
 ----------------
 
-An expired section is not sent, but it still costs north cycles, because
-its head is dropped a few cycles after it shows and the next head of its
-queue is ranked only after the drop. When the next head of the queue that
-is being sent has passed its window close at the take (cycle t, with
-``qtr_phase`` 3), its key is registered as expired at t + 1, it is dropped
-at t + 2 (``qtr_phase`` 1), the key is clear at t + 3, and the head after it
-is keyed as the head and reaches the tree output at t + 7, where the pick
-of that cycle finds it. The pick at t + 3 finds no head of that queue, so
-one north cycle is lost when nothing else waits. When the refill of that
-head met a descriptor push, the head is ranked a cycle later and the pick at
-t + 11 takes it, so two cycles are lost. The discard command also passes the
-read engine, which steps through its blocks one a cycle without reading
-them. A take of another queue leaves the command FIFO ahead of it. The bound is
-two north cycles for each expired section, and the bench asserts it in the
-runs with expiries and one beat per cycle in the runs without.
+An expired section is not sent, but it can still cost north cycles, because
+the next head of its queue is ranked only after the drop. When the next head
+of the queue that is being sent has passed its window close at the take
+(cycle t, with ``qtr_phase`` 3), its key is registered as expired at t + 1,
+it is dropped at t + 1 (``qtr_phase`` 0), the key is clear at t + 2, and the
+head after it is keyed as the head and reaches the tree output at t + 7,
+where the pick of that cycle finds it. The pick at t + 3 finds no head of that
+queue, so one north cycle is lost when nothing else waits. When the refill of
+that head met a descriptor push, the head is ranked a cycle later and the pick
+at t + 11 takes it, so two cycles are lost. A head that expires while it waits
+is dropped in the next cycle with ``qtr_phase`` 0 or 1 after its key shows it
+expired, whatever other queues drop and whatever the command FIFO and the read
+engine hold. The section behind it is keyed as the head in the cycle after
+the drop, or two cycles after its slot is filled if that comes later.
+
+The drop takes no place in the command FIFO and no time of the read engine.
+The next take of the queue starts at its stored start as fast as a take that
+follows a sent section, and the walker gives the dropped blocks back at up to
+one a ``clk_core`` cycle beside the send. The bound is two north cycles for
+each expired section, and the bench asserts it in the runs with expiries and
+one beat per cycle in the runs without. The one exception is a take with
+``cmd_skip`` that finds the walker busy and a walk already waiting, which
+needs three takes in a row whose queues each left dropped blocks. That take
+waits for the rest of the walk in progress, up to one ``clk_core`` cycle for
+each block left in it.
 
 The pick
 --------
@@ -1228,17 +1282,12 @@ and the Deodar-ULS Design Review refers to them by name.
 The sign-off takes at most twelve runs, so ring_reset runs behind ring,
 reset_hold behind dividers, port_pick, port_reset, port_refill, port_gap and
 port_latency behind cut_through, port_room, port_half_reset and
-port_time_step behind errors, and port_late_end behind reset_phases. Each of
-them brings the block up again. You can also run each of them alone, for
-example with ``+test=reset_hold``, except port_refill, port_gap and
-port_time_step, which write their sections into the ends of the vector
-memories of the run before.
-
-port_discard and port_hidden are not in the sign-off's list, because the
-present RTL fails both (the walk of the discards ahead of a take, and the
-drop that waits for command FIFO room). You run them alone with
-``+test=port_discard`` and ``+test=port_hidden``, or behind resets_alone and
-resets_together.
+port_time_step behind errors, port_discard behind resets_alone, port_hidden
+behind resets_together and port_late_end behind reset_phases. Each of them
+brings the block up again. You can also run each of them alone, for example
+with ``+test=reset_hold``, except port_refill, port_gap and port_time_step,
+which write their sections into the ends of the vector memories of the run
+before.
 
 ``north_throughput_pct`` is the number of north beats as a percentage of the
 ``clk_qtr`` cycles in the measured window, with ``north_tx_tready`` high and

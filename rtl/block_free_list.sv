@@ -22,7 +22,12 @@ module block_free_list (
   input  logic [7:0] link_read_block,
   input  logic       link_read_request,
   output logic [7:0] link_read_next,
-  output logic       link_read_granted
+  output logic       link_read_granted,
+
+  // Link reads of the walker of dropped blocks, after the read engine and the fetch
+  input  logic [7:0] link_walk_block,
+  input  logic       link_walk_request,
+  output logic       link_walk_granted
 );
 
   localparam int BLOCKS = 256;
@@ -57,13 +62,14 @@ module block_free_list (
 
   // Fetch the head's successor after each pop, unless the read engine asks for the link of the
   // block that it has just entered. The fetch then waits a cycle, so that the read never stalls at
-  // the block end. Both terms of the port select are flops, as each address bit fans out to the
-  // whole table.
+  // the block end. The walker takes the port only when neither asks. Every term of the port select
+  // is a flop or a gate of flops, as each address bit fans out to the whole table.
   assign fetch_grant = fetch_next && !link_read_request;
-  assign read_block = fetch_grant ? list_head : link_read_block;
+  assign link_walk_granted = link_walk_request && !link_read_request && !fetch_next;
+  assign read_block = fetch_grant ? list_head : link_walk_granted ? link_walk_block : link_read_block;
   assign read_next = link_table[read_block];
   assign link_read_next = read_next;
-  assign link_read_granted = !fetch_grant;
+  assign link_read_granted = !fetch_grant && !link_walk_granted;
 
   // Decode the list count
   assign pop_fresh = !fresh_next[8];

@@ -25,6 +25,8 @@ module deadline_scheduler
   input  logic [TIME_BITS-1:0]                   desc_push_deadline,
   input  logic [SECTION_LENGTH_BITS-1:0]         desc_push_length,
   input  logic                                   desc_push_bad,
+  input  logic [7:0]                             desc_push_start_block,
+  input  logic [7:0]                             desc_push_start_byte,
   output logic [NUM_QUEUES-1:0]                  queue_space,
 
   // Pick interface to egress_framer
@@ -38,12 +40,15 @@ module deadline_scheduler
   input  logic [NUM_QUEUES-1:0]                  take_select,
   input  logic [SECTION_LENGTH_BITS-1:0]         take_length,
 
-  // Section commands to reorder_buffer
+  // Take commands and drops to reorder_buffer
   output logic                                   cmd_valid,
   output logic [QUEUE_BITS-1:0]                  cmd_queue,
   output logic [SECTION_LENGTH_BITS-1:0]         cmd_length,
-  output logic                                   cmd_discard,
+  output logic [7:0]                             cmd_start_block,
+  output logic [7:0]                             cmd_start_byte,
+  output logic                                   cmd_skip,
   input  logic                                   cmd_ready,
+  output logic [NUM_QUEUES-1:0]                  dropped,
 
   // Event
   output logic                                   window_drop
@@ -92,6 +97,8 @@ module deadline_scheduler
   logic [TIME_BITS-1:0]                           fill_deadline;
   logic [SECTION_LENGTH_BITS-1:0]                 fill_length;
   logic                                           fill_bad;
+  logic [7:0]                                     fill_start_block;
+  logic [7:0]                                     fill_start_byte;
 
   descriptor_store #(
     .NUM_QUEUES (NUM_QUEUES)
@@ -103,6 +110,8 @@ module deadline_scheduler
     .push_deadline (desc_push_deadline),
     .push_length   (desc_push_length),
     .push_bad      (desc_push_bad),
+    .push_start_block (desc_push_start_block),
+    .push_start_byte (desc_push_start_byte),
     .queue_space   (queue_space),
     .pop           (pop),
     .take          (take_select),
@@ -110,7 +119,9 @@ module deadline_scheduler
     .fill          (fill),
     .fill_deadline (fill_deadline),
     .fill_length   (fill_length),
-    .fill_bad      (fill_bad)
+    .fill_bad      (fill_bad),
+    .fill_start_block (fill_start_block),
+    .fill_start_byte (fill_start_byte)
   );
 
   // Queue heads
@@ -120,6 +131,8 @@ module deadline_scheduler
   logic [NUM_QUEUES-1:0][TIME_BITS-1:0]           remaining;
   logic [NUM_QUEUES-1:0][SECTION_LENGTH_BITS-1:0] length;
   logic [NUM_QUEUES-1:0]                          error;
+  logic [NUM_QUEUES-1:0][7:0]                     start_block;
+  logic [NUM_QUEUES-1:0][7:0]                     start_byte;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
     queue_head u_queue_head (
@@ -131,6 +144,8 @@ module deadline_scheduler
       .fill_deadline (fill_deadline),
       .fill_length   (fill_length),
       .fill_bad      (fill_bad),
+      .fill_start_block (fill_start_block),
+      .fill_start_byte (fill_start_byte),
       .take          (take_select[q]),
       .drop          (drop_select[q]),
       .rank_valid    (rank_valid[q]),
@@ -138,14 +153,15 @@ module deadline_scheduler
       .not_urgent    (not_urgent[q]),
       .remaining     (remaining[q]),
       .length        (length[q]),
-      .error         (error[q])
+      .error         (error[q]),
+      .start_block   (start_block[q]),
+      .start_byte    (start_byte[q])
     );
   end
 
   // Ranking
   logic                                           winner_valid;
   logic                                           take_room;
-  logic                                           discard_room;
 
   urgency_ranking_tree #(
     .NUM_QUEUES (NUM_QUEUES)
@@ -169,86 +185,97 @@ module deadline_scheduler
   // still holds in between is never picked.
   assign head_valid = winner_valid && take_room;
 
-  // Pick one expired head a cycle
-  logic                                           drop_pending;
-  logic [NUM_QUEUES-1:0]                          drop_candidate;
-  logic [QUEUE_BITS-1:0]                          drop_queue;
-  logic [NUM_QUEUES-1:0]                          drop_search;
-  logic [NUM_QUEUES-1:0]                          drop_first;
-  logic                                           drop_live;
-  logic                                           drop_now;
-  logic [SECTION_LENGTH_BITS-1:0]                 drop_length;
-
-  // Drop only in qtr phases 0 and 1, away from the pick in phase 2 and the take in phase 3.
-  // A dropped head was already unranked in the key register of the cycle before, so the tree
-  // never shows it at the next pick, and a take and a drop never meet. Drop no candidate whose
-  // queue popped at the last edge, it was found on the old head.
-  assign drop_live = drop_pending && !(|(drop_candidate & popped));
-  assign drop_now = drop_live && discard_room && !qtr_phase[1];
-  assign drop_select = drop_now ? drop_candidate : '0;
-
-  // Search past the present candidate, so that the drop decision stays out of the search.
-  // A candidate that is held is found again a cycle later. A queue popped at the last edge
-  // already shows its next head's key, so it is searched at once.
-  assign drop_search = expired & ~drop_candidate;
+  // Drop each queue's expired head on its own, in qtr phases 0 and 1, away from the pick in phase 2
+  // and the take in phase 3. The pick in phase 2 ranks keys registered two cycles before it, so a
+  // head dropped in phase 1 must already have been expired in the key register of phase 0. A take
+  // and a drop never meet, and a queue popped at the last edge already shows its next head's key.
+  logic [NUM_QUEUES-1:0]                          expired_before;
+  logic [NUM_QUEUES-1:0]                          skipped;
 
   always_comb begin
-    drop_first = '0;
-    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (drop_search[q]) begin
-        drop_first = '0;
-        drop_first[q] = 1'b1;
-      end
+    case (qtr_phase)
+      2'd0:    drop_select = expired;
+      2'd1:    drop_select = expired & expired_before;
+      default: drop_select = '0;
+    endcase
+  end
+
+  // Remember the dropped bytes ahead of each queue's next head, for its take
+  always_ff @(posedge clk_core) begin
+    expired_before <= expired;
+    if (core_reset) begin
+      skipped <= '0;
+      dropped <= '0;
+    end else begin
+      skipped <= (skipped & ~take_select) | drop_select;
+      dropped <= drop_select;
     end
   end
+
+  // Count every drop, one event a cycle
+  localparam int BACKLOG_BITS = $clog2(4 * NUM_QUEUES);
+
+  logic [BACKLOG_BITS-1:0]                        drop_backlog;
+  logic [BACKLOG_BITS-1:0]                        drop_total;
+  logic                                           drop_event;
+
+  always_comb begin
+    drop_total = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      drop_total = drop_total + BACKLOG_BITS'(drop_select[q]);
+      end
+    end
+
+  assign drop_event = drop_backlog != '0 || drop_select != '0;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      drop_pending <= 1'b0;
+      drop_backlog <= '0;
       window_drop <= 1'b0;
     end else begin
-      drop_pending <= |drop_search;
-      window_drop <= drop_now;
-    end
+      drop_backlog <= drop_backlog + drop_total - BACKLOG_BITS'(drop_event);
+      window_drop <= drop_event;
+  end
   end
 
-  always_ff @(posedge clk_core) begin
-    drop_candidate <= drop_first;
-    drop_queue <= '0;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (drop_first[q]) begin
-        drop_queue <= QUEUE_BITS'(q);
-      end
-    end
-  end
+  // Select the taken head's start and skip flag by the one-hot take register
+  logic [7:0]                                     take_start_block;
+  logic [7:0]                                     take_start_byte;
+  logic                                           take_skip;
 
   always_comb begin
-    drop_length = '0;
+    take_start_block = '0;
+    take_start_byte = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      drop_length = drop_length | ({SECTION_LENGTH_BITS{drop_candidate[q]}} & length[q]);
+      take_start_block = take_start_block | ({8{take_select[q]}} & start_block[q]);
+      take_start_byte = take_start_byte | ({8{take_select[q]}} & start_byte[q]);
     end
   end
 
-  // Queue the commands, takes ahead of discards of other queues
+  assign take_skip = |(take_select & skipped);
 
+  // Queue the takes
   command_fifo #(
     .QUEUE_BITS  (QUEUE_BITS),
     .LENGTH_BITS (SECTION_LENGTH_BITS),
     .DEPTH       (4)
   ) u_command_fifo (
-    .clk          (clk_core),
-    .reset        (core_reset),
-    .push_valid   (head_take || drop_now),
-    .push_queue   (head_take ? take_queue : drop_queue),
-    .push_length  (head_take ? take_length : drop_length),
-    .push_discard (!head_take),
-    .take_room    (take_room),
-    .discard_room (discard_room),
-    .out_valid    (cmd_valid),
-    .out_queue    (cmd_queue),
-    .out_length   (cmd_length),
-    .out_discard  (cmd_discard),
-    .out_ready    (cmd_ready)
+    .clk              (clk_core),
+    .reset            (core_reset),
+    .push_valid       (head_take),
+    .push_queue       (take_queue),
+    .push_length      (take_length),
+    .push_start_block (take_start_block),
+    .push_start_byte  (take_start_byte),
+    .push_skip        (take_skip),
+    .take_room        (take_room),
+    .out_valid        (cmd_valid),
+    .out_queue        (cmd_queue),
+    .out_length       (cmd_length),
+    .out_start_block  (cmd_start_block),
+    .out_start_byte   (cmd_start_byte),
+    .out_skip         (cmd_skip),
+    .out_ready        (cmd_ready)
   );
 
 endmodule

@@ -216,11 +216,16 @@ module deodar_uls #(
   logic [TIME_BITS-1:0]           desc_push_deadline;
   logic [SECTION_LENGTH_BITS-1:0] desc_push_length;
   logic                           desc_push_bad;
+  logic [7:0]                     desc_push_start_block;
+  logic [7:0]                     desc_push_start_byte;
   logic                           cmd_valid;
   logic [QUEUE_BITS-1:0]          cmd_queue;
   logic [SECTION_LENGTH_BITS-1:0] cmd_length;
-  logic                           cmd_discard;
+  logic [7:0]                     cmd_start_block;
+  logic [7:0]                     cmd_start_byte;
+  logic                           cmd_skip;
   logic                           cmd_ready;
+  logic [NUM_QUEUES-1:0]          dropped;
 
   // Reorder buffer admission and write
   logic                           admit_valid;
@@ -237,6 +242,8 @@ module deodar_uls #(
   logic                           reorder_write_drop;
   logic                           reorder_write_ready;
   logic                           reorder_section_done;
+  logic [7:0]                     section_start_block;
+  logic [7:0]                     section_start_byte;
 
 
   local_ingress #(
@@ -263,6 +270,8 @@ module deodar_uls #(
     .desc_push_deadline   (desc_push_deadline),
     .desc_push_length     (desc_push_length),
     .desc_push_bad        (desc_push_bad),
+    .desc_push_start_block (desc_push_start_block),
+    .desc_push_start_byte (desc_push_start_byte),
     .admit_valid          (admit_valid),
     .admit_queue          (admit_queue),
     .admit_length         (admit_length),
@@ -277,6 +286,8 @@ module deodar_uls #(
     .write_drop           (reorder_write_drop),
     .write_ready          (reorder_write_ready),
     .section_done         (reorder_section_done),
+    .section_start_block  (section_start_block),
+    .section_start_byte   (section_start_byte),
     .accepted_event       (local_accepted_event),
     .rejected_event       (local_rejected_event),
     .reset_drop_event     (local_reset_drop_event),
@@ -302,11 +313,16 @@ module deodar_uls #(
     .write_drop         (reorder_write_drop),
     .write_ready        (reorder_write_ready),
     .section_done       (reorder_section_done),
+    .section_start_block (section_start_block),
+    .section_start_byte (section_start_byte),
     .cmd_valid          (cmd_valid),
     .cmd_queue          (cmd_queue),
     .cmd_length         (cmd_length),
-    .cmd_discard        (cmd_discard),
+    .cmd_start_block    (cmd_start_block),
+    .cmd_start_byte     (cmd_start_byte),
+    .cmd_skip           (cmd_skip),
     .cmd_ready          (cmd_ready),
+    .dropped            (dropped),
     .rob_word_valid     (rob_word_valid),
     .rob_word_data      (rob_word_data),
     .rob_word_first     (rob_word_first),
@@ -333,6 +349,8 @@ module deodar_uls #(
     .desc_push_deadline (desc_push_deadline),
     .desc_push_length   (desc_push_length),
     .desc_push_bad      (desc_push_bad),
+    .desc_push_start_block (desc_push_start_block),
+    .desc_push_start_byte (desc_push_start_byte),
     .queue_space        (queue_space),
     .head_valid         (head_valid),
     .head_urgent        (head_urgent),
@@ -346,8 +364,11 @@ module deodar_uls #(
     .cmd_valid          (cmd_valid),
     .cmd_queue          (cmd_queue),
     .cmd_length         (cmd_length),
-    .cmd_discard        (cmd_discard),
+    .cmd_start_block    (cmd_start_block),
+    .cmd_start_byte     (cmd_start_byte),
+    .cmd_skip           (cmd_skip),
     .cmd_ready          (cmd_ready),
+    .dropped            (dropped),
     .window_drop        (window_drop_event)
   );
 

@@ -15,6 +15,8 @@ module descriptor_store
   input  logic [TIME_BITS-1:0]           push_deadline,
   input  logic [SECTION_LENGTH_BITS-1:0] push_length,
   input  logic                           push_bad,
+  input  logic [7:0]                     push_start_block,
+  input  logic [7:0]                     push_start_byte,
   output logic [NUM_QUEUES-1:0]          queue_space,
 
   // Heads leaving their queues at the next edge, and those that left at the last one
@@ -26,7 +28,9 @@ module descriptor_store
   output logic [NUM_QUEUES-1:0]          fill,
   output logic [TIME_BITS-1:0]           fill_deadline,
   output logic [SECTION_LENGTH_BITS-1:0] fill_length,
-  output logic                           fill_bad
+  output logic                           fill_bad,
+  output logic [7:0]                     fill_start_block,
+  output logic [7:0]                     fill_start_byte
 );
 
   localparam int ENTRIES_PER_QUEUE = DESCRIPTORS / NUM_QUEUES;
@@ -104,7 +108,8 @@ module descriptor_store
     if (push_valid) begin
       push_pending_queue <= push_queue;
       push_entry <= write_entry[push_queue];
-      push_word <= {{(DESCRIPTOR_BITS - TIME_BITS - SECTION_LENGTH_BITS - 1){1'b0}}, push_bad, push_length, push_deadline};
+      push_word <= {{(DESCRIPTOR_BITS - TIME_BITS - SECTION_LENGTH_BITS - 17){1'b0}}, push_start_byte, push_start_block,
+                    push_bad, push_length, push_deadline};
     end
   end
 
@@ -214,6 +219,8 @@ module descriptor_store
   assign fill_deadline = read_word[TIME_BITS-1:0];
   assign fill_length = read_word[TIME_BITS +: SECTION_LENGTH_BITS];
   assign fill_bad = read_word[TIME_BITS + SECTION_LENGTH_BITS];
+  assign fill_start_block = read_word[TIME_BITS + SECTION_LENGTH_BITS + 1 +: 8];
+  assign fill_start_byte = read_word[TIME_BITS + SECTION_LENGTH_BITS + 9 +: 8];
 
   // Update the per-queue state. The keep attributes hold each next value as its own net,
   // so that the late core reset meets only the last gate.

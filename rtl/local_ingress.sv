@@ -33,6 +33,8 @@ module local_ingress
   output logic [TIME_BITS-1:0]                 desc_push_deadline,
   output logic [SECTION_LENGTH_BITS-1:0]       desc_push_length,
   output logic                                 desc_push_bad,
+  output logic [7:0]                           desc_push_start_block,
+  output logic [7:0]                           desc_push_start_byte,
 
   // Reorder buffer admission
   output logic                                 admit_valid,
@@ -51,6 +53,8 @@ module local_ingress
   output logic                                 write_drop,
   input  logic                                 write_ready,
   input  logic                                 section_done,
+  input  logic [7:0]                           section_start_block,
+  input  logic [7:0]                           section_start_byte,
 
   // Events
   output logic                                 accepted_event,
@@ -770,6 +774,8 @@ module local_ingress
     desc_push_deadline <= push_deadline[push_read];
     desc_push_length <= push_length[push_read];
     desc_push_bad <= push_bad[push_read];
+    desc_push_start_block <= section_start_block;
+    desc_push_start_byte <= section_start_byte;
   end
 
 endmodule

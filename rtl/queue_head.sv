@@ -13,6 +13,8 @@ module queue_head
   input  logic [TIME_BITS-1:0]           fill_deadline,
   input  logic [SECTION_LENGTH_BITS-1:0] fill_length,
   input  logic                           fill_bad,
+  input  logic [7:0]                     fill_start_block,
+  input  logic [7:0]                     fill_start_byte,
 
   // Head leaving at the next edge, by a take or by a drop
   input  logic                           take,
@@ -26,19 +28,21 @@ module queue_head
 
   // Current head
   output logic [SECTION_LENGTH_BITS-1:0] length,
-  output logic                           error
+  output logic                           error,
+  output logic [7:0]                     start_block,
+  output logic [7:0]                     start_byte
 );
 
   // Two descriptor slots used as a ring, head_slot points at the head
   logic [1:0]                                slot_valid;
   logic [1:0][TIME_BITS-1:0]                 slot_deadline;
-  logic [1:0][TIME_BITS-1:0]                 slot_urgency;
   logic [1:0][SECTION_LENGTH_BITS-1:0]       slot_length;
   logic [1:0]                                slot_bad;
+  logic [1:0][7:0]                           slot_start_block;
+  logic [1:0][7:0]                           slot_start_byte;
   logic [1:0]                                slot_ready;
   logic                                      head_slot;
   logic                                      deadline_slot;
-  logic                                      urgency_slot;
   logic                                      fill_slot;
   logic                                      pop;
   logic [TIME_BITS-1:0]                      urgency;
@@ -53,9 +57,10 @@ module queue_head
   assign pop = take || drop;
   assign head_valid = slot_valid[head_slot];
   assign head_deadline = slot_deadline[deadline_slot];
-  assign urgency = slot_urgency[urgency_slot];
   assign length = slot_length[head_slot];
   assign error = slot_bad[head_slot];
+  assign start_block = slot_start_block[head_slot];
+  assign start_byte = slot_start_byte[head_slot];
 
   // A fill never meets two valid slots, so its slot does not depend on the late pop
   assign fill_slot = head_slot ^ head_valid;
@@ -66,11 +71,11 @@ module queue_head
   logic [1:0]                                fill_mask;
   (* keep *) logic [1:0]                     valid_if_pop;
   (* keep *) logic [1:0]                     valid_if_stay;
-  (* keep *) logic [2:0]                     slots_if_pop;
-  logic [2:0]                                slots;
+  (* keep *) logic [1:0]                     slots_if_pop;
+  logic [1:0]                                slots;
 
   assign fill_mask = fill ? 2'(1) << fill_slot : 2'b00;
-  assign slots = {head_slot, deadline_slot, urgency_slot};
+  assign slots = {head_slot, deadline_slot};
   assign slots_if_pop = ~slots;
   assign valid_if_stay = slot_valid | fill_mask;
 
@@ -83,10 +88,10 @@ module queue_head
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid <= '0;
-      {head_slot, deadline_slot, urgency_slot} <= '0;
+      {head_slot, deadline_slot} <= '0;
     end else begin
       slot_valid <= pop ? valid_if_pop : valid_if_stay;
-      {head_slot, deadline_slot, urgency_slot} <= pop ? slots_if_pop : slots;
+      {head_slot, deadline_slot} <= pop ? slots_if_pop : slots;
     end
   end
 
@@ -96,31 +101,41 @@ module queue_head
       slot_deadline[fill_slot] <= fill_deadline;
       slot_length[fill_slot] <= fill_length;
       slot_bad[fill_slot] <= fill_bad;
+      slot_start_block[fill_slot] <= fill_start_block;
+      slot_start_byte[fill_slot] <= fill_start_byte;
     end
   end
 
-  // Follow the margin until the slot is the head, then hold the urgency time.
-  // A slot works it out in the cycle after its fill, and its head is ranked only after that.
-  logic [1:0][TIME_BITS-1:0]                 urgency_next;
+  // Follow the margin until the head is ranked, then hold its urgency time. A head works it out in
+  // the cycle after its fill, and it is ranked only after that. A pop moves the slot behind to the
+  // head with its urgency time from its deadline and the margin as they stand, as the slot behind
+  // follows the margin until it becomes the head. Only a ranked head is popped: a take pops the
+  // picked head, and a drop one whose key showed it expired, which needs it filled two cycles
+  // before. So one difference serves both: that of the slot behind while the head is ranked, and
+  // that of the head before. It is formed ahead of the late pop, which selects only at the last gate.
+  logic                                      head_ready;
+  logic                                      urgency_frozen;
+  logic [TIME_BITS-1:0]                      urgency_next;
+  (* keep *) logic [TIME_BITS-1:0]           urgency_if_stay;
 
-  for (genvar s = 0; s < 2; s++) begin : g_urgency
-    logic frozen;
+  assign head_ready = slot_ready[deadline_slot];
+  assign urgency_frozen = head_valid && head_ready;
+  assign urgency_next = slot_deadline[deadline_slot ^ head_ready] - margin;
+  assign urgency_if_stay = urgency_frozen ? urgency : urgency_next;
 
-    assign frozen = slot_valid[s] && slot_ready[s] && head_slot == s;
-    assign urgency_next[s] = slot_deadline[s] - margin;
+  always_ff @(posedge clk) begin
+    urgency <= pop ? urgency_next : urgency_if_stay;
+  end
 
+  for (genvar s = 0; s < 2; s++) begin : g_ready
     always_ff @(posedge clk) begin
-      if (!frozen) begin
-        slot_urgency[s] <= urgency_next[s];
-      end
       slot_ready[s] <= !fill_mask[s];
     end
   end
 
-  // Select the slot to key. A take keys the slot behind the head, from its deadline and the
-  // margin as it stands, since its urgency register may not have settled after a late fill.
-  // Only the sign of its urgency slack is needed, so it is formed beside the head's in one sum
-  // and selected after it.
+  // Select the slot to key. A take keys the slot behind the head by the urgency time that the pop
+  // loads, from its deadline and the margin as they stand, since the taken head is ranked. Only the sign of its urgency slack is
+  // needed, so it is formed beside the head's and selected after it.
   logic                                      head_ranked;
   logic                                      key_present;
   logic                                      key_ranked;
@@ -139,7 +154,7 @@ module queue_head
   assign low_equal = key_deadline[TIME_BITS-2:0] == time_now[TIME_BITS-2:0];
   assign expired_next = remaining_next[TIME_BITS-1] && !low_equal;
   assign urgency_slack = time_now - urgency;
-  assign behind_slack = time_now + margin - slot_deadline[!deadline_slot];
+  assign behind_slack = time_now - urgency_next;
   assign key_not_urgent = take ? behind_slack[TIME_BITS-1] : urgency_slack[TIME_BITS-1];
 
   // Register the key, so that after a take the next head reaches the tree one cycle later.

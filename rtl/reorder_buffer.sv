@@ -28,13 +28,18 @@ module reorder_buffer
   input  logic                           write_drop,
   output logic                           write_ready,
   output logic                           section_done,
+  output logic [7:0]                     section_start_block,
+  output logic [7:0]                     section_start_byte,
 
-  // Commands
+  // Take commands and drops
   input  logic                           cmd_valid,
   input  logic [QUEUE_BITS-1:0]          cmd_queue,
   input  logic [SECTION_LENGTH_BITS-1:0] cmd_length,
-  input  logic                           cmd_discard,
+  input  logic [7:0]                     cmd_start_block,
+  input  logic [7:0]                     cmd_start_byte,
+  input  logic                           cmd_skip,
   output logic                           cmd_ready,
+  input  logic [NUM_QUEUES-1:0]          dropped,
 
   // Read stream
   output logic                           rob_word_valid,
@@ -80,6 +85,7 @@ module reorder_buffer
   logic [7:0] link_read_next;
   logic       link_read_granted;
   logic       link_read_request;
+  logic       link_walk_granted;
 
   // Bank access registers
   logic                     access_valid;
@@ -96,12 +102,27 @@ module reorder_buffer
   logic       read_release;
   logic [7:0] read_release_block;
 
-  // Idle chain release
+  // Release of dropped blocks
+  logic                  walk_valid;
+  logic [QUEUE_BITS-1:0] walk_queue;
+  logic [7:0]            walk_block;
+  logic [7:0]            walk_stop;
+  logic                  walk_release;
+  logic                  waiting_valid;
+  logic [QUEUE_BITS-1:0] waiting_queue;
+  logic [7:0]            waiting_block;
+  logic [7:0]            waiting_stop;
+
+  // Idle chain release and drain
   logic [QUEUE_BITS-1:0] scan_queue;
   logic [QUEUE_BITS-1:0] scan_held_queue;
   logic                  scan_candidate;
   logic [7:0]            scan_block;
   logic                  scan_release;
+  logic                  drain_candidate;
+  logic [7:0]            scan_tail;
+  logic [7:0]            scan_write;
+  logic                  drain_start;
   logic                  scan_busy_now;
   logic                  scan_busy_held;
 
@@ -206,8 +227,8 @@ module reorder_buffer
     end
   end
 
-  // Count descriptor entries from the grant until the command. This runs ahead of queue_space,
-  // which sees a push only after the section's end.
+  // Count descriptor entries from the grant until the take command or the drop. This runs ahead of
+  // queue_space, which sees a push only after the section's end.
   logic                  cmd_take;
   logic                  abort_start;
   logic [QUEUE_BITS-1:0] open_queue;
@@ -236,6 +257,7 @@ module reorder_buffer
       end else begin
         held_count[q] <= held_count[q] + HELD_BITS'(admit_grant && size_queue == QUEUE_BITS'(q))
                                        - HELD_BITS'(cmd_take && cmd_queue == QUEUE_BITS'(q))
+                                       - HELD_BITS'(dropped[q])
                                        - HELD_BITS'(abort_started && open_queue == QUEUE_BITS'(q));
       end
     end
@@ -246,6 +268,8 @@ module reorder_buffer
   logic                    open_valid;
   logic [7:0]              open_start;
   logic                    open_start_chain;
+  logic                    open_first;
+  logic [7:0]              first_block;
   logic                    write_fresh;
   logic [7:0]              write_block;
   logic [7:0]              write_at;
@@ -398,6 +422,9 @@ module reorder_buffer
         store_row <= target_block;
         write_block <= target_block;
         last_word <= merged_word[PARTIAL_BITS-1:0];
+        if (open_first) begin
+          first_block <= target_block;
+        end
         merge_mask <= '0;
         if (need_block) begin
           spare_valid <= 1'b0;
@@ -427,6 +454,7 @@ module reorder_buffer
         open_queue <= opening_queue;
         open_start <= opening_start;
         open_start_chain <= opening_chain;
+        open_first <= 1'b1;
         write_fresh <= !opening_chain;
         alloc_remaining <= opening_blocks;
         alloc_count <= 6'd0;
@@ -439,6 +467,9 @@ module reorder_buffer
         end
       end else if (commit) begin
         open_valid <= 1'b0;
+      end
+      if (!opening && accept_data) begin
+        open_first <= 1'b0;
       end
       if (opening || abort_start || (scan_release && scan_held_queue == last_queue)) begin
         last_valid <= 1'b0;
@@ -492,6 +523,8 @@ module reorder_buffer
 
   // Commit the section to its queue a cycle later, to keep the wide table enables off the accept.
   // last_word still holds the section's last word then, as a later word lands only at that cycle's end.
+  // The section's start goes out with section_done for its descriptor. Its first byte is in the block
+  // of its first data word.
   assign opening_pending = commit_pending && commit_queue == opening_queue;
   assign opening_tail = opening_pending ? commit_block : tail_block[opening_queue];
 
@@ -505,6 +538,8 @@ module reorder_buffer
     commit_block <= final_block;
     commit_fresh <= write_fresh;
     commit_head <= fresh_head;
+    section_start_block <= open_first ? target_block : first_block;
+    section_start_byte <= (open_start_chain && open_start != BLOCK_END) ? open_start : 8'd0;
   end
 
   always_ff @(posedge clk_core) begin
@@ -532,18 +567,19 @@ module reorder_buffer
 
   // Read engine
 
-  // Waiting and running commands
+  // Waiting and running takes
   logic                           queued_valid;
   logic [QUEUE_BITS-1:0]          queued_queue;
   logic [SECTION_LENGTH_BITS-1:0] queued_length;
-  logic                           queued_discard;
+  logic [7:0]                     queued_start_block;
+  logic [7:0]                     queued_start_byte;
+  logic                           queued_skip;
   logic                           queued_fetched;
   logic [7:0]                     queued_block;
   logic [7:0]                     queued_position;
 
   logic                           run_valid;
   logic [QUEUE_BITS-1:0]          run_queue;
-  logic                           run_discard;
   logic [7:0]                     run_block;
   logic                           run_at_end;
   logic [3:0]                     run_bank;
@@ -552,7 +588,6 @@ module reorder_buffer
   logic [13:0]                    run_rest;
   logic                           run_final;
   logic [7:0]                     run_final_end;
-  logic [13:0]                    run_span;
   logic [7:0]                     link_next;
   logic                           link_valid;
 
@@ -564,23 +599,21 @@ module reorder_buffer
   logic                           send_issue;
   logic [7:0]                     issue_row;
   logic [3:0]                     issue_bank;
-  logic                           discard_step;
-  logic                           discard_end;
-  logic                           discard_cross;
-  logic                           discard_enter;
   logic                           run_ending;
   logic [7:0]                     end_block;
   logic [7:0]                     end_position;
   logic                           forward;
   logic                           start_queued;
+  logic                           walk_take;
 
+  logic [7:0]                     from_block;
+  logic [7:0]                     start_block;
   logic [7:0]                     start_position;
   logic                           start_at_end;
   logic [3:0]                     start_bank;
   logic [13:0]                    start_rest;
   logic                           start_final;
   logic [7:0]                     start_final_end;
-  logic [13:0]                    start_span;
 
   assign cmd_ready = !queued_valid;
 
@@ -589,7 +622,9 @@ module reorder_buffer
     if (cmd_take) begin
       queued_queue <= cmd_queue;
       queued_length <= cmd_length;
-      queued_discard <= cmd_discard;
+      queued_start_block <= cmd_start_block;
+      queued_start_byte <= cmd_start_byte;
+      queued_skip <= cmd_skip;
     end
     if (!queued_fetched) begin
       queued_block <= head_block[queued_queue];
@@ -601,35 +636,34 @@ module reorder_buffer
   // block, and the read leaves the old one.
   assign issue_row = run_at_end ? link_next : run_block;
   assign issue_bank = run_at_end ? 4'd0 : run_bank;
-  assign send_issue = run_valid && !run_discard && credit && (!run_at_end || link_valid);
+  assign send_issue = run_valid && credit && (!run_at_end || link_valid);
 
-  // Step a discard through its blocks
-  assign discard_step = run_valid && run_discard;
-  assign discard_end = discard_step && (run_at_end ? link_valid : 1'b1) && run_span <= 14'd192;
-  assign discard_enter = discard_step && run_at_end && link_valid && run_span > 14'd192;
-  assign discard_cross = discard_step && !run_at_end && link_valid && run_span > 14'd192;
+  assign run_ending = send_issue && run_final;
+  assign end_block = issue_row;
+  assign end_position = run_final_end;
 
-  assign run_ending = (send_issue && run_final) || discard_end;
-  assign end_block = (run_discard ? run_at_end : 1'b1) ? issue_row : run_block;
-  assign end_position = run_discard ? run_span[7:0] : run_final_end;
-
-  assign read_release = (send_issue && run_at_end) || (discard_end && run_at_end) || discard_enter || discard_cross;
+  assign read_release = send_issue && run_at_end;
   assign read_release_block = run_block;
 
-  // Start where the running section ends for the same queue, else at the fetched position
-  assign start_queued = queued_valid && (run_valid ? run_ending && (forward || queued_fetched) : queued_fetched);
-  assign start_position = forward ? end_position : queued_position;
+  // Start where the running section ends for the same queue, else at the fetched position. A take
+  // behind dropped sections starts at its stored start instead and hands the blocks from the read
+  // position up to that start to the walker, so it waits only while the walker has a walk waiting.
+  assign start_queued = queued_valid && !(queued_skip && waiting_valid) &&
+                        (run_valid ? run_ending && (forward || queued_fetched) : queued_fetched);
+  assign walk_take = start_queued && queued_skip;
+  assign from_block = forward ? end_block : queued_block;
+  assign start_block = queued_skip ? queued_start_block : from_block;
+  assign start_position = queued_skip ? queued_start_byte : forward ? end_position : queued_position;
   assign start_at_end = start_position == BLOCK_END;
   assign start_bank = start_at_end ? 4'd0 : start_position[7:4];
   assign start_rest = {10'd0, start_position[3:0]} + {1'b0, queued_length};
   assign start_final = queued_length <= SECTION_LENGTH_BITS'(5'd16 - {1'b0, start_position[3:0]});
   assign start_final_end = (start_at_end ? 8'd0 : {start_position[7:4], 4'd0}) + start_rest[7:0];
-  assign start_span = (start_at_end ? 14'd0 : {6'd0, start_position}) + {1'b0, queued_length};
 
   // Ask for the link of the running block until it is read, ahead of the free list's fetch
   assign link_read_request = run_valid && !link_valid;
 
-  // Hold the link while the free list has the port, as it stays good while the block stays
+  // Hold the link while the free list or the walker has the port, as it stays good while the block stays
   always_ff @(posedge clk_core) begin
     if (link_read_granted) begin
       link_next <= link_read_next;
@@ -662,7 +696,7 @@ module reorder_buffer
     end else begin
       link_valid <= link_valid || link_read_granted;
 
-      // Refetch when the running command stores the waiting one's queue
+      // Refetch when the running take stores the waiting one's queue
       if (cmd_take) begin
         queued_valid <= 1'b1;
         queued_fetched <= 1'b0;
@@ -672,21 +706,19 @@ module reorder_buffer
         queued_fetched <= !(run_ending && run_queue == queued_queue);
       end
 
-      // Step the running command
+      // Step the running take
       if (start_queued) begin
         run_valid <= 1'b1;
         run_queue <= queued_queue;
-        run_discard <= queued_discard;
         run_first <= 1'b1;
-        run_block <= forward ? end_block : queued_block;
+        run_block <= start_block;
         run_at_end <= start_at_end;
         run_bank <= start_bank;
         run_offset <= start_position[3:0];
         run_rest <= start_rest;
         run_final <= start_final;
         run_final_end <= start_final_end;
-        run_span <= start_span;
-        link_valid <= forward && end_block == run_block && (link_valid || link_read_granted);
+        link_valid <= !queued_skip && forward && end_block == run_block && (link_valid || link_read_granted);
       end else if (run_ending) begin
         run_valid <= 1'b0;
       end else if (send_issue) begin
@@ -701,19 +733,11 @@ module reorder_buffer
         if (run_at_end) begin
           link_valid <= 1'b0;
         end
-      end else if (discard_enter) begin
-        run_block <= link_next;
-        run_at_end <= 1'b0;
-        link_valid <= 1'b0;
-      end else if (discard_cross) begin
-        run_block <= link_next;
-        run_span <= run_span - 14'd192;
-        link_valid <= 1'b0;
       end
     end
   end
 
-  // Store where the command stopped
+  // Store where the take stopped, or the write end of a drained queue
   always_ff @(posedge clk_core) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (commit_pending && commit_fresh && commit_queue == QUEUE_BITS'(q)) begin
@@ -722,7 +746,57 @@ module reorder_buffer
       end else if (run_ending && run_queue == QUEUE_BITS'(q)) begin
         head_block[q] <= end_block;
         read_position[q] <= end_position;
+      end else if (drain_start && scan_held_queue == QUEUE_BITS'(q)) begin
+        head_block[q] <= scan_tail;
+        read_position[q] <= scan_write;
       end
+    end
+  end
+
+  // Walker of dropped blocks
+
+  // Give back the blocks that dropped sections leave behind, one a cycle beside the send, from the
+  // queue's read position up to the block where the next take starts, or up to the write end's block
+  // of a drained queue. The read has passed every byte of those blocks, and the write has left them.
+  // The walker reads each link on the port left free by the send and the free list's fetch, and it
+  // gives its block back in a cycle without a read release. A take's walk that meets a busy walker
+  // waits in a register of its own.
+  assign walk_release = link_walk_granted && !read_release;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      waiting_valid <= 1'b0;
+    end else if (walk_take && walk_valid) begin
+      waiting_valid <= from_block != queued_start_block;
+      waiting_queue <= queued_queue;
+      waiting_block <= from_block;
+      waiting_stop <= queued_start_block;
+    end else if (!walk_valid && !walk_take) begin
+      waiting_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      walk_valid <= 1'b0;
+    end else if (walk_take && !walk_valid) begin
+      walk_valid <= from_block != queued_start_block;
+      walk_queue <= queued_queue;
+      walk_block <= from_block;
+      walk_stop <= queued_start_block;
+    end else if (!walk_valid && waiting_valid) begin
+      walk_valid <= 1'b1;
+      walk_queue <= waiting_queue;
+      walk_block <= waiting_block;
+      walk_stop <= waiting_stop;
+    end else if (drain_start) begin
+      walk_valid <= scan_block != scan_tail;
+      walk_queue <= scan_held_queue;
+      walk_block <= scan_block;
+      walk_stop <= scan_tail;
+    end else if (walk_release) begin
+      walk_valid <= link_read_next != walk_stop;
+      walk_block <= link_read_next;
     end
   end
 
@@ -823,24 +897,36 @@ module reorder_buffer
     return (admit_valid && admit_queue == queue) || (size_valid && size_queue == queue) ||
            (open_valid && open_queue == queue) || (next_valid && next_queue == queue) ||
            (run_valid && run_queue == queue) || (queued_valid && queued_queue == queue) ||
-           (commit_pending && commit_queue == queue);
+           (commit_pending && commit_queue == queue) || (walk_valid && walk_queue == queue) ||
+           (waiting_valid && waiting_queue == queue);
   endfunction
 
   assign scan_busy_now = queue_busy(scan_queue);
   assign scan_busy_held = queue_busy(scan_held_queue);
-  assign scan_release = scan_candidate && !scan_busy_held && !read_release;
+  assign scan_release = scan_candidate && !scan_busy_held && !read_release && !walk_release;
+
+  // Drain a queue that holds no section but whose read stops short of its write, which happens only
+  // when its last sections were dropped. Its read moves to the write end, and the walker gives back
+  // the blocks before the last one.
+  assign drain_start = drain_candidate && !scan_busy_held && !walk_valid && !waiting_valid && !walk_take;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       scan_queue <= '0;
       scan_candidate <= 1'b0;
+      drain_candidate <= 1'b0;
     end else begin
       scan_queue <= (scan_queue == QUEUE_BITS'(NUM_QUEUES - 1)) ? '0 : scan_queue + 1'b1;
       scan_held_queue <= scan_queue;
       scan_block <= head_block[scan_queue];
+      scan_tail <= tail_block[scan_queue];
+      scan_write <= write_position[scan_queue];
       scan_candidate <= chain_valid[scan_queue] && !scan_busy_now &&
                         (tail_block[scan_queue] == head_block[scan_queue]) &&
                         (write_position[scan_queue] == read_position[scan_queue]);
+      drain_candidate <= chain_valid[scan_queue] && !scan_busy_now && held_count[scan_queue] == '0 &&
+                         !((tail_block[scan_queue] == head_block[scan_queue]) &&
+                           (write_position[scan_queue] == read_position[scan_queue]));
     end
   end
 
@@ -872,8 +958,9 @@ module reorder_buffer
 
   // Free list
 
-  // Release read blocks first, then idle chains, then drops
-  assign abort_push = aborting && !read_release && !scan_release && (alloc_count != 6'd0 || spare_valid);
+  // Release read blocks first, then dropped blocks, then idle chains, then aborted sections
+  assign abort_push = aborting && !read_release && !walk_release && !scan_release &&
+                      (alloc_count != 6'd0 || spare_valid);
 
   // Hold each release for a cycle to keep the read step off the free-list counters. The free count
   // then lags by a cycle, which only delays an admission.
@@ -881,7 +968,7 @@ module reorder_buffer
     if (core_reset) begin
       push_valid <= 1'b0;
     end else begin
-      push_valid <= read_release || scan_release || abort_push;
+      push_valid <= read_release || walk_release || scan_release || abort_push;
     end
   end
 
@@ -889,7 +976,10 @@ module reorder_buffer
     push_first <= read_release_block;
     push_last <= read_release_block;
     push_count <= 6'd1;
-    if (!read_release && scan_release) begin
+    if (!read_release && walk_release) begin
+      push_first <= walk_block;
+      push_last <= walk_block;
+    end else if (!read_release && scan_release) begin
       push_first <= scan_block;
       push_last <= scan_block;
     end else if (!read_release && alloc_count != 6'd0) begin
@@ -918,7 +1008,10 @@ module reorder_buffer
     .link_read_block  (run_block),
     .link_read_request (link_read_request),
     .link_read_next   (link_read_next),
-    .link_read_granted (link_read_granted)
+    .link_read_granted (link_read_granted),
+    .link_walk_block  (walk_block),
+    .link_walk_request (walk_valid),
+    .link_walk_granted (link_walk_granted)
   );
 
   // Banks

@@ -3,7 +3,7 @@
 # Worst setup path at SS into each stage of the pick loop (the pick register,
 # the key registers of each queue head, the slot ring, the command FIFO, the
 # urgency and deadline slots, the tree's group and winner registers, the
-# descriptor read select and the drop candidate), on the placed database with
+# descriptor read select and the drop registers), on the placed database with
 # placement parasitics, for the run records of the pick loop. It is a report,
 # not a check: the sign-off judges setup on the final database. It stops with
 # an error when the placed database is missing or a stage matches no register.
@@ -71,7 +71,7 @@ worst "slot urgency" $urgency_regs
 worst "slot deadline" $deadline_regs
 worst "group registers" $group_regs
 worst "descriptor read select" [pins_of "*u_descriptor_store.read_select*" D]
-worst "drop candidate" [pins_of "u_deadline_scheduler.drop_*" D]
+worst "drop registers" [concat [pins_of "u_deadline_scheduler.expired_before*" D] [pins_of "u_deadline_scheduler.skipped*" D] [pins_of "u_deadline_scheduler.dropped*" D] [pins_of "u_deadline_scheduler.drop_backlog*" D]]
 worst "winner registers" $winner_regs
 
 puts "pick_paths: worst endpoints"
