@@ -543,6 +543,29 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - n/a
      - 35,189.1 with the macros (synthesis)
      - not reported
+   * - a1 to a4
+     - synthesis and floorplan of the discard and drop mend with the three
+       area changes, 4 threads, scratch worktrees; ``b1_north_mends.rst``
+     - floorplan (a1, a4), synthesis (a2, a3)
+     - not reported
+     - not reported
+     - not reported
+     - n/a
+     - n/a
+     - 35,005.4 (a1, 57.05%), 34,976.9 (a2), 35,019.5 (a3), 34,851.3 (a4,
+       56.81%) with the macros
+     - n/a
+   * - rel11
+     - ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a clean clone
+       of 4309c0e, cores 0 to 11, from 09:55 (UTC) on 2026-12-31
+     - placement at the first landing of 4309c0e, going on
+     - not reported
+     - not reported
+     - not reported
+     - n/a
+     - n/a
+     - 34,851.3 with the macros (synthesis)
+     - 94,350 placed
    * - v1
      - ``flow/vt_swap.tcl`` on rel9's ``5_9_eco_route``, scratch build
        folder, 3 threads; ``rel8_rel9_release.rst``
@@ -613,8 +636,9 @@ Records of the runs that decided something:
 * ``rel7_release.rst``: release 1.3 from a clean clone of 3564fe7, up to
   the second repair pass; not run to the end.
 * ``b1_north_mends.rst``: the four north port mends that followed rel9,
-  their bench runs, and the two forms of the cut-through mend that were
-  dropped.
+  their bench runs, the two forms of the cut-through mend that were
+  dropped, and the discard and drop mend brought within the outline (a1 to
+  a4).
 * ``rel8_rel9_release.rst``: the last three north port mends of release
   1.3, the four-state check that stopped rel8 at c510c91 and its cause, and
   the release run rel9 (d8145c6, finished at aa4d785) with its threshold

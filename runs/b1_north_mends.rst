@@ -6,11 +6,12 @@ Driving the north port of release 1.3 (RTL of d8145c6) against the
 requirements and the Deodar-ULS Interface found four more defects. Each has
 a bench run that fails on the RTL before its mend and passes after it, at 8
 and 24 queues. The mend of the last two (the late frame end and the
-cut-through latency) is in release 1.3's RTL at ecd9b0c. The mend of the
-first two (discards and drops) passes its runs but does not fit the fixed
-outline, so it stands apart as ``eco/drop_walker.patch``, and its two runs
-are held out of the sign-off's run list. The runs below are the bench's own (``signoff run --only
-lock,design,bench``) unless given.
+cut-through latency) went into release 1.3's RTL at ecd9b0c. The mend of the
+first two (discards and drops) first did not fit the fixed outline and
+stood apart as ``eco/drop_walker.patch``; with three changes that keep its
+function (section Within the outline) it went into the RTL at 4309c0e, and
+its two runs are back in the sign-off's run list. The runs below are the
+bench's own (``signoff run --only lock,design,bench``) unless given.
 
 Causes and mends
 ================
@@ -107,10 +108,11 @@ placement fails:
    FAIL start_utilization: 57.35% (cells, taps and macros over 64648 um2), 56% within 1 point
 
 Most of the added flops are the 16-bit section start in both head slots of
-every queue (256 at 8 queues). The mend therefore stays out of the RTL as
-``eco/drop_walker.patch``; ``git apply eco/drop_walker.patch`` applies it to
-the RTL of ecd9b0c. The release run rel10 that had started on that RTL was
-stopped after placement. No make target or CI step reads the patch.
+every queue (256 at 8 queues). The mend therefore first stayed out of the
+RTL as ``eco/drop_walker.patch``; ``git apply eco/drop_walker.patch``
+applies it to the RTL of ecd9b0c. The release run rel10 that had started on
+that RTL was stopped after placement. No make target or CI step reads the
+patch.
 
 A second attempt tried to shrink the patch with its function kept: a
 three-entry take FIFO (the egress picks only while at most two beats wait,
@@ -122,11 +124,75 @@ check at 57.34%. The flops alone, about 400 over the RTL of d8145c6 and 256
 of them the start in both head slots, cost about 117 um2 against about 75
 um2 of headroom, and functionally identical trees varied by up to 105 um2
 at synthesis. Deriving the start byte from lengths modulo 192 was judged a
-wash and not built. The one change weighed that could save enough is to
-read the taken head's start from the descriptor macro instead of keeping
-it in both head slots, which needs an arbiter for the macro's read port
-and a guard against the freed entry being overwritten; it has not been
-tried.
+wash and not built.
+
+Within the outline
+==================
+
+A synthesis with the head slots' start tied to zero (not a working design,
+only a measure) gave 34,810.7 um2: carrying the start from the head slots
+through the take FIFO to the read engine costs about 166 um2. Reading the
+taken head's start from the descriptor macro instead was costed on paper:
+it removes the slot copies and the FIFO fields, but needs each queue's
+head entry, an arbiter for a third kind of macro read, a guard on the freed
+entry and a store for starts that arrive after their take, which leaves
+about 100 um2 of saving for a change to the descriptor store's timed
+refill order. It was not built. Three smaller changes inside
+``queue_head`` and the take FIFO, each keeping the function, were built
+instead, on top of the patch (synthesis on 4 threads, starting utilization
+read from the floorplan database ``2_5_scan.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Change
+     - Synthesis (um2 with the macros)
+     - Starting utilization
+   * - patch
+     - ``eco/drop_walker.patch`` on ecd9b0c
+     - 35,189.1
+     - 57.35% (rel10)
+   * - a1
+     - one urgency register per queue, for the head, in place of one per
+       slot; a pop loads it from the slot behind with the deadline and
+       ``MARGIN`` as they stand (192 flops fewer)
+     - 35,005.4
+     - 57.05%
+   * - a2
+     - a1, and the not-urgent sign of the slot behind at a take as
+       ``time_now`` less the slot's urgency time, no longer a three-input
+       sum
+     - 34,976.9
+     - not run (about 57.00%)
+   * - a3
+     - a2, and the take FIFO's entries without reset (only entry 0 is read,
+       and only while the count shows it written)
+     - 35,019.5
+     - not run
+   * - a4
+     - a3, and one deadline-less-``MARGIN`` difference per queue for both
+       the unranked head and the slot behind a ranked head, since only a
+       ranked head is popped
+     - 34,851.3 (89,953 cells, 14,957 flops)
+     - 56.81%
+
+a3 removes 136 reset gates but synthesized 42 um2 larger than a2, within
+the variation of functionally identical trees; it is kept for the gates it
+removes. A three-entry take FIFO on a2 gave 34,986.8 um2 and was not
+taken, as it changes the FIFO's size. a4 is the RTL of 4309c0e: 56.81%
+against the landed 56.88%, about 120 um2 under the limit.
+
+The new ``queue_head`` was checked against the patch's by a bounded
+equivalence run outside the repository (SymbiYosys with abc bmc3, 30
+cycles from reset, both copies from the same zeroed state; the environment
+resets first, never fills a full ring, and pops only a valid head whose
+slot was not written in the cycle before, the rule that only a ranked head
+is popped). It passed, and a copy that loads the slot behind's difference
+whatever the head failed in 5 steps. The rule itself is argued in the
+comments of ``queue_head``: a take pops the picked head, which was ranked,
+and a drop needs a key that showed the head expired, which needs the head
+filled two cycles before; no check in the repository asserts it.
 
 RTL checks
 ==========
@@ -144,9 +210,7 @@ On ecd9b0c with the patch applied (both mends):
 
 The mutants read 28 of 30 there, with the two space-gate survivors of
 release 1.2, and ``make dividers-rtl``, ``make vectors`` and ``make docs``
-passed. The RTL checks of the landed RTL (ecd9b0c, with port_discard and
-port_hidden held out) are in the README, section Release 1.3. Alone on
-that RTL the two held-out runs fail as before:
+passed. On the RTL before the mend (ecd9b0c) the two runs fail:
 
 .. code-block:: text
 
@@ -155,14 +219,36 @@ that RTL the two held-out runs fail as before:
    BENCH ERROR 22493.0 ns port_hidden: pick order: cut-through frame 0 sent while section 2 of queue 6 was urgent
    BENCH FAIL port_hidden: 8 errors
 
+On 4309c0e (a4, with port_discard and port_hidden back in the sign-off's
+run list):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 18 s
+   PASS  bench        17 of 17 items passed, 161 s
+   PASS  coverage     3 of 3 items passed, 266 s
+   PASS  mutants      2 of 2 items passed, 388 s
+   port_discard: 0 idle clk_qtr cycles with tready high while traffic waited, 0 of them ahead of the urgent section, which followed the long frame directly in 3 of 3 rounds
+   port_hidden: 0 idle clk_qtr cycles with tready high while traffic waited, 0 of them ahead of the urgent section, which followed the long frame directly in 3 of 3 rounds
+   xcheck: 400 cycles checked, 0 unknown
+   dividers: 52 passed, 0 failed
+
+The mutants read 28 of 30, the same two survivors, and ``make vectors``,
+``make docs``, ``make bench-queues`` (8 and 24 queues) and ``make
+mutant-proof`` passed. On the 24-queue bench that ``make bench-queues``
+builds, port_discard, port_hidden, port_late_end and port_latency pass
+alone (0 idle cycles in both drop runs, ``cut_through_cycles`` 4).
+
 Open and weak
 =============
 
-* The discards and drops (port_discard, port_hidden) are not mended in the
-  RTL, for the area above.
+* The new paths of the discard and drop mend have not been timed on a
+  placed database; rel11 lays out 4309c0e.
+* The rule that only a ranked head is popped is argued, and checked only by
+  the bounded run outside the repository above.
 * Cut-through latency is 5 ``clk_qtr`` cycles (bound 7) while the ranking
   tree shows a winner, including one that waits for command room.
-* In the patch, a take that finds the walker busy and a walk already
+* A take that finds the walker busy and a walk already
   waiting (three takes in a row whose queues each left dropped blocks)
   waits for the rest of the walk in progress, one ``clk_core`` cycle for
   each block left; no run reaches it.

@@ -18,11 +18,15 @@ stood at d8145c6, before the last four mends (Release 1.3).
 
 ## Sign-off status
 
-**The block is not signed off.** Release 1.3's RTL is now ecd9b0c, and no
-layout of it exists yet. Two of its twelve port defects are mended only in
-a patch that does not fit the fixed outline (Release 1.3), so the RTL may
-still change before its layout. A whole `make signoff` from synthesis
-takes about seven hours at 12 threads, longer than a session.
+**The block is not signed off.** Release 1.3's RTL is now 4309c0e, which
+mends all twelve of its port defects inside the fixed outline (Release
+1.3), and no layout of it has finished. Its release run, rel11, is `make
+signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clean clone of 4309c0e in
+the build cache, started at 09:55 (UTC) on 2026-12-31 on 12 threads pinned
+to cores 0 to 11. A whole `make signoff` from synthesis takes about seven
+hours at 12 threads, longer than a session, so rel11 goes on from its last
+stage in a later session, in the same clone; where it stood at this
+landing is given in Status.
 
 The last layout, rel9, is of the RTL of d8145c6 (release 1.3 without its
 last four mends). Its `make signoff` ran to the end, with its stages built
@@ -53,26 +57,28 @@ the limits locked at the time (`cells = 100,000`, a bar of 150,000).
 
 ## Release 1.3
 
-Release 1.3 takes twelve defects at the ports of release 1.2. Ten are
-mended in the RTL at their cause, and each of those has a bench check that
+Release 1.3 takes twelve defects at the ports of release 1.2. All twelve
+are mended in the RTL at their cause, and each has a bench check that
 fails on the RTL before its mend and passes after it, at 8 and 24 queues
 (`runs/t1_port_mends.rst` for the first five, `runs/rel8_rel9_release.rst`
 for the next three, `runs/b1_north_mends.rst` for the last four). Where a
 later mend replaced an earlier one, the table gives the present mend. The
-RTL of release 1.3 is ecd9b0c.
+RTL of release 1.3 is 4309c0e.
 
-The other two, an urgent section waiting behind the discards of its own
-queue and an expired head hiding its queue's next section, have a mend
-that passes their runs and the whole bench (stored section starts, a
-walker for the dropped blocks, and drops that take no command), but it
-adds 278 um2 at synthesis and takes the floorplan check's starting
-utilization to 57.35%, over the point that the fixed outline allows. It
-stands apart as `eco/drop_walker.patch`, which `git apply` applies to the
-RTL of ecd9b0c; no make target or CI step reads it. Their bench runs,
-port_discard and port_hidden, stay in the bench, fail on the present RTL
-and are held out of the sign-off's run list; you run them alone with
-`+test=port_discard` and `+test=port_hidden` on a bench built as
-`scripts/bench_queues.sh` builds it.
+The last two, an urgent section waiting behind the discards of its own
+queue and an expired head hiding its queue's next section, went in at
+4309c0e. Their mend (stored section starts, a walker for the dropped
+blocks, and drops that take no command) first added 278 um2 at synthesis
+and took the floorplan check's starting utilization to 57.35%, over the
+point that the fixed outline allows. Three changes that keep the function
+brought it to 56.81%, under the 56.88% of ecd9b0c: one urgency register
+per queue head in place of one per slot, one deadline-less-`MARGIN`
+difference per queue that serves the unranked head and the slot behind a
+ranked one, and take FIFO entries without reset (`runs/b1_north_mends.rst`,
+section Within the outline). The first form of the mend,
+`eco/drop_walker.patch`, applies to the RTL of ecd9b0c and is kept for the
+record; no make target or CI step reads it. port_discard and port_hidden
+are back in the sign-off's run list.
 
 | defect | mend | bench run |
 |---|---|---|
@@ -84,24 +90,27 @@ and are held out of the sign-off's run list; you run them alone with
 | an urgent head waiting four `clk_qtr` cycles for command room behind a long frame | the command FIFO lets the oldest take leave ahead of older discards of other queues, and discards never take its last place | port_pick (the gap behind the long frame) |
 | an idle north cycle where a run of one-beat cut-through frames ends and a waiting section follows | while the tree shows a winner, a cut-through beat is issued one issue phase after it became readable | port_gap |
 | a head sent after a step of `time_ptp` passed its window close | the pick judges urgency from the head's key, which saw the same time as its window close | port_time_step |
-| an urgent section waiting behind the discards of its own queue | **open**: the mend of `eco/drop_walker.patch` does not fit the outline | port_discard (held out, fails) |
-| an expired head hiding its queue's next section until a late drop | **open**: as above | port_hidden (held out, fails) |
+| an urgent section waiting behind the discards of its own queue | each descriptor stores its section's start block and byte, the take carries them, and the read engine starts there; a walker beside the send gives the dropped blocks back | port_discard |
+| an expired head hiding its queue's next section until a late drop | each queue drops its own expired head in `qtr_phase` 0 or 1 without a command; the command FIFO holds takes only | port_hidden |
 | an idle north cycle behind a cut-through frame whose end comes late | as for the run of one-beat frames: the beat wait leaves a beat to issue when the section is picked | port_late_end |
 | cut-through latency lengthened to 5 `clk_qtr` cycles by the hold for one-beat frames | the hold is gone; with no section waiting, beats are issued at once and the latency is 4 | port_latency |
 
-The Deodar-ULS Specification (Scheduling, Pipeline, Sizes and margins) and
-Interface (Stream rules, Local sections, Order of north frames) describe
-the design as it now is. While the tree
+The Deodar-ULS Specification (Local path, Scheduling, Unit interfaces,
+Pipeline, Reorder buffer, Memories, Sizes and margins, Expired sections)
+and Interface (Stream rules, Local sections, Order of north frames)
+describe the design as it now is. While the tree
 shows a winner, the cut-through latency is 5 `clk_qtr` cycles (bound 7).
 
-RTL checks of ecd9b0c, with the bench of the landing commit:
-`signoff run --only lock,design,bench,coverage,mutants` passed (bench 17
-of 17 with `cut_through_cycles` 4, coverage, mutants 28 of 30 with the two
-space-gate survivors of release 1.2), and `make xcheck-rtl`, `make
-dividers-rtl`, `make vectors`, `make docs` and `make bench-queues` (8 and
-24 queues) passed. port_late_end and port_latency pass at 24 queues as
-well. The one RTL change of the landed mends is a 9-bit compare and a gate
-on the egress issue path. CI on a clean clone is given in Status.
+RTL checks of 4309c0e: `signoff run --only design,bench,coverage,mutants`
+passed (bench 17 of 17 with `cut_through_cycles` 4 and 0 idle cycles in
+port_discard and port_hidden, coverage, mutants 28 of 30 with the two
+space-gate survivors of release 1.2), and `make xcheck-rtl` (400 cycles, 0
+unknown), `make dividers-rtl` (52 of 52), `make vectors`, `make docs`,
+`make bench-queues` (8 and 24 queues) and `make mutant-proof` passed, and
+port_discard, port_hidden, port_late_end and port_latency pass alone on
+the 24-queue bench that `make bench-queues` builds. The
+floorplan database of the same RTL reads 56.81% starting utilization
+(`runs/b1_north_mends.rst`). CI on a clean clone is given in Status.
 
 ### Earlier layouts of release 1.3
 
@@ -331,7 +340,7 @@ The figures of the last layout, run rel9 with the clock leaf split at
 eab2bfb: its whole sign-off run (`runs/rel9/signoff_summary.txt`, the
 figures in `runs/signoff.csv`) and the own checks of its `make signoff`
 (`runs/rel9/own_checks.txt`), unless the source says otherwise. rel9 lays
-out the RTL of d8145c6, not release 1.3's present RTL (ecd9b0c), whose
+out the RTL of d8145c6, not release 1.3's present RTL (4309c0e), whose
 bench figures are in the bench rows. Run rel4, release 1.2 at 7e4cf79, is
 given for comparison; release 1.1's figures (rel3) are in
 `runs/rel3_release.rst`.
@@ -352,12 +361,12 @@ given for comparison; release 1.1's figures (rel3) are in
 | crossing arrival difference | at most 80 ps | clk_in to clk_half 50.5, clk_in to clk_qtr -33.2, clk_half to clk_in -45.1, clk_qtr to clk_in 36.5 ps at SS; 46.6, -25.5, -43.0, 28.7 at FF | within 41.3 ps | `make clocks` |
 | hold cells | | 2,777 before routing (1,475 func, 1,302 shift), 3,269 in the final database | 3,889 final | flow logs, `scripts/cell_counts.tcl` |
 | west zone density | about 70% in any 10 um window | 67.6% | 66.5% | `make density` |
-| north throughput, workload run | at least 100% | 100% (ecd9b0c) | 100% | bench |
-| cut-through latency | at most 7 clk_qtr cycles | 4 (ecd9b0c; 5 while the tree shows a winner); rel9's RTL 5 | 4 | bench runs cut_through and port_latency |
+| north throughput, workload run | at least 100% | 100% (4309c0e) | 100% | bench |
+| cut-through latency | at most 7 clk_qtr cycles | 4 (4309c0e; 5 while the tree shows a winner); rel9's RTL 5 | 4 | bench runs cut_through and port_latency |
 | die area | at most 66,864 um2 | 66,863.1 um2 (core 254.178 x 254.340 um, aspect 1.001) | the same | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | 18 | floorplan check |
 | SLVT share | at most 35% | 0.6% of 100,833 cells | 0.6% | `make final-vt-share` |
-| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the synthesized netlist (ecd9b0c: on the RTL) | the same | `make xcheck`, `make xcheck-rtl` |
+| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the synthesized netlist (4309c0e: on the RTL) | the same | `make xcheck`, `make xcheck-rtl` |
 | scan shift through every chain | every chain flushes | 16 of 16 chains on the final netlist | 16 of 16 | `make scan-flush` |
 | divided clocks | the rules of the Deodar-ULS Specification, section div_sync | 36 of 36 on the final netlist | the same | `make dividers` |
 | power | | 128.4 mW on the workload run | | whole sign-off run |
@@ -378,10 +387,10 @@ The design is neither padded nor cut to reach the estimate. Release 1.3's
 RTL of d8145c6 (rel9 at eab2bfb) counts 81,212 synthesized cells without
 buffers and ties (90,663 with them, the sign-off's size check) and 100,851
 placed instances in the final database (96,980 logic, 584 tree, 3,269
-hold, 18 macros; 94,964 cells at placement). The landed mends of ecd9b0c
-add a 9-bit compare; the discard and drop mend of `eco/drop_walker.patch`
-would add 278 um2 and 460 flops at synthesis, which the outline cannot take
-(Release 1.3). The table gives release
+hold, 18 macros; 94,964 cells at placement). The RTL of 4309c0e
+synthesizes to 89,953 cells with 14,957 flops (34,851.3 um2 with the
+macros, against 90,681 cells, 14,697 flops and 34,913.2 um2 for ecd9b0c),
+and its sign-off size figure comes with rel11. The table gives release
 1.1's counts (rel3); release 1.2's pick loop adds about 1,500 cells, and
 rel4 counts 89,714 synthesized, 93,896 placed before the trees and 100,425
 placed instances in the final database (95,926 logic, 592 tree, 3,889
@@ -401,32 +410,28 @@ hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 
 ## Status
 
-The block is not signed off. Release 1.3's present RTL (ecd9b0c) mends ten
-of its twelve port defects and passes its RTL checks; the other two are
-mended only in `eco/drop_walker.patch`, which does not fit the fixed
-outline (Release 1.3). No layout of ecd9b0c exists. The last layout, rel9,
+The block is not signed off. Release 1.3's present RTL (4309c0e) mends all
+twelve of its port defects inside the fixed outline and passes its RTL
+checks (Release 1.3). Its release run rel11 has not finished. The last
+finished layout, rel9,
 is of release 1.3's RTL before its last four mends; its whole `make
 signoff` read SIGNOFF OPEN with only the size check open, and every own
 check passed (Sign-off status). Run rel4, the release run of 1.2, read
 SIGNOFF PASS against the limits of its time, and every own check passed;
 so did run rel3 for release 1.1.
 
-CI on a clean clone of 47eb487 (the RTL and bench of this landing), with an
-empty `HOME`, passed all 15 steps in 20 min 51 s on 7 cores, among them the
-sign-off bench (17 of 17), coverage, the mutants (28 of 30), the one-queue
-windows at 8 and 24 queues and the floorplan check (starting utilization
-56.88%, 0.12 points under the limit).
+rel11 (`make signoff` at 4309c0e) had passed placement when this was
+written: starting utilization 56.35% at the floorplan stage, 94,350 cells
+with 14,957 flops at placement. Its later figures come with its end.
 
 Open:
-- The discard and drop defects (port_discard, port_hidden, both held out
-  of the sign-off's run list and failing): their mend must be brought
-  within the outline's point of utilization, about 75 um2 of headroom at
-  synthesis, before the RTL is laid out. A smaller form with a three-entry
-  take FIFO still read 57.34%; reading the taken head's start from the
-  descriptor macro is the change left to try (`runs/b1_north_mends.rst`).
-- The layout of release 1.3: a whole `make signoff` from synthesis at one
-  commit takes about seven hours at 12 threads, longer than a session, and
-  waits for the RTL above.
+- The layout of release 1.3: rel11, a whole `make signoff` from synthesis
+  at 4309c0e, takes about seven hours at 12 threads, longer than a
+  session; it goes on from its last stage in the same clone.
+- The new paths of the discard and drop mend (the walker's port on the
+  link table, the take's start select, the one urgency difference per
+  queue ahead of the not-urgent sign) have not been timed on a placed
+  database.
 - rel9's stages were built at three commits with the same RTL (d8145c6 up
   to the second route finish, aa4d785 for the threshold swap, eab2bfb for
   the clock leaf split and after); it is not a run at one commit, and its
@@ -532,11 +537,16 @@ runs were written, and not yet answered by a test:
 - The long random runs did not catch the late drop of an expired head on
   the RTL before its mend; only port_hidden shows it.
 - The order check takes an expired head as dropped 48 `clk_in` cycles
-  after its window close or after it surely shows. The present RTL can drop
-  later while the command FIFO is short of room (port_hidden), and a
-  section of another queue picked in that time would then be judged
-  against the section behind the expired head; no run of the sign-off's
-  list has hit this.
+  after its window close or after it surely shows, and judges no pick
+  against that queue until then, while the RTL drops it in the next
+  `clk_core` cycle with `qtr_phase` 0 or 1 after its key shows it expired.
+  A pick in that time that passes over the section behind the expired head
+  is not caught by the order check; port_hidden checks the one case of an
+  urgent section behind a long frame.
+- The rule that only a ranked head is popped, on which the one urgency
+  difference per queue rests, is argued in the comments of `queue_head`
+  and was checked by a bounded equivalence run outside the repository
+  (`runs/b1_north_mends.rst`); no check in the repository asserts it.
 - The pick judges urgency and window close on `time_now` as it stood three
   `clk_core` cycles before (the Deodar-ULS Interface, Order of north
   frames). A head that is already urgent at its key and whose window close
@@ -576,7 +586,7 @@ outline did not change. The mends of twelve defects at the ports, each
 found by a bench run that fails on the RTL before it, are one RTL change
 after freeze for release 1.3 (3564fe7 for the first five, c510c91 for the
 next three, d8145c6 for the reset term that the four-state check asked
-for, ecd9b0c for two of the last four), in the fixed outline, to be laid
+for, ecd9b0c and 4309c0e for the last four), in the fixed outline, to be laid
 out once (Release 1.3). The first form of
 the first five, `eco/port_mends.patch`, applies to 35cf0f1 and is kept for
 the record only; no make target or CI step reads it, and the layout of
