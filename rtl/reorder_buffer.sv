@@ -104,6 +104,8 @@ module reorder_buffer
 
   // Release of dropped blocks
   logic                  walk_valid;
+  logic                  walk_at_stop;
+  logic                  walk_active;
   logic [QUEUE_BITS-1:0] walk_queue;
   logic [7:0]            walk_block;
   logic [7:0]            walk_stop;
@@ -761,17 +763,24 @@ module reorder_buffer
   // The walker reads each link on the port left free by the send and the free list's fetch, and it
   // gives its block back in a cycle without a read release. A take's walk that meets a busy walker
   // waits in a register of its own.
-  assign walk_release = link_walk_granted && !read_release;
+  //
+  // The link that is read is not compared with the stop in its own cycle, because it comes last
+  // out of the link table. The walker loads it and finds the stop in the next cycle from its own
+  // registers. In that cycle it still asks for the port, which it then gives back unused, and it
+  // is free for the next walk.
+  assign walk_at_stop = walk_block == walk_stop;
+  assign walk_active = walk_valid && !walk_at_stop;
+  assign walk_release = link_walk_granted && !read_release && !walk_at_stop;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       waiting_valid <= 1'b0;
-    end else if (walk_take && walk_valid) begin
+    end else if (walk_take && walk_active) begin
       waiting_valid <= from_block != queued_start_block;
       waiting_queue <= queued_queue;
       waiting_block <= from_block;
       waiting_stop <= queued_start_block;
-    end else if (!walk_valid && !walk_take) begin
+    end else if (!walk_active && !walk_take) begin
       waiting_valid <= 1'b0;
     end
   end
@@ -779,12 +788,12 @@ module reorder_buffer
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       walk_valid <= 1'b0;
-    end else if (walk_take && !walk_valid) begin
+    end else if (walk_take && !walk_active) begin
       walk_valid <= from_block != queued_start_block;
       walk_queue <= queued_queue;
       walk_block <= from_block;
       walk_stop <= queued_start_block;
-    end else if (!walk_valid && waiting_valid) begin
+    end else if (!walk_active && waiting_valid) begin
       walk_valid <= 1'b1;
       walk_queue <= waiting_queue;
       walk_block <= waiting_block;
@@ -794,8 +803,9 @@ module reorder_buffer
       walk_queue <= scan_held_queue;
       walk_block <= scan_block;
       walk_stop <= scan_tail;
+    end else if (walk_valid && walk_at_stop) begin
+      walk_valid <= 1'b0;
     end else if (walk_release) begin
-      walk_valid <= link_read_next != walk_stop;
       walk_block <= link_read_next;
     end
   end
@@ -897,7 +907,7 @@ module reorder_buffer
     return (admit_valid && admit_queue == queue) || (size_valid && size_queue == queue) ||
            (open_valid && open_queue == queue) || (next_valid && next_queue == queue) ||
            (run_valid && run_queue == queue) || (queued_valid && queued_queue == queue) ||
-           (commit_pending && commit_queue == queue) || (walk_valid && walk_queue == queue) ||
+           (commit_pending && commit_queue == queue) || (walk_active && walk_queue == queue) ||
            (waiting_valid && waiting_queue == queue);
   endfunction
 
@@ -908,7 +918,7 @@ module reorder_buffer
   // Drain a queue that holds no section but whose read stops short of its write, which happens only
   // when its last sections were dropped. Its read moves to the write end, and the walker gives back
   // the blocks before the last one.
-  assign drain_start = drain_candidate && !scan_busy_held && !walk_valid && !waiting_valid && !walk_take;
+  assign drain_start = drain_candidate && !scan_busy_held && !walk_active && !waiting_valid && !walk_take;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
