@@ -557,15 +557,30 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - n/a
    * - rel11
      - ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a clean clone
-       of 4309c0e, cores 0 to 11, from 09:55 (UTC) on 2026-12-31
-     - placement at the first landing of 4309c0e, going on
-     - not reported
-     - not reported
-     - not reported
-     - n/a
+       of 4309c0e, cores 0 to 11, from 09:55 (UTC) on 2026-12-31;
+       ``rel11_release.rst``, ``rel11/``
+     - global route, then stopped in the first detailed-route iteration:
+       setup 51.8 ps short at global route
+     - -49.0 after the tree stage's repair; -51.8 at global route, estimated
+       wires
+     - -0.2 at global route (16 endpoints)
+     - +3.8 (func), +5.1 (shift) at FF after the hold repair
+     - 0
      - n/a
      - 34,851.3 with the macros (synthesis)
      - 94,350 placed
+   * - e12
+     - ``make build/flow/results/5_1_global_route.odb NUM_CORES=12`` in a
+       clean clone of 1236194, cores 0 to 11; ``rel11_release.rst``
+     - global route
+     - -14.6 after the tree stage's repair; -13.4 at global route, estimated
+       wires
+     - -0.1 at global route (15 endpoints)
+     - +3.3 at FF after the hold repair (func)
+     - 0
+     - n/a
+     - 34,806.7 with the macros (synthesis)
+     - 94,219 placed
    * - v1
      - ``flow/vt_swap.tcl`` on rel9's ``5_9_eco_route``, scratch build
        folder, 3 threads; ``rel8_rel9_release.rst``

@@ -239,11 +239,19 @@ mutant-proof`` passed. On the 24-queue bench that ``make bench-queues``
 builds, port_discard, port_hidden, port_late_end and port_latency pass
 alone (0 idle cycles in both drop runs, ``cut_through_cycles`` 4).
 
+On 1236194, where the walker finds its stop a cycle after the link read
+(``rel11_release.rst``), the same checks were run again: bench 17 of 17
+(port_discard and port_hidden with 0 idle cycles), coverage 3 of 3, the
+mutants with the same two survivors, ``make xcheck-rtl`` (400 cycles, 0
+unknown), ``make dividers-rtl``, ``make bench-queues`` and the four newest
+runs alone at 24 queues passed. Synthesis gives 34,806.7 um2 and the
+floorplan database 56.74% (run e12).
+
 Open and weak
 =============
 
-* The new paths of the discard and drop mend have not been timed on a
-  placed database; rel11 lays out 4309c0e.
+* The new paths of the discard and drop mend were timed only up to global
+  route (rel11 on 4309c0e, e12 on 1236194).
 * The rule that only a ranked head is popped is argued, and checked only by
   the bounded run outside the repository above.
 * Cut-through latency is 5 ``clk_qtr`` cycles (bound 7) while the ranking

@@ -18,15 +18,15 @@ stood at d8145c6, before the last four mends (Release 1.3).
 
 ## Sign-off status
 
-**The block is not signed off.** Release 1.3's RTL is now 4309c0e, which
+**The block is not signed off.** Release 1.3's RTL is now 1236194, which
 mends all twelve of its port defects inside the fixed outline (Release
-1.3), and no layout of it has finished. Its release run, rel11, is `make
-signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clean clone of 4309c0e in
-the build cache, started at 09:55 (UTC) on 2026-12-31 on 12 threads pinned
-to cores 0 to 11. A whole `make signoff` from synthesis takes about seven
-hours at 12 threads, longer than a session, so rel11 goes on from its last
-stage in a later session, in the same clone; where it stood at this
-landing is given in Status.
+1.3), and no layout of it has been routed. The release run of 4309c0e,
+rel11, was stopped in its first detailed-route iteration: it had reached
+global route with setup 51.8 ps short, and the worst path ended in the
+walker of dropped blocks, which 1236194 mends (`runs/rel11_release.rst`).
+A run of 1236194 to global route (e12) is given in Status. A whole `make
+signoff` from synthesis takes about seven hours at 12 threads, longer than
+a session.
 
 The last layout, rel9, is of the RTL of d8145c6 (release 1.3 without its
 last four mends). Its `make signoff` ran to the end, with its stages built
@@ -63,11 +63,12 @@ fails on the RTL before its mend and passes after it, at 8 and 24 queues
 (`runs/t1_port_mends.rst` for the first five, `runs/rel8_rel9_release.rst`
 for the next three, `runs/b1_north_mends.rst` for the last four). Where a
 later mend replaced an earlier one, the table gives the present mend. The
-RTL of release 1.3 is 4309c0e.
+RTL of release 1.3 is 1236194.
 
 The last two, an urgent section waiting behind the discards of its own
 queue and an expired head hiding its queue's next section, went in at
-4309c0e. Their mend (stored section starts, a walker for the dropped
+4309c0e, and 1236194 moved the walker's stop compare off the link
+table read for timing (`runs/rel11_release.rst`). Their mend (stored section starts, a walker for the dropped
 blocks, and drops that take no command) first added 278 um2 at synthesis
 and took the floorplan check's starting utilization to 57.35%, over the
 point that the fixed outline allows. Three changes that keep the function
@@ -101,7 +102,7 @@ and Interface (Stream rules, Local sections, Order of north frames)
 describe the design as it now is. While the tree
 shows a winner, the cut-through latency is 5 `clk_qtr` cycles (bound 7).
 
-RTL checks of 4309c0e: `signoff run --only design,bench,coverage,mutants`
+RTL checks of 1236194: `signoff run --only design,bench,coverage,mutants`
 passed (bench 17 of 17 with `cut_through_cycles` 4 and 0 idle cycles in
 port_discard and port_hidden, coverage, mutants 28 of 30 with the two
 space-gate survivors of release 1.2), and `make xcheck-rtl` (400 cycles, 0
@@ -109,8 +110,8 @@ unknown), `make dividers-rtl` (52 of 52), `make vectors`, `make docs`,
 `make bench-queues` (8 and 24 queues) and `make mutant-proof` passed, and
 port_discard, port_hidden, port_late_end and port_latency pass alone on
 the 24-queue bench that `make bench-queues` builds. The
-floorplan database of the same RTL reads 56.81% starting utilization
-(`runs/b1_north_mends.rst`). CI on a clean clone is given in Status.
+floorplan database of 1236194 reads 56.74% starting utilization (4309c0e:
+56.81%, `runs/b1_north_mends.rst`). CI on a clean clone is given in Status.
 
 ### Earlier layouts of release 1.3
 
@@ -340,7 +341,7 @@ The figures of the last layout, run rel9 with the clock leaf split at
 eab2bfb: its whole sign-off run (`runs/rel9/signoff_summary.txt`, the
 figures in `runs/signoff.csv`) and the own checks of its `make signoff`
 (`runs/rel9/own_checks.txt`), unless the source says otherwise. rel9 lays
-out the RTL of d8145c6, not release 1.3's present RTL (4309c0e), whose
+out the RTL of d8145c6, not release 1.3's present RTL (1236194), whose
 bench figures are in the bench rows. Run rel4, release 1.2 at 7e4cf79, is
 given for comparison; release 1.1's figures (rel3) are in
 `runs/rel3_release.rst`.
@@ -361,12 +362,12 @@ given for comparison; release 1.1's figures (rel3) are in
 | crossing arrival difference | at most 80 ps | clk_in to clk_half 50.5, clk_in to clk_qtr -33.2, clk_half to clk_in -45.1, clk_qtr to clk_in 36.5 ps at SS; 46.6, -25.5, -43.0, 28.7 at FF | within 41.3 ps | `make clocks` |
 | hold cells | | 2,777 before routing (1,475 func, 1,302 shift), 3,269 in the final database | 3,889 final | flow logs, `scripts/cell_counts.tcl` |
 | west zone density | about 70% in any 10 um window | 67.6% | 66.5% | `make density` |
-| north throughput, workload run | at least 100% | 100% (4309c0e) | 100% | bench |
-| cut-through latency | at most 7 clk_qtr cycles | 4 (4309c0e; 5 while the tree shows a winner); rel9's RTL 5 | 4 | bench runs cut_through and port_latency |
+| north throughput, workload run | at least 100% | 100% (1236194) | 100% | bench |
+| cut-through latency | at most 7 clk_qtr cycles | 4 (1236194; 5 while the tree shows a winner); rel9's RTL 5 | 4 | bench runs cut_through and port_latency |
 | die area | at most 66,864 um2 | 66,863.1 um2 (core 254.178 x 254.340 um, aspect 1.001) | the same | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | 18 | floorplan check |
 | SLVT share | at most 35% | 0.6% of 100,833 cells | 0.6% | `make final-vt-share` |
-| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the synthesized netlist (4309c0e: on the RTL) | the same | `make xcheck`, `make xcheck-rtl` |
+| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the synthesized netlist (1236194: on the RTL) | the same | `make xcheck`, `make xcheck-rtl` |
 | scan shift through every chain | every chain flushes | 16 of 16 chains on the final netlist | 16 of 16 | `make scan-flush` |
 | divided clocks | the rules of the Deodar-ULS Specification, section div_sync | 36 of 36 on the final netlist | the same | `make dividers` |
 | power | | 128.4 mW on the workload run | | whole sign-off run |
@@ -390,7 +391,8 @@ placed instances in the final database (96,980 logic, 584 tree, 3,269
 hold, 18 macros; 94,964 cells at placement). The RTL of 4309c0e
 synthesizes to 89,953 cells with 14,957 flops (34,851.3 um2 with the
 macros, against 90,681 cells, 14,697 flops and 34,913.2 um2 for ecd9b0c),
-and its sign-off size figure comes with rel11. The table gives release
+and 1236194 to 34,806.7 um2 (run e12); their sign-off size figure comes
+with a release run. The table gives release
 1.1's counts (rel3); release 1.2's pick loop adds about 1,500 cells, and
 rel4 counts 89,714 synthesized, 93,896 placed before the trees and 100,425
 placed instances in the final database (95,926 logic, 592 tree, 3,889
@@ -410,9 +412,10 @@ hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 
 ## Status
 
-The block is not signed off. Release 1.3's present RTL (4309c0e) mends all
+The block is not signed off. Release 1.3's present RTL (1236194) mends all
 twelve of its port defects inside the fixed outline and passes its RTL
-checks (Release 1.3). Its release run rel11 has not finished. The last
+checks (Release 1.3). No release run of it has been started; rel11, of
+4309c0e, was stopped in routing. The last
 finished layout, rel9,
 is of release 1.3's RTL before its last four mends; its whole `make
 signoff` read SIGNOFF OPEN with only the size check open, and every own
@@ -420,18 +423,30 @@ check passed (Sign-off status). Run rel4, the release run of 1.2, read
 SIGNOFF PASS against the limits of its time, and every own check passed;
 so did run rel3 for release 1.1.
 
-rel11 (`make signoff` at 4309c0e) had passed placement when this was
-written: starting utilization 56.35% at the floorplan stage, 94,350 cells
-with 14,957 flops at placement. Its later figures come with its end.
+Run e12 (`make build/flow/results/5_1_global_route.odb NUM_CORES=12` in a
+clean clone of 1236194, cores 0 to 11) reached global route with no
+overflow (21.06% usage): starting utilization 56.28% at the floorplan
+stage (56.74% in the floorplan check's measure), 94,219 cells with 14,957
+flops at placement, setup -238.4 ps before and -14.6 ps after the tree
+stage's repair (rel11 -49.0, rel9 +3.2), hold +3.3 ps at FF after 1,980
+func hold cells, and setup -51.3 ps before and -13.4 ps after the global
+route repair on 15 endpoints (rel11 -51.8, rel9 +4.4). The walker is no
+longer among the worst paths; the worst by an OpenROAD report with
+placement-estimate parasitics run from the local ingress's beat buffer
+(clock at 480.6 ps) into the reorder buffer's write data (clock at 353.9
+ps), -33.7 ps by that report (`runs/e12/`, `runs/rel11_release.rst`).
+Detailed routing of e12 was not started before this landing.
 
 Open:
-- The layout of release 1.3: rel11, a whole `make signoff` from synthesis
-  at 4309c0e, takes about seven hours at 12 threads, longer than a
-  session; it goes on from its last stage in the same clone.
-- The new paths of the discard and drop mend (the walker's port on the
-  link table, the take's start select, the one urgency difference per
-  queue ahead of the not-urgent sign) have not been timed on a placed
-  database.
+- The layout of release 1.3: a whole `make signoff` from synthesis at
+  one commit takes about seven hours at 12 threads, longer than a session,
+  and setup must first be near met at global route (run e12, below).
+- Two kinds of path that did not change in the RTL came out about 50 ps
+  worse in rel11 than in rel9: the section aligner's entries from the
+  clock generator's `half_enable` (whose clock arrives about 167 ps after
+  the capture's) and the register file's event counters through a chain
+  of 15 OR3 gates from `event_seen` (clock about 85 ps after the
+  capture's); not traced further (`runs/rel11_release.rst`).
 - rel9's stages were built at three commits with the same RTL (d8145c6 up
   to the second route finish, aa4d785 for the threshold swap, eab2bfb for
   the clock leaf split and after); it is not a run at one commit, and its
@@ -586,7 +601,7 @@ outline did not change. The mends of twelve defects at the ports, each
 found by a bench run that fails on the RTL before it, are one RTL change
 after freeze for release 1.3 (3564fe7 for the first five, c510c91 for the
 next three, d8145c6 for the reset term that the four-state check asked
-for, ecd9b0c and 4309c0e for the last four), in the fixed outline, to be laid
+for, ecd9b0c, 4309c0e and 1236194 for the last four), in the fixed outline, to be laid
 out once (Release 1.3). The first form of
 the first five, `eco/port_mends.patch`, applies to 35cf0f1 and is kept for
 the record only; no make target or CI step reads it, and the layout of
