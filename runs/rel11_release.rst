@@ -112,8 +112,10 @@ worst from ``u_local_ingress.u_beat_buffer.current`` (clock at 480.6 ps)
 to ``reorder_write_data[37]`` (clock at 353.9 ps). The walker's paths and
 the section aligner's are no longer among the worst 30 of ``clk_in``; the
 paths that lead move between runs of nearly the same RTL, each from a
-register whose clock arrives 85 to 167 ps after its capture's. Detailed
-routing of e12 was not started before the landing.
+register whose clock arrives 85 to 167 ps after its capture's. e12's clone
+goes on as the release run rel12 (``make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record`` in the same clone), whose detailed routing started
+at 13:03 (UTC) on 2026-12-31.
 
 Not run
 =======

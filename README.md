@@ -24,7 +24,8 @@ mends all twelve of its port defects inside the fixed outline (Release
 rel11, was stopped in its first detailed-route iteration: it had reached
 global route with setup 51.8 ps short, and the worst path ended in the
 walker of dropped blocks, which 1236194 mends (`runs/rel11_release.rst`).
-A run of 1236194 to global route (e12) is given in Status. A whole `make
+A run of 1236194 to global route (e12), which goes on as the release run
+rel12, is given in Status. A whole `make
 signoff` from synthesis takes about seven hours at 12 threads, longer than
 a session.
 
@@ -435,7 +436,16 @@ longer among the worst paths; the worst by an OpenROAD report with
 placement-estimate parasitics run from the local ingress's beat buffer
 (clock at 480.6 ps) into the reorder buffer's write data (clock at 353.9
 ps), -33.7 ps by that report (`runs/e12/`, `runs/rel11_release.rst`).
-Detailed routing of e12 was not started before this landing.
+e12's clone goes on as the release run rel12: `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record` in the same clone at 1236194, on cores 0 to 11,
+which took e12's stages as they stood and started detailed routing at
+13:03 (UTC) on 2026-12-31. It was still in detailed routing when this was written.
+
+CI on a clean clone of a8eccd2 (the RTL, bench and flow of this landing),
+with an empty `HOME`, passed all 15 steps in 16 min 15 s on 11 cores,
+among them the sign-off bench (17 of 17), coverage, the mutants (28 of
+30), the one-queue windows at 8 and 24 queues and the floorplan check
+(starting utilization 56.74%, 0.26 points under the limit).
 
 Open:
 - The layout of release 1.3: a whole `make signoff` from synthesis at
