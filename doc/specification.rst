@@ -544,7 +544,11 @@ sections leave, from the queue's read position up to but not including the
 block in which the take starts, go to a walker beside the send. The walker
 reads the link of each block on the table port in cycles that neither the
 send nor the free list's fetch needs, and gives one block back per
-``clk_core`` cycle in which the send releases none. When it is busy, the walk
+``clk_core`` cycle in which the send releases none. It does not compare a
+link with the walk's stop in the cycle of its read, which comes last out of
+the link table; it finds the stop a cycle later from its own registers,
+still asks for the port in that cycle and gives nothing back, so a walk
+ends one cycle after its last block. When it is busy, the walk
 of one more take waits in a register of its own, and a third take with
 ``cmd_skip`` waits until that register is free. The read has passed every
 byte of a walked block and the write has left it, because the block lies
