@@ -439,7 +439,7 @@ ps), -33.7 ps by that report (`runs/e12/`, `runs/rel11_release.rst`).
 e12's clone goes on as the release run rel12: `make signoff NUM_CORES=12
 SIGNOFF_FLAGS=--record` in the same clone at 1236194, on cores 0 to 11,
 which took e12's stages as they stood and started detailed routing at
-13:03 (UTC) on 2026-12-31. It was still in detailed routing when this was written.
+13:03 (UTC) on 2026-12-31. At this landing (14:23 UTC) it had finished detailed routing (iterations 0 and 1 in 3,533 s, 5,918 violations left for the route finish) and was in the first repair pass on the routed database; a later session goes on from its last stage in the same clone.
 
 CI on a clean clone of a8eccd2 (the RTL, bench and flow of this landing),
 with an empty `HOME`, passed all 15 steps in 16 min 15 s on 11 cores,
