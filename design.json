@@ -85,15 +85,15 @@
       "+test=workload",
       "+test=cut_through +then=port_pick,port_reset,port_refill,port_gap,port_latency",
       "+test=deadlines",
-      "+test=stalls",
+      "+test=stalls +then=port_walks",
       "+test=errors +then=port_room,port_half_reset,port_time_step",
-      "+test=symbol",
-      "+test=one_beat",
+      "+test=symbol +then=port_walk_handover",
+      "+test=one_beat +then=port_pause",
       "+test=ring +then=ring_reset",
       "+test=dividers +then=reset_hold",
       "+test=resets_alone +then=port_discard",
       "+test=resets_together +then=port_hidden",
-      "+test=reset_phases +then=port_late_end"
+      "+test=reset_phases +then=port_late_end,port_dropped_symbol"
     ]
   },
   "spec": "doc/specification.rst",

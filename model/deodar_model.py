@@ -1119,6 +1119,143 @@ def port_latency(queues):
     return scenario
 
 
+def port_pause(queues):
+    scenario = Scenario("port_pause", queues, 120)
+    start = 15_000_000
+    scenario.time_start(start)
+    streams = symbol_streams(queues, PORT_PICK_OFFSET, 10_000)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+
+    for round_index in range(12):
+        group = 2 * round_index + 1
+
+        # First group: two cut-through frames of full beats, back to back and without gaps
+        first = rng.randint(40, 80)
+        second = rng.randint(2, 20)
+        scenario.good_south(group, first * MAC_BEAT_BYTES)
+        scenario.good_south(group, second * MAC_BEAT_BYTES)
+
+        # Second group: one short section, 60 to 120 clk_in cycles after the first beat. Its idle field
+        # counts clk_half cycles, and the delay is cut so that the section has waited 64 clk_in cycles
+        # before the frames end.
+        delay = rng.randint(30, min(60, 2 * (first + second) - 35))
+        queue = rng.randrange(queues)
+        scenario.section(streams[queue][0], start + 400_000 - PORT_PICK_OFFSET, rng.randint(1, 24), group + 1,
+                         idle=delay)
+
+    exact_all(scenario)
+    return scenario
+
+
+PORT_WALKS_START = 15_500_000
+PORT_WALKS_ROUNDS = 4
+PORT_WALKS_ROUND_NS = 16_000
+
+
+def port_walks(queues):
+    scenario = Scenario("port_walks", queues, 121)
+    scenario.time_start(PORT_WALKS_START)
+    streams = symbol_streams(queues, PORT_PICK_OFFSET, 10_000)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+
+    for round_index in range(PORT_WALKS_ROUNDS):
+        group = 2 * round_index + 1
+        mark = PORT_WALKS_START + 20_000 + PORT_WALKS_ROUND_NS * round_index
+
+        # First group: an 8-beat cut-through frame that holds the stalled port
+        scenario.good_south(group, 8 * MAC_BEAT_BYTES)
+
+        # Second group: three queues, each with a long section that passes its window close in the stall
+        # and a short one behind it
+        for index, queue in enumerate(rng.sample(range(queues), 3)):
+            scenario.section(streams[queue][0], mark + 3_000 + 100 * index - PORT_PICK_OFFSET,
+                             rng.randint(6_000, MAX_SECTION_BYTES), group + 1, expire=True)
+            scenario.section(streams[queue][0], mark + 60_000 - PORT_PICK_OFFSET, rng.randint(1, 24), group + 1)
+
+    exact_all(scenario)
+    return scenario
+
+
+PORT_DROPPED_START = 16_000_000
+SYMBOL_SECTION_BYTES = 7_644
+
+
+def port_dropped_symbol(queues):
+    scenario = Scenario("port_dropped_symbol", queues, 122)
+    scenario.time_start(PORT_DROPPED_START)
+    streams = symbol_streams(6, PORT_PICK_OFFSET, 10_000)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+    mark = PORT_DROPPED_START + 20_000
+
+    # Group 1: an 8-beat cut-through frame that holds the stalled port
+    scenario.good_south(1, 8 * MAC_BEAT_BYTES)
+
+    # Group 2: one symbol of six streams at 273 PRBs, which passes its window close in the stall, and a
+    # short section behind it in each queue
+    for queue in range(6):
+        scenario.section(streams[queue][0], mark + 20_000 - PORT_PICK_OFFSET, SYMBOL_SECTION_BYTES, 2,
+                         expire=True)
+    for queue in range(6):
+        scenario.section(streams[queue][0], mark + 600_000 - PORT_PICK_OFFSET, rng.randint(1, 40), 2)
+
+    # Group 3: the next symbol, which needs the blocks of the dropped one
+    for queue in range(6):
+        scenario.section(streams[queue][0], mark + 600_000 - PORT_PICK_OFFSET, SYMBOL_SECTION_BYTES, 3)
+
+    exact_all(scenario)
+    return scenario
+
+
+PORT_HANDOVER_START = 14_000_000
+PORT_HANDOVER_ROUNDS = 4
+PORT_HANDOVER_ROUND_NS = 20_000
+PORT_HANDOVER_CLOSE_NS = 12_000
+FILL_SECTION_BYTES = 8_064
+
+
+def port_walk_handover(queues):
+    scenario = Scenario("port_walk_handover", queues, 123)
+    scenario.time_start(PORT_HANDOVER_START)
+    streams = symbol_streams(queues, PORT_PICK_OFFSET, 10_000)
+    scenario.base_config(streams)
+    scenario.end_block()
+    rng = scenario.rng
+
+    for round_index in range(PORT_HANDOVER_ROUNDS):
+        group = 2 * round_index + 1
+        mark = PORT_HANDOVER_START + 20_000 + PORT_HANDOVER_ROUND_NS * round_index
+
+        # First group: a 16-beat cut-through frame, still running when the long sections pass their close
+        scenario.good_south(group, 16 * MAC_BEAT_BYTES)
+
+        # Second group: three queues, each with a long section that passes its window close in the same
+        # clk_qtr cycle and two urgent short ones behind it
+        for queue in rng.sample(range(queues), 3):
+            scenario.section(streams[queue][0], mark + PORT_HANDOVER_CLOSE_NS - PORT_PICK_OFFSET,
+                             rng.randint(6_000, MAX_SECTION_BYTES), group + 1, expire=True)
+            for index in range(2):
+                scenario.section(streams[queue][0], mark + 17_000 + 40 * index - PORT_PICK_OFFSET,
+                                 rng.randint(1, 24), group + 1)
+
+    # Last groups: 256 blocks of one queue behind a stalled frame, which fit only if every block is free
+    group = 2 * PORT_HANDOVER_ROUNDS + 1
+    mark = PORT_HANDOVER_START + 20_000 + PORT_HANDOVER_ROUND_NS * PORT_HANDOVER_ROUNDS
+    queue = rng.randrange(queues)
+    scenario.good_south(group, 8 * MAC_BEAT_BYTES)
+    for _ in range(6):
+        scenario.section(streams[queue][0], mark + 100_000 - PORT_PICK_OFFSET, FILL_SECTION_BYTES, group + 1)
+    scenario.section(streams[queue][0], mark + 100_000 - PORT_PICK_OFFSET, 4 * 192, group + 1)
+
+    exact_all(scenario)
+    return scenario
+
+
 def port_reset(queues):
     scenario = Scenario("port_reset", queues, 114)
     scenario.time_start(11_000_000)
@@ -1171,6 +1308,10 @@ BUILDERS = {
     "port_hidden": port_hidden,
     "port_late_end": port_late_end,
     "port_latency": port_latency,
+    "port_pause": port_pause,
+    "port_walks": port_walks,
+    "port_dropped_symbol": port_dropped_symbol,
+    "port_walk_handover": port_walk_handover,
     "port_refill": port_refill,
     "ring_reset": lambda queues: identity_only("ring_reset", queues, 115),
     "port_room": lambda queues: port_room("port_room", queues, 113),

@@ -1885,6 +1885,10 @@
       "port_hidden": run_port_expiry("port_hidden");
       "port_late_end": run_port_late_end();
       "port_latency": run_port_latency();
+      "port_pause": run_port_pause();
+      "port_walks": run_port_walks();
+      "port_dropped_symbol": run_port_dropped_symbol();
+      "port_walk_handover": run_port_walk_handover();
       "port_room": run_port_room();
       "port_half_reset": run_port_half_reset();
       "ring_reset": run_ring_reset();

@@ -148,3 +148,307 @@
     end
     check_counters(1'b1);
   endtask
+
+  localparam int WALKS_ROUNDS = 4;
+  localparam longint WALKS_CLOSE_NS = 3_000;
+  localparam longint WALKS_STALL_NS = 12_000;
+
+  task automatic read_window_drops(output int drops);
+    logic [31:0] value;
+    ring_read(12'h040 + 12'(4 * COUNT_WINDOW_DROP), value);
+    drops = int'(value);
+  endtask
+
+  function automatic int group_expiring(input int group);
+    int count;
+    count = 0;
+    for (int section = 0; section < section_count; section++) begin
+      count += int'(section_group(section) == group && (section_flags(section) & SECTION_EXPIRES) != 0);
+    end
+    return count;
+  endfunction
+
+  // Rounds of three queues whose long heads pass their window close behind a stalled frame, each with a
+  // short section behind it, so that three takes in a row find dropped blocks to give back
+  task automatic run_port_walks();
+    int group;
+    int first;
+    int drops;
+    int idle_total;
+    int dropped_total;
+    longint mark;
+    int groups [$];
+    string name;
+
+    start_own_run("port_walks");
+    order_checks_on = 1'b1;
+    expect_north_stall = 1'b1;
+    idle_total = 0;
+    dropped_total = 0;
+
+    for (int round = 0; round < WALKS_ROUNDS; round++) begin
+      name = $sformatf("port_walks: round %0d", round + 1);
+      group = 2 * round + 1;
+      first = -1;
+      for (int section = 0; section < section_count && first < 0; section++) begin
+        if (section_group(section) == group + 1) begin
+          first = section;
+        end
+      end
+      if (first < 0 || group_frames(group) != 1) begin
+        fail($sformatf("%s: the vectors lack the frame or the sections", name));
+        return;
+      end
+
+      // Hold the frame at the port with its first beat offered
+      mark = longint'(section_deadline(first)) - WALKS_CLOSE_NS;
+      set_ready(1'b0);
+      send_south(group);
+      wait_north_open(0, FRAME_BYPASS);
+      if (time_value >= mark) begin
+        fail($sformatf("%s: the frame waits at time %0d, after the mark %0d", name, time_value, mark));
+        return;
+      end
+
+      // Send the sections at the mark and release the port once the long ones have been dropped
+      wait_time(mark);
+      groups = '{group, group + 1};
+      window_begin(name, groups);
+      send_local(group + 1);
+      wait_drivers(20000, $sformatf("%s: sections behind the stall", name));
+      wait_time(mark + WALKS_STALL_NS);
+      read_window_drops(drops);
+      set_ready(1'b1);
+      $display("%s: north_tx_tready high again at time %0d, COUNT_WINDOW_DROP %0d", name, time_value, drops);
+      drain(name);
+      window_finish(EXPIRY_LOSS);
+      idle_total += window_misses;
+      dropped_total += group_expiring(group + 1);
+      $display("port_walks: %0d idle clk_qtr cycles with traffic waiting after %0d rounds, at most %0d",
+               idle_total, round + 1, EXPIRY_LOSS * dropped_total);
+    end
+
+    read_window_drops(drops);
+    $display("port_walks: %0d idle clk_qtr cycles with tready high while traffic waited, for %0d expired sections, COUNT_WINDOW_DROP %0d",
+             idle_total, dropped_total, drops);
+    if (idle_total > EXPIRY_LOSS * dropped_total) begin
+      fail($sformatf("north idle for %0d clk_qtr cycles while traffic waited, at most %0d for the %0d sections dropped in %0d rounds",
+                     idle_total, EXPIRY_LOSS * dropped_total, dropped_total, WALKS_ROUNDS));
+    end
+    if (drops != dropped_total) begin
+      fail($sformatf("COUNT_WINDOW_DROP reads %0d, %0d sections passed their window close", drops, dropped_total));
+    end
+    check_counters(1'b1);
+  endtask
+
+  localparam int SYMBOL_QUEUES = 6;
+  localparam longint SYMBOL_CLOSE_NS = 20_000;
+
+  // Six 7,644-byte sections take 240 local beats each, 2,880 clk_in cycles at the local port's rate.
+  // The bound leaves about as much again for the freed blocks to reach the free list.
+  localparam int SYMBOL_TAKE_CYCLES = 6_000;
+
+  // A symbol of six streams that passes its window close behind a stalled frame. Its blocks must come
+  // back without a take, so that the next symbol is taken while the port stays stalled.
+  task automatic run_port_dropped_symbol();
+    int first;
+    int drops;
+    int taken;
+    int waited;
+    longint mark;
+    longint start;
+
+    start_own_run("port_dropped_symbol");
+    order_checks_on = 1'b1;
+    expect_north_stall = 1'b1;
+    first = -1;
+    for (int section = 0; section < section_count && first < 0; section++) begin
+      if (section_group(section) == 2) begin
+        first = section;
+      end
+    end
+    if (first < 0 || group_size(2) != 2 * SYMBOL_QUEUES || group_size(3) != SYMBOL_QUEUES) begin
+      fail("the vectors lack the sections of the two symbols");
+      return;
+    end
+
+    // Hold the frame at the port with its first beat offered
+    mark = longint'(section_deadline(first)) - SYMBOL_CLOSE_NS;
+    set_ready(1'b0);
+    send_south(1);
+    wait_north_open(0, FRAME_BYPASS);
+    if (time_value >= mark) begin
+      fail($sformatf("the frame waits at time %0d, after the mark %0d", time_value, mark));
+      return;
+    end
+
+    // Send the first symbol and the short sections, then wait for the six drops
+    wait_time(mark);
+    $display("port_dropped_symbol: six 7,644-byte sections and six short ones at time %0d", time_value);
+    send_local(2);
+    wait_drivers(20000, "port_dropped_symbol: first symbol");
+    wait_time(mark + SYMBOL_CLOSE_NS);
+    read_window_drops(drops);
+    while (drops < SYMBOL_QUEUES && time_value < mark + 2 * SYMBOL_CLOSE_NS) begin
+      wait_cycles(200);
+      read_window_drops(drops);
+    end
+    $display("port_dropped_symbol: COUNT_WINDOW_DROP %0d at time %0d", drops, time_value);
+    if (drops != SYMBOL_QUEUES) begin
+      fail($sformatf("COUNT_WINDOW_DROP reads %0d, %0d sections passed their window close",
+                     drops, SYMBOL_QUEUES));
+    end
+
+    // Send the next symbol with the port still stalled
+    start = cycle;
+    send_local(3);
+    waited = 0;
+    taken = 0;
+    while (taken < SYMBOL_QUEUES && waited < SYMBOL_TAKE_CYCLES) begin
+      wait_cycles(20);
+      waited += 20;
+      taken = group_reached(3, -1, QUEUED);
+    end
+    $display("port_dropped_symbol: %0d of the %0d sections of the next symbol taken in %0d clk_in cycles, at most %0d, with %0d north beats sent",
+             taken, SYMBOL_QUEUES, cycle - start, SYMBOL_TAKE_CYCLES, north_beats_total);
+    if (taken != SYMBOL_QUEUES) begin
+      fail($sformatf("the reorder buffer took %0d of the %0d sections of the next symbol within %0d clk_in cycles after the first symbol was dropped",
+                     taken, SYMBOL_QUEUES, SYMBOL_TAKE_CYCLES));
+    end
+    if (north_beats_total != 0) begin
+      fail("the north port sent a beat in the stall");
+    end
+
+    // Release the port and drain
+    set_ready(1'b1);
+    drain("port_dropped_symbol");
+    check_counters(1'b1);
+  endtask
+
+  localparam int HANDOVER_ROUNDS = 4;
+  localparam longint HANDOVER_CLOSE_NS = 12_000;
+  localparam int HANDOVER_FILL_SECTIONS = 7;
+  localparam int HANDOVER_FILL_CYCLES = 30_000;
+
+  // Release leads in ns ahead of the shared window close, one for each round. The 16-beat frame then
+  // ends a few clk_qtr cycles after the drops, so that the three short sections are taken before the
+  // idle scan can walk the three long ones.
+  localparam longint HANDOVER_LEAD_NS [HANDOVER_ROUNDS] = '{28, 20, 12, 4};
+
+  function automatic int group_first(input int group);
+    for (int section = 0; section < section_count; section++) begin
+      if (section_group(section) == group) begin
+        return section;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Rounds of three queues whose long heads pass their window close together while a frame still runs
+  // on the free port, each with two urgent short sections behind it. The takes of the short sections
+  // find the walker free, then busy, then busy with a walk waiting. Then 256 blocks of one queue behind
+  // a stalled frame, which fit only if every block came back.
+  task automatic run_port_walk_handover();
+    int group;
+    int first;
+    int drops;
+    int taken;
+    int waited;
+    int beats;
+    int idle_total;
+    int dropped_total;
+    longint close;
+    longint mark;
+    int groups [$];
+    string name;
+
+    start_own_run("port_walk_handover");
+    order_checks_on = 1'b1;
+    expect_north_stall = 1'b1;
+    idle_total = 0;
+    dropped_total = 0;
+
+    for (int round = 0; round < HANDOVER_ROUNDS; round++) begin
+      name = $sformatf("port_walk_handover: round %0d", round + 1);
+      group = 2 * round + 1;
+      first = group_first(group + 1);
+      if (first < 0 || group_frames(group) != 1 || group_expiring(group + 1) != 3) begin
+        fail($sformatf("%s: the vectors lack the frame or the sections", name));
+        return;
+      end
+
+      // Hold the frame at the port with its first beat offered
+      close = longint'(section_deadline(first));
+      mark = close - HANDOVER_CLOSE_NS;
+      set_ready(1'b0);
+      send_south(group);
+      wait_north_open(0, FRAME_BYPASS);
+      if (time_value >= mark) begin
+        fail($sformatf("%s: the frame waits at time %0d, after the mark %0d", name, time_value, mark));
+        return;
+      end
+
+      // Send the sections, then release the port shortly before the long ones pass their close
+      wait_time(mark);
+      groups = '{group, group + 1};
+      window_begin(name, groups);
+      send_local(group + 1);
+      wait_drivers(20000, $sformatf("%s: sections behind the stall", name));
+      if (time_value >= close - HANDOVER_LEAD_NS[round]) begin
+        fail($sformatf("%s: the sections were in at time %0d, after the release %0d", name, time_value,
+                       close - HANDOVER_LEAD_NS[round]));
+      end
+      wait_time(close - HANDOVER_LEAD_NS[round]);
+      set_ready(1'b1);
+      $display("%s: north_tx_tready high again at time %0d, %0d ns ahead of the window close %0d", name,
+               time_value, HANDOVER_LEAD_NS[round], close);
+      drain(name);
+      window_finish(EXPIRY_LOSS);
+      idle_total += window_misses;
+      dropped_total += group_expiring(group + 1);
+    end
+
+    read_window_drops(drops);
+    $display("port_walk_handover: %0d idle clk_qtr cycles with tready high while traffic waited, for %0d expired sections, COUNT_WINDOW_DROP %0d",
+             idle_total, dropped_total, drops);
+    if (idle_total > EXPIRY_LOSS * dropped_total) begin
+      fail($sformatf("north idle for %0d clk_qtr cycles while traffic waited, at most %0d for the %0d sections dropped in %0d rounds",
+                     idle_total, EXPIRY_LOSS * dropped_total, dropped_total, HANDOVER_ROUNDS));
+    end
+    if (drops != dropped_total) begin
+      fail($sformatf("COUNT_WINDOW_DROP reads %0d, %0d sections passed their window close", drops, dropped_total));
+    end
+
+    // Fill all 256 blocks from one queue behind a stalled frame
+    group = 2 * HANDOVER_ROUNDS + 1;
+    if (group_size(group + 1) != HANDOVER_FILL_SECTIONS) begin
+      fail("the vectors lack the sections that fill the reorder buffer");
+      return;
+    end
+    set_ready(1'b0);
+    send_south(group);
+    wait_north_open(0, FRAME_BYPASS);
+    $display("port_walk_handover: 256 blocks of queue %0d behind a stalled frame at time %0d",
+             section_queue(group_first(group + 1)), time_value);
+    beats = north_beats_total;
+    send_local(group + 1);
+    waited = 0;
+    taken = 0;
+    while (taken < HANDOVER_FILL_SECTIONS && waited < HANDOVER_FILL_CYCLES) begin
+      wait_cycles(20);
+      waited += 20;
+      taken = group_reached(group + 1, -1, QUEUED);
+    end
+    $display("port_walk_handover: %0d of the %0d sections taken in %0d clk_in cycles, with %0d north beats sent in the stall",
+             taken, HANDOVER_FILL_SECTIONS, waited, north_beats_total - beats);
+    if (taken != HANDOVER_FILL_SECTIONS) begin
+      fail($sformatf("the reorder buffer took %0d of the %0d sections that need all 256 blocks",
+                     taken, HANDOVER_FILL_SECTIONS));
+    end
+    if (north_beats_total != beats) begin
+      fail("the north port sent a beat in the stall");
+    end
+    set_ready(1'b1);
+    drain("port_walk_handover: 256 blocks");
+    check_counters(1'b1);
+  endtask

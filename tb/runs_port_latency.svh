@@ -114,3 +114,116 @@
     end
     check_counters(1'b1);
   endtask
+
+  localparam int PAUSE_ROUNDS = 12;
+
+  // Two cut-through frames back to back, with a short section that starts to wait while the first is
+  // sent. The frames must leave one beat per clk_qtr cycle at the pipeline's latency, and the section
+  // must follow them in the next clk_qtr cycle.
+  task automatic run_port_pause();
+    int frames [2];
+    int section;
+    int waited;
+    int pauses;
+    int latency [2];
+    int pause_total;
+    int pause_rounds;
+    int worst_latency;
+    int idle_total;
+    bit section_sent;
+    longint offered [2];
+    longint end_cycle;
+    string name;
+
+    start_own_run("port_pause");
+    order_checks_on = 1'b1;
+    pause_total = 0;
+    pause_rounds = 0;
+    worst_latency = 0;
+    idle_total = 0;
+
+    for (int round = 0; round < PAUSE_ROUNDS; round++) begin
+      name = $sformatf("port_pause: round %0d", round + 1);
+      window_name = name;
+      frames[0] = first_frame_of(2 * round + 1);
+      frames[1] = frames[0] + 1;
+      section = group_last(2 * round + 2);
+      if (frames[0] < 0 || frames[1] >= south_frame_count || south_group(frames[1]) != 2 * round + 1
+          || section < 0) begin
+        fail($sformatf("%s: the vectors lack the two frames or the section", name));
+        return;
+      end
+
+      // Queue the section at the first south beat, behind the idle cycles of its vector line
+      change_kind = 0;
+      change_seen = frames_offered;
+      change_end = 0;
+      change_count = 0;
+      change_idle = 0;
+      offered = '{-1, -1};
+      end_cycle = -1;
+      section_sent = 1'b0;
+      send_south(2 * round + 1);
+      waited = 0;
+      while (section_state[section] != SENT && waited < 20000) begin
+        @(negedge clk_in);
+        waited++;
+        if (!section_sent && south_first_handshake[frames[0]] >= 0) begin
+          send_local(2 * round + 2);
+          section_sent = 1'b1;
+        end
+        follow_kind_change();
+        for (int index = 0; index < 2; index++) begin
+          if (north_active && north_kind == FRAME_BYPASS && north_item == frames[index] && offered[index] < 0) begin
+            offered[index] = north_offer_cycle;
+          end
+        end
+        if (south_state[frames[1]] == SENT && end_cycle < 0) begin
+          end_cycle = previous_end_cycle;
+        end
+      end
+      drain(name);
+      if (offered[0] < 0 || offered[1] < 0 || end_cycle < 0) begin
+        fail($sformatf("%s: the two frames did not both leave the north port", name));
+        return;
+      end
+
+      // Count the clk_qtr cycles from the first beat to the last against the beats
+      pauses = int'((end_cycle - offered[0]) / 4) + 1 - south_length(frames[0]) - south_length(frames[1]);
+      for (int index = 0; index < 2; index++) begin
+        latency[index] = int'((offered[index] - south_first_handshake[frames[index]]) / 4);
+        if (latency[index] > worst_latency) begin
+          worst_latency = latency[index];
+        end
+      end
+      $display("%s: frames of %0d and %0d beats, section pushed %0d clk_in cycles after the first south beat, %0d pauses, latency %0d and %0d clk_qtr cycles, %0d idle clk_qtr cycles ahead of the section",
+               name, south_length(frames[0]), south_length(frames[1]),
+               section_push_cycle[section] - south_first_handshake[frames[0]], pauses, latency[0], latency[1],
+               change_idle);
+      $display("port_pause: %0d pauses in %0d of %0d rounds so far, worst first-beat latency %0d clk_qtr cycles",
+               pause_total + pauses, pause_rounds + int'(pauses != 0), round + 1, worst_latency);
+      if (change_count != 1) begin
+        fail($sformatf("%s: %0d sections that waited behind the frames followed them, 1 expected", name,
+                       change_count));
+      end
+      pause_total += pauses;
+      pause_rounds += int'(pauses != 0);
+      idle_total += change_idle;
+    end
+
+    $display("port_pause: %0d pauses of the north copies in %0d of %0d rounds, worst first-beat latency %0d clk_qtr cycles, %0d idle clk_qtr cycles ahead of the sections",
+             pause_total, pause_rounds, PAUSE_ROUNDS, worst_latency, idle_total);
+    if (pause_total != 0) begin
+      fail($sformatf("north copies of gapless cut-through frames paused for %0d clk_qtr cycles with tready high, in %0d of %0d rounds",
+                     pause_total, pause_rounds, PAUSE_ROUNDS));
+    end
+    if (worst_latency > CUT_THROUGH_CYCLES) begin
+      fail($sformatf("cut-through first-beat latency of %0d clk_qtr cycles while a section waited, at most %0d",
+                     worst_latency, CUT_THROUGH_CYCLES));
+    end
+    if (idle_total != 0) begin
+      fail($sformatf("north idle for %0d clk_qtr cycles with tready high between the cut-through frames and the section behind them",
+                     idle_total));
+    end
+    check_counters(1'b1);
+  endtask
