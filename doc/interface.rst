@@ -463,9 +463,7 @@ With ``north_tx_tready`` high and traffic waiting, the north port sends one
 beat in every ``clk_qtr`` cycle, including between frames and between the two
 kinds. With no local section in flight, the latency from the ``south_rx``
 handshake of a frame's first beat to its ``north_tx`` handshake is at most 7
-``clk_qtr`` cycles. While a local section waits, each cut-through beat leaves
-one ``clk_qtr`` cycle later than it would otherwise, so that the section can
-follow the frame with no idle cycle.
+``clk_qtr`` cycles.
 
 Time bus
 ========

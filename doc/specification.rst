@@ -118,7 +118,7 @@ framer builds the 22-byte header, rotates the payload behind it and gears it
 up to the north beat. An expired head is dropped from its queue without a
 command. The next take of that queue starts at the section start stored in
 its descriptor, and the blocks of the dropped sections are given back beside
-the read.
+the read soon after the drop, whether or not a take of the queue follows.
 
 Scheduling
 ----------
@@ -200,10 +200,13 @@ drop is counted as ``COUNT_WINDOW_DROP``. Drops of several queues in one
 cycle go into a backlog counter, which sends the register file one event
 pulse a cycle until it is empty.
 
-Takes wait in a four-entry FIFO in the order of the picks. A head is shown at
-the tree output only while its take fits, so the take that follows a pick
-always fits. While the FIFO is full, an urgent winner still keeps cut-through
-frames from the pick, and the egress picks nothing until a place is free.
+Takes wait in a five-entry FIFO in the order of the picks. A take that finds
+the FIFO empty is offered to the reorder buffer in its own cycle, and it is
+written into the FIFO only if the read engine cannot start it then. A head is
+shown at the tree output only while its take fits, so the take that follows a
+pick always fits. While the FIFO is full, an urgent winner still keeps
+cut-through frames from the pick, and the egress picks nothing until a place
+is free.
 
 The descriptor macros (``descriptor_store``) write a push in the cycle after
 ``desc_push_valid`` and make one prefetch read per cycle. A push always has
@@ -306,24 +309,30 @@ with valid and ready per 128-bit word.
 
 Sections come out in ``head_take`` order, each as ceil((offset + L) / 16)
 words. Bytes outside the section in its first and last word are don't-care.
-When the read engine is idle, the first word of a section is offered 7
-``clk_core`` cycles after its ``head_take``. It takes 8 cycles when the
-previous section of the queue was sent and ended on the last byte of a block,
-because the link to the next block must be read first. A take that follows
-dropped sections of its queue starts at its stored start and needs no link. The following words come one per
-cycle while ``rob_word_ready`` is high. When the next command is already
-waiting, the read engine starts its section in the cycle after the last word
-of the previous one. Up to four words are queued at the output, because
-``rob_word_ready`` may fall at any time.
+When the read engine is idle, the first word of a section is offered 3
+``clk_core`` cycles after its ``head_take``, whatever the section before it
+left, because every take starts at its stored start and needs no link. The
+following words come one per cycle while ``rob_word_ready`` is high. When the
+next command is already waiting, the read engine starts its section in the
+cycle after the last word of the previous one. Up to four words are queued at
+the output, because ``rob_word_ready`` may fall at any time. A word read while
+that queue is empty is offered in the cycle of its read data.
 
 The scheduler gives one command per take, in the order of the takes, on
 ``cmd_valid``, ``cmd_queue``, ``cmd_length``, ``cmd_start_block``,
-``cmd_start_byte``, ``cmd_skip`` and ``cmd_ready``. The start is the block
-and byte of the section's first U-plane byte, from its descriptor, and
+``cmd_start_byte``, ``cmd_skip`` and ``cmd_ready``. The read engine raises
+``cmd_ready`` while it is idle or issues the last word of its section, so a
+command is taken in the cycle in which its section starts. The start is the
+block and byte of the section's first U-plane byte, from its descriptor, and
 ``cmd_skip`` is the flag that sections of the queue were dropped since its
 last take. ``dropped[NUM_QUEUES-1:0]`` marks the queues that dropped a head,
-one cycle after the drop. The reorder buffer gives the start of each section
-that it has written with ``section_done`` (``section_start_block`` and
+one cycle after the drop. For the idle scan, the scheduler shows for each
+queue whether it has a head (``head_present``), its flag (``head_skipped``)
+and the head's stored start (``head_start_block`` and ``head_start_byte``).
+The reorder buffer names the queue that its scan checks on ``scan_queue``,
+and ``scan_taking`` tells it in the same cycle whether a take of that queue
+waits in the command FIFO or leaves the egress. The reorder buffer gives
+the start of each section that it has written with ``section_done`` (``section_start_block`` and
 ``section_start_byte``). ``local_ingress`` pushes each descriptor at the end of
 its section on ``desc_push_valid``, ``desc_push_queue``,
 ``desc_push_deadline``, ``desc_push_length``, ``desc_push_bad``,
@@ -461,21 +470,43 @@ the next one.
 A cut-through frame becomes ready for the pick in the cycle with
 ``qtr_phase`` 2 after its first beat is written, which is the cycle in which
 the egress picks. A frame that finds no earlier frame waiting is therefore
-picked at edge 3, and with no local section waiting its latency is 4
-``clk_qtr`` cycles against the bound of 7.
+picked at edge 3, and its latency is 4 ``clk_qtr`` cycles against the bound
+of 7. A cut-through beat is issued as soon as it is readable, also while a
+local section waits.
 
-A local section takes one ``clk_qtr`` cycle more than a cut-through frame
-from its pick to the port, because its first word comes through the command
-FIFO and the read engine. It is therefore late by one cycle when it is picked
-with no beat of an earlier frame left to issue. This happens behind the last
-of a run of one-beat cut-through frames, and behind a frame whose end arrives
-only with its last beat, because the frame's length becomes known just as
-that beat is issued. To avoid it, while the ranking tree shows a winner, a
-cut-through beat is issued no sooner than one issue phase after it became
-readable. At least one beat of the frame is then left to issue when the
-section is picked, and the section follows the frame with no idle cycle. The
-wait adds one ``clk_qtr`` cycle to the latency of a cut-through frame while a
-section waits, so its latency is then 5 ``clk_qtr`` cycles.
+A local section reaches the port in the same number of cycles as a
+cut-through frame picked in the same cycle. Steps are counted in ``clk_core``
+cycles from the pick (cycle 0, ``qtr_phase`` 2), for a section picked when the
+read engine is idle.
+
+.. list-table:: Local pipeline
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycle
+   * - Take, which passes the empty command FIFO and starts the read engine
+     - 1
+   * - First word issued from the stored start
+     - 2
+   * - Bank read, and the entry issued in the framer (``qtr_phase`` 1)
+     - 3
+   * - Read data passes the empty output queue into the aligner
+     - 4
+   * - First word in the aligner's entry 0, header word loaded
+       (``qtr_phase`` 3)
+     - 5
+   * - Second word in entry 0, first payload word taken into the gear-up
+       slots (``qtr_phase`` 0)
+     - 6
+
+A section whose first byte lies at byte 7 to 15 of its first word takes that
+word into the aligner's window when the header word is loaded, and it needs
+the second word in the next cycle. Both come in time, so a section that is
+picked with no beat of an earlier frame left to issue follows that frame with
+no idle cycle. This is the case behind the last of a run of one-beat
+cut-through frames, and behind a frame whose end arrives only with its last
+beat, whose length becomes known just as that beat is issued.
 
 Memories
 ========
@@ -537,29 +568,56 @@ one-word skid register, with ``local_tready`` low for that cycle. A meet can
 recur only after either side pauses or moves to another chain, so the local
 port loses at most one cycle for each such event.
 
-A section dropped at its window close is never read. The next take of its
-queue carries ``cmd_skip`` and starts at its own stored start, so the read
-engine does not step through the dropped bytes. The blocks that the dropped
-sections leave, from the queue's read position up to but not including the
-block in which the take starts, go to a walker beside the send. The walker
-reads the link of each block on the table port in cycles that neither the
-send nor the free list's fetch needs, and gives one block back per
-``clk_core`` cycle in which the send releases none. It does not compare a
-link with the walk's stop in the cycle of its read, which comes last out of
-the link table; it finds the stop a cycle later from its own registers,
-still asks for the port in that cycle and gives nothing back, so a walk
-ends one cycle after its last block. When it is busy, the walk
-of one more take waits in a register of its own, and a third take with
-``cmd_skip`` waits until that register is free. The read has passed every
-byte of a walked block and the write has left it, because the block lies
-before the start of a written section.
+Every take starts at the section start that its descriptor stores, which is
+never the end of a block, so the read engine starts without a link or a
+fetch. Each queue's read position (its head block and byte) is still stored
+where its last take stopped, for the walker, the idle scan and the drain, and
+the read engine reads it in the take's cycle. When the last take of the queue
+stopped on the last byte of a block and the new section starts in the next
+block, the read engine gives the old block back one cycle after the take, in
+a cycle in which its own run cannot leave a block.
 
-Sections that are dropped with no section behind them in the queue are given
-back by the idle scan. A queue that holds no section (none granted and not
-yet taken or dropped), that no engine is using, and whose read stops short of
-its write is drained: its read moves to the write end, and the walker gives
-back the blocks before the last one, which the idle release then takes. A
-queue with blocks still to be given back is never idle.
+A section dropped at its window close is never read. The blocks that the
+dropped sections leave, from the queue's read position up to but not
+including the block in which the next section starts, are given back by a
+walker beside the send. The walker reads the link of each block on the table
+port in cycles that neither the send nor the free list's fetch needs, and
+gives one block back per ``clk_core`` cycle in which the send releases none.
+It does not compare a link with the walk's stop in the cycle of its read,
+which comes last out of the link table. It finds the stop a cycle later from
+its own registers, still asks for the port in that cycle and gives nothing
+back, so a walk ends one cycle after its last block.
+
+The idle scan looks at one queue per ``clk_core`` cycle and starts most
+walks soon after the drop. It walks a queue whose head in the scheduler lies
+behind dropped bytes, from the read position up to the block of the head's
+stored start, and moves the read position to that start. The walk also runs
+while the north port stalls, and it never waits for a write of the queue,
+because a write touches only the last block of the chain and the blocks
+after it. It waits only while the walker is busy and while the queue has a
+take that is not finished, which includes a take that is leaving the egress
+or waits in the command FIFO. A take of an earlier section therefore never
+has its blocks walked.
+
+The next take of the queue carries ``cmd_skip`` and starts at its own stored
+start, so the read engine does not step through the dropped bytes. When the
+scan has not yet walked the queue, the take hands its walk to the walker, or
+to a waiting register of its own when the walker is busy. When the walker
+and the waiting register are both busy, the take still starts at once, but
+its read gives back none of its blocks and leaves the queue's read position
+where it was. The queue is then marked as owing a walk, and every later take
+of it is read the same way until the scan has walked it up to the start of
+its present head or has drained it. No take ever waits for the walker. The read has passed
+every byte of a walked block and the write has left it, because the block
+lies before the start of a written section and no read of the queue is left
+when the scan starts the walk.
+
+Sections that are dropped with no section behind them in the queue are
+drained by the same scan. A queue that holds no section (none granted and
+not yet taken or dropped), that has no unfinished take, and whose read stops
+short of its write is drained: its read moves to the write end, and the
+walker gives back the blocks before the last one, which the idle release
+then takes. A queue with blocks still to be given back is never idle.
 
 Descriptors
 -----------
@@ -974,14 +1032,10 @@ the drop, or two cycles after its slot is filled if that comes later.
 
 The drop takes no place in the command FIFO and no time of the read engine.
 The next take of the queue starts at its stored start as fast as a take that
-follows a sent section, and the walker gives the dropped blocks back at up to
-one a ``clk_core`` cycle beside the send. The bound is two north cycles for
-each expired section, and the bench asserts it in the runs with expiries and
-one beat per cycle in the runs without. The one exception is a take with
-``cmd_skip`` that finds the walker busy and a walk already waiting, which
-needs three takes in a row whose queues each left dropped blocks. That take
-waits for the rest of the walk in progress, up to one ``clk_core`` cycle for
-each block left in it.
+follows a sent section, whatever the walker holds, and the walker gives the
+dropped blocks back at up to one a ``clk_core`` cycle beside the send. The
+bound is two north cycles for each expired section, and the bench asserts it
+in the runs with expiries and one beat per cycle in the runs without.
 
 The pick
 --------
@@ -1022,9 +1076,14 @@ the repair of the tree stage:
      - +120.2 and +130.4 ps
 
 The SRAM read path (clock to output 218 ps in the typical view, 240 ps with
-derate, then the bank mux and a register) needs about 450 ps. The sign-off
-judges every path on the final database; these placed figures are the
-budget's check before routing.
+derate, then the bank mux and a register) needs about 450 ps. In the reorder
+buffer that register is an entry of the aligner's word queue, reached through
+the bypass of the empty output queue, which adds two multiplexers and the
+wire to the framer to that figure. Since rel4 the take also starts the read
+engine through the empty command FIFO, so the last row of the table now ends
+in the read engine's run registers. Neither has been timed on a placed
+database. The sign-off judges every path on the final database; these placed
+figures are the budget's check before routing.
 
 Clock arrival plan
 ------------------
@@ -1282,12 +1341,46 @@ and the Deodar-ULS Design Review refers to them by name.
      - 300 cut-through frames of 1 to 40 beats after gaps of 0 to 30
        ``clk_qtr`` cycles, with no local traffic. Prints ``FIGURE
        cut_through_cycles``, which must be at most 4
+   * - port_pause
+     - Twelve rounds of a cut-through frame of 40 to 80 beats and one of 2
+       to 20 beats right behind it, both without ``tvalid`` gaps, with a
+       short section that arrives 60 to 120 ``clk_in`` cycles after the
+       first beat and waits behind them. The north port must carry a beat
+       in every ``clk_qtr`` cycle from the first beat to the section, and
+       each frame's first-beat latency must be at most 4 ``clk_qtr`` cycles
+   * - port_walks
+     - Four rounds in which three queues each hold a section of 6,000 to
+       8,191 bytes that passes its window close while a cut-through frame
+       holds the stalled port, with a short section behind it. After the
+       release the three queues are taken in a row, and the north port may
+       be idle with traffic waiting for at most 2 ``clk_qtr`` cycles for
+       each expired section. ``COUNT_WINDOW_DROP`` must count the 12
+   * - port_dropped_symbol
+     - One symbol of six streams at 273 PRBs (six 7,644-byte sections)
+       passes its window close while a cut-through frame holds the stalled
+       port, with a short section behind each. Once ``COUNT_WINDOW_DROP``
+       counts the six, the next symbol must be taken within 6,000
+       ``clk_in`` cycles with the port still stalled, which is about twice
+       its 2,880 cycles at the local port's rate
+   * - port_walk_handover
+     - Four rounds in which three queues each hold a section of 6,000 to
+       8,191 bytes and two short urgent sections behind it. The long
+       sections pass their window close together while a cut-through frame
+       still runs on the free port, so that the short sections are taken
+       before the idle scan has walked the dropped blocks. Every short
+       section must be sent, ``COUNT_WINDOW_DROP`` must count the 12, and the
+       north port may be idle with traffic waiting for at most 2
+       ``clk_qtr`` cycles for each expired section. At the end, seven
+       sections of one queue that need all 256 blocks must be taken while a
+       cut-through frame holds the stalled port
 
 The sign-off takes at most twelve runs, so ring_reset runs behind ring,
 reset_hold behind dividers, port_pick, port_reset, port_refill, port_gap and
 port_latency behind cut_through, port_room, port_half_reset and
-port_time_step behind errors, port_discard behind resets_alone, port_hidden
-behind resets_together and port_late_end behind reset_phases. Each of them
+port_time_step behind errors, port_walks behind stalls, port_walk_handover
+behind symbol, port_pause behind one_beat, port_discard behind resets_alone, port_hidden behind
+resets_together, and port_late_end and port_dropped_symbol behind
+reset_phases. Each of them
 brings the block up again. You can also run each of them alone, for example
 with ``+test=reset_hold``, except port_refill, port_gap and port_time_step,
 which write their sections into the ends of the vector memories of the run

@@ -23,7 +23,11 @@ module command_fifo #(
   output logic [7:0]             out_start_block,
   output logic [7:0]             out_start_byte,
   output logic                   out_skip,
-  input  logic                   out_ready
+  input  logic                   out_ready,
+
+  // Queues of the held takes, oldest first
+  output logic [DEPTH-1:0][QUEUE_BITS-1:0] held_queue,
+  output logic [DEPTH-1:0]       held_valid
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -34,11 +38,23 @@ module command_fifo #(
   logic [COUNT_BITS-1:0]            count;
   logic                             read;
 
-  assign out_valid = count != '0;
-  assign {out_queue, out_length, out_start_block, out_start_byte, out_skip} = entry[0];
+  logic                             empty;
+  logic [ENTRY_BITS-1:0]            push_entry;
+
+  // Offer a take in its own cycle while the FIFO is empty
+  assign empty = count == '0;
+  assign push_entry = {push_queue, push_length, push_start_block, push_start_byte, push_skip};
+  assign out_valid = !empty || push_valid;
+  assign {out_queue, out_length, out_start_block, out_start_byte, out_skip} = empty ? push_entry : entry[0];
   assign read = out_valid && out_ready;
 
-  // Shift out the oldest, then write behind the rest
+  for (genvar i = 0; i < DEPTH; i++) begin : g_held
+    assign held_queue[i] = entry[i][ENTRY_BITS-1 -: QUEUE_BITS];
+    assign held_valid[i] = count > COUNT_BITS'(i);
+  end
+
+  // Shift out the oldest, then write behind the rest. A take read in its own cycle wraps
+  // count_kept below zero, which matches no entry and brings the count back to zero.
   logic [COUNT_BITS-1:0] count_kept;
   logic [COUNT_BITS-1:0] count_next;
 
@@ -49,7 +65,7 @@ module command_fifo #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (push_valid && COUNT_BITS'(i) == count_kept) begin
-        entry[i] <= {push_queue, push_length, push_start_block, push_start_byte, push_skip};
+        entry[i] <= push_entry;
       end else if (read && i < DEPTH - 1) begin
         entry[i] <= entry[i+1];
       end

@@ -50,6 +50,14 @@ module deadline_scheduler
   input  logic                                   cmd_ready,
   output logic [NUM_QUEUES-1:0]                  dropped,
 
+  // Queue heads and held takes for the idle scan of the reorder buffer
+  output logic [NUM_QUEUES-1:0]                  head_present,
+  output logic [NUM_QUEUES-1:0]                  head_skipped,
+  output logic [NUM_QUEUES-1:0][7:0]             head_start_block,
+  output logic [NUM_QUEUES-1:0][7:0]             head_start_byte,
+  input  logic [QUEUE_BITS-1:0]                  scan_queue,
+  output logic                                   scan_taking,
+
   // Event
   output logic                                   window_drop
 );
@@ -153,6 +161,7 @@ module deadline_scheduler
       .not_urgent    (not_urgent[q]),
       .remaining     (remaining[q]),
       .length        (length[q]),
+      .present       (head_present[q]),
       .error         (error[q]),
       .start_block   (start_block[q]),
       .start_byte    (start_byte[q])
@@ -254,11 +263,20 @@ module deadline_scheduler
 
   assign take_skip = |(take_select & skipped);
 
+  assign head_skipped = skipped;
+  assign head_start_block = start_block;
+  assign head_start_byte = start_byte;
+
   // Queue the takes
+  localparam int COMMAND_DEPTH = 5;
+
+  logic [COMMAND_DEPTH-1:0][QUEUE_BITS-1:0]       held_queue;
+  logic [COMMAND_DEPTH-1:0]                       held_valid;
+
   command_fifo #(
     .QUEUE_BITS  (QUEUE_BITS),
     .LENGTH_BITS (SECTION_LENGTH_BITS),
-    .DEPTH       (4)
+    .DEPTH       (COMMAND_DEPTH)
   ) u_command_fifo (
     .clk              (clk_core),
     .reset            (core_reset),
@@ -275,7 +293,18 @@ module deadline_scheduler
     .out_start_block  (cmd_start_block),
     .out_start_byte   (cmd_start_byte),
     .out_skip         (cmd_skip),
-    .out_ready        (cmd_ready)
+    .out_ready        (cmd_ready),
+    .held_queue       (held_queue),
+    .held_valid       (held_valid)
   );
+
+  // Tell the scan whether a take of its queue is in the FIFO or leaves the egress now, as the
+  // reorder buffer sees a take only when the FIFO hands it over
+  always_comb begin
+    scan_taking = head_take && take_queue == scan_queue;
+    for (int i = 0; i < COMMAND_DEPTH; i++) begin
+      scan_taking = scan_taking || (held_valid[i] && held_queue[i] == scan_queue);
+    end
+  end
 
 endmodule

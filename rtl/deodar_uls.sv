@@ -226,6 +226,12 @@ module deodar_uls #(
   logic                           cmd_skip;
   logic                           cmd_ready;
   logic [NUM_QUEUES-1:0]          dropped;
+  logic [NUM_QUEUES-1:0]          head_present;
+  logic [NUM_QUEUES-1:0]          head_skipped;
+  logic [NUM_QUEUES-1:0][7:0]     head_start_block;
+  logic [NUM_QUEUES-1:0][7:0]     head_start_byte;
+  logic [QUEUE_BITS-1:0]          scan_queue;
+  logic                           scan_taking;
 
   // Reorder buffer admission and write
   logic                           admit_valid;
@@ -323,6 +329,12 @@ module deodar_uls #(
     .cmd_skip           (cmd_skip),
     .cmd_ready          (cmd_ready),
     .dropped            (dropped),
+    .head_present       (head_present),
+    .head_skipped       (head_skipped),
+    .head_start_block   (head_start_block),
+    .head_start_byte    (head_start_byte),
+    .scan_held_queue    (scan_queue),
+    .scan_taking        (scan_taking),
     .rob_word_valid     (rob_word_valid),
     .rob_word_data      (rob_word_data),
     .rob_word_first     (rob_word_first),
@@ -369,6 +381,12 @@ module deodar_uls #(
     .cmd_skip           (cmd_skip),
     .cmd_ready          (cmd_ready),
     .dropped            (dropped),
+    .head_present       (head_present),
+    .head_skipped       (head_skipped),
+    .head_start_block   (head_start_block),
+    .head_start_byte    (head_start_byte),
+    .scan_queue         (scan_queue),
+    .scan_taking        (scan_taking),
     .window_drop        (window_drop_event)
   );
 

@@ -106,9 +106,6 @@ module egress_framer
   logic [7:0] picked_sequence;
   logic take_local;
   logic take_bypass;
-  logic section_waiting;
-  logic [8:0] readable_issued;
-  logic bypass_fresh;
   logic [7:0] bypass_pending;
   logic [8:0] bypass_next_start;
   logic [NUM_QUEUES-1:0][7:0] sequence_table;
@@ -274,28 +271,9 @@ module egress_framer
   assign take_local = head_take;
   assign take_bypass = bypass_picked;
 
-  // Note the readable pointer at each issue phase, and whether the tree shows a winner
-  always_ff @(posedge clk_core) begin
-    if (core_reset || flush) begin
-      readable_issued <= '0;
-      section_waiting <= 1'b0;
-    end else begin
-      section_waiting <= head_shown;
-      if (phase[1]) begin
-        readable_issued <= bypass_readable_pointer;
-      end
-    end
-  end
-
-  // Issue a cut-through beat one issue phase after it became readable while a section waits.
-  // A local section needs one clk_qtr cycle more from pick to port, and the wait leaves a beat
-  // to issue when the frame's end becomes known, so that a section picked then follows the
-  // frame with no idle cycle. With no section waiting the beat goes at once.
-  assign bypass_fresh = section_waiting & (entry_row[0] == readable_issued);
-
   // Issue from entry 0 once its row is readable
   assign issue_now = phase[1] & entry_valid[0] & ~issue_valid & ~lead_full & ~flush
-                   & (entry_local[0] | ((entry_row[0] != bypass_readable_pointer) & ~bypass_fresh));
+                   & (entry_local[0] | (entry_row[0] != bypass_readable_pointer));
   assign issue_last_now = entry_known[0] & (entry_remaining[0] == 8'd1);
 
   // Complete a bypass entry whose frame end was not yet stored when it was picked.

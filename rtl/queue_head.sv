@@ -27,6 +27,7 @@ module queue_head
   output logic [TIME_BITS-1:0]           remaining,
 
   // Current head
+  output logic                           present,
   output logic [SECTION_LENGTH_BITS-1:0] length,
   output logic                           error,
   output logic [7:0]                     start_block,
@@ -57,6 +58,7 @@ module queue_head
   assign pop = take || drop;
   assign head_valid = slot_valid[head_slot];
   assign head_deadline = slot_deadline[deadline_slot];
+  assign present = head_valid;
   assign length = slot_length[head_slot];
   assign error = slot_bad[head_slot];
   assign start_block = slot_start_block[head_slot];

@@ -41,6 +41,14 @@ module reorder_buffer
   output logic                           cmd_ready,
   input  logic [NUM_QUEUES-1:0]          dropped,
 
+  // Queue heads for the idle scan
+  input  logic [NUM_QUEUES-1:0]          head_present,
+  input  logic [NUM_QUEUES-1:0]          head_skipped,
+  input  logic [NUM_QUEUES-1:0][7:0]     head_start_block,
+  input  logic [NUM_QUEUES-1:0][7:0]     head_start_byte,
+  output logic [QUEUE_BITS-1:0]          scan_held_queue,
+  input  logic                           scan_taking,
+
   // Read stream
   output logic                           rob_word_valid,
   output logic [WORD_BITS-1:0]           rob_word_data,
@@ -114,19 +122,25 @@ module reorder_buffer
   logic [QUEUE_BITS-1:0] waiting_queue;
   logic [7:0]            waiting_block;
   logic [7:0]            waiting_stop;
+  logic                  walk_full;
+  logic                  walk_needed;
+  logic                  start_keep;
+  logic [NUM_QUEUES-1:0] owing;
 
   // Idle chain release and drain
   logic [QUEUE_BITS-1:0] scan_queue;
-  logic [QUEUE_BITS-1:0] scan_held_queue;
   logic                  scan_candidate;
   logic [7:0]            scan_block;
   logic                  scan_release;
   logic                  drain_candidate;
+  logic                  head_candidate;
   logic [7:0]            scan_tail;
   logic [7:0]            scan_write;
   logic                  drain_start;
   logic                  scan_busy_now;
   logic                  scan_busy_held;
+  logic                  scan_read_busy_now;
+  logic                  scan_read_busy_held;
 
   // Admission
 
@@ -569,18 +583,9 @@ module reorder_buffer
 
   // Read engine
 
-  // Waiting and running takes
-  logic                           queued_valid;
-  logic [QUEUE_BITS-1:0]          queued_queue;
-  logic [SECTION_LENGTH_BITS-1:0] queued_length;
-  logic [7:0]                     queued_start_block;
-  logic [7:0]                     queued_start_byte;
-  logic                           queued_skip;
-  logic                           queued_fetched;
-  logic [7:0]                     queued_block;
-  logic [7:0]                     queued_position;
-
+  // Running take
   logic                           run_valid;
+  logic                           run_keep;
   logic [QUEUE_BITS-1:0]          run_queue;
   logic [7:0]                     run_block;
   logic                           run_at_end;
@@ -605,34 +610,21 @@ module reorder_buffer
   logic [7:0]                     end_block;
   logic [7:0]                     end_position;
   logic                           forward;
-  logic                           start_queued;
   logic                           walk_take;
+  logic                           take_owing;
+  logic                           take_skip;
+  logic                           passed_valid;
+  logic [7:0]                     passed_block;
 
   logic [7:0]                     from_block;
-  logic [7:0]                     start_block;
-  logic [7:0]                     start_position;
-  logic                           start_at_end;
   logic [3:0]                     start_bank;
   logic [13:0]                    start_rest;
   logic                           start_final;
   logic [7:0]                     start_final_end;
 
-  assign cmd_ready = !queued_valid;
-
-  // Fetch the read position
-  always_ff @(posedge clk_core) begin
-    if (cmd_take) begin
-      queued_queue <= cmd_queue;
-      queued_length <= cmd_length;
-      queued_start_block <= cmd_start_block;
-      queued_start_byte <= cmd_start_byte;
-      queued_skip <= cmd_skip;
-    end
-    if (!queued_fetched) begin
-      queued_block <= head_block[queued_queue];
-      queued_position <= read_position[queued_queue];
-    end
-  end
+  // Take the next command once the running take issues its last word, in the take's own cycle when the
+  // engine is idle
+  assign cmd_ready = !run_valid || run_ending;
 
   // Issue a word while the output queue has credit. At a block end the word comes from the linked
   // block, and the read leaves the old one.
@@ -644,23 +636,32 @@ module reorder_buffer
   assign end_block = issue_row;
   assign end_position = run_final_end;
 
-  assign read_release = send_issue && run_at_end;
-  assign read_release_block = run_block;
+  // Release the block that a run leaves, or the one that the last take of a queue ended on at its
+  // last byte. The second is known only when the next take starts in the following block, and it
+  // goes a cycle later, when the new run cannot be at a block end. A run that keeps its blocks
+  // gives none back.
+  assign read_release = (send_issue && run_at_end && !run_keep) || passed_valid;
+  assign read_release_block = passed_valid ? passed_block : run_block;
 
-  // Start where the running section ends for the same queue, else at the fetched position. A take
-  // behind dropped sections starts at its stored start instead and hands the blocks from the read
-  // position up to that start to the walker, so it waits only while the walker has a walk waiting.
-  assign start_queued = queued_valid && !(queued_skip && waiting_valid) &&
-                        (run_valid ? run_ending && (forward || queued_fetched) : queued_fetched);
-  assign walk_take = start_queued && queued_skip;
-  assign from_block = forward ? end_block : queued_block;
-  assign start_block = queued_skip ? queued_start_block : from_block;
-  assign start_position = queued_skip ? queued_start_byte : forward ? end_position : queued_position;
-  assign start_at_end = start_position == BLOCK_END;
-  assign start_bank = start_at_end ? 4'd0 : start_position[7:4];
-  assign start_rest = {10'd0, start_position[3:0]} + {1'b0, queued_length};
-  assign start_final = queued_length <= SECTION_LENGTH_BITS'(5'd16 - {1'b0, start_position[3:0]});
-  assign start_final_end = (start_at_end ? 8'd0 : {start_position[7:4], 4'd0}) + start_rest[7:0];
+  // Start every take at the section start of its command, which never lies at a block end. The queue's
+  // read position is fetched beside it for the walker, from the running take when it is of the same queue.
+  assign forward = run_valid && run_queue == cmd_queue;
+  assign from_block = forward ? end_block : head_block[cmd_queue];
+  assign start_bank = cmd_start_byte[7:4];
+  assign start_rest = {10'd0, cmd_start_byte[3:0]} + {1'b0, cmd_length};
+  assign start_final = cmd_length <= SECTION_LENGTH_BITS'(5'd16 - {1'b0, cmd_start_byte[3:0]});
+  assign start_final_end = {start_bank, 4'd0} + start_rest[7:0];
+
+  // Hand the blocks from the read position up to the start of a take behind dropped sections to the
+  // walker. A take whose walk finds the walker and its waiting register both busy, and every later
+  // take of that queue until the scan has walked it, keeps its blocks instead. Such a take still
+  // starts at once, and it leaves the queue's read position where it was.
+  assign take_owing = owing[cmd_queue];
+  assign take_skip = cmd_skip || take_owing;
+  assign walk_full = walk_active && waiting_valid;
+  assign walk_needed = from_block != cmd_start_block;
+  assign start_keep = take_owing || (cmd_skip && walk_needed && walk_full);
+  assign walk_take = cmd_take && take_skip && walk_needed && !start_keep;
 
   // Ask for the link of the running block until it is read, ahead of the free list's fetch
   assign link_read_request = run_valid && !link_valid;
@@ -672,55 +673,36 @@ module reorder_buffer
     end
   end
 
-  // Compare the waiting and running queues a cycle ahead
-  logic                  run_valid_next;
-  logic [QUEUE_BITS-1:0] run_queue_next;
-  logic [QUEUE_BITS-1:0] queued_queue_next;
-
-  assign run_valid_next = start_queued || (run_valid && !run_ending);
-  assign run_queue_next = start_queued ? queued_queue : run_queue;
-  assign queued_queue_next = cmd_take ? cmd_queue : queued_queue;
-
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      forward <= 1'b0;
+      passed_valid <= 1'b0;
     end else begin
-      forward <= run_valid_next && (queued_queue_next == run_queue_next);
+      passed_valid <= cmd_take && !take_skip && from_block != cmd_start_block;
     end
+    passed_block <= from_block;
   end
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      queued_valid <= 1'b0;
-      queued_fetched <= 1'b0;
       run_valid <= 1'b0;
       link_valid <= 1'b0;
     end else begin
       link_valid <= link_valid || link_read_granted;
 
-      // Refetch when the running take stores the waiting one's queue
+      // Step the running take, and keep its link when the next take starts in the same block
       if (cmd_take) begin
-        queued_valid <= 1'b1;
-        queued_fetched <= 1'b0;
-      end else if (start_queued) begin
-        queued_valid <= 1'b0;
-      end else if (queued_valid) begin
-        queued_fetched <= !(run_ending && run_queue == queued_queue);
-      end
-
-      // Step the running take
-      if (start_queued) begin
         run_valid <= 1'b1;
-        run_queue <= queued_queue;
+        run_keep <= start_keep;
+        run_queue <= cmd_queue;
         run_first <= 1'b1;
-        run_block <= start_block;
-        run_at_end <= start_at_end;
+        run_block <= cmd_start_block;
+        run_at_end <= 1'b0;
         run_bank <= start_bank;
-        run_offset <= start_position[3:0];
+        run_offset <= cmd_start_byte[3:0];
         run_rest <= start_rest;
         run_final <= start_final;
         run_final_end <= start_final_end;
-        link_valid <= !queued_skip && forward && end_block == run_block && (link_valid || link_read_granted);
+        link_valid <= run_valid && cmd_start_block == run_block && (link_valid || link_read_granted);
       end else if (run_ending) begin
         run_valid <= 1'b0;
       end else if (send_issue) begin
@@ -745,7 +727,7 @@ module reorder_buffer
       if (commit_pending && commit_fresh && commit_queue == QUEUE_BITS'(q)) begin
         head_block[q] <= commit_head;
         read_position[q] <= 8'd0;
-      end else if (run_ending && run_queue == QUEUE_BITS'(q)) begin
+      end else if (run_ending && !run_keep && run_queue == QUEUE_BITS'(q)) begin
         head_block[q] <= end_block;
         read_position[q] <= end_position;
       end else if (drain_start && scan_held_queue == QUEUE_BITS'(q)) begin
@@ -758,8 +740,8 @@ module reorder_buffer
   // Walker of dropped blocks
 
   // Give back the blocks that dropped sections leave behind, one a cycle beside the send, from the
-  // queue's read position up to the block where the next take starts, or up to the write end's block
-  // of a drained queue. The read has passed every byte of those blocks, and the write has left them.
+  // queue's read position up to the block where the next take or the present head starts, or up to
+  // the write end's block of a drained queue. The read has passed every byte of those blocks, and the write has left them.
   // The walker reads each link on the port left free by the send and the free list's fetch, and it
   // gives its block back in a cycle without a read release. A take's walk that meets a busy walker
   // waits in a register of its own.
@@ -776,10 +758,10 @@ module reorder_buffer
     if (core_reset) begin
       waiting_valid <= 1'b0;
     end else if (walk_take && walk_active) begin
-      waiting_valid <= from_block != queued_start_block;
-      waiting_queue <= queued_queue;
+      waiting_valid <= from_block != cmd_start_block;
+      waiting_queue <= cmd_queue;
       waiting_block <= from_block;
-      waiting_stop <= queued_start_block;
+      waiting_stop <= cmd_start_block;
     end else if (!walk_active && !walk_take) begin
       waiting_valid <= 1'b0;
     end
@@ -789,10 +771,10 @@ module reorder_buffer
     if (core_reset) begin
       walk_valid <= 1'b0;
     end else if (walk_take && !walk_active) begin
-      walk_valid <= from_block != queued_start_block;
-      walk_queue <= queued_queue;
+      walk_valid <= from_block != cmd_start_block;
+      walk_queue <= cmd_queue;
       walk_block <= from_block;
-      walk_stop <= queued_start_block;
+      walk_stop <= cmd_start_block;
     end else if (!walk_active && waiting_valid) begin
       walk_valid <= 1'b1;
       walk_queue <= waiting_queue;
@@ -807,6 +789,19 @@ module reorder_buffer
       walk_valid <= 1'b0;
     end else if (walk_release) begin
       walk_block <= link_read_next;
+    end
+  end
+
+  // Mark a queue whose take kept its blocks until the scan has walked it
+  always_ff @(posedge clk_core) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (core_reset) begin
+        owing[q] <= 1'b0;
+      end else if (cmd_take && start_keep && cmd_queue == QUEUE_BITS'(q)) begin
+        owing[q] <= 1'b1;
+      end else if (drain_start && scan_held_queue == QUEUE_BITS'(q)) begin
+        owing[q] <= 1'b0;
+      end
     end
   end
 
@@ -852,16 +847,19 @@ module reorder_buffer
     end
   end
 
-  // Queue words for the egress, whose ready may fall at any time
+  // Queue words for the egress, whose ready may fall at any time. A word read into an empty queue
+  // is offered in its read cycle, and it stays in slot 0 if the egress does not take it.
   logic [WORD_BITS+5:0] output_slot [OUTPUT_DEPTH];
   logic [2:0]           output_count;
+  logic                 output_empty;
   logic [WORD_BITS+5:0] output_in;
   logic [WORD_BITS+5:0] output_above [OUTPUT_DEPTH];
 
   assign output_in = {data_first, data_last, data_offset, data_word};
+  assign output_empty = output_count == 3'd0;
   assign output_pop = rob_word_valid && rob_word_ready;
-  assign rob_word_valid = output_count != 3'd0;
-  assign {rob_word_first, rob_word_last, rob_word_offset, rob_word_data} = output_slot[0];
+  assign rob_word_valid = !output_empty || data_valid;
+  assign {rob_word_first, rob_word_last, rob_word_offset, rob_word_data} = output_empty ? output_in : output_slot[0];
   assign outstanding_next = outstanding + {2'd0, send_issue} - {2'd0, output_pop};
 
   always_comb begin
@@ -906,37 +904,53 @@ module reorder_buffer
   function automatic logic queue_busy(input logic [QUEUE_BITS-1:0] queue);
     return (admit_valid && admit_queue == queue) || (size_valid && size_queue == queue) ||
            (open_valid && open_queue == queue) || (next_valid && next_queue == queue) ||
-           (run_valid && run_queue == queue) || (queued_valid && queued_queue == queue) ||
+           (run_valid && run_queue == queue) ||
            (commit_pending && commit_queue == queue) || (walk_active && walk_queue == queue) ||
            (waiting_valid && waiting_queue == queue);
   endfunction
 
+  function automatic logic read_busy(input logic [QUEUE_BITS-1:0] queue);
+    return (run_valid && run_queue == queue) ||
+           (commit_pending && commit_queue == queue);
+  endfunction
+
   assign scan_busy_now = queue_busy(scan_queue);
   assign scan_busy_held = queue_busy(scan_held_queue);
+  assign scan_read_busy_now = read_busy(scan_queue);
+  assign scan_read_busy_held = read_busy(scan_held_queue) || scan_taking;
   assign scan_release = scan_candidate && !scan_busy_held && !read_release && !walk_release;
 
-  // Drain a queue that holds no section but whose read stops short of its write, which happens only
-  // when its last sections were dropped. Its read moves to the write end, and the walker gives back
-  // the blocks before the last one.
-  assign drain_start = drain_candidate && !scan_busy_held && !walk_active && !waiting_valid && !walk_take;
+  // Walk a queue with dropped or kept blocks ahead of its present head up to the head's start, so
+  // that they come back without waiting for its take. A queue that holds no section but whose read
+  // stops short of its write, which happens only when its last sections were dropped or kept, is
+  // drained instead: its read moves to the write end, and the walker gives back the blocks before
+  // the last one. Neither moves the read of a queue with a take not yet finished, counting the
+  // takes in the command FIFO. A write of the queue touches only the last block and those after it,
+  // so neither waits for the write.
+  assign drain_start = (drain_candidate || head_candidate) && !scan_read_busy_held && !walk_active &&
+                       !waiting_valid && !walk_take;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       scan_queue <= '0;
       scan_candidate <= 1'b0;
       drain_candidate <= 1'b0;
+      head_candidate <= 1'b0;
     end else begin
       scan_queue <= (scan_queue == QUEUE_BITS'(NUM_QUEUES - 1)) ? '0 : scan_queue + 1'b1;
       scan_held_queue <= scan_queue;
       scan_block <= head_block[scan_queue];
-      scan_tail <= tail_block[scan_queue];
-      scan_write <= write_position[scan_queue];
+      scan_tail <= head_present[scan_queue] ? head_start_block[scan_queue] : tail_block[scan_queue];
+      scan_write <= head_present[scan_queue] ? head_start_byte[scan_queue] : write_position[scan_queue];
       scan_candidate <= chain_valid[scan_queue] && !scan_busy_now &&
                         (tail_block[scan_queue] == head_block[scan_queue]) &&
                         (write_position[scan_queue] == read_position[scan_queue]);
-      drain_candidate <= chain_valid[scan_queue] && !scan_busy_now && held_count[scan_queue] == '0 &&
+      drain_candidate <= chain_valid[scan_queue] && !scan_read_busy_now && held_count[scan_queue] == '0 &&
                          !((tail_block[scan_queue] == head_block[scan_queue]) &&
                            (write_position[scan_queue] == read_position[scan_queue]));
+      head_candidate <= chain_valid[scan_queue] && !scan_read_busy_now && head_present[scan_queue] &&
+                        (owing[scan_queue] ||
+                         (head_skipped[scan_queue] && head_block[scan_queue] != head_start_block[scan_queue]));
     end
   end
 
