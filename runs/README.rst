@@ -581,6 +581,19 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - n/a
      - 34,806.7 with the macros (synthesis)
      - 94,219 placed
+   * - rel13
+     - ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a clean clone
+       of f03c188 (the RTL and flow of 1236194), cores 0 to 11, from 22:26
+       (UTC) on 2026-12-31; ``rel13_release.rst``
+     - first route finish at this landing
+     - -14.6 after the tree stage's repair; -13.4 at global route, estimated
+       wires; -17.0 on the sign-off extraction of the detailed route
+     - -0.1 at global route (15 endpoints)
+     - +3.3 (func), +5.0 (shift) at FF after the hold repair
+     - 0
+     - 5,918 after detailed routing
+     - 34,806.7 with the macros (synthesis)
+     - 94,219 placed
    * - v1
      - ``flow/vt_swap.tcl`` on rel9's ``5_9_eco_route``, scratch build
        folder, 3 threads; ``rel8_rel9_release.rst``
@@ -660,6 +673,10 @@ Records of the runs that decided something:
   swap and whole sign-off run (SIGNOFF FAIL on one leaf net's clock slew),
   the trial v1, and the clock leaf split of eab2bfb with the whole
   sign-off run of the split layout (SIGNOFF OPEN, size open).
+* ``b2_port_mends.rst``: the last four port mends of release 1.3, a local
+  path as short as cut-through and the walk of dropped blocks at the drop,
+  with their bench runs, before and after, and what the runs do not reach.
+* ``rel13_release.rst``: the release run of 1236194's RTL at f03c188.
 * ``rel4_release.rst``: release 1.2 from a clean clone at one commit to a
   final database: both repair passes, the second route finish's three
   DRT-1231 retries, the cell counts, the own checks, the whole sign-off run

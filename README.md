@@ -18,19 +18,16 @@ stood at d8145c6, before the last four mends (Release 1.3).
 
 ## Sign-off status
 
-**The block is not signed off.** Release 1.3's RTL is now 1236194, which
-mends all twelve of its port defects inside the fixed outline (Release
-1.3), and no layout of it has been routed. The release run of 4309c0e,
-rel11, was stopped in its first detailed-route iteration: it had reached
-global route with setup 51.8 ps short, and the worst path ended in the
-walker of dropped blocks, which 1236194 mends (`runs/rel11_release.rst`).
-A run of 1236194 to global route (e12), which goes on as the release run
-rel12, is given in Status. A whole `make
-signoff` from synthesis takes about seven hours at 12 threads, longer than
-a session.
+**The block is not signed off.** Release 1.3's RTL is now badd0fa, which
+mends all sixteen of its port defects inside the fixed outline (Release
+1.3), and no layout of it has been started. The release run rel13 lays out
+the RTL of 1236194 (at f03c188), with the first twelve mends, and at this landing it was in the first route
+finish on the routed database (Status). The last finished layout, rel9,
+is of release 1.3's RTL before its last eight mends.
+A whole `make signoff` from synthesis takes about six hours at 12 threads.
 
-The last layout, rel9, is of the RTL of d8145c6 (release 1.3 without its
-last four mends). Its `make signoff` ran to the end, with its stages built
+The last finished layout, rel9, is of the RTL of d8145c6 (release 1.3 without its
+last eight mends). Its `make signoff` ran to the end, with its stages built
 at d8145c6 up to the second route finish, at aa4d785 for the threshold
 swap and at eab2bfb for the clock leaf split and after; no later commit of
 the three changes a file that an earlier stage reads. Its whole sign-off
@@ -58,13 +55,21 @@ the limits locked at the time (`cells = 100,000`, a bar of 150,000).
 
 ## Release 1.3
 
-Release 1.3 takes twelve defects at the ports of release 1.2. All twelve
-are mended in the RTL at their cause, and each has a bench check that
-fails on the RTL before its mend and passes after it, at 8 and 24 queues
-(`runs/t1_port_mends.rst` for the first five, `runs/rel8_rel9_release.rst`
-for the next three, `runs/b1_north_mends.rst` for the last four). Where a
-later mend replaced an earlier one, the table gives the present mend. The
-RTL of release 1.3 is 1236194.
+Release 1.3 takes sixteen defects at the ports of release 1.2. All
+sixteen are mended in the RTL at their cause, and each has a bench check
+that fails on the RTL before its mend and passes after it, at 8 and 24
+queues (`runs/t1_port_mends.rst` for the first five,
+`runs/rel8_rel9_release.rst` for the next three, `runs/b1_north_mends.rst`
+for the four after them, `runs/b2_port_mends.rst` for the last four).
+Where a later mend replaced an earlier one, the table gives the present
+mend. The RTL of release 1.3 is badd0fa.
+
+The last four came with the two mends before them. Their mend makes the
+local path from pick to port as short as the cut-through path, so that the
+egress no longer holds cut-through beats while a section waits, and has the
+idle scan walk the blocks of dropped sections soon after the drop, so that
+they come back while the port stalls and no take waits for the walker
+(`runs/b2_port_mends.rst`).
 
 The last two, an urgent section waiting behind the discards of its own
 queue and an expired head hiding its queue's next section, went in at
@@ -90,29 +95,33 @@ are back in the sign-off's run list.
 | a section waiting for admission not dropped by `rst_half_n` | a half reset withdraws the waiting ticket and counts it in `COUNT_LOCAL_RESET_DROP` | port_half_reset |
 | the north back end one `clk_qtr` edge late on a core reset in `qtr_phase` 3 | the north back end's copy of the core reset loads the synchronizer's next state, and still never changes at a `clk_qtr` edge | port_reset |
 | an urgent head waiting four `clk_qtr` cycles for command room behind a long frame | the command FIFO lets the oldest take leave ahead of older discards of other queues, and discards never take its last place | port_pick (the gap behind the long frame) |
-| an idle north cycle where a run of one-beat cut-through frames ends and a waiting section follows | while the tree shows a winner, a cut-through beat is issued one issue phase after it became readable | port_gap |
+| an idle north cycle where a run of one-beat cut-through frames ends and a waiting section follows | the local path from pick to port is as short as the cut-through path: a take passes the empty command FIFO and starts the read engine at its stored start, and a word passes the empty reorder output queue | port_gap |
 | a head sent after a step of `time_ptp` passed its window close | the pick judges urgency from the head's key, which saw the same time as its window close | port_time_step |
 | an urgent section waiting behind the discards of its own queue | each descriptor stores its section's start block and byte, the take carries them, and the read engine starts there; a walker beside the send gives the dropped blocks back | port_discard |
 | an expired head hiding its queue's next section until a late drop | each queue drops its own expired head in `qtr_phase` 0 or 1 without a command; the command FIFO holds takes only | port_hidden |
-| an idle north cycle behind a cut-through frame whose end comes late | as for the run of one-beat frames: the beat wait leaves a beat to issue when the section is picked | port_late_end |
-| cut-through latency lengthened to 5 `clk_qtr` cycles by the hold for one-beat frames | the hold is gone; with no section waiting, beats are issued at once and the latency is 4 | port_latency |
+| an idle north cycle behind a cut-through frame whose end comes late | as for the run of one-beat frames: a section picked with no beat left to issue still follows the frame at once | port_late_end |
+| cut-through latency lengthened to 5 `clk_qtr` cycles by the hold for one-beat frames | no cut-through beat is held, also while a section waits, and the latency is 4 | port_latency |
+| a cut-through frame pausing for one `clk_qtr` cycle mid-frame when a local section begins to wait | as for the run of one-beat frames: the egress holds no cut-through beat | port_pause (pauses) |
+| cut-through latency of 5 `clk_qtr` cycles while a section waits | as above | port_pause (latency) |
+| the third of three takes in a row behind dropped blocks waiting for the walker while the port idles | the idle scan walks a queue whose head lies behind dropped bytes up to the head's stored start; a take whose walk finds the walker busy starts at once and keeps its blocks until the scan walks its queue | port_walks, port_walk_handover |
+| the blocks of dropped sections kept until the next take of their queue, so that a dropped symbol keeps the next out while the port stalls | as above: the scan walks them whether or not a take follows | port_dropped_symbol |
 
 The Deodar-ULS Specification (Local path, Scheduling, Unit interfaces,
 Pipeline, Reorder buffer, Memories, Sizes and margins, Expired sections)
 and Interface (Stream rules, Local sections, Order of north frames)
-describe the design as it now is. While the tree
-shows a winner, the cut-through latency is 5 `clk_qtr` cycles (bound 7).
+describe the design as it now is. The cut-through latency is 4 `clk_qtr`
+cycles (bound 7), also while a section waits.
 
-RTL checks of 1236194: `signoff run --only design,bench,coverage,mutants`
-passed (bench 17 of 17 with `cut_through_cycles` 4 and 0 idle cycles in
-port_discard and port_hidden, coverage, mutants 28 of 30 with the two
-space-gate survivors of release 1.2), and `make xcheck-rtl` (400 cycles, 0
-unknown), `make dividers-rtl` (52 of 52), `make vectors`, `make docs`,
-`make bench-queues` (8 and 24 queues) and `make mutant-proof` passed, and
-port_discard, port_hidden, port_late_end and port_latency pass alone on
-the 24-queue bench that `make bench-queues` builds. The
-floorplan database of 1236194 reads 56.74% starting utilization (4309c0e:
-56.81%, `runs/b1_north_mends.rst`). CI on a clean clone is given in Status.
+RTL checks of badd0fa: `signoff run --only lock,design,bench,coverage`
+passed (bench 17 of 17 entries with the four new runs, `cut_through_cycles`
+4, port_pause 0 pauses in 12 rounds with latency 4, port_walks 0 idle
+cycles for 12 expired sections, port_dropped_symbol 6 of 6 sections taken
+in 2,899 cycles; coverage lines 99.40%, branches 99.34%). The two mends
+each passed `make bench-queues` at 8 and 24 queues, `make xcheck-rtl` (0
+of 400 cycles unknown) and `make dividers-rtl` (52 of 52) before they were
+merged, and the first merge of the two caught 28 of 30 mutants with the
+two space-gate survivors of release 1.2. CI on a clean clone of this
+landing is given in Status.
 
 ### Earlier layouts of release 1.3
 
@@ -342,7 +351,7 @@ The figures of the last layout, run rel9 with the clock leaf split at
 eab2bfb: its whole sign-off run (`runs/rel9/signoff_summary.txt`, the
 figures in `runs/signoff.csv`) and the own checks of its `make signoff`
 (`runs/rel9/own_checks.txt`), unless the source says otherwise. rel9 lays
-out the RTL of d8145c6, not release 1.3's present RTL (1236194), whose
+out the RTL of d8145c6, not release 1.3's present RTL (badd0fa), whose
 bench figures are in the bench rows. Run rel4, release 1.2 at 7e4cf79, is
 given for comparison; release 1.1's figures (rel3) are in
 `runs/rel3_release.rst`.
@@ -363,12 +372,12 @@ given for comparison; release 1.1's figures (rel3) are in
 | crossing arrival difference | at most 80 ps | clk_in to clk_half 50.5, clk_in to clk_qtr -33.2, clk_half to clk_in -45.1, clk_qtr to clk_in 36.5 ps at SS; 46.6, -25.5, -43.0, 28.7 at FF | within 41.3 ps | `make clocks` |
 | hold cells | | 2,777 before routing (1,475 func, 1,302 shift), 3,269 in the final database | 3,889 final | flow logs, `scripts/cell_counts.tcl` |
 | west zone density | about 70% in any 10 um window | 67.6% | 66.5% | `make density` |
-| north throughput, workload run | at least 100% | 100% (1236194) | 100% | bench |
-| cut-through latency | at most 7 clk_qtr cycles | 4 (1236194; 5 while the tree shows a winner); rel9's RTL 5 | 4 | bench runs cut_through and port_latency |
+| north throughput, workload run | at least 100% | 100% (badd0fa) | 100% | bench |
+| cut-through latency | at most 7 clk_qtr cycles | 4 (badd0fa, also while a section waits; 1236194 5 while the tree shows a winner); rel9's RTL 5 | 4 | bench runs cut_through and port_latency |
 | die area | at most 66,864 um2 | 66,863.1 um2 (core 254.178 x 254.340 um, aspect 1.001) | the same | fixed at RTL freeze |
 | SRAM macros | 18 | 18 | 18 | floorplan check |
 | SLVT share | at most 35% | 0.6% of 100,833 cells | 0.6% | `make final-vt-share` |
-| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the synthesized netlist (1236194: on the RTL) | the same | `make xcheck`, `make xcheck-rtl` |
+| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the synthesized netlist (badd0fa: on the RTL) | the same | `make xcheck`, `make xcheck-rtl` |
 | scan shift through every chain | every chain flushes | 16 of 16 chains on the final netlist | 16 of 16 | `make scan-flush` |
 | divided clocks | the rules of the Deodar-ULS Specification, section div_sync | 36 of 36 on the final netlist | the same | `make dividers` |
 | power | | 128.4 mW on the workload run | | whole sign-off run |
@@ -413,44 +422,36 @@ hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 
 ## Status
 
-The block is not signed off. Release 1.3's present RTL (1236194) mends all
-twelve of its port defects inside the fixed outline and passes its RTL
-checks (Release 1.3). No release run of it has been started; rel11, of
-4309c0e, was stopped in routing. The last
-finished layout, rel9,
-is of release 1.3's RTL before its last four mends; its whole `make
-signoff` read SIGNOFF OPEN with only the size check open, and every own
-check passed (Sign-off status). Run rel4, the release run of 1.2, read
-SIGNOFF PASS against the limits of its time, and every own check passed;
-so did run rel3 for release 1.1.
+The block is not signed off. Release 1.3's present RTL (badd0fa) mends all
+sixteen of its port defects and passes its RTL checks (Release 1.3). No
+release run of it has been started. The last finished layout, rel9, is of
+release 1.3's RTL before its last eight mends; its whole `make signoff`
+read SIGNOFF OPEN with only the size check open, and every own check
+passed (Sign-off status). Run rel4, the release run of 1.2, read SIGNOFF
+PASS against the limits of its time, and every own check passed; so did
+run rel3 for release 1.1.
 
-Run e12 (`make build/flow/results/5_1_global_route.odb NUM_CORES=12` in a
-clean clone of 1236194, cores 0 to 11) reached global route with no
-overflow (21.06% usage): starting utilization 56.28% at the floorplan
-stage (56.74% in the floorplan check's measure), 94,219 cells with 14,957
-flops at placement, setup -238.4 ps before and -14.6 ps after the tree
-stage's repair (rel11 -49.0, rel9 +3.2), hold +3.3 ps at FF after 1,980
-func hold cells, and setup -51.3 ps before and -13.4 ps after the global
-route repair on 15 endpoints (rel11 -51.8, rel9 +4.4). The walker is no
-longer among the worst paths; the worst by an OpenROAD report with
-placement-estimate parasitics run from the local ingress's beat buffer
-(clock at 480.6 ps) into the reorder buffer's write data (clock at 353.9
-ps), -33.7 ps by that report (`runs/e12/`, `runs/rel11_release.rst`).
-e12's clone goes on as the release run rel12: `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--record` in the same clone at 1236194, on cores 0 to 11,
-which took e12's stages as they stood and started detailed routing at
-13:03 (UTC) on 2026-12-31. At this landing (14:23 UTC) it had finished detailed routing (iterations 0 and 1 in 3,533 s, 5,918 violations left for the route finish) and was in the first repair pass on the routed database; a later session goes on from its last stage in the same clone.
+The release run rel13 is `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
+in a clean clone of f03c188, the RTL and flow of 1236194 (the first twelve
+mends), on cores 0 to 11 from 22:26 (UTC) on 2026-12-31. It took the place
+of rel12, the same command at 1236194, whose build folder did not survive
+the stop of its session. Its stages up to global route read exactly as
+e12's (setup -13.4 ps at SS after the global route repair, no overflow),
+its detailed route left 5,918 violations after iterations 0 and 1 in 4,392
+s, and its first repair pass took setup from -17.0 to -1.5 ps estimated
+(`runs/rel13_release.rst`). At this landing it was in the
+first route finish; a later session goes on from its last stage in the
+same clone.
 
-CI on a clean clone of a8eccd2 (the RTL, bench and flow of this landing),
-with an empty `HOME`, passed all 15 steps in 16 min 15 s on 11 cores,
-among them the sign-off bench (17 of 17), coverage, the mutants (28 of
-30), the one-queue windows at 8 and 24 queues and the floorplan check
-(starting utilization 56.74%, 0.26 points under the limit).
+CI on a clean clone of this landing is to be run.
 
 Open:
-- The layout of release 1.3: a whole `make signoff` from synthesis at
-  one commit takes about seven hours at 12 threads, longer than a session,
-  and setup must first be near met at global route (run e12, below).
+- The layout of release 1.3's present RTL (badd0fa), and of its last four
+  mends in particular: the take path from the one-hot take register
+  through the FIFO bypass into the read engine, the walker's hand-off from
+  `head_block` read in the take cycle, and the SRAM read data through the
+  output queue's bypass into the aligner are not timed on a placed
+  database.
 - Two kinds of path that did not change in the RTL came out about 50 ps
   worse in rel11 than in rel9: the section aligner's entries from the
   clock generator's `half_enable` (whose clock arrives about 167 ps after
@@ -463,11 +464,6 @@ Open:
   RTL is not the present one.
 - The size check and the placed instance count (Size).
 - The two surviving mutants (below).
-- Cut-through latency is 5 `clk_qtr` cycles (bound 7) while the ranking
-  tree shows a winner, because each cut-through beat then waits one issue
-  phase so that a section can follow the frame without an idle cycle. With
-  no section waiting it is 4.
-- The issue path's beat wait has not been timed on a placed database.
 - The threshold swap is the only step that met setup on rel9: the second
   repair pass's setup round reached +0.4 ps estimated, short of its 12 ps
   target, because it could buffer none of the nets on the worst paths
@@ -548,6 +544,18 @@ Items of earlier releases, as they stood then:
 
 Weaknesses of release 1.3's checks, found by reasoning or while the bench
 runs were written, and not yet answered by a test:
+- No run reaches the direct hand-over of a walk to an idle walker on the
+  present RTL, since the idle scan always walks first; port_walk_handover
+  reaches the waiting register and the kept blocks (`runs/b2_port_mends.rst`).
+- No run has a scan walk refused only because a take of the queue is in
+  the command FIFO while the walker is free; with that check removed,
+  every run still passes. A later head expiring while an earlier take of
+  its queue waits in the command FIFO is not built as a run.
+- The argument that a walk at the drop never gives back a block before
+  every read of it has finished, and loses none, rests on the
+  Specification (Reorder buffer) and on a shadow model of the block states
+  that was bound into the bench outside the repository; the bench checks
+  only that every block is free at the end of its runs.
 - The refill of a taken queue relies on descriptor pushes coming at most
   two cycles in a row. That bound is derived, not proved; the Deodar-ULS
   Specification says that a third push in a row would cost that queue one
@@ -607,12 +615,12 @@ release 1.2 (702b6f5 to 4b5cf26), because back-to-back one-beat frames of
 one queue filled only 100 of 132 north cycles on release 1.1 (its one-beat
 row of `signoff/pending`, and the bench run one_beat at 68.97%); the review
 rows R16 to R19 give the revision's findings and what covers each. The
-outline did not change. The mends of twelve defects at the ports, each
+outline did not change. The mends of sixteen defects at the ports, each
 found by a bench run that fails on the RTL before it, are one RTL change
 after freeze for release 1.3 (3564fe7 for the first five, c510c91 for the
 next three, d8145c6 for the reset term that the four-state check asked
-for, ecd9b0c, 4309c0e and 1236194 for the last four), in the fixed outline, to be laid
-out once (Release 1.3). The first form of
+for, ecd9b0c, 4309c0e and 1236194 for the next four, badd0fa for the last
+four), in the fixed outline, to be laid out once (Release 1.3). The first form of
 the first five, `eco/port_mends.patch`, applies to 35cf0f1 and is kept for
 the record only; no make target or CI step reads it, and the layout of
 release 1.3 is a new run from synthesis. The outline is fixed in
