@@ -143,6 +143,18 @@ thread each for bench and coverage:
      - about 7 to 8 s
      - 10.2 s
 
+At 24 queues, on the bench that ``make bench-queues`` builds from the
+merged RTL, ``make bench-queues`` passes (100.00% at 8 and 24 queues), and
+ten of the twelve bench entries pass whole, among them port_walks (0 idle
+cycles for 12 expired sections) and port_dropped_symbol (6 of 6 in 2,899
+cycles). The entries that begin with symbol and one_beat fail at 24 queues
+(8 errors each, for example "queue 6 full after 0 window drops: the queue
+took 25 sections, its 21 descriptor entries allow 21" and "the ports did
+not take the traffic within 20000 cycles"), and they fail the same way on
+the RTL of f03c188; the cause was not traced. port_walk_handover and
+port_pause, which follow them in those entries, were run alone there: both
+pass, with the same figures as at 8 queues.
+
 The walk-at-drop change alone, before the two were merged, also passed
 ``make bench-queues`` at 8 and 24 queues, ``make xcheck-rtl`` (400 cycles,
 0 unknown) and ``make dividers-rtl`` (52 of 52), and the mutants of the
@@ -184,7 +196,15 @@ Area and timing
 A plain Yosys synthesis (slang, ``abc -D 1000`` on the LVT SS views, not the
 flow's script) gives 10,951.2 um2 of standard cells against 10,946.2 um2 for
 f03c188, with 14,937 flops against 14,957. That is inside the spread that
-functionally identical trees showed in b1.
+functionally identical trees showed in b1. The floorplan check of CI on
+the merged RTL (8477edf) reads:
+
+.. code-block:: text
+
+   PASS start_utilization: 56.91% (cells, taps and macros over 64648 um2), 56% within 1 point
+
+against 56.74% on 1236194, 0.09 points under the limit of the fixed
+outline.
 
 Not timed on a placed database: the take path, which now goes from the
 one-hot take register through the start select and the FIFO bypass into the

@@ -443,7 +443,13 @@ s, and its first repair pass took setup from -17.0 to -1.5 ps estimated
 first route finish; a later session goes on from its last stage in the
 same clone.
 
-CI on a clean clone of this landing is to be run.
+CI on a clean clone of 8477edf (the RTL, bench and flow of this landing),
+with an empty `HOME`, passed all 15 steps in 26 min 38 s on 3 cores beside
+rel13, among them the sign-off bench (17 of 17), coverage, the mutants (28
+of 30, the two space-gate survivors), the one-queue windows at 8 and 24
+queues, the four-state check on the synthesized netlist, and the floorplan
+check (starting utilization 56.91%, 0.09 points under the limit; 1236194
+read 56.74%).
 
 Open:
 - The layout of release 1.3's present RTL (badd0fa), and of its last four
@@ -544,6 +550,11 @@ Items of earlier releases, as they stood then:
 
 Weaknesses of release 1.3's checks, found by reasoning or while the bench
 runs were written, and not yet answered by a test:
+- The bench entries that begin with symbol and one_beat fail at 24 queues
+  (8 errors each), on badd0fa and on the RTL of f03c188 alike; the cause
+  was not traced. The sign-off bench runs at 8 queues, and `make
+  bench-queues` checks only the one-queue windows at 8 and 24; the runs
+  behind them (port_walk_handover, port_pause) pass alone at 24 queues.
 - No run reaches the direct hand-over of a walk to an idle walker on the
   present RTL, since the idle scan always walks first; port_walk_handover
   reaches the waiting register and the kept blocks (`runs/b2_port_mends.rst`).
