@@ -585,7 +585,7 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a clean clone
        of f03c188 (the RTL and flow of 1236194), cores 0 to 11, from 22:26
        (UTC) on 2026-12-31; ``rel13_release.rst``
-     - first route finish at this landing
+     - second route finish, fourth try (three pins without access points), ended by the landing
      - -14.6 after the tree stage's repair; -13.4 at global route, estimated
        wires; -17.0 on the sign-off extraction of the detailed route
      - -0.1 at global route (15 endpoints)
@@ -594,6 +594,20 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 5,918 after detailed routing
      - 34,806.7 with the macros (synthesis)
      - 94,219 placed
+   * - e13
+     - CI's placed database of 8477edf (RTL of badd0fa, 4 threads), then
+       ``make build/flow/results/5_1_global_route.odb NUM_CORES=3`` in the
+       same clone, cores 12 to 14; ``b2_port_mends.rst``
+     - global route
+     - -255.0 at placement (report stage); -266.2 before and -21.3 after the
+       tree stage's repair; -54.2 before and -11.8 after the global route
+       repair
+     - -90.4 at placement
+     - -5.4 at placement; +3.0 at FF after the hold repair (func)
+     - 0
+     - n/a
+     - not reported
+     - not reported
    * - v1
      - ``flow/vt_swap.tcl`` on rel9's ``5_9_eco_route``, scratch build
        folder, 3 threads; ``rel8_rel9_release.rst``

@@ -206,7 +206,53 @@ the merged RTL (8477edf) reads:
 against 56.74% on 1236194, 0.09 points under the limit of the fixed
 outline.
 
-Not timed on a placed database: the take path, which now goes from the
+The placed database that CI built from 8477edf (4 threads) was timed by
+the project's report stage and by an endpoint report of the 40 worst
+``clk_in`` endpoints (placement-estimate parasitics, ideal clocks, before
+the tree stage's repair), beside rel13's placed database of 1236194's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel13 (1236194's RTL, 12 threads)
+     - CI of 8477edf (badd0fa, 4 threads)
+   * - clk_in setup at SS
+     - -211.6 ps, 1,053 failing, TNS -96.8 ns
+     - -255.0 ps, 1,216 failing, TNS -90.4 ns
+   * - worst endpoints
+     - the walker's link address (``link_walk_block``) to -211.6 ps, then
+       ``link_next`` and the register file's ``event_count`` from -180.3 ps
+       and the section aligner's ``entry[2]`` from -158.5 ps
+     - ``link_walk_block`` to -255.0 ps, then the read position registers
+       ``read_position[q]`` and ``head_block[q]`` (-241 to -215 ps),
+       ``list_next``, ``link_next`` and ``owing[3]`` (-215.5 ps)
+
+The per-queue read position registers and the owing bits are new among
+the worst endpoints. They are loaded in the take cycle from the command
+that passes the empty FIFO (the queue's own ``head_block`` read by
+``cmd_queue``, its compare with the stored start, and the keep decision),
+and at the end of a run. Run e13 took CI's placed database on to the tree stage in the same clone
+(``make build/flow/results/5_1_global_route.odb NUM_CORES=3``, cores 12 to
+14, beside rel13). The tree stage's repair took setup from -266.2 ps to
+-21.3 ps on 44 endpoints, the worst being the register file's
+``event_count[31]``, against -238.4 to -14.6 ps on 15 endpoints on e12
+(1236194's RTL, 12 threads):
+
+.. code-block:: text
+
+   0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -266.244 |  -107227.2 |  -127161.3 |   1622 | u_reorder_buffer.u_free_list.link_walk_block\[4\]$_DFFE_PP_/D
+   final |      11 |     528 |      151 |      1 |    82 |    +0.1% |  -21.329 |   -97374.5 |     -322.4 |     44 | u_register_file.event_count\[31\]$_SDFFE_PP0P_/D
+
+Which of the 44 endpoints left failing are the new ones was not read. e13
+runs at other thread counts than a release run, so its figures are a guide
+only. Its hold repair in the functional mode added 1,741 cells and ended at
++3.0 ps at FF (e12: 1,980 cells, +3.3 ps). Its global route ended with no
+overflow (21.29% usage, e12 21.06%), and its repair took setup from -54.2
+to -11.8 ps on 2 endpoints (``g_queue[3].u_queue_head.not_urgent``),
+against -51.3 to -13.4 ps on 15 for e12.
+
+Also not timed on a placed database: the take path, which now goes from the
 one-hot take register through the start select and the FIFO bypass into the
 read engine's run registers, the walker's hand-off and the release of the
 passed block (``head_block`` is read by ``cmd_queue`` in the take cycle), and

@@ -14,20 +14,22 @@ The final database of run rel9 at eab2bfb, drawn by `make runs/routed.png`
 with the cells and macros shown and the wires and fill hidden: two macro
 rows on the north and south edges, the MAC gearboxes in the west zone and
 the local ingress at the east end. rel9 lays out release 1.3's RTL as it
-stood at d8145c6, before the last four mends (Release 1.3).
+stood at d8145c6, before the last eight mends (Release 1.3).
 
 ## Sign-off status
 
 **The block is not signed off.** Release 1.3's RTL is now badd0fa, which
 mends all sixteen of its port defects inside the fixed outline (Release
-1.3), and no layout of it has been started. The release run rel13 lays out
-the RTL of 1236194 (at f03c188), with the first twelve mends, and at this landing it was in the first route
-finish on the routed database (Status). The last finished layout, rel9,
-is of release 1.3's RTL before its last eight mends.
-A whole `make signoff` from synthesis takes about six hours at 12 threads.
+1.3). No release run of it has been started; run e13 takes it to global
+route (Status). The release run rel13 lays out the RTL of 1236194 (at
+f03c188), with the first twelve mends, among them the serious one (an
+urgent head overtaken by cut-through frames). At this landing rel13 was
+in its second route finish on the routed database (Status), so the last
+finished layout is still rel9. A whole `make signoff` from synthesis
+takes about seven hours at 12 threads, longer than a session.
 
-The last finished layout, rel9, is of the RTL of d8145c6 (release 1.3 without its
-last eight mends). Its `make signoff` ran to the end, with its stages built
+rel9 lays out the RTL of d8145c6 (release 1.3 without its last eight
+mends). Its `make signoff` ran to the end, with its stages built
 at d8145c6 up to the second route finish, at aa4d785 for the threshold
 swap and at eab2bfb for the clock leaf split and after; no later commit of
 the three changes a file that an earlier stage reads. Its whole sign-off
@@ -125,7 +127,7 @@ landing is given in Status.
 
 ### Earlier layouts of release 1.3
 
-rel9 laid out the RTL of d8145c6, before the last four mends. It is `make
+rel9 laid out the RTL of d8145c6, before the last eight mends. It is `make
 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of d8145c6
 in the build cache, with an empty build folder, on 12 threads pinned to
 cores 0 to 11, from 16:26 (UTC) on 2026-12-30. Stops of the session ended
@@ -424,7 +426,8 @@ hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 
 The block is not signed off. Release 1.3's present RTL (badd0fa) mends all
 sixteen of its port defects and passes its RTL checks (Release 1.3). No
-release run of it has been started. The last finished layout, rel9, is of
+release run of it has been started (run e13 below takes it to global
+route). The last finished layout, rel9, is of
 release 1.3's RTL before its last eight mends; its whole `make signoff`
 read SIGNOFF OPEN with only the size check open, and every own check
 passed (Sign-off status). Run rel4, the release run of 1.2, read SIGNOFF
@@ -439,9 +442,33 @@ the stop of its session. Its stages up to global route read exactly as
 e12's (setup -13.4 ps at SS after the global route repair, no overflow),
 its detailed route left 5,918 violations after iterations 0 and 1 in 4,392
 s, and its first repair pass took setup from -17.0 to -1.5 ps estimated
-(`runs/rel13_release.rst`). At this landing it was in the
-first route finish; a later session goes on from its last stage in the
-same clone.
+(`runs/rel13_release.rst`). Its first route finish ended with no
+violation, and the second pass estimated +4.8 ps (rel9: +0.4). The second
+route finish stopped three times at a pin without an access point
+(DRT-1231, scan inputs of flops in the reorder buffer and the local
+ingress), took the wires off around them each time and began again, and
+was in its fourth try at 03:27 (UTC) on 2027-01-01; this landing ended
+the run. A later session goes on from its last written stage with the
+same command in the same clone.
+
+badd0fa is to be laid out from synthesis, not brought into rel13 by an ECO:
+its mends remove a register stage of the read engine, add the FIFO bypass,
+the output queue's bypass, a per-queue owing bit and the scan's third kind
+of walk, and take out the egress's beat hold, in the scheduler, the
+reorder buffer and the egress. That is new logic on paths that must close
+at 1 GHz, which a cell ECO of a routed database would place and time worse
+than a run from synthesis. Run e13 goes on from the placed database that CI built from 8477edf
+(`make build/flow/results/5_1_global_route.odb NUM_CORES=3` in that clone,
+cores 12 to 14). At placement, by the report stage, badd0fa reads -255.0
+ps at SS against -211.6 ps for rel13's placed database; the per-queue read
+position registers and owing bits that the take now loads in its own cycle
+are new among the 40 worst endpoints (-241 to -215 ps). The tree stage's
+repair took e13 from -266.2 to -21.3 ps on 44 endpoints (e12: -238.4 to
+-14.6 ps on 15), worst at the register file's event counters
+(`runs/b2_port_mends.rst`). Its global route ended with no overflow
+(21.29% usage) and setup -54.2 ps before and -11.8 ps after the repair on
+2 endpoints (`g_queue[3].u_queue_head.not_urgent`), against -13.4 ps on 15
+for e12.
 
 CI on a clean clone of 8477edf (the RTL, bench and flow of this landing),
 with an empty `HOME`, passed all 15 steps in 26 min 38 s on 3 cores beside
