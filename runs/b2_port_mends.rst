@@ -246,7 +246,7 @@ and at the end of a run. Run e13 took CI's placed database on to the tree stage 
 
 Which of the 44 endpoints left failing are the new ones was not read. e13
 runs at other thread counts than a release run, so its figures are a guide
-only. Its hold repair in the functional mode added 1,741 cells and ended at
+only (excerpts in ``e13/``). Its hold repair in the functional mode added 1,741 cells and ended at
 +3.0 ps at FF (e12: 1,980 cells, +3.3 ps). Its global route ended with no
 overflow (21.29% usage, e12 21.06%), and its repair took setup from -54.2
 to -11.8 ps on 2 endpoints (``g_queue[3].u_queue_head.not_urgent``),
