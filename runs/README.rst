@@ -585,7 +585,8 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a clean clone
        of f03c188 (the RTL and flow of 1236194), cores 0 to 11, from 22:26
        (UTC) on 2026-12-31; ``rel13_release.rst``
-     - second route finish, fourth try (three pins without access points), ended by the landing
+     - second route finish, stopped in its fourth try (three pins without
+       access points)
      - -14.6 after the tree stage's repair; -13.4 at global route, estimated
        wires; -17.0 on the sign-off extraction of the detailed route
      - -0.1 at global route (15 endpoints)

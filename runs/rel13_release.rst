@@ -53,8 +53,9 @@ Stages
        ``u_local_ingress.u_beat_buffer.entry_data[0][182]``, pin SI, and at
        ``u_reorder_buffer.output_above[345]``, pin SE); each time the stage
        took the wires off around the pins and began again. It was in its
-       fourth try (try 3 of the four that the stage allows) at this landing,
-       which ended the run
+       fourth try (try 3 of the four that the stage allows) at 03:28 (UTC)
+       on 2027-01-01, when the run was stopped, since the stage could not
+       end before this landing
 
 The first pass's setup round reached only -1.5 ps estimated against its
 5 ps target, and the second +4.8 ps against 12 ps, as on rel9 (+3.7 and

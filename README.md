@@ -447,8 +447,9 @@ violation, and the second pass estimated +4.8 ps (rel9: +0.4). The second
 route finish stopped three times at a pin without an access point
 (DRT-1231, scan inputs of flops in the reorder buffer and the local
 ingress), took the wires off around them each time and began again, and
-was in its fourth try at 03:27 (UTC) on 2027-01-01; this landing ended
-the run. A later session goes on from its last written stage with the
+was in its fourth try at 03:28 (UTC) on 2027-01-01, when it was stopped,
+since the stage could not end before this landing and CI needed the cores.
+A later session goes on from its last written stage with the
 same command in the same clone.
 
 badd0fa is to be laid out from synthesis, not brought into rel13 by an ECO:
