@@ -8,11 +8,19 @@
 # the slew. This stage reads the sign-off extraction of the stage before
 # at TT (FLOW_LEAF_SPEF) and splits every leaf net with a register clock
 # pin over FLOW_LEAF_LIMIT ps: its registers are cut in two along the
-# longer side of their box, a copy of the leaf buffer on the same input net
-# drives the half further from the buffer from its centre, and only the
-# nets of the new, moved or resized cells and their neighbours lose their
-# wires, which the detailed router then draws again. A database with no
-# such net is written unchanged.
+# longer side of their box, a copy of the leaf driver on the same input
+# nets drives the half further from the driver from its centre, and only
+# the nets of the new, moved or resized cells and their neighbours lose
+# their wires, which the detailed router then draws again. A database with
+# no such net is written unchanged.
+#
+# A leaf driver is a tree buffer, or a gate of a divided clock that the
+# tree stage put at a leaf (flow/cts.tcl). A gate's copy takes its clock,
+# enable and test enable nets, and its name has the gate's name as its
+# prefix, as the tree stage's copies do: the constraints define clk_half
+# and clk_qtr at the outputs of the clock gates whose names match the
+# divided gates' (constraints/func.sdc), so a copy under another name
+# would clock its registers with clk_in. Any other driver stops the stage.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -70,6 +78,7 @@ proc centre {inst} {
 set split_nets {}
 set count 0
 dict for {name entries} $slow_nets {
+  set count_next [expr {$count + 1}]
   set net [$block findNet $name]
   set driver NULL
   set sinks {}
@@ -85,10 +94,26 @@ dict for {name entries} $slow_nets {
   }
   set buffer [$driver getInst]
   set buffer_master [$buffer getMaster]
-  if {![string match BUF* [$buffer_master getName]]} {
-    error "flow: clock leaf: net $name is driven by [$buffer_master getName], not a buffer"
+  if {[string match BUF* [$buffer_master getName]]} {
+    set copy_name "clock_leaf_split_$count_next"
+  } elseif {[string match ICG* [$buffer_master getName]] &&
+            [regexp {clock_generator.*(half|qtr)_gate} [$buffer getName]]} {
+    set copy_name "[$buffer getName]_split_$count_next"
+  } else {
+    error "flow: clock leaf: net $name is driven by [$buffer_master getName] ([$buffer getName]), neither a buffer nor a divided clock gate"
   }
-  set input_net [[$buffer findITerm A] getNet]
+  # Every input of the driver and its net: A for a buffer; CLK, ENA and SE
+  # for a gate
+  set inputs {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set input_net [$iterm getNet]
+    if {[$input_net getSigType] in {POWER GROUND}} continue
+    lappend inputs [[$iterm getMTerm] getName] $input_net
+  }
+  if {![llength $inputs]} {
+    error "flow: clock leaf: the driver of net $name has no connected input"
+  }
   # Cut the sinks in two along the longer side of their box, each sink at
   # the centre of its cell
   set xs {}
@@ -106,7 +131,7 @@ dict for {name entries} $slow_nets {
   set half [expr {[llength $sinks] / 2}]
   set low [lmap i [lrange $order 0 [expr {$half - 1}]] {lindex $sinks $i}]
   set high [lmap i [lrange $order $half end] {lindex $sinks $i}]
-  # The half further from the buffer moves to the copy
+  # The half further from the driver moves to the copy
   lassign [centre $buffer] bx by
   set buffer_coord [expr {$axis == 0 ? $bx : $by}]
   set median [lindex $coords [lindex $order $half]]
@@ -121,18 +146,26 @@ dict for {name entries} $slow_nets {
   set cx [expr {int($cx / [llength $far])}]
   set cy [expr {int($cy / [llength $far])}]
   incr count
-  set copy [odb::dbInst_create $block $buffer_master "clock_leaf_split_$count"]
+  set copy [odb::dbInst_create $block $buffer_master $copy_name]
+  if {$copy eq "NULL"} {
+    error "flow: clock leaf: could not create $copy_name"
+  }
   set copy_net [odb::dbNet_create $block "clock_leaf_split_net_$count"]
   $copy_net setSigType CLOCK
-  [$copy findITerm A] connect $input_net
-  [$copy findITerm Y] connect $copy_net
+  foreach {pin input_net} $inputs {
+    [$copy findITerm $pin] connect $input_net
+  }
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
   foreach iterm $far {
     $iterm disconnect
     $iterm connect $copy_net
   }
   $copy setLocation [expr {$cx - [$buffer_master getWidth] / 2}] [expr {$cy - [$buffer_master getHeight] / 2}]
   $copy setPlacementStatus PLACED
-  lappend split_nets $name [$copy_net getName] [$input_net getName]
+  lappend split_nets $name [$copy_net getName]
+  foreach {pin input_net} $inputs {
+    lappend split_nets [$input_net getName]
+  }
   set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
   puts [format "flow: clock leaf: %s (%s, %d registers, worst %.1f ps): %d registers moved to %s at (%.2f, %.2f) um" \
     $name [$buffer_master getName] [llength $sinks] $worst [llength $far] [$copy getName] \

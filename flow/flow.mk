@@ -193,18 +193,23 @@ $(eval $(call finish_stage,5_17_eco2_route,5_16_pin_access,20))
 # Split of slow clock leaf nets on the second route finish
 # (flow/clock_leaf.tcl): every leaf net with a register clock pin over
 # LEAF_LIMIT ps at TT on the sign-off extraction of 5_17_eco2_route gets a
-# copy of its buffer for the half of its registers further from the
-# buffer, and the changed nets are routed again. Sign-off holds register
-# clock pins to 60 ps at TT; on run rel9 one leaf net of 40 registers
-# (clknet_leaf_244_clk_core) read 62.1 ps at 8 of them with 21.9 ps at its
-# buffer's output, and another 59.1 ps. A database with no such net is
-# written unchanged.
+# copy of its driver, a tree buffer or a divided clock's gate, for the half
+# of its registers further from the driver, and the changed nets are routed
+# again. Sign-off holds register clock pins to 60 ps at TT; on run rel9
+# one leaf net of 40 registers (clknet_leaf_244_clk_core) read 62.1 ps at
+# 8 of them with 21.9 ps at its buffer's output, and another 59.1 ps. A
+# database with no such net is written unchanged. The written database is
+# then checked in a session of its own (scripts/clock_leaf_check.tcl): the
+# registers that moved to each copy must be clocked as those that stayed,
+# or the database is removed and the stage fails.
 LEAF_LIMIT ?= 55
-$(FLOW_RESULTS)/5_18_clock_leaf.odb: $(FLOW_RESULTS)/5_17_eco2_route.odb $(ECO_PARASITICS)/5_17_eco2_route/parasitics/SS.spef flow/clock_leaf.tcl flow/common.tcl constraints/func.sdc
+$(FLOW_RESULTS)/5_18_clock_leaf.odb: $(FLOW_RESULTS)/5_17_eco2_route.odb $(ECO_PARASITICS)/5_17_eco2_route/parasitics/SS.spef flow/clock_leaf.tcl scripts/clock_leaf_check.tcl flow/common.tcl constraints/func.sdc
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@echo "flow: clock leaf split, 5_17_eco2_route to 5_18_clock_leaf"
 	set -o pipefail; $(FLOW_TIME) env FLOW_LEAF_FROM=5_17_eco2_route FLOW_LEAF_TO=5_18_clock_leaf FLOW_LEAF_LIMIT=$(LEAF_LIMIT) \
 	  FLOW_LEAF_SPEF=$(ECO_PARASITICS)/5_17_eco2_route/parasitics/TT.spef $(FLOW_OPENROAD) flow/clock_leaf.tcl 2>&1 | tee $(FLOW_LOGS)/5_18_clock_leaf.log
+	set -o pipefail; env CHECK_STAGE=5_18_clock_leaf CHECK_LOG=$(FLOW_LOGS)/5_18_clock_leaf.log \
+	  $(FLOW_OPENROAD) scripts/clock_leaf_check.tcl 2>&1 | tee $(FLOW_LOGS)/5_18_clock_leaf_check.log || { rm -f $@; false; }
 
 # Threshold swap, last before fill (flow/vt_swap.tcl): the cells on the
 # paths under VT_MARGIN ps of setup at SS in the functional mode, timed on

@@ -717,8 +717,18 @@ routes the nets that it changed. The clock leaf split
 (`5_18_clock_leaf`, `flow/clock_leaf.tcl`) then reads the sign-off
 extraction of `5_17_eco2_route` at TT and gives every leaf net with a
 register clock pin over 55 ps (sign-off's limit is 60 ps at TT) a copy of
-its buffer on the same input net for the half of its registers further
-from the buffer, and routes the changed nets again. Last before fill, the
+its driver on the same input nets for the half of its registers further
+from the driver, and routes the changed nets again. The driver is a tree
+buffer or a divided clock's gate at a leaf; a gate's copy takes the gate's
+clock, enable and test enable, and its name begins with the gate's name,
+which is how the constraints find the gates that give clk_half and
+clk_qtr. Any other driver stops the stage. A check in a session of its own
+(`scripts/clock_leaf_check.tcl`) then reads the written database with the
+functional constraints and fails the stage, removing the database, unless
+the registers moved to each copy are clocked as those that stayed.
+`scripts/clock_leaf_trial.tcl` runs the split with its routing left out,
+for a look at what it would do on any routed stage; no make target reads
+it. Last before fill, the
 threshold swap (`5_19_vt_swap`, `flow/vt_swap.tcl`) times the sign-off
 extraction of `5_18_clock_leaf` at SS and swaps the cells on the functional paths under
 10 ps of setup from LVT to the SLVT cell of the same outline and pins
