@@ -220,7 +220,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "flow: clock leaf: $count leaf buffers added, [dict size $touched] nets to route again"
+puts "flow: clock leaf: $count copies of leaf drivers added, [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_clock_leaf.rpt
 detailed_route -output_drc $reports/clock_leaf_drc.rpt -verbose 1
 if {[repair_antennas -iterations 3]} {

@@ -7,10 +7,11 @@
 # matches; a copy under another name would clock them with clk_in. This
 # check opens the split database in a session of its own, reads the
 # functional constraints at SS with the tree built, and compares, for every
-# split that the stage's log names, the clocks at the clock pins of the
-# registers that moved to the copy with the clocks at those that stayed on
-# the original net. Every split must show one set of clocks, the same on
-# both nets, and not empty; the number of splits in the log must equal the
+# split that the stage's log names, the clocks that reach the sinks that
+# moved to the copy (register and macro clock pins, and the inputs of any
+# tree cell or gate) with those that reach the sinks that stayed on the
+# original net. Every split must show one set of clocks, the same on both
+# nets, and not empty; the number of splits in the log must equal the
 # number of copies in the database.
 #
 # CHECK_STAGE names the database in FLOW_BUILD/results, CHECK_LOG the
@@ -83,7 +84,10 @@ if {$rename_copies} {
 }
 read_constraints constraints/func.sdc
 
-proc register_clocks {net_name} {
+# The clocks that reach each sink pin of a net (register and macro clock
+# pins, and the inputs of any tree cell or gate that the net drives), as
+# the distinct sets among them
+proc sink_clocks {net_name} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -94,7 +98,6 @@ proc register_clocks {net_name} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
     incr count
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
@@ -103,6 +106,12 @@ proc register_clocks {net_name} {
     }
   }
   list $count $sets
+}
+
+# Sets of clocks as text: the clocks of a set joined by +, sets by /, and
+# none for a pin that no clock reaches
+proc show_sets {sets} {
+  join [lmap clocks $sets {expr {[llength $clocks] ? [join $clocks +] : "none"}}] " / "
 }
 
 set failed 0
@@ -123,22 +132,22 @@ foreach {net copy} $splits {
   if {$copy_net eq ""} {
     fail "copy $copy drives no net"
   }
-  lassign [register_clocks $net] kept kept_sets
-  lassign [register_clocks $copy_net] moved moved_sets
+  lassign [sink_clocks $net] kept kept_sets
+  lassign [sink_clocks $copy_net] moved moved_sets
   set verdict pass
   if {$kept == 0 || $moved == 0 || [llength $kept_sets] != 1 || [llength $moved_sets] != 1 ||
       [lindex $kept_sets 0] eq "" || [lindex $kept_sets 0] ne [lindex $moved_sets 0]} {
     set verdict FAIL
     incr failed
   }
-  puts [format "clock leaf check: %s: %s, %d registers clocked by {%s}; %s on %s, %d registers clocked by {%s}" \
-    $verdict $net $kept [join $kept_sets "} {"] $copy $copy_net $moved [join $moved_sets "} {"]]
+  puts [format "clock leaf check: %s: %s, %d sinks reached by %s; %s on %s, %d sinks reached by %s" \
+    $verdict $net $kept [show_sets $kept_sets] $copy $copy_net $moved [show_sets $moved_sets]]
 }
 if {![llength $splits]} {
   puts "clock leaf check: pass: no leaf net over $limit ps in the log and no copy in $stage, so nothing was split"
   exit 0
 }
 if {$failed} {
-  fail "$failed of [expr {[llength $splits] / 2}] splits clock their moved registers otherwise than the kept ones"
+  fail "$failed of [expr {[llength $splits] / 2}] splits clock their moved sinks otherwise than the kept ones"
 }
-puts "clock leaf check: pass: [expr {[llength $splits] / 2}] splits, the moved registers of each clocked as the kept ones"
+puts "clock leaf check: pass: [expr {[llength $splits] / 2}] splits, the moved sinks of each clocked as the kept ones"
