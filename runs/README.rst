@@ -609,6 +609,45 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - n/a
      - not reported
      - not reported
+   * - rel14
+     - ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a clean clone
+       of 685c054 (RTL of badd0fa), brought to 7ae154f before the clock
+       leaf split, cores 0 to 11, from 15:09 (UTC) on 2027-01-01;
+       ``rel14_release.rst``
+     - first route finish, in progress at this landing
+     - -266.2 before and -21.3 after the tree stage's repair; -54.2 before
+       and -11.8 after the global route repair; -14.8 on the sign-off
+       extraction of the detailed route
+     - -0.02 at global route (2 endpoints)
+     - +3.0 (func), +4.8 (shift) at FF after the hold repair
+     - 0
+     - 6,588 after detailed routing
+     - 34,918.1 with the macros (synthesis)
+     - not reported
+   * - l1
+     - ``scripts/clock_leaf_trial.tcl`` (the clock leaf split of 16b2e1e
+       with its routing left out) on rel14's ``5_1_global_route``, with no
+       extraction and a 15 ps limit, scratch build folder, 3 threads;
+       ``rel14_release.rst``
+     - clock leaf split trial
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 351 copies (55 of gates)
+   * - l2
+     - as l1 with the stage of 7ae154f, on rel14's ``5_2_route`` and its
+       sign-off extraction at TT, at 55 and 40 ps
+     - clock leaf split trial
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none at 55 ps; 17 copies (4 of gates) at 40 ps
    * - v1
      - ``flow/vt_swap.tcl`` on rel9's ``5_9_eco_route``, scratch build
        folder, 3 threads; ``rel8_rel9_release.rst``
@@ -692,6 +731,8 @@ Records of the runs that decided something:
   path as short as cut-through and the walk of dropped blocks at the drop,
   with their bench runs, before and after, and what the runs do not reach.
 * ``rel13_release.rst``: the release run of 1236194's RTL at f03c188.
+* ``rel14_release.rst``: the release run of badd0fa's RTL, the clock leaf
+  split of divided clocks' gates, its check, and the trials l1 and l2.
 * ``rel4_release.rst``: release 1.2 from a clean clone at one commit to a
   final database: both repair passes, the second route finish's three
   DRT-1231 retries, the cell counts, the own checks, the whole sign-off run

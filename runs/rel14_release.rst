@@ -1,0 +1,128 @@
+===============================================================
+rel14: release run of badd0fa's RTL, and the clock leaf split
+===============================================================
+
+rel14 is ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a clean
+clone of 685c054 in the build cache, with an empty build folder, on 12
+threads pinned to cores 0 to 11, from 15:09 (UTC) on 2027-01-01. 685c054
+holds release 1.3's RTL (badd0fa) and its flow. The clock leaf split
+(``5_18_clock_leaf``) of 685c054 stops on a leaf net driven by a divided
+clock's gate; the clone is brought to the commit that mends it before it
+reaches that stage, and no commit between changes a file that an earlier
+stage reads. At 17:20 the clone was brought to 7ae154f: make was stopped
+at the start of the round ``5_7_eco_func_typ``, which had written nothing,
+and the same ``make signoff`` was started again, so that make reads the
+present rule of the split stage. It went on from that round; no stage
+before it was built again. Excerpts are in ``rel14/``.
+
+The clock leaf split
+====================
+
+The tree stage (``flow/cts.tcl``) puts the gates of the divided clocks at
+the leaves: a leaf whose registers are all of one divided clock is driven
+by a copy of that clock's gate (ICGx8DC) in place of a buffer, and the
+copies' names begin with the gate's name. The clock leaf split copies the
+driver of every leaf net with a register clock pin over 55 ps at TT for
+the half of its registers further from the driver.
+
+At 685c054 the stage took only buffers and stopped on any other driver
+(``flow: clock leaf: net clk_half_30 is driven by ICGx8DC_ASAP7_75t_SL, not
+a buffer``). At 16b2e1e and 7ae154f:
+
+- the stage copies a gate as well as a buffer. A gate's copy takes the
+  gate's clock, enable and test enable nets, and its name is the gate's
+  name with ``_split_N`` after it. The constraints define clk_half and
+  clk_qtr at the outputs of the clock gates whose names match
+  ``*clock_generator*half_gate*`` and ``*clock_generator*qtr_gate*``
+  (``constraints/func.sdc``), so a copy under the buffer's naming would
+  clock its registers with clk_in. The enable and test enable nets lose
+  their wires with the other changed nets. Any driver other than a buffer
+  or a divided clock's gate still stops the stage.
+- ``scripts/clock_leaf_check.tcl`` runs after the stage in a session of its
+  own. It reads the split database with the functional constraints at SS,
+  and for every split that the stage's log names, compares the clocks that
+  reach the sinks that moved to the copy with those that reach the sinks
+  that stayed. Each split must show one set of clocks, the same on both
+  nets and not empty, and the count of splits must equal the count of
+  copies in the database. On a failure the stage's database is removed
+  and the stage fails.
+- ``scripts/clock_leaf_trial.tcl`` runs the stage with its detailed route
+  and antenna repair left out, so that the split can be seen on any routed
+  stage in minutes and a few GB (the stage's detailed route took 2,875 s
+  and 43.9 GB at 12 threads on rel9). No make target reads it.
+
+Trial l1
+--------
+
+l1 is the trial on rel14's ``5_1_global_route``, which has no extraction,
+so ``read_spef`` was left out as well and the slews come from pin loads
+alone; at a limit of 15 ps that gives 351 nets over, 55 of them driven by
+gates (32 of clk_half, 23 of clk_qtr), on 3 threads. Its database has no
+wires on the changed nets and serves only the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the same input
+     - Result
+   * - the stage of 685c054
+     - stops at the 51st net, ``clk_qtr_27``, driven by
+       ICGx8DC_ASAP7_75t_SL, not a buffer (the error of ``make signoff``)
+   * - the stage of 16b2e1e
+     - 351 copies (55 of gates, among them
+       ``u_clock_generator.u_half_gate.u_cell_30_split_225`` for
+       ``clk_half_30``), legalized with 10.9 um of largest displacement,
+       2,327 nets to route again
+   * - the check of 7ae154f on that database
+     - pass: 351 of 351 splits, each copy's sinks reached by the same clock
+       as the kept ones (clk_half or clk_qtr behind gates, clk_in behind
+       buffers)
+   * - the same check with every copy renamed outside the constraints'
+       pattern (``CHECK_RENAME_COPIES=1``), the bad input
+     - fails: 55 of 351 splits, each gate copy's sinks reached by clk_in
+
+Trial l2
+--------
+
+l2 is the trial on rel14's ``5_2_route`` with its sign-off extraction at
+TT, the wires that the stage reads, with the stage and check of 7ae154f on
+3 threads (``rel14/leaf_trial_l2.txt``).
+
+- At the stage's limit of 55 ps, no register clock pin is over, and the
+  check passes with nothing split.
+- At 40 ps, 170 pins on 17 nets are over. The worst of the gate-driven
+  leaf nets is ``clk_half_30`` at 53.7 ps, the net on which ``make signoff``
+  of 685c054 stopped at its second route finish. The stage copies the
+  drivers of all 17 (4 gates: ``clk_qtr_8``, ``clk_half_30``,
+  ``clk_half_34``, ``clk_half_26``), with 2.7 um of largest displacement
+  and 110 nets to route again, and the check passes 17 of 17.
+
+The check of 16b2e1e compared register clock pins alone, and failed l1's
+one split of a tree level net (``clknet_5_26__leaf_clk_core``, one
+register among tree cell inputs), whose copy took no register; 7ae154f
+compares every sink. ``rel14/leaf_trial_l1.txt`` has the lines.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - rel14 (685c054, RTL of badd0fa)
+   * - synthesis
+     - 34,918.1 um2 with the macros
+   * - floorplan stage, starting utilization
+     - 56.45%
+   * - tree stage, setup repair
+     - -266.2 ps before (``u_reorder_buffer.u_free_list.link_walk_block[4]``),
+       -21.3 ps after on 44 endpoints (``u_register_file.event_count[31]``)
+   * - hold repair before routing
+     - func 1,741 cells, -65.9 ps at FF before, +3.0 ps after; shift 618
+       cells, -46.2 ps before, +4.8 ps after
+   * - global route
+     - no overflow (21.29% usage); setup -54.2 ps before repair, -11.8 ps
+       after on 2 endpoints (``g_queue[3].u_queue_head.not_urgent``), 1,095 s
+
+The figures up to global route equal e13's (CI's placed database of
+8477edf, the same RTL, then 3 threads), figure for figure.

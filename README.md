@@ -18,15 +18,19 @@ stood at d8145c6, before the last eight mends (Release 1.3).
 
 ## Sign-off status
 
-**The block is not signed off.** Release 1.3's RTL is now badd0fa, which
-mends all sixteen of its port defects inside the fixed outline (Release
-1.3). No release run of it has been started; run e13 takes it to global
-route (Status). The release run rel13 lays out the RTL of 1236194 (at
-f03c188), with the first twelve mends, among them the serious one (an
-urgent head overtaken by cut-through frames). At this landing rel13 was
-in its second route finish on the routed database (Status), so the last
-finished layout is still rel9. A whole `make signoff` from synthesis
-takes about seven hours at 12 threads, longer than a session.
+**The block is not signed off.** No `make signoff` of release 1.3's
+present RTL (badd0fa) has run to the end. Its release run, rel14, is
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clean clone of
+main, which was in its first route finish (`5_9_eco_route`) at this landing (Status, `runs/rel14_release.rst`). A whole `make
+signoff` from synthesis takes about seven hours at 12 threads, longer than
+a session, and the build cache does not always outlive a session.
+
+The last layout that ran to the end is rel9, of release 1.3's RTL before
+its last eight mends. The clock leaf split that its stages used copied
+tree buffers only, and its leaf nets over the limit were all driven by
+buffers; the split now copies divided clocks' gates as well (Building and
+testing). `runs/signoff.csv` holds the figures that rel9's whole sign-off
+run wrote (`--record`, at eab2bfb), not figures of the present RTL.
 
 rel9 lays out the RTL of d8145c6 (release 1.3 without its last eight
 mends). Its `make signoff` ran to the end, with its stages built
@@ -240,9 +244,9 @@ nothing to judge), with every own check passing and `make handoff-check`
 4 of 4 (`runs/rel6/`). The sign-off's own slack check agrees with the
 figures above: +3.138 ps setup (func, SS) and +9.329 ps hold (FF, both
 modes). Its `--record` wrote the figures to its clone's
-`runs/signoff.csv`; main's `runs/signoff.csv`, the table below and the
-layout picture are still rel4's, and release 1.2 is rel4 at 7e4cf79 until
-rel6's record, picture, cell counts and clock report are in `runs/`.
+`runs/signoff.csv`, which main did not take; main's `runs/signoff.csv` and
+layout picture are rel9's (Sign-off status), the table below is rel4's,
+and release 1.2 is rel4 at 7e4cf79.
 
 | target | limit | release 1.2 (rel4) | release 1.1 (rel3) | source |
 |---|---|---|---|---|
@@ -266,7 +270,7 @@ rel6's record, picture, cell counts and clock report are in `runs/`.
 | crossing arrival difference | at most 80 ps | worst 41.3 ps (clk_qtr to clk_in, SS) | 57.0 ps | `make clocks` |
 | start utilization | within a point of 56% | 56.78% | 56.43% | floorplan check |
 | west zone density | about 70% in any 10 um window | 66.5% before routing, 69.3% in the final database | 66.8%, 67.2% | `make density`, `scripts/check_density.tcl` |
-| synthesized cells | | 89,714 in the synthesis log (the sign-off's size figure counts 89,696) | 88,193 (88,175) | synthesis log, `runs/signoff.csv` |
+| synthesized cells | | 89,714 in the synthesis log (the sign-off's size figure counts 89,696) | 88,193 (88,175) | synthesis log, the figures line of `runs/rel4/signoff_summary.txt` and `runs/rel3/signoff_summary.txt` |
 | placed instances, final | about 50,000 | 100,425 (95,926 logic, 592 tree, 3,889 hold, 18 macros) | 98,132 | `scripts/cell_counts.tcl` |
 | SLVT share | at most 35% | 0.6% of 100,407 cells | 0.6% | `make final-vt-share` |
 | four-state reset, scan flush, dividers | every check | pass; 16 of 16 chains; 36 of 36 | the same | own checks |
@@ -414,7 +418,7 @@ hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 |---|---|---|
 | requirements' estimate | about 50,000 placed instances | |
 | planned size | about 88,000 synthesized, about 92,000 placed before the trees | the plan, from the first synthesis at `NUM_QUEUES` 8 |
-| synthesized | 88,193 (the sign-off's size figure counts 88,175) | rel3's synthesis log, `runs/signoff.csv` |
+| synthesized | 88,193 (the sign-off's size figure counts 88,175) | rel3's synthesis log, the figures line of `runs/rel3/signoff_summary.txt` |
 | placed before the trees | 92,384 (with the 18 macros) | rel3, `3_place` |
 | after the trees and hold repair | 97,228 (590 tree cells, 2,628 hold cells) | rel3, `4_cts` |
 | final, logic | 94,275 | rel3, `final` |
@@ -425,67 +429,47 @@ hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 ## Status
 
 The block is not signed off. Release 1.3's present RTL (badd0fa) mends all
-sixteen of its port defects and passes its RTL checks (Release 1.3). No
-release run of it has been started (run e13 below takes it to global
-route). The last finished layout, rel9, is of
-release 1.3's RTL before its last eight mends; its whole `make signoff`
-read SIGNOFF OPEN with only the size check open, and every own check
-passed (Sign-off status). Run rel4, the release run of 1.2, read SIGNOFF
-PASS against the limits of its time, and every own check passed; so did
-run rel3 for release 1.1.
+sixteen of its port defects and passes its RTL checks (Release 1.3). The
+last finished layout, rel9, is of release 1.3's RTL before its last eight
+mends; its whole `make signoff` read SIGNOFF OPEN with only the size check
+open, and every own check passed (Sign-off status). Run rel4, the release
+run of 1.2, read SIGNOFF PASS against the limits of its time, and every
+own check passed; so did run rel3 for release 1.1.
 
-The release run rel13 is `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
-in a clean clone of f03c188, the RTL and flow of 1236194 (the first twelve
-mends), on cores 0 to 11 from 22:26 (UTC) on 2026-12-31. It took the place
-of rel12, the same command at 1236194, whose build folder did not survive
-the stop of its session. Its stages up to global route read exactly as
-e12's (setup -13.4 ps at SS after the global route repair, no overflow),
-its detailed route left 5,918 violations after iterations 0 and 1 in 4,392
-s, and its first repair pass took setup from -17.0 to -1.5 ps estimated
-(`runs/rel13_release.rst`). Its first route finish ended with no
-violation, and the second pass estimated +4.8 ps (rel9: +0.4). The second
-route finish stopped three times at a pin without an access point
-(DRT-1231, scan inputs of flops in the reorder buffer and the local
-ingress), took the wires off around them each time and began again, and
-was in its fourth try at 03:28 (UTC) on 2027-01-01, when it was stopped,
-since the stage could not end before this landing and CI needed the cores.
-A later session goes on from its last written stage with the
-same command in the same clone.
+The release run of badd0fa, rel14, is `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record` in a clean clone of main in the build cache, on
+cores 0 to 11 from 15:09 (UTC) on 2027-01-01 (`runs/rel14_release.rst`,
+`runs/rel14/`). Its stages up to the second route finish are those of
+685c054, and the clone was brought to 7ae154f before the clock leaf split.
 
-badd0fa is to be laid out from synthesis, not brought into rel13 by an ECO:
-its mends remove a register stage of the read engine, add the FIFO bypass,
-the output queue's bypass, a per-queue owing bit and the scan's third kind
-of walk, and take out the egress's beat hold, in the scheduler, the
-reorder buffer and the egress. That is new logic on paths that must close
-at 1 GHz, which a cell ECO of a routed database would place and time worse
-than a run from synthesis. Run e13 goes on from the placed database that CI built from 8477edf
-(`make build/flow/results/5_1_global_route.odb NUM_CORES=3` in that clone,
-cores 12 to 14). At placement, by the report stage, badd0fa reads -255.0
-ps at SS against -211.6 ps for rel13's placed database; the per-queue read
-position registers and owing bits that the take now loads in its own cycle
-are new among the 40 worst endpoints (-241 to -215 ps). The tree stage's
-repair took e13 from -266.2 to -21.3 ps on 44 endpoints (e12: -238.4 to
--14.6 ps on 15), worst at the register file's event counters
-(`runs/b2_port_mends.rst`). Its global route ended with no overflow
-(21.29% usage) and setup -54.2 ps before and -11.8 ps after the repair on
-2 endpoints (`g_queue[3].u_queue_head.not_urgent`), against -13.4 ps on 15
-for e12.
+| stage | rel14 |
+|---|---|
+| synthesis | 34,918.1 um2 with the macros |
+| floorplan stage, starting utilization | 56.45% |
+| tree stage, setup repair | -266.2 ps at SS before, -21.3 ps after on 44 endpoints (`u_register_file.event_count[31]`) |
+| hold repair before routing | func 1,741 cells, +3.0 ps at FF after; shift 618 cells, +4.8 ps after |
+| global route | no overflow (21.29% usage); setup -54.2 ps before and -11.8 ps after the repair, on 2 endpoints |
+| detailed route, iterations 0 and 1 | 6,588 violations left, 4,440 s at 12 threads, 41.4 GB |
+| first pass, on the sign-off extraction of `5_2_route` | setup -14.8 ps at SS before, +5.6 ps estimated after |
+| first route finish | in progress at this landing |
 
-CI on a clean clone of 8477edf (the RTL, bench and flow of this landing),
-with an empty `HOME`, passed all 15 steps in 26 min 38 s on 3 cores beside
-rel13, among them the sign-off bench (17 of 17), coverage, the mutants (28
-of 30, the two space-gate survivors), the one-queue windows at 8 and 24
-queues, the four-state check on the synthesized netlist, and the floorplan
-check (starting utilization 56.91%, 0.09 points under the limit; 1236194
-read 56.74%).
+The clock leaf split copies a leaf net's driver, a tree buffer or a
+divided clock's gate, and the check after it compares the clocks at the
+sinks of each copy with those of the kept half (Building and testing).
+On rel14's databases with their routing left out (`scripts/clock_leaf_trial.tcl`):
+- trial l1 (`5_1_global_route`, no extraction, limit 15 ps): 351 nets
+  split, 55 of them driven by gates; the check passes 351 of 351, and
+  fails 55 with every copy renamed outside the constraints' pattern, whose
+  registers are then reached by clk_in. The stage of 685c054 stops on the
+  same input at the first gate-driven net (`clk_qtr_27`);
+- trial l2 (`5_2_route`, its sign-off extraction at TT): no pin over 55
+  ps; at 40 ps, 17 nets split, 4 of them gates (`clk_half_30` worst at
+  53.7 ps), and the check passes 17 of 17.
+The stage's own detailed route after a split of gate-driven nets has run
+in no run yet: rel14 had not reached the split at this landing.
 
 Open:
-- The layout of release 1.3's present RTL (badd0fa), and of its last four
-  mends in particular: the take path from the one-hot take register
-  through the FIFO bypass into the read engine, the walker's hand-off from
-  `head_block` read in the take cycle, and the SRAM read data through the
-  output queue's bypass into the aligner are not timed on a placed
-  database.
+- The layout of release 1.3's present RTL (badd0fa): rel14 was in its first route finish at this landing; its later stages, the own checks and the whole sign-off run have not run.
 - Two kinds of path that did not change in the RTL came out about 50 ps
   worse in rel11 than in rel9: the section aligner's entries from the
   clock generator's `half_enable` (whose clock arrives about 167 ps after
