@@ -21,16 +21,15 @@ stood at d8145c6, before the last eight mends (Release 1.3).
 **The block is not signed off.** No `make signoff` of release 1.3's
 present RTL (badd0fa) has run to the end. Its release run, rel14, is
 `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clean clone of
-main, which was in its first route finish (`5_9_eco_route`) at this landing (Status, `runs/rel14_release.rst`). A whole `make
-signoff` from synthesis takes about seven hours at 12 threads, longer than
+main, which was in its first route finish (`5_9_eco_route`) at this landing (Status,
+`runs/rel14_release.rst`). A whole `make signoff` from synthesis takes about seven hours at 12 threads, longer than
 a session, and the build cache does not always outlive a session.
 
 The last layout that ran to the end is rel9, of release 1.3's RTL before
-its last eight mends. The clock leaf split that its stages used copied
-tree buffers only, and its leaf nets over the limit were all driven by
-buffers; the split now copies divided clocks' gates as well (Building and
-testing). `runs/signoff.csv` holds the figures that rel9's whole sign-off
-run wrote (`--record`, at eab2bfb), not figures of the present RTL.
+its last eight mends; the leaf nets that its clock leaf split copied were
+all driven by tree buffers. `runs/signoff.csv` holds the figures that
+rel9's whole sign-off run wrote (`--record`, at eab2bfb), not figures of
+the present RTL.
 
 rel9 lays out the RTL of d8145c6 (release 1.3 without its last eight
 mends). Its `make signoff` ran to the end, with its stages built
