@@ -614,7 +614,7 @@ Overflow and DRC count are not measured before routing, so they read n/a.
        of 685c054 (RTL of badd0fa), brought to 7ae154f before the clock
        leaf split, cores 0 to 11, from 15:09 (UTC) on 2027-01-01;
        ``rel14_release.rst``
-     - first route finish, in progress at this landing
+     - the clock leaf split's detailed route, stopped by the landing
      - -266.2 before and -21.3 after the tree stage's repair; -54.2 before
        and -11.8 after the global route repair; -14.8 on the sign-off
        extraction of the detailed route

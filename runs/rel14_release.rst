@@ -97,6 +97,22 @@ TT, the wires that the stage reads, with the stage and check of 7ae154f on
   ``clk_half_34``, ``clk_half_26``), with 2.7 um of largest displacement
   and 110 nets to route again, and the check passes 17 of 17.
 
+Trial l3
+--------
+
+l3 is the trial on rel14's ``5_17_eco2_route`` with its sign-off
+extraction at TT, the input of rel14's own clock leaf split, at the
+stage's limit of 55 ps (``rel14/leaf_trial_l3.txt``). 17 register clock
+pins are over, all on ``clk_half_30``, the leaf net of a clk_half gate
+copy, at up to 61.5 ps: over sign-off's 60 ps. This is the net on which
+``make signoff`` of 685c054 stopped. The stage copies the gate
+(``u_clock_generator.u_half_gate.u_cell_30_split_1``) for the far 20
+registers, with 5 nets to route again: the split net, the copy's net,
+and the gate's clock, enable and test enable nets. The check passes, and
+fails on the same database with the copy renamed, whose registers are
+then reached by clk_in. rel14's own stage split the same net in the same
+way (``rel14/routing_and_repair.txt``).
+
 The check of 16b2e1e compared register clock pins alone, and failed l1's
 one split of a tree level net (``clknet_5_26__leaf_clk_core``, one
 register among tree cell inputs), whose copy took no register; 7ae154f
@@ -123,6 +139,36 @@ Stages
    * - global route
      - no overflow (21.29% usage); setup -54.2 ps before repair, -11.8 ps
        after on 2 endpoints (``g_queue[3].u_queue_head.not_urgent``), 1,095 s
+   * - detailed route, iterations 0 and 1
+     - 6,588 violations left, 4,440 s at 12 threads, 41.4 GB peak
+   * - first pass, on the sign-off extraction of ``5_2_route``
+     - setup -14.8 ps at SS before, +5.6 ps estimated after (114 cells);
+       hold -3.8 (func) and -12.8 ps (shift) at FF before, +12.0 ps
+       estimated after (446 and 1,061 cells)
+   * - first route finish
+     - 0 violations (17,100, 5,704, 57, 2, 1, 1, 0 after its seven steps),
+       4,604 s, 43.1 GB
+   * - second pass, on the sign-off extraction of the first route finish
+     - setup +2.6 ps at SS before, +7.8 ps estimated after (120 cells);
+       hold +6.6 (func) and -3.9 ps (shift) at FF before, +12.0 ps
+       estimated after (13 and 39 cells)
+   * - second route finish
+     - 0 violations (4,287, 1,717, 23, 0), no DRT-1231 stop, 4,131 s,
+       42.6 GB
+   * - clock leaf split, on the sign-off extraction of the second route
+       finish
+     - 17 register clock pins over 55 ps at TT, all on ``clk_half_30`` (up
+       to 61.5 ps); its gate copied for the far 20 registers, 5 nets to
+       route again; its detailed route had not ended when this landing stopped the run
 
 The figures up to global route equal e13's (CI's placed database of
 8477edf, the same RTL, then 3 threads), figure for figure.
+
+The second route finish's counts, 4,287 after its first step and 23
+after its third, equal those that ``make signoff`` of 685c054 printed
+before it stopped at the clock leaf split elsewhere.
+
+Not run
+=======
+
+The rest of the clock leaf split (its detailed route, then the check in its rule), the threshold swap, fill, the GDS, the hand-off views, the own checks and the whole sign-off run. This landing stopped rel14 in the split's detailed route. A later session runs the same ``make signoff`` in the same clone if the build cache survives (make goes on from ``5_17_eco2_route``), or in a new clean clone from synthesis.

@@ -21,7 +21,7 @@ stood at d8145c6, before the last eight mends (Release 1.3).
 **The block is not signed off.** No `make signoff` of release 1.3's
 present RTL (badd0fa) has run to the end. Its release run, rel14, is
 `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clean clone of
-main, which was in its first route finish (`5_9_eco_route`) at this landing (Status,
+main, which was in the detailed route of its clock leaf split (`5_18_clock_leaf`) when this landing stopped it (Status,
 `runs/rel14_release.rst`). A whole `make signoff` from synthesis takes about seven hours at 12 threads, longer than
 a session, and the build cache does not always outlive a session.
 
@@ -450,7 +450,10 @@ cores 0 to 11 from 15:09 (UTC) on 2027-01-01 (`runs/rel14_release.rst`,
 | global route | no overflow (21.29% usage); setup -54.2 ps before and -11.8 ps after the repair, on 2 endpoints |
 | detailed route, iterations 0 and 1 | 6,588 violations left, 4,440 s at 12 threads, 41.4 GB |
 | first pass, on the sign-off extraction of `5_2_route` | setup -14.8 ps at SS before, +5.6 ps estimated after |
-| first route finish | in progress at this landing |
+| first route finish | 0 violations (17,100, 5,704, 57, 2, 1, 1, 0), 4,604 s |
+| second pass, on the sign-off extraction of the first route finish | setup +2.6 ps at SS before, +7.8 ps estimated after; hold +6.6 (func), -3.9 ps (shift) at FF before, +12.0 ps estimated after |
+| second route finish | 0 violations (4,287, 1,717, 23, 0), no DRT-1231 stop, 4,131 s |
+| clock leaf split, on the sign-off extraction of the second route finish | 17 register clock pins over 55 ps at TT, all on `clk_half_30` (up to 61.5 ps), a gate-driven leaf net; the gate copied for the far 20 registers, 5 nets to route again; its detailed route had not ended when this landing stopped the run |
 
 The clock leaf split copies a leaf net's driver, a tree buffer or a
 divided clock's gate, and the check after it compares the clocks at the
@@ -463,12 +466,17 @@ On rel14's databases with their routing left out (`scripts/clock_leaf_trial.tcl`
   same input at the first gate-driven net (`clk_qtr_27`);
 - trial l2 (`5_2_route`, its sign-off extraction at TT): no pin over 55
   ps; at 40 ps, 17 nets split, 4 of them gates (`clk_half_30` worst at
-  53.7 ps), and the check passes 17 of 17.
-The stage's own detailed route after a split of gate-driven nets has run
-in no run yet: rel14 had not reached the split at this landing.
+  53.7 ps), and the check passes 17 of 17;
+- trial l3 (`5_17_eco2_route`, its sign-off extraction at TT, the input
+  of rel14's own split): 17 register clock pins over 55 ps, all on
+  `clk_half_30` (up to 61.5 ps, over sign-off's 60), whose gate is copied
+  for the far 20 registers; the check passes, and fails with the copy
+  renamed.
+
+rel14's own clock leaf split made the same copy; its detailed route, and so the check in the stage's rule, had not ended when this landing stopped the run.
 
 Open:
-- The layout of release 1.3's present RTL (badd0fa): rel14 was in its first route finish at this landing; its later stages, the own checks and the whole sign-off run have not run.
+- The layout of release 1.3's present RTL (badd0fa): rel14 ran to the detailed route of its clock leaf split, which this landing stopped. Its threshold swap, fill, GDS, hand-off views, own checks and whole sign-off run have not run, so the setup, hold, clock slew, DRC, LVS, IR drop, clock and four-state figures of this RTL's layout are not known. A later session runs the same `make signoff` in the same clone if the build cache survives (make goes on from `5_17_eco2_route`), or in a new clean clone from synthesis.
 - Two kinds of path that did not change in the RTL came out about 50 ps
   worse in rel11 than in rel9: the section aligner's entries from the
   clock generator's `half_enable` (whose clock arrives about 167 ps after
@@ -665,9 +673,9 @@ when it passes or fails, and the run ends with a table of the steps, the
 log of each failed step and a non-zero exit if any step failed or was not
 run. `make bench-queues` (the one-queue one-beat windows at 8 and 24
 queues, each on its own build) runs after the RTL checks. A clean clone of
-1f70722 (the RTL of d8145c6 and the flow of eab2bfb) passed all 15 steps
-in 19 min 27 s on three cores (12 to 14), with an empty home folder,
-beside rel9's `make signoff` on cores 0 to 11.
+9cdeff6 (the RTL of badd0fa and the flow of 7ae154f) passed all 15 steps
+in 26 min 40 s on three cores (12 to 14), with an empty home folder,
+beside rel14's `make signoff` on cores 0 to 11.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, with the
 hand-off views in `build/flow/handoff` (`make handoff`: GDS, routed netlist,
