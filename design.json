@@ -84,7 +84,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cut_through +then=port_pick,port_reset,port_refill,port_gap,port_latency",
-      "+test=deadlines",
+      "+test=deadlines +then=port_owed_walk",
       "+test=stalls +then=port_walks",
       "+test=errors +then=port_room,port_half_reset,port_time_step",
       "+test=symbol +then=port_walk_handover",

@@ -605,12 +605,17 @@ scan has not yet walked the queue, the take hands its walk to the walker, or
 to a waiting register of its own when the walker is busy. When the walker
 and the waiting register are both busy, the take still starts at once, but
 its read gives back none of its blocks and leaves the queue's read position
-where it was. The queue is then marked as owing a walk, and every later take
-of it is read the same way until the scan has walked it up to the start of
-its present head or has drained it. No take ever waits for the walker. The read has passed
-every byte of a walked block and the write has left it, because the block
-lies before the start of a written section and no read of the queue is left
-when the scan starts the walk.
+where it was, and the queue is marked as owing a walk. The next take of an
+owing queue reads in the same way only if it too finds both busy. Otherwise
+it hands the walker or the waiting register the walk from the queue's stored
+read position up to its own start, which covers the blocks of the takes that
+kept theirs, and reads as any other take, so a queue whose takes follow back
+to back owes a walk only while the walker and the waiting register stay
+busy. The scan also walks an owing queue up to the start of its present head,
+or drains it, once no take of it is left. No take ever waits for the walker.
+The read has passed every byte of a walked block and the write has left it,
+because the block lies before the start of a written section, and any take of
+the queue that read it has issued its last word by the time the walk starts.
 
 Sections that are dropped with no section behind them in the queue are
 drained by the same scan. A queue that holds no section (none granted and

@@ -1256,6 +1256,22 @@ def port_walk_handover(queues):
     return scenario
 
 
+PORT_OWED_ROUNDS = 6
+
+
+def port_owed_walk(queues):
+    """Configuration and one short cut-through frame for each round: the bench builds the sections of the
+    run, with window closes taken from the time at which each round starts."""
+    scenario = Scenario("port_owed_walk", queues, 125)
+    scenario.time_start(3_000_000)
+    scenario.base_config(symbol_streams(queues, PORT_PICK_OFFSET, 10_000))
+    scenario.end_block()
+    rng = scenario.rng
+    for group in range(1, PORT_OWED_ROUNDS + 1):
+        scenario.good_south(group, rng.randint(2, 8) * MAC_BEAT_BYTES - rng.randint(0, 40))
+    return scenario
+
+
 def port_reset(queues):
     scenario = Scenario("port_reset", queues, 114)
     scenario.time_start(11_000_000)
@@ -1313,6 +1329,7 @@ BUILDERS = {
     "port_dropped_symbol": port_dropped_symbol,
     "port_walk_handover": port_walk_handover,
     "port_refill": port_refill,
+    "port_owed_walk": port_owed_walk,
     "ring_reset": lambda queues: identity_only("ring_reset", queues, 115),
     "port_room": lambda queues: port_room("port_room", queues, 113),
     "port_half_reset": lambda queues: port_room("port_half_reset", queues, 114),

@@ -644,8 +644,9 @@ module reorder_buffer
   assign read_release_block = passed_valid ? passed_block : run_block;
 
   // Start every take at the section start of its command, which never lies at a block end. The queue's
-  // read position is fetched beside it for the walker, from the running take when it is of the same queue.
-  assign forward = run_valid && run_queue == cmd_queue;
+  // read position is fetched beside it for the walker, from the running take when it is of the same queue
+  // and gives its blocks back. A take that keeps its blocks leaves the stored position in place.
+  assign forward = run_valid && run_queue == cmd_queue && !run_keep;
   assign from_block = forward ? end_block : head_block[cmd_queue];
   assign start_bank = cmd_start_byte[7:4];
   assign start_rest = {10'd0, cmd_start_byte[3:0]} + {1'b0, cmd_length};
@@ -653,14 +654,16 @@ module reorder_buffer
   assign start_final_end = {start_bank, 4'd0} + start_rest[7:0];
 
   // Hand the blocks from the read position up to the start of a take behind dropped sections to the
-  // walker. A take whose walk finds the walker and its waiting register both busy, and every later
-  // take of that queue until the scan has walked it, keeps its blocks instead. Such a take still
-  // starts at once, and it leaves the queue's read position where it was.
+  // walker. A take whose walk finds the walker and its waiting register both busy keeps its blocks
+  // instead, starts at once and leaves the queue's read position where it was, and the queue owes
+  // a walk. A later take of an owing queue hands the walk from that position up to its own start,
+  // which covers the kept blocks, as soon as it finds the walker or the waiting register free, and
+  // keeps its blocks in turn only while both are busy.
   assign take_owing = owing[cmd_queue];
   assign take_skip = cmd_skip || take_owing;
   assign walk_full = walk_active && waiting_valid;
   assign walk_needed = from_block != cmd_start_block;
-  assign start_keep = take_owing || (cmd_skip && walk_needed && walk_full);
+  assign start_keep = take_skip && walk_needed && walk_full;
   assign walk_take = cmd_take && take_skip && walk_needed && !start_keep;
 
   // Ask for the link of the running block until it is read, ahead of the free list's fetch
@@ -792,13 +795,13 @@ module reorder_buffer
     end
   end
 
-  // Mark a queue whose take kept its blocks until the scan has walked it
+  // Mark a queue whose take kept its blocks until a later take hands its walk or the scan walks it
   always_ff @(posedge clk_core) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (core_reset) begin
         owing[q] <= 1'b0;
-      end else if (cmd_take && start_keep && cmd_queue == QUEUE_BITS'(q)) begin
-        owing[q] <= 1'b1;
+      end else if (cmd_take && cmd_queue == QUEUE_BITS'(q)) begin
+        owing[q] <= start_keep;
       end else if (drain_start && scan_held_queue == QUEUE_BITS'(q)) begin
         owing[q] <= 1'b0;
       end

@@ -1858,6 +1858,7 @@
   `include "runs_port_expiry.svh"
   `include "runs_port_latency.svh"
   `include "runs_local.svh"
+  `include "runs_port_owed.svh"
   `include "runs_ring_reset.svh"
 
   task automatic run_named(input string name);
@@ -1891,6 +1892,7 @@
       "port_walk_handover": run_port_walk_handover();
       "port_room": run_port_room();
       "port_half_reset": run_port_half_reset();
+      "port_owed_walk": run_port_owed_walk();
       "ring_reset": run_ring_reset();
       default: fail($sformatf("no run named %s", name));
     endcase
