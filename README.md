@@ -60,14 +60,16 @@ the limits locked at the time (`cells = 100,000`, a bar of 150,000).
 
 ## Release 1.3
 
-Release 1.3 takes sixteen defects at the ports of release 1.2. All
-sixteen are mended in the RTL at their cause, and each has a bench check
-that fails on the RTL before its mend and passes after it, at 8 and 24
-queues (`runs/t1_port_mends.rst` for the first five,
+Release 1.3 takes sixteen defects at the ports of release 1.2, and one
+that the mend of the walker's waiting take brought in. All seventeen are
+mended in the RTL at their cause, and each has a bench check that fails on
+the RTL before its mend and passes after it, at 8 and 24 queues
+(`runs/t1_port_mends.rst` for the first five,
 `runs/rel8_rel9_release.rst` for the next three, `runs/b1_north_mends.rst`
-for the four after them, `runs/b2_port_mends.rst` for the last four).
-Where a later mend replaced an earlier one, the table gives the present
-mend. The RTL of release 1.3 is badd0fa.
+for the four after them, `runs/b2_port_mends.rst` for the next four,
+`runs/b3_owed_walk.rst` for the last). Where a later mend replaced an
+earlier one, the table gives the present mend. The RTL of release 1.3 is
+dd8c418; badd0fa holds the first sixteen mends.
 
 The last four came with the two mends before them. Their mend makes the
 local path from pick to port as short as the cut-through path, so that the
@@ -108,14 +110,23 @@ are back in the sign-off's run list.
 | cut-through latency lengthened to 5 `clk_qtr` cycles by the hold for one-beat frames | no cut-through beat is held, also while a section waits, and the latency is 4 | port_latency |
 | a cut-through frame pausing for one `clk_qtr` cycle mid-frame when a local section begins to wait | as for the run of one-beat frames: the egress holds no cut-through beat | port_pause (pauses) |
 | cut-through latency of 5 `clk_qtr` cycles while a section waits | as above | port_pause (latency) |
-| the third of three takes in a row behind dropped blocks waiting for the walker while the port idles | the idle scan walks a queue whose head lies behind dropped bytes up to the head's stored start; a take whose walk finds the walker busy starts at once and keeps its blocks until the scan walks its queue | port_walks, port_walk_handover |
+| the third of three takes in a row behind dropped blocks waiting for the walker while the port idles | the idle scan walks a queue whose head lies behind dropped bytes up to the head's stored start; a take whose walk finds the walker and its waiting register busy starts at once and keeps its blocks, which a later take of its queue or the scan walks | port_walks, port_walk_handover |
 | the blocks of dropped sections kept until the next take of their queue, so that a dropped symbol keeps the next out while the port stalls | as above: the scan walks them whether or not a take follows | port_dropped_symbol |
+| a queue that owes a walk keeps the blocks of every section that it sends while its takes run back to back, so that `local_tready` falls for about 300 `clk_half` cycles | a later take of an owing queue hands the walk from the queue's stored read position up to its own start as soon as it finds the walker or the waiting register free | port_owed_walk |
 
 The Deodar-ULS Specification (Local path, Scheduling, Unit interfaces,
 Pipeline, Reorder buffer, Memories, Sizes and margins, Expired sections)
 and Interface (Stream rules, Local sections, Order of north frames)
 describe the design as it now is. The cut-through latency is 4 `clk_qtr`
 cycles (bound 7), also while a section waits.
+
+RTL checks of dd8c418, in CI on a clean clone (Status): the sign-off
+bench passed 12 of 12 entries with port_owed_walk behind deadlines,
+coverage read lines 99.40% and branches 99.34%, the mutants 28 of 30
+caught with the same two space-gate survivors, and `make bench-queues`,
+`make xcheck-rtl`, `make dividers-rtl` and the four-state check on the
+synthesized netlist passed. port_owed_walk fails on badd0fa at 8 and 24
+queues and passes on dd8c418 (`runs/b3_owed_walk.rst`).
 
 RTL checks of badd0fa: `signoff run --only lock,design,bench,coverage`
 passed (bench 17 of 17 entries with the four new runs, `cut_through_cycles`
