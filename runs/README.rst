@@ -611,10 +611,13 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - not reported
    * - rel14
      - ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a clean clone
-       of 685c054 (RTL of badd0fa), brought to 7ae154f before the clock
-       leaf split, cores 0 to 11, from 15:09 (UTC) on 2027-01-01;
-       ``rel14_release.rst``
-     - the clock leaf split's detailed route, stopped by the landing
+       of 685c054 (RTL of badd0fa), brought to 7ae154f before
+       ``5_7_eco_func_typ`` and to eae8819 before the clock leaf split,
+       cores 0 to 11, from 15:09 (UTC) on 2027-01-01, resumed at 21:53;
+       ``rel14_release.rst``, ``rel14/``
+     - final database, own checks and whole sign-off run: SIGNOFF OPEN
+       (size open, 26 checks pass), setup +10.9 ps at SS, hold +3.9 ps at
+       FF, 0 router violations
      - -266.2 before and -21.3 after the tree stage's repair; -54.2 before
        and -11.8 after the global route repair; -14.8 on the sign-off
        extraction of the detailed route
@@ -623,7 +626,22 @@ Overflow and DRC count are not measured before routing, so they read n/a.
      - 0
      - 6,588 after detailed routing
      - 34,918.1 with the macros (synthesis)
+     - 101,904 placed instances in the final database
+   * - rel15
+     - ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a clean clone
+       of dd8c418 (release 1.3 with the mend of the owed walk), cores 0 to
+       11, from 00:03 (UTC) on 2027-01-02; held at the start of its
+       detailed route while rel14's sign-off run used the memory;
+       ``rel14_release.rst``
+     - detailed route, held at its start from 00:53 to 02:22 and stopped
+       by the landing
+     - -11.7 after the global route repair
      - not reported
+     - +2.6 (func), +4.6 (shift) at FF after the hold repair
+     - 0 (21.21% usage)
+     - n/a
+     - 34,838.6 with the macros (synthesis)
+     - 94,212 at the floorplan
    * - l1
      - ``scripts/clock_leaf_trial.tcl`` (the clock leaf split of 16b2e1e
        with its routing left out) on rel14's ``5_1_global_route``, with no
@@ -732,7 +750,11 @@ Records of the runs that decided something:
   with their bench runs, before and after, and what the runs do not reach.
 * ``rel13_release.rst``: the release run of 1236194's RTL at f03c188.
 * ``rel14_release.rst``: the release run of badd0fa's RTL, the clock leaf
-  split of divided clocks' gates, its check, and the trials l1 and l2.
+  split of divided clocks' gates, its check, the trials l1 to l3, the
+  whole sign-off run of the split layout, and the start of rel15.
+* ``b3_owed_walk.rst``: the walk that a queue owes while its takes run
+  back to back, its mend and the bench run port_owed_walk, before and
+  after, at 8 and 24 queues.
 * ``rel4_release.rst``: release 1.2 from a clean clone at one commit to a
   final database: both repair passes, the second route finish's three
   DRT-1231 retries, the cell counts, the own checks, the whole sign-off run

@@ -159,7 +159,14 @@ Stages
        finish
      - 17 register clock pins over 55 ps at TT, all on ``clk_half_30`` (up
        to 61.5 ps); its gate copied for the far 20 registers, 5 nets to
-       route again; its detailed route had not ended when this landing stopped the run
+       route again; detailed route 64, 15, 8, 0 violations, 3,473 s, 43.1
+       GB; the check in its rule passed (20 sinks of the kept net and 20 of
+       the copy's, all reached by clk_half)
+   * - threshold swap
+     - setup +1.9 ps at SS before, +10.9 ps after (3 paths under the 10 ps
+       margin, 62 cells swapped in one round)
+   * - fill, GDS, hand-off views, reports
+     - written
 
 The figures up to global route equal e13's (CI's placed database of
 8477edf, the same RTL, then 3 threads), figure for figure.
@@ -168,7 +175,106 @@ The second route finish's counts, 4,287 after its first step and 23
 after its third, equal those that ``make signoff`` of 685c054 printed
 before it stopped at the clock leaf split elsewhere.
 
+Resumed run and the own checks
+==============================
+
+The landing of eae8819 stopped rel14 in the detailed route of the clock
+leaf split. In the next session the clone, whose build folder had
+survived, was brought to eae8819 (README and runs/ only) and the same
+``make signoff`` was started again at 21:20 on 2027-01-01; make went on
+from ``5_17_eco2_route``. That first try was killed by the kernel's
+out-of-memory handler after 1,406 s of the split's detailed route (41.7
+GB), while two bench builds of the owed walk mend ran beside it. The
+builds were moved to a higher out-of-memory score and the same ``make
+signoff`` was started again at 21:53; the stage ran in full from its
+input. Its check, the threshold swap, fill, the GDS, the hand-off views,
+the own checks, the whole sign-off run and the hand-off check followed
+(``rel14/own_checks.txt``, ``rel14/signoff_summary.txt``,
+``rel14/handoff_check.txt``):
+
+.. code-block:: text
+
+   clock leaf check: pass: 1 splits, the moved sinks of each clocked as the kept ones
+   flow: vt swap after: setup 10.9 ps at SS, 62 cells swapped (listed in build/flow/reports/vt_swap.txt)
+   SCANFLUSH PASS
+   DIVIDERS PASS
+   clocks: slow_func PASS skew clk_core: 79.1 ps, limit 80 ps
+   MUTANT PROOF PASS: 2 of 2 mutants differ at the grant and at the ports
+   SIGNOFF OPEN deodar_uls (not signed off): 26 passed; open: size; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   handoff_check: 4 passed, 0 failed
+   signoff: every own check and the sign-off run passed
+
+.. list-table:: rel14's whole sign-off run beside rel9's
+   :header-rows: 1
+
+   * - Figure
+     - rel14 (badd0fa)
+     - rel9 (d8145c6)
+   * - Setup at SS (func)
+     - +10.934 ps
+     - +12.344 ps
+   * - Hold at FF
+     - +3.851 ps
+     - +3.883 ps
+   * - Clock pin slew at TT
+     - 46.336 ps, 0 of 14,947 pins over 60 ps
+     - 52.742 ps, 0 of 14,697
+   * - IR drop, VDD and VSS
+     - 1.93%, 2.23%
+     - 1.80%, 2.23%
+   * - Power on the workload run
+     - 129.7 mW
+     - 128.4 mW
+   * - Synthesized cells, buffers and ties aside (size)
+     - 81,756 (open)
+     - 81,212 (open)
+   * - Placed instances (``scripts/cell_counts.tcl``)
+     - 101,904 (595 tree, 3,918 hold)
+     - 100,851 (584 tree, 3,269 hold)
+   * - Verdict
+     - SIGNOFF OPEN, size open, 26 checks pass
+     - SIGNOFF OPEN, size open, 26 checks pass
+
+The skew of clk_core at SS, 79.1 ps, is 0.9 ps inside its limit (rel9
+read 55.5 ps). Its earliest pin is ``u_reorder_buffer.access_row[7]`` at
+244.3 ps and its latest an SRAM clock pin at 323.5 ps; the cause of the
+early pin was not traced.
+
+rel15
+=====
+
+rel15 is the release run of dd8c418, which adds the mend of the owed walk
+(``b3_owed_walk.rst``) to badd0fa: ``make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record`` in a clean clone of dd8c418, on cores 0 to 11
+from 00:03 on 2027-01-02. At the start of its detailed route, at 00:53, its
+processes were stopped, since rel14's whole sign-off run beside it used up
+to 16 GB and the detailed route needs about 43 GB. They were continued when
+rel14's ``make signoff`` ended, and the landing stopped the run in its
+detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - rel15 (dd8c418)
+     - rel14 (badd0fa)
+   * - synthesis
+     - 34,838.6 um2 with the macros
+     - 34,918.1 um2
+   * - floorplan stage, starting utilization
+     - 56.33%
+     - 56.45%
+   * - hold repair before routing
+     - func 1,306 cells, -51.6 ps at FF before, +2.6 ps after; shift 1,625
+       cells, -46.1 ps before, +4.6 ps after
+     - func 1,741 cells, +3.0 ps after; shift 618 cells, +4.8 ps after
+   * - global route
+     - no overflow (21.21% usage), setup -11.7 ps after the repair
+     - no overflow (21.29%), -11.8 ps after
+
 Not run
 =======
 
-The rest of the clock leaf split (its detailed route, then the check in its rule), the threshold swap, fill, the GDS, the hand-off views, the own checks and the whole sign-off run. This landing stopped rel14 in the split's detailed route. A later session runs the same ``make signoff`` in the same clone if the build cache survives (make goes on from ``5_17_eco2_route``), or in a new clean clone from synthesis.
+rel15's detailed route and every stage after it. A later session runs the
+same ``make signoff`` in the same clone if the build cache survives (make
+goes on from ``5_1_global_route``), or in a new clean clone of main.

@@ -8,53 +8,52 @@ DU closes. The block is flat, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with 18
 SRAM macros and five clocks (`clk_in`, the gated `clk_half` and `clk_qtr`,
 `ring_clk` and `scan_clk`) in two modes (`func` and `shift`).
 
-![Final layout, run rel9](runs/routed.png)
+![Final layout, run rel14](runs/routed.png)
 
-The final database of run rel9 at eab2bfb, drawn by `make runs/routed.png`
-with the cells and macros shown and the wires and fill hidden: two macro
-rows on the north and south edges, the MAC gearboxes in the west zone and
-the local ingress at the east end. rel9 lays out release 1.3's RTL as it
-stood at d8145c6, before the last eight mends (Release 1.3).
+The final database of run rel14 (RTL of badd0fa, its last stages at
+eae8819), drawn by `make runs/routed.png` with the cells and macros shown
+and the wires and fill hidden: two macro rows on the north and south
+edges, the MAC gearboxes in the west zone and the local ingress at the
+east end. rel14 lays out release 1.3 without the mend of the owed walk
+(Release 1.3).
 
 ## Sign-off status
 
-**The block is not signed off.** No `make signoff` of release 1.3's
-present RTL (badd0fa) has run to the end. Its release run, rel14, is
-`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clean clone of
-main, which was in the detailed route of its clock leaf split (`5_18_clock_leaf`) when this landing stopped it (Status,
-`runs/rel14_release.rst`). A whole `make signoff` from synthesis takes about seven hours at 12 threads, longer than
-a session, and the build cache does not always outlive a session.
+**The block is not signed off.** Release 1.3's RTL is dd8c418, which adds
+the mend of the owed walk (Release 1.3) to badd0fa. Its release run,
+rel15, is `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clean
+clone of dd8c418 in the build cache. It reached its detailed route, which
+this landing stopped (Status). A whole `make signoff` from synthesis takes
+about seven hours at 12 threads, longer than a session, so it goes on in a
+later session from the stages that the cache keeps.
 
-The last layout that ran to the end is rel9, of release 1.3's RTL before
-its last eight mends; the leaf nets that its clock leaf split copied were
-all driven by tree buffers. `runs/signoff.csv` holds the figures that
-rel9's whole sign-off run wrote (`--record`, at eab2bfb), not figures of
-the present RTL.
-
-rel9 lays out the RTL of d8145c6 (release 1.3 without its last eight
-mends). Its `make signoff` ran to the end, with its stages built
-at d8145c6 up to the second route finish, at aa4d785 for the threshold
-swap and at eab2bfb for the clock leaf split and after; no later commit of
-the three changes a file that an earlier stage reads. Its whole sign-off
-run read **SIGNOFF OPEN**: 26 checks pass and `size` is open
-(`runs/rel9/signoff_summary.txt`).
-- `clocks` passes: the clock pin slew at TT reads 52.742 ps, 0 of 14,697
-  register clock pins over 60 ps. The same run at aa4d785, before the split
-  of slow leaf nets (`5_18_clock_leaf`), had failed at 62.1 ps on 8 pins of
-  one leaf net (`runs/rel8_rel9_release.rst`).
+The last layout that ran to the end is rel14, of badd0fa: release 1.3's
+first sixteen mends, among them the serious one (an urgent head overtaken
+by cut-through frames), without the mend of the owed walk. Its `make
+signoff` began in a clean clone of 685c054 and was brought to 7ae154f and
+then to eae8819 at stage boundaries; none of those commits changes a file
+that an earlier stage reads. Its whole sign-off run read
+**SIGNOFF OPEN: 26 checks pass and `size` is open** (`runs/rel14/signoff_summary.txt`).
+- `clocks` passes: the clock pin slew at TT reads 46.336 ps, 0 of 14,947
+  register clock pins over 60 ps. The clock leaf split copied the gate of
+  `clk_half_30`, the leaf net at which `make signoff` of 685c054 stopped,
+  and the check in its rule passed.
 - `size` is open: the locked limits set the planned size at 50,000 cells,
   and the size check allows 1.5 times that in synthesized cells, buffers
-  and ties aside. rel9 counts 81,212 (90,663 with buffers and ties) against
-  75,000. `NUM_QUEUES` 8 is the smallest accepted count and the design is
-  neither padded nor cut, so the miss stands in `signoff/pending` as
-  `deodar_uls:size`.
-- `lock` reads not applicable, since rel9's clone stood in the build cache
+  and ties aside. rel14 counts 81,756 (90,531 with buffers and ties)
+  against 75,000. `NUM_QUEUES` 8 is the smallest accepted count and the
+  design is neither padded nor cut, so the miss stands in `signoff/pending`
+  as `deodar_uls:size`.
+- `lock` reads not applicable, since rel14's clone stood in the build cache
   and not beside the checkout; `signoff lock` in the checkout compares the
   project's copy of the locked limits.
 
-Every own check of rel9's `make signoff` passed (`runs/rel9/own_checks.txt`),
-`make handoff-check` read 4 of 4 (`runs/rel9/handoff_check.txt`), and
+Every own check of rel14's `make signoff` passed (`runs/rel14/own_checks.txt`),
+`make handoff-check` read 4 of 4 (`runs/rel14/handoff_check.txt`), and
 `make signoff` ended with "every own check and the sign-off run passed".
+`runs/signoff.csv` holds the figures
+that rel14's whole sign-off run wrote (`--record`), of badd0fa's layout.
+The figure at the top is rel14's final database.
 Release 1.2's whole sign-off runs (rel4, rel6) read SIGNOFF PASS against
 the limits locked at the time (`cells = 100,000`, a bar of 150,000).
 
@@ -255,7 +254,7 @@ nothing to judge), with every own check passing and `make handoff-check`
 figures above: +3.138 ps setup (func, SS) and +9.329 ps hold (FF, both
 modes). Its `--record` wrote the figures to its clone's
 `runs/signoff.csv`, which main did not take; main's `runs/signoff.csv` and
-layout picture are rel9's (Sign-off status), the table below is rel4's,
+layout picture are rel14's (Sign-off status), the table below is rel4's,
 and release 1.2 is rel4 at 7e4cf79.
 
 | target | limit | release 1.2 (rel4) | release 1.1 (rel3) | source |
@@ -363,43 +362,43 @@ skew (89.0 ps). Release 1.1 closes each of those at its cause (Status).
 
 ## Targets and results
 
-The figures of the last layout, run rel9 with the clock leaf split at
-eab2bfb: its whole sign-off run (`runs/rel9/signoff_summary.txt`, the
-figures in `runs/signoff.csv`) and the own checks of its `make signoff`
-(`runs/rel9/own_checks.txt`), unless the source says otherwise. rel9 lays
-out the RTL of d8145c6, not release 1.3's present RTL (badd0fa), whose
-bench figures are in the bench rows. Run rel4, release 1.2 at 7e4cf79, is
-given for comparison; release 1.1's figures (rel3) are in
-`runs/rel3_release.rst`.
+The figures of the last finished layout, run rel14 (RTL of badd0fa): its
+whole sign-off run (`runs/rel14/signoff_summary.txt`, the figures in
+`runs/signoff.csv`) and the own checks of its `make signoff`
+(`runs/rel14/own_checks.txt`), unless the source says otherwise. rel14 does
+not hold the mend of the owed walk; the bench rows are also given for the
+present RTL (dd8c418, CI on a clean clone). Run rel9 (the RTL of d8145c6)
+and run rel4 (release 1.2 at 7e4cf79) are given for comparison; release
+1.1's figures (rel3) are in `runs/rel3_release.rst`.
 
-| target | limit | rel9 at eab2bfb | rel4 (release 1.2) | source |
-|---|---|---|---|---|
-| setup at SS | slack >= 0 | +12.3 ps (func); shift +3,900.6 ps | +1.2 ps | whole sign-off run |
-| hold at FF | slack >= 0 | +3.9 ps (func and shift) | +2.4 ps | whole sign-off run, `make handoff-check` |
-| hold at SS | slack >= 0 | +34.8 ps (func), +33.3 ps (shift) | not recorded here | `make handoff-check` |
-| slew, capacitance | Liberty's limits | no pin over (electrical, 13 of 13) | no pin over | whole sign-off run |
-| clock pin slew | at most 60 ps at TT | 52.7 ps, 0 of 14,697 register pins over | met (clocks check passed) | whole sign-off run (clocks check) |
-| router violations | none | 0 | 0 | route finish, clock leaf split |
-| DRC | no rule beyond a stock block's | met | met | whole sign-off run |
-| LVS | clean | clean (metal traced to the cell pins; the kit has no device deck) | clean | whole sign-off run |
-| static IR drop | at most 3% per rail | VDD 1.80%, VSS 2.23% | met | whole sign-off run (ir) |
-| clock skew within a domain | at most 80 ps | clk_core 55.5 / 47.5, clk_half 48.8 / 41.0, clk_qtr 38.9 / 30.3, ring_clk 27.0 / 23.7 ps (SS / FF) | clk_core 57.5 / 51.7 ps | `make clocks` |
-| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 320.9 / 225.0, clk_half 320.1 / 228.2, clk_qtr 305.4 / 213.5 ps (SS / FF) | clk_in 313.0 / 221.9 ps | `make clocks` |
-| crossing arrival difference | at most 80 ps | clk_in to clk_half 50.5, clk_in to clk_qtr -33.2, clk_half to clk_in -45.1, clk_qtr to clk_in 36.5 ps at SS; 46.6, -25.5, -43.0, 28.7 at FF | within 41.3 ps | `make clocks` |
-| hold cells | | 2,777 before routing (1,475 func, 1,302 shift), 3,269 in the final database | 3,889 final | flow logs, `scripts/cell_counts.tcl` |
-| west zone density | about 70% in any 10 um window | 67.6% | 66.5% | `make density` |
-| north throughput, workload run | at least 100% | 100% (badd0fa) | 100% | bench |
-| cut-through latency | at most 7 clk_qtr cycles | 4 (badd0fa, also while a section waits; 1236194 5 while the tree shows a winner); rel9's RTL 5 | 4 | bench runs cut_through and port_latency |
-| die area | at most 66,864 um2 | 66,863.1 um2 (core 254.178 x 254.340 um, aspect 1.001) | the same | fixed at RTL freeze |
-| SRAM macros | 18 | 18 | 18 | floorplan check |
-| SLVT share | at most 35% | 0.6% of 100,833 cells | 0.6% | `make final-vt-share` |
-| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the synthesized netlist (badd0fa: on the RTL) | the same | `make xcheck`, `make xcheck-rtl` |
-| scan shift through every chain | every chain flushes | 16 of 16 chains on the final netlist | 16 of 16 | `make scan-flush` |
-| divided clocks | the rules of the Deodar-ULS Specification, section div_sync | 36 of 36 on the final netlist | the same | `make dividers` |
-| power | | 128.4 mW on the workload run | | whole sign-off run |
-| placed instances | about 50,000 | 100,851 | 100,425 | `scripts/cell_counts.tcl` (`placed_instances` in `signoff/pending`) |
-| synthesized cells | at most 75,000, buffers and ties aside | 81,212 (90,663 with them): open | 80,819 (run t0) | whole sign-off run (size; `deodar_uls:size` in `signoff/pending`) |
-| structure, crossings, equivalence, RTL, gatesim, power, SDC, exceptions, constrained, corners, parasitics, grid, macros, placement, routing, clocks, bench, coverage, mutants, design, goals | every item | pass | pass | whole sign-off run |
+| target | limit | rel14 (badd0fa) | rel9 (d8145c6) | rel4 (release 1.2) | source |
+|---|---|---|---|---|---|
+| setup at SS | slack >= 0 | +10.9 ps (func); shift +3,879.0 ps | +12.3 ps | +1.2 ps | whole sign-off run |
+| hold at FF | slack >= 0 | +3.9 ps (func and shift) | +3.9 ps | +2.4 ps | whole sign-off run, `make handoff-check` |
+| hold at SS | slack >= 0 | +31.6 ps (func and shift) | +34.8 ps (func) | not recorded here | whole sign-off run, `make handoff-check` |
+| slew, capacitance | Liberty's limits | no pin over (electrical, 13 of 13; worst slew 312.8 ps against 320 at SS) | no pin over | no pin over | whole sign-off run |
+| clock pin slew | at most 60 ps at TT | 46.3 ps, 0 of 14,947 register pins over | 52.7 ps | met | whole sign-off run (clocks check) |
+| router violations | none | 0 | 0 | 0 | route finishes, clock leaf split |
+| DRC | no rule beyond a stock block's | met | met | met | whole sign-off run |
+| LVS | clean | clean (metal traced to the cell pins; the kit has no device deck) | clean | clean | whole sign-off run |
+| static IR drop | at most 3% per rail | VDD 1.93%, VSS 2.23% | VDD 1.80%, VSS 2.23% | met | whole sign-off run (ir) |
+| clock skew within a domain | at most 80 ps | clk_core 79.1 / 59.3, clk_half 55.5 / 45.3, clk_qtr 46.3 / 43.8, ring_clk 30.3 / 26.9 ps (SS / FF) | clk_core 55.5 / 47.5 ps | clk_core 57.5 / 51.7 ps | `make clocks` |
+| insertion delay | 350 ps clk_in, 420 ps divided | clk_in 323.5 / 226.1, clk_half 326.8 / 232.4, clk_qtr 318.1 / 227.6 ps (SS / FF) | clk_in 320.9 / 225.0 ps | clk_in 313.0 / 221.9 ps | `make clocks` |
+| crossing arrival difference | at most 80 ps | clk_in to clk_half 45.3, clk_in to clk_qtr -30.0, clk_half to clk_in -46.4, clk_qtr to clk_in 42.7 ps at SS; 39.9, 27.4, -39.0, -39.9 at FF | within 50.5 ps | within 41.3 ps | `make clocks` |
+| hold cells | | 2,359 before routing (1,741 func, 618 shift), 3,918 in the final database | 3,269 final | 3,889 final | flow logs, `scripts/cell_counts.tcl` |
+| west zone density | about 70% in any 10 um window | 66.4% | 67.6% | 66.5% | `make density` |
+| north throughput, workload run | at least 100% | 100% (badd0fa and dd8c418) | 100% | 100% | bench |
+| cut-through latency | at most 7 clk_qtr cycles | 4 (badd0fa and dd8c418, also while a section waits) | 5 | 4 | bench runs cut_through and port_latency |
+| die area | at most 66,864 um2 | 66,863.1 um2 (core 254.178 x 254.340 um, aspect 1.001) | the same | the same | fixed at RTL freeze |
+| SRAM macros | 18 | 18 | 18 | 18 | floorplan check |
+| SLVT share | at most 35% | 0.6% of 101,886 cells | 0.6% | 0.6% | `make final-vt-share` |
+| four-state reset check | no control output unknown | 0 of 400 cycles unknown on the synthesized netlist (dd8c418: on the RTL and on CI's synthesized netlist) | the same | the same | `make xcheck`, `make xcheck-rtl` |
+| scan shift through every chain | every chain flushes | 16 of 16 chains on the final netlist | 16 of 16 | 16 of 16 | `make scan-flush` |
+| divided clocks | the rules of the Deodar-ULS Specification, section div_sync | 36 of 36 on the final netlist | the same | the same | `make dividers` |
+| power | | 129.7 mW on the workload run | 128.4 mW | | whole sign-off run |
+| placed instances | about 50,000 | 101,904 | 100,851 | 100,425 | `scripts/cell_counts.tcl` (`placed_instances` in `signoff/pending`) |
+| synthesized cells | at most 75,000, buffers and ties aside | 81,756 (90,531 with them): open | 81,212: open | 80,819 (run t0) | whole sign-off run (size; `deodar_uls:size` in `signoff/pending`) |
+| structure, crossings, equivalence, RTL, gatesim, power, SDC, exceptions, constrained, corners, parasitics, grid, macros, placement, routing, clocks, bench, coverage, mutants, design, goals | every item | pass | pass | pass | whole sign-off run |
 
 ## Size
 
@@ -411,7 +410,11 @@ synthesized cells, about 3,000 for each queue (80,819 without buffers and
 ties, run t0), and about 92,000 placed cells before the trees and hold
 repair, so the size check fails (`deodar_uls:size` in `signoff/pending`).
 The design is neither padded nor cut to reach the estimate. Release 1.3's
-RTL of d8145c6 (rel9 at eab2bfb) counts 81,212 synthesized cells without
+RTL of badd0fa (rel14) counts 81,756 synthesized cells without buffers and
+ties (90,531 with them) and 101,904 placed instances in the final database
+(97,373 logic, 595 tree, 3,918 hold, 18 macros); dd8c418 synthesizes to
+34,838.6 um2 with the macros (run rel15), against 34,918.1 um2 for badd0fa.
+The RTL of d8145c6 (rel9 at eab2bfb) counts 81,212 synthesized cells without
 buffers and ties (90,663 with them, the sign-off's size check) and 100,851
 placed instances in the final database (96,980 logic, 584 tree, 3,269
 hold, 18 macros; 94,964 cells at placement). The RTL of 4309c0e
@@ -438,19 +441,20 @@ hold, 18 macros). `scripts/cell_counts.tcl` counts each kind apart:
 
 ## Status
 
-The block is not signed off. Release 1.3's present RTL (badd0fa) mends all
-sixteen of its port defects and passes its RTL checks (Release 1.3). The
-last finished layout, rel9, is of release 1.3's RTL before its last eight
-mends; its whole `make signoff` read SIGNOFF OPEN with only the size check
-open, and every own check passed (Sign-off status). Run rel4, the release
-run of 1.2, read SIGNOFF PASS against the limits of its time, and every
-own check passed; so did run rel3 for release 1.1.
+The block is not signed off. Release 1.3's present RTL (dd8c418) mends all
+seventeen of its port defects and passes its RTL checks (Release 1.3). The
+last finished layout, rel14, is of badd0fa, release 1.3 without the mend of
+the owed walk; its whole `make signoff` read SIGNOFF OPEN with only the size check open, and every own check passed (Sign-off
+status). Run rel4, the release run of 1.2, read SIGNOFF PASS against the
+limits of its time, and every own check passed; so did run rel3 for
+release 1.1.
 
-The release run of badd0fa, rel14, is `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--record` in a clean clone of main in the build cache, on
-cores 0 to 11 from 15:09 (UTC) on 2027-01-01 (`runs/rel14_release.rst`,
-`runs/rel14/`). Its stages up to the second route finish are those of
-685c054, and the clone was brought to 7ae154f before the clock leaf split.
+rel14 is `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clean
+clone of 685c054 in the build cache, on cores 0 to 11 from 15:09 (UTC) on
+2027-01-01 (`runs/rel14_release.rst`, `runs/rel14/`). Its stages up to the
+first repair rounds' `5_7_eco_func_typ` are those of 685c054, those up to
+the second route finish of 7ae154f, and the clock leaf split and after of
+eae8819, which changes only the README and runs/.
 
 | stage | rel14 |
 |---|---|
@@ -464,7 +468,10 @@ cores 0 to 11 from 15:09 (UTC) on 2027-01-01 (`runs/rel14_release.rst`,
 | first route finish | 0 violations (17,100, 5,704, 57, 2, 1, 1, 0), 4,604 s |
 | second pass, on the sign-off extraction of the first route finish | setup +2.6 ps at SS before, +7.8 ps estimated after; hold +6.6 (func), -3.9 ps (shift) at FF before, +12.0 ps estimated after |
 | second route finish | 0 violations (4,287, 1,717, 23, 0), no DRT-1231 stop, 4,131 s |
-| clock leaf split, on the sign-off extraction of the second route finish | 17 register clock pins over 55 ps at TT, all on `clk_half_30` (up to 61.5 ps), a gate-driven leaf net; the gate copied for the far 20 registers, 5 nets to route again; its detailed route had not ended when this landing stopped the run |
+| clock leaf split, on the sign-off extraction of the second route finish | 17 register clock pins over 55 ps at TT, all on `clk_half_30` (up to 61.5 ps), a gate-driven leaf net; the gate copied for the far 20 registers, 5 nets to route again; detailed route to 0 violations in 3,473 s (43.1 GB); the check in the stage's rule passed |
+| threshold swap | setup +1.9 ps at SS before, +10.9 ps after, 62 cells swapped |
+| own checks | all passed (`runs/rel14/own_checks.txt`); clk_core skew 79.1 ps at SS against 80 |
+| whole sign-off run | SIGNOFF OPEN: 26 checks pass and `size` is open |
 
 The clock leaf split copies a leaf net's driver, a tree buffer or a
 divided clock's gate, and the check after it compares the clocks at the
@@ -484,29 +491,37 @@ On rel14's databases with their routing left out (`scripts/clock_leaf_trial.tcl`
   for the far 20 registers; the check passes, and fails with the copy
   renamed.
 
-rel14's own clock leaf split made the same copy; its detailed route, and so the check in the stage's rule, had not ended when this landing stopped the run.
+rel14's own clock leaf split made the same copy, and the check in the stage's rule passed on its routed database.
+
+rel15 is the same `make signoff` in a clean clone of dd8c418, from 00:03 on
+2027-01-02. It reached global route with no overflow (21.21% usage) and
+-11.7 ps of setup after the repair, against rel14's -11.8 ps, at 34,838.6
+um2 of synthesis and 56.33% starting utilization. Its processes were held
+at the start of the detailed route while rel14's whole sign-off run used
+the memory, and the landing stopped it in that detailed route
+(`runs/rel14_release.rst`, section rel15).
 
 Open:
-- The layout of release 1.3's present RTL (badd0fa): rel14 ran to the detailed route of its clock leaf split, which this landing stopped. Its threshold swap, fill, GDS, hand-off views, own checks and whole sign-off run have not run, so the setup, hold, clock slew, DRC, LVS, IR drop, clock and four-state figures of this RTL's layout are not known. A later session runs the same `make signoff` in the same clone if the build cache survives (make goes on from `5_17_eco2_route`), or in a new clean clone from synthesis.
+- The layout of release 1.3's present RTL (dd8c418): rel15 stopped in its detailed route, so its setup, hold, clock slew, DRC, LVS, IR drop, clock, scan flush, divider and equivalence figures are not known. A later session runs the same `make signoff` in the same clone if the build cache survives (make goes on from `5_1_global_route`), or in a new clean clone from synthesis. Until then the hand-off views of the last finished layout (rel14) carry the defect of the owed walk, which is not serious.
+- rel14 is not a run at one commit: its stages were built at 685c054, 7ae154f and eae8819, whose differences touch no file that an earlier stage reads.
+- clk_core skew on rel14 is 79.1 ps at SS against its 80 ps limit (rel9 55.5 ps); the cause of its earliest pin (`u_reorder_buffer.access_row[7]`, 244.3 ps) was not traced.
 - Two kinds of path that did not change in the RTL came out about 50 ps
   worse in rel11 than in rel9: the section aligner's entries from the
   clock generator's `half_enable` (whose clock arrives about 167 ps after
   the capture's) and the register file's event counters through a chain
   of 15 OR3 gates from `event_seen` (clock about 85 ps after the
   capture's); not traced further (`runs/rel11_release.rst`).
-- rel9's stages were built at three commits with the same RTL (d8145c6 up
-  to the second route finish, aa4d785 for the threshold swap, eab2bfb for
-  the clock leaf split and after); it is not a run at one commit, and its
-  RTL is not the present one.
 - The size check and the placed instance count (Size).
 - The two surviving mutants (below).
-- The threshold swap is the only step that met setup on rel9: the second
-  repair pass's setup round reached +0.4 ps estimated, short of its 12 ps
-  target, because it could buffer none of the nets on the worst paths
-  (RSZ-0075), and the second route finish read -2.7 ps.
-- The detailed route takes about twice rel4's time (about 3,460 s on 12
-  threads in rel9, 3,919 s in rel8, 1,980 s on 10 in rel4); the cause was
-  not looked into.
+- The threshold swap is the only step that met setup on rel9 and rel14:
+  the second repair pass's setup round reached +0.4 ps estimated on rel9,
+  short of its 12 ps target, because it could buffer none of the nets on
+  the worst paths (RSZ-0075), and rel14's clock leaf split left +1.9 ps
+  at SS before the swap took it to +10.9 ps.
+- The detailed route takes about twice rel4's time (4,440 s on 12 threads
+  in rel14, about 3,460 s in rel9, 1,980 s on 10 in rel4); the cause was
+  not looked into. The clock leaf split's own detailed route of 5 nets took
+  3,473 s and 43.1 GB in rel14.
 - The weaknesses of the bench listed below.
 
 Closed since rel1, each at its cause:
@@ -588,6 +603,13 @@ runs were written, and not yet answered by a test:
 - No run reaches the direct hand-over of a walk to an idle walker on the
   present RTL, since the idle scan always walks first; port_walk_handover
   reaches the waiting register and the kept blocks (`runs/b2_port_mends.rst`).
+- port_owed_walk reaches the owing state in one of its six rounds at 8
+  queues and two at 24; the others pass on the RTL before the mend too.
+  It turns off the bench's north and order checks for its own sections,
+  judging them at the local port and by the counters, and it does not
+  check after its rounds that every block has come back. No run has a
+  take of an owing queue hand its walk to the waiting register while the
+  walker walks the same queue (`runs/b3_owed_walk.rst`).
 - No run has a scan walk refused only because a take of the queue is in
   the command FIFO while the walker is free; with that check removed,
   every run still passes. A later head expiring while an earlier take of
@@ -684,9 +706,9 @@ when it passes or fails, and the run ends with a table of the steps, the
 log of each failed step and a non-zero exit if any step failed or was not
 run. `make bench-queues` (the one-queue one-beat windows at 8 and 24
 queues, each on its own build) runs after the RTL checks. A clean clone of
-9cdeff6 (the RTL of badd0fa and the flow of 7ae154f) passed all 15 steps
-in 26 min 40 s on three cores (12 to 14), with an empty home folder,
-beside rel14's `make signoff` on cores 0 to 11.
+dd8c418 passed all 15 steps in 27 min 20 s on three cores (12 to 14), with
+an empty home folder, beside rel14's own checks and rel15's `make signoff`
+on cores 0 to 11.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, with the
 hand-off views in `build/flow/handoff` (`make handoff`: GDS, routed netlist,
